@@ -1,0 +1,496 @@
+Burnisher-SLL interface
+=======================
+
+Burnisher-SLL is the SSP link layer for four SAS-4 lanes. You connect each
+lane to a SerDes through a 32-bit PHY port, and the transport layer to two
+64-bit wide ports, each of which serves two lanes. Software reaches the
+register file through a four-phase request and acknowledge port on its own
+clock. This document gives what is seen at every port and register, in
+enough detail to verify the block from it.
+
+Clocks and resets
+-----------------
+
+========== ========= ============================================================
+Port       Direction Description
+========== ========= ============================================================
+clk        in        Core clock, 888 ps (1.126 GHz). Every lane and spine flop.
+rst_n      in        Core reset, active low, asynchronous at the pin.
+reg_clk    in        Register port clock, 5 ns (200 MHz), asynchronous to clk.
+reg_rst_n  in        Register port reset, active low, asynchronous at the pin.
+========== ========= ============================================================
+
+Both resets are synchronized inside the block by two flops in their own
+domain, and each is also synchronized into the other domain. Both clocks
+must run while either reset is asserted.
+
+============ ================================== ==================================
+Reset        Minimum length                     What it clears
+============ ================================== ==================================
+rst_n        64 cycles of clk                   Everything in the core domain: the
+                                                four lanes, the port maps and
+                                                lane FIFOs, the register file, the
+                                                BIST controller and the timebase.
+reg_rst_n    8 cycles of reg_clk                The register-port side of the
+                                                crossing.
+============ ================================== ==================================
+
+The core reset is 64 cycles (57 ns) so that the register side, which sees
+it through a two-flop synchronizer on reg_clk, detects it before the
+reset ends, and so that every lane pipeline and clock gate sees at least
+16 edges with the reset asserted.
+
+A reset of one domain alone has these outcomes:
+
+* Core reset alone. Every register returns to its reset value and every
+  frame in a buffer is lost. The connection of each lane is dropped without
+  DONE or CLOSE, and the far end recovers by its own timeouts. A register
+  request that is waiting at the crossing stays unacknowledged until the
+  core has left reset, and is then carried out. A read whose acknowledge was
+  already on its way keeps the data that it returned, because the read data
+  holding register is not cleared by the core reset.
+* Register reset alone. The register side drops its acknowledge and forgets
+  any request in progress. A write that the core side had already taken is
+  carried out; its acknowledge is not given. The core side treats the
+  request as low until the register side has left reset, so no access is
+  started during that reset. Lanes and traffic continue unaffected.
+
+No port accepts a transfer while the logic behind it is in reset:
+``tpN_tx_ready`` and ``tpN_tx_lane_ready`` are low, ``tpN_rx_valid`` is low,
+``reg_ack`` is low, and the PHY transmit ports send ALIGN. Every port is
+ready within 16 cycles of its clock after the reset pin rises; an access
+offered in the first cycle after the reset ends is accepted as soon as its
+ready is high and is never lost.
+
+Transport ports
+---------------
+
+Port 0 (``tp0_``) serves lanes 0 and 1, port 1 (``tp1_``) lanes 2 and 3. In
+each beat the ``lane`` bit selects the lower (0) or upper (1) lane of the
+port. All transport signals are synchronous to clk.
+
+================== ===== ======================================================
+Port               Dir   Description
+================== ===== ======================================================
+tpN_tx_valid       in    A transmit beat is offered.
+tpN_tx_ready       out   The port takes beats. High whenever the core is out of
+                         reset and no lane is in BIST, never low for one lane
+                         alone.
+tpN_tx_data[63:0]  in    Two dwords of one frame; [31:0] is the earlier dword.
+tpN_tx_lane        in    Lane of the beat within the port.
+tpN_tx_sof         in    The beat holds the first dword of a frame.
+tpN_tx_eof         in    The beat holds the last dword of a frame.
+tpN_tx_last        in    With eof, the frame ends on data[31:0]; data[63:32]
+                         is not used. Ignored without eof.
+tpN_tx_lane_ready  out   [1:0], registered. Bit i high: lane i of the port has
+                         room for every beat that can still be in flight.
+tpN_rx_valid       out   A receive beat is offered.
+tpN_rx_ready       in    The transport takes the offered beat.
+tpN_rx_data[63:0]  out   Two dwords of one received frame.
+tpN_rx_lane        out   Lane of the beat within the port.
+tpN_rx_sof         out   First dword of a frame.
+tpN_rx_eof         out   Last dword of a frame.
+tpN_rx_last        out   With eof, the frame ends on data[31:0].
+tpN_rx_lane_ready  in    [1:0]. Bit i high: the transport has room for beats of
+                         lane i.
+================== ===== ======================================================
+
+A beat moves when ``valid`` and ``ready`` are both high at a clock edge.
+A frame is 1 to 262 dwords of payload; the lane appends its CRC. Frames of the
+two lanes interleave beat by beat in both directions, and the beats of one
+lane are in order.
+
+Transmit rules:
+
+* The transport offers a beat for lane i only while ``tx_lane_ready[i]`` is
+  high, with one allowance: because the transport registers the bit, it may
+  still offer up to two beats for lane i in the two cycles after the bit is
+  seen low. The spine keeps room for those two beats and for its own
+  pipeline.
+* A frame must start with ``sof`` and end with ``eof``; a beat with both is a
+  frame of one or two dwords.
+* Beats for a disabled lane are dropped, a whole frame at a time, and each
+  dropped beat is counted in that lane's ``DROPPED_BEATS``. The enable of a
+  lane takes effect on the transmit stream only at a frame boundary: a frame
+  that started while the lane was enabled is taken whole, and one that
+  started while it was disabled is dropped whole. After a core reset the
+  spine drops beats until the next ``sof``.
+
+Receive rules:
+
+* The spine offers a beat of lane i only while ``rx_lane_ready[i]`` is high,
+  round robin between the two lanes when both have data and room. An offered
+  beat stays on the port, unchanged, until ``rx_ready`` is high.
+* The spine samples ``rx_lane_ready`` through a register, so after the
+  transport lowers bit i it can still be offered up to two beats of lane i.
+  The transport must take them.
+* Only frames whose CRC was good are delivered, without their CRC, each
+  frame whole and in the order received.
+
+PHY ports
+---------
+
+``physN_`` stands for ``phy0_`` to ``phy3_``, lane N. Lanes 0 and 1 face the
+left edge and lanes 2 and 3 the right edge. All PHY signals are synchronous
+to clk.
+
+================== ===== ======================================================
+Port               Dir   Description
+================== ===== ======================================================
+phyN_rx_valid      in    A received dword is presented, for one cycle.
+phyN_rx_dword[31:0] in   The dword. Byte 0 is [7:0].
+phyN_rx_prim       in    The dword is a primitive (its byte 0 was a K28.5).
+phyN_tx_ready      in    Transmit slot: the PHY takes tx_dword in this cycle.
+phyN_tx_dword[31:0] out  The dword for the next slot, held until taken.
+phyN_tx_prim       out   The transmit dword is a primitive.
+phyN_link_up       in    Link status from the PHY. While low the lane is
+                         closed and sends ALIGN.
+================== ===== ======================================================
+
+The PHY offers 8 slots in every 15 cycles in each direction (600 M dwords/s
+at 1.125 GHz), in any pattern, and two slots may be adjacent. The lane loads
+its transmit register in every cycle in which ``tx_ready`` is high, so the
+dword offered in a slot is taken exactly once.
+
+Dwords on the link
+~~~~~~~~~~~~~~~~~~
+
+Primitives have byte 0 equal to 0xBC and are coded as below. The codes
+differ from each other in at least eight bits, so a dword corrupted in fewer
+bits is never taken for another primitive. A primitive whose code is not in
+the table is invalid: it is ignored outside a frame, and inside a frame it
+makes the frame errored.
+
+==================== =========== ==============================================
+Primitive            Code        Meaning
+==================== =========== ==============================================
+ALIGN                0x52E6B4BC  Idle fill while the connection is open or the
+                                 lane is not ready.
+OPEN                 0xF2A74DBC  Idle fill while the lane is ready and its
+                                 connection is closed; also the open burst.
+SOF                  0x269E0DBC  Start of a new frame.
+SOF_R                0x651327BC  Start of the first frame replayed after a NAK.
+EOF                  0xA6A3A4BC  End of frame.
+ACK                  0x0C5C7FBC  The oldest frame without a response was good.
+NAK                  0x128B2FBC  The oldest frame without a response was bad or
+                                 discarded.
+RRDY                 0x892F90BC  One frame of receive credit.
+CREDIT_BLOCKED       0x1818E8BC  No more credit will be given in this
+                                 connection.
+DONE_NORMAL          0x5D9DC9BC  No more frames in this connection.
+DONE_ACK_NAK_TIMEOUT 0x953198BC  Ends the connection after a response timeout.
+DONE_CREDIT_TIMEOUT  0x0ED904BC  Ends the connection after a credit timeout.
+CLOSE                0x81E74EBC  Closes the connection.
+==================== =========== ==============================================
+
+A frame on the link is SOF (or SOF_R), the payload dwords, one CRC dword and
+EOF. ACK, NAK, RRDY and CREDIT_BLOCKED may be sent between the dwords of a
+frame; they are not part of it. Any other primitive inside a frame, an
+invalid primitive inside a frame, a frame longer than 263 dwords, or a data
+dword outside a frame (the remains of a corrupted SOF) makes the frame
+errored. An errored frame that began without SOF ends at the next EOF, SOF
+or SOF_R.
+
+The CRC is CRC-32 with the polynomial 0x04C11DB7, seeded with 0xFFFFFFFF at
+SOF, taken over the payload dwords bit 31 first, without reflection, and
+sent complemented. Payload and CRC dwords are scrambled by XOR with the SAS
+scrambler sequence (LFSR x^16 + x^15 + x^13 + x^4 + 1, parallel 32-bit form),
+which restarts at every SOF or SOF_R and advances once for each payload or
+CRC dword. Its first two masks are 0xC2D2768D and 0x1F26B368. The reference
+model (model/sll_ref.py) is the authority for both; tests/cases holds its
+check values.
+
+Connection
+~~~~~~~~~~
+
+Each lane holds one connection at a time with its far end. Both ends follow
+the same rules.
+
+============= ================================================================
+State         Behaviour
+============= ================================================================
+CLOSED        Not ready: disabled, link down or in BIST. Sends ALIGN, ignores
+              what it receives.
+OPENING       Ready (enabled and link up) and closed. Sends OPEN in every slot.
+              On receiving OPEN it enters OPEN.
+OPEN          Sends the open burst (four OPEN) first, then frames, responses,
+              credit and ALIGN fill. A received OPEN is ignored.
+DONE_SENT     Has sent DONE; still receives frames and answers them, and still
+              takes responses, until the far end's DONE arrives.
+CLOSE_SENT    Has sent CLOSE and waits for the far end's CLOSE.
+============= ================================================================
+
+The connection starts at a lane when it receives OPEN while OPENING. Credit,
+ACK balance, the skip count and the receiver's discard state start at zero in
+every connection. Frames that are still unacknowledged in the window from the
+previous connection are sent again from the oldest, each with SOF.
+
+The connection ends in one of these ways:
+
+* Normal. When the lane is disabled, when the far end's DONE has arrived, or
+  when a CREDIT_BLOCKED has arrived and the lane has no credit, the lane
+  starts no new frame and sends DONE_NORMAL once its window is empty.
+* Timeout. When a response timeout or a credit timeout expires, the lane
+  sends DONE_ACK_NAK_TIMEOUT or DONE_CREDIT_TIMEOUT as soon as the frame in
+  progress has ended, and from then on ignores ACK, NAK and RRDY until the
+  connection has closed.
+* Having sent DONE and received the far end's DONE (in either order), the
+  lane sends CLOSE. On receiving CLOSE after sending it, the lane is closed.
+* CLOSE received in OPEN or DONE_SENT ends the connection at once: the lane
+  sends CLOSE and is closed.
+* OPEN received in CLOSE_SENT counts as the far end's CLOSE and as the OPEN
+  of the next connection.
+* DONE_SENT and CLOSE_SENT each have a timeout: when it expires, the lane
+  sends CLOSE (from DONE_SENT) or closes without it (from CLOSE_SENT).
+
+After closing, a lane that is still ready is OPENING again.
+
+Timeouts count ticks of the 1 us timebase against the lane's ``TIMEOUT``
+register (1,000 in use, so 999 to 1,000 us). The response timer of a frame
+starts when its EOF is sent and stops at its response. The credit timer runs
+while a complete frame waits with no credit. The DONE and CLOSE timers run in
+those states.
+
+Credit
+~~~~~~
+
+The receive buffer holds three frames of the largest size. The receiver
+grants one RRDY for each frame slot that is neither holding a frame nor
+already granted, so at most three frames of credit are outstanding. A slot is
+freed when its frame has been delivered to the transport whole, or when a
+received frame is discarded. The transmitter adds one credit for each RRDY
+and spends one for each frame that it starts, and starts a frame only with
+credit. RRDYs in excess of three are ignored.
+
+CREDIT_BLOCKED is sent once in a connection, when all three slots hold frames
+and none has been delivered for 256 cycles.
+
+Acknowledgement and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame gets exactly one response, ACK or NAK, in the order the frames
+were received. The receiver is in one of two states:
+
+* ACCEPT: a good frame (SOF or SOF_R) is stored and answered with ACK. An
+  errored frame or one with a bad CRC is discarded, answered with NAK, and
+  the receiver enters DISCARD.
+* DISCARD: a frame that starts with SOF is discarded and answered with NAK,
+  whatever its CRC. A good frame that starts with SOF_R is stored, answered
+  with ACK, and the receiver returns to ACCEPT; a bad one gets NAK and the
+  receiver stays in DISCARD.
+
+The transmitter keeps every frame in its window until ACK. An ACK retires the
+oldest frame. A NAK marks a replay: the frame in progress is finished, and
+the next frame sent is the oldest unacknowledged one, with SOF_R, followed by
+the rest of the window with SOF. The responses still due for frames sent
+after the NAKed one are NAKs by the rule above; the transmitter counts them
+(the skip count) and ignores them. A NAK during a replay starts the replay
+again from the oldest frame. An ACK while the skip count is not zero is a
+protocol error; it is ignored and counted in ``PROTOCOL_ERRORS``.
+
+The window holds 16 frames. A new frame starts only with credit, a free
+window entry and a whole frame in the replay buffer.
+
+The rules keep frames in order and lose none, whatever single dword the link
+corrupts. Across a connection that ended on a timeout a frame can be
+delivered twice, because a lost ACK cannot be told from a lost frame; the
+transport layer above is expected to drop the repeat.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+* A decoded ACK, NAK or RRDY changes the window, the credit and the decision
+  to start the next frame in the same cycle. A frame can therefore start in
+  the cycle in which the RRDY that gives its credit, or the ACK that frees
+  its window entry, leaves the decoder.
+* The ACK or NAK for a received frame is at the PHY transmit port, ready for
+  the next slot, at most 8 cycles after its EOF was presented at the PHY
+  receive port, when no other response is waiting. Responses take the next
+  slot even inside a frame.
+
+Register port
+-------------
+
+=============== ===== ========================================================
+Port            Dir   Description
+=============== ===== ========================================================
+reg_clk         in    Register port clock.
+reg_rst_n       in    Register port reset.
+reg_req         in    Request. Held high until reg_ack is high.
+reg_write       in    1 for a write, 0 for a read. Held with reg_req.
+reg_addr[11:0]  in    Byte address, a multiple of 4. Held with reg_req.
+reg_wdata[31:0] in    Write data. Held with reg_req.
+reg_ack         out   The access is done; for a read, reg_rdata is valid.
+reg_rdata[31:0] out   Read data, valid while reg_ack is high.
+=============== ===== ========================================================
+
+An access is four-phase: raise ``reg_req`` with address, direction and data;
+wait for ``reg_ack``; lower ``reg_req``; wait for ``reg_ack`` to fall before
+the next request. Inputs and outputs are timed against reg_clk. An access
+takes about 12 cycles of reg_clk. Unmapped addresses read 0 and ignore
+writes, and are acknowledged like any other.
+
+Register map
+~~~~~~~~~~~~
+
+Lane registers sit at 0x100 + 0x40 * N for lane N. BIST results sit at
+0x400 + 4 * M for macro M = 6 * N + B, where B is 0 to 3 for replay banks 0
+to 3 and 4 to 5 for receive banks 0 and 1 of lane N.
+
+====== ================ ==== ======== =========================================
+Offset Name             Type Reset    Fields
+====== ================ ==== ======== =========================================
+0x000  ID               RO   534C4C31 Block identifier.
+0x004  CONTROL          RW   0        [0] BIST_SELECT: request BIST; reads the
+                                      value in force.
+0x008  STATUS           RW1C 0        [0] BIST_SELECTED (RO), [1] BIST_REFUSED,
+                                      [2] ENABLE_REFUSED, [3] FLUSH_REFUSED.
+0x00C  TIMEBASE         RW   1124     [15:0] one tick every TIMEBASE + 1
+                                      cycles.
+0x010  BIST_CONTROL     WO   0        [0] START, [1] CHECKER: background
+                                      0x5555... and 0xAAAA... in place of all
+                                      zeros and all ones. Reads 0.
+0x014  BIST_STATUS      RO   0        [0] BUSY, [1] DONE, [2] FAIL,
+                                      [31:8] FAIL_MAP, one bit a macro.
+0x100  LANE_CONTROL     RW   0        [0] ENABLE, [1] FLUSH (write 1, reads 0).
+0x104  LANE_TIMEOUT     RW   1000     [15:0] timeout in ticks.
+0x108  LANE_STATUS      RO   0        [2:0] STATE (0 CLOSED, 1 OPENING, 2
+                                      OPEN, 3 DONE_SENT, 4 CLOSE_SENT),
+                                      [3] LINK_UP, [4] IDLE, [12:8] WINDOW
+                                      (frames in the window), [17:16] CREDIT
+                                      (transmit credit).
+0x10C  TX_FRAMES        WC   0        [15:0] frames acknowledged.
+0x110  RX_FRAMES        WC   0        [15:0] frames stored.
+0x114  RX_ERRORS        WC   0        [15:0] NAKs sent.
+0x118  NAKS_RECEIVED    WC   0        [15:0] NAKs taken (not skipped).
+0x11C  TIMEOUTS         WC   0        [15:0] connections ended by a timeout.
+0x120  DROPPED_BEATS    WC   0        [15:0] transmit beats dropped.
+0x124  PROTOCOL_ERRORS  WC   0        [15:0] unexpected responses.
+0x400  BIST_RESULT      RO   0        [7:0] FIRST_FAIL_ADDRESS, [8] FAIL,
+                                      [9] VALID.
+====== ================ ==== ======== =========================================
+
+WC counters count up to 0xFFFF and stay there; a write of any value clears
+the counter. RW1C bits are cleared by writing 1.
+
+Requests that meet on one register or resource
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================== ==========================================
+Case                                 Outcome
+==================================== ==========================================
+A counter is written in the cycle in The clear is applied and the event of
+which its event occurs               that cycle is counted, so it reads 1.
+BIST_SELECT written 1 while any lane Refused: BIST_SELECT stays 0 and
+is enabled or not idle               BIST_REFUSED is set.
+ENABLE written 1 while BIST_SELECT   Refused: ENABLE stays 0 and
+is 1                                 ENABLE_REFUSED is set.
+FLUSH written while the lane is      Refused: nothing is flushed and
+enabled or its connection not CLOSED FLUSH_REFUSED is set.
+START while BUSY, or while           Ignored.
+BIST_SELECT is 0
+BIST_SELECT written 0 while BUSY     The run is abandoned; BUSY and DONE fall
+                                     and the results keep VALID at 0.
+BIST_SELECT written 0                Every lane's buffers, window and credit
+                                     are cleared, as by FLUSH.
+A register read while hardware       The read returns the value before or
+updates it                           after the update, never a mixture.
+ENABLE cleared in mid-frame on the   The frame in progress is taken whole;
+transmit stream                      later frames are dropped.
+ENABLE set in mid-frame              That frame is dropped whole.
+RRDY or ACK in the cycle of a frame  The start uses the updated credit and
+start decision                       window (same-cycle decision).
+NAK during a replay                  The replay starts again from the oldest
+                                     frame after the frame in progress.
+==================================== ==========================================
+
+A lane is idle when its connection is CLOSED, its window, replay buffer and
+receive buffer are empty, and the spine holds no beat and no open frame for
+it.
+
+Memory BIST
+-----------
+
+Write CONTROL.BIST_SELECT to 1 once every lane is disabled and idle (use
+FLUSH to drop frames that you no longer need), then write BIST_CONTROL.START.
+All 24 macros run one March C- pass in parallel at the core clock:
+up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0), where 0 is
+the background (all zeros, or 0x5555... with CHECKER) and 1 its complement.
+The pass is 2,560 operations plus the pipeline and result collection, and
+DONE rises within 3,000 cycles of START. Each BIST_RESULT then has VALID set,
+FAIL set if any read of that macro mismatched, and the address of its first
+mismatching read in time order (0 when FAIL is clear). BIST_STATUS.FAIL is
+the OR of all FAIL bits, and FAIL_MAP holds each.
+
+Write BIST_SELECT to 0 to leave BIST. The macros then hold the March data,
+and every lane starts empty.
+
+Scan
+----
+
+============== ===== =========================================================
+Port           Dir   Description
+============== ===== =========================================================
+scan_en        in    Shift enable for every chain and clock gate test enable.
+scan_mode      in    Test mode: holds the SRAM chip enables low.
+scan_in[39:0]  in    Chain inputs: [8N+7:8N] lane N, [38:32] spine clk,
+                     [39] spine reg_clk.
+scan_out[39:0] out   Chain outputs, same order.
+============== ===== =========================================================
+
+Every chain holds at most 600 flops, inverts (the ASAP7 scan flop has only an
+inverted output), and stays inside one lane or the spine. The chain list in
+doc/scan_chains.rst gives each chain's length and its first and last flop.
+
+Lane partition ports
+--------------------
+
+This section is for integration of ``sll_lane`` into ``sll_top``. Every lane
+input except ``phy_tx_ready`` and ``bist_sel`` is registered in the lane, and
+every output comes from a flop.
+
+==================== ===== ===================================================
+Port                 Dir   Description
+==================== ===== ===================================================
+clk                  in    Core clock.
+rst_n                in    Core reset, synchronous to clk, registered once.
+phy_*                      As the top's phyN_ ports.
+txf_valid            in    A transmit dword from the spine.
+txf_dword[31:0]      in
+txf_sof, txf_eof     in    First and last payload dword of a frame.
+txf_ready            out   The spine may send in this cycle; after it falls
+                           the lane still takes 4 dwords.
+rxf_valid            out   A received payload dword to the spine.
+rxf_dword[31:0]      out
+rxf_sof, rxf_eof     out
+rxf_ready            in    The spine takes dwords; after it falls the spine
+                           still takes 4 dwords.
+cfg_enable           in    LANE_CONTROL.ENABLE.
+cfg_timeout[15:0]    in    LANE_TIMEOUT.
+cfg_flush            in    One-cycle pulse: clear buffers, window and credit.
+tick                 in    One-cycle pulse every microsecond.
+sts_state[2:0]       out   Connection state.
+sts_idle             out   Lane idle (its own part).
+sts_link_up          out
+sts_window[4:0]      out
+sts_credit[1:0]      out
+sts_tx_frame         out   One-cycle event pulses for the counters.
+sts_rx_frame         out
+sts_rx_error         out
+sts_nak              out
+sts_timeout          out
+sts_protocol_error   out
+bist_sel             in    Static test select, unregistered.
+bist_cmd_valid       in    One command a cycle from the BIST controller.
+bist_cmd_write       in    1: write the pattern; 0: read and compare.
+bist_cmd_addr[7:0]   in
+bist_cmd_data[1:0]   in    [0] pattern value (0 background, 1 complement),
+                           [1] checkerboard.
+bist_cmd_clear       in    Clear the collars' results before a run.
+bist_res_sel[2:0]    in    Selects collar 0 to 5.
+bist_res_fail        out   Result of the selected collar, two cycles later.
+bist_res_addr[7:0]   out
+scan_en, scan_mode   in
+scan_in[7:0]         in
+scan_out[7:0]        out
+==================== ===== ===================================================
