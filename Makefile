@@ -1,0 +1,25 @@
+# Burnisher-SLL build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+export TMPDIR ?= /tmp
+export BUILD := build
+
+# Thread count for OpenROAD runs; results repeat exactly at a fixed count
+THREADS ?= 8
+export THREADS
+
+-include flow/synth.mk
+-include flow/pnr.mk
+-include model/model.mk
+-include tb/tb.mk
+
+.PHONY: help
+help:
+	@echo "make model        Murphi models of the link protocol and the lane pipeline"
+	@echo "make synth-lane   synthesis of sll_lane"
+	@echo "make place-lane   sll_lane through global and detailed placement"
+	@echo "make synth-top    synthesis of sll_top"
+	@echo "make place-top    sll_top through placement, on the placed lane's abstract"
+	@echo "make ci           the checks that CI runs"
