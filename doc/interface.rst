@@ -303,6 +303,10 @@ Fixed latencies
   to start the next frame in the same cycle. A frame can therefore start in
   the cycle in which the RRDY that gives its credit, or the ACK that frees
   its window entry, leaves the decoder.
+* Seen at the ports, a frame that waits only for credit or only for a free
+  window entry has its SOF in the transmit register, ready for the next slot,
+  at most 6 cycles after the RRDY or ACK that releases it was presented at the
+  PHY receive port.
 * The ACK or NAK for a received frame is at the PHY transmit port, ready for
   the next slot, at most 8 cycles after its EOF was presented at the PHY
   receive port, when no other response is waiting. Responses take the next
