@@ -148,7 +148,9 @@ phyN_link_up       in    Link status from the PHY. While low the lane is
 ================== ===== ======================================================
 
 The PHY offers 8 slots in every 15 cycles in each direction (600 M dwords/s
-at 1.125 GHz), in any pattern, and two slots may be adjacent. The lane loads
+at 1.125 GHz). The slot pattern repeats every 15 cycles and never leaves more
+than one cycle without a slot between two slots, so every period holds one
+pair of adjacent slots. Received dwords follow the same kind of pattern. The lane loads
 its transmit register in every cycle in which ``tx_ready`` is high, so the
 dword offered in a slot is taken exactly once.
 

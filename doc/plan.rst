@@ -1,0 +1,790 @@
+Burnisher-SLL design plan
+=========================
+
+Burnisher-SLL is the SSP link layer of an enterprise SSD controller for four
+SAS-4 lanes of 22.5 Gbaud, built in ASAP7 at 1.125 GHz with memory BIST and
+full scan. Each lane is a hardened partition, ``sll_lane``, which is placed
+four times around a vertical spine. The spine maps the four lanes onto two
+x2 wide ports towards the transport layer and holds the register file, the
+BIST controller and the timeout timebase. Together they form the subsystem
+``sll_top``, about 100,000 placed cells and 24 SRAMs. You find the ports,
+link rules, registers, resets and BIST procedure in Burnisher-SLL
+interface.
+
+Levels, clocks, resets and modes
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Level
+     - Kind
+     - Contents
+   * - ``sll_top``
+     - subsystem, sign-off level
+     - spine logic (module ``sll_spine``) and the lane instances
+       ``u_lane0`` to ``u_lane3``
+   * - ``sll_lane``
+     - hardened partition, sign-off level
+     - one GDS, placed as R0, MX, MY and R180
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - Clock
+     - func and bist
+     - shift
+     - Reaches
+   * - ``clk``
+     - 888 ps
+     - 10,000 ps
+     - every flop and SRAM of the lanes and the spine
+   * - ``reg_clk``
+     - 5,000 ps
+     - 10,000 ps
+     - the register-port side of the crossing in the spine
+
+The two clocks are asynchronous. The 888 ps period is 1.126 GHz, slightly
+faster than the 1.125 GHz target. Setup uncertainty is 30 ps and hold
+uncertainty 10 ps in every mode. Cells and nets are derated by 5% early and
+late, and the SRAMs by 10%, because their Liberty view is characterized at
+the typical corner only. Constraints are written in ps and fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Reset
+     - Domain
+     - Synchronization
+   * - ``rst_n``
+     - ``clk``
+     - two plain flops on ``clk`` in ``sll_reset_sync``, registered once
+       more at each lane input, and also synchronized into ``reg_clk``
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - two plain flops on ``reg_clk``, and also synchronized into ``clk``
+
+Both resets are asynchronous at the pins, and no flop in the design has an
+asynchronous reset, because ASAP7 has no scan flop with one. A lane's
+``rst_n`` port is therefore synchronous to ``clk``. Each side of the register
+crossing treats the other side's request or acknowledge as low while the
+other domain is in reset, so a request made during a core reset waits until
+the core leaves reset. The clock gate wrapper ``sll_clock_gate`` opens while
+its domain's reset is asserted, so that the synchronous reset reaches the
+registers behind it. Every reset needs its clock running. The minimum
+lengths are given in Burnisher-SLL interface, Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 46
+
+   * - Mode
+     - Case analysis
+     - Use
+   * - func
+     - ``scan_en`` 0, ``scan_mode`` 0, BIST select 0
+     - traffic, with the BIST test muxes in the SRAM paths
+   * - bist
+     - ``scan_en`` 0, ``scan_mode`` 0, BIST select 1
+     - March C- at the core clock
+   * - shift
+     - ``scan_en`` 1, ``scan_mode`` 1
+     - scan shift at 100 MHz on both clocks
+
+The BIST select is the register bit ``CONTROL.BIST_SELECT``. It reaches each
+lane's ``bist_sel`` port unregistered, as a static control, and drives the
+test muxes there. The lane SDC sets the case value on ``bist_sel``. The top
+SDC sets it, with the logical value, on the output of a kit buffer that the
+RTL instantiates behind the select register for this purpose. Do not put case
+analysis on a flop output. The ASAP7 scan flop has only an inverted output,
+and synthesis can move the inverter to either side of it.
+
+Lane partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Unit
+     - Module
+     - Contents
+   * - transmit path
+     - ``sll_tx_path``
+     - frame writer with CRC-32 generator, replay buffer, frame reader, SAS
+       scrambler, primitive scheduler, PHY transmit register
+   * - receive path
+     - ``sll_rx_path``
+     - PHY receive register, primitive decoder, descrambler, CRC-32 checker,
+       frame writer with commit or discard at EOF, receive buffer, reader to
+       the spine
+   * - frame window
+     - ``sll_window``
+     - ``WINDOW_DEPTH`` entries (start address, length, timer), a timeout
+       compare for each entry, in-order retire, replay from the oldest
+   * - credit and connection
+     - ``sll_credit``
+     - transmit credit from RRDY, receive credit grant, CREDIT_BLOCKED, DONE
+       exchange, CLOSE
+   * - SRAM wrapper
+     - ``sll_sram``
+     - ``fakeram_256x64`` with its BIST collar (test mux, comparator, fail
+       flag, first failing address)
+   * - clock gate wrapper
+     - ``sll_clock_gate``
+     - ``ICG`` cell with its test enable on ``scan_en``, open during reset
+
+Every lane port except the clock, ``phy_tx_ready`` and ``bist_sel`` is
+registered inside the lane. The PHY can offer two adjacent transmit slots,
+so ``phy_tx_ready`` drives the load enable of the transmit register in the
+same cycle, with the next dword staged behind it. A registered ready would
+present the same dword in both slots.
+
+Throughput
+~~~~~~~~~~
+
+A 22.5 Gbaud lane with the 128b/150b coding of SAS-4 carries 19.2 Gbit/s,
+which is 600 M dwords/s in each direction. At 1.125 GHz that is
+600 / 1,125 = 8 dwords in 15 cycles, or 53% of cycles. Every path inside the
+lane sustains one dword a cycle, so the PHY's slots set the pace.
+
+A transport port serves two lanes. Its 64-bit beat carries two dwords of one
+frame of one lane, so a port moves up to 2 dwords a cycle in each direction,
+against 2 x 8/15 = 1.07 dwords a cycle for two lanes at line rate. This is
+why frames of the two lanes interleave beat by beat. A merge of whole frames
+would hold the port at one lane's dword a cycle, below the 1.07 needed.
+
+Buffers and window
+~~~~~~~~~~~~~~~~~~
+
+A maximum frame is 263 dwords, 262 of payload from the transport and the
+CRC that the transmit path appends as it writes the replay buffer. It enters
+the buffer in 263 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 34 26
+
+   * - Buffer
+     - Macros
+     - Capacity
+     - Maximum frames
+   * - replay
+     - 4 x ``fakeram_256x64``
+     - 4 x 256 x 64 bit = 8 KB = 2,048 dwords
+     - 2,048 / 263 = 7.8, so 7
+   * - receive
+     - 2 x ``fakeram_256x64``
+     - 2 x 256 x 64 bit = 4 KB = 1,024 dwords
+     - 1,024 / 263 = 3.9, so 3
+
+The receive buffer holds three maximum frames, so the receiver grants at
+most three frames of credit. Each macro is single-ported and 64 bits wide.
+Every bank writes on even cycles and reads on odd cycles, which moves one
+64-bit word each way every second cycle. One dword a cycle thus enters and
+one leaves with no arbitration.
+
+The window depth is the parameter ``WINDOW_DEPTH`` of ``sll_lane``, 16 by
+default, and it moves the size of the lane more than anything else. With
+maximum frames the replay buffer is full at seven frames, well before the
+window. With minimum frames (SOF, one payload dword, CRC and EOF, four dwords
+on the link) 16 entries keep transmit going for a response delay of up to
+16 x 4 x 15/8 = 120 cycles (107 ns). Fewer entries stall transmit sooner on
+a slow ACK. After the first synthesis the depth is set within 8 to 32 to
+come nearest the lane's size estimate. It is set in ``sll_lane`` and never
+overridden at the instance, because sign-off tests the partition with its
+RTL default. A depth other than 16 also changes Burnisher-SLL interface,
+which states a window of 16 frames, and a depth above 31 needs a sixth bit
+in ``LANE_STATUS.WINDOW`` and ``sts_window``.
+
+Timers count the 1 us ticks of the spine's timebase. ``TIMEBASE`` resets to
+1,124, which gives a tick every 1,125 cycles (999 ns at 888 ps), and the
+16-bit ``LANE_TIMEOUT`` of 1,000 ticks gives the 1 ms timeout in use.
+
+Fixed latencies
+~~~~~~~~~~~~~~~
+
+A decoded ACK, NAK or RRDY updates the window, the credit and the decision
+to start the next frame in the same cycle. The decoder output is a flop, and
+the retire or count update, the start decision and the transmit mux select
+all settle before the next edge. The transmit register loads only in a slot,
+so the last step of each path waits for the next slot edge, which is at most
+two cycles away when the PHY's 8 slots in 15 cycles are spread evenly.
+
+Cycles are counted from the edge at which the dword is presented at the PHY
+receive port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - RRDY or ACK to frame start (bound 6)
+     - EOF to its ACK or NAK (bound 8)
+   * - 1
+     - PHY receive register
+     - PHY receive register
+   * - 2
+     - decoder register, then the same-cycle update and start decision
+     - decoder and descrambler register
+   * - 3
+     - SOF in the staging register behind the transmit register
+     - CRC verdict
+   * - 4
+     - transmit register, at the next slot edge (cycle 4 or 5)
+     - response request
+   * - 5
+     -
+     - scheduler, response in the staging register
+   * - 6
+     -
+     - transmit register, at the next slot edge (cycle 6 or 7)
+
+Both paths finish a cycle inside their bound. Responses take the next slot
+even inside a frame.
+
+Spine
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Unit
+     - Module
+     - Contents
+   * - port map (two)
+     - ``sll_port_map``
+     - splits each ``tpN_tx`` beat to a lane by its lane bit, and merges the
+       two lanes' received frames onto ``tpN_rx`` beat by beat, round robin
+       between lanes that have data and whose ``tpN_rx_lane_ready`` bit is
+       high
+   * - lane buffers (four each)
+     - ``sll_lane_ingress``, ``sll_lane_egress``
+     - 64-to-32 and 32-to-64 bit FIFOs, with pipeline stages up the spine
+   * - register port
+     - ``sll_reg_cdc``
+     - four-phase request and acknowledge between ``reg_clk`` and ``clk``,
+       read data holding register on the ``reg_clk`` side
+   * - registers
+     - ``sll_regfile``
+     - global control, lane control and status, BIST control and the 24
+       results
+   * - BIST
+     - ``sll_bist_ctrl``
+     - one March C- sequencer, commands broadcast to all 24 collars
+   * - timebase
+     - ``sll_timebase``
+     - programmable divider for the 1 us tick
+   * - resets
+     - ``sll_reset_sync``
+     - both reset synchronizers, each also into the other domain
+   * - synchronizer wrapper
+     - ``sll_synchronizer``
+     - two-flop synchronizer, used by ``sll_reset_sync`` and ``sll_reg_cdc``
+
+Port 0 serves lanes 0 and 1, port 1 lanes 2 and 3. One lane must not stop
+the other in either direction. ``tpN_tx_lane_ready[1:0]`` is registered and
+high for a lane whose ingress FIFO has room for every beat that can still
+arrive. Because the transport registers the bit, it can offer two more beats
+after it sees the bit low, so the reserve is those two beats, the beat of
+the cycle in which the bit is registered, and one beat for each spine stage
+between the port and the FIFO. In the receive direction the spine samples
+``tpN_rx_lane_ready[1:0]`` through a register and offers a lane's beats only
+while its bit is high. Beats for a disabled lane are dropped a whole frame at
+a time and counted.
+
+The BIST select is accepted only while every lane is disabled and idle, and
+lane enables are refused while it is set. Leaving BIST clears every lane's
+buffer pointers, window and credit state. The spine sends one command word a
+cycle (operation, address, data background, compare enable), registered at
+the spine and again at each lane. Results come back over a select-and-return
+bus of 12 wires for each lane (``bist_res_sel``, ``bist_res_fail``,
+``bist_res_addr``).
+
+Timing budgets
+--------------
+
+A register-to-register path has 888 ps less 30 ps of setup uncertainty,
+which is 858 ps. The 5% late derate on the data path leaves 858 / 1.05 =
+817 ps of nominal delay. The derate on the part of the clock tree that the
+launch and capture flops do not share (5% late on one branch and 5% early on
+the other) comes off that as well.
+
+The SRAM read path is the one that sets the period in the lane. Its figures
+rest on the typical-only SRAM view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - SRAM read, clock pin to capture flop
+     - ps
+   * - period
+     - 888
+   * - setup uncertainty
+     - -30
+   * - clock to output, 218 ps with the 10% derate
+     - -240
+   * - left for the bank select, wire and capture setup
+     - 618
+   * - the same as nominal delay, at the 5% derate
+     - 589
+
+The test mux sits on the macro's inputs, where the path from a functional
+flop through the mux and the wire to the macro's 50 ps setup has
+858 - 50 = 808 ps, or 770 ps of nominal delay. On the read side the collar's
+comparator is only a load. Both paths close in func mode with the BIST logic
+in place, and test access adds no cycle to either.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers
+(sign-off's ``at_mean_arrival``). The far side is thus taken to be clocked
+with the same insertion delay, which the 595 ps insertion limit provides.
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF.
+The budgets below hold in func and bist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Ports
+     - Delay (ps)
+     - Left after uncertainty (ps)
+     - Nominal at 5% derate (ps)
+   * - top ``phy*``
+     - 315
+     - 543
+     - 517
+   * - top ``tp*``
+     - 445
+     - 413
+     - 393
+   * - top ``reg_*``, against ``reg_clk``
+     - 2,500
+     - 2,470
+     - 2,352
+   * - lane ``phy_``
+     - 420
+     - 438
+     - 417
+   * - lane spine edge
+     - 470
+     - 388
+     - 370
+
+The top's ``phy*`` ports go through one flop behind the port buffer, and its
+``tp*`` flops sit at the bottom of the spine. Across the lane's spine edge
+the top keeps 400 ps and the lane 388 ps. With the uncertainty that is
+818 ps, and the remaining 70 ps of the period cover skew and OCV between the
+spine's and the lane's clock branches (400 + 388 + 30 + 70 = 888). On the
+PHY edge the lane's 420 ps is the top's 315 ps, 65 ps for the top's port
+buffer and the 10 um strip, and 40 ps of margin. The lane budgets are the
+project's own and stand in the lane's sign-off configuration.
+
+The crossings between ``reg_clk`` and ``clk`` are bounded at 888 ps with
+``set_max_delay -ignore_clock_latency`` and a false path for hold, because
+every one of them ends at a synchronizer or at data held stable by the
+four-phase handshake. The same bound applies from each reset pin to its
+synchronizers.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - At SS
+     - Top (ps)
+     - Lane (ps)
+     - Total (ps)
+     - Limit (ps)
+   * - insertion
+     - 150
+     - 400
+     - 550
+     - 595
+   * - skew
+     - 30
+     - 50
+     - 80
+     - 100
+
+The top's share of the skew is between the lanes and the spine, the lane's
+share is inside one lane. The project's own script measures both flat, from
+the ``clk`` pin to every flop and SRAM clock pin.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is derived from the cell area so that the lane sits at
+53% utilization, counted as standard cells without fill, plus macros, over
+the partition core. With the 1.4:1 aspect ratio:
+
+.. code-block:: text
+
+   core area = (cell area + 6 x 702.24 um2) / 0.53
+   height    = sqrt(core area / 1.4)
+   width     = 1.4 x height
+
+The first estimate is 140 x 100 um, a core of 14,000 um2. At 53% that holds
+7,420 um2, of which the six SRAMs take 4,213 um2, which leaves about
+3,200 um2 for the 22,000 cells after scan, clock tree and repair (about
+0.15 um2 a cell). The outline is derived again from the first synthesis with
+the same formula, and the sizes below then move with it.
+
+The SRAM ``fakeram_256x64`` is 16.72 x 42.0 um (702 um2). All 139 signal pins
+are on M4 along its left long edge in R0, under an M1 to M4 obstruction that
+covers the whole macro. The SRAMs therefore stand upright in R0 or MY only.
+Turned by 90 degrees, their pins would lie on one horizontal M4 line with no
+legal access. They form three columns of two banks. In lane coordinates the
+PHY edge is at x = 0 and the spine edge at x = 140.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Region
+     - x (um)
+     - Contents
+   * - PHY logic
+     - 0 to 30
+     - PHY registers, scrambler, descrambler, CRC check, decoder, window,
+       credit engine
+   * - replay column A
+     - 30 to 47
+     - banks 0 and 1, MY, pins facing right
+   * - transmit channel
+     - 47 to 64
+     - replay writer with CRC generator, reader, bank select
+   * - replay column B
+     - 64 to 81
+     - banks 2 and 3, R0, pins facing left
+   * - receive column
+     - 84 to 101
+     - receive banks 0 and 1, MY, pins facing right
+   * - spine logic
+     - 101 to 140
+     - receive writer and reader, frame ingress, configuration and status,
+       collar control
+
+The two replay columns face each other across the transmit channel, and the
+receive column faces the spine logic, so every pin edge faces the logic that
+drives it. Columns B and receive stand back to back, with no pins in the
+3 um between them. Each column is 86 um tall (two banks and a 2 um gap),
+which leaves 7 um of rows above and below it in the 100 um height. Data
+between the PHY logic and the channels crosses the columns on M5 and M6,
+registered at each end. The lane routes on M1 to M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Lane edge
+     - Pins
+     - Groups
+   * - outer (x = 0)
+     - 69
+     - ``phy_``: ``rx_valid``, ``rx_dword[31:0]``, ``rx_prim``,
+       ``tx_ready``, ``tx_dword[31:0]``, ``tx_prim``, ``link_up``
+   * - spine (x = 140)
+     - 155
+     - ``clk`` and ``rst_n`` (2), ``txf_`` (36), ``rxf_`` (36), ``cfg_``
+       (18), ``tick`` (1), ``sts_`` (18), ``bist_`` (26), ``scan_`` (18)
+   * - upper and lower
+     - 0
+     -
+
+The lane clock pin is on the spine edge, 25 um from the edge that faces the
+neighbouring lane (y = 75 in lane coordinates).
+
+Top level
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Size
+   * - channel between stacked lanes
+     - 5 um, routing only
+   * - PHY buffer strip
+     - 10 um between each side edge and its lanes, for the top's port buffers
+   * - spine
+     - 38 um
+   * - die
+     - 10 + 140 + 38 + 140 + 10 = 338 um wide, 100 + 5 + 100 = 205 um tall
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 14 44
+
+   * - Instance
+     - Lower left corner (um)
+     - Orientation
+     - Position
+   * - ``u_lane0``
+     - (10, 0)
+     - R0
+     - lower left
+   * - ``u_lane1``
+     - (10, 105)
+     - MX
+     - upper left
+   * - ``u_lane2``
+     - (188, 0)
+     - MY
+     - lower right
+   * - ``u_lane3``
+     - (188, 105)
+     - R180
+     - upper right
+
+Every PHY edge then faces the die's side edge and every spine edge faces the
+spine. The lane clock pins sit at y = 75 and y = 130, each 27.5 um from the
+die's horizontal centre line. In the mirrored lanes the SRAMs appear as MX or
+R180, and they stay upright, with their pins on a vertical edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Die edge
+     - Pins
+     - Groups
+   * - bottom
+     - 453
+     - ``tp0_`` (144) on the left half of the spine, ``clk`` and ``rst_n``
+       (2), ``reg_`` (81) and ``scan_`` (82) in the centre, and ``tp1_``
+       (144) on the right half
+   * - left
+     - 138
+     - ``phy0_`` facing lane 0, ``phy1_`` facing lane 1, 69 each
+   * - right
+     - 138
+     - ``phy2_`` facing lane 2, ``phy3_`` facing lane 3, 69 each
+   * - top
+     - 0
+     -
+
+Each stream of a transport port has 72 pins: ``valid``, ``ready``,
+``data[63:0]``, ``lane``, ``sof``, ``eof``, ``last`` and the two
+``lane_ready`` bits. The bottom-edge pins go on the vertical layers M5 and
+M7 at twice their track pitch (0.096 and 0.128 um), which gives 18.2 pins for
+each um over both layers. The 453 pins need 25 um. The spine is made half as
+wide again, 38 um, to leave gaps between the three groups and room for tracks
+that the placer cannot use. Its 12,000 cells at the lane's density take about
+1,750 um2 of its 38 x 205 = 7,790 um2. The top routes signals on M1 to M7,
+and on M7 alone above the lanes.
+
+Clock, power and test
+---------------------
+
+Clock
+~~~~~
+
+The clock enters at the bottom of the spine and runs up it on M6 and M7 to a
+tap near the die centre, which feeds the four lane clock pins and the spine's
+own tree. The SRAMs hang on the lane's register tree, never on a separate
+macro tree. The farthest flops of a lane are the outer PHY flops, up to about
+215 um of Manhattan distance from the lane clock pin.
+
+Power
+~~~~~
+
+Partitions use M1 and M2 rails, M5 and M6 straps, and supply pins on M6. M5
+straps cross the SRAMs' horizontal M4 supply bars. The top's M8 and M9 mesh
+feeds the lanes' M6 pins and the spine's rails. The static drop of 3% per
+rail is shared out, because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Static drop
+     - Load
+   * - ``sll_lane``
+     - 1.5%
+     - its cells at the workload activity, and 1.5 mW for each of its six
+       SRAMs (9 mW)
+   * - ``sll_top``
+     - 1.5%
+     - the spine and the four lanes, from the top's supply pins to the lane
+       pins
+
+The 1.5 mW for each SRAM is the specification's figure and stands in for
+the macro's typical-only power data, so every drop that includes it is an
+estimate.
+
+Scan
+~~~~
+
+Scan uses the ASAP7 ``SDFH`` flops, whose chains invert. Each chain holds at
+most 600 flops and stays inside one lane or the spine. A lane's chains have
+their ports on its spine edge, and the top's scan ports are on the bottom
+edge. A lane of about 3,500 flops needs at least 3,500 / 600 = 5.8, so
+6 chains. It gets 8, of about 440 flops each, which leaves room for 4,800.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Part
+     - Chains
+     - ``scan_in`` and ``scan_out`` bits
+   * - lane N
+     - 8
+     - [8N+7:8N]
+   * - spine, ``clk`` flops
+     - 7
+     - [38:32], room for 4,200 flops
+   * - spine, ``reg_clk`` flops
+     - 1
+     - [39]
+
+Clock gates are ``ICG`` cells behind ``sll_clock_gate``, one for each
+register group that shares an enable, with their test enable on ``scan_en``.
+While ``scan_mode`` is high the SRAM chip enables are held low. The chain
+list is kept in doc/scan_chains.rst once the chains are stitched.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- reads and writes each word 10 times. Its six elements, up(w0),
+up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), have
+1 + 2 + 2 + 2 + 2 + 1 = 10 operations. All 24 macros run in parallel, one
+operation a cycle, so a pass takes 10 x 256 = 2,560 cycles. The command
+pipeline (spine and lane registers, collar, macro read, compare) adds about
+10 cycles. Collecting the six results of each lane over its select-and-return
+bus, with the result two cycles after the select, adds at most 6 x 3 = 18
+cycles, since the lanes are read in parallel. The total of about 2,590 cycles
+is well under the 3,000 cycles allowed.
+
+Verification
+------------
+
+The link protocol is model-checked in Murphi before its RTL is written
+(``sll_window``, ``sll_credit`` and the scheduler in ``sll_tx_path``), while
+the other units go ahead. ``make model`` runs both models with rumur,
+outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Model
+     - Scope
+   * - model/sll_link.m
+     - two link layers over a channel that may corrupt or delay a dword,
+       with OPEN, frames, ACK, NAK, RRDY, CREDIT_BLOCKED, DONE and CLOSE. A
+       message that a state does not expect is an error. It checks order,
+       loss, duplication within a connection and deadlock.
+   * - model/sll_lane_pipe.m
+     - the lane's window, credit and transmit-start pipeline cycle by cycle,
+       with all its tables and only the stalls and bypasses stated here
+   * - model/sll_ref.py
+     - Python reference model of CRC, scrambler, primitive coding and the
+       window and credit rules, with its check values in tests/cases
+
+Both Murphi models run at the smallest size at which requests collide. Each
+counterexample that they find becomes a testbench case.
+
+The self-checking top-level testbench is written from Burnisher-SLL
+interface, not from the RTL. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives
+   * - workload
+     - every lane busy both ways at 8 slots in 15 cycles, with slot patterns
+       that include adjacent slots and a far-end model that honours RRDY
+       credit and answers every frame. It gives the activity for power.
+   * - mixed
+     - short frames on one lane against maximum frames on its partner, one
+       far end withholding credit, the transport using its two late beats
+   * - rx_stall
+     - the transport holding one lane's ``rx_lane_ready`` low while its
+       partner runs at line rate
+   * - errors
+     - corrupted dwords, bad CRC, a corrupted SOF or EOF, NAK and replay, a
+       NAK during a replay
+   * - timeouts
+     - response, credit, DONE and CLOSE timeouts, and late responses after a
+       timeout
+   * - connection
+     - OPEN, DONE and CLOSE in each order, link loss, lane enable changes in
+       mid-frame, a disabled lane under traffic
+   * - latency
+     - the fixed latencies at their bounds
+   * - registers
+     - every register, reset values, counter saturation and clear, refused
+       requests
+   * - bist
+     - March C- on all 24 macros with both backgrounds and results read back,
+       BIST select refused and accepted, traffic after leaving BIST
+   * - bist_fault
+     - a faulty macro, reported with FAIL and its first failing address
+   * - resets
+     - each reset alone in mid-traffic, and an access in the first cycle after
+       each reset ends
+   * - reset_cycles
+     - the resets at their minimum length, alone and together, from a random
+       state and in each cycle of a register transfer
+
+The workload run prints ``FIGURE lane_mdps``. It is the lowest, over the four
+lanes and both directions, of the non-idle dwords (frames and primitives)
+that cross the PHY port per microsecond at 1.125 GHz, counted over whole
+periods of 15 cycles. The goal is 600.
+
+Beyond sign-off, the project's own scripts run a scan shift simulation
+through every chain, a four-state Icarus simulation in which no control
+output is unknown after reset, flat timing across both levels, the insertion
+and skew measurement, the case-analysis check and the floorplan check.
+
+Estimated size
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Level
+     - Cells
+     - Largest parts
+   * - ``sll_lane``
+     - about 22,000
+     - window entries and timeout compares, two CRC-32 and two scramblers,
+       datapath registers, six collars
+   * - ``sll_top`` own
+     - about 12,000
+     - lane FIFOs and pipeline, register file, BIST controller, crossings
+
+Known risks
+-----------
+
+* The SRAM read path must close with the test mux in place, and its figures
+  rest on the typical-only SRAM view.
+* The one-cycle balance and credit decision fans out to every timeout compare
+  and to the transmit mux, which grows with ``WINDOW_DEPTH``.
+* The 595 ps insertion limit must reach the outer PHY flops and all 24 SRAM
+  clock pins from the spine tap.
+* BIST commands, configuration and about 300 stream signals share the spine
+  and the narrow channels.
+* The latency bounds of 6 and 8 cycles assume that the PHY spreads its slots
+  with at most one empty cycle between them, because the transmit register
+  loads only in a slot. A pattern of 8 adjacent slots followed by 7 empty
+  cycles, which 8 slots in 15 cycles also allows, misses both bounds.
