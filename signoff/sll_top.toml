@@ -1,0 +1,44 @@
+include = "signoff/sll_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sll_top/1_synth.v"
+odb = "build/sll_top/6_final.odb"
+gds = "build/sll_top/6_final.gds"
+
+# Modes: one SDC, selected by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/sll_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/sll_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sll_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# The hardened lane, from its own build
+[[macro]]
+name = "sll_lane"
+lef = "build/sll_lane/views/sll_lane.lef"
+gds = "build/sll_lane/6_final.gds"
+lib = { slow = "build/sll_lane/views/sll_lane_ss.lib", typical = "build/sll_lane/views/sll_lane_tt.lib", fast = "build/sll_lane/views/sll_lane_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; the RTL ties the spine's scan_out low"
+
+# Register port crossing and reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous reset pins, synchronized by two flops in each domain"
