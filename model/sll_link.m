@@ -1,0 +1,885 @@
+-- Burnisher-SLL link protocol
+
+const
+  FRAMES: 2;
+  REVERSE_FRAMES: 2;
+  WINDOW: 2;
+  SLOTS: 2;
+  CHANNEL: 3;
+  BURST: 2;
+  CORRUPTIONS: 1;
+  ANSWERS: 3;
+  OUTSTANDING: 4;
+  REPLAYS: 2;
+
+  -- An ACK that arrives while the skip count is not zero is taken as one
+  -- of the skipped responses (1). The other settings, 0 (error) and 2
+  -- (ignore, as the specification reads), are kept to replay the findings.
+  ACK_IN_SKIP: 1;
+
+  -- OPEN left over from the far end's OPENING can arrive in DONE_SENT, and
+  -- is ignored there as in OPEN (1), or taken as an error (0).
+  OPEN_RESIDUE_IGNORED: 1;
+
+  -- A frame without EOF ends, errored, at the next SOF, SOF_R, ALIGN, OPEN,
+  -- DONE or CLOSE (1). With 0, such a primitive only marks the frame
+  -- errored, and only a frame that began without SOF ends at SOF or SOF_R.
+  EOFLESS_END: 1;
+
+  -- A run of data that has neither SOF nor EOF gets no response, and puts
+  -- the receiver in DISCARD (2). With 0 it is dropped with no other effect,
+  -- and with 1 it gets a NAK like any other errored frame.
+  PHANTOM_ANSWERED: 2;
+
+  -- The slot that a frame is written into counts as in use from its SOF
+  -- (1), so that no RRDY is granted for it. With 0 only stored frames and
+  -- granted slots count.
+  SLOT_FROM_SOF: 1;
+
+  -- After the far end's DONE the window is still replayed (1). With 0 no
+  -- frame is started at all.
+  REPLAY_AFTER_DONE: 1;
+
+  -- A frame may be stored twice only after a timeout (1). With 0 every
+  -- repeat is an error, and with 2 every repeat is allowed, which is the
+  -- check for more than one corruption in a connection.
+  REPEAT_CHECK: 1;
+
+type
+  lane_t: 0..1;
+  frame_t: 0..FRAMES - 1;
+  count_t: 0..FRAMES;
+  slot_t: 0..SLOTS;
+  answer_t: 0..ANSWERS;
+  outstanding_t: 0..OUTSTANDING;
+
+  kind_t: enum {
+    ALIGN, OPEN, SOF, SOF_R, PAYLOAD, EOF, ACK, NAK, RRDY, CREDIT_BLOCKED,
+    DONE_NORMAL, DONE_ACK_NAK_TIMEOUT, DONE_CREDIT_TIMEOUT, CLOSE,
+    INVALID, GARBAGE
+  };
+
+  dword_t: record
+    kind: kind_t;
+    frame: frame_t;
+    good: boolean;
+  end;
+
+  link_t: record
+    count: 0..CHANNEL;
+    dwords: array [0..CHANNEL - 1] of dword_t;
+  end;
+
+  state_t: enum {S_CLOSED, S_OPENING, S_OPEN, S_DONE_SENT, S_CLOSE_SENT};
+  done_t: enum {NO_DONE, DUE_NORMAL, DUE_ACK_NAK_TIMEOUT, DUE_CREDIT_TIMEOUT};
+  tx_phase_t: enum {T_IDLE, T_SOF_SENT, T_PAYLOAD_SENT};
+  rx_phase_t: enum {R_IDLE, R_STARTED, R_PAYLOAD, R_ERRORED};
+
+  send_t: enum {
+    SEND_OPEN, SEND_ALIGN, SEND_FRAME, SEND_ANSWER, SEND_RRDY, SEND_BLOCKED,
+    SEND_DONE, SEND_CLOSE
+  };
+
+  lane_rec: record
+    -- connection
+    state: state_t;
+    enabled: boolean;
+    burst: 0..BURST;
+    far_done: boolean;
+    blocked: boolean;
+    timed_out: boolean;
+    done_due: done_t;
+    close_due: boolean;
+    align_sent: boolean;
+
+    -- transmitter
+    base: count_t;
+    top: count_t;
+    pointer: 0..WINDOW;
+    outstanding: outstanding_t;
+    skip: outstanding_t;
+    replay: boolean;
+    credit: slot_t;
+    tx_phase: tx_phase_t;
+    tx_frame: frame_t;
+
+    -- receiver
+    rx_phase: rx_phase_t;
+    rx_has_sof: boolean;
+    rx_replay: boolean;
+    rx_frame: frame_t;
+    rx_good: boolean;
+    discard: boolean;
+    held: slot_t;
+    granted: slot_t;
+    blocked_sent: boolean;
+    answer_count: answer_t;
+    answers: array [0..ANSWERS - 1] of boolean;
+
+    -- checks
+    expected: count_t;
+    repeat_below: count_t;
+  end;
+
+var
+  lanes: array [lane_t] of lane_rec;
+  links: array [lane_t] of link_t;
+  corruptions: 0..CORRUPTIONS;
+  replays: 0..REPLAYS * CORRUPTIONS;
+  timeouts: 0..REPLAYS * CORRUPTIONS;
+
+
+-- Channel access
+
+procedure Push(l: lane_t; k: kind_t);
+begin
+  alias c: links[l] do
+    assert c.count < CHANNEL "push into a full channel";
+    c.dwords[c.count].kind := k;
+    undefine c.dwords[c.count].frame;
+    undefine c.dwords[c.count].good;
+    c.count := c.count + 1;
+  end;
+  lanes[l].align_sent := (k = ALIGN);
+end;
+
+procedure PushPayload(l: lane_t; f: frame_t);
+begin
+  alias c: links[l] do
+    assert c.count < CHANNEL "push into a full channel";
+    c.dwords[c.count].kind := PAYLOAD;
+    c.dwords[c.count].frame := f;
+    c.dwords[c.count].good := true;
+    c.count := c.count + 1;
+  end;
+  lanes[l].align_sent := false;
+end;
+
+procedure Pop(l: lane_t);
+begin
+  alias c: links[l] do
+    for i := 0 to CHANNEL - 2 do
+      if i + 1 < c.count then
+        c.dwords[i] := c.dwords[i + 1];
+      end;
+    end;
+    c.count := c.count - 1;
+    undefine c.dwords[c.count];
+  end;
+end;
+
+
+-- Lane conditions
+
+function Connected(l: lane_t): boolean;
+begin
+  return (lanes[l].state = S_OPEN & lanes[l].burst = 0) | lanes[l].state = S_DONE_SENT;
+end;
+
+-- Lane 0 sends FRAMES frames and lane 1 REVERSE_FRAMES
+function Frames(l: lane_t): count_t;
+begin
+  if l = 0 then
+    return FRAMES;
+  end;
+  return REVERSE_FRAMES;
+end;
+
+-- A frame that began with SOF holds its slot from the SOF on
+function SlotsInUse(l: lane_t; writing: boolean): 0..SLOTS + 1;
+begin
+  alias L: lanes[l] do
+    if L.rx_phase != R_IDLE & writing then
+      if L.rx_has_sof then
+        return L.held + L.granted + 1;
+      end;
+    end;
+    return L.held + L.granted;
+  end;
+end;
+
+function NewFrameAllowed(l: lane_t): boolean;
+begin
+  alias L: lanes[l] do
+    return L.enabled & !L.far_done & !(L.blocked & L.credit = 0)
+           & L.top < Frames(l) & L.top - L.base < WINDOW;
+  end;
+end;
+
+function FrameWaiting(l: lane_t): boolean;
+begin
+  alias L: lanes[l] do
+    return (L.pointer < L.top - L.base & (REPLAY_AFTER_DONE = 1 | !L.far_done))
+           | NewFrameAllowed(l);
+  end;
+end;
+
+function CanStart(l: lane_t): boolean;
+begin
+  alias L: lanes[l] do
+    return L.state = S_OPEN & L.burst = 0 & L.done_due = NO_DONE & !L.timed_out
+           & L.tx_phase = T_IDLE & L.credit > 0 & FrameWaiting(l);
+  end;
+end;
+
+function NormalEnd(l: lane_t): boolean;
+begin
+  alias L: lanes[l] do
+    return L.state = S_OPEN & L.burst = 0 & !L.timed_out & L.done_due = NO_DONE
+           & L.tx_phase = T_IDLE & L.top = L.base
+           & (!L.enabled | L.far_done | (L.blocked & L.credit = 0));
+  end;
+end;
+
+function CanSend(l: lane_t; s: send_t): boolean;
+begin
+  alias L: lanes[l] do
+    if links[l].count = CHANNEL then
+      return false;
+    end;
+    switch s
+    case SEND_OPEN:
+      return L.state = S_OPENING | (L.state = S_OPEN & L.burst > 0);
+    case SEND_ALIGN:
+      return !L.align_sent & L.tx_phase = T_IDLE & !L.close_due
+             & L.state != S_OPENING & !(L.state = S_OPEN & L.burst > 0);
+    case SEND_FRAME:
+      return L.state = S_OPEN & L.burst = 0 & (L.tx_phase != T_IDLE | CanStart(l));
+    case SEND_ANSWER:
+      return Connected(l) & L.answer_count > 0;
+    case SEND_RRDY:
+      return Connected(l) & !L.blocked_sent & SlotsInUse(l, SLOT_FROM_SOF = 1) < SLOTS;
+    case SEND_BLOCKED:
+      return Connected(l) & !L.blocked_sent & L.held = SLOTS;
+    case SEND_DONE:
+      return L.state = S_OPEN & L.burst = 0 & L.tx_phase = T_IDLE
+             & (L.done_due != NO_DONE | NormalEnd(l));
+    case SEND_CLOSE:
+      return L.close_due;
+    end;
+    return false;
+  end;
+end;
+
+function Quiet(): boolean;
+begin
+  return forall l: lane_t do
+           links[l].count = 0 & lanes[l].held = 0
+           & forall s: send_t do !CanSend(l, s) endforall
+         endforall;
+end;
+
+function AllDone(): boolean;
+begin
+  return forall l: lane_t do
+           lanes[l].base = Frames(l) & lanes[l].expected = Frames(1 - l)
+           & lanes[l].state = S_CLOSED & !lanes[l].enabled & !lanes[l].close_due
+           & links[l].count = 0 & lanes[l].held = 0
+         endforall;
+end;
+
+
+-- Connection
+
+procedure EndConnection(l: lane_t);
+begin
+  alias L: lanes[l] do
+    L.burst := 0;
+    L.far_done := false;
+    L.blocked := false;
+    L.timed_out := false;
+    L.done_due := NO_DONE;
+    L.close_due := false;
+    L.pointer := 0;
+    L.outstanding := 0;
+    L.skip := 0;
+    L.replay := false;
+    L.credit := 0;
+    L.tx_phase := T_IDLE;
+    undefine L.tx_frame;
+    L.rx_phase := R_IDLE;
+    undefine L.rx_has_sof;
+    undefine L.rx_replay;
+    undefine L.rx_frame;
+    undefine L.rx_good;
+    L.discard := false;
+    L.granted := 0;
+    L.blocked_sent := false;
+    L.answer_count := 0;
+    undefine L.answers;
+  end;
+end;
+
+procedure Closed(l: lane_t);
+begin
+  EndConnection(l);
+  if lanes[l].enabled then
+    lanes[l].state := S_OPENING;
+  else
+    lanes[l].state := S_CLOSED;
+  end;
+end;
+
+procedure EnterOpen(l: lane_t);
+begin
+  alias L: lanes[l] do
+    EndConnection(l);
+    L.state := S_OPEN;
+    L.burst := BURST;
+  end;
+end;
+
+procedure TimeoutSeen();
+begin
+  if lanes[0].enabled & lanes[1].enabled then
+    if timeouts = REPLAYS * CORRUPTIONS then
+      error "more timeouts than the corruptions explain";
+    end;
+    timeouts := timeouts + 1;
+  end;
+  for l: lane_t do
+    lanes[l].repeat_below := lanes[l].expected;
+  end;
+end;
+
+
+-- Receiver
+
+procedure UseSlot(l: lane_t);
+begin
+  alias L: lanes[l] do
+    if L.granted = 0 then
+      error "frame received without credit";
+    end;
+    L.granted := L.granted - 1;
+  end;
+end;
+
+procedure Answer(l: lane_t; ack: boolean);
+begin
+  alias L: lanes[l] do
+    if L.answer_count = ANSWERS then
+      error "answer queue overflow";
+    end;
+    L.answers[L.answer_count] := ack;
+    L.answer_count := L.answer_count + 1;
+  end;
+end;
+
+procedure Store(l: lane_t; f: frame_t);
+begin
+  alias L: lanes[l] do
+    if L.held = SLOTS then
+      error "frame stored without a free slot";
+    end;
+    L.held := L.held + 1;
+    if f = L.expected then
+      L.expected := L.expected + 1;
+    elsif f > L.expected then
+      error "frame stored ahead of an earlier one";
+    elsif REPEAT_CHECK = 0 | (REPEAT_CHECK = 1 & f >= L.repeat_below) then
+      error "frame stored twice without a timeout";
+    end;
+  end;
+end;
+
+procedure BeginFrame(l: lane_t; replayed: boolean);
+begin
+  alias L: lanes[l] do
+    UseSlot(l);
+    L.rx_phase := R_STARTED;
+    L.rx_has_sof := true;
+    L.rx_replay := replayed;
+  end;
+end;
+
+procedure EndFrame(l: lane_t; eof: boolean);
+var
+  good: boolean;
+  respond: boolean;
+begin
+  alias L: lanes[l] do
+    good := false;
+    if L.rx_phase = R_PAYLOAD & eof then
+      good := L.rx_has_sof & L.rx_good;
+    end;
+    respond := L.rx_has_sof | eof | PHANTOM_ANSWERED = 1;
+    if !L.rx_has_sof & eof then
+      UseSlot(l);
+    end;
+
+    -- Answer only a frame that began with SOF or ended with EOF. A run of
+    -- data with neither is the remains of a corrupted primitive, and the
+    -- far end counted no frame for it.
+    if !respond & PHANTOM_ANSWERED = 2 then
+      L.discard := true;
+    end;
+    if respond then
+      if good & (!L.discard | L.rx_replay) then
+        Store(l, L.rx_frame);
+        L.discard := false;
+        Answer(l, true);
+      else
+        L.discard := true;
+        Answer(l, false);
+      end;
+    end;
+
+    L.rx_phase := R_IDLE;
+    undefine L.rx_has_sof;
+    undefine L.rx_replay;
+    undefine L.rx_frame;
+    undefine L.rx_good;
+  end;
+end;
+
+procedure MarkErrored(l: lane_t);
+begin
+  alias L: lanes[l] do
+    L.rx_phase := R_ERRORED;
+    undefine L.rx_frame;
+    undefine L.rx_good;
+  end;
+end;
+
+procedure Interrupt(l: lane_t; starting: boolean);
+begin
+  alias L: lanes[l] do
+    if L.rx_phase != R_IDLE then
+      if EOFLESS_END = 1 | (starting & !L.rx_has_sof) then
+        EndFrame(l, false);
+      else
+        MarkErrored(l);
+      end;
+    end;
+  end;
+end;
+
+procedure FrameData(l: lane_t; d: dword_t);
+begin
+  alias L: lanes[l] do
+    switch L.rx_phase
+    case R_IDLE:
+      L.rx_phase := R_ERRORED;
+      L.rx_has_sof := false;
+    case R_STARTED:
+      if d.kind = PAYLOAD then
+        L.rx_phase := R_PAYLOAD;
+        L.rx_frame := d.frame;
+        L.rx_good := d.good;
+      else
+        L.rx_phase := R_ERRORED;
+      end;
+    case R_PAYLOAD:
+      L.rx_phase := R_ERRORED;
+      undefine L.rx_frame;
+      undefine L.rx_good;
+    case R_ERRORED:
+    end;
+  end;
+end;
+
+
+-- Transmitter
+
+procedure Retire(l: lane_t);
+begin
+  alias L: lanes[l] do
+    if L.pointer = 0 then
+      error "ACK for a window entry that was not sent";
+    end;
+    if lanes[1 - l].expected <= L.base then
+      error "ACK retires a frame that was not stored";
+    end;
+    L.base := L.base + 1;
+    L.pointer := L.pointer - 1;
+    L.outstanding := L.outstanding - 1;
+  end;
+end;
+
+procedure Response(l: lane_t; k: kind_t);
+begin
+  alias L: lanes[l] do
+    if k = CREDIT_BLOCKED then
+      L.blocked := true;
+      return;
+    end;
+    if L.timed_out then
+      return;
+    end;
+    switch k
+    case RRDY:
+      if L.credit = SLOTS then
+        error "RRDY beyond the receive slots";
+      end;
+      L.credit := L.credit + 1;
+    case ACK:
+      if L.skip > 0 then
+        if ACK_IN_SKIP = 0 then
+          error "ACK while the skip count is not zero";
+        elsif ACK_IN_SKIP = 1 then
+          L.skip := L.skip - 1;
+          L.outstanding := L.outstanding - 1;
+        end;
+      elsif L.outstanding = 0 then
+        error "ACK with no frame outstanding";
+      else
+        Retire(l);
+      end;
+    case NAK:
+      if L.skip > 0 then
+        L.skip := L.skip - 1;
+        L.outstanding := L.outstanding - 1;
+      elsif L.outstanding = 0 then
+        error "NAK with no frame outstanding";
+      else
+        if replays = REPLAYS * CORRUPTIONS then
+          error "more replays than the corruptions explain";
+        end;
+        replays := replays + 1;
+        L.outstanding := L.outstanding - 1;
+        L.skip := L.outstanding;
+        L.pointer := 0;
+        L.replay := true;
+      end;
+    end;
+  end;
+end;
+
+procedure StartFrame(l: lane_t);
+begin
+  alias L: lanes[l] do
+    if L.pointer < L.top - L.base then
+      L.tx_frame := L.base + L.pointer;
+      if L.replay & L.pointer = 0 then
+        Push(l, SOF_R);
+      else
+        Push(l, SOF);
+      end;
+    else
+      L.tx_frame := L.top;
+      L.top := L.top + 1;
+      Push(l, SOF);
+    end;
+    if L.pointer = 0 then
+      L.replay := false;
+    end;
+    if L.outstanding = OUTSTANDING then
+      error "more frames outstanding than the model holds";
+    end;
+    L.pointer := L.pointer + 1;
+    L.outstanding := L.outstanding + 1;
+    L.credit := L.credit - 1;
+    L.tx_phase := T_SOF_SENT;
+  end;
+end;
+
+procedure Send(l: lane_t; s: send_t);
+begin
+  alias L: lanes[l] do
+    switch s
+    case SEND_OPEN:
+      Push(l, OPEN);
+      if L.state = S_OPEN then
+        L.burst := L.burst - 1;
+      end;
+    case SEND_ALIGN:
+      Push(l, ALIGN);
+    case SEND_FRAME:
+      switch L.tx_phase
+      case T_IDLE:
+        StartFrame(l);
+      case T_SOF_SENT:
+        PushPayload(l, L.tx_frame);
+        L.tx_phase := T_PAYLOAD_SENT;
+      case T_PAYLOAD_SENT:
+        Push(l, EOF);
+        L.tx_phase := T_IDLE;
+        undefine L.tx_frame;
+      end;
+    case SEND_ANSWER:
+      if L.answers[0] then
+        Push(l, ACK);
+      else
+        Push(l, NAK);
+      end;
+      for i := 0 to ANSWERS - 2 do
+        if i + 1 < L.answer_count then
+          L.answers[i] := L.answers[i + 1];
+        end;
+      end;
+      L.answer_count := L.answer_count - 1;
+      undefine L.answers[L.answer_count];
+    case SEND_RRDY:
+      Push(l, RRDY);
+      L.granted := L.granted + 1;
+    case SEND_BLOCKED:
+      Push(l, CREDIT_BLOCKED);
+      L.blocked_sent := true;
+    case SEND_DONE:
+      switch L.done_due
+      case DUE_ACK_NAK_TIMEOUT:
+        Push(l, DONE_ACK_NAK_TIMEOUT);
+      case DUE_CREDIT_TIMEOUT:
+        Push(l, DONE_CREDIT_TIMEOUT);
+      else
+        Push(l, DONE_NORMAL);
+      end;
+      L.done_due := NO_DONE;
+      L.state := S_DONE_SENT;
+      L.close_due := L.far_done;
+    case SEND_CLOSE:
+      Push(l, CLOSE);
+      L.close_due := false;
+      if L.state = S_DONE_SENT then
+        L.state := S_CLOSE_SENT;
+      elsif L.enabled then
+        L.state := S_OPENING;
+      end;
+    end;
+  end;
+end;
+
+
+-- Reception
+
+procedure ReceiveConnected(l: lane_t; d: dword_t);
+begin
+  alias L: lanes[l] do
+    switch d.kind
+    case ACK, NAK, RRDY, CREDIT_BLOCKED:
+      Response(l, d.kind);
+    case SOF, SOF_R:
+      Interrupt(l, true);
+      if L.rx_phase = R_IDLE then
+        BeginFrame(l, d.kind = SOF_R);
+      end;
+    case PAYLOAD, GARBAGE:
+      FrameData(l, d);
+    case EOF:
+      if L.rx_phase = R_IDLE then
+        error "EOF outside a frame";
+      end;
+      EndFrame(l, true);
+    case INVALID:
+      if L.rx_phase != R_IDLE then
+        MarkErrored(l);
+      end;
+    case ALIGN:
+      Interrupt(l, false);
+    case OPEN:
+      Interrupt(l, false);
+      if L.state = S_DONE_SENT & OPEN_RESIDUE_IGNORED = 0 then
+        error "OPEN received in DONE_SENT";
+      end;
+    case DONE_NORMAL, DONE_ACK_NAK_TIMEOUT, DONE_CREDIT_TIMEOUT:
+      Interrupt(l, false);
+      if L.far_done then
+        error "second DONE in one connection";
+      end;
+      L.far_done := true;
+      if L.state = S_DONE_SENT then
+        L.close_due := true;
+      end;
+    case CLOSE:
+      EndConnection(l);
+      L.state := S_CLOSED;
+      L.close_due := true;
+    end;
+  end;
+end;
+
+procedure Receive(l: lane_t; d: dword_t);
+begin
+  alias L: lanes[l] do
+    switch L.state
+    case S_CLOSED:
+    case S_OPENING:
+      switch d.kind
+      case OPEN:
+        EnterOpen(l);
+      case ALIGN, INVALID, GARBAGE:
+      else
+        error "unexpected dword in OPENING";
+      end;
+    case S_OPEN, S_DONE_SENT:
+      ReceiveConnected(l, d);
+    case S_CLOSE_SENT:
+      switch d.kind
+      case CLOSE:
+        Closed(l);
+      case OPEN:
+        Closed(l);
+        if L.enabled then
+          EnterOpen(l);
+        end;
+      else
+      end;
+    end;
+  end;
+end;
+
+
+-- Start
+
+startstate
+begin
+  for l: lane_t do
+    alias L: lanes[l] do
+      L.state := S_OPENING;
+      L.enabled := true;
+      L.align_sent := false;
+      EndConnection(l);
+      L.base := 0;
+      L.top := 0;
+      L.held := 0;
+      L.expected := 0;
+      L.repeat_below := 0;
+    end;
+    links[l].count := 0;
+    undefine links[l].dwords;
+  end;
+  corruptions := 0;
+  replays := 0;
+  timeouts := 0;
+end;
+
+
+-- Rules
+
+ruleset l: lane_t; s: send_t do
+  rule "send"
+    CanSend(l, s)
+  ==>
+  begin
+    Send(l, s);
+  end;
+end;
+
+ruleset l: lane_t do
+  rule "receive"
+    links[1 - l].count > 0
+  ==>
+  var
+    d: dword_t;
+  begin
+    d := links[1 - l].dwords[0];
+    Pop(1 - l);
+    Receive(l, d);
+  end;
+
+  -- Corrupt a dword just before it is received, which covers a corruption
+  -- anywhere in the channel because the channel only delays.
+  rule "receive corrupted"
+    links[1 - l].count > 0 & corruptions < CORRUPTIONS
+    & links[1 - l].dwords[0].kind != INVALID & links[1 - l].dwords[0].kind != GARBAGE
+  ==>
+  var
+    d: dword_t;
+  begin
+    d := links[1 - l].dwords[0];
+    Pop(1 - l);
+    corruptions := corruptions + 1;
+    if d.kind = PAYLOAD then
+      d.good := false;
+    else
+      d.kind := INVALID;
+    end;
+    Receive(l, d);
+  end;
+
+  rule "receive primitive corrupted into data"
+    links[1 - l].count > 0 & corruptions < CORRUPTIONS
+    & links[1 - l].dwords[0].kind != INVALID & links[1 - l].dwords[0].kind != GARBAGE
+    & links[1 - l].dwords[0].kind != PAYLOAD
+  ==>
+  var
+    d: dword_t;
+  begin
+    Pop(1 - l);
+    corruptions := corruptions + 1;
+    d.kind := GARBAGE;
+    undefine d.frame;
+    undefine d.good;
+    Receive(l, d);
+  end;
+
+  rule "deliver to transport"
+    lanes[l].held > 0
+  ==>
+  begin
+    lanes[l].held := lanes[l].held - 1;
+  end;
+
+  rule "disable at end of traffic"
+    lanes[l].enabled & lanes[0].base = Frames(0) & lanes[1].base = Frames(1)
+  ==>
+  begin
+    lanes[l].enabled := false;
+    if lanes[l].state = S_OPENING then
+      lanes[l].state := S_CLOSED;
+    end;
+  end;
+
+  -- Timeouts fire only when nothing else can happen, because 1 ms is far
+  -- longer than any round trip on the link.
+  rule "response timeout"
+    lanes[l].state = S_OPEN & !lanes[l].timed_out & lanes[l].done_due = NO_DONE
+    & lanes[l].outstanding > 0 & Quiet()
+  ==>
+  begin
+    lanes[l].timed_out := true;
+    lanes[l].done_due := DUE_ACK_NAK_TIMEOUT;
+    TimeoutSeen();
+  end;
+
+  rule "credit timeout"
+    lanes[l].state = S_OPEN & !lanes[l].timed_out & lanes[l].done_due = NO_DONE
+    & lanes[l].burst = 0 & lanes[l].credit = 0 & FrameWaiting(l) & Quiet()
+  ==>
+  begin
+    lanes[l].timed_out := true;
+    lanes[l].done_due := DUE_CREDIT_TIMEOUT;
+    TimeoutSeen();
+  end;
+
+  rule "DONE timeout"
+    lanes[l].state = S_DONE_SENT & !lanes[l].close_due & Quiet()
+  ==>
+  begin
+    lanes[l].close_due := true;
+    TimeoutSeen();
+  end;
+
+  rule "CLOSE timeout"
+    lanes[l].state = S_CLOSE_SENT & Quiet()
+  ==>
+  begin
+    Closed(l);
+    TimeoutSeen();
+  end;
+end;
+
+rule "finished"
+  AllDone()
+==>
+begin
+end;
+
+
+-- Properties
+
+invariant "every retired frame was stored"
+  forall l: lane_t do lanes[l].base <= lanes[1 - l].expected endforall;
+
+invariant "window within its depth"
+  forall l: lane_t do
+    lanes[l].base <= lanes[l].top & lanes[l].top - lanes[l].base <= WINDOW
+    & lanes[l].pointer <= lanes[l].top - lanes[l].base
+  endforall;
+
+invariant "receive slots not overcommitted"
+  forall l: lane_t do SlotsInUse(l, true) <= SLOTS endforall;
+
+invariant "skip count within the responses due"
+  forall l: lane_t do lanes[l].skip <= lanes[l].outstanding endforall;

@@ -1,0 +1,292 @@
+// Credit and connection control
+
+module sll_credit (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        tick,
+  input  logic        cfg_enable,
+  input  logic [15:0] cfg_timeout,
+  input  logic        cfg_flush,
+  input  logic        link_up,
+  input  logic        bist_sel,
+
+  input  logic        rx_open,
+  input  logic        rx_close,
+  input  logic        rx_done,
+  input  logic        rx_rrdy,
+  input  logic        rx_credit_blocked,
+
+  input  logic        window_empty,
+  input  logic        window_timeout,
+  input  logic        link_busy,
+  input  logic        frame_waiting,
+  input  logic        start,
+
+  input  logic        sent_burst,
+  input  logic        sent_rrdy,
+  input  logic        sent_credit_blocked,
+  input  logic        sent_done,
+  input  logic        sent_close,
+
+  input  logic [1:0]  rx_slots_used,
+  input  logic        rx_slots_full,
+  input  logic        rx_frame_begin,
+  input  logic        rx_delivered,
+
+  output logic [2:0]  state,
+  output logic [1:0]  credit,
+  output logic        credit_available,
+  output logic        frames_allowed,
+  output logic        response_enable,
+  output logic        accept_frames,
+  output logic        connected,
+  output logic        fill_open,
+  output logic        send_burst,
+  output logic        send_rrdy,
+  output logic        send_credit_blocked,
+  output logic        send_done,
+  output logic [1:0]  done_code,
+  output logic        send_close,
+  output logic        connection_start,
+  output logic        abort,
+  output logic        timeout_event
+);
+
+  localparam logic [2:0] CLOSED     = 3'd0;
+  localparam logic [2:0] OPENING    = 3'd1;
+  localparam logic [2:0] OPEN       = 3'd2;
+  localparam logic [2:0] DONE_SENT  = 3'd3;
+  localparam logic [2:0] CLOSE_SENT = 3'd4;
+
+  localparam logic [1:0] DONE_NORMAL          = 2'd0;
+  localparam logic [1:0] DONE_ACK_NAK_TIMEOUT = 2'd1;
+  localparam logic [1:0] DONE_CREDIT_TIMEOUT  = 2'd2;
+
+  logic [2:0]  state_next;
+  logic [2:0]  burst_left;
+  logic        far_done;
+  logic        far_blocked;
+  logic        timeout_pending;
+  logic        timeout_ignore;
+  logic        close_pending;
+  logic        close_final;
+  logic        credit_blocked_sent;
+  logic [1:0]  granted;
+  logic [7:0]  blocked_cycles;
+  logic [15:0] state_timer;
+  logic [15:0] credit_timer;
+  logic        ready;
+  logic        drop;
+  logic        in_open;
+  logic        in_connection;
+  logic        rrdy_take;
+  logic        normal_end;
+  logic        state_timer_expired;
+  logic        credit_timer_expired;
+  logic        credit_waiting;
+  logic        timeout_detect;
+  logic [2:0]  credit_sum;
+  logic [2:0]  slots_promised;
+
+  assign ready = cfg_enable & link_up & ~bist_sel;
+  assign drop = ~link_up | bist_sel;
+  assign in_open = state == OPEN;
+  assign in_connection = (state == OPEN) | (state == DONE_SENT);
+  assign connected = in_connection | (state == CLOSE_SENT);
+  assign fill_open = state == OPENING;
+  assign accept_frames = in_connection;
+
+  // Count transmit credit in the cycle of the RRDY decode
+  assign response_enable = in_connection & ~timeout_ignore;
+  assign rrdy_take = rx_rrdy & response_enable;
+  assign credit_available = (credit != 2'd0) | rrdy_take;
+  assign credit_sum = {1'b0, credit} + {2'b0, rrdy_take} - {2'b0, start};
+
+  // Decide what the transmitter may start or send
+  assign normal_end = ~cfg_enable | far_done | (far_blocked & (credit == 2'd0));
+  assign frames_allowed = in_open & (burst_left == 3'd0) & ~close_pending
+                        & ~timeout_pending & ~normal_end & ~abort;
+  assign send_burst = in_open & (burst_left != 3'd0);
+  assign send_close = close_pending;
+  assign send_done = in_open & (burst_left == 3'd0) & ~close_pending & ~link_busy
+                   & (timeout_pending | (normal_end & window_empty));
+
+  assign slots_promised = {1'b0, rx_slots_used} + {1'b0, granted};
+  assign send_rrdy = in_connection & (burst_left == 3'd0) & ~close_pending
+                   & (slots_promised < 3'd3);
+  assign send_credit_blocked = in_connection & (burst_left == 3'd0) & ~close_pending
+                             & ~credit_blocked_sent & (blocked_cycles == 8'hFF);
+
+  // Timers against the lane timeout
+  assign state_timer_expired = state_timer >= cfg_timeout;
+  assign credit_timer_expired = credit_timer >= cfg_timeout;
+  assign credit_waiting = frames_allowed & frame_waiting & (credit == 2'd0);
+  assign timeout_detect = in_open & ~timeout_pending & ~close_pending
+                        & (window_timeout | credit_timer_expired);
+
+  assign abort = (drop & (state != CLOSED)) | (rx_close & in_connection);
+
+  // Connection state
+  always_comb begin
+    state_next = state;
+    connection_start = 1'b0;
+    if (drop) begin
+      state_next = CLOSED;
+    end else begin
+      case (state)
+        CLOSED: begin
+          if (ready) begin
+            state_next = OPENING;
+          end
+        end
+        OPENING: begin
+          if (!cfg_enable) begin
+            state_next = CLOSED;
+          end else if (rx_open) begin
+            state_next = OPEN;
+            connection_start = 1'b1;
+          end
+        end
+        OPEN: begin
+          if (sent_close) begin
+            state_next = CLOSED;
+          end else if (sent_done) begin
+            state_next = DONE_SENT;
+          end
+        end
+        DONE_SENT: begin
+          if (sent_close) begin
+            state_next = close_final ? CLOSED : CLOSE_SENT;
+          end
+        end
+        CLOSE_SENT: begin
+          if (rx_close || state_timer_expired) begin
+            state_next = CLOSED;
+          end else if (rx_open) begin
+            if (cfg_enable) begin
+              state_next = OPEN;
+              connection_start = 1'b1;
+            end else begin
+              state_next = CLOSED;
+            end
+          end
+        end
+        default: begin
+          state_next = CLOSED;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= CLOSED;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Per-connection flags
+  always_ff @(posedge clk) begin
+    if (!rst_n || connection_start || !connected) begin
+      burst_left <= connection_start ? 3'd4 : 3'd0;
+      far_done <= 1'b0;
+      far_blocked <= 1'b0;
+      timeout_pending <= 1'b0;
+      timeout_ignore <= 1'b0;
+      done_code <= DONE_NORMAL;
+      close_pending <= 1'b0;
+      close_final <= 1'b0;
+      credit_blocked_sent <= 1'b0;
+    end else begin
+      if (sent_burst) begin
+        burst_left <= burst_left - 1'b1;
+      end
+      if (rx_done) begin
+        far_done <= 1'b1;
+      end
+      if (rx_credit_blocked && in_connection) begin
+        far_blocked <= 1'b1;
+      end
+      if (sent_credit_blocked) begin
+        credit_blocked_sent <= 1'b1;
+      end
+
+      if (timeout_detect) begin
+        timeout_pending <= 1'b1;
+        timeout_ignore <= 1'b1;
+        done_code <= window_timeout ? DONE_ACK_NAK_TIMEOUT : DONE_CREDIT_TIMEOUT;
+      end else if (sent_done) begin
+        timeout_pending <= 1'b0;
+      end
+
+      // Close at once on the far end's CLOSE, or after both DONEs
+      if (sent_close) begin
+        close_pending <= 1'b0;
+      end else if (rx_close && in_connection) begin
+        close_pending <= 1'b1;
+        close_final <= 1'b1;
+      end else if (in_open && sent_done && (far_done || rx_done)) begin
+        close_pending <= 1'b1;
+      end else if (state == DONE_SENT && (rx_done || state_timer_expired)) begin
+        close_pending <= 1'b1;
+      end
+    end
+  end
+
+  // Transmit credit
+  always_ff @(posedge clk) begin
+    if (!rst_n || connection_start || !connected || cfg_flush) begin
+      credit <= 2'd0;
+    end else if (credit_sum[2]) begin
+      credit <= 2'd3;
+    end else begin
+      credit <= credit_sum[1:0];
+    end
+  end
+
+  // Receive credit granted and not yet used
+  always_ff @(posedge clk) begin
+    if (!rst_n || connection_start || !connected) begin
+      granted <= 2'd0;
+    end else begin
+      granted <= granted + {1'b0, sent_rrdy} - {1'b0, rx_frame_begin && (granted != 2'd0)};
+    end
+  end
+
+  // Cycles with every receive slot full and nothing delivered
+  always_ff @(posedge clk) begin
+    if (!rst_n || connection_start || !rx_slots_full || rx_delivered) begin
+      blocked_cycles <= 8'd0;
+    end else if (blocked_cycles != 8'hFF) begin
+      blocked_cycles <= blocked_cycles + 1'b1;
+    end
+  end
+
+  // DONE and CLOSE timer
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state_next != state) || !(state == DONE_SENT || state == CLOSE_SENT)) begin
+      state_timer <= 16'd0;
+    end else if (tick && state_timer != 16'hFFFF) begin
+      state_timer <= state_timer + 1'b1;
+    end
+  end
+
+  // Credit timer
+  always_ff @(posedge clk) begin
+    if (!rst_n || !credit_waiting) begin
+      credit_timer <= 16'd0;
+    end else if (tick && credit_timer != 16'hFFFF) begin
+      credit_timer <= credit_timer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_event <= 1'b0;
+    end else begin
+      timeout_event <= timeout_detect;
+    end
+  end
+
+endmodule

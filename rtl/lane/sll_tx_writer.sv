@@ -1,0 +1,206 @@
+// Replay buffer writer
+
+module sll_tx_writer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        flush,
+  input  logic        write_phase,
+
+  input  logic        txf_valid,
+  input  logic [31:0] txf_dword,
+  input  logic        txf_sof,
+  input  logic        txf_eof,
+  output logic        txf_ready,
+
+  input  logic        retire,
+  input  logic [8:0]  retire_length,
+
+  output logic        write_request,
+  output logic [9:0]  write_address,
+  output logic [63:0] write_data,
+
+  input  logic        frame_pop,
+  output logic        frame_valid,
+  output logic [9:0]  frame_start,
+  output logic [8:0]  frame_length,
+  output logic        empty
+);
+
+  logic [33:0] input_head;
+  logic [3:0]  input_count;
+  logic        input_empty;
+  logic        input_pop;
+  logic        input_push;
+
+  logic        in_frame;
+  logic        crc_due;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic [8:0]  dword_count;
+  logic [31:0] low_dword;
+  logic [10:0] allocate;
+  logic [10:0] tail;
+  logic [10:0] used_words;
+  logic        space;
+  logic [9:0]  frame_base;
+  logic        pending;
+  logic        pending_last;
+  logic [8:0]  pending_length;
+  logic [9:0]  pending_base;
+  logic        write_now;
+  logic        accept_data;
+  logic        accept_crc;
+  logic        take;
+  logic [31:0] take_dword;
+  logic        new_word;
+  logic        complete_word;
+  logic [2:0]  frame_count;
+  logic        frames_full;
+
+  // Spine input queue; it absorbs the dwords in flight after txf_ready falls
+  assign input_push = txf_valid;
+
+  sll_fifo #(
+    .WIDTH      (34),
+    .DEPTH_LOG2 (3)
+  ) u_input (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (flush),
+    .push        (input_push),
+    .push_data   ({txf_sof, txf_eof, txf_dword}),
+    .pop         (input_pop),
+    .pop_data    (input_head),
+    .count       (input_count),
+    .empty       (input_empty),
+    .full        ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      txf_ready <= 1'b0;
+    end else begin
+      txf_ready <= input_count <= 4'd2;
+    end
+  end
+
+  // Room in the replay buffer for one more word
+  assign used_words = allocate - tail;
+  assign space = used_words < 11'd1024;
+
+  assign write_now = pending & write_phase;
+  assign new_word = ~dword_count[0];
+  assign complete_word = dword_count[0];
+
+  // Take a payload dword, or append the CRC after the last one
+  assign frames_full = (frame_count + {2'b0, pending_last}) >= 3'd4;
+  assign accept_crc = crc_due & (space | complete_word) & ~(pending & ~write_now);
+  assign accept_data = ~crc_due & ~input_empty
+                     & (in_frame ? ((space | complete_word) & ~(complete_word & pending & ~write_now))
+                                 : (~input_head[33] | (space & ~frames_full)));
+  assign input_pop = accept_data;
+  assign take = accept_crc | (accept_data & (in_frame | input_head[33]));
+  assign take_dword = crc_due ? ~crc : input_head[31:0];
+
+  sll_crc32 u_crc (
+    .crc_in  (in_frame ? crc : 32'hFFFF_FFFF),
+    .data    (input_head[31:0]),
+    .crc_out (crc_next)
+  );
+
+  // Frame assembly
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      in_frame <= 1'b0;
+      crc_due <= 1'b0;
+      dword_count <= 9'd0;
+      allocate <= 11'd0;
+      frame_base <= 10'd0;
+    end else begin
+      if (accept_data && (in_frame || input_head[33])) begin
+        crc <= crc_next;
+        if (!in_frame) begin
+          frame_base <= allocate[9:0];
+        end
+        in_frame <= 1'b1;
+        crc_due <= input_head[32];
+      end
+      if (accept_crc) begin
+        crc_due <= 1'b0;
+        in_frame <= 1'b0;
+      end
+
+      if (take) begin
+        dword_count <= accept_crc ? 9'd0 : dword_count + 1'b1;
+        if (new_word) begin
+          allocate <= allocate + 1'b1;
+        end
+      end
+    end
+  end
+
+  // Pack two dwords a word and write it in the next write slot
+  always_ff @(posedge clk) begin
+    if (take && new_word) begin
+      low_dword <= take_dword;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pending <= 1'b0;
+      pending_last <= 1'b0;
+    end else if (take && (complete_word || accept_crc)) begin
+      pending <= 1'b1;
+      pending_last <= accept_crc;
+    end else if (write_now) begin
+      pending <= 1'b0;
+      pending_last <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && (complete_word || accept_crc)) begin
+      write_address <= frame_base + 10'(dword_count[8:1]);
+      write_data <= complete_word ? {take_dword, low_dword} : {32'd0, take_dword};
+      pending_length <= dword_count + 1'b1;
+      pending_base <= frame_base;
+    end
+  end
+
+  assign write_request = pending;
+
+  // Frames whole in the buffer and waiting to be sent
+  sll_fifo #(
+    .WIDTH      (19),
+    .DEPTH_LOG2 (2)
+  ) u_frames (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .clear       (flush),
+    .push        (write_now & pending_last),
+    .push_data   ({pending_base, pending_length}),
+    .pop         (frame_pop),
+    .pop_data    ({frame_start, frame_length}),
+    .count       (frame_count),
+    .empty       (),
+    .full        ()
+  );
+
+  assign frame_valid = frame_count != 3'd0;
+
+  // Free the words of each acknowledged frame
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      tail <= 11'd0;
+    end else if (retire) begin
+      tail <= tail + 11'((10'(retire_length) + 10'd1) >> 1);
+    end
+  end
+
+  assign empty = input_empty & ~in_frame & ~pending & (frame_count == 3'd0) & (allocate == tail);
+
+endmodule

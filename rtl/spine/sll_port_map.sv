@@ -1,0 +1,207 @@
+// Wide port map
+module sll_port_map #(
+    parameter int TX_DEPTH = 6
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         bist_select,
+    input  logic [1:0]   lane_enable,
+    input  logic [1:0]   lane_flush,
+    input  logic         tx_valid,
+    output logic         tx_ready,
+    input  logic [63:0]  tx_data,
+    input  logic         tx_lane,
+    input  logic         tx_sof,
+    input  logic         tx_eof,
+    input  logic         tx_last,
+    output logic [1:0]   tx_lane_ready,
+    output logic         rx_valid,
+    input  logic         rx_ready,
+    output logic [63:0]  rx_data,
+    output logic         rx_lane,
+    output logic         rx_sof,
+    output logic         rx_eof,
+    output logic         rx_last,
+    input  logic [1:0]   rx_lane_ready,
+    output logic [1:0]   ingress_valid,
+    output logic [1:0]   ingress_flush,
+    output logic [63:0]  ingress_data,
+    output logic         ingress_sof,
+    output logic         ingress_eof,
+    output logic         ingress_last,
+    input  logic [7:0]   ingress_credit,
+    input  logic [1:0]   egress_valid,
+    input  logic [127:0] egress_data,
+    input  logic [1:0]   egress_sof,
+    input  logic [1:0]   egress_eof,
+    input  logic [1:0]   egress_last,
+    output logic [1:0]   egress_take,
+    input  logic [1:0]   egress_flush_done,
+    input  logic [1:0]   egress_quiet,
+    output logic [1:0]   dropped,
+    output logic [1:0]   spine_idle
+);
+
+    localparam int CREDIT_BITS = $clog2(TX_DEPTH) + 1;
+
+    // Hold the lane ready low while fewer beats are free than can still arrive
+    // Those are the beat in the pin register, the one in the pin, and the transport's two late beats.
+    localparam int TX_RESERVE = 4;
+
+    logic        in_valid;
+    logic [63:0] in_data;
+    logic        in_lane;
+    logic        in_sof;
+    logic        in_eof;
+    logic        in_last;
+    logic [1:0]  tx_open;
+    logic [1:0]  tx_taking;
+    logic [1:0]  mine;
+    logic [1:0]  take;
+    logic [CREDIT_BITS-1:0] credit [2];
+    logic [CREDIT_BITS-1:0] credit_next [2];
+    logic [1:0]  rx_lane_seen;
+    logic [1:0]  eligible;
+    logic [1:0]  grant;
+    logic        last_granted;
+    logic        merge_ready;
+    logic [1:0]  rx_open;
+
+    // Register the transmit pins
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            tx_ready <= 1'b0;
+            in_valid <= 1'b0;
+        end else begin
+            tx_ready <= !bist_select;
+            in_valid <= tx_valid && tx_ready;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        in_data <= tx_data;
+        in_lane <= tx_lane;
+        in_sof <= tx_sof;
+        in_eof <= tx_eof;
+        in_last <= tx_last;
+    end
+
+    // Take or drop each beat a whole frame at a time
+    // The enable is sampled at sof, and a flush turns the rest of an open frame into drops.
+    for (genvar i = 0; i < 2; i++) begin : g_tx_lane
+        assign mine[i] = in_valid && in_lane == i;
+        assign take[i] = in_sof ? lane_enable[i] : tx_open[i] && tx_taking[i] && !lane_flush[i];
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                tx_open[i] <= 1'b0;
+                tx_taking[i] <= 1'b0;
+            end else if (mine[i]) begin
+                tx_open[i] <= !in_eof && (in_sof || tx_open[i]);
+                tx_taking[i] <= take[i];
+            end else if (lane_flush[i]) begin
+                tx_taking[i] <= 1'b0;
+            end
+        end
+
+        assign credit_next[i] = credit[i] - CREDIT_BITS'(mine[i] && take[i]) + CREDIT_BITS'(ingress_credit[4*i +: 4]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                credit[i] <= CREDIT_BITS'(TX_DEPTH);
+                tx_lane_ready[i] <= 1'b0;
+            end else begin
+                credit[i] <= credit_next[i];
+                tx_lane_ready[i] <= credit_next[i] >= CREDIT_BITS'(TX_RESERVE) && !bist_select;
+            end
+        end
+    end
+
+    // Send taken beats up to the lanes and count the drops
+    // The pin register is the bottom end of each lane's transmit pipeline.
+    assign ingress_valid = mine & take;
+    assign ingress_flush = lane_flush;
+    assign ingress_data = in_data;
+    assign ingress_sof = in_sof;
+    assign ingress_eof = in_eof;
+    assign ingress_last = in_last;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            dropped <= '0;
+        end else begin
+            dropped <= mine & ~take;
+        end
+    end
+
+    // Register the receive lane ready pins
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            rx_lane_seen <= '0;
+        end else begin
+            rx_lane_seen <= rx_lane_ready;
+        end
+    end
+
+    // Merge the lanes beat by beat, round robin
+    assign eligible = egress_valid & rx_lane_seen & {2{merge_ready}};
+
+    always_comb begin
+        grant = 2'b00;
+        if (eligible == 2'b11) begin
+            grant[0] = last_granted;
+            grant[1] = !last_granted;
+        end else begin
+            grant = eligible;
+        end
+    end
+
+    assign egress_take = grant;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            last_granted <= 1'b1;
+        end else if (grant != 2'b00) begin
+            last_granted <= grant[1];
+        end
+    end
+
+    // Track the receive frames open on the port
+    for (genvar i = 0; i < 2; i++) begin : g_rx_lane
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                rx_open[i] <= 1'b0;
+            end else if (egress_flush_done[i]) begin
+                rx_open[i] <= 1'b0;
+            end else if (grant[i]) begin
+                rx_open[i] <= !egress_eof[i];
+            end
+        end
+    end
+
+    sll_skid_buffer #(
+        .WIDTH(68)
+    ) u_rx_skid (
+        .clk(clk),
+        .rst_n(rst_n),
+        .in_valid(grant != 2'b00),
+        .in_ready(merge_ready),
+        .in_data(grant[1] ? {egress_last[1], egress_eof[1], egress_sof[1], 1'b1, egress_data[127:64]}
+                          : {egress_last[0], egress_eof[0], egress_sof[0], 1'b0, egress_data[63:0]}),
+        .out_valid(rx_valid),
+        .out_ready(rx_ready),
+        .out_data({rx_last, rx_eof, rx_sof, rx_lane, rx_data})
+    );
+
+    // Report the lanes that the spine holds nothing for
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            spine_idle <= '0;
+        end else begin
+            for (int i = 0; i < 2; i++) begin
+                spine_idle[i] <= credit[i] == CREDIT_BITS'(TX_DEPTH) && !tx_open[i] && !rx_open[i] && egress_quiet[i];
+            end
+        end
+    end
+
+endmodule

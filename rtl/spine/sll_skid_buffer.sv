@@ -1,0 +1,71 @@
+// Skid buffer for a registered valid/ready port
+module sll_skid_buffer #(
+    parameter int WIDTH = 8
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             in_valid,
+    output logic             in_ready,
+    input  logic [WIDTH-1:0] in_data,
+    output logic             out_valid,
+    input  logic             out_ready,
+    output logic [WIDTH-1:0] out_data
+);
+
+    logic             skid_valid;
+    logic [WIDTH-1:0] skid_data;
+    logic             in_fire;
+    logic             out_free;
+
+    assign in_fire = in_valid && in_ready;
+    assign out_free = out_ready || !out_valid;
+
+    // Move the skid or the input into the output register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+        end else if (out_free) begin
+            out_valid <= skid_valid || in_fire;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (out_free) begin
+            if (skid_valid) begin
+                out_data <= skid_data;
+            end else if (in_fire) begin
+                out_data <= in_data;
+            end
+        end
+    end
+
+    // Park the input while the output stalls
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            skid_valid <= 1'b0;
+        end else if (out_free) begin
+            skid_valid <= 1'b0;
+        end else if (in_fire) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!out_free && in_fire) begin
+            skid_data <= in_data;
+        end
+    end
+
+    // Register the upstream ready
+    // It stays low in reset so that nothing is taken before the buffer runs.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            in_ready <= 1'b0;
+        end else if (out_free) begin
+            in_ready <= 1'b1;
+        end else begin
+            in_ready <= !(skid_valid || in_fire);
+        end
+    end
+
+endmodule
