@@ -23,3 +23,7 @@ help:
 	@echo "make synth-top    synthesis of sll_top"
 	@echo "make place-top    sll_top through placement, on the placed lane's abstract"
 	@echo "make ci           the checks that CI runs"
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

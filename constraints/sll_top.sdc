@@ -8,7 +8,7 @@ if {$mode ni {func bist shift}} {
     error "sll_top.sdc: unknown mode $mode"
 }
 
-# Core and register port clocks
+# Create the core and register port clocks
 if {$mode eq "shift"} {
     create_clock -name clk -period 10000 [get_ports clk]
     create_clock -name reg_clk -period 10000 [get_ports reg_clk]
@@ -22,7 +22,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks {clk reg_clk}]
 }
 
-# Mode selection
+# Select the mode
 # The BIST select is held on the output of the kit buffer behind its register, never on the flop, because the scan flop has only QN.
 set bist_select [get_pins -hierarchical *u_bist_sel_buf/Y]
 if {[llength $bist_select] != 1} {
@@ -44,13 +44,13 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_mode]
 }
 
-# Drivers and loads
+# Set drivers and loads
 if {!([info exists ::timing_views] && $::timing_views)} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
 
-# Derates
+# Derate cells and nets
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
@@ -61,12 +61,12 @@ if {[llength [get_lib_cells -quiet */fakeram_256x64]]} {
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 }
 
-# Port budgets against the mean clock arrival at the port registers
+# Count port budgets from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]
 
-# PHY, left and right edges
+# Budget the PHY ports, left and right edges
 set phy_inputs [get_ports -filter "direction == input" phy*]
 set phy_outputs [get_ports -filter "direction == output" phy*]
 set_input_delay {*}$core_outside -max 315 $phy_inputs
@@ -74,7 +74,7 @@ set_input_delay {*}$core_outside -min 0 $phy_inputs
 set_output_delay {*}$core_outside -max 315 $phy_outputs
 set_output_delay {*}$core_outside -min 0 $phy_outputs
 
-# Transport streams, bottom edge
+# Budget the transport streams, bottom edge
 set transport_inputs [get_ports -filter "direction == input" tp*]
 set transport_outputs [get_ports -filter "direction == output" tp*]
 set_input_delay {*}$core_outside -max 445 $transport_inputs
@@ -82,7 +82,7 @@ set_input_delay {*}$core_outside -min 0 $transport_inputs
 set_output_delay {*}$core_outside -max 445 $transport_outputs
 set_output_delay {*}$core_outside -min 0 $transport_outputs
 
-# Register port, bottom edge
+# Budget the register port against reg_clk
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$register_outside -max 2500 $register_inputs
@@ -90,7 +90,7 @@ set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max 2500 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
-# Scan ports, bottom edge
+# Budget the scan ports, bottom edge
 # Chain 39 holds the spine's reg_clk flops and is timed against reg_clk, the other chains against clk.
 set core_scan_names {scan_en scan_mode}
 for {set chain 0} {$chain < 39} {incr chain} {
@@ -107,7 +107,7 @@ set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$register_outside -max 2500 [get_ports {scan_out[39]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[39]}]
 
-# Asynchronous resets
+# Bound the asynchronous resets
 # rst_n and reg_rst_n are asynchronous at the pins and reach only the two-flop synchronizers of sll_reset_sync.
 # Each pin is launched at its own clock's ideal edge, so that the bound below has a start. It carries no budget.
 set_input_delay 0 -clock clk [get_ports rst_n]
@@ -117,7 +117,7 @@ set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # A synchronizer first stage has no hold requirement against an asynchronous pin.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
-# Register port crossing
+# Bound the register port crossing
 # The held access words and the request cross from reg_clk to clk in sll_reg_cdc, and the core samples the words only after the request has passed its synchronizer, two core cycles later. One core period bounds their skew well inside that.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The acknowledge and the core read data cross back to reg_clk, where the read data is loaded only after the synchronized acknowledge. The same one-period bound holds them.

@@ -24,7 +24,7 @@ foreach corner $corners {
 }
 puts "prepare_platform: $count Liberty files in $platform_build/lib"
 
-# Confirm the macro and physical views exist
+# Confirm the other views exist
 foreach view [concat $sram_lib $sram_lef $tech_lef $cell_lefs $cell_gds $tracks_tcl $set_rc_tcl $klayout_tech $klayout_layers] {
     if {![file exists $view]} {
         puts stderr "prepare_platform: missing $view"

@@ -9,11 +9,11 @@ SYNTH_TOP_DIR := $(BUILD)/sll_top
 SYNTH_SCRATCH := $(BUILD)/synth_scratch
 PLATFORM_DONE := $(BUILD)/platform/prepared
 
-# Mapping settings, shared by both levels
+# Set the mapping for both levels
 SYNTH_VTS ?= LVT SLVT
 SYNTH_PERIOD ?= 888
 
-# Units kept as modules in the netlists
+# Keep the units as modules
 LANE_KEEP := sll_tx_path* sll_rx_path* sll_window* sll_credit* sll_sram*
 TOP_KEEP := sll_spine* sll_port_map* sll_lane_ingress* sll_lane_egress* sll_reg_cdc* sll_regfile* sll_bist_ctrl* sll_timebase* sll_reset_sync*
 
@@ -32,7 +32,7 @@ endef
 .PHONY: FORCE platform synth-lane synth-top check-case check-case-inverted check-sdc-lane check-sdc-top
 FORCE:
 
-# Platform run-time copies
+# Prepare the platform copies
 $(BUILD)/platform/inputs.hash: SYNTH_HASH_VARS = $(FLOW_HOME)
 $(BUILD)/platform/inputs.hash: flow/platform.tcl flow/prepare_platform.tcl FORCE
 	$(synth_hash)
@@ -44,7 +44,7 @@ $(PLATFORM_DONE): $(BUILD)/platform/inputs.hash
 
 platform: $(PLATFORM_DONE)
 
-# Lane synthesis
+# Synthesize the lane
 $(SYNTH_LANE)/1_synth.hash: SYNTH_HASH_VARS = $(LANE_KEEP) $(SYNTH_VTS) $(SYNTH_PERIOD)
 $(SYNTH_LANE)/1_synth.hash: flow/files_lane.f $(LANE_RTL) flow/synth.tcl flow/platform.tcl FORCE
 	$(synth_hash)
@@ -70,7 +70,7 @@ $(SYNTH_LANE)/reports/synth_stat.txt: $(SYNTH_LANE)/1_synth_report.hash
 
 synth-lane: $(SYNTH_LANE)/reports/synth_stat.txt
 
-# Lane model for the top's first timing
+# Model the synthesized lane for the top
 # A timing model of the synthesized lane lets the top's report time paths into the lanes before a layout exists.
 $(SYNTH_SCRATCH)/sll_lane_synth.hash: $(SYNTH_LANE)/1_synth.v constraints/sll_lane.sdc flow/synth_lane_model.tcl FORCE
 	$(synth_hash)
@@ -81,7 +81,7 @@ $(SYNTH_SCRATCH)/sll_lane_synth.lib: $(SYNTH_SCRATCH)/sll_lane_synth.hash
 	@SYNTH_OUT=$(SYNTH_LANE) MODEL=$@ $(STA) -no_init -exit flow/synth_lane_model.tcl > $(SYNTH_SCRATCH)/sll_lane_synth_model.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_SCRATCH)/sll_lane_synth_model.log; exit 1; }
 
-# Top synthesis, with sll_lane as a black box
+# Synthesize the top, with sll_lane as a black box
 $(SYNTH_TOP_DIR)/1_synth.hash: SYNTH_HASH_VARS = $(TOP_KEEP) $(SYNTH_VTS) $(SYNTH_PERIOD)
 $(SYNTH_TOP_DIR)/1_synth.hash: flow/files_top.f $(TOP_RTL) flow/synth.tcl flow/platform.tcl FORCE
 	$(synth_hash)
@@ -107,20 +107,20 @@ $(SYNTH_TOP_DIR)/reports/synth_stat.txt: $(SYNTH_TOP_DIR)/1_synth_report.hash
 
 synth-top: $(SYNTH_TOP_DIR)/reports/synth_stat.txt
 
-# Test mux case analysis on the synthesized lane
+# Check the test mux case analysis
 check-case: $(SYNTH_LANE)/1_synth.v
 	@for mode in func bist; do \
 	  SIGNOFF_MODE=$$mode timeout 600 $(STA) -no_init -exit scripts/check_case_analysis.tcl 2>&1 | grep '^check_case_analysis\|^  '; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-# The same check with the BIST select inverted, which must fail
+# Show that an inverted BIST select fails the check
 check-case-inverted: $(SYNTH_LANE)/1_synth.v
 	@SIGNOFF_MODE=func CHECK_CASE_INVERT=1 timeout 600 $(STA) -no_init -exit scripts/check_case_analysis.tcl 2>&1 | grep '^check_case_analysis\|^  '; \
 	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "[synth] the inverted case value passed the check"; exit 1; fi; \
 	echo "[synth] the inverted case value failed the check, as it must"
 
-# Constraint checks in every mode
+# Check the constraints in every mode
 # A name that matches nothing is only a warning in the timer, so the log is searched for it.
 define check_sdc
 	@mkdir -p $(2)/reports $(2)/logs

@@ -55,6 +55,8 @@ foreach module [tee -q -s result.string select -list-mod *] {
     }
 }
 synth -top $top -flatten -run :fine
+
+# Lower to gates, leaving the mapping to the ABC run below
 synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Name each flop after its register
@@ -71,8 +73,9 @@ foreach cell $synth_dont_use {
 dfflibmap -liberty $seq_lib_lvt_ss {*}$dont_use_args
 opt
 
-# Map logic at SS
-# Delay-driven mapping with the 6-input cut rounds, then buffering and sizing against the clock period.
+# Map the logic at SS
+# ABC maps for delay in five rounds of 6-input cuts, then buffers and sizes against the clock period.
+# The platform's full-adder map is not used, so adders reach ABC as Kogge-Stone carry logic.
 setundef -zero
 set abc_libs {}
 foreach lib $lib_files(SS) {

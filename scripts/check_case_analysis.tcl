@@ -77,7 +77,7 @@ if {[catch {
         fail "no $sram_name instance in sll_lane"
     }
 
-    # Compare the live fan-in of each SRAM input with its structural fan-in
+    # Compare live and structural fan-in of each SRAM
     set failures 0
     foreach macro $macros {
         set name [get_full_name $macro]
@@ -89,7 +89,7 @@ if {[catch {
         set live_address [registers_of [get_fanin -to [get_pins $address_pins] -startpoints_only -flat -trace_arcs timing]]
         set live_inputs [registers_of [get_fanin -to [get_pins $input_pins] -startpoints_only -flat -trace_arcs timing]]
 
-        # Split each set into BIST command registers and functional registers
+        # Split into BIST and functional registers
         set functional 0
         dict for {register cell} $structural {
             if {![dict exists $bist_registers $register]} { incr functional }

@@ -82,7 +82,8 @@ if {$design eq "sll_lane"} {
 }
 
 # Macro legality
-# Inside the core, placed and fixed, on the site and row grid, and clear of each other.
+# Inside the core, placed and fixed, clear of each other, with every M4 pin on an M4 track (offset 12 nm,
+# pitch 48 nm). SRAMs in the lane also sit on the site and row grid.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -101,10 +102,26 @@ foreach inst $macros {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend illegal "$name lies outside the core"
     }
-    set dx [expr {[um [$box xMin]] - [um [$core xMin]]}]
-    set dy [expr {[um [$box yMin]] - [um [$core yMin]]}]
-    if {abs($dx / $site_width - round($dx / $site_width)) > 1e-6 || abs($dy / $row_height - round($dy / $row_height)) > 1e-6} {
-        lappend illegal [format "%s is off the site grid at %.3f %.3f" $name [um [$box xMin]] [um [$box yMin]]]
+    if {$design eq "sll_lane"} {
+        set dx [expr {[um [$box xMin]] - [um [$core xMin]]}]
+        set dy [expr {[um [$box yMin]] - [um [$core yMin]]}]
+        if {abs($dx / $site_width - round($dx / $site_width)) > 1e-6 || abs($dy / $row_height - round($dy / $row_height)) > 1e-6} {
+            lappend illegal [format "%s is off the site grid at %.3f %.3f" $name [um [$box xMin]] [um [$box yMin]]]
+        }
+    }
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        set pbox [$iterm getBBox]
+        if {[$iterm getSigType] ne "SIGNAL" || [$pbox dy] > 100} {
+            continue
+        }
+        set centre [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+        if {($centre - 12) % 48 != 0} {
+            incr off_track
+        }
+    }
+    if {$off_track > 0} {
+        lappend illegal "$name has $off_track pins off the M4 tracks"
     }
     foreach other $macros {
         if {$other eq $inst || [$other getId] < [$inst getId]} {

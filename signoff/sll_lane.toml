@@ -29,3 +29,20 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
+
+
+# Lane port budgets, the project's own (top 400 ps across the boundary, 70 ps of margin)
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["phy_*"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["rst_n", "txf_*", "rxf_*", "cfg_*", "tick", "sts_*", "bist_*", "scan_*"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]

@@ -42,3 +42,29 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "bist"]
 reason = "asynchronous reset pins, synchronized by two flops in each domain"
+
+
+# Scan ports in every mode: core chains at the transport figure, chain 39 against reg_clk at the register-port figure
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# Shift mode keeps the functional budgets in picoseconds
+[[timing.port]]
+name = ["phy*"]
+modes = ["shift"]
+input_ns = [0.0, 0.315]
+output_ns = [0.0, 0.315]
+
+[[timing.port]]
+name = ["tp*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

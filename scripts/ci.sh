@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# CI checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+# Run one named step and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: ---- $name"
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+        tail -n 40 "$log_dir/$name.log"
+    fi
+}
+
+# Require a SIGNOFF verdict line that is not FAIL or ERROR
+signoff_step() {
+    local out
+    signoff "$@" 2>&1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)'
+}
+
+step reference_model python3 model/sll_ref.py --self-test
+step vectors_current make -s check-vectors
+step top_function signoff_step run signoff/sll_top.toml --only lock,design,bench,mutants
+step lane_design signoff_step run signoff/sll_lane.toml --only lock,design
+step four_state make -s xcheck
+step lane_flow make -s ci-flow THREADS="${THREADS:-8}"
+step lane_floorplan make -s check-floorplan-lane
+step case_analysis make -s check-case
+step case_analysis_inverted make -s check-case-inverted
+step lane_early signoff_step run signoff/sll_lane.toml --early build/sll_lane/3_place.odb
+step top_synth make -s synth-top
+step top_early signoff_step run signoff/sll_top.toml --early build/sll_top/1_synth.v
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
