@@ -12,6 +12,7 @@ export THREADS
 
 -include flow/synth.mk
 -include flow/pnr.mk
+-include flow/scan.mk
 -include model/model.mk
 -include tb/tb.mk
 

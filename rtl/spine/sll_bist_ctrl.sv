@@ -1,10 +1,11 @@
 // March C- BIST sequencer
 module sll_bist_ctrl #(
-    parameter int RESULT_DELAY = 6,
+    parameter int RESULT_DELAY = 3,
     parameter int DRAIN_CYCLES = 32
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         select,
     input  logic         start,
     input  logic         checkerboard,
@@ -43,6 +44,8 @@ module sll_bist_ctrl #(
     logic        op_value;
     logic [RESULT_DELAY-1:0] capture;
     logic [3*RESULT_DELAY-1:0] capture_sel;
+    logic        clear_results;
+    logic [8:0]  verdict [24];
 
     // Elements 1 to 4 read, then write
     assign two_ops = element != 3'd0 && element != 3'd5;
@@ -177,22 +180,42 @@ module sll_bist_ctrl #(
         capture_sel <= {capture_sel[3*RESULT_DELAY-4:0], res_sel};
     end
 
-    // Store each collar's verdict
-    // The first failing address is kept only for a failing macro, so a passing one reads 0.
-    always_ff @(posedge clk) begin
-        if (!rst_n || (select && phase == IDLE && start) || (!select && busy)) begin
-            fail_map <= '0;
-            fail_address <= '0;
-        end else if (capture[RESULT_DELAY-1]) begin
-            for (int n = 0; n < 4; n++) begin
-                for (int b = 0; b < 6; b++) begin
-                    if (capture_sel[3*RESULT_DELAY-1 -: 3] == 3'(b)) begin
-                        fail_map[6*n + b] <= res_fail[n];
-                        fail_address[8*(6*n + b) +: 8] <= res_fail[n] ? res_addr[8*n +: 8] : 8'd0;
-                    end
+    // Store each collar's verdict, one clock gate for each collar position
+    // A passing macro stores address 0 in place of whatever its collar reports.
+    assign clear_results = (select && phase == IDLE && start) || (!select && busy);
+
+    for (genvar b = 0; b < 6; b++) begin : g_collar
+        logic collar_load;
+        logic collar_clk;
+
+        assign collar_load = clear_results || (capture[RESULT_DELAY-1] && capture_sel[3*RESULT_DELAY-1 -: 3] == b);
+
+        sll_clock_gate u_result_gate (
+            .clk(clk),
+            .rst_n(rst_n),
+            .enable(collar_load),
+            .test_enable(scan_en),
+            .gated_clk(collar_clk)
+        );
+
+        for (genvar n = 0; n < 4; n++) begin : g_lane
+            logic [8:0] stored;
+
+            always_ff @(posedge collar_clk) begin
+                if (!rst_n || clear_results) begin
+                    stored <= '0;
+                end else begin
+                    stored <= {res_fail[n], res_fail[n] ? res_addr[8*n +: 8] : 8'd0};
                 end
             end
+
+            assign verdict[6*n + b] = stored;
         end
+    end
+
+    for (genvar m = 0; m < 24; m++) begin : g_verdict
+        assign fail_map[m] = verdict[m][8];
+        assign fail_address[8*m +: 8] = verdict[m][7:0];
     end
 
 endmodule

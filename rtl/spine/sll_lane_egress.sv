@@ -22,9 +22,18 @@ module sll_lane_egress #(
     output logic        quiet
 );
 
+    // Count the bits that index the given number of values
+    function automatic int bits_for(input int values);
+        int width = 1;
+        while ((1 << width) < values) begin
+            width++;
+        end
+        return width;
+    endfunction
+
     localparam int DEPTH = 2 * ROWS;
-    localparam int ROW_BITS = $clog2(ROWS);
-    localparam int COUNT_BITS = $clog2(DEPTH + 1);
+    localparam int ROW_BITS = bits_for(ROWS);
+    localparam int COUNT_BITS = bits_for(DEPTH + 1);
 
     // Keep room for every dword that can still arrive after the ready is computed
     // That is the lane's four after its ready falls, one for the ready register and one for the lane-edge register.
@@ -33,7 +42,7 @@ module sll_lane_egress #(
     logic [3:0]  blank_count;
     logic        dropping;
     logic        pass;
-    logic [35:0] top;
+    logic [35:0] captured;
     logic        write_valid;
     logic        write_flush;
     logic [33:0] write_dword;
@@ -54,9 +63,13 @@ module sll_lane_egress #(
     logic [32:0] second;
     logic        single;
     logic        pop;
+    logic [COUNT_BITS-1:0] fill_if_held;
+    logic        room_if_held;
+    logic        room_if_one;
+    logic        room_if_two;
 
     // Discard the lane output after a flush
-    // The lane may still send the tail of a flushed frame, so dwords are blanked for a while and then dropped until the next sof.
+    // The lane may still send the tail of a flushed frame. Its dwords are blanked for BLANK_CYCLES and then dropped until the next sof.
     assign pass = rxf_valid && blank_count == 4'd0 && (!dropping || rxf_sof) && !flush_in;
 
     always_ff @(posedge clk) begin
@@ -77,16 +90,16 @@ module sll_lane_egress #(
     // Dword fields are valid, flush, sof, eof and the dword, from the top bit down.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            top[35:34] <= 2'b00;
+            captured[35:34] <= 2'b00;
         end else begin
-            top[35:34] <= {pass, flush_in};
+            captured[35:34] <= {pass, flush_in};
         end
-        top[33:0] <= {rxf_sof, rxf_eof, rxf_dword};
+        captured[33:0] <= {rxf_sof, rxf_eof, rxf_dword};
     end
 
-    assign write_valid = top[35];
-    assign write_flush = top[34];
-    assign write_dword = top[33:0];
+    assign write_valid = captured[35];
+    assign write_flush = captured[34];
+    assign write_dword = captured[33:0];
 
     // Write the FIFO entries through their own clock gates
     // Entry {row, bank} holds dword 2 * row + bank of the ring.
@@ -121,7 +134,7 @@ module sll_lane_egress #(
     assign second = read_bank ? even_word[32:0] : odd_word[32:0];
 
     // Offer them as a beat
-    // A dword with eof ends the beat on its own, so a beat never holds two frames.
+    // A dword with eof ends the beat on its own, because a beat never holds two frames.
     assign single = first[32];
     assign beat_valid = !write_flush && (count > COUNT_BITS'(1) || (count == COUNT_BITS'(1) && single));
     assign beat_data = {second[31:0], first[31:0]};
@@ -161,13 +174,21 @@ module sll_lane_egress #(
         end
     end
 
+    // Compare the fill for each possible pop before the merge decides
+    assign fill_if_held = count + COUNT_BITS'(write_valid);
+    assign room_if_held = fill_if_held <= COUNT_BITS'(DEPTH - RESERVE);
+    assign room_if_one = fill_if_held <= COUNT_BITS'(DEPTH - RESERVE + 1);
+    assign room_if_two = fill_if_held <= COUNT_BITS'(DEPTH - RESERVE + 2);
+
     // Send the ready up to the lane
-    // It is one flop with a whole cycle to reach the lane edge, so it gets no pipeline stage.
+    // This single flop gets a whole cycle to reach the lane edge and has no pipeline stage, which keeps RESERVE low.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             rxf_ready <= 1'b0;
+        end else if (pop) begin
+            rxf_ready <= single ? room_if_one : room_if_two;
         end else begin
-            rxf_ready <= count_next <= COUNT_BITS'(DEPTH - RESERVE);
+            rxf_ready <= room_if_held;
         end
     end
 
@@ -178,7 +199,7 @@ module sll_lane_egress #(
             quiet <= 1'b0;
         end else begin
             flush_done <= write_flush;
-            quiet <= count == '0 && top[35:34] == 2'b00;
+            quiet <= count == '0 && captured[35:34] == 2'b00;
         end
     end
 

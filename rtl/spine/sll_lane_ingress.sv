@@ -20,12 +20,18 @@ module sll_lane_ingress #(
     output logic        flush_out
 );
 
-    localparam int POINTER_BITS = $clog2(DEPTH);
-    localparam int COUNT_BITS = $clog2(DEPTH + 1);
+    // Count the bits that index the given number of values
+    function automatic int bits_for(input int values);
+        int width = 1;
+        while ((1 << width) < values) begin
+            width++;
+        end
+        return width;
+    endfunction
 
-    logic [68:0] middle;
-    logic        write_valid;
-    logic        write_flush;
+    localparam int POINTER_BITS = bits_for(DEPTH);
+    localparam int COUNT_BITS = bits_for(DEPTH + 1);
+
     logic [66:0] write_beat;
     logic [66:0] entry [DEPTH];
     logic [DEPTH-1:0] entry_write;
@@ -43,19 +49,13 @@ module sll_lane_ingress #(
     logic        pop;
     logic [3:0]  freed;
 
-    // Carry beats up the spine
+    // Pack the beat from the port map
     // Beat fields are sof, eof, last and data, from the top bit down.
-    always_ff @(posedge clk) begin
-        middle <= {beat_valid, beat_flush, beat_sof, beat_eof, beat_last, beat_data};
-    end
-
-    assign write_valid = middle[68];
-    assign write_flush = middle[67];
-    assign write_beat = middle[66:0];
+    assign write_beat = {beat_sof, beat_eof, beat_last, beat_data};
 
     // Write the FIFO entries through their own clock gates
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-        assign entry_write[i] = write_valid && write_pointer == i;
+        assign entry_write[i] = beat_valid && write_pointer == i;
 
         sll_clock_gate u_entry_gate (
             .clk(clk),
@@ -87,7 +87,7 @@ module sll_lane_ingress #(
     // A beat that ends a frame with last set carries one dword, in [31:0].
     assign head = entry[read_pointer];
     assign head_single = head[65] && head[64];
-    assign send = ready_seen && count != '0 && !write_flush;
+    assign send = ready_seen && count != '0 && !beat_flush;
     assign pop = send && (upper_half || head_single);
 
     always_ff @(posedge clk) begin
@@ -122,18 +122,18 @@ module sll_lane_ingress #(
             count <= '0;
             upper_half <= 1'b0;
         end else begin
-            if (write_valid) begin
+            if (beat_valid) begin
                 write_pointer <= write_pointer_next;
             end
-            if (write_flush) begin
+            if (beat_flush) begin
                 read_pointer <= write_pointer;
-                count <= COUNT_BITS'(write_valid);
+                count <= COUNT_BITS'(beat_valid);
                 upper_half <= 1'b0;
             end else begin
                 if (pop) begin
                     read_pointer <= read_pointer_next;
                 end
-                count <= count + COUNT_BITS'(write_valid) - COUNT_BITS'(pop);
+                count <= count + COUNT_BITS'(beat_valid) - COUNT_BITS'(pop);
                 if (send) begin
                     upper_half <= !pop;
                 end
@@ -142,7 +142,7 @@ module sll_lane_ingress #(
     end
 
     // Return credit for every freed entry
-    assign freed = write_flush ? 4'(count) : {3'd0, pop};
+    assign freed = beat_flush ? 4'(count) : {3'd0, pop};
 
     sll_pipe #(
         .WIDTH(4),
@@ -158,7 +158,7 @@ module sll_lane_ingress #(
         if (!rst_n) begin
             flush_out <= 1'b0;
         end else begin
-            flush_out <= write_flush;
+            flush_out <= beat_flush;
         end
     end
 

@@ -11,7 +11,7 @@ module sll_pipe #(
     logic [WIDTH-1:0] stage [STAGES];
 
     // Shift one stage a cycle
-    // The stages load every cycle, so a reset of at least STAGES cycles at the source clears them.
+    // The stages have no reset. A reset of at least STAGES cycles at the source clears them.
     always_ff @(posedge clk) begin
         stage[0] <= d;
         for (int i = 1; i < STAGES; i++) begin

@@ -42,15 +42,24 @@ module sll_port_map #(
     output logic [1:0]   spine_idle
 );
 
-    localparam int CREDIT_BITS = $clog2(TX_DEPTH) + 1;
+    // Count the bits that index the given number of values
+    function automatic int bits_for(input int values);
+        int width = 1;
+        while ((1 << width) < values) begin
+            width++;
+        end
+        return width;
+    endfunction
+
+    localparam int CREDIT_BITS = bits_for(TX_DEPTH + 1);
 
     // Hold the lane ready low while fewer beats are free than can still arrive
     // Those are the beat in the pin register, the one in the pin, and the transport's two late beats.
     localparam int TX_RESERVE = 4;
 
     logic        in_valid;
-    logic [63:0] in_data;
     logic        in_lane;
+    logic [63:0] in_data;
     logic        in_sof;
     logic        in_eof;
     logic        in_last;
@@ -79,8 +88,8 @@ module sll_port_map #(
     end
 
     always_ff @(posedge clk) begin
-        in_data <= tx_data;
         in_lane <= tx_lane;
+        in_data <= tx_data;
         in_sof <= tx_sof;
         in_eof <= tx_eof;
         in_last <= tx_last;
@@ -117,21 +126,25 @@ module sll_port_map #(
         end
     end
 
-    // Send taken beats up to the lanes and count the drops
-    // The pin register is the bottom end of each lane's transmit pipeline.
-    assign ingress_valid = mine & take;
-    assign ingress_flush = lane_flush;
-    assign ingress_data = in_data;
-    assign ingress_sof = in_sof;
-    assign ingress_eof = in_eof;
-    assign ingress_last = in_last;
-
+    // Send taken beats up the spine and count the drops
+    // This register is the middle stage of both lanes' transmit pipelines, between the pins and the lane FIFOs.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            ingress_valid <= '0;
+            ingress_flush <= '0;
             dropped <= '0;
         end else begin
+            ingress_valid <= mine & take;
+            ingress_flush <= lane_flush;
             dropped <= mine & ~take;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        ingress_data <= in_data;
+        ingress_sof <= in_sof;
+        ingress_eof <= in_eof;
+        ingress_last <= in_last;
     end
 
     // Register the receive lane ready pins

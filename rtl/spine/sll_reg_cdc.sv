@@ -63,7 +63,7 @@ module sll_reg_cdc (
     end
 
     // Hold the access while the request is high
-    // These flops have no reset, so a register reset never changes what the core side may be capturing.
+    // These flops have no reset because the core side may be capturing them when a register reset arrives.
     always_ff @(posedge reg_clk) begin
         if (start) begin
             hold_write <= reg_write;
@@ -73,7 +73,7 @@ module sll_reg_cdc (
     end
 
     // Load the read data after the synchronized acknowledge
-    // The register file's read data has no reset and changes only at the next access, so it is stable here even across a core reset.
+    // The register file's read data has no reset and changes only at the next access, which keeps it stable here across a core reset.
     always_ff @(posedge reg_clk) begin
         if (!reg_rst_n) begin
             reg_rdata <= '0;

@@ -2,6 +2,7 @@
 module sll_regfile (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         access_valid,
     input  logic         access_write,
     input  logic [11:0]  access_addr,
@@ -54,7 +55,7 @@ module sll_regfile (
     logic [27:0] counter_clear;
     logic [27:0] counter_event;
     logic [447:0] counter_value;
-    logic [1:0]  select_history;
+    logic        select_delayed;
     logic [31:0] global_data;
     logic [31:0] lane_data;
     logic [31:0] result_data;
@@ -116,14 +117,14 @@ module sll_regfile (
     end
 
     // Hold the lanes' select until the last command has reached them
-    // The select register falls at once, but the broadcast pipeline still carries up to two commands.
+    // The sequencer stops as the select register falls, but its last command is still on the way. The lanes' copy falls two cycles later.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            select_history <= '0;
+            select_delayed <= 1'b0;
             bist_lane_select <= 1'b0;
         end else begin
-            select_history <= {select_history[0], bist_select};
-            bist_lane_select <= bist_select || select_history != 2'b00;
+            select_delayed <= bist_select;
+            bist_lane_select <= bist_select || select_delayed;
         end
     end
 
@@ -176,6 +177,7 @@ module sll_regfile (
             sll_event_counter u_counter (
                 .clk(clk),
                 .rst_n(rst_n),
+                .scan_en(scan_en),
                 .clear(counter_clear[4*k + n]),
                 .event_pulse(counter_event[4*k + n]),
                 .count(counter_value[16*(4*k + n) +: 16])

@@ -45,7 +45,7 @@ module sll_spine (
     input  logic         scan_en,
     input  logic [7:0]   scan_in,
     output logic [7:0]   scan_out,
-    output logic [3:0]   lane_rst_n,
+    output logic         lane_rst_n,
     output logic [3:0]   lane_txf_valid,
     output logic [127:0] lane_txf_dword,
     output logic [3:0]   lane_txf_sof,
@@ -59,7 +59,7 @@ module sll_spine (
     output logic [3:0]   lane_cfg_enable,
     output logic [63:0]  lane_cfg_timeout,
     output logic [3:0]   lane_cfg_flush,
-    output logic [3:0]   lane_tick,
+    output logic         lane_tick,
     input  logic [11:0]  lane_sts_state,
     input  logic [3:0]   lane_sts_idle,
     input  logic [3:0]   lane_sts_link_up,
@@ -72,18 +72,21 @@ module sll_spine (
     input  logic [3:0]   lane_sts_timeout,
     input  logic [3:0]   lane_sts_protocol_error,
     output logic         lane_bist_sel,
-    output logic [3:0]   lane_bist_cmd_valid,
-    output logic [3:0]   lane_bist_cmd_write,
-    output logic [31:0]  lane_bist_cmd_addr,
-    output logic [7:0]   lane_bist_cmd_data,
-    output logic [3:0]   lane_bist_cmd_clear,
-    output logic [11:0]  lane_bist_res_sel,
+    output logic         lane_bist_cmd_valid,
+    output logic         lane_bist_cmd_write,
+    output logic [7:0]   lane_bist_cmd_addr,
+    output logic [1:0]   lane_bist_cmd_data,
+    output logic         lane_bist_cmd_clear,
+    output logic [2:0]   lane_bist_res_sel,
     input  logic [3:0]   lane_bist_res_fail,
     input  logic [31:0]  lane_bist_res_addr
 );
 
-    // Registers between the bottom of the spine and each lane edge
+    // Registers on the way to and from the lanes for reset, tick and status
     localparam int LANE_STAGES = 1;
+
+    // Transmit FIFO depth in beats, shared by the port map's credit and the FIFO
+    localparam int TX_DEPTH = 6;
 
     logic         core_rst_n;
     logic         reg_rst_n_core;
@@ -103,12 +106,6 @@ module sll_spine (
     logic         bist_done;
     logic [23:0]  bist_fail_map;
     logic [191:0] bist_fail_address;
-    logic         cmd_valid;
-    logic         cmd_write;
-    logic [7:0]   cmd_addr;
-    logic [1:0]   cmd_data;
-    logic         cmd_clear;
-    logic [2:0]   res_sel;
     logic [3:0]   res_fail;
     logic [31:0]  res_addr;
     logic [15:0]  timebase;
@@ -188,6 +185,7 @@ module sll_spine (
     sll_regfile u_regfile (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .access_valid(access_valid),
         .access_write(access_write),
         .access_addr(access_addr),
@@ -227,20 +225,23 @@ module sll_spine (
         .Y(lane_bist_sel)
     );
 
+    // Broadcast one BIST command a cycle to every lane
+    // A result returns LANE_STAGES + 2 cycles after its select: two in the lane and the status register on the way back.
     sll_bist_ctrl #(
         .RESULT_DELAY(LANE_STAGES + 2)
     ) u_bist_ctrl (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .select(bist_select),
         .start(bist_start),
         .checkerboard(bist_checker),
-        .cmd_valid(cmd_valid),
-        .cmd_write(cmd_write),
-        .cmd_addr(cmd_addr),
-        .cmd_data(cmd_data),
-        .cmd_clear(cmd_clear),
-        .res_sel(res_sel),
+        .cmd_valid(lane_bist_cmd_valid),
+        .cmd_write(lane_bist_cmd_write),
+        .cmd_addr(lane_bist_cmd_addr),
+        .cmd_data(lane_bist_cmd_data),
+        .cmd_clear(lane_bist_cmd_clear),
+        .res_sel(lane_bist_res_sel),
         .res_fail(res_fail),
         .res_addr(res_addr),
         .busy(bist_busy),
@@ -256,26 +257,19 @@ module sll_spine (
         .tick(tick)
     );
 
-    // Broadcast the BIST commands from their own registers
-    // Each lane registers them again, and the select-to-result path is timed by RESULT_DELAY.
-    assign lane_bist_cmd_valid = {4{cmd_valid}};
-    assign lane_bist_cmd_write = {4{cmd_write}};
-    assign lane_bist_cmd_addr = {4{cmd_addr}};
-    assign lane_bist_cmd_data = {4{cmd_data}};
-    assign lane_bist_cmd_clear = {4{cmd_clear}};
-    assign lane_bist_res_sel = {4{res_sel}};
+    // Register the lanes' reset and tick once more
+    // One flop each drives all four lanes, which register them again.
+    sll_pipe #(
+        .WIDTH(2),
+        .STAGES(LANE_STAGES)
+    ) u_control_pipe (
+        .clk(clk),
+        .d({core_rst_n, tick}),
+        .q({lane_rst_n, lane_tick})
+    );
 
-    // Register reset and tick at each lane edge, and status on its way back
+    // Register each lane's status at the lane edge
     for (genvar n = 0; n < 4; n++) begin : g_lane_pipe
-        sll_pipe #(
-            .WIDTH(2),
-            .STAGES(LANE_STAGES)
-        ) u_control_pipe (
-            .clk(clk),
-            .d({core_rst_n, tick}),
-            .q({lane_rst_n[n], lane_tick[n]})
-        );
-
         sll_pipe #(
             .WIDTH(27),
             .STAGES(LANE_STAGES)
@@ -293,7 +287,9 @@ module sll_spine (
     end
 
     // Transport port 0, lanes 0 and 1
-    sll_port_map u_port_map0 (
+    sll_port_map #(
+        .TX_DEPTH(TX_DEPTH)
+    ) u_port_map0 (
         .clk(clk),
         .rst_n(core_rst_n),
         .bist_select(bist_select),
@@ -335,7 +331,9 @@ module sll_spine (
     );
 
     // Transport port 1, lanes 2 and 3
-    sll_port_map u_port_map1 (
+    sll_port_map #(
+        .TX_DEPTH(TX_DEPTH)
+    ) u_port_map1 (
         .clk(clk),
         .rst_n(core_rst_n),
         .bist_select(bist_select),
@@ -378,7 +376,9 @@ module sll_spine (
 
     // Lane FIFOs
     for (genvar n = 0; n < 4; n++) begin : g_lane_fifo
-        sll_lane_ingress u_ingress (
+        sll_lane_ingress #(
+            .DEPTH(TX_DEPTH)
+        ) u_ingress (
             .clk(clk),
             .rst_n(core_rst_n),
             .scan_en(scan_en),

@@ -76,7 +76,7 @@ module sll_top (
     output logic [39:0] scan_out
 );
 
-    logic [3:0]   lane_rst_n;
+    logic         lane_rst_n;
     logic [3:0]   lane_txf_valid;
     logic [127:0] lane_txf_dword;
     logic [3:0]   lane_txf_sof;
@@ -90,7 +90,7 @@ module sll_top (
     logic [3:0]   lane_cfg_enable;
     logic [63:0]  lane_cfg_timeout;
     logic [3:0]   lane_cfg_flush;
-    logic [3:0]   lane_tick;
+    logic         lane_tick;
     logic [11:0]  lane_sts_state;
     logic [3:0]   lane_sts_idle;
     logic [3:0]   lane_sts_link_up;
@@ -103,15 +103,16 @@ module sll_top (
     logic [3:0]   lane_sts_timeout;
     logic [3:0]   lane_sts_protocol_error;
     logic         lane_bist_sel;
-    logic [3:0]   lane_bist_cmd_valid;
-    logic [3:0]   lane_bist_cmd_write;
-    logic [31:0]  lane_bist_cmd_addr;
-    logic [7:0]   lane_bist_cmd_data;
-    logic [3:0]   lane_bist_cmd_clear;
-    logic [11:0]  lane_bist_res_sel;
+    logic         lane_bist_cmd_valid;
+    logic         lane_bist_cmd_write;
+    logic [7:0]   lane_bist_cmd_addr;
+    logic [1:0]   lane_bist_cmd_data;
+    logic         lane_bist_cmd_clear;
+    logic [2:0]   lane_bist_res_sel;
     logic [3:0]   lane_bist_res_fail;
     logic [31:0]  lane_bist_res_addr;
 
+    // Spine logic, register port and transport ports
     sll_spine u_spine (
         .clk(clk),
         .rst_n(rst_n),
@@ -195,9 +196,10 @@ module sll_top (
         .lane_bist_res_addr(lane_bist_res_addr)
     );
 
+    // Lane 0, lower left
     sll_lane u_lane0 (
         .clk(clk),
-        .rst_n(lane_rst_n[0]),
+        .rst_n(lane_rst_n),
         .phy_rx_valid(phy0_rx_valid),
         .phy_rx_dword(phy0_rx_dword),
         .phy_rx_prim(phy0_rx_prim),
@@ -218,7 +220,7 @@ module sll_top (
         .cfg_enable(lane_cfg_enable[0]),
         .cfg_timeout(lane_cfg_timeout[15:0]),
         .cfg_flush(lane_cfg_flush[0]),
-        .tick(lane_tick[0]),
+        .tick(lane_tick),
         .sts_state(lane_sts_state[2:0]),
         .sts_idle(lane_sts_idle[0]),
         .sts_link_up(lane_sts_link_up[0]),
@@ -231,12 +233,12 @@ module sll_top (
         .sts_timeout(lane_sts_timeout[0]),
         .sts_protocol_error(lane_sts_protocol_error[0]),
         .bist_sel(lane_bist_sel),
-        .bist_cmd_valid(lane_bist_cmd_valid[0]),
-        .bist_cmd_write(lane_bist_cmd_write[0]),
-        .bist_cmd_addr(lane_bist_cmd_addr[7:0]),
-        .bist_cmd_data(lane_bist_cmd_data[1:0]),
-        .bist_cmd_clear(lane_bist_cmd_clear[0]),
-        .bist_res_sel(lane_bist_res_sel[2:0]),
+        .bist_cmd_valid(lane_bist_cmd_valid),
+        .bist_cmd_write(lane_bist_cmd_write),
+        .bist_cmd_addr(lane_bist_cmd_addr),
+        .bist_cmd_data(lane_bist_cmd_data),
+        .bist_cmd_clear(lane_bist_cmd_clear),
+        .bist_res_sel(lane_bist_res_sel),
         .bist_res_fail(lane_bist_res_fail[0]),
         .bist_res_addr(lane_bist_res_addr[7:0]),
         .scan_en(scan_en),
@@ -245,9 +247,10 @@ module sll_top (
         .scan_out(scan_out[7:0])
     );
 
+    // Lane 1, upper left
     sll_lane u_lane1 (
         .clk(clk),
-        .rst_n(lane_rst_n[1]),
+        .rst_n(lane_rst_n),
         .phy_rx_valid(phy1_rx_valid),
         .phy_rx_dword(phy1_rx_dword),
         .phy_rx_prim(phy1_rx_prim),
@@ -268,7 +271,7 @@ module sll_top (
         .cfg_enable(lane_cfg_enable[1]),
         .cfg_timeout(lane_cfg_timeout[31:16]),
         .cfg_flush(lane_cfg_flush[1]),
-        .tick(lane_tick[1]),
+        .tick(lane_tick),
         .sts_state(lane_sts_state[5:3]),
         .sts_idle(lane_sts_idle[1]),
         .sts_link_up(lane_sts_link_up[1]),
@@ -281,12 +284,12 @@ module sll_top (
         .sts_timeout(lane_sts_timeout[1]),
         .sts_protocol_error(lane_sts_protocol_error[1]),
         .bist_sel(lane_bist_sel),
-        .bist_cmd_valid(lane_bist_cmd_valid[1]),
-        .bist_cmd_write(lane_bist_cmd_write[1]),
-        .bist_cmd_addr(lane_bist_cmd_addr[15:8]),
-        .bist_cmd_data(lane_bist_cmd_data[3:2]),
-        .bist_cmd_clear(lane_bist_cmd_clear[1]),
-        .bist_res_sel(lane_bist_res_sel[5:3]),
+        .bist_cmd_valid(lane_bist_cmd_valid),
+        .bist_cmd_write(lane_bist_cmd_write),
+        .bist_cmd_addr(lane_bist_cmd_addr),
+        .bist_cmd_data(lane_bist_cmd_data),
+        .bist_cmd_clear(lane_bist_cmd_clear),
+        .bist_res_sel(lane_bist_res_sel),
         .bist_res_fail(lane_bist_res_fail[1]),
         .bist_res_addr(lane_bist_res_addr[15:8]),
         .scan_en(scan_en),
@@ -295,9 +298,10 @@ module sll_top (
         .scan_out(scan_out[15:8])
     );
 
+    // Lane 2, lower right
     sll_lane u_lane2 (
         .clk(clk),
-        .rst_n(lane_rst_n[2]),
+        .rst_n(lane_rst_n),
         .phy_rx_valid(phy2_rx_valid),
         .phy_rx_dword(phy2_rx_dword),
         .phy_rx_prim(phy2_rx_prim),
@@ -318,7 +322,7 @@ module sll_top (
         .cfg_enable(lane_cfg_enable[2]),
         .cfg_timeout(lane_cfg_timeout[47:32]),
         .cfg_flush(lane_cfg_flush[2]),
-        .tick(lane_tick[2]),
+        .tick(lane_tick),
         .sts_state(lane_sts_state[8:6]),
         .sts_idle(lane_sts_idle[2]),
         .sts_link_up(lane_sts_link_up[2]),
@@ -331,12 +335,12 @@ module sll_top (
         .sts_timeout(lane_sts_timeout[2]),
         .sts_protocol_error(lane_sts_protocol_error[2]),
         .bist_sel(lane_bist_sel),
-        .bist_cmd_valid(lane_bist_cmd_valid[2]),
-        .bist_cmd_write(lane_bist_cmd_write[2]),
-        .bist_cmd_addr(lane_bist_cmd_addr[23:16]),
-        .bist_cmd_data(lane_bist_cmd_data[5:4]),
-        .bist_cmd_clear(lane_bist_cmd_clear[2]),
-        .bist_res_sel(lane_bist_res_sel[8:6]),
+        .bist_cmd_valid(lane_bist_cmd_valid),
+        .bist_cmd_write(lane_bist_cmd_write),
+        .bist_cmd_addr(lane_bist_cmd_addr),
+        .bist_cmd_data(lane_bist_cmd_data),
+        .bist_cmd_clear(lane_bist_cmd_clear),
+        .bist_res_sel(lane_bist_res_sel),
         .bist_res_fail(lane_bist_res_fail[2]),
         .bist_res_addr(lane_bist_res_addr[23:16]),
         .scan_en(scan_en),
@@ -345,9 +349,10 @@ module sll_top (
         .scan_out(scan_out[23:16])
     );
 
+    // Lane 3, upper right
     sll_lane u_lane3 (
         .clk(clk),
-        .rst_n(lane_rst_n[3]),
+        .rst_n(lane_rst_n),
         .phy_rx_valid(phy3_rx_valid),
         .phy_rx_dword(phy3_rx_dword),
         .phy_rx_prim(phy3_rx_prim),
@@ -368,7 +373,7 @@ module sll_top (
         .cfg_enable(lane_cfg_enable[3]),
         .cfg_timeout(lane_cfg_timeout[63:48]),
         .cfg_flush(lane_cfg_flush[3]),
-        .tick(lane_tick[3]),
+        .tick(lane_tick),
         .sts_state(lane_sts_state[11:9]),
         .sts_idle(lane_sts_idle[3]),
         .sts_link_up(lane_sts_link_up[3]),
@@ -381,12 +386,12 @@ module sll_top (
         .sts_timeout(lane_sts_timeout[3]),
         .sts_protocol_error(lane_sts_protocol_error[3]),
         .bist_sel(lane_bist_sel),
-        .bist_cmd_valid(lane_bist_cmd_valid[3]),
-        .bist_cmd_write(lane_bist_cmd_write[3]),
-        .bist_cmd_addr(lane_bist_cmd_addr[31:24]),
-        .bist_cmd_data(lane_bist_cmd_data[7:6]),
-        .bist_cmd_clear(lane_bist_cmd_clear[3]),
-        .bist_res_sel(lane_bist_res_sel[11:9]),
+        .bist_cmd_valid(lane_bist_cmd_valid),
+        .bist_cmd_write(lane_bist_cmd_write),
+        .bist_cmd_addr(lane_bist_cmd_addr),
+        .bist_cmd_data(lane_bist_cmd_data),
+        .bist_cmd_clear(lane_bist_cmd_clear),
+        .bist_res_sel(lane_bist_res_sel),
         .bist_res_fail(lane_bist_res_fail[3]),
         .bist_res_addr(lane_bist_res_addr[31:24]),
         .scan_en(scan_en),
