@@ -187,11 +187,18 @@ CLOSE                0x81E74EBC  Closes the connection.
 
 A frame on the link is SOF (or SOF_R), the payload dwords, one CRC dword and
 EOF. ACK, NAK, RRDY and CREDIT_BLOCKED may be sent between the dwords of a
-frame; they are not part of it. Any other primitive inside a frame, an
-invalid primitive inside a frame, a frame longer than 263 dwords, or a data
-dword outside a frame (the remains of a corrupted SOF) makes the frame
-errored. An errored frame that began without SOF ends at the next EOF, SOF
-or SOF_R.
+frame; they are not part of it. ALIGN and OPEN are never sent inside a frame.
+The link can corrupt the bits of a dword but not its primitive flag, so a
+corrupted primitive arrives as an invalid primitive.
+
+A frame is errored when it holds an invalid primitive or any primitive other
+than the four above, when it is longer than 263 dwords, or when it begins
+with a data dword outside a frame (the remains of a corrupted SOF). A frame
+without EOF ends, errored, at the next SOF, SOF_R, ALIGN, OPEN, DONE or
+CLOSE, and a SOF or SOF_R then starts the next frame. Every errored frame is
+answered with NAK, except one that has neither its SOF nor its EOF: that one
+gets no response, because it may be the remains of something other than a
+frame, but it still puts the receiver in DISCARD.
 
 The CRC is CRC-32 with the polynomial 0x04C11DB7, seeded with 0xFFFFFFFF at
 SOF, taken over the payload dwords bit 31 first, without reflection, and
@@ -218,8 +225,12 @@ OPENING       Ready (enabled and link up) and closed. Sends OPEN in every slot.
 OPEN          Sends the open burst (four OPEN) first, then frames, responses,
               credit and ALIGN fill. A received OPEN is ignored.
 DONE_SENT     Has sent DONE; still receives frames and answers them, and still
-              takes responses, until the far end's DONE arrives.
-CLOSE_SENT    Has sent CLOSE and waits for the far end's CLOSE.
+              takes responses, until the far end's DONE arrives. A received
+              OPEN is ignored, because OPENs sent while the far end was
+              OPENING can still be on the link.
+CLOSE_SENT    Has sent CLOSE and waits for the far end's CLOSE. Everything
+              but CLOSE and OPEN is ignored, so a DONE that crossed the CLOSE
+              is dropped.
 ============= ================================================================
 
 The connection starts at a lane when it receives OPEN while OPENING. Credit,
@@ -231,7 +242,8 @@ The connection ends in one of these ways:
 
 * Normal. When the lane is disabled, when the far end's DONE has arrived, or
   when a CREDIT_BLOCKED has arrived and the lane has no credit, the lane
-  starts no new frame and sends DONE_NORMAL once its window is empty.
+  starts no new frame and sends DONE_NORMAL once its window is empty. Frames
+  already in the window are still replayed after a NAK.
 * Timeout. When a response timeout or a credit timeout expires, the lane
   sends DONE_ACK_NAK_TIMEOUT or DONE_CREDIT_TIMEOUT as soon as the frame in
   progress has ended, and from then on ignores ACK, NAK and RRDY until the
@@ -259,7 +271,7 @@ Credit
 The receive buffer holds three frames of the largest size. The receiver
 grants one RRDY for each frame slot that is neither holding a frame nor
 already granted, so at most three frames of credit are outstanding. A slot is
-freed when its frame has been delivered to the transport whole, or when a
+in use from the SOF of the frame written into it, and is freed when its frame has been delivered to the transport whole, or when a
 received frame is discarded. The transmitter adds one credit for each RRDY
 and spends one for each frame that it starts, and starts a frame only with
 credit. RRDYs in excess of three are ignored.
@@ -293,10 +305,13 @@ protocol error; it is ignored and counted in ``PROTOCOL_ERRORS``.
 The window holds 16 frames. A new frame starts only with credit, a free
 window entry and a whole frame in the replay buffer.
 
-The rules keep frames in order and lose none, whatever single dword the link
-corrupts. Across a connection that ended on a timeout a frame can be
-delivered twice, because a lost ACK cannot be told from a lost frame; the
-transport layer above is expected to drop the repeat.
+The rules keep frames in order and lose none, whatever single dword of a
+connection the link corrupts. A frame can be delivered twice across a
+connection that ended on a timeout, because a lost ACK cannot be told from a
+lost frame, and also within one connection when two dwords of it are
+corrupted. The transport layer above is expected to drop the repeat. The
+link protocol model (model/sll_link.m) checks these rules, and
+model/README.rst lists what it leaves out.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~

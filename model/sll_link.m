@@ -12,10 +12,10 @@ const
   OUTSTANDING: 4;
   REPLAYS: 2;
 
-  -- An ACK that arrives while the skip count is not zero is taken as one
-  -- of the skipped responses (1). The other settings, 0 (error) and 2
-  -- (ignore, as the specification reads), are kept to replay the findings.
-  ACK_IN_SKIP: 1;
+  -- An ACK that arrives while the skip count is not zero is ignored and
+  -- leaves the count as it is (2). With 1 it is taken as one of the skipped
+  -- responses, and with 0 it is an error.
+  ACK_IN_SKIP: 2;
 
   -- OPEN left over from the far end's OPENING can arrive in DONE_SENT, and
   -- is ignored there as in OPEN (1), or taken as an error (0).
@@ -44,6 +44,11 @@ const
   -- repeat is an error, and with 2 every repeat is allowed, which is the
   -- check for more than one corruption in a connection.
   REPEAT_CHECK: 1;
+
+  -- Anything but OPEN, ALIGN or a corrupted dword in OPENING is an error
+  -- (1). With 0 it is ignored, as it must be once two dwords of one
+  -- connection can be corrupted.
+  STRICT_OPENING: 1;
 
 type
   lane_t: 0..1;
@@ -409,8 +414,9 @@ begin
     end;
 
     -- Answer only a frame that began with SOF or ended with EOF. A run of
-    -- data with neither is the remains of a corrupted primitive, and the
-    -- far end counted no frame for it.
+    -- data with neither is the remains of a corrupted primitive, for which
+    -- the far end counted no frame. It still sets DISCARD, because it can
+    -- also be a frame that lost both SOF and EOF.
     if !respond & PHANTOM_ANSWERED = 2 then
       L.discard := true;
     end;
@@ -700,7 +706,9 @@ begin
         EnterOpen(l);
       case ALIGN, INVALID, GARBAGE:
       else
-        error "unexpected dword in OPENING";
+        if STRICT_OPENING = 1 then
+          error "unexpected dword in OPENING";
+        end;
       end;
     case S_OPEN, S_DONE_SENT:
       ReceiveConnected(l, d);

@@ -37,6 +37,10 @@ PRIMITIVE_NAMES = {code: name for name, code in PRIMITIVES.items()}
 # Primitives that may sit between the dwords of a frame
 IN_FRAME_PRIMITIVES = ("ACK", "NAK", "RRDY", "CREDIT_BLOCKED")
 
+# Primitives that end a frame without EOF
+FRAME_ENDING_PRIMITIVES = ("SOF", "SOF_R", "ALIGN", "OPEN", "DONE_NORMAL",
+                           "DONE_ACK_NAK_TIMEOUT", "DONE_CREDIT_TIMEOUT", "CLOSE")
+
 GENERATED_BY = "python3 model/sll_ref.py --vectors tests/cases"
 
 
@@ -158,10 +162,11 @@ def frame_dwords(payload, replay=False):
 
 
 def deframe(link):
-    """Check one frame of link dwords; return (start name, payload, good)."""
+    """Check the first frame in link dwords; return (start name, payload, good).
+    The start name is None for a frame whose SOF was lost."""
     is_primitive, start = link[0]
     name = PRIMITIVE_NAMES.get(start) if is_primitive else None
-    body = []
+    body = [] if name in ("SOF", "SOF_R") else [start]
     errored = name not in ("SOF", "SOF_R")
     ended = False
     for is_primitive, dword in link[1:]:
@@ -172,6 +177,8 @@ def deframe(link):
         if other == "EOF":
             ended = True
             break
+        if other in FRAME_ENDING_PRIMITIVES:
+            break
         if other not in IN_FRAME_PRIMITIVES:
             errored = True
     if not ended or len(body) < 2 or len(body) > MAX_PAYLOAD + 1:
@@ -180,7 +187,7 @@ def deframe(link):
     plain = [dword ^ mask for dword, mask in zip(body, masks)]
     payload = plain[:-1]
     good = not errored and frame_crc(payload) == plain[-1]
-    return name, payload, good
+    return name if name in ("SOF", "SOF_R") else None, payload, good
 
 
 # Payload patterns
@@ -253,12 +260,7 @@ class Transmitter:
         return start, frame
 
     def ack(self):
-        # Take an ACK during the skip count as one of the skipped responses.
-        # The receiver can only send it if a response was lost, and the
-        # count then still ends on the replayed frames.
         if self.skip > 0:
-            self.skip -= 1
-            self.outstanding -= 1
             self.protocol_errors += 1
             return None
         if self.outstanding == 0:
@@ -301,16 +303,23 @@ class Receiver:
         self.discard = False
         self.granted = 0
 
-    def grants_due(self):
-        return CREDIT_SLOTS - self.held - self.granted
+    def grants_due(self, writing=False):
+        return CREDIT_SLOTS - self.held - self.granted - int(writing)
 
     def grant(self):
         self.granted += 1
 
-    def frame(self, start, frame, good):
-        """Take one received frame; return the response name."""
+    def frame(self, start, frame, good, eof=True):
+        """Take one received frame; return the response name, or None.
+        start is None for a frame that began without SOF, and eof is False
+        for one that ended at another primitive."""
+        if start is None and not eof:
+            # A run of data with neither SOF nor EOF gets no response
+            self.discard = True
+            return None
         self.granted = max(0, self.granted - 1)
-        accept = good and (start == "SOF_R" or (start == "SOF" and not self.discard))
+        good = good and start is not None and eof
+        accept = good and (start == "SOF_R" or not self.discard)
         if accept:
             self.discard = False
             self.held += 1
@@ -499,7 +508,11 @@ def self_test():
     with_response = link[:2] + [(True, PRIMITIVES["ACK"])] + link[2:]
     test.check("ACK inside a frame is not part of it", deframe(with_response)[2], True)
     with_align = link[:2] + [(True, PRIMITIVES["ALIGN"])] + link[2:]
-    test.check("ALIGN inside a frame makes it errored", deframe(with_align)[2], False)
+    test.check("ALIGN inside a frame ends it errored", deframe(with_align), ("SOF_R", [], False))
+    no_sof = link[1:]
+    test.check("frame without SOF is errored", deframe(no_sof)[0::2], (None, False))
+    invalid = link[:2] + [(True, 0x000000BC)] + link[2:]
+    test.check("invalid primitive inside a frame makes it errored", deframe(invalid)[2], False)
 
     # Check the window and credit rules on one connection
     frames = list(range(6))
@@ -513,6 +526,24 @@ def self_test():
     stored, window, transmitter = run_link(frames, lambda kind, index: kind == "response" and index == 0)
     test.check("lost ACK leaves no frame lost", stored, frames)
     test.check("lost ACK leaves one frame for the response timeout", len(window), 1)
+    transmitter = Transmitter()
+    for _ in range(3):
+        transmitter.rrdy()
+    for frame in range(3):
+        transmitter.start(frame)
+    transmitter.nak()
+    test.check("NAK sets the skip count to the frames sent after", transmitter.skip, 2)
+    test.check("replay starts at the oldest with SOF_R", transmitter.start(), ("SOF_R", 0))
+    transmitter.ack()
+    test.check("ACK during the skip count is ignored", (transmitter.skip, len(transmitter.window)), (2, 3))
+    test.check("ACK during the skip count is a protocol error", transmitter.protocol_errors, 1)
+    receiver = Receiver()
+    receiver.grant()
+    test.check("receiver grants no slot that a frame is written into", receiver.grants_due(writing=True), 1)
+    test.check("data with neither SOF nor EOF gets no response", receiver.frame(None, None, False, eof=False), None)
+    test.check("and puts the receiver in DISCARD", receiver.frame("SOF", 7, True), "NAK")
+    test.check("SOF_R leaves DISCARD", receiver.frame("SOF_R", 7, True), "ACK")
+    test.check("frame without SOF ending at EOF gets NAK", receiver.frame(None, 8, True), "NAK")
     transmitter = Transmitter(depth=2)
     for _ in range(5):
         transmitter.rrdy()

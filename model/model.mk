@@ -1,0 +1,70 @@
+# Protocol models and reference vectors
+
+MODEL_BUILD := $(BUILD)/model
+MODEL_RUN := python3 model/run_model.py --build $(MODEL_BUILD)
+MODEL_CASES := tests/cases
+
+# Two corrupted dwords in one connection, frames in one direction
+TWO_CORRUPTIONS := --set CORRUPTIONS=2 --set REVERSE_FRAMES=0 --set BURST=3 \
+	--set REPEAT_CHECK=2 --set STRICT_OPENING=0
+
+MODEL_CEX := \
+	$(MODEL_CASES)/sll_link_cex_open_in_done_sent.txt \
+	$(MODEL_CASES)/sll_link_cex_slot_from_sof.txt \
+	$(MODEL_CASES)/sll_link_cex_eofless_frame.txt \
+	$(MODEL_CASES)/sll_link_cex_phantom_nak.txt \
+	$(MODEL_CASES)/sll_link_cex_phantom_lost.txt \
+	$(MODEL_CASES)/sll_link_cex_repeat_after_timeout.txt \
+	$(MODEL_CASES)/sll_link_cex_two_corruptions_repeat.txt \
+	$(MODEL_CASES)/sll_link_cex_ack_in_skip.txt \
+	$(MODEL_CASES)/sll_link_cex_pipe_unbypassed.txt
+
+.PHONY: model model-vectors model-cex
+
+model:
+	$(MODEL_RUN) model/sll_link.m
+	$(MODEL_RUN) model/sll_link.m $(TWO_CORRUPTIONS)
+	$(MODEL_RUN) model/sll_lane_pipe.m
+
+model-vectors:
+	python3 model/sll_ref.py --self-test
+	python3 model/sll_ref.py --vectors $(MODEL_CASES)
+
+model-cex: $(MODEL_CEX)
+
+# Counterexamples run on one thread so that each trace is the shortest and repeats
+$(MODEL_CASES)/sll_link_cex_open_in_done_sent.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 --set REVERSE_FRAMES=0 --set OPEN_RESIDUE_IGNORED=0 \
+		--expect "OPEN received in DONE_SENT" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_slot_from_sof.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 --set SLOT_FROM_SOF=0 \
+		--expect "receive slots not overcommitted" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_eofless_frame.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 --set EOFLESS_END=0 --set ACK_IN_SKIP=0 \
+		--expect "ACK while the skip count is not zero" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_phantom_nak.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 --set EOFLESS_END=0 --set PHANTOM_ANSWERED=1 \
+		--expect "NAK with no frame outstanding" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_phantom_lost.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(TWO_CORRUPTIONS) --set PHANTOM_ANSWERED=0 \
+		--expect "frame stored ahead of an earlier one" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_repeat_after_timeout.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 --set REVERSE_FRAMES=0 --set REPEAT_CHECK=0 \
+		--expect "frame stored twice" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_two_corruptions_repeat.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 --set CORRUPTIONS=2 --set REVERSE_FRAMES=0 --set BURST=3 \
+		--set STRICT_OPENING=0 --expect "frame stored twice without a timeout" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_ack_in_skip.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(TWO_CORRUPTIONS) --set ACK_IN_SKIP=0 \
+		--expect "ACK while the skip count is not zero" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_pipe_unbypassed.txt: model/sll_lane_pipe.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 --set UNBYPASSED=1 \
+		--expect "NAK for another frame than the oldest" --trace $@
