@@ -302,7 +302,7 @@ after the NAKed one are NAKs by the rule above; the transmitter counts them
 again from the oldest frame. An ACK while the skip count is not zero is a
 protocol error; it is ignored and counted in ``PROTOCOL_ERRORS``.
 
-The window holds 16 frames. A new frame starts only with credit, a free
+The window holds 32 frames (``WINDOW_DEPTH``). A new frame starts only with credit, a free
 window entry and a whole frame in the replay buffer.
 
 The rules keep frames in order and lose none, whatever single dword of a
@@ -377,7 +377,7 @@ Offset Name             Type Reset    Fields
 0x104  LANE_TIMEOUT     RW   1000     [15:0] timeout in ticks.
 0x108  LANE_STATUS      RO   0        [2:0] STATE (0 CLOSED, 1 OPENING, 2
                                       OPEN, 3 DONE_SENT, 4 CLOSE_SENT),
-                                      [3] LINK_UP, [4] IDLE, [12:8] WINDOW
+                                      [3] LINK_UP, [4] IDLE, [13:8] WINDOW
                                       (frames in the window), [17:16] CREDIT
                                       (transmit credit).
 0x10C  TX_FRAMES        WC   0        [15:0] frames acknowledged.
@@ -493,7 +493,7 @@ tick                 in    One-cycle pulse every microsecond.
 sts_state[2:0]       out   Connection state.
 sts_idle             out   Lane idle (its own part).
 sts_link_up          out
-sts_window[4:0]      out
+sts_window[5:0]      out
 sts_credit[1:0]      out
 sts_tx_frame         out   One-cycle event pulses for the counters.
 sts_rx_frame         out

@@ -130,6 +130,7 @@ set column_plan {
     receive1 R MY 1
 }
 set grid_y [expr {$bank_pitch / 20}]
+set halo_dbu [expr {round($halo * $dbu)}]
 set column_bottom [expr {round(($height - $column_height) / 2 / $grid_y) * $grid_y}]
 foreach {bank column orient row} $column_plan {
     set inst [dict get $banks $bank]
@@ -137,12 +138,20 @@ foreach {bank column orient row} $column_plan {
     set y [expr {$column_bottom + $row * $bank_pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus LOCKED
-    set halo_dbu [expr {round($halo * $dbu)}]
     odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
     set box [$inst getBBox]
     puts [format "\[floorplan\] %-8s %-3s %7.3f %7.3f to %7.3f %7.3f  [$inst getName]" $bank $orient \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Block each column and its halo for placement
+# The global placer ignores instance halos, so a hard blockage keeps its cells out of them too.
+foreach {lower upper} {replay0 replay1 replay2 replay3 receive0 receive1} {
+    set lower_box [[dict get $banks $lower] getBBox]
+    set upper_box [[dict get $banks $upper] getBBox]
+    odb::dbBlockage_create $block [expr {[$lower_box xMin] - $halo_dbu}] [expr {[$lower_box yMin] - $halo_dbu}] \
+        [expr {[$upper_box xMax] + $halo_dbu}] [expr {[$upper_box yMax] + $halo_dbu}]
 }
 
 # Block the gap behind replay column B
@@ -151,8 +160,8 @@ foreach {bank column orient row} $column_plan {
 set back_left [[[dict get $banks replay2] getBBox] xMax]
 set back_right [[[dict get $banks receive0] getBBox] xMin]
 if {$back_right > $back_left} {
-    set bottom [expr {[[[dict get $banks replay2] getBBox] yMin] - round($halo * $dbu)}]
-    set top [expr {[[[dict get $banks replay3] getBBox] yMax] + round($halo * $dbu)}]
+    set bottom [expr {[[[dict get $banks replay2] getBBox] yMin] - $halo_dbu}]
+    set top [expr {[[[dict get $banks replay3] getBBox] yMax] + $halo_dbu}]
     odb::dbBlockage_create $block $back_left $bottom $back_right $top
     puts [format "\[floorplan\] blockage behind column B, %.3f um wide" [expr {double($back_right - $back_left) / $dbu}]]
 }

@@ -30,16 +30,47 @@ set block [ord::get_db_block]
 
 # Read the constraints and hold them to every object and endpoint
 # STA only warns about names that match nothing and about unconstrained endpoints, so both are caught
-# here and stop the run.
+# here and stop the run. Until the chains are stitched, scan_out ports have no driver that a clock
+# reaches, and those endpoints alone are let through.
 utl::redirectStringBegin
 read_sdc $::env(SDC_FILE)
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set sdc_messages [utl::redirectStringEnd]
 puts -nonewline $sdc_messages
-set sdc_faults [regexp -all -line {not found|unconstrained endpoint|no clock|multiple clocks|combinational loop} $sdc_messages]
+set stitched 1
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+        set stitched 0
+        break
+    }
+}
+set sdc_faults 0
+set waived 0
+set in_endpoints 0
+foreach line [split $sdc_messages "\n"] {
+    if {[regexp {unconstrained endpoints} $line]} {
+        set in_endpoints 1
+        continue
+    }
+    if {$in_endpoints && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+        if {!$stitched && [string match scan_out* $endpoint]} {
+            incr waived
+        } else {
+            incr sdc_faults
+        }
+        continue
+    }
+    set in_endpoints 0
+    if {[regexp {not found|no clock|multiple clocks|combinational loop} $line]} {
+        incr sdc_faults
+    }
+}
 if {$sdc_faults > 0} {
     puts "\[place\] error: $sdc_faults constraint faults in $::env(SDC_FILE)"
     exit 1
+}
+if {$waived > 0} {
+    puts "\[place\] note: $waived scan_out endpoints wait for the chains"
 }
 puts "\[place\] constraints read from $::env(SDC_FILE) with no unmatched object or unconstrained endpoint"
 

@@ -110,23 +110,27 @@ $block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer M7] getRoutingLevel]
 
 set lane_plan [list 0 $left_x $lower_y R0 1 $left_x $upper_y MX 2 $right_x $lower_y MY 3 $right_x $upper_y R180]
+# Each lane keeps a halo of 2 um at its sides. Above and below, the halo covers half the channel, so that no
+# row is left in it.
 set halo 2.0
+set halo_y [expr {max($halo, ceil(($upper_y - $lower_y - $lane_height) / 2 / 0.27) * 0.27)}]
+set halo_dbu [expr {round($halo * $dbu)}]
+set halo_y_dbu [expr {round($halo_y * $dbu)}]
 foreach {index x y orient} $lane_plan {
     set inst [dict get $lanes $index]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus LOCKED
-    set halo_dbu [expr {round($halo * $dbu)}]
-    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+    odb::dbBox_create $inst $halo_dbu $halo_y_dbu $halo_dbu $halo_y_dbu
     puts [format "\[top\] u_lane%d %-4s at %.3f %.3f" $index $orient $x $y]
 }
 
-# Block the channels between stacked lanes
-# They carry routing only.
+# Block each stack of two lanes with its halos and channel
+# The channel between stacked lanes carries routing only, and the global placer ignores instance halos.
 foreach x [list $left_x $right_x] {
-    set x0 [expr {round($x * $dbu)}]
-    set x1 [expr {round(($x + $lane_width) * $dbu)}]
-    set y0 [expr {round(($lower_y + $lane_height) * $dbu)}]
-    set y1 [expr {round($upper_y * $dbu)}]
+    set x0 [expr {round($x * $dbu) - $halo_dbu}]
+    set x1 [expr {round(($x + $lane_width) * $dbu) + $halo_dbu}]
+    set y0 [expr {round($lower_y * $dbu) - $halo_y_dbu}]
+    set y1 [expr {round(($upper_y + $lane_height) * $dbu) + $halo_y_dbu}]
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 
@@ -173,7 +177,7 @@ puts [format "\[top\] pins: %d on the side edges, %d on the bottom edge from %.2
 
 # Insert taps and end caps
 tapcell -distance 25 -tapcell_master $tapcell_master -endcap_master $tapcell_master \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $halo -halo_width_y $halo_y
 puts "\[top\] [llength [$block getRows]] rows after cutting at the lanes"
 
 # Connect supplies by pin name

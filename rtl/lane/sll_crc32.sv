@@ -23,6 +23,24 @@ module sll_crc32 (
     return value;
   endfunction
 
-  assign crc_out = crc_step(crc_in, data);
+  // Find which CRC and data bits feed one output bit, from the unit vectors
+  function automatic logic [63:0] terms(input logic [4:0] index);
+    logic [63:0] row;
+    logic [31:0] unit;
+    logic [31:0] next;
+    for (int j = 0; j < 64; j++) begin
+      unit = 32'd1 << (j % 32);
+      next = (j < 32) ? crc_step(32'd0, unit) : crc_step(unit, 32'd0);
+      row[j] = next[index];
+    end
+    return row;
+  endfunction
+
+  // Build each output bit as one balanced XOR tree
+  for (genvar i = 0; i < 32; i++) begin : g_bit
+    localparam logic [63:0] TERMS = terms(5'(i));
+
+    assign crc_out[i] = ^({crc_in, data} & TERMS);
+  end
 
 endmodule

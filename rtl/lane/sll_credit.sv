@@ -74,6 +74,7 @@ module sll_credit (
   logic [1:0]  granted;
   logic [7:0]  blocked_cycles;
   logic [15:0] state_timer;
+  logic [2:0]  timed_state;
   logic [15:0] credit_timer;
   logic        ready;
   logic        drop;
@@ -82,6 +83,7 @@ module sll_credit (
   logic        rrdy_take;
   logic        normal_end;
   logic        state_timer_expired;
+  logic        state_timer_done;
   logic        credit_timer_expired;
   logic        credit_waiting;
   logic        timeout_detect;
@@ -117,10 +119,10 @@ module sll_credit (
   assign send_credit_blocked = in_connection & (burst_left == 3'd0) & ~close_pending
                              & ~credit_blocked_sent & (blocked_cycles == 8'hFF);
 
-  // Timers against the lane timeout
-  assign state_timer_expired = state_timer >= cfg_timeout;
-  assign credit_timer_expired = credit_timer >= cfg_timeout;
   assign credit_waiting = frames_allowed & frame_waiting & (credit == 2'd0);
+
+  // Ignore a compare made in the state before
+  assign state_timer_expired = state_timer_done & (timed_state == state);
   assign timeout_detect = in_open & ~timeout_pending & ~close_pending
                         & (window_timeout | credit_timer_expired);
 
@@ -263,9 +265,13 @@ module sll_credit (
     end
   end
 
-  // DONE and CLOSE timer
+  // DONE and CLOSE timer, restarted in the cycle after each state change
   always_ff @(posedge clk) begin
-    if (!rst_n || (state_next != state) || !(state == DONE_SENT || state == CLOSE_SENT)) begin
+    timed_state <= state;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (timed_state != state) || !(state == DONE_SENT || state == CLOSE_SENT)) begin
       state_timer <= 16'd0;
     end else if (tick && state_timer != 16'hFFFF) begin
       state_timer <= state_timer + 1'b1;
@@ -278,6 +284,18 @@ module sll_credit (
       credit_timer <= 16'd0;
     end else if (tick && credit_timer != 16'hFFFF) begin
       credit_timer <= credit_timer + 1'b1;
+    end
+  end
+
+  // Register the timer compares to keep them out of the state decode
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_timer_done <= 1'b0;
+      credit_timer_expired <= 1'b0;
+    end else begin
+      state_timer_done <= (timed_state == state) & (state_timer >= cfg_timeout)
+                           & ((state == DONE_SENT) | (state == CLOSE_SENT));
+      credit_timer_expired <= credit_waiting & (credit_timer >= cfg_timeout);
     end
   end
 

@@ -87,6 +87,8 @@ module sll_rx_path (
   logic        commit;
   logic        starts;
   logic        headless;
+  logic        headless_frame;
+  logic        respond;
   logic        store_dword;
 
   logic [1:0]  write_slot;
@@ -183,6 +185,10 @@ module sll_rx_path (
   assign frame_end = accept_frames & in_frame & (decoded_eof | decoded_sof | decoded_sof_replay);
   assign frame_good = decoded_eof & ~errored & has_slot & (crc == CRC_RESIDUE) & (length >= 9'd2);
   assign commit = frame_end & frame_good & (~discard | replay_frame);
+
+  // A frame without SOF that ends at the next SOF or SOF_R is dropped without a response, because
+  // it comes from a corrupted primitive between frames and a NAK for it would shift the responses
+  assign respond = frame_end & (decoded_eof | ~headless_frame);
   assign store_dword = accept_frames & in_frame & decoded_data & has_slot & (length < 9'd264);
 
   always_ff @(posedge clk) begin
@@ -192,9 +198,10 @@ module sll_rx_path (
       errored <= 1'b0;
       replay_frame <= 1'b0;
       has_slot <= 1'b0;
+      headless_frame <= 1'b0;
       length <= 9'd0;
     end else begin
-      if (frame_end) begin
+      if (respond) begin
         discard <= ~commit;
       end
 
@@ -202,6 +209,7 @@ module sll_rx_path (
         in_frame <= 1'b1;
         errored <= 1'b0;
         replay_frame <= decoded_sof_replay;
+        headless_frame <= 1'b0;
         has_slot <= ~slot_valid[write_slot];
         length <= 9'd0;
         crc <= 32'hFFFF_FFFF;
@@ -209,6 +217,7 @@ module sll_rx_path (
         in_frame <= 1'b1;
         errored <= 1'b1;
         replay_frame <= 1'b0;
+        headless_frame <= 1'b1;
         has_slot <= 1'b0;
         length <= 9'd1;
       end else if (frame_end) begin
@@ -231,7 +240,8 @@ module sll_rx_path (
     end
   end
 
-  assign frame_begin = starts | headless;
+  // Count a receive credit as used at SOF, or at the EOF of a frame that lost its SOF
+  assign frame_begin = starts | (frame_end & headless_frame & decoded_eof);
 
   // One response for every frame, in order
   always_ff @(posedge clk) begin
@@ -240,7 +250,7 @@ module sll_rx_path (
       response_nak <= 1'b0;
       frame_stored <= 1'b0;
     end else begin
-      response_push <= frame_end;
+      response_push <= respond;
       response_nak <= ~commit;
       frame_stored <= commit;
     end

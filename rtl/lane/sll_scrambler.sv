@@ -38,8 +38,39 @@ module sll_scrambler (
     return bits;
   endfunction
 
-  assign state_next = lfsr_state(state);
-  assign mask_next = lfsr_mask(state_next);
+  // Find the state bits that feed one bit of the next state or mask
+  function automatic logic [15:0] state_terms(input logic [3:0] index);
+    logic [15:0] row;
+    logic [15:0] next;
+    for (int j = 0; j < 16; j++) begin
+      next = lfsr_state(16'd1 << j);
+      row[j] = next[index];
+    end
+    return row;
+  endfunction
+
+  function automatic logic [15:0] mask_terms(input logic [4:0] index);
+    logic [15:0] row;
+    logic [31:0] next;
+    for (int j = 0; j < 16; j++) begin
+      next = lfsr_mask(lfsr_state(16'd1 << j));
+      row[j] = next[index];
+    end
+    return row;
+  endfunction
+
+  // The LFSR is linear, so each next bit is the XOR of the state bits whose unit vectors set it
+  for (genvar i = 0; i < 16; i++) begin : g_state
+    localparam logic [15:0] TERMS = state_terms(4'(i));
+
+    assign state_next[i] = ^(state & TERMS);
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_mask
+    localparam logic [15:0] TERMS = mask_terms(5'(i));
+
+    assign mask_next[i] = ^(state & TERMS);
+  end
 
   // Hold the state and the mask of the next dword
   always_ff @(posedge clk) begin

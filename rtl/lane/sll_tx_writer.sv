@@ -41,6 +41,8 @@ module sll_tx_writer (
   logic [31:0] low_dword;
   logic [10:0] allocate;
   logic [10:0] tail;
+  logic        retire_due;
+  logic [7:0]  retire_words;
   logic [10:0] used_words;
   logic        space;
   logic [9:0]  frame_base;
@@ -58,7 +60,7 @@ module sll_tx_writer (
   logic [2:0]  frame_count;
   logic        frames_full;
 
-  // Spine input queue; it absorbs the dwords in flight after txf_ready falls
+  // Spine input queue
   assign input_push = txf_valid;
 
   sll_fifo #(
@@ -78,11 +80,13 @@ module sll_tx_writer (
     .full        ()
   );
 
+  // Offer room only while one entry at most is taken, because up to two dwords are already
+  // on their way through the input register and the spine may send five more
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       txf_ready <= 1'b0;
     end else begin
-      txf_ready <= input_count <= 4'd2;
+      txf_ready <= input_count <= 4'd1;
     end
   end
 
@@ -192,15 +196,29 @@ module sll_tx_writer (
 
   assign frame_valid = frame_count != 3'd0;
 
-  // Free the words of each acknowledged frame
+  // Free the words of each acknowledged frame one cycle after its ACK
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      tail <= 11'd0;
-    end else if (retire) begin
-      tail <= tail + 11'((10'(retire_length) + 10'd1) >> 1);
+      retire_due <= 1'b0;
+    end else begin
+      retire_due <= retire;
     end
   end
 
-  assign empty = input_empty & ~in_frame & ~pending & (frame_count == 3'd0) & (allocate == tail);
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      retire_words <= 8'((10'(retire_length) + 10'd1) >> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      tail <= 11'd0;
+    end else if (retire_due) begin
+      tail <= tail + 11'(retire_words);
+    end
+  end
+
+  assign empty = input_empty & ~in_frame & ~pending & (frame_count == 3'd0) & (allocate == tail) & ~retire_due;
 
 endmodule

@@ -49,6 +49,9 @@ module sll_window #(
   logic [INDEX-1:0] link_index;
   logic             link_valid;
   logic             stop_all;
+  logic             timer_due;
+  logic [INDEX-1:0] timer_index;
+  logic             preload;
 
   logic [9:0]       entry_start  [WINDOW_DEPTH];
   logic [8:0]       entry_length [WINDOW_DEPTH];
@@ -92,6 +95,10 @@ module sll_window #(
   assign replay_length = entry_length[send[INDEX-1:0]];
   assign retire_length = entry_length[head[INDEX-1:0]];
   assign push = start & ~replay_pending;
+
+  // Keep the free entry at the tail loaded with the next new frame, so that a frame start
+  // only moves the tail pointer
+  assign preload = ~full | ack_take;
   assign stop_all = clear | restart | nak_take;
 
   // Saturate the status count at its field width
@@ -145,6 +152,21 @@ module sll_window #(
     end
   end
 
+  // Start the response timer in the cycle after the EOF to keep the PHY slot off the entries
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      timer_due <= 1'b0;
+    end else begin
+      timer_due <= eof_sent & link_valid & ~stop_all;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eof_sent) begin
+      timer_index <= link_index;
+    end
+  end
+
   // Keep each entry behind its own clock gate
   for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_entry
     logic        write;
@@ -158,8 +180,8 @@ module sll_window #(
     logic [15:0] timer;
     logic        running;
 
-    assign write = push & (tail[INDEX-1:0] == INDEX'(i));
-    assign begin_timer = eof_sent & link_valid & ~stop_all & (link_index == INDEX'(i));
+    assign write = preload & (tail[INDEX-1:0] == INDEX'(i));
+    assign begin_timer = timer_due & ~stop_all & (timer_index == INDEX'(i));
     assign stop_timer = stop_all | (ack_take & (head[INDEX-1:0] == INDEX'(i)));
     assign count_tick = tick & running & (timer != 16'hFFFF);
     assign entry_enable = write | begin_timer | stop_timer | count_tick;
