@@ -91,9 +91,9 @@ set_output_delay {*}$register_outside -max 2500 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
 # Budget the scan ports, bottom edge
-# Chain 39 holds the spine's reg_clk flops and is timed against reg_clk, the other chains against clk.
+# Chain 42 holds the spine's reg_clk flops and is timed against reg_clk, the other chains against clk.
 set core_scan_names {scan_en scan_mode}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 42} {incr chain} {
     lappend core_scan_names scan_in[$chain]
 }
 set core_scan_inputs [get_ports $core_scan_names]
@@ -102,10 +102,10 @@ set_input_delay {*}$core_outside -max 445 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 445 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$register_outside -max 2500 [get_ports {scan_in[39]}]
-set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$register_outside -max 2500 [get_ports {scan_out[39]}]
-set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$register_outside -max 2500 [get_ports {scan_in[42]}]
+set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[42]}]
+set_output_delay {*}$register_outside -max 2500 [get_ports {scan_out[42]}]
+set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[42]}]
 
 # Bound the asynchronous resets
 # rst_n and reg_rst_n are asynchronous at the pins and reach only the two-flop synchronizers of sll_reset_sync.

@@ -110,7 +110,7 @@ abstract gives every pin's position.
      - Pins
      - Order
    * - bottom
-     - 453
+     - 459
      - within the 38 um of the spine (x = 150 to 188 um), ``tp0_`` on the
        left, then ``clk``, ``rst_n``, ``reg_`` and ``scan_``, then ``tp1_``
        on the right
@@ -137,7 +137,7 @@ pins comes on top of it.
 Scan
 ----
 
-The block has 40 scan chains, ``scan_in[39:0]`` and ``scan_out[39:0]``, of
+The block has 43 scan chains, ``scan_in[42:0]`` and ``scan_out[42:0]``, of
 at most 600 flops each. Shift them at 100 MHz on both clocks with
 ``scan_en`` and ``scan_mode`` high. Each chain inverts. The chain list, with
 each chain's length and its first and last flop, is in doc/scan_chains.rst

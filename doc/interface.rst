@@ -454,9 +454,9 @@ Port           Dir   Description
 ============== ===== =========================================================
 scan_en        in    Shift enable for every chain and clock gate test enable.
 scan_mode      in    Test mode: holds the SRAM chip enables low.
-scan_in[39:0]  in    Chain inputs: [8N+7:8N] lane N, [38:32] spine clk,
-                     [39] spine reg_clk.
-scan_out[39:0] out   Chain outputs, same order.
+scan_in[42:0]  in    Chain inputs: [8N+7:8N] lane N, [41:32] spine clk,
+                     [42] spine reg_clk.
+scan_out[42:0] out   Chain outputs, same order.
 ============== ===== =========================================================
 
 Every chain holds at most 600 flops, inverts (the ASAP7 scan flop has only an

@@ -563,9 +563,9 @@ R180, and they stay upright, with their pins on a vertical edge.
      - Pins
      - Groups
    * - bottom
-     - 453
+     - 459
      - ``tp0_`` (144) on the left half of the spine, ``clk`` and ``rst_n``
-       (2), ``reg_`` (81) and ``scan_`` (82) in the centre, and ``tp1_``
+       (2), ``reg_`` (81) and ``scan_`` (88) in the centre, and ``tp1_``
        (144) on the right half
    * - left
      - 138
@@ -581,7 +581,7 @@ Each stream of a transport port has 72 pins: ``valid``, ``ready``,
 ``data[63:0]``, ``lane``, ``sof``, ``eof``, ``last`` and the two
 ``lane_ready`` bits. The bottom-edge pins go on the vertical layers M5 and
 M7 at twice their track pitch (0.096 and 0.128 um), which gives 18.2 pins for
-each um over both layers. The 453 pins need 25 um. The spine is made half as
+each um over both layers. The 459 pins need 25 um. The spine is made half as
 wide again, 38 um, to leave gaps between the three groups and room for tracks
 that the placer cannot use. Its 12,000 cells at the lane's density take about
 1,750 um2 of its 38 x 205 = 7,790 um2. The top routes signals on M1 to M7,
@@ -647,11 +647,11 @@ edge. A lane of about 3,500 flops needs at least 3,500 / 600 = 5.8, so
      - 8
      - [8N+7:8N]
    * - spine, ``clk`` flops
-     - 7
-     - [38:32], room for 4,200 flops
+     - 10
+     - [41:32], room for 6,000 flops
    * - spine, ``reg_clk`` flops
      - 1
-     - [39]
+     - [42]
 
 Clock gates are ``ICG`` cells behind ``sll_clock_gate``, one for each
 register group that shares an enable, with their test enable on ``scan_en``.

@@ -72,8 +72,8 @@ module sll_top (
     input  logic        phy3_link_up,
     input  logic        scan_en,
     input  logic        scan_mode,
-    input  logic [39:0] scan_in,
-    output logic [39:0] scan_out
+    input  logic [42:0] scan_in,
+    output logic [42:0] scan_out
 );
 
     logic         lane_rst_n;
@@ -157,8 +157,8 @@ module sll_top (
         .tp1_rx_last(tp1_rx_last),
         .tp1_rx_lane_ready(tp1_rx_lane_ready),
         .scan_en(scan_en),
-        .scan_in(scan_in[39:32]),
-        .scan_out(scan_out[39:32]),
+        .scan_in(scan_in[42:32]),
+        .scan_out(scan_out[42:32]),
         .lane_rst_n(lane_rst_n),
         .lane_txf_valid(lane_txf_valid),
         .lane_txf_dword(lane_txf_dword),
