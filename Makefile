@@ -13,6 +13,8 @@ export THREADS
 -include flow/synth.mk
 -include flow/pnr.mk
 -include flow/scan.mk
+-include flow/backend.mk
+-include scripts/checks.mk
 -include model/model.mk
 -include tb/tb.mk
 

@@ -37,6 +37,7 @@ module sll_credit (
   output logic [1:0]  credit,
   output logic        credit_available,
   output logic        frames_allowed,
+  output logic        replay_allowed,
   output logic        response_enable,
   output logic        accept_frames,
   output logic        connected,
@@ -106,8 +107,9 @@ module sll_credit (
 
   // Decide what the transmitter may start or send
   assign normal_end = ~cfg_enable | far_done | (far_blocked & (credit == 2'd0));
-  assign frames_allowed = in_open & (burst_left == 3'd0) & ~close_pending
-                        & ~timeout_pending & ~normal_end & ~abort;
+  assign replay_allowed = in_open & (burst_left == 3'd0) & ~close_pending
+                        & ~timeout_pending & ~abort;
+  assign frames_allowed = replay_allowed & ~normal_end;
   assign send_burst = in_open & (burst_left != 3'd0);
   assign send_close = close_pending;
   assign send_done = in_open & (burst_left == 3'd0) & ~close_pending & ~link_busy
@@ -119,7 +121,7 @@ module sll_credit (
   assign send_credit_blocked = in_connection & (burst_left == 3'd0) & ~close_pending
                              & ~credit_blocked_sent & (blocked_cycles == 8'hFF);
 
-  assign credit_waiting = frames_allowed & frame_waiting & (credit == 2'd0);
+  assign credit_waiting = frame_waiting & (credit == 2'd0);
 
   // Ignore a compare made in the state before
   assign state_timer_expired = state_timer_done & (timed_state == state);

@@ -1,7 +1,7 @@
 // Lane partition
 
 module sll_lane #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,7 +34,7 @@ module sll_lane #(
   output logic [2:0]  sts_state,
   output logic        sts_idle,
   output logic        sts_link_up,
-  output logic [4:0]  sts_window,
+  output logic [5:0]  sts_window,
   output logic [1:0]  sts_credit,
   output logic        sts_tx_frame,
   output logic        sts_rx_frame,
@@ -108,6 +108,7 @@ module sll_lane #(
   logic        send_done;
   logic [1:0]  done_code;
   logic        frames_allowed;
+  logic        replay_allowed;
   logic        credit_available;
   logic        response_enable;
   logic        accept_frames;
@@ -126,7 +127,7 @@ module sll_lane #(
   logic        nak_take;
   logic        protocol_error;
   logic        window_empty;
-  logic [4:0]  window_frames;
+  logic [5:0]  window_frames;
   logic        window_timeout;
 
   logic        start;
@@ -271,6 +272,7 @@ module sll_lane #(
     .credit              (credit),
     .credit_available    (credit_available),
     .frames_allowed      (frames_allowed),
+    .replay_allowed      (replay_allowed),
     .response_enable     (response_enable),
     .accept_frames       (accept_frames),
     .connected           (connected),
@@ -342,6 +344,7 @@ module sll_lane #(
     .send_done           (send_done),
     .done_code           (done_code),
     .frames_allowed      (frames_allowed),
+    .replay_allowed      (replay_allowed),
     .credit_available    (credit_available),
     .window_free         (window_free),
     .replay_pending      (replay_pending),
@@ -386,7 +389,7 @@ module sll_lane #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sts_idle <= 1'b0;
-      sts_window <= 5'd0;
+      sts_window <= 6'd0;
       sts_tx_frame <= 1'b0;
       sts_rx_error <= 1'b0;
       sts_nak <= 1'b0;

@@ -70,7 +70,8 @@ module sll_rx_path (
   logic        decoded_sof;
   logic        decoded_sof_replay;
   logic        decoded_eof;
-  logic        decoded_foreign;
+  logic        decoded_closing;
+  logic        decoded_invalid;
   logic        decoded_data;
   logic [31:0] decoded_dword;
 
@@ -151,7 +152,8 @@ module sll_rx_path (
       decoded_sof <= 1'b0;
       decoded_sof_replay <= 1'b0;
       decoded_eof <= 1'b0;
-      decoded_foreign <= 1'b0;
+      decoded_closing <= 1'b0;
+      decoded_invalid <= 1'b0;
       decoded_data <= 1'b0;
     end else begin
       rx_ack <= input_prim & is_ack;
@@ -164,7 +166,8 @@ module sll_rx_path (
       decoded_sof <= input_prim & is_sof;
       decoded_sof_replay <= input_prim & is_sof_replay;
       decoded_eof <= input_prim & is_eof;
-      decoded_foreign <= input_prim & (is_align | is_open | is_done | is_close | is_invalid);
+      decoded_closing <= input_prim & (is_align | is_open | is_done | is_close);
+      decoded_invalid <= input_prim & is_invalid;
       decoded_data <= input_data;
     end
   end
@@ -182,12 +185,13 @@ module sll_rx_path (
 
   assign starts = accept_frames & (decoded_sof | decoded_sof_replay);
   assign headless = accept_frames & decoded_data & ~in_frame;
-  assign frame_end = accept_frames & in_frame & (decoded_eof | decoded_sof | decoded_sof_replay);
+  assign frame_end = accept_frames & in_frame
+                   & (decoded_eof | decoded_sof | decoded_sof_replay | decoded_closing);
   assign frame_good = decoded_eof & ~errored & has_slot & (crc == CRC_RESIDUE) & (length >= 9'd2);
   assign commit = frame_end & frame_good & (~discard | replay_frame);
 
-  // A frame without SOF that ends at the next SOF or SOF_R is dropped without a response, because
-  // it comes from a corrupted primitive between frames and a NAK for it would shift the responses
+  // A frame with neither SOF nor EOF gets no response, because it can be the remains of a
+  // primitive for which the far end counted no frame
   assign respond = frame_end & (decoded_eof | ~headless_frame);
   assign store_dword = accept_frames & in_frame & decoded_data & has_slot & (length < 9'd264);
 
@@ -201,7 +205,7 @@ module sll_rx_path (
       headless_frame <= 1'b0;
       length <= 9'd0;
     end else begin
-      if (respond) begin
+      if (frame_end) begin
         discard <= ~commit;
       end
 
@@ -233,7 +237,7 @@ module sll_rx_path (
             errored <= 1'b1;
           end
         end
-        if (decoded_foreign) begin
+        if (decoded_invalid) begin
           errored <= 1'b1;
         end
       end

@@ -28,6 +28,7 @@ module sll_tx_path (
   input  logic        send_done,
   input  logic [1:0]  done_code,
   input  logic        frames_allowed,
+  input  logic        replay_allowed,
   input  logic        credit_available,
 
   input  logic        window_free,
@@ -120,7 +121,7 @@ module sll_tx_path (
   assign candidate_start = replay_pending ? replay_start : new_start;
   assign candidate_length = replay_pending ? replay_length : new_length;
   assign frame_pop = start & ~replay_pending;
-  assign frame_waiting = candidate_valid;
+  assign frame_waiting = replay_pending ? replay_allowed : (frame_valid & frames_allowed);
 
   sll_tx_reader u_reader (
     .clk              (clk),
@@ -159,6 +160,7 @@ module sll_tx_path (
     .send_done           (send_done),
     .done_code           (done_code),
     .frames_allowed      (frames_allowed),
+    .replay_allowed      (replay_allowed),
     .credit_available    (credit_available),
     .window_free         (window_free),
     .replay_pending      (replay_pending),

@@ -17,6 +17,7 @@ module sll_tx_scheduler (
   input  logic        send_done,
   input  logic [1:0]  done_code,
   input  logic        frames_allowed,
+  input  logic        replay_allowed,
   input  logic        credit_available,
 
   input  logic        window_free,
@@ -57,13 +58,14 @@ module sll_tx_scheduler (
   localparam logic [31:0] DONE_CREDIT_TIMEOUT  = 32'h0ED9_04BC;
   localparam logic [31:0] CLOSE                = 32'h81E7_4EBC;
 
-  logic [31:0] stage_dword;
-  logic        stage_prim;
-  logic        stage_free;
-  logic        load;
+  logic [32:0] slot0;
+  logic [32:0] slot1;
+  logic [1:0]  count;
+  logic        push;
+  logic        pop;
   logic [31:0] choice_dword;
   logic        choice_prim;
-  logic        choice_free;
+  logic        choice_valid;
   logic        start_ok;
   logic        link_active;
   logic        eof_due;
@@ -73,12 +75,17 @@ module sll_tx_scheduler (
   logic [2:0]  response_count;
   logic        response_send;
 
-  // Responses go straight to the PHY register, ahead of the staged dword
+  // Responses go straight to the PHY register, ahead of the queued dwords
   assign response_send = connected & ~send_burst & (response_count != 3'd0);
-  assign load = (phy_tx_ready & ~response_send) | stage_free | abort;
 
-  assign start_ok = frames_allowed & candidate_primed & credit_available
-                  & (replay_pending | window_free) & ~nak_take;
+  // Queue two dwords ahead of the PHY register. The slot pattern never has three slots in a row,
+  // so filling the queue from its registered count keeps phy_tx_ready out of the choice below.
+  assign push = choice_valid & (count != 2'd2) & ~abort;
+  assign pop = phy_tx_ready & ~response_send & (count != 2'd0);
+
+  // Frames in the window are still replayed after the connection starts to end
+  assign start_ok = candidate_primed & credit_available & ~nak_take
+                  & (replay_pending ? replay_allowed : (frames_allowed & window_free));
 
   always_comb begin
     case (done_code)
@@ -96,58 +103,68 @@ module sll_tx_scheduler (
     .mask    (mask)
   );
 
-  // Pick the next dword for the stage; a frame start goes ahead of RRDY, which can follow inside the frame
+  // Pick the next dword to queue; a frame start goes ahead of RRDY, which can follow inside the frame
   always_comb begin
     choice_dword = ALIGN;
     choice_prim = 1'b1;
-    choice_free = 1'b1;
-    start = 1'b0;
-    consume = 1'b0;
-    eof_sent = 1'b0;
-    sent_burst = 1'b0;
-    sent_rrdy = 1'b0;
-    sent_credit_blocked = 1'b0;
-    sent_done = 1'b0;
-    sent_close = 1'b0;
-    if (abort) begin
-      choice_dword = ALIGN;
-    end else if (!connected) begin
-      choice_dword = fill_open ? OPEN : ALIGN;
-    end else if (send_close) begin
-      choice_dword = CLOSE;
-      choice_free = 1'b0;
-      sent_close = load;
-    end else if (send_burst) begin
-      choice_dword = OPEN;
-      choice_free = 1'b0;
-      sent_burst = load;
-    end else if (!link_active && start_ok) begin
-      choice_dword = (replay_pending && replay_first) ? SOF_R : SOF;
-      choice_free = 1'b0;
-      start = load;
-    end else if (send_rrdy) begin
-      choice_dword = RRDY;
-      choice_free = 1'b0;
-      sent_rrdy = load;
-    end else if (send_credit_blocked) begin
-      choice_dword = CREDIT_BLOCKED;
-      choice_free = 1'b0;
-      sent_credit_blocked = load;
-    end else if (link_active && eof_due) begin
-      choice_dword = EOF;
-      choice_free = 1'b0;
-      eof_sent = load;
-    end else if (link_active) begin
-      if (data_valid) begin
+    choice_valid = 1'b0;
+    if (connected) begin
+      if (send_close) begin
+        choice_dword = CLOSE;
+        choice_valid = 1'b1;
+      end else if (send_burst) begin
+        choice_dword = OPEN;
+        choice_valid = 1'b1;
+      end else if (!link_active && start_ok) begin
+        choice_dword = (replay_pending && replay_first) ? SOF_R : SOF;
+        choice_valid = 1'b1;
+      end else if (send_rrdy) begin
+        choice_dword = RRDY;
+        choice_valid = 1'b1;
+      end else if (send_credit_blocked) begin
+        choice_dword = CREDIT_BLOCKED;
+        choice_valid = 1'b1;
+      end else if (link_active && eof_due) begin
+        choice_dword = EOF;
+        choice_valid = 1'b1;
+      end else if (link_active) begin
         choice_dword = data_dword ^ mask;
         choice_prim = 1'b0;
-        choice_free = 1'b0;
-        consume = load;
+        choice_valid = data_valid;
+      end else if (send_done) begin
+        choice_dword = done_dword;
+        choice_valid = 1'b1;
       end
-    end else if (send_done) begin
-      choice_dword = done_dword;
-      choice_free = 1'b0;
-      sent_done = load;
+    end
+  end
+
+  always_comb begin
+    sent_close = 1'b0;
+    sent_burst = 1'b0;
+    start = 1'b0;
+    sent_rrdy = 1'b0;
+    sent_credit_blocked = 1'b0;
+    eof_sent = 1'b0;
+    consume = 1'b0;
+    sent_done = 1'b0;
+    if (push) begin
+      if (send_close) begin
+        sent_close = 1'b1;
+      end else if (send_burst) begin
+        sent_burst = 1'b1;
+      end else if (!link_active && start_ok) begin
+        start = 1'b1;
+      end else if (send_rrdy) begin
+        sent_rrdy = 1'b1;
+      end else if (send_credit_blocked) begin
+        sent_credit_blocked = 1'b1;
+      end else if (link_active && eof_due) begin
+        eof_sent = 1'b1;
+      end else if (link_active) begin
+        consume = 1'b1;
+      end else if (send_done) begin
+        sent_done = 1'b1;
+      end
     end
   end
 
@@ -169,20 +186,28 @@ module sll_tx_scheduler (
 
   assign link_busy = link_active;
 
-  // Stage behind the PHY register
+  // Dword queue
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_dword <= ALIGN;
-      stage_prim <= 1'b1;
-      stage_free <= 1'b1;
-    end else if (load) begin
-      stage_dword <= choice_dword;
-      stage_prim <= choice_prim;
-      stage_free <= choice_free;
+    if (!rst_n || abort) begin
+      count <= 2'd0;
+    end else begin
+      count <= count + {1'b0, push} - {1'b0, pop};
     end
   end
 
-  // PHY transmit register, loaded in every slot
+  always_ff @(posedge clk) begin
+    if ((count == 2'd0 && push) || (pop && (count == 2'd2 || push))) begin
+      slot0 <= (count == 2'd2) ? slot1 : {choice_prim, choice_dword};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count == 2'd1 && push) begin
+      slot1 <= {choice_prim, choice_dword};
+    end
+  end
+
+  // PHY transmit register, loaded in every slot, with idle fill when nothing is queued
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phy_tx_dword <= ALIGN;
@@ -191,9 +216,12 @@ module sll_tx_scheduler (
       if (response_send) begin
         phy_tx_dword <= response_bits[0] ? NAK : ACK;
         phy_tx_prim <= 1'b1;
+      end else if (count != 2'd0) begin
+        phy_tx_dword <= slot0[31:0];
+        phy_tx_prim <= slot0[32];
       end else begin
-        phy_tx_dword <= stage_dword;
-        phy_tx_prim <= stage_prim;
+        phy_tx_dword <= fill_open ? OPEN : ALIGN;
+        phy_tx_prim <= 1'b1;
       end
     end
   end

@@ -30,7 +30,7 @@ module sll_window #(
   output logic                 nak_take,
   output logic                 protocol_error,
   output logic                 empty,
-  output logic [4:0]           frames,
+  output logic [5:0]           frames,
   output logic                 timeout
 );
 
@@ -101,12 +101,7 @@ module sll_window #(
   assign preload = ~full | ack_take;
   assign stop_all = clear | restart | nak_take;
 
-  // Saturate the status count at its field width
-  if (INDEX >= 5) begin : g_frames_wide
-    assign frames = (frame_count > (INDEX+1)'(31)) ? 5'd31 : frame_count[4:0];
-  end else begin : g_frames_narrow
-    assign frames = 5'(frame_count);
-  end
+  assign frames = 6'(frame_count);
 
   // Move the pointers
   always_ff @(posedge clk) begin

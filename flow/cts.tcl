@@ -1,0 +1,273 @@
+# Clock tree
+
+source flow/platform.tcl
+set_thread_count $::env(THREADS)
+set out_dir $::env(LEVEL_DIR)
+set report_dir $out_dir/reports
+set design $::env(FLOW_DESIGN)
+set sdc_file $::env(SDC_FILE)
+set start_time [clock seconds]
+set max_layer [expr {$design eq "sll_top" ? "M7" : "M6"}]
+puts "\[cts\] $design from $out_dir/3_2_scan.odb, $::env(THREADS) threads"
+
+# Read the views at the slow and fast corners
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $sram_lef
+if {$design eq "sll_top"} {
+    read_lef $::env(LANE_VIEWS)/sll_lane.lef
+}
+source $platform_dir/liberty_suppressions.tcl
+suppress_message STA 1212
+suppress_message STA 1111
+define_corners SS FF
+foreach corner {SS FF} {
+    foreach lib $lib_files($corner) {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $sram_lib
+    if {$design eq "sll_top"} {
+        read_liberty -corner $corner $::env(LANE_VIEWS)/sll_lane_[string tolower $corner].lib
+    }
+}
+read_db $out_dir/3_2_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Set parasitics and layers
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 to M6 and M5 has 19.
+source $set_rc_tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_dont_use [concat $platform_dont_use {DFFHQx4_* DFFLQx4_* ICG* SDF*}]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Read the constraints of one mode
+# Case analysis from the previous mode is cleared first, because read_sdc adds to what is loaded.
+proc read_mode {mode} {
+    global sdc_file case_pins
+    foreach pin $case_pins {
+        unset_case_analysis $pin
+    }
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $sdc_file
+}
+set modes {func bist shift}
+set case_pins [get_ports {scan_en scan_mode bist_sel}]
+read_mode func
+
+# Report timing in every mode, the tree and the area
+# Insertion and skew are taken from the mean of early and late arrival at every register and SRAM
+# clock pin, as the port budgets count them. Clock gates are not sinks.
+proc report_stage {stage} {
+    global report_dir block modes
+    set summary {}
+    foreach mode $modes {
+        read_mode $mode
+        foreach corner {SS FF} {
+            set scene [sta::find_scene $corner]
+            lappend summary [format "%-5s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $mode $corner \
+                [expr {min(0, [sta::worst_slack_scene $scene max]) * 1e12}] \
+                [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+                [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+        }
+    }
+    read_mode func
+    set latencies [::clock_arrival::latencies]
+    foreach clock [dict keys $latencies] {
+        foreach corner {SS FF} {
+            set times {}
+            set sram_times {}
+            dict for {pin corners} [dict get $latencies $clock] {
+                set time [expr {[dict get $corners $corner] * 1e12}]
+                lappend times $time
+                if {[[[$pin instance] cell] name] eq $::sram_name} {
+                    lappend sram_times $time
+                }
+            }
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set line [format "%s %s insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps over %d pins" \
+                $clock $corner $low $high $mean [expr {$high - $low}] [llength $times]]
+            if {[llength $sram_times]} {
+                append line [format ", SRAM clock pins %.1f to %.1f ps" \
+                    [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
+            }
+            lappend summary $line
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set area [dict create cells 0.0 taps 0.0 macros 0.0]
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            dict set area macros [expr {[dict get $area macros] + $size}]
+        } elseif {[string match TAPCELL* [$master getName]]} {
+            dict set area taps [expr {[dict get $area taps] + $size}]
+        } elseif {![$master isFiller]} {
+            dict set area cells [expr {[dict get $area cells] + $size}]
+            incr count
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    lappend summary [format "%d cells, %.1f um2, taps %.1f um2, macros %.1f um2, utilization %.1f%%" $count \
+        [dict get $area cells] [dict get $area taps] [dict get $area macros] \
+        [expr {100 * ([dict get $area cells] + [dict get $area taps] + [dict get $area macros]) / $core_area}]]
+    set channel [open $report_dir/$stage.rpt w]
+    foreach line $summary {
+        puts "\[cts\] $stage: $line"
+        puts $channel $line
+    }
+    close $channel
+}
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well before the flops. The pins
+# are put back on leaf nets of the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_name} {
+        set iterm [$inst findITerm clk]
+        lappend sram_clocks $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
+puts "\[cts\] [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+# Build the tree
+# Obstruction-aware clustering routes the branches around the SRAM columns and left the right half
+# of the lane 40 ps later than the left, so it is turned off. Buffers can still land beside a column
+# and are legalized afterwards.
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+    -no_obstruction_aware -repair_clock_nets
+
+# Find the leaf nets of the register tree
+# A leaf net is driven by a tree buffer and reaches flops directly. Nets behind a clock gate are left
+# out, because the SRAM clock is never gated.
+proc leaf_nets {net} {
+    set leaves {}
+    set has_sink 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend leaves {*}[leaf_nets [$output getNet]]
+                }
+            }
+        } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+            set has_sink 1
+        }
+    }
+    if {$has_sink && [net_driver $net] ne ""} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+# Give each SRAM clock pin a leaf buffer of its own
+# The buffer is fed from the net above the nearest leaf, so the SRAM sits at the depth of the flops
+# without loading a leaf buffer with its 25 fF pin.
+set leaves {}
+set sram_index 0
+foreach {iterm root_name} $sram_clocks {
+    if {![dict exists $leaves $root_name]} {
+        dict set leaves $root_name [leaf_nets [$block findNet $root_name]]
+    }
+    lassign [location $iterm] pin_x pin_y
+    set best ""
+    set best_distance 1e9
+    foreach net [dict get $leaves $root_name] {
+        lassign [location [net_driver $net]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        puts "\[cts\] error: no leaf net of $root_name for [[$iterm getInst] getName]"
+        exit 1
+    }
+    set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+    $iterm connect $parent
+    set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    insert_buffer -net [$parent getName] -load_pins [get_pins $sram_pin] -buffer_cell $clock_buffer \
+        -location [list $pin_x $pin_y] -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
+    puts [format "\[cts\] %s clock buffered from %s, beside leaf %s" [[$iterm getInst] getName] \
+        [$parent getName] [$best getName]]
+    incr sram_index
+}
+
+# Legalize the tree buffers
+detailed_placement
+
+# Read the constraints again with the tree in place
+# The port budgets now count from the mean clock arrival at the port registers.
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+report_stage 4_cts_tree
+
+# Repair setup and hold in each mode at both corners
+# Only one mode can be loaded at a time, so the BIST legs of the SRAM test muxes and the shift paths
+# are repaired in their own passes and func comes last. The hold margin covers the step from
+# placement estimates to extracted parasitics, and the SRAM inputs need 50 ps of hold by their Liberty.
+foreach mode {bist shift func} {
+    puts "\[cts\] repairing $mode"
+    read_mode $mode
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+}
+
+# Legalize
+detailed_placement
+optimize_mirroring
+set violations [check_placement -verbose -report_file_name $report_dir/4_cts_violations.rpt]
+if {$violations > 0} {
+    puts "\[cts\] error: $violations placement violations"
+    exit 1
+}
+estimate_parasitics -placement
+report_stage 4_cts
+
+# Report the worst paths
+set timing_report $report_dir/4_cts_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+    -digits 1 > $timing_report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $timing_report
+report_clock_skew -digits 1 >> $timing_report
+
+write_db $out_dir/4_cts.odb.part
+file rename -force $out_dir/4_cts.odb.part $out_dir/4_cts.odb
+puts "\[cts\] wrote $out_dir/4_cts.odb in [expr {[clock seconds] - $start_time}] s"

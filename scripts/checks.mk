@@ -1,0 +1,116 @@
+# Project checks of the targets that sign-off does not measure
+
+STAGE ?= 6_final
+LANE_STAGE ?= $(STAGE)
+TOP_STAGE ?= $(STAGE)
+CHECK_LANE_DIR ?= $(BUILD)/sll_lane
+CHECK_TOP_DIR ?= $(BUILD)/sll_top
+CHECK_LANE_DB = $(CHECK_LANE_DIR)/$(LANE_STAGE).odb
+CHECK_TOP_DB = $(CHECK_TOP_DIR)/$(TOP_STAGE).odb
+CHECK_LANE_SDC ?= constraints/sll_lane.sdc
+OPENROAD ?= openroad
+CHECK_TOP_SDC ?= constraints/sll_top.sdc
+
+# Sessions at once and the time-out of each, in seconds
+CHECK_JOBS ?= 4
+CHECK_TIMEOUT ?= 1800
+
+CHECK_TAG := $(if $(filter $(LANE_STAGE),$(TOP_STAGE)),$(LANE_STAGE),$(LANE_STAGE)-$(TOP_STAGE))
+CHECK_VIEWS ?= $(BUILD)/checks_scratch/views/$(CHECK_TAG)
+CHECK_RESULTS ?= $(BUILD)/checks_scratch/$(CHECK_TAG)
+
+CLOCK_SCOPE ?= flat
+CLOCK_MODES ?= func bist shift
+CLOCK_CORNERS ?= SS TT FF
+FLAT_MODES ?= func bist shift
+FLAT_CORNERS ?= SS FF
+
+# Stages by what they hold
+TREE_STAGES := 4_cts 5_route 6_final
+ROUTED_STAGES := 5_route 6_final
+lane_tree := $(if $(filter $(LANE_STAGE),$(TREE_STAGES)),1,0)
+both_trees := $(if $(and $(filter $(LANE_STAGE),$(TREE_STAGES)),$(filter $(TOP_STAGE),$(TREE_STAGES))),1,0)
+lane_routed := $(if $(filter $(LANE_STAGE),$(ROUTED_STAGES)),1,0)
+top_routed := $(if $(filter $(TOP_STAGE),$(ROUTED_STAGES)),1,0)
+
+.PHONY: FORCE check-views check-clock flat-timing check-targets check-own
+.PHONY: check-clock-bad flat-timing-bad check-targets-bad check-own-bad
+FORCE:
+
+# Database of each view, rewritten only when the path changes
+$(CHECK_VIEWS)/sll_lane.input $(CHECK_VIEWS)/sll_top.input: FORCE
+	@mkdir -p $(@D)
+	@database=$(if $(findstring sll_lane,$@),$(CHECK_LANE_DB),$(CHECK_TOP_DB)); \
+	  echo "$$database" | cmp -s - $@ || echo "$$database" > $@
+
+# Netlist and parasitics of each level
+# A missing database is no prerequisite, so that the script runs and says which file it lacks.
+$(CHECK_VIEWS)/sll_lane.source: $(CHECK_VIEWS)/sll_lane.input $(wildcard $(CHECK_LANE_DB)) scripts/check_views.tcl
+	@echo "[checks] sll_lane netlist and parasitics from $(CHECK_LANE_DB)"
+	@set -o pipefail; VIEW_DB=$(CHECK_LANE_DB) VIEW_DIR=$(@D) VIEW_ROUTED=$(lane_routed) THREADS=$(CHECK_JOBS) \
+	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_views.tcl 2>&1 | tee $(@D)/sll_lane.log | grep '^check_views'
+
+$(CHECK_VIEWS)/sll_top.source: $(CHECK_VIEWS)/sll_top.input $(wildcard $(CHECK_TOP_DB)) scripts/check_views.tcl
+	@echo "[checks] sll_top netlist and parasitics from $(CHECK_TOP_DB)"
+	@set -o pipefail; VIEW_DB=$(CHECK_TOP_DB) VIEW_DIR=$(@D) VIEW_ROUTED=$(top_routed) THREADS=$(CHECK_JOBS) \
+	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_views.tcl 2>&1 | tee $(@D)/sll_top.log | grep '^check_views'
+
+check-views: $(CHECK_VIEWS)/sll_lane.source $(CHECK_VIEWS)/sll_top.source
+
+# Insertion delay, skew and clock slew, flat or in the lane alone
+check-clock: $(CHECK_VIEWS)/sll_lane.source $(if $(filter flat,$(CLOCK_SCOPE)),$(CHECK_VIEWS)/sll_top.source)
+	@CHECK_SCOPE=$(CLOCK_SCOPE) CHECK_VIEWS=$(CHECK_VIEWS) CHECK_LANE_SDC=$(CHECK_LANE_SDC) CHECK_TOP_SDC=$(CHECK_TOP_SDC) \
+	  CHECK_CLOCK_TREE=$(if $(filter flat,$(CLOCK_SCOPE)),$(both_trees),$(lane_tree)) \
+	  CHECK_MODES="$(CLOCK_MODES)" CHECK_CORNERS="$(CLOCK_CORNERS)" CHECK_JOBS=$(CHECK_JOBS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+	  bash scripts/check_run.sh check_clock scripts/check_clock_tree.tcl $(CHECK_RESULTS)/clock_$(CLOCK_SCOPE)
+
+# Setup and hold with both levels linked
+flat-timing: $(CHECK_VIEWS)/sll_lane.source $(CHECK_VIEWS)/sll_top.source
+	@CHECK_SCOPE=flat CHECK_VIEWS=$(CHECK_VIEWS) CHECK_LANE_SDC=$(CHECK_LANE_SDC) CHECK_TOP_SDC=$(CHECK_TOP_SDC) \
+	  CHECK_CLOCK_TREE=$(both_trees) CHECK_MODES="$(FLAT_MODES)" CHECK_CORNERS="$(FLAT_CORNERS)" \
+	  CHECK_JOBS=$(CHECK_JOBS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+	  bash scripts/check_run.sh flat_timing scripts/flat_timing.tcl $(CHECK_RESULTS)/flat_timing
+
+# Utilization, channels, SLVT share, layers, chains, and insertion and skew from check-clock
+TARGET_LEVELS ?= sll_lane sll_top
+check-targets:
+	@mkdir -p $(CHECK_RESULTS)/targets
+	@set -o pipefail; TARGET_LEVELS="$(TARGET_LEVELS)" TARGET_LANE_ROUTED=$(lane_routed) TARGET_TOP_ROUTED=$(top_routed) \
+	  TARGET_WORK=$(CHECK_RESULTS)/targets \
+	  TARGET_LANE_DB=$(CHECK_LANE_DB) TARGET_TOP_DB=$(CHECK_TOP_DB) TARGET_CLOCK_DIR=$(CHECK_RESULTS)/clock_flat \
+	  TARGET_CLOCK_MODES="$(CLOCK_MODES)" TARGET_CLOCK_CORNERS="$(CLOCK_CORNERS)" \
+	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_targets.tcl 2>&1 \
+	  | tee $(CHECK_RESULTS)/targets/check_targets.log | grep '^check_targets'
+
+# Every check in order, each run even when an earlier one fails
+check-own:
+	@failed=""; \
+	for check in check-clock flat-timing check-targets; do \
+	  echo "[checks] make $$check STAGE=$(STAGE)"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "[checks] check-own FAIL:$$failed"; exit 1; fi; \
+	echo "[checks] check-own PASS"
+
+# Bad inputs, each of which must fail its check
+# The clock SDC slows every cell and sets a clock slew limit that no tree meets. The flat SDC takes most of
+# the period away for setup and adds a hold margin no path has. The target edits and the chain list break
+# each sub-check once.
+BAD_RESULTS := $(BUILD)/checks_scratch/bad/$(CHECK_TAG)
+
+define expect_failure
+	@if $(MAKE) --no-print-directory $(1) CHECK_RESULTS=$(BAD_RESULTS) $(2); then \
+	  echo "[checks] $(1) passed on a bad input"; exit 1; fi; \
+	echo "[checks] $(1) failed on the bad input, as it must"
+endef
+
+check-clock-bad:
+	$(call expect_failure,check-clock,CHECK_LANE_SDC=tests/cases/bad_clock.sdc CHECK_TOP_SDC=tests/cases/bad_clock.sdc)
+
+flat-timing-bad:
+	$(call expect_failure,flat-timing,CHECK_TOP_SDC=tests/cases/bad_flat_timing.sdc)
+
+check-targets-bad:
+	$(call expect_failure,check-targets,TARGET_EDIT=tests/cases/bad_targets.tcl TARGET_LANE_CHAINS=tests/cases/bad_scan_chains.txt)
+
+check-own-bad: check-clock-bad flat-timing-bad check-targets-bad
