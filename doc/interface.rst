@@ -268,16 +268,22 @@ those states.
 Credit
 ~~~~~~
 
-The receive buffer holds three frames of the largest size. The receiver
-grants one RRDY for each frame slot that is neither holding a frame nor
-already granted, so at most three frames of credit are outstanding. A slot is
-in use from the SOF of the frame written into it, and is freed when its frame has been delivered to the transport whole, or when a
-received frame is discarded. The transmitter adds one credit for each RRDY
+The receive buffer holds 1,024 dwords, used as a ring, which is three frames
+of the largest size (263 dwords with the CRC). Each outstanding credit
+reserves 263 dwords. The receiver grants an RRDY whenever fewer than three
+credits are outstanding and the free space, less the reservations, still
+holds a frame of the largest size. A frame takes its space from its SOF and
+releases its reservation at its EOF, so a short frame ties up only the dwords
+that it holds. Its space is freed as it is delivered to the transport, or at
+once when it is discarded. At most three frames of credit are therefore
+outstanding, and a long frame that is being delivered does not stop credit
+for the short frames behind it. The transmitter adds one credit for each RRDY
 and spends one for each frame that it starts, and starts a frame only with
 credit. RRDYs in excess of three are ignored.
 
-CREDIT_BLOCKED is sent once in a connection, when all three slots hold frames
-and none has been delivered for 256 cycles.
+CREDIT_BLOCKED is sent once in a connection, when no credit is outstanding,
+the buffer cannot take a frame of the largest size, and nothing has been
+delivered for 256 cycles.
 
 Acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

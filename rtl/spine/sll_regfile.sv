@@ -12,7 +12,7 @@ module sll_regfile (
     input  logic [11:0]  lane_state,
     input  logic [3:0]   lane_link_up,
     input  logic [3:0]   lane_idle,
-    input  logic [19:0]  lane_window,
+    input  logic [23:0]  lane_window,
     input  logic [7:0]   lane_credit,
     input  logic [3:0]   lane_tx_frame,
     input  logic [3:0]   lane_rx_frame,
@@ -204,7 +204,7 @@ module sll_regfile (
                 case (lane_word)
                     4'd0: lane_data = {31'd0, lane_enable[n]};
                     4'd1: lane_data = {16'd0, lane_timeout_ticks[16*n +: 16]};
-                    4'd2: lane_data = {14'd0, lane_credit[2*n +: 2], 3'd0, lane_window[5*n +: 5],
+                    4'd2: lane_data = {14'd0, lane_credit[2*n +: 2], 2'd0, lane_window[6*n +: 6],
                                        3'd0, lane_idle[n], lane_link_up[n], lane_state[3*n +: 3]};
                     4'd3: lane_data = {16'd0, counter_value[16*(0 + n) +: 16]};
                     4'd4: lane_data = {16'd0, counter_value[16*(4 + n) +: 16]};

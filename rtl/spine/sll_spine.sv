@@ -63,7 +63,7 @@ module sll_spine (
     input  logic [11:0]  lane_sts_state,
     input  logic [3:0]   lane_sts_idle,
     input  logic [3:0]   lane_sts_link_up,
-    input  logic [19:0]  lane_sts_window,
+    input  logic [23:0]  lane_sts_window,
     input  logic [7:0]   lane_sts_credit,
     input  logic [3:0]   lane_sts_tx_frame,
     input  logic [3:0]   lane_sts_rx_frame,
@@ -117,7 +117,7 @@ module sll_spine (
     logic [11:0]  state;
     logic [3:0]   link_up;
     logic [3:0]   sts_idle;
-    logic [19:0]  window;
+    logic [23:0]  window;
     logic [7:0]   credit;
     logic [3:0]   tx_frame;
     logic [3:0]   rx_frame;
@@ -271,15 +271,15 @@ module sll_spine (
     // Register each lane's status at the lane edge
     for (genvar n = 0; n < 4; n++) begin : g_lane_pipe
         sll_pipe #(
-            .WIDTH(27),
+            .WIDTH(28),
             .STAGES(LANE_STAGES)
         ) u_status_pipe (
             .clk(clk),
-            .d({lane_sts_state[3*n +: 3], lane_sts_idle[n], lane_sts_link_up[n], lane_sts_window[5*n +: 5],
+            .d({lane_sts_state[3*n +: 3], lane_sts_idle[n], lane_sts_link_up[n], lane_sts_window[6*n +: 6],
                 lane_sts_credit[2*n +: 2], lane_sts_tx_frame[n], lane_sts_rx_frame[n], lane_sts_rx_error[n],
                 lane_sts_nak[n], lane_sts_timeout[n], lane_sts_protocol_error[n],
                 lane_bist_res_fail[n], lane_bist_res_addr[8*n +: 8]}),
-            .q({state[3*n +: 3], sts_idle[n], link_up[n], window[5*n +: 5],
+            .q({state[3*n +: 3], sts_idle[n], link_up[n], window[6*n +: 6],
                 credit[2*n +: 2], tx_frame[n], rx_frame[n], rx_error[n],
                 nak[n], timeout[n], protocol_error[n],
                 res_fail[n], res_addr[8*n +: 8]})

@@ -94,7 +94,7 @@ module sll_top (
     logic [11:0]  lane_sts_state;
     logic [3:0]   lane_sts_idle;
     logic [3:0]   lane_sts_link_up;
-    logic [19:0]  lane_sts_window;
+    logic [23:0]  lane_sts_window;
     logic [7:0]   lane_sts_credit;
     logic [3:0]   lane_sts_tx_frame;
     logic [3:0]   lane_sts_rx_frame;
@@ -224,7 +224,7 @@ module sll_top (
         .sts_state(lane_sts_state[2:0]),
         .sts_idle(lane_sts_idle[0]),
         .sts_link_up(lane_sts_link_up[0]),
-        .sts_window(lane_sts_window[4:0]),
+        .sts_window(lane_sts_window[5:0]),
         .sts_credit(lane_sts_credit[1:0]),
         .sts_tx_frame(lane_sts_tx_frame[0]),
         .sts_rx_frame(lane_sts_rx_frame[0]),
@@ -275,7 +275,7 @@ module sll_top (
         .sts_state(lane_sts_state[5:3]),
         .sts_idle(lane_sts_idle[1]),
         .sts_link_up(lane_sts_link_up[1]),
-        .sts_window(lane_sts_window[9:5]),
+        .sts_window(lane_sts_window[11:6]),
         .sts_credit(lane_sts_credit[3:2]),
         .sts_tx_frame(lane_sts_tx_frame[1]),
         .sts_rx_frame(lane_sts_rx_frame[1]),
@@ -326,7 +326,7 @@ module sll_top (
         .sts_state(lane_sts_state[8:6]),
         .sts_idle(lane_sts_idle[2]),
         .sts_link_up(lane_sts_link_up[2]),
-        .sts_window(lane_sts_window[14:10]),
+        .sts_window(lane_sts_window[17:12]),
         .sts_credit(lane_sts_credit[5:4]),
         .sts_tx_frame(lane_sts_tx_frame[2]),
         .sts_rx_frame(lane_sts_rx_frame[2]),
@@ -377,7 +377,7 @@ module sll_top (
         .sts_state(lane_sts_state[11:9]),
         .sts_idle(lane_sts_idle[3]),
         .sts_link_up(lane_sts_link_up[3]),
-        .sts_window(lane_sts_window[19:15]),
+        .sts_window(lane_sts_window[23:18]),
         .sts_credit(lane_sts_credit[7:6]),
         .sts_tx_frame(lane_sts_tx_frame[3]),
         .sts_rx_frame(lane_sts_rx_frame[3]),
