@@ -10,7 +10,7 @@ fail() {
 }
 
 # Check the tools and inputs
-for tool in iverilog vvp awk sed grep; do
+for tool in iverilog vvp python3 awk sed grep; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
@@ -22,25 +22,23 @@ for file in "$bench" "$sram"; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
-# Packages first, then every other RTL file
-shopt -s nullglob
-packages=(rtl/*/*_pkg.sv)
-sources=()
-for file in rtl/*/*.sv; do
-  case "$file" in
-    *_pkg.sv) ;;
-    *) sources+=("$file") ;;
-  esac
+# RTL files in the order of the design description
+design=design.json
+[ -f "$design" ] || fail "$design is missing"
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+  "$design")
+[ ${#sources[@]} -gt 0 ] || fail "no RTL files in $design"
+for file in "${sources[@]}"; do
+  [ -f "$file" ] || fail "$file is missing"
 done
-[ ${#sources[@]} -gt 0 ] || fail "no RTL under rtl/"
-echo "xcheck: ${#packages[@]} packages and ${#sources[@]} RTL files"
+echo "xcheck: ${#sources[@]} RTL files from $design"
 
 out=${XCHECK_BUILD:-build/xcheck}
 mkdir -p "$out"
 rm -f "$out"/*.v "$out"/*.vvp "$out"/*.log
 
 # Copy the kit cells that the RTL instantiates, with the L-threshold names
-cells=$(grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_L\b' "${packages[@]}" "${sources[@]}" | sort -u)
+cells=$(grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_L\b' "${sources[@]}" | sort -u)
 models=$out/asap7_cells.v
 echo '`timescale 1ns/1ps' > "$models"
 awk '/^primitive /{keep = !seen[$2]++} keep{print} /^endprimitive/{keep = 0}' "$stdcell"/*.v >> "$models"
@@ -56,11 +54,14 @@ rm -f "$out/cell.v"
 
 # Build with Icarus
 echo "xcheck: iverilog -g2012"
-iverilog -g2012 -o "$out/xcheck.vvp" -s sll_xcheck_tb "$bench" "$sram" "$models" \
-  "${packages[@]}" "${sources[@]}" > "$out/iverilog.log" 2>&1
+iverilog -g2012 -o "$out/xcheck.vvp" -s sll_xcheck_tb "$bench" "$sram" "$models" "${sources[@]}" \
+  > "$out/iverilog.log" 2>&1
 status=$?
-grep -v "sorry: ifnone with an edge-sensitive path" "$out/iverilog.log"
-[ $status -eq 0 ] || fail "iverilog failed, see $out/iverilog.log"
+echo "xcheck: $(grep -c 'warning' "$out/iverilog.log") warnings from iverilog"
+if [ $status -ne 0 ]; then
+  grep -m 20 'error' "$out/iverilog.log"
+  fail "iverilog failed, see $out/iverilog.log"
+fi
 
 # Run, and judge by the last line
 echo "xcheck: vvp"
@@ -68,5 +69,6 @@ vvp -n "$out/xcheck.vvp" > "$out/xcheck.log" 2>&1
 status=$?
 cat "$out/xcheck.log"
 [ $status -eq 0 ] || fail "vvp exited with $status"
-[ "$(grep -E '^XCHECK (PASS|FAIL)' "$out/xcheck.log" | tail -n 1)" = "XCHECK PASS" ] || fail "unknown outputs or an incomplete run"
+verdict=$(grep -E '^XCHECK (PASS|FAIL)' "$out/xcheck.log" | tail -n 1)
+[ "$verdict" = "XCHECK PASS" ] || fail "unknown outputs or an incomplete run"
 echo "XCHECK PASS"

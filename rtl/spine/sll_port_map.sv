@@ -192,8 +192,10 @@ module sll_port_map #(
         end
     end
 
+    // Clear the marker bits in reset so that no control output is unknown
     sll_skid_buffer #(
-        .WIDTH(68)
+        .WIDTH(68),
+        .CONTROL_WIDTH(4)
     ) u_rx_skid (
         .clk(clk),
         .rst_n(rst_n),

@@ -1,6 +1,7 @@
 // Skid buffer for a registered valid/ready port
 module sll_skid_buffer #(
-    parameter int WIDTH = 8
+    parameter int WIDTH = 8,
+    parameter int CONTROL_WIDTH = 0
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -16,6 +17,9 @@ module sll_skid_buffer #(
     logic [WIDTH-1:0] skid_data;
     logic             in_fire;
     logic             out_free;
+
+    // Clear the top CONTROL_WIDTH bits of the output in reset
+    localparam logic [WIDTH-1:0] CONTROL_CLEAR = {WIDTH{1'b1}} >> CONTROL_WIDTH;
 
     assign in_fire = in_valid && in_ready;
     assign out_free = out_ready || !out_valid;
@@ -36,6 +40,9 @@ module sll_skid_buffer #(
             end else if (in_fire) begin
                 out_data <= in_data;
             end
+        end
+        if (!rst_n) begin
+            out_data <= out_data & CONTROL_CLEAR;
         end
     end
 
