@@ -83,7 +83,9 @@ tpN_tx_eof         in    The beat holds the last dword of a frame.
 tpN_tx_last        in    With eof, the frame ends on data[31:0]; data[63:32]
                          is not used. Ignored without eof.
 tpN_tx_lane_ready  out   [1:0], registered. Bit i high: lane i of the port has
-                         room for every beat that can still be in flight.
+                         room for every beat that can still be in flight. It
+                         stays high for a disabled lane, whose beats are
+                         dropped.
 tpN_rx_valid       out   A receive beat is offered.
 tpN_rx_ready       in    The transport takes the offered beat.
 tpN_rx_data[63:0]  out   Two dwords of one received frame.
@@ -150,9 +152,9 @@ phyN_link_up       in    Link status from the PHY. While low the lane is
 The PHY offers 8 slots in every 15 cycles in each direction (600 M dwords/s
 at 1.125 GHz). The slot pattern repeats every 15 cycles and never leaves more
 than one cycle without a slot between two slots, so every period holds one
-pair of adjacent slots. Received dwords follow the same kind of pattern. The lane loads
-its transmit register in every cycle in which ``tx_ready`` is high, so the
-dword offered in a slot is taken exactly once.
+pair of adjacent slots. Received dwords follow the same kind of pattern. The
+lane loads its transmit register in every cycle in which ``tx_ready`` is
+high, so the dword offered in a slot is taken exactly once.
 
 Dwords on the link
 ~~~~~~~~~~~~~~~~~~
@@ -354,8 +356,13 @@ reg_rdata[31:0] out   Read data, valid while reg_ack is high.
 An access is four-phase: raise ``reg_req`` with address, direction and data;
 wait for ``reg_ack``; lower ``reg_req``; wait for ``reg_ack`` to fall before
 the next request. Inputs and outputs are timed against reg_clk. An access
-takes about 12 cycles of reg_clk. Unmapped addresses read 0 and ignore
-writes, and are acknowledged like any other.
+takes about 7 cycles of reg_clk. Unmapped addresses and unused bits read 0
+and ignore writes, and unmapped addresses are acknowledged like any other.
+
+Around a reset, ``reg_ack`` is low from the third reg_clk edge after
+``reg_rst_n`` falls. After ``rst_n`` falls, an acknowledge that was already
+on its way can still rise within four reg_clk edges, and it then carries the
+data of the completed access.
 
 Register map
 ~~~~~~~~~~~~
@@ -381,7 +388,7 @@ Offset Name             Type Reset    Fields
                                       [31:8] FAIL_MAP, one bit a macro.
 0x100  LANE_CONTROL     RW   0        [0] ENABLE, [1] FLUSH (write 1, reads 0).
 0x104  LANE_TIMEOUT     RW   1000     [15:0] timeout in ticks.
-0x108  LANE_STATUS      RO   0        [2:0] STATE (0 CLOSED, 1 OPENING, 2
+0x108  LANE_STATUS      RO   0x10     [2:0] STATE (0 CLOSED, 1 OPENING, 2
                                       OPEN, 3 DONE_SENT, 4 CLOSE_SENT),
                                       [3] LINK_UP, [4] IDLE, [13:8] WINDOW
                                       (frames in the window), [17:16] CREDIT
@@ -390,7 +397,8 @@ Offset Name             Type Reset    Fields
 0x110  RX_FRAMES        WC   0        [15:0] frames stored.
 0x114  RX_ERRORS        WC   0        [15:0] NAKs sent.
 0x118  NAKS_RECEIVED    WC   0        [15:0] NAKs taken (not skipped).
-0x11C  TIMEOUTS         WC   0        [15:0] connections ended by a timeout.
+0x11C  TIMEOUTS         WC   0        [15:0] connections ended by a response
+                                      or credit timeout.
 0x120  DROPPED_BEATS    WC   0        [15:0] transmit beats dropped.
 0x124  PROTOCOL_ERRORS  WC   0        [15:0] unexpected responses.
 0x400  BIST_RESULT      RO   0        [7:0] FIRST_FAIL_ADDRESS, [8] FAIL,
@@ -398,7 +406,12 @@ Offset Name             Type Reset    Fields
 ====== ================ ==== ======== =========================================
 
 WC counters count up to 0xFFFF and stay there; a write of any value clears
-the counter. RW1C bits are cleared by writing 1.
+the counter. RW1C bits are cleared by writing 1. LANE_STATUS reads 0x10 out
+of reset (CLOSED and IDLE), with LINK_UP following the lane's
+``phyN_link_up`` pin. FLUSH is judged on the lane's state before the write,
+so one write that sets ENABLE and FLUSH on a disabled, closed lane flushes it
+and then enables it, and one that clears ENABLE and sets FLUSH on an enabled
+lane disables it and refuses the flush.
 
 Requests that meet on one register or resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

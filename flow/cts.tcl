@@ -16,9 +16,6 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $sram_lef
-if {$design eq "sll_top"} {
-    read_lef $::env(LANE_VIEWS)/sll_lane.lef
-}
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1212
 suppress_message STA 1111
@@ -64,17 +61,26 @@ proc location {iterm} {
 }
 
 # Read the constraints of one mode
-# Case analysis from the previous mode is cleared first, because read_sdc adds to what is loaded.
+# Case analysis from the previous mode is cleared first, because read_sdc adds to what is loaded. The
+# parasitics are estimated again afterwards, since the SDC's set_load leaves them stale.
 proc read_mode {mode} {
-    global sdc_file case_pins
+    global sdc_file case_pins parasitics
     foreach pin $case_pins {
         unset_case_analysis $pin
     }
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $sdc_file
+    if {$parasitics ne ""} {
+        estimate_parasitics $parasitics
+    }
 }
+set parasitics ""
 set modes {func bist shift}
-set case_pins [get_ports {scan_en scan_mode bist_sel}]
+if {$design eq "sll_top"} {
+    set case_pins [concat [get_ports {scan_en scan_mode}] [get_pins -hierarchical *u_bist_sel_buf/Y]]
+} else {
+    set case_pins [get_ports {scan_en scan_mode bist_sel}]
+}
 read_mode func
 
 # Report timing in every mode, the tree and the area
@@ -146,87 +152,205 @@ proc report_stage {stage} {
     close $channel
 }
 
-# Take the SRAM clock pins off the tree
-# The tree builder would give the macros a tree of their own, clocked well before the flops. The pins
-# are put back on leaf nets of the register tree once it is built.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_name} {
-        set iterm [$inst findITerm clk]
-        lappend sram_clocks $iterm [[$iterm getNet] getName]
-        $iterm disconnect
-    }
-}
-puts "\[cts\] [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+if {$design eq "sll_lane"} {
 
-# Build the tree
-# Obstruction-aware clustering routes the branches around the SRAM columns and left the right half
-# of the lane 40 ps later than the left, so it is turned off. Buffers can still land beside a column
-# and are legalized afterwards.
-set clock_buffer BUFx12_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-    -no_obstruction_aware -repair_clock_nets
-
-# Find the leaf nets of the register tree
-# A leaf net is driven by a tree buffer and reaches flops directly. Nets behind a clock gate are left
-# out, because the SRAM clock is never gated.
-proc leaf_nets {net} {
-    set leaves {}
-    set has_sink 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
+    # Take the SRAM clock pins off the tree
+    # The tree builder would give the macros a tree of their own, clocked well before the flops. The pins
+    # are put back on leaf nets of the register tree once it is built.
+    set sram_clocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $sram_name} {
+            set iterm [$inst findITerm clk]
+            lappend sram_clocks $iterm [[$iterm getNet] getName]
+            $iterm disconnect
         }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend leaves {*}[leaf_nets [$output getNet]]
-                }
+    }
+    puts "\[cts\] [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+
+    # Build the tree
+    # Obstruction-aware clustering routes the branches around the SRAM columns and left the right half
+    # of the lane 40 ps later than the left, so it is turned off. Buffers can still land beside a column
+    # and are legalized afterwards.
+    set clock_buffer BUFx12_ASAP7_75t_L
+    clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+        -no_obstruction_aware -repair_clock_nets
+
+    # Find the leaf nets of the register tree
+    # A leaf net is driven by a tree buffer and reaches flops directly. Nets behind a clock gate are left
+    # out, because the SRAM clock is never gated.
+    proc leaf_nets {net} {
+        set leaves {}
+        set has_sink 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
             }
-        } elseif {[string match SDF* $master] || [string match DFF* $master]} {
-            set has_sink 1
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend leaves {*}[leaf_nets [$output getNet]]
+                    }
+                }
+            } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+                set has_sink 1
+            }
         }
+        if {$has_sink && [net_driver $net] ne ""} {
+            lappend leaves $net
+        }
+        return $leaves
     }
-    if {$has_sink && [net_driver $net] ne ""} {
-        lappend leaves $net
-    }
-    return $leaves
-}
 
-# Give each SRAM clock pin a leaf buffer of its own
-# The buffer is fed from the net above the nearest leaf, so the SRAM sits at the depth of the flops
-# without loading a leaf buffer with its 25 fF pin.
-set leaves {}
-set sram_index 0
-foreach {iterm root_name} $sram_clocks {
-    if {![dict exists $leaves $root_name]} {
-        dict set leaves $root_name [leaf_nets [$block findNet $root_name]]
+    # Give each SRAM clock pin a leaf buffer of its own
+    # The buffer is fed from the net above the nearest leaf, so the SRAM sits at the depth of the flops
+    # without loading a leaf buffer with its 25 fF pin.
+    set leaves {}
+    set sram_index 0
+    foreach {iterm root_name} $sram_clocks {
+        if {![dict exists $leaves $root_name]} {
+            dict set leaves $root_name [leaf_nets [$block findNet $root_name]]
+        }
+        lassign [location $iterm] pin_x pin_y
+        set best ""
+        set best_distance 1e9
+        foreach net [dict get $leaves $root_name] {
+            lassign [location [net_driver $net]] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "\[cts\] error: no leaf net of $root_name for [[$iterm getInst] getName]"
+            exit 1
+        }
+        set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+        $iterm connect $parent
+        set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        insert_buffer -net [$parent getName] -load_pins [get_pins $sram_pin] -buffer_cell $clock_buffer \
+            -location [list $pin_x $pin_y] -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
+        puts [format "\[cts\] %s clock buffered from %s, beside leaf %s" [[$iterm getInst] getName] \
+            [$parent getName] [$best getName]]
+        incr sram_index
     }
-    lassign [location $iterm] pin_x pin_y
-    set best ""
-    set best_distance 1e9
-    foreach net [dict get $leaves $root_name] {
-        lassign [location [net_driver $net]] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+
+} else {
+
+    # Build the trunk
+    # Buffers stand on the spine's centre line every third of the way from the clk pin up to a tap at
+    # the die centre, so the trunk is not buffered again by the tree builder.
+    set trunk_buffer BUFx16f_ASAP7_75t_L
+    set clock_buffer BUFx12_ASAP7_75t_L
+    set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+    set pin_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2.0 / $dbu}]
+    set die [$block getDieArea]
+    set tap_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+    set net [[$block findBTerm clk] getNet]
+    foreach stage {1 2 3} {
+        set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        set name [expr {$stage == 3 ? "clk_tap" : "clk_trunk_$stage"}]
+        insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $trunk_buffer \
+            -location [list $pin_x [expr {$tap_y * $stage / 3.0}]] -buffer_name $name -net_name $name
+        set net [[[$block findInst $name] findITerm Y] getNet]
+    }
+    set tap_net $net
+    puts [format "\[cts\] trunk from the clk pin to the tap at %.1f %.1f um" $pin_x $tap_y]
+
+    # Branch to the lane clock pins
+    # Each lane gets a buffer of its own beside its clock pin, fed straight from the tap.
+    set lane_pins {}
+    foreach index {0 1 2 3} {
+        set iterm [[$block findInst u_lane$index] findITerm clk]
+        lassign [location $iterm] x y
+        set x [expr {$x < $pin_x ? $x + 2.0 : $x - 2.0}]
+        insert_buffer -net [$tap_net getName] -load_pins [get_pins u_lane$index/clk] -buffer_cell $clock_buffer \
+            -location [list $x $y] -buffer_name clk_lane_$index -net_name clk_lane_$index
+        lappend lane_pins u_lane$index/clk
+    }
+
+    # Give the spine sinks a root of their own at the tap
+    set spine_loads {}
+    foreach pin [get_pins -of_objects [get_nets [$tap_net getName]] -filter "direction == input"] {
+        if {![string match clk_lane_* [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend spine_loads $pin
         }
     }
-    if {$best eq ""} {
-        puts "\[cts\] error: no leaf net of $root_name for [[$iterm getInst] getName]"
+    insert_buffer -net [$tap_net getName] -load_pins $spine_loads -buffer_cell $clock_buffer \
+        -location [list $pin_x $tap_y] -buffer_name clk_spine -net_name clk_spine
+    set spine_net [[[$block findInst clk_spine] findITerm Y] getNet]
+
+    # Build the spine and register port trees
+    # Every net behind a clock gate is listed, or the tree builder leaves it unbuffered.
+    set tree_nets [list [$spine_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_buffer -buf_list $clock_buffer \
+        -sink_clustering_enable -repair_clock_nets
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Read the lane's clock pin to register latency from its slow view
+    set channel [open $::env(LANE_VIEWS)/sll_lane_ss.lib]
+    set lane_lib [read $channel]
+    close $channel
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+        $lane_lib -> lane_latency]} {
+        puts "\[cts\] error: no max_clock_tree_path in the lane's slow view"
         exit 1
     }
-    set parent [[[[net_driver $best] getInst] findITerm A] getNet]
-    $iterm connect $parent
-    set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    insert_buffer -net [$parent getName] -load_pins [get_pins $sram_pin] -buffer_cell $clock_buffer \
-        -location [list $pin_x $pin_y] -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
-    puts [format "\[cts\] %s clock buffered from %s, beside leaf %s" [[$iterm getInst] getName] \
-        [$parent getName] [$best getName]]
-    incr sram_index
+    puts "\[cts\] lane clock pin to register latency $lane_latency ps at SS"
+
+    # Balance the spine against the lanes
+    # The lane flops see the tap through one buffer and the lane's own tree, the spine flops through
+    # their tree. Buffer stages go in at the root of whichever side is early until the two means are
+    # within half a stage.
+    proc side_means {lane_pins lane_latency} {
+        set latencies [dict get [::clock_arrival::latencies] clk]
+        set spine_sum 0.0
+        set spine_count 0
+        dict for {pin corners} $latencies {
+            if {[get_full_name $pin] ni $lane_pins} {
+                set spine_sum [expr {$spine_sum + [dict get $corners SS] * 1e12}]
+                incr spine_count
+            }
+        }
+        set lane_sum 0.0
+        foreach name $lane_pins {
+            set vertex [lindex [[get_pins $name] vertices] 0]
+            set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk SS]
+            set lane_sum [expr {$lane_sum + $arrival * 1e12 + $lane_latency}]
+        }
+        return [list [expr {$lane_sum / [llength $lane_pins]}] [expr {$spine_sum / $spine_count}]]
+    }
+    set ::clock_tree_built 1
+    read_mode func
+    set step 20.0
+    for {set stage 0} {$stage < 16} {incr stage} {
+        lassign [side_means $lane_pins $lane_latency] lane_mean spine_mean
+        set difference [expr {$lane_mean - $spine_mean}]
+        puts [format "\[cts\] lane flops %.1f ps, spine flops %.1f ps at SS" $lane_mean $spine_mean]
+        if {abs($difference) <= $step / 2} {
+            break
+        }
+        set roots [expr {$difference > 0 ? "clk_spine" : "clk_lane_0 clk_lane_1 clk_lane_2 clk_lane_3"}]
+        foreach root $roots {
+            set driver [[$block findInst $root] findITerm Y]
+            set root_net [$driver getNet]
+            set loads [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"]
+            insert_buffer -net [$root_net getName] -load_pins $loads -buffer_cell $clock_buffer \
+                -location [location $driver] -buffer_name ${root}_delay_$stage -net_name ${root}_delay_$stage
+        }
+        estimate_parasitics -placement
+        lassign [side_means $lane_pins $lane_latency] lane_mean spine_mean
+        set step [expr {max(5.0, abs($difference - ($lane_mean - $spine_mean)))}]
+    }
+    detailed_placement
 }
 
 # Legalize the tree buffers
@@ -235,8 +359,8 @@ detailed_placement
 # Read the constraints again with the tree in place
 # The port budgets now count from the mean clock arrival at the port registers.
 set ::clock_tree_built 1
+set parasitics -placement
 read_mode func
-estimate_parasitics -placement
 report_stage 4_cts_tree
 
 # Repair setup and hold in each mode at both corners

@@ -18,9 +18,6 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $sram_lef
-if {$design eq "sll_top"} {
-    read_lef $::env(LANE_VIEWS)/sll_lane.lef
-}
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1212
 suppress_message STA 1111
@@ -44,15 +41,20 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_dont_use [concat $platform_dont_use {DFFHQx4_* DFFLQx4_* ICG* SDF*}]
 
 # Read the constraints of one mode
-# Case analysis from the previous mode is cleared first, because read_sdc adds to what is loaded.
+# Case analysis from the previous mode is cleared first, because read_sdc adds to what is loaded. The
+# parasitics are estimated again afterwards, since the SDC's set_load leaves them stale.
 proc read_mode {mode} {
-    global sdc_file case_pins
+    global sdc_file case_pins parasitics
     foreach pin $case_pins {
         unset_case_analysis $pin
     }
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $sdc_file
+    if {$parasitics ne ""} {
+        estimate_parasitics $parasitics
+    }
 }
+set parasitics ""
 set ::clock_tree_built 1
 set modes {func bist shift}
 if {$design eq "sll_top"} {
@@ -110,13 +112,13 @@ if {$step eq "global"} {
 
     # Repair with global route parasitics
     # Moved and added cells are routed again incrementally, and overflow is judged once more.
-    estimate_parasitics -global_routing
+    set parasitics -global_routing
+    read_mode func
     report_timing_modes 5_1_grt_before_repair
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     foreach mode {bist shift func} {
         read_mode $mode
-        estimate_parasitics -global_routing
         repair_timing -setup -setup_margin 5 -repair_tns 100
         repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 10
     }
@@ -148,7 +150,6 @@ if {$step eq "global"} {
     set antenna_nets [check_antennas -report_file $report_dir/5_1_grt_antennas.rpt]
     puts "\[route\] $antenna_nets nets with antenna violations"
 
-    estimate_parasitics -global_routing
     report_timing_modes 5_1_grt
     write_db $out_dir/5_1_grt.odb.part
     file rename -force $out_dir/5_1_grt.odb.part $out_dir/5_1_grt.odb
@@ -160,7 +161,7 @@ if {$step eq "global"} {
 # The router's own count of markers after its last iteration must be zero. A database with markers is
 # kept under another name for the viewer, and the stage fails.
 set drc_report $report_dir/5_route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer $max_layer -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 set markers 0
 if {[file exists $drc_report]} {
     set channel [open $drc_report]

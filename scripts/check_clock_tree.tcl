@@ -47,10 +47,6 @@ if {$clock eq ""} {
     cannot_run "the SDC creates no clock clk"
 }
 
-proc pin_name {pin} {
-    return [get_full_name $pin]
-}
-
 proc slew_of {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -120,7 +116,7 @@ proc sink_latency {pin edge} {
 
 # Find the sinks of clk
 # Every flop and every SRAM clock pin that clk reaches is a sink. Clock gates pass the clock on and are
-# part of the tree.
+# part of the tree. A slack query first brings every arrival up to date.
 sta::worst_slack_cmd max
 lassign [walk_tree clk] tree_pins sinks
 set flops 0
@@ -136,22 +132,22 @@ dict for {pin edge} $sinks {
     }
     set latency [sink_latency $pin $edge]
     if {$latency eq ""} {
-        lappend unclocked [pin_name $pin]
+        lappend unclocked [get_full_name $pin]
     } else {
-        lappend arrivals [list $latency [pin_name $pin] $cell]
+        lappend arrivals [list $latency [get_full_name $pin] $cell]
     }
 }
 if {[dict size $sinks] == 0} {
     cannot_run "clk reaches no flop or SRAM clock pin"
 }
 if {[llength $unclocked]} {
-    cannot_run "[llength $unclocked] sinks have no arrival of clk, among them [lrange $unclocked 0 4]"
+    cannot_run "[llength $unclocked] of [dict size $sinks] sinks get no active edge of clk in this mode, among them [join [lrange $unclocked 0 2] {, }]"
 }
 set expected_macros [expr {$scope eq "flat" ? 24 : 6}]
 if {$macros != $expected_macros} {
     cannot_run "clk reaches $macros SRAM clock pins, expected $expected_macros"
 }
-puts "$check_name: $label clk reaches $flops flop and $macros SRAM clock pins through [expr {[llength $tree_pins] - 1}] tree pins"
+puts "$check_name: $label clk reaches $flops flop and $macros SRAM clock pins over [expr {[llength $tree_pins] - [dict size $sinks] - 1}] other tree pins"
 
 # Measure insertion and skew
 set arrivals [lsort -real -index 0 $arrivals]
@@ -190,8 +186,8 @@ foreach name $slew_clocks {
     if {[llength $source] != 1 || [get_ports -quiet [get_full_name [lindex $source 0]]] eq ""} {
         cannot_run "clock $name does not start at one port"
     }
-    set pins [lindex [walk_tree [get_full_name [lindex $source 0]]] 0]
-    set slews [lsort -real -decreasing -index 0 [lmap pin $pins {list [slew_of $pin] [pin_name $pin]}]]
+    set pins [expr {$name eq "clk" ? $tree_pins : [lindex [walk_tree [get_full_name [lindex $source 0]]] 0]}]
+    set slews [lsort -real -decreasing -index 0 [lmap pin $pins {list [slew_of $pin] [get_full_name $pin]}]]
     puts "$check_name: $label worst slews on the $name tree ([llength $pins] pins)"
     foreach entry [lrange $slews 0 4] {
         puts [format "    %7.1f ps  %s" {*}$entry]

@@ -34,7 +34,7 @@ session() {
     if [ "$status" -eq 124 ]; then
         reason="timed out after $limit s"
     elif grep -q "\.sdc line [0-9]*, .* not found" "$log"; then
-        reason="the SDC names objects that the netlist lacks: $(grep -m 3 -o "[a-z]* '[^']*' not found" "$log" | paste -sd ' ')"
+        reason="the SDC names objects that the netlist lacks: $(grep -m 3 -o "[a-z]* '[^']*' not found" "$log" | paste -sd ',' | sed 's/,/, /g')"
     elif ! grep -q "^$name: $scope $mode $corner \(PASS\|FAIL\)$" "$log"; then
         reason="no verdict (exit $status), last line: $(tail -n 1 "$log")"
     elif grep -q "^$name: $scope $mode $corner PASS$" "$log" && [ "$status" -eq 0 ]; then
@@ -60,7 +60,10 @@ failed=0
 passed=0
 for mode in $modes; do
     for corner in $corners; do
-        grep "^$name: " "$work/${mode}_$corner.log" 2>/dev/null | grep -v "^$name: $scope $mode $corner \(PASS\|FAIL\)$"
+        grep "^$name: \|^    " "$work/${mode}_$corner.log" 2>/dev/null | grep -v "^$name: $scope $mode $corner \(PASS\|FAIL\)$"
+        if [ ! -f "$work/${mode}_$corner.status" ]; then
+            echo "FAIL 0 the session left no status" > "$work/${mode}_$corner.status"
+        fi
         read -r verdict seconds reason < "$work/${mode}_$corner.status"
         echo "$name: $scope $mode $corner $verdict ($seconds s)${reason:+, $reason}"
         if [ "$verdict" = PASS ]; then

@@ -77,7 +77,7 @@ check-targets:
 	@mkdir -p $(CHECK_RESULTS)/targets
 	@set -o pipefail; TARGET_LEVELS="$(TARGET_LEVELS)" TARGET_LANE_ROUTED=$(lane_routed) TARGET_TOP_ROUTED=$(top_routed) \
 	  TARGET_WORK=$(CHECK_RESULTS)/targets \
-	  TARGET_LANE_DB=$(CHECK_LANE_DB) TARGET_TOP_DB=$(CHECK_TOP_DB) TARGET_CLOCK_DIR=$(CHECK_RESULTS)/clock_flat \
+	  TARGET_LANE_DB=$(CHECK_LANE_DB) TARGET_TOP_DB=$(CHECK_TOP_DB) TARGET_CLOCK_DIR=$(CHECK_RESULTS)/clock_$(if $(filter sll_top,$(TARGET_LEVELS)),flat,lane) \
 	  TARGET_CLOCK_MODES="$(CLOCK_MODES)" TARGET_CLOCK_CORNERS="$(CLOCK_CORNERS)" \
 	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_targets.tcl 2>&1 \
 	  | tee $(CHECK_RESULTS)/targets/check_targets.log | grep '^check_targets'

@@ -28,10 +28,11 @@ module sll_credit (
   input  logic        sent_done,
   input  logic        sent_close,
 
-  input  logic [1:0]  rx_slots_used,
-  input  logic        rx_slots_full,
+  input  logic        rx_reserved,
+  input  logic [2:0]  rx_room,
   input  logic        rx_frame_begin,
   input  logic        rx_delivered,
+  output logic        rx_granted,
 
   output logic [2:0]  state,
   output logic [1:0]  credit,
@@ -89,7 +90,8 @@ module sll_credit (
   logic        credit_waiting;
   logic        timeout_detect;
   logic [2:0]  credit_sum;
-  logic [2:0]  slots_promised;
+  logic [2:0]  outstanding;
+  logic        room_for_grant;
 
   assign ready = cfg_enable & link_up & ~bist_sel;
   assign drop = ~link_up | bist_sel;
@@ -115,9 +117,15 @@ module sll_credit (
   assign send_done = in_open & (burst_left == 3'd0) & ~close_pending & ~link_busy
                    & (timeout_pending | (normal_end & window_empty));
 
-  assign slots_promised = {1'b0, rx_slots_used} + {1'b0, granted};
-  assign send_rrdy = in_connection & (burst_left == 3'd0) & ~close_pending
-                   & (slots_promised < 3'd3);
+  // Grant while fewer than three credits are outstanding and the ring holds one more reservation
+  assign outstanding = {1'b0, granted} + {2'b0, rx_reserved};
+
+  assign room_for_grant = (outstanding == 3'd0) ? rx_room[0]
+                        : (outstanding == 3'd1) ? rx_room[1]
+                        : (outstanding == 3'd2) & rx_room[2];
+
+  assign rx_granted = granted != 2'd0;
+  assign send_rrdy = in_connection & (burst_left == 3'd0) & ~close_pending & room_for_grant;
   assign send_credit_blocked = in_connection & (burst_left == 3'd0) & ~close_pending
                              & ~credit_blocked_sent & (blocked_cycles == 8'hFF);
 
@@ -258,9 +266,9 @@ module sll_credit (
     end
   end
 
-  // Cycles with every receive slot full and nothing delivered
+  // Cycles with no credit outstanding, no room for a maximum frame and nothing delivered
   always_ff @(posedge clk) begin
-    if (!rst_n || connection_start || !rx_slots_full || rx_delivered) begin
+    if (!rst_n || connection_start || (outstanding != 3'd0) || rx_room[0] || rx_delivered) begin
       blocked_cycles <= 8'd0;
     end else if (blocked_cycles != 8'hFF) begin
       blocked_cycles <= blocked_cycles + 1'b1;

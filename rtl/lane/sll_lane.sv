@@ -93,8 +93,9 @@ module sll_lane #(
   logic        response_nak;
   logic        frame_stored;
   logic        frame_begin;
-  logic [1:0]  slots_used;
-  logic        slots_full;
+  logic        rx_reserved;
+  logic [2:0]  rx_room;
+  logic        rx_granted;
   logic        delivered;
   logic        rx_empty;
 
@@ -210,6 +211,7 @@ module sll_lane #(
     .phy_rx_prim       (rx_prim_q),
     .accept_frames     (accept_frames),
     .connection_start  (connection_start),
+    .credit_granted    (rx_granted),
     .rx_ack            (rx_ack),
     .rx_nak            (rx_nak),
     .rx_rrdy           (rx_rrdy),
@@ -221,8 +223,8 @@ module sll_lane #(
     .response_nak      (response_nak),
     .frame_stored      (frame_stored),
     .frame_begin       (frame_begin),
-    .slots_used        (slots_used),
-    .slots_full        (slots_full),
+    .reserved          (rx_reserved),
+    .room              (rx_room),
     .delivered         (delivered),
     .empty             (rx_empty),
     .rxf_ready         (rxf_ready_q),
@@ -264,10 +266,11 @@ module sll_lane #(
     .sent_credit_blocked (sent_credit_blocked),
     .sent_done           (sent_done),
     .sent_close          (sent_close),
-    .rx_slots_used       (slots_used),
-    .rx_slots_full       (slots_full),
+    .rx_reserved         (rx_reserved),
+    .rx_room             (rx_room),
     .rx_frame_begin      (frame_begin),
     .rx_delivered        (delivered),
+    .rx_granted          (rx_granted),
     .state               (state),
     .credit              (credit),
     .credit_available    (credit_available),

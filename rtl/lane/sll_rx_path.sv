@@ -14,6 +14,7 @@ module sll_rx_path (
 
   input  logic        accept_frames,
   input  logic        connection_start,
+  input  logic        credit_granted,
 
   output logic        rx_ack,
   output logic        rx_nak,
@@ -27,8 +28,8 @@ module sll_rx_path (
   output logic        response_nak,
   output logic        frame_stored,
   output logic        frame_begin,
-  output logic [1:0]  slots_used,
-  output logic        slots_full,
+  output logic        reserved,
+  output logic [2:0]  room,
   output logic        delivered,
   output logic        empty,
 
@@ -92,18 +93,25 @@ module sll_rx_path (
   logic        respond;
   logic        store_dword;
 
-  logic [1:0]  write_slot;
-  logic [2:0]  slot_valid;
-  logic [2:0][8:0] slot_length;
-  logic [1:0]  committed;
-  logic        release_slot;
-  logic [1:0]  release_index;
-
+  logic [9:0]  committed;
+  logic [9:0]  published;
+  logic [9:0]  publish_pointer;
+  logic [9:0]  read_pointer;
+  logic [9:0]  used_words;
+  logic [9:0]  frame_words;
+  logic [31:0] first_dword;
   logic [31:0] low_dword;
   logic        pending;
   logic [8:0]  pending_address;
   logic [63:0] pending_data;
+  logic        header_pending;
+  logic [8:0]  header_address;
+  logic [63:0] header_data;
+  logic        write_data_now;
+  logic        write_header_now;
   logic        write_now;
+  logic [8:0]  write_address;
+  logic [63:0] write_data;
   logic        read_request;
   logic [8:0]  read_address;
   logic        read_bank;
@@ -193,10 +201,10 @@ module sll_rx_path (
   // A frame with neither SOF nor EOF gets no response, because it can be the remains of a
   // primitive for which the far end counted no frame
   assign respond = frame_end & (decoded_eof | ~headless_frame);
-  assign store_dword = accept_frames & in_frame & decoded_data & has_slot & (length < 9'd264);
+  assign store_dword = accept_frames & in_frame & decoded_data & has_slot & (length < MAX_DWORDS);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !accept_frames || connection_start) begin
+    if (!rst_n || flush || !accept_frames || connection_start) begin
       in_frame <= 1'b0;
       discard <= 1'b0;
       errored <= 1'b0;
@@ -214,7 +222,7 @@ module sll_rx_path (
         errored <= 1'b0;
         replay_frame <= decoded_sof_replay;
         headless_frame <= 1'b0;
-        has_slot <= ~slot_valid[write_slot];
+        has_slot <= credit_granted | room[0];
         length <= 9'd0;
         crc <= 32'hFFFF_FFFF;
       end else if (headless) begin
@@ -260,74 +268,98 @@ module sll_rx_path (
     end
   end
 
-  // Receive slots
-  function automatic logic [1:0] next_slot(input logic [1:0] index);
-    next_slot = (index == 2'd2) ? 2'd0 : index + 1'b1;
-  endfunction
+  // Receive ring of 512 words. A frame is stored from the lower dword of a word boundary: its
+  // length dword first, then the payload, so it takes (length + 1) / 2 words with its CRC
+  // counted in length. That is at most 132 words, which is what one credit reserves.
+  assign reserved = in_frame & has_slot;
+  assign frame_words = 10'((length + 1'b1) >> 1);
+  assign used_words = committed - read_pointer;
 
-  function automatic logic [8:0] slot_base(input logic [1:0] index);
-    case (index)
-      2'd1:    slot_base = 9'd132;
-      2'd2:    slot_base = 9'd264;
-      default: slot_base = 9'd0;
-    endcase
-  endfunction
+  // Compare the used words against the room left by one, two or three reservations
+  assign room[0] = used_words <= 10'd380;
+  assign room[1] = used_words <= 10'd248;
+  assign room[2] = used_words <= 10'd116;
 
+  // Keep the first payload dword for the length word written at commit
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      write_slot <= 2'd0;
-      slot_valid <= 3'd0;
-    end else begin
-      if (commit) begin
-        slot_valid[write_slot] <= 1'b1;
-        slot_length[write_slot] <= length - 1'b1;
-        write_slot <= next_slot(write_slot);
-      end
-      if (release_slot) begin
-        slot_valid[release_index] <= 1'b0;
-      end
-    end
-  end
-
-  assign committed = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(slot_valid[2]);
-  assign slots_full = slot_valid == 3'b111;
-  assign slots_used = committed + 2'(in_frame & has_slot);
-  assign delivered = release_slot;
-
-  // Pack two dwords a word for the next write slot
-  assign write_now = pending & ~phase;
-
-  always_ff @(posedge clk) begin
-    if (store_dword && !length[0]) begin
-      low_dword <= decoded_dword;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      pending <= 1'b0;
-    end else if (store_dword && length[0]) begin
-      pending <= 1'b1;
-    end else if (write_now) begin
-      pending <= 1'b0;
+    if (store_dword && length == 9'd0) begin
+      first_dword <= decoded_dword;
     end
   end
 
   always_ff @(posedge clk) begin
     if (store_dword && length[0]) begin
-      pending_address <= slot_base(write_slot) + 9'(length[8:1]);
+      low_dword <= decoded_dword;
+    end
+  end
+
+  // Pack two dwords a word for the next write slot
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pending <= 1'b0;
+    end else if (store_dword && !length[0] && length != 9'd0) begin
+      pending <= 1'b1;
+    end else if (write_data_now) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_dword && !length[0] && length != 9'd0) begin
+      pending_address <= committed[8:0] + length[8:1];
       pending_data <= {decoded_dword, low_dword};
     end
   end
+
+  // Commit at EOF, or roll the write pointer back by leaving committed as it is
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      committed <= 10'd0;
+    end else if (commit) begin
+      committed <= committed + frame_words;
+    end
+  end
+
+  // Write the length word last and only then let the reader see the frame
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      header_pending <= 1'b0;
+      published <= 10'd0;
+    end else begin
+      if (commit) begin
+        header_pending <= 1'b1;
+      end else if (write_header_now) begin
+        header_pending <= 1'b0;
+      end
+      if (write_header_now) begin
+        published <= publish_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      header_address <= committed[8:0];
+      header_data <= {first_dword, 23'd0, length - 1'b1};
+      publish_pointer <= committed + frame_words;
+    end
+  end
+
+  // Data words take the write slot before the length word
+  assign write_data_now = pending & ~phase;
+  assign write_header_now = header_pending & ~pending & ~phase;
+  assign write_now = write_data_now | write_header_now;
+  assign write_address = pending ? pending_address : header_address;
+  assign write_data = pending ? pending_data : header_data;
 
   // Receive buffer banks
   logic [1:0]  bank_write;
   logic [1:0]  bank_enable;
   logic [7:0]  bank_address;
 
-  assign bank_address = phase ? read_address[7:0] : pending_address[7:0];
-  assign bank_write[0] = write_now & ~pending_address[8];
-  assign bank_write[1] = write_now & pending_address[8];
+  assign bank_address = phase ? read_address[7:0] : write_address[7:0];
+  assign bank_write[0] = write_now & ~write_address[8];
+  assign bank_write[1] = write_now & write_address[8];
   assign bank_enable[0] = bank_write[0] | (read_request & ~read_address[8]);
   assign bank_enable[1] = bank_write[1] | (read_request & read_address[8]);
 
@@ -339,7 +371,7 @@ module sll_rx_path (
     .chip_enable       (bank_enable[0]),
     .write_enable      (~phase),
     .address           (bank_address),
-    .write_data        (pending_data),
+    .write_data        (write_data),
     .read_data         (bank_data[0]),
     .bist_valid        (bist_valid),
     .bist_write        (bist_write),
@@ -358,7 +390,7 @@ module sll_rx_path (
     .chip_enable       (bank_enable[1]),
     .write_enable      (~phase),
     .address           (bank_address),
-    .write_data        (pending_data),
+    .write_data        (write_data),
     .read_data         (bank_data[1]),
     .bist_valid        (bist_valid),
     .bist_write        (bist_write),
@@ -379,26 +411,25 @@ module sll_rx_path (
 
   // Reader towards the spine
   sll_rx_reader u_reader (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .test_enable   (scan_en),
-    .read_phase    (phase),
-    .flush         (flush),
-    .slot_valid    (slot_valid),
-    .slot_length   (slot_length),
-    .release_slot  (release_slot),
-    .release_index (release_index),
-    .read_request  (read_request),
-    .read_address  (read_address),
-    .read_data     (read_data),
-    .rxf_ready     (rxf_ready),
-    .rxf_valid     (rxf_valid),
-    .rxf_dword     (rxf_dword),
-    .rxf_sof       (rxf_sof),
-    .rxf_eof       (rxf_eof),
-    .busy          (reader_busy)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_enable  (scan_en),
+    .read_phase   (phase),
+    .flush        (flush),
+    .published    (published),
+    .read_pointer (read_pointer),
+    .read_request (read_request),
+    .read_address (read_address),
+    .read_data    (read_data),
+    .rxf_ready    (rxf_ready),
+    .rxf_valid    (rxf_valid),
+    .rxf_dword    (rxf_dword),
+    .rxf_sof      (rxf_sof),
+    .rxf_eof      (rxf_eof),
+    .delivered    (delivered),
+    .busy         (reader_busy)
   );
 
-  assign empty = (slot_valid == 3'd0) & ~in_frame & ~pending & ~reader_busy;
+  assign empty = (committed == read_pointer) & ~in_frame & ~pending & ~header_pending & ~reader_busy;
 
 endmodule

@@ -57,7 +57,7 @@ module sll_tx_writer (
   logic [31:0] take_dword;
   logic        new_word;
   logic        complete_word;
-  logic [2:0]  frame_count;
+  logic [3:0]  frame_count;
   logic        frames_full;
 
   // Spine input queue
@@ -99,7 +99,7 @@ module sll_tx_writer (
   assign complete_word = dword_count[0];
 
   // Take a payload dword, or append the CRC after the last one
-  assign frames_full = (frame_count + {2'b0, pending_last}) >= 3'd4;
+  assign frames_full = (frame_count + {3'b0, pending_last}) >= 4'd8;
   assign accept_crc = crc_due & (space | complete_word) & ~(pending & ~write_now);
   assign accept_data = ~crc_due & ~input_empty
                      & (in_frame ? ((space | complete_word) & ~(complete_word & pending & ~write_now))
@@ -179,7 +179,7 @@ module sll_tx_writer (
   // Frames whole in the buffer and waiting to be sent
   sll_fifo #(
     .WIDTH      (19),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (3)
   ) u_frames (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -194,7 +194,7 @@ module sll_tx_writer (
     .full        ()
   );
 
-  assign frame_valid = frame_count != 3'd0;
+  assign frame_valid = frame_count != 4'd0;
 
   // Free the words of each acknowledged frame one cycle after its ACK
   always_ff @(posedge clk) begin
@@ -219,6 +219,6 @@ module sll_tx_writer (
     end
   end
 
-  assign empty = input_empty & ~in_frame & ~pending & (frame_count == 3'd0) & (allocate == tail) & ~retire_due;
+  assign empty = input_empty & ~in_frame & ~pending & (frame_count == 4'd0) & (allocate == tail) & ~retire_due;
 
 endmodule
