@@ -44,7 +44,8 @@ A reset of one domain alone has these outcomes:
 
 * Core reset alone. Every register returns to its reset value and every
   frame in a buffer is lost. The connection of each lane is dropped without
-  DONE or CLOSE, and the far end recovers by its own timeouts. A register
+  DONE or CLOSE. The far end sees OPEN from the lane once it is enabled
+  again, and ends its old connection by the rule for OPEN in OPEN. A register
   request that is waiting at the crossing stays unacknowledged until the
   core has left reset, and is then carried out. A read whose acknowledge was
   already on its way keeps the data that it returned, because the read data
@@ -116,7 +117,7 @@ Transmit rules:
   lane takes effect on the transmit stream only at a frame boundary: a frame
   that started while the lane was enabled is taken whole, and one that
   started while it was disabled is dropped whole. After a core reset the
-  spine drops beats until the next ``sof``.
+  spine drops beats until the next ``sof``, and counts them too.
 
 Receive rules:
 
@@ -223,7 +224,8 @@ State         Behaviour
 CLOSED        Not ready: disabled, link down or in BIST. Sends ALIGN, ignores
               what it receives.
 OPENING       Ready (enabled and link up) and closed. Sends OPEN in every slot.
-              On receiving OPEN it enters OPEN.
+              On receiving OPEN it enters OPEN, and it ignores everything
+              else.
 OPEN          Sends the open burst (four OPEN) first, then frames, responses,
               credit and ALIGN fill. A received OPEN is ignored.
 DONE_SENT     Has sent DONE; still receives frames and answers them, and still
@@ -256,6 +258,11 @@ The connection ends in one of these ways:
   sends CLOSE and is closed.
 * OPEN received in CLOSE_SENT counts as the far end's CLOSE and as the OPEN
   of the next connection.
+* OPEN received in OPEN or DONE_SENT more than 256 cycles after the
+  connection started means that the far end has closed or been reset without
+  a CLOSE. The lane ends the connection at once, as if CLOSE had arrived.
+  OPENs that arrive earlier are the remains of the far end's OPENING and are
+  ignored.
 * DONE_SENT and CLOSE_SENT each have a timeout: when it expires, the lane
   sends CLOSE (from DONE_SENT) or closes without it (from CLOSE_SENT).
 
@@ -284,8 +291,8 @@ and spends one for each frame that it starts, and starts a frame only with
 credit. RRDYs in excess of three are ignored.
 
 CREDIT_BLOCKED is sent once in a connection, when no credit is outstanding,
-the buffer cannot take a frame of the largest size, and nothing has been
-delivered for 256 cycles.
+the buffer cannot take a frame of the largest size, and no dword has been
+delivered to the transport for 256 cycles.
 
 Acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
