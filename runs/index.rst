@@ -1,0 +1,42 @@
+Burnisher-SLL runs
+==================
+
+Each row is one run of the flow that decided something. Slack is at SS
+(0.63 V, 100 C) with 30 ps setup uncertainty and 5% derates, from the
+flow's own timer before extraction unless the row says otherwise. Area is
+standard-cell area without fill, plus the six SRAMs of a lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 9 9 8 9 8 9 18
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - S1
+     - both
+     - synthesis
+     - -44 (lane), +88 (top)
+     - -8,800 (lane)
+     - not timed
+     - n/a
+     - n/a
+     - 14,677 lane, 26,527 top
+     - r_s1_first_synthesis.rst
+   * - P1
+     - sll_lane
+     - detailed placement
+     - 0.0
+     - 0.0
+     - not timed
+     - 0 (estimate)
+     - n/a
+     - 14,983 placed, 2,154 um2 of cells
+     - r_p1_lane_placement.rst
