@@ -278,8 +278,9 @@ Credit
 ~~~~~~
 
 The receive buffer holds 1,024 dwords, used as a ring, which is three frames
-of the largest size (263 dwords with the CRC). Each outstanding credit
-reserves 263 dwords. The receiver grants an RRDY whenever fewer than three
+of the largest size (263 dwords with the CRC). Each frame is stored from a
+word boundary behind a length dword, so a frame of the largest size takes
+132 words, and each outstanding credit reserves 132 words. The receiver grants an RRDY whenever fewer than three
 credits are outstanding and the free space, less the reservations, still
 holds a frame of the largest size. A frame takes its space from its SOF and
 releases its reservation at its EOF, so a short frame ties up only the dwords
@@ -288,7 +289,9 @@ once when it is discarded. At most three frames of credit are therefore
 outstanding, and a long frame that is being delivered does not stop credit
 for the short frames behind it. The transmitter adds one credit for each RRDY
 and spends one for each frame that it starts, and starts a frame only with
-credit. RRDYs in excess of three are ignored.
+credit. RRDYs in excess of three are ignored. A frame that arrives without
+credit is stored only if the space for it and two reservations is free, and
+is otherwise discarded and answered with NAK.
 
 CREDIT_BLOCKED is sent once in a connection, when no credit is outstanding,
 the buffer cannot take a frame of the largest size, and no dword has been
@@ -515,6 +518,8 @@ rxf_ready            in    The spine takes dwords; after it falls the spine
 cfg_enable           in    LANE_CONTROL.ENABLE.
 cfg_timeout[15:0]    in    LANE_TIMEOUT.
 cfg_flush            in    One-cycle pulse: clear buffers, window and credit.
+                           rxf_valid is low from the second cycle after it
+                           until a new frame is committed.
 tick                 in    One-cycle pulse every microsecond.
 sts_state[2:0]       out   Connection state.
 sts_idle             out   Lane idle (its own part).

@@ -92,6 +92,8 @@ module sll_credit (
   logic [2:0]  credit_sum;
   logic [2:0]  outstanding;
   logic        room_for_grant;
+  logic [8:0]  connection_age;
+  logic        close_received;
 
   assign ready = cfg_enable & link_up & ~bist_sel;
   assign drop = ~link_up | bist_sel;
@@ -136,7 +138,11 @@ module sll_credit (
   assign timeout_detect = in_open & ~timeout_pending & ~close_pending
                         & (window_timeout | credit_timer_expired);
 
-  assign abort = (drop & (state != CLOSED)) | (rx_close & in_connection);
+  // Take an OPEN that arrives more than 256 cycles into the connection as the far end's CLOSE,
+  // because it has been reset or closed without one. Earlier OPENs are left over from its OPENING.
+  assign close_received = rx_close | (rx_open & connection_age[8]);
+
+  assign abort = (drop & (state != CLOSED)) | (close_received & in_connection);
 
   // Connection state
   always_comb begin
@@ -235,7 +241,7 @@ module sll_credit (
       // Close at once on the far end's CLOSE, or after both DONEs
       if (sent_close) begin
         close_pending <= 1'b0;
-      end else if (rx_close && in_connection) begin
+      end else if (close_received && in_connection) begin
         close_pending <= 1'b1;
         close_final <= 1'b1;
       end else if (in_open && sent_done && (far_done || rx_done)) begin
@@ -272,6 +278,15 @@ module sll_credit (
       blocked_cycles <= 8'd0;
     end else if (blocked_cycles != 8'hFF) begin
       blocked_cycles <= blocked_cycles + 1'b1;
+    end
+  end
+
+  // Cycles since the connection started
+  always_ff @(posedge clk) begin
+    if (!rst_n || connection_start || !in_connection) begin
+      connection_age <= 9'd0;
+    end else if (!connection_age[8]) begin
+      connection_age <= connection_age + 1'b1;
     end
   end
 

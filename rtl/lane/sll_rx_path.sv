@@ -79,7 +79,7 @@ module sll_rx_path (
   logic        in_frame;
   logic        errored;
   logic        replay_frame;
-  logic        has_slot;
+  logic        has_space;
   logic        discard;
   logic [8:0]  length;
   logic [31:0] crc;
@@ -104,11 +104,11 @@ module sll_rx_path (
   logic        pending;
   logic [8:0]  pending_address;
   logic [63:0] pending_data;
-  logic        header_pending;
-  logic [8:0]  header_address;
-  logic [63:0] header_data;
+  logic        length_pending;
+  logic [8:0]  length_address;
+  logic [63:0] length_data;
   logic        write_data_now;
-  logic        write_header_now;
+  logic        write_length_now;
   logic        write_now;
   logic [8:0]  write_address;
   logic [63:0] write_data;
@@ -195,13 +195,13 @@ module sll_rx_path (
   assign headless = accept_frames & decoded_data & ~in_frame;
   assign frame_end = accept_frames & in_frame
                    & (decoded_eof | decoded_sof | decoded_sof_replay | decoded_closing);
-  assign frame_good = decoded_eof & ~errored & has_slot & (crc == CRC_RESIDUE) & (length >= 9'd2);
+  assign frame_good = decoded_eof & ~errored & has_space & (crc == CRC_RESIDUE) & (length >= 9'd2);
   assign commit = frame_end & frame_good & (~discard | replay_frame);
 
   // A frame with neither SOF nor EOF gets no response, because it can be the remains of a
   // primitive for which the far end counted no frame
   assign respond = frame_end & (decoded_eof | ~headless_frame);
-  assign store_dword = accept_frames & in_frame & decoded_data & has_slot & (length < MAX_DWORDS);
+  assign store_dword = accept_frames & in_frame & decoded_data & has_space & (length < MAX_DWORDS);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush || !accept_frames || connection_start) begin
@@ -209,7 +209,7 @@ module sll_rx_path (
       discard <= 1'b0;
       errored <= 1'b0;
       replay_frame <= 1'b0;
-      has_slot <= 1'b0;
+      has_space <= 1'b0;
       headless_frame <= 1'b0;
       length <= 9'd0;
     end else begin
@@ -217,12 +217,14 @@ module sll_rx_path (
         discard <= ~commit;
       end
 
+      // Store a frame without credit only if two reservations fit, because an RRDY can be
+      // granted in the same cycle
       if (starts) begin
         in_frame <= 1'b1;
         errored <= 1'b0;
         replay_frame <= decoded_sof_replay;
         headless_frame <= 1'b0;
-        has_slot <= credit_granted | room[0];
+        has_space <= credit_granted | room[1];
         length <= 9'd0;
         crc <= 32'hFFFF_FFFF;
       end else if (headless) begin
@@ -230,11 +232,11 @@ module sll_rx_path (
         errored <= 1'b1;
         replay_frame <= 1'b0;
         headless_frame <= 1'b1;
-        has_slot <= 1'b0;
+        has_space <= 1'b0;
         length <= 9'd1;
       end else if (frame_end) begin
         in_frame <= 1'b0;
-        has_slot <= 1'b0;
+        has_space <= 1'b0;
       end else if (in_frame) begin
         if (decoded_data) begin
           crc <= crc_next;
@@ -268,14 +270,14 @@ module sll_rx_path (
     end
   end
 
-  // Receive ring of 512 words. A frame is stored from the lower dword of a word boundary: its
-  // length dword first, then the payload, so it takes (length + 1) / 2 words with its CRC
-  // counted in length. That is at most 132 words, which is what one credit reserves.
-  assign reserved = in_frame & has_slot;
+  // Each frame starts on a word boundary with its payload length in the lower dword, followed by
+  // the payload and the CRC. It takes (length + 1) / 2 words of the 512-word ring, with length
+  // counting the CRC, so a maximum frame takes 132 words and each reservation is 132 words.
+  assign reserved = in_frame & has_space;
   assign frame_words = 10'((length + 1'b1) >> 1);
   assign used_words = committed - read_pointer;
 
-  // Compare the used words against the room left by one, two or three reservations
+  // Compare the used words with 512 less one, two or three reservations
   assign room[0] = used_words <= 10'd380;
   assign room[1] = used_words <= 10'd248;
   assign room[2] = used_words <= 10'd116;
@@ -311,7 +313,7 @@ module sll_rx_path (
     end
   end
 
-  // Commit at EOF, or roll the write pointer back by leaving committed as it is
+  // Advance the ring at commit. A discarded frame leaves it in place, which drops its words.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       committed <= 10'd0;
@@ -323,15 +325,15 @@ module sll_rx_path (
   // Write the length word last and only then let the reader see the frame
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      header_pending <= 1'b0;
+      length_pending <= 1'b0;
       published <= 10'd0;
     end else begin
       if (commit) begin
-        header_pending <= 1'b1;
-      end else if (write_header_now) begin
-        header_pending <= 1'b0;
+        length_pending <= 1'b1;
+      end else if (write_length_now) begin
+        length_pending <= 1'b0;
       end
-      if (write_header_now) begin
+      if (write_length_now) begin
         published <= publish_pointer;
       end
     end
@@ -339,18 +341,20 @@ module sll_rx_path (
 
   always_ff @(posedge clk) begin
     if (commit) begin
-      header_address <= committed[8:0];
-      header_data <= {first_dword, 23'd0, length - 1'b1};
+      length_address <= committed[8:0];
+      length_data <= {first_dword, 23'd0, length - 1'b1};
       publish_pointer <= committed + frame_words;
     end
   end
 
-  // Data words take the write slot before the length word
+  // Give data words the write slot before the length word. Data words complete at most every
+  // third cycle and the next commit is at least six cycles away, so the length word is always
+  // written before the next one is due.
   assign write_data_now = pending & ~phase;
-  assign write_header_now = header_pending & ~pending & ~phase;
-  assign write_now = write_data_now | write_header_now;
-  assign write_address = pending ? pending_address : header_address;
-  assign write_data = pending ? pending_data : header_data;
+  assign write_length_now = length_pending & ~pending & ~phase;
+  assign write_now = write_data_now | write_length_now;
+  assign write_address = pending ? pending_address : length_address;
+  assign write_data = pending ? pending_data : length_data;
 
   // Receive buffer banks
   logic [1:0]  bank_write;
@@ -430,6 +434,6 @@ module sll_rx_path (
     .busy         (reader_busy)
   );
 
-  assign empty = (committed == read_pointer) & ~in_frame & ~pending & ~header_pending & ~reader_busy;
+  assign empty = (committed == read_pointer) & ~in_frame & ~pending & ~length_pending & ~reader_busy;
 
 endmodule

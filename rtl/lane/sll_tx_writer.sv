@@ -59,6 +59,7 @@ module sll_tx_writer (
   logic        complete_word;
   logic [3:0]  frame_count;
   logic        frames_full;
+  logic        backlog_full;
 
   // Spine input queue
   assign input_push = txf_valid;
@@ -103,7 +104,7 @@ module sll_tx_writer (
   assign accept_crc = crc_due & (space | complete_word) & ~(pending & ~write_now);
   assign accept_data = ~crc_due & ~input_empty
                      & (in_frame ? ((space | complete_word) & ~(complete_word & pending & ~write_now))
-                                 : (~input_head[33] | (space & ~frames_full)));
+                                 : (~input_head[33] | (space & ~frames_full & ~backlog_full)));
   assign input_pop = accept_data;
   assign take = accept_crc | (accept_data & (in_frame | input_head[33]));
   assign take_dword = crc_due ? ~crc : input_head[31:0];
@@ -195,6 +196,17 @@ module sll_tx_writer (
   );
 
   assign frame_valid = frame_count != 4'd0;
+
+  // Start no new frame while 384 words or more wait to be sent. Up to eight short frames can
+  // then queue behind a maximum frame, and the frames taken ahead of the link stay within about
+  // four maximum frames. The compare is registered, so one more frame can start past the limit.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      backlog_full <= 1'b0;
+    end else begin
+      backlog_full <= frame_valid & ((allocate[9:0] - frame_start) >= 10'd384);
+    end
+  end
 
   // Free the words of each acknowledged frame one cycle after its ACK
   always_ff @(posedge clk) begin
