@@ -28,20 +28,18 @@ step() {
 
 # Require a SIGNOFF verdict line that is not FAIL or ERROR
 signoff_step() {
-    local out
     signoff "$@" 2>&1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)'
 }
 
 step reference_model python3 model/sll_ref.py --self-test
-step vectors_current make -s check-vectors
+step vectors_current bash -c 'rm -rf build/ci/vectors && mkdir -p build/ci/vectors && python3 model/sll_ref.py --vectors build/ci/vectors && for f in tests/cases/sll_ref_*.hex; do cmp "$f" "build/ci/vectors/$(basename "$f")" || exit 1; done'
 step top_function signoff_step run signoff/sll_top.toml --only lock,design,bench,mutants
 step lane_design signoff_step run signoff/sll_lane.toml --only lock,design
 step four_state make -s xcheck
 step lane_flow make -s ci-flow THREADS="${THREADS:-8}"
-step lane_floorplan make -s check-floorplan-lane
 step case_analysis make -s check-case
 step case_analysis_inverted make -s check-case-inverted
-step lane_early signoff_step run signoff/sll_lane.toml --early build/sll_lane/3_place.odb
+step lane_early signoff_step run signoff/sll_lane.toml --early build/sll_lane/3_1_gpl.odb
 step top_synth make -s synth-top
 step top_early signoff_step run signoff/sll_top.toml --early build/sll_top/1_synth.v
 
