@@ -179,7 +179,7 @@ databases of the stage at once and needs no Liberty. Each sub-check prints
 one line with its figure, its limit and its verdict, and the last lines
 count the sub-checks::
 
-   check_targets: slvt_share sll_lane 15.4%, 2356 of 15271 cells (limit 28%) PASS
+   check_targets: slvt_share sll_lane 14.1%, 2905 of 20645 cells (limit 28%) PASS
 
 .. list-table:: Sub-checks
    :header-rows: 1
@@ -333,23 +333,25 @@ input of the root buffer.
      - As built
      - With ``bad_targets.tcl`` and ``bad_scan_chains.txt``
    * - ``utilization`` lane
-     - 51.9% PASS
-     - 60.7% FAIL
+     - 51.7% PASS
+     - 59.6% FAIL
    * - ``channel_width``
      - 5.028 um PASS
      - 13.028 um FAIL
    * - ``slvt_share`` lane, top, design
-     - 15.4%, 10.0%, 14.1% PASS
-     - 45.8% FAIL, 10.0% PASS, 38.4% FAIL
+     - 14.1%, 10.0%, 13.3% PASS
+     - 42.5% FAIL, 10.0% PASS, 37.2% FAIL
    * - ``routing_layers`` lane
      - setting and pins at M6 PASS
      - signal and supply on M7 FAIL
    * - ``scan_chains`` lane
-     - 318 flops PASS
+     - 413 flops PASS
      - 640 flops FAIL
 
-On the flow's ``4_cts`` the lane's utilization was 54.2% and its SLVT share
-13.3%. On the routed copy the highest signal wire was M6.
+The lane at ``3_2_scan`` holds 3,303 scan flops in 8 chains. The ``4_cts``
+database that the clock check read came from an earlier netlist with 2,538
+flops, and there the lane's utilization was 54.2% and its SLVT share 13.3%.
+On the routed copy the highest signal wire was M6.
 
 These failures were also seen on real inputs:
 

@@ -73,6 +73,6 @@ for mode in $modes; do
         fi
     done
 done
-echo "$name: $scope, $((passed + failed)) sessions, $passed passed, $failed failed"
+echo "$name: $scope, $passed of $((passed + failed)) sessions passed"
 echo "$name: $([ "$failed" -eq 0 ] && echo PASS || echo FAIL)"
 test "$failed" -eq 0

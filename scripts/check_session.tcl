@@ -70,17 +70,37 @@ foreach level $levels {
     set origin($level) [string trim [read $channel]]
     close $channel
 }
-if {[catch {
-    read_spef $views/$top.spef
-    foreach lane $lanes {
-        read_spef -path $lane $views/sll_lane.spef
+proc read_parasitics {} {
+    global views top lanes
+    if {[catch {
+        read_spef $views/$top.spef
+        foreach lane $lanes {
+            read_spef -path $lane $views/sll_lane.spef
+        }
+    } message]} {
+        cannot_run "SPEF read failed: $message"
     }
-} message]} {
-    cannot_run "SPEF read failed: $message"
 }
+read_parasitics
 foreach level $levels {
     puts "$check_name: $label parasitics of $level $origin($level)"
 }
+
+# Read the constraints of the mode
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built $clock_tree
+set sdc $::env([expr {$scope eq "flat" ? "CHECK_TOP_SDC" : "CHECK_LANE_SDC"}])
+if {![file readable $sdc]} {
+    cannot_run "missing SDC $sdc"
+}
+if {[catch {read_sdc $sdc} message]} {
+    cannot_run "SDC $sdc failed: $message"
+}
+puts "$check_name: $label constraints from $sdc, clocks [expr {$clock_tree ? "propagated" : "ideal, no tree yet"}]"
+
+# Read the parasitics again
+# The SDC's set_load leaves the port nets timed with stale parasitics until the SPEF is read once more.
+read_parasitics
 
 # Refuse nets without parasitics
 # Drivers that reach no load (the tree builder's dummy loads, unstitched scan inputs) carry no net in
@@ -130,15 +150,3 @@ if {[llength $missing] || [llength $partial]} {
     cannot_run "[llength $missing] nets without parasitics and [llength $partial] nets with only part of them, among them [lrange [concat $missing $partial] 0 4]"
 }
 puts "$check_name: $label every net with a load is annotated ($dangling drivers without loads)"
-
-# Read the constraints of the mode
-set ::env(SIGNOFF_MODE) $mode
-set ::clock_tree_built $clock_tree
-set sdc $::env([expr {$scope eq "flat" ? "CHECK_TOP_SDC" : "CHECK_LANE_SDC"}])
-if {![file readable $sdc]} {
-    cannot_run "missing SDC $sdc"
-}
-if {[catch {read_sdc $sdc} message]} {
-    cannot_run "SDC $sdc failed: $message"
-}
-puts "$check_name: $label constraints from $sdc, clocks [expr {$clock_tree ? "propagated" : "ideal, no tree yet"}]"

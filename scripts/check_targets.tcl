@@ -28,13 +28,13 @@ proc um {block value} {
     return [expr {double($value) / [$block getDbUnitsPerMicron]}]
 }
 
-# Standard cells that count, without fill, decap, taps and end caps
+# Tell a counted standard cell, which is neither fill, decap, tap nor end cap
 proc counted_cell {master} {
     return [expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}}]
 }
 
 # Open each level
-# Both databases are held at once, each in a database of its own.
+# Each level is read into a database of its own, so both stay open together.
 set blocks [dict create]
 set files [dict create sll_lane $::env(TARGET_LANE_DB) sll_top $::env(TARGET_TOP_DB)]
 foreach level $levels {
@@ -61,7 +61,7 @@ if {[info exists ::env(TARGET_EDIT)] && $::env(TARGET_EDIT) ne ""} {
     puts "check_targets: applied $::env(TARGET_EDIT) in memory"
 }
 
-# Partition utilization
+# Measure the partition utilization
 set name utilization
 if {"sll_lane" in $levels && ![dict exists $blocks sll_lane]} {
     cannot_run $name sll_lane "no database"
@@ -89,7 +89,7 @@ if {"sll_lane" in $levels && ![dict exists $blocks sll_lane]} {
         [expr {$utilization >= 50.0 && $utilization <= 56.0}]
 }
 
-# Plain channels between the lanes
+# Measure the channels between the lanes
 # Lanes that overlap in x are stacked, and the gap between them is a channel. Lanes that overlap in y face
 # each other across the spine, which holds logic and is only listed. Rows and cells in a channel are
 # counted too, because the floorplan leaves it to routing.
@@ -110,12 +110,12 @@ if {"sll_top" in $levels && ![dict exists $blocks sll_top]} {
             if {[$first getId] >= [$second getId]} {
                 continue
             }
-            set a [$first getBBox]
-            set b [$second getBBox]
-            set x0 [expr {max([$a xMin], [$b xMin])}]
-            set x1 [expr {min([$a xMax], [$b xMax])}]
-            set y0 [expr {max([$a yMin], [$b yMin])}]
-            set y1 [expr {min([$a yMax], [$b yMax])}]
+            set first_box [$first getBBox]
+            set second_box [$second getBBox]
+            set x0 [expr {max([$first_box xMin], [$second_box xMin])}]
+            set x1 [expr {min([$first_box xMax], [$second_box xMax])}]
+            set y0 [expr {max([$first_box yMin], [$second_box yMin])}]
+            set y1 [expr {min([$first_box yMax], [$second_box yMax])}]
             if {$x1 > $x0 && $y0 >= $y1} {
                 set kind channel
                 lassign [list $x0 $y1 $x1 $y0] left bottom right top
@@ -161,7 +161,7 @@ if {"sll_top" in $levels && ![dict exists $blocks sll_top]} {
     }
 }
 
-# SLVT share by level and over the whole design
+# Count the SLVT share by level and over the whole design
 set name slvt_share
 set shares [dict create]
 foreach level $levels {
@@ -185,7 +185,9 @@ foreach level $levels {
     set share [expr {100.0 * $slvt / max($cells, 1)}]
     verdict $name $level [format "%.1f%%, %d of %d cells" $share $slvt $cells] "28%" [expr {$cells > 0 && $share <= 28.0}]
 }
-if {[dict size $shares] == 2} {
+if {[llength $levels] == 2 && [dict size $shares] != 2} {
+    cannot_run $name design "the share over the design needs both levels"
+} elseif {[dict size $shares] == 2} {
     set lane_count 0
     foreach inst [[dict get $blocks sll_top] getInsts] {
         if {[[$inst getMaster] getName] eq "sll_lane"} {
@@ -201,7 +203,7 @@ if {[dict size $shares] == 2} {
         [expr {$lane_count == 4 && $share <= 28.0}]
 }
 
-# Routing layers
+# Check the routing layers
 # Signal wires, signal pins and the routing setting stop at M6 in the lane and M7 at the top. Supply stays
 # on M6 in the lane and goes up to M9 at the top. Before routing only the setting and the pins are judged.
 set name routing_layers
@@ -237,7 +239,7 @@ foreach level $levels {
     set supply_level [[$tech findLayer $supply_limit] getRoutingLevel]
     set faults {}
     if {[$block getMaxRoutingLayer] != $signal_level} {
-        lappend faults "routing setting at level [$block getMaxRoutingLayer]"
+        lappend faults "routing setting at [layer_name $block [$block getMaxRoutingLayer]]"
     }
     set decoder [odb::dbWireDecoder]
     set wired 0
@@ -253,7 +255,7 @@ foreach level $levels {
         if {$highest > $signal_level} {
             incr over
             if {$over <= 3} {
-                lappend faults "[$net getName] reaches level $highest"
+                lappend faults "[$net getName] reaches [layer_name $block $highest]"
             }
         }
     }
@@ -278,7 +280,7 @@ foreach level $levels {
         }
     }
     if {$highest_supply > $supply_level} {
-        lappend faults "supply reaches level $highest_supply"
+        lappend faults "supply reaches [layer_name $block $highest_supply]"
     }
     foreach bterm [$block getBTerms] {
         foreach bpin [$bterm getBPins] {
@@ -303,7 +305,7 @@ foreach level $levels {
     verdict $name $level $figure "signal $signal_limit, supply $supply_limit" [expr {[llength $faults] == 0}]
 }
 
-# Scan chain lengths
+# Trace the scan chains
 # The chains are traced by the project's chain list script, the top's across each lane by the lane's list.
 set name scan_chains
 set chain_lists [dict create]
@@ -367,7 +369,7 @@ foreach level $levels {
         [expr {$longest <= 600}]
 }
 
-# Insertion delay and skew from the clock check
+# Read insertion delay and skew from the clock check
 set name insertion_delay
 set clock_dir $::env(TARGET_CLOCK_DIR)
 set results [glob -nocomplain $clock_dir/*_*.txt]

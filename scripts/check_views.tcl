@@ -62,7 +62,8 @@ file rename -force $out_dir/$design.v.part $out_dir/$design.v
 puts "check_views: wrote $out_dir/$design.v without [join [lsort $physical] {, }]"
 
 # Extract the routed database, or estimate from placement before routing
-# ASAP7 has one set of extraction rules, so one file serves every corner.
+# ASAP7 has one set of extraction rules, so one file serves every corner. Clock wires are estimated on
+# M5, where the tree runs, as the flow does.
 if {$routed_nets > 0} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

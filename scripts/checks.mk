@@ -1,5 +1,8 @@
 # Project checks of the targets that sign-off does not measure
 
+OPENROAD ?= openroad
+STA ?= sta
+
 STAGE ?= 6_final
 LANE_STAGE ?= $(STAGE)
 TOP_STAGE ?= $(STAGE)
@@ -8,10 +11,9 @@ CHECK_TOP_DIR ?= $(BUILD)/sll_top
 CHECK_LANE_DB = $(CHECK_LANE_DIR)/$(LANE_STAGE).odb
 CHECK_TOP_DB = $(CHECK_TOP_DIR)/$(TOP_STAGE).odb
 CHECK_LANE_SDC ?= constraints/sll_lane.sdc
-OPENROAD ?= openroad
 CHECK_TOP_SDC ?= constraints/sll_top.sdc
 
-# Sessions at once and the time-out of each, in seconds
+# Limit the sessions at once and the time of each, in seconds
 CHECK_JOBS ?= 4
 CHECK_TIMEOUT ?= 1800
 
@@ -25,7 +27,7 @@ CLOCK_CORNERS ?= SS TT FF
 FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= SS FF
 
-# Stages by what they hold
+# Classify the stages by what they hold
 TREE_STAGES := 4_cts 5_route 6_final
 ROUTED_STAGES := 5_route 6_final
 lane_tree := $(if $(filter $(LANE_STAGE),$(TREE_STAGES)),1,0)
@@ -37,41 +39,45 @@ top_routed := $(if $(filter $(TOP_STAGE),$(ROUTED_STAGES)),1,0)
 .PHONY: check-clock-bad flat-timing-bad check-targets-bad check-own-bad
 FORCE:
 
-# Database of each view, rewritten only when the path changes
-$(CHECK_VIEWS)/sll_lane.input $(CHECK_VIEWS)/sll_top.input: FORCE
+# Write the netlist and parasitics of a level when its database is newer than them
+# The database is never a prerequisite, because the flow's own rules would then rebuild it. A failed run
+# leaves no .source file behind, so the next check writes the views again.
+define write_views
 	@mkdir -p $(@D)
-	@database=$(if $(findstring sll_lane,$@),$(CHECK_LANE_DB),$(CHECK_TOP_DB)); \
-	  echo "$$database" | cmp -s - $@ || echo "$$database" > $@
+	@if [ -f $@ ] && [ -f $(2) ] && [ $@ -nt $(2) ] && [ $@ -nt scripts/check_views.tcl ] \
+	  && [ "$$(cat $(@D)/$(1).input 2>/dev/null)" = "$(2)" ]; then \
+	  echo "[checks] $(1) netlist and parasitics are newer than $(2)"; \
+	else \
+	  echo "[checks] $(1) netlist and parasitics from $(2)"; \
+	  rm -f $@; echo "$(2)" > $(@D)/$(1).input; \
+	  set -o pipefail; VIEW_DB=$(2) VIEW_DIR=$(@D) VIEW_ROUTED=$(3) THREADS=$(CHECK_JOBS) \
+	    timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_views.tcl 2>&1 | tee $(@D)/$(1).log | grep '^check_views'; \
+	fi
+endef
 
-# Netlist and parasitics of each level
-# A missing database is no prerequisite, so that the script runs and says which file it lacks.
-$(CHECK_VIEWS)/sll_lane.source: $(CHECK_VIEWS)/sll_lane.input $(wildcard $(CHECK_LANE_DB)) scripts/check_views.tcl
-	@echo "[checks] sll_lane netlist and parasitics from $(CHECK_LANE_DB)"
-	@set -o pipefail; VIEW_DB=$(CHECK_LANE_DB) VIEW_DIR=$(@D) VIEW_ROUTED=$(lane_routed) THREADS=$(CHECK_JOBS) \
-	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_views.tcl 2>&1 | tee $(@D)/sll_lane.log | grep '^check_views'
+$(CHECK_VIEWS)/sll_lane.source: FORCE
+	$(call write_views,sll_lane,$(CHECK_LANE_DB),$(lane_routed))
 
-$(CHECK_VIEWS)/sll_top.source: $(CHECK_VIEWS)/sll_top.input $(wildcard $(CHECK_TOP_DB)) scripts/check_views.tcl
-	@echo "[checks] sll_top netlist and parasitics from $(CHECK_TOP_DB)"
-	@set -o pipefail; VIEW_DB=$(CHECK_TOP_DB) VIEW_DIR=$(@D) VIEW_ROUTED=$(top_routed) THREADS=$(CHECK_JOBS) \
-	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_views.tcl 2>&1 | tee $(@D)/sll_top.log | grep '^check_views'
+$(CHECK_VIEWS)/sll_top.source: FORCE
+	$(call write_views,sll_top,$(CHECK_TOP_DB),$(top_routed))
 
 check-views: $(CHECK_VIEWS)/sll_lane.source $(CHECK_VIEWS)/sll_top.source
 
-# Insertion delay, skew and clock slew, flat or in the lane alone
+# Measure insertion delay, skew and clock slew, flat or in the lane alone
 check-clock: $(CHECK_VIEWS)/sll_lane.source $(if $(filter flat,$(CLOCK_SCOPE)),$(CHECK_VIEWS)/sll_top.source)
 	@CHECK_SCOPE=$(CLOCK_SCOPE) CHECK_VIEWS=$(CHECK_VIEWS) CHECK_LANE_SDC=$(CHECK_LANE_SDC) CHECK_TOP_SDC=$(CHECK_TOP_SDC) \
 	  CHECK_CLOCK_TREE=$(if $(filter flat,$(CLOCK_SCOPE)),$(both_trees),$(lane_tree)) \
-	  CHECK_MODES="$(CLOCK_MODES)" CHECK_CORNERS="$(CLOCK_CORNERS)" CHECK_JOBS=$(CHECK_JOBS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+	  CHECK_MODES="$(CLOCK_MODES)" CHECK_CORNERS="$(CLOCK_CORNERS)" CHECK_JOBS=$(CHECK_JOBS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) STA=$(STA) \
 	  bash scripts/check_run.sh check_clock scripts/check_clock_tree.tcl $(CHECK_RESULTS)/clock_$(CLOCK_SCOPE)
 
-# Setup and hold with both levels linked
+# Time setup and hold with both levels linked
 flat-timing: $(CHECK_VIEWS)/sll_lane.source $(CHECK_VIEWS)/sll_top.source
 	@CHECK_SCOPE=flat CHECK_VIEWS=$(CHECK_VIEWS) CHECK_LANE_SDC=$(CHECK_LANE_SDC) CHECK_TOP_SDC=$(CHECK_TOP_SDC) \
 	  CHECK_CLOCK_TREE=$(both_trees) CHECK_MODES="$(FLAT_MODES)" CHECK_CORNERS="$(FLAT_CORNERS)" \
-	  CHECK_JOBS=$(CHECK_JOBS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+	  CHECK_JOBS=$(CHECK_JOBS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) STA=$(STA) \
 	  bash scripts/check_run.sh flat_timing scripts/flat_timing.tcl $(CHECK_RESULTS)/flat_timing
 
-# Utilization, channels, SLVT share, layers, chains, and insertion and skew from check-clock
+# Check utilization, channels, SLVT share, layers and chains, with insertion and skew from check-clock
 TARGET_LEVELS ?= sll_lane sll_top
 check-targets:
 	@mkdir -p $(CHECK_RESULTS)/targets
@@ -82,7 +88,7 @@ check-targets:
 	  timeout $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit scripts/check_targets.tcl 2>&1 \
 	  | tee $(CHECK_RESULTS)/targets/check_targets.log | grep '^check_targets'
 
-# Every check in order, each run even when an earlier one fails
+# Run every check in order, each one even when an earlier one fails
 check-own:
 	@failed=""; \
 	for check in check-clock flat-timing check-targets; do \
@@ -92,25 +98,33 @@ check-own:
 	if [ -n "$$failed" ]; then echo "[checks] check-own FAIL:$$failed"; exit 1; fi; \
 	echo "[checks] check-own PASS"
 
-# Bad inputs, each of which must fail its check
+# Show each check failing on a bad input
 # The clock SDC slows every cell and sets a clock slew limit that no tree meets. The flat SDC takes most of
 # the period away for setup and adds a hold margin no path has. The target edits and the chain list break
-# each sub-check once.
+# each sub-check once. A run passes when its check fails with every line that the bad input must cause.
 BAD_RESULTS := $(BUILD)/checks_scratch/bad/$(CHECK_TAG)
 
 define expect_failure
-	@if $(MAKE) --no-print-directory $(1) CHECK_RESULTS=$(BAD_RESULTS) $(2); then \
+	@mkdir -p $(BAD_RESULTS)
+	@set -o pipefail; \
+	if $(MAKE) --no-print-directory $(1) CHECK_RESULTS=$(BAD_RESULTS) $(2) 2>&1 | tee $(BAD_RESULTS)/$(1).log; then \
 	  echo "[checks] $(1) passed on a bad input"; exit 1; fi; \
+	for pattern in $(3); do \
+	  grep -q "$$pattern" $(BAD_RESULTS)/$(1).log || { echo "[checks] $(1) failed, but without a line like '$$pattern'"; exit 1; }; \
+	done; \
 	echo "[checks] $(1) failed on the bad input, as it must"
 endef
 
 check-clock-bad:
-	$(call expect_failure,check-clock,CHECK_LANE_SDC=tests/cases/bad_clock.sdc CHECK_TOP_SDC=tests/cases/bad_clock.sdc)
+	$(call expect_failure,check-clock,CHECK_LANE_SDC=tests/cases/bad_clock.sdc CHECK_TOP_SDC=tests/cases/bad_clock.sdc,\
+	  'insertion [0-9.]* ps (limit 595 ps) FAIL' 'clock slew clk .* (limit 20 ps) FAIL')
 
 flat-timing-bad:
-	$(call expect_failure,flat-timing,CHECK_TOP_SDC=tests/cases/bad_flat_timing.sdc)
+	$(call expect_failure,flat-timing,CHECK_TOP_SDC=tests/cases/bad_flat_timing.sdc,'hold worst slack -.* FAIL')
 
 check-targets-bad:
-	$(call expect_failure,check-targets,TARGET_EDIT=tests/cases/bad_targets.tcl TARGET_LANE_CHAINS=tests/cases/bad_scan_chains.txt)
+	$(call expect_failure,check-targets,TARGET_EDIT=tests/cases/bad_targets.tcl TARGET_LANE_CHAINS=tests/cases/bad_scan_chains.txt,\
+	  'utilization sll_lane .* FAIL' 'channel_width sll_top .* FAIL' 'slvt_share sll_lane .* FAIL' 'slvt_share design .* FAIL' \
+	  'routing_layers sll_lane .* FAIL' 'scan_chains sll_lane longest 640 .* FAIL')
 
 check-own-bad: check-clock-bad flat-timing-bad check-targets-bad

@@ -14,8 +14,8 @@ proc ps {seconds} {
 }
 
 # Collect the crossing points
-# Lane clock pins are left out, so that only data crosses. Spine registers are every register outside
-# the lanes.
+# Lane clock pins are left out, so that only data crosses. A spine register is any register outside the
+# lanes.
 set lane_inputs {}
 set lane_outputs {}
 foreach lane $lanes {
@@ -32,7 +32,7 @@ foreach lane $lanes {
 }
 set spine_registers {}
 foreach cell [all_registers -cells] {
-    if {![regexp {^u_lane[0-9]+/} [get_full_name $cell]]} {
+    if {[lindex [split [get_full_name $cell] /] 0] ni $lanes} {
         lappend spine_registers $cell
     }
 }

@@ -25,7 +25,7 @@ for {set index 0} {$index < 2500} {incr index} {
 
 # Route one lane signal and one supply stripe on M7
 set layer [$lane_tech findLayer M7]
-set net [lindex [$lane getNets] 100]
+set net [odb::dbNet_create $lane bad_m7_signal]
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
