@@ -258,11 +258,12 @@ The connection ends in one of these ways:
   sends CLOSE and is closed.
 * OPEN received in CLOSE_SENT counts as the far end's CLOSE and as the OPEN
   of the next connection.
-* OPEN received in OPEN or DONE_SENT more than 256 cycles after the
-  connection started means that the far end has closed or been reset without
-  a CLOSE. The lane ends the connection at once, as if CLOSE had arrived.
-  OPENs that arrive earlier are the remains of the far end's OPENING and are
-  ignored.
+* OPEN received in OPEN or DONE_SENT after any valid dword other than OPEN
+  has arrived in the connection means that the far end has closed or been
+  reset without a CLOSE. The lane ends the connection at once, as if CLOSE
+  had arrived. The far end's OPENING fill and open burst all arrive before
+  anything else on an in-order link, so they are ignored however long the
+  link is. An invalid primitive does not count as a valid dword here.
 * DONE_SENT and CLOSE_SENT each have a timeout: when it expires, the lane
   sends CLOSE (from DONE_SENT) or closes without it (from CLOSE_SENT).
 
@@ -289,9 +290,20 @@ once when it is discarded. At most three frames of credit are therefore
 outstanding, and a long frame that is being delivered does not stop credit
 for the short frames behind it. The transmitter adds one credit for each RRDY
 and spends one for each frame that it starts, and starts a frame only with
-credit. RRDYs in excess of three are ignored. A frame that arrives without
-credit is stored only if the space for it and two reservations is free, and
-is otherwise discarded and answered with NAK.
+credit. RRDYs in excess of three are ignored.
+
+A frame that arrives with no RRDY left unmatched is judged at its SOF: it is
+taken as if a credit had been granted for it only if the used words plus 132
+words for it and for each outstanding credit fit in 512. Otherwise none of it
+is written, it is answered with NAK at its end, and the receiver enters
+DISCARD, as for an errored frame. The used-word count runs from 0 (empty) to
+512 (full), so a full ring is never taken for an empty one, and the idle
+check reads that count.
+
+The lane keeps ``txf_ready`` high only while the finished frames that it
+holds, plus five (the dword of this cycle and the four still in flight, each
+possibly a whole frame), fit in its queue of eight, and while the words
+waiting to be sent leave room for those five dwords below its limit of 384.
 
 CREDIT_BLOCKED is sent once in a connection, when no credit is outstanding,
 the buffer cannot take a frame of the largest size, and no dword has been

@@ -15,11 +15,6 @@ GDS_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 GDS_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 
-# Stage report: the summary lines of a finished stage, since run_stage shows only the placement prefixes
-define show_report
-	@sed 's/^/[$(notdir $(1))] $(2): /' $(1)/reports/$(2).rpt
-endef
-
 .PHONY: cts-lane route-lane final-lane views-lane gds-lane cts-top route-top final-top views-top gds-top handoff
 
 # Lane clock tree and post-tree repair
@@ -28,7 +23,6 @@ $(PNR_LANE)/hash/4_cts: $(PNR_LANE)/3_2_scan.odb $(LANE_SDC) flow/cts.tcl $(PNR_
 
 $(PNR_LANE)/4_cts.odb: $(PNR_LANE)/hash/4_cts
 	$(call run_stage,$(PNR_LANE),flow/cts.tcl,4_cts,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC))
-	$(call show_report,$(PNR_LANE),4_cts)
 
 # Lane global route, with repair and antenna repair
 $(PNR_LANE)/hash/5_1_grt: $(PNR_LANE)/4_cts.odb $(LANE_SDC) flow/route.tcl $(PNR_COMMON) FORCE
@@ -36,7 +30,6 @@ $(PNR_LANE)/hash/5_1_grt: $(PNR_LANE)/4_cts.odb $(LANE_SDC) flow/route.tcl $(PNR
 
 $(PNR_LANE)/5_1_grt.odb: $(PNR_LANE)/hash/5_1_grt
 	$(call run_stage,$(PNR_LANE),flow/route.tcl,5_1_grt,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC) ROUTE_STEP=global)
-	$(call show_report,$(PNR_LANE),5_1_grt)
 
 # Lane detailed route
 $(PNR_LANE)/hash/5_route: $(PNR_LANE)/5_1_grt.odb flow/route.tcl $(PNR_COMMON) FORCE
@@ -51,7 +44,6 @@ $(PNR_LANE)/hash/6_final: $(PNR_LANE)/5_route.odb $(LANE_SDC) flow/finish.tcl $(
 
 $(PNR_LANE)/6_final.odb: $(PNR_LANE)/hash/6_final
 	$(call run_stage,$(PNR_LANE),flow/finish.tcl,6_final,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC))
-	$(call show_report,$(PNR_LANE),6_final)
 
 $(PNR_LANE)/6_final.def $(PNR_LANE)/6_final.v $(PNR_LANE)/6_final.spef: $(PNR_LANE)/6_final.odb
 
@@ -77,14 +69,11 @@ $(PNR_LANE)/hash/views: $(PNR_LANE)/6_final.odb $(PNR_LANE)/6_final.spef $(LANE_
 
 $(LANE_VIEWS)/sll_lane.lef: $(PNR_LANE)/hash/views
 	$(call run_stage,$(PNR_LANE),flow/views.tcl,views_TT,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC) VIEW_CORNER=TT)
-	$(call show_report,$(PNR_LANE),views_TT)
 	$(call run_stage,$(PNR_LANE),flow/views.tcl,views_FF,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC) VIEW_CORNER=FF)
-	$(call show_report,$(PNR_LANE),views_FF)
 	$(call run_stage,$(PNR_LANE),flow/views.tcl,views_func,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC) VIEW_CORNER=SS VIEW_SDC_MODE=func)
 	$(call run_stage,$(PNR_LANE),flow/views.tcl,views_bist,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC) VIEW_CORNER=SS VIEW_SDC_MODE=bist)
 	$(call run_stage,$(PNR_LANE),flow/views.tcl,views_shift,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC) VIEW_CORNER=SS VIEW_SDC_MODE=shift)
 	$(call run_stage,$(PNR_LANE),flow/views.tcl,views_SS,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC) VIEW_CORNER=SS)
-	$(call show_report,$(PNR_LANE),views_SS)
 
 $(foreach corner,ss tt ff,$(LANE_VIEWS)/sll_lane_$(corner).lib): $(LANE_VIEWS)/sll_lane.lef
 
@@ -103,7 +92,6 @@ $(PNR_TOP)/hash/4_cts: $(PNR_TOP)/3_2_scan.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/
 
 $(PNR_TOP)/4_cts.odb: $(PNR_TOP)/hash/4_cts
 	$(call run_stage,$(PNR_TOP),flow/cts.tcl,4_cts,$(TOP_STAGE_ENV))
-	$(call show_report,$(PNR_TOP),4_cts)
 
 # Top global route
 $(PNR_TOP)/hash/5_1_grt: $(PNR_TOP)/4_cts.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/route.tcl $(PNR_COMMON) FORCE
@@ -111,7 +99,6 @@ $(PNR_TOP)/hash/5_1_grt: $(PNR_TOP)/4_cts.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/r
 
 $(PNR_TOP)/5_1_grt.odb: $(PNR_TOP)/hash/5_1_grt
 	$(call run_stage,$(PNR_TOP),flow/route.tcl,5_1_grt,$(TOP_STAGE_ENV) ROUTE_STEP=global)
-	$(call show_report,$(PNR_TOP),5_1_grt)
 
 # Top detailed route
 $(PNR_TOP)/hash/5_route: $(PNR_TOP)/5_1_grt.odb flow/route.tcl $(PNR_COMMON) FORCE
@@ -126,7 +113,6 @@ $(PNR_TOP)/hash/6_final: $(PNR_TOP)/5_route.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow
 
 $(PNR_TOP)/6_final.odb: $(PNR_TOP)/hash/6_final
 	$(call run_stage,$(PNR_TOP),flow/finish.tcl,6_final,$(TOP_STAGE_ENV))
-	$(call show_report,$(PNR_TOP),6_final)
 
 $(PNR_TOP)/6_final.def $(PNR_TOP)/6_final.v $(PNR_TOP)/6_final.spef: $(PNR_TOP)/6_final.odb
 
@@ -152,14 +138,11 @@ $(PNR_TOP)/hash/views: $(PNR_TOP)/6_final.odb $(PNR_TOP)/6_final.spef $(TOP_SDC)
 
 $(TOP_VIEWS)/sll_top.lef: $(PNR_TOP)/hash/views
 	$(call run_stage,$(PNR_TOP),flow/views.tcl,views_TT,$(TOP_STAGE_ENV) VIEW_CORNER=TT)
-	$(call show_report,$(PNR_TOP),views_TT)
 	$(call run_stage,$(PNR_TOP),flow/views.tcl,views_FF,$(TOP_STAGE_ENV) VIEW_CORNER=FF)
-	$(call show_report,$(PNR_TOP),views_FF)
 	$(call run_stage,$(PNR_TOP),flow/views.tcl,views_func,$(TOP_STAGE_ENV) VIEW_CORNER=SS VIEW_SDC_MODE=func)
 	$(call run_stage,$(PNR_TOP),flow/views.tcl,views_bist,$(TOP_STAGE_ENV) VIEW_CORNER=SS VIEW_SDC_MODE=bist)
 	$(call run_stage,$(PNR_TOP),flow/views.tcl,views_shift,$(TOP_STAGE_ENV) VIEW_CORNER=SS VIEW_SDC_MODE=shift)
 	$(call run_stage,$(PNR_TOP),flow/views.tcl,views_SS,$(TOP_STAGE_ENV) VIEW_CORNER=SS)
-	$(call show_report,$(PNR_TOP),views_SS)
 
 cts-top: $(PNR_TOP)/4_cts.odb
 route-top: $(PNR_TOP)/5_route.odb

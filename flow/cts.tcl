@@ -33,6 +33,24 @@ read_db $out_dir/3_2_scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Read the lane's clock pin to register latency from its views
+# A lane clock pin then stands for the lane's flops in the insertion and skew figures.
+set lane_latency {}
+if {$design eq "sll_top"} {
+    foreach corner {SS FF} {
+        set channel [open $::env(LANE_VIEWS)/sll_lane_[string tolower $corner].lib]
+        set lane_lib [read $channel]
+        close $channel
+        if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+            $lane_lib -> latency]} {
+            puts "\[cts\] error: no max_clock_tree_path in the lane's $corner view"
+            exit 1
+        }
+        dict set lane_latency $corner $latency
+    }
+    puts "\[cts\] lane clock pin to register latency [dict get $lane_latency SS] ps at SS, [dict get $lane_latency FF] ps at FF"
+}
+
 # Set parasitics and layers
 # The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 to M6 and M5 has 19.
 source $set_rc_tcl
@@ -87,7 +105,7 @@ read_mode func
 # Insertion and skew are taken from the mean of early and late arrival at every register and SRAM
 # clock pin, as the port budgets count them. Clock gates are not sinks.
 proc report_stage {stage} {
-    global report_dir block modes
+    global report_dir block modes lane_latency sram_name
     set summary {}
     foreach mode $modes {
         read_mode $mode
@@ -105,12 +123,17 @@ proc report_stage {stage} {
         foreach corner {SS FF} {
             set times {}
             set sram_times {}
+            set lane_times {}
             dict for {pin corners} [dict get $latencies $clock] {
                 set time [expr {[dict get $corners $corner] * 1e12}]
-                lappend times $time
-                if {[[[$pin instance] cell] name] eq $::sram_name} {
+                set cell [[[$pin instance] cell] name]
+                if {$cell eq "sll_lane"} {
+                    set time [expr {$time + [dict get $lane_latency $corner]}]
+                    lappend lane_times $time
+                } elseif {$cell eq $sram_name} {
                     lappend sram_times $time
                 }
+                lappend times $time
             }
             set low [tcl::mathfunc::min {*}$times]
             set high [tcl::mathfunc::max {*}$times]
@@ -120,6 +143,10 @@ proc report_stage {stage} {
             if {[llength $sram_times]} {
                 append line [format ", SRAM clock pins %.1f to %.1f ps" \
                     [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
+            }
+            if {[llength $lane_times]} {
+                append line [format ", lane flops %.1f to %.1f ps" \
+                    [tcl::mathfunc::min {*}$lane_times] [tcl::mathfunc::max {*}$lane_times]]
             }
             lappend summary $line
         }
@@ -146,7 +173,7 @@ proc report_stage {stage} {
         [expr {100 * ([dict get $area cells] + [dict get $area taps] + [dict get $area macros]) / $core_area}]]
     set channel [open $report_dir/$stage.rpt w]
     foreach line $summary {
-        puts "\[cts\] $stage: $line"
+        puts "\[check\] $stage: $line"
         puts $channel $line
     }
     close $channel
@@ -241,7 +268,8 @@ if {$design eq "sll_lane"} {
 
     # Build the trunk
     # Buffers stand on the spine's centre line every third of the way from the clk pin up to a tap at
-    # the die centre, so the trunk is not buffered again by the tree builder.
+    # the die centre. The placed buffers are BUFx16f, a cell outside the tree's buffer list, because
+    # the tree builder skips a root net whose driver is one of its own buffers (CTS-0105).
     set trunk_buffer BUFx16f_ASAP7_75t_L
     set clock_buffer BUFx12_ASAP7_75t_L
     set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
@@ -252,9 +280,9 @@ if {$design eq "sll_lane"} {
     foreach stage {1 2 3} {
         set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
         set name [expr {$stage == 3 ? "clk_tap" : "clk_trunk_$stage"}]
-        insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $trunk_buffer \
-            -location [list $pin_x [expr {$tap_y * $stage / 3.0}]] -buffer_name $name -net_name $name
-        set net [[[$block findInst $name] findITerm Y] getNet]
+        set buffer [insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $trunk_buffer \
+            -location [list $pin_x [expr {$tap_y * $stage / 3.0}]] -buffer_name $name -net_name $name]
+        set net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
     }
     set tap_net $net
     puts [format "\[cts\] trunk from the clk pin to the tap at %.1f %.1f um" $pin_x $tap_y]
@@ -262,25 +290,28 @@ if {$design eq "sll_lane"} {
     # Branch to the lane clock pins
     # Each lane gets a buffer of its own beside its clock pin, fed straight from the tap.
     set lane_pins {}
+    set lane_roots {}
     foreach index {0 1 2 3} {
         set iterm [[$block findInst u_lane$index] findITerm clk]
         lassign [location $iterm] x y
         set x [expr {$x < $pin_x ? $x + 2.0 : $x - 2.0}]
-        insert_buffer -net [$tap_net getName] -load_pins [get_pins u_lane$index/clk] -buffer_cell $clock_buffer \
-            -location [list $x $y] -buffer_name clk_lane_$index -net_name clk_lane_$index
+        set buffer [insert_buffer -net [$tap_net getName] -load_pins [get_pins u_lane$index/clk] \
+            -buffer_cell $trunk_buffer -location [list $x $y] -buffer_name clk_lane_$index -net_name clk_lane_$index]
+        lappend lane_roots [sta::sta_to_db_inst $buffer]
         lappend lane_pins u_lane$index/clk
     }
 
     # Give the spine sinks a root of their own at the tap
+    set lane_root_names [lmap root $lane_roots {$root getName}]
     set spine_loads {}
     foreach pin [get_pins -of_objects [get_nets [$tap_net getName]] -filter "direction == input"] {
-        if {![string match clk_lane_* [get_full_name [get_cells -of_objects $pin]]]} {
+        if {[get_full_name [get_cells -of_objects $pin]] ni $lane_root_names} {
             lappend spine_loads $pin
         }
     }
-    insert_buffer -net [$tap_net getName] -load_pins $spine_loads -buffer_cell $clock_buffer \
-        -location [list $pin_x $tap_y] -buffer_name clk_spine -net_name clk_spine
-    set spine_net [[[$block findInst clk_spine] findITerm Y] getNet]
+    set spine_root [sta::sta_to_db_inst [insert_buffer -net [$tap_net getName] -load_pins $spine_loads \
+        -buffer_cell $trunk_buffer -location [list $pin_x $tap_y] -buffer_name clk_spine -net_name clk_spine]]
+    set spine_net [[$spine_root findITerm Y] getNet]
 
     # Build the spine and register port trees
     # Every net behind a clock gate is listed, or the tree builder leaves it unbuffered.
@@ -290,21 +321,10 @@ if {$design eq "sll_lane"} {
             lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
         }
     }
-    clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_buffer -buf_list $clock_buffer \
+    clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_buffer -buf_list $clock_buffer \
         -sink_clustering_enable -repair_clock_nets
     detailed_placement
     estimate_parasitics -placement
-
-    # Read the lane's clock pin to register latency from its slow view
-    set channel [open $::env(LANE_VIEWS)/sll_lane_ss.lib]
-    set lane_lib [read $channel]
-    close $channel
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-        $lane_lib -> lane_latency]} {
-        puts "\[cts\] error: no max_clock_tree_path in the lane's slow view"
-        exit 1
-    }
-    puts "\[cts\] lane clock pin to register latency $lane_latency ps at SS"
 
     # Balance the spine against the lanes
     # The lane flops see the tap through one buffer and the lane's own tree, the spine flops through
@@ -324,7 +344,7 @@ if {$design eq "sll_lane"} {
         foreach name $lane_pins {
             set vertex [lindex [[get_pins $name] vertices] 0]
             set arrival [dict get [::clock_arrival::at_vertex $vertex rise] clk SS]
-            set lane_sum [expr {$lane_sum + $arrival * 1e12 + $lane_latency}]
+            set lane_sum [expr {$lane_sum + $arrival * 1e12 + [dict get $lane_latency SS]}]
         }
         return [list [expr {$lane_sum / [llength $lane_pins]}] [expr {$spine_sum / $spine_count}]]
     }
@@ -338,13 +358,13 @@ if {$design eq "sll_lane"} {
         if {abs($difference) <= $step / 2} {
             break
         }
-        set roots [expr {$difference > 0 ? "clk_spine" : "clk_lane_0 clk_lane_1 clk_lane_2 clk_lane_3"}]
+        set roots [expr {$difference > 0 ? [list $spine_root] : $lane_roots}]
         foreach root $roots {
-            set driver [[$block findInst $root] findITerm Y]
+            set driver [$root findITerm Y]
             set root_net [$driver getNet]
             set loads [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"]
             insert_buffer -net [$root_net getName] -load_pins $loads -buffer_cell $clock_buffer \
-                -location [location $driver] -buffer_name ${root}_delay_$stage -net_name ${root}_delay_$stage
+                -location [location $driver] -buffer_name clk_delay_$stage -net_name clk_delay_$stage
         }
         estimate_parasitics -placement
         lassign [side_means $lane_pins $lane_latency] lane_mean spine_mean
@@ -371,7 +391,7 @@ foreach mode {bist shift func} {
     puts "\[cts\] repairing $mode"
     read_mode $mode
     repair_timing -setup -setup_margin 10 -repair_tns 100
-    repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+    repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 30
 }
 
 # Legalize

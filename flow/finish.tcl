@@ -32,10 +32,33 @@ read_db $out_dir/5_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Read the lane's clock pin to register latency from its views
+# A lane clock pin then stands for the lane's flops in the insertion and skew figures.
+set lane_latency {}
+if {$design eq "sll_top"} {
+    foreach corner {SS FF} {
+        set channel [open $::env(LANE_VIEWS)/sll_lane_[string tolower $corner].lib]
+        set lane_lib [read $channel]
+        close $channel
+        if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+            $lane_lib -> latency]} {
+            puts "\[finish\] error: no max_clock_tree_path in the lane's $corner view"
+            exit 1
+        }
+        dict set lane_latency $corner $latency
+    }
+    puts "\[finish\] lane clock pin to register latency [dict get $lane_latency SS] ps at SS, [dict get $lane_latency FF] ps at FF"
+}
+
 # Fill every row
-# Taps stay where the floorplan put them. Decap cells are left out, because their M1 can break
-# spacing to wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Taps stay where the floorplan put them. Each gap is filled with the flavor of its neighbours, so
+# every flavor's filler is offered. Decap cells are left out, because their M1 can break spacing to
+# wires that are already routed.
+set fillers {}
+foreach flavor $vt_flavors {
+    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 set violations [check_placement -verbose -report_file_name $report_dir/6_final_placement.rpt]
 if {$violations > 0} {
     puts "\[finish\] error: $violations placement violations after fill"
@@ -139,12 +162,17 @@ foreach clock [dict keys $latencies] {
     foreach corner {SS FF} {
         set times {}
         set sram_times {}
+        set lane_times {}
         dict for {pin corners} [dict get $latencies $clock] {
             set time [expr {[dict get $corners $corner] * 1e12}]
-            lappend times $time
-            if {[[[$pin instance] cell] name] eq $sram_name} {
+            set cell [[[$pin instance] cell] name]
+            if {$cell eq "sll_lane"} {
+                set time [expr {$time + [dict get $lane_latency $corner]}]
+                lappend lane_times $time
+            } elseif {$cell eq $sram_name} {
                 lappend sram_times $time
             }
+            lappend times $time
         }
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
@@ -155,21 +183,15 @@ foreach clock [dict keys $latencies] {
             append line [format ", SRAM clock pins %.1f to %.1f ps" \
                 [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
         }
+        if {[llength $lane_times]} {
+            append line [format ", lane flops %.1f to %.1f ps" \
+                [tcl::mathfunc::min {*}$lane_times] [tcl::mathfunc::max {*}$lane_times]]
+        }
         lappend summary $line
     }
 }
 
-# Report the wiring, area and utilization
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            incr wire_length [$wire getLength]
-        }
-    }
-}
-lappend summary [format "signal wire length %.0f um" [expr {double($wire_length) / $dbu}]]
+# Report the area and utilization
 set area [dict create cells 0.0 taps 0.0 macros 0.0 fill 0.0]
 set count 0
 foreach inst [$block getInsts] {
@@ -194,7 +216,7 @@ lappend summary [format "%d cells, %.1f um2, taps %.1f um2, macros %.1f um2, fil
 
 set channel [open $report_dir/6_final.rpt w]
 foreach line $summary {
-    puts "\[finish\] 6_final: $line"
+    puts "\[check\] 6_final: $line"
     puts $channel $line
 }
 close $channel

@@ -25,10 +25,13 @@ print(f"[gds] {design} from {def_file}")
 # The LEF paths of the .lyt count from the DEF's folder, or the DEF loses its vias with warnings only.
 tech = pya.Technology()
 tech.load(tech_file)
-def_dir = os.path.dirname(os.path.abspath(def_file))
+def_dir = os.path.dirname(os.path.realpath(def_file))
 options = tech.load_layout_options
-options.lefdef_config.lef_files = [os.path.relpath(os.path.abspath(lef), def_dir) for lef in lef_files]
-options.lefdef_config.read_lef_with_def = False
+config = options.lefdef_config
+config.lef_files = [os.path.relpath(os.path.realpath(lef), def_dir) for lef in lef_files]
+config.read_lef_with_def = False
+options.lefdef_config = config
+tech.load_layout_options = options
 tech.save(run_tech_file)
 print(f"[gds] wrote {run_tech_file} with {len(lef_files)} LEF files")
 
@@ -95,6 +98,13 @@ if picture:
     view = pya.LayoutView()
     view.load_layout(out_file, False)
     view.load_layer_props(layer_file)
+    # Show the metal layers alone, since the device layers of the cells hide the wiring
+    metals = (19, 20, 30, 40, 50, 60, 70, 80, 90)
+    node = view.begin_layers()
+    while not node.at_end():
+        layer = node.current()
+        layer.visible = layer.source_layer in metals and layer.source_datatype == 0
+        node.next()
     view.max_hier()
     view.zoom_fit()
     box = final_top.dbbox()

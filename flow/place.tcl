@@ -84,9 +84,9 @@ set_dont_use [concat $platform_dont_use {DFFHQx4_* DFFLQx4_* ICG* SDF*}]
 
 proc report_slack {label} {
     estimate_parasitics -placement
-    set wns [sta::worst_slack_cmd max]
+    set worst [sta::worst_slack_cmd max]
     set tns [sta::total_negative_slack_cmd max]
-    puts [format "\[place\] %s: WNS %.1f ps, TNS %.1f ps at SS" $label [expr {min($wns, 0) * 1e12}] [expr {$tns * 1e12}]]
+    puts [format "\[place\] %s: worst setup slack %.1f ps, TNS %.1f ps at SS" $label [expr {$worst * 1e12}] [expr {$tns * 1e12}]]
 }
 
 if {$step ne "detail"} {
@@ -147,7 +147,14 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 report_slack "repair_timing"
 
 # Legalize
-detailed_placement
+# At the top the global placer leaves a few hundred cells over the lanes, mostly buffers from its own
+# timing repair, and it reverts to an earlier iterate when the narrow spine makes it diverge. They are
+# legalized into the spine and strips with a displacement limit of 160 um.
+if {$step eq "top"} {
+    detailed_placement -max_displacement {3000 300}
+} else {
+    detailed_placement
+}
 improve_placement
 optimize_mirroring
 set violations [check_placement -verbose -report_file_name $report_dir/3_place_violations.rpt]

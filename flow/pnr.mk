@@ -11,7 +11,6 @@ TOP_SDC ?= constraints/sll_top.sdc
 LANE_OUTLINE ?=
 
 OPENROAD ?= openroad
-KLAYOUT ?= klayout
 
 PNR_COMMON := flow/platform.tcl
 
@@ -35,7 +34,8 @@ define hash_inputs
 	  echo "$$new" > $@; echo "[pnr] inputs of $(notdir $@) changed"; fi
 endef
 
-.PHONY: FORCE floorplan-lane place-lane abstract-lane floorplan-top place-top ci-flow check-floorplan-lane
+.PHONY: FORCE floorplan-lane place-lane abstract-lane floorplan-top place-top ci-flow check-floorplan-lane \
+	check-floorplan-top
 FORCE:
 
 # Lane floorplan, scan flop swap and power grid
@@ -92,7 +92,7 @@ $(PNR_TOP)/2_floorplan.odb: export NETLIST = $(TOP_NETLIST)
 $(PNR_TOP)/2_floorplan.odb: export LANE_DIR = $(PNR_LANE)
 
 # Top placement of the spine cells
-$(PNR_TOP)/hash/3_place: $(PNR_TOP)/2_floorplan.odb $(TOP_SDC) flow/place.tcl $(PNR_COMMON) FORCE
+$(PNR_TOP)/hash/3_place: $(PNR_TOP)/2_floorplan.odb $(PNR_LANE)/abstract/sll_lane.lef $(TOP_SDC) flow/place.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_TOP)/3_place.odb: $(PNR_TOP)/hash/3_place
@@ -102,9 +102,12 @@ $(PNR_TOP)/3_place.odb: export PLACE_STEP = top
 $(PNR_TOP)/3_place.odb: export SDC_FILE = $(TOP_SDC)
 $(PNR_TOP)/3_place.odb: export LANE_DIR = $(PNR_LANE)
 
-# Floorplan and scan targets on a placed lane
+# Floorplan and scan targets on the placed levels
 check-floorplan-lane: $(PNR_LANE)/3_place.odb
-	FLOORPLAN_DB=$(PNR_LANE)/3_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$< timeout 600 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(PNR_TOP)/3_place.odb
+	FLOORPLAN_DB=$< timeout 600 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 floorplan-lane: $(PNR_LANE)/2_floorplan.odb
 place-lane: $(PNR_LANE)/3_place.odb
@@ -116,4 +119,4 @@ place-top: $(PNR_TOP)/3_place.odb
 ci-flow:
 	$(MAKE) synth-lane
 	$(MAKE) $(PNR_LANE)/3_1_gpl.odb
-	FLOORPLAN_DB=$(PNR_LANE)/3_1_gpl.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(PNR_LANE)/3_1_gpl.odb timeout 600 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

@@ -75,7 +75,7 @@ proc report_timing_modes {stage} {
                 [expr {min(0, [sta::worst_slack_scene $scene max]) * 1e12}] \
                 [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
                 [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
-            puts "\[route\] $stage: $line"
+            puts "\[check\] $stage: $line"
             puts $channel $line
         }
     }
@@ -104,7 +104,7 @@ if {$step eq "global"} {
         puts "\[route\] error: no total overflow line in the global route report"
         exit 1
     }
-    puts "\[route\] global route overflow $overflow"
+    puts "\[check\] 5_1_grt: global route overflow $overflow"
     if {$overflow > 0} {
         puts "\[route\] error: $overflow overflowed edges, see $congestion_report"
         exit 1
@@ -120,7 +120,7 @@ if {$step eq "global"} {
     foreach mode {bist shift func} {
         read_mode $mode
         repair_timing -setup -setup_margin 5 -repair_tns 100
-        repair_timing -hold -hold_margin 8 -setup_margin 0 -max_buffer_percent 10
+        repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
     }
     detailed_placement
     utl::redirectStringBegin
@@ -133,7 +133,7 @@ if {$step eq "global"} {
             set overflow $total
         }
     }
-    puts "\[route\] overflow after repair [expr {$overflow eq "" ? "not reported" : $overflow}]"
+    puts "\[check\] 5_1_grt: overflow after repair [expr {$overflow eq "" ? "not reported" : $overflow}]"
     if {$overflow ne "" && $overflow > 0} {
         puts "\[route\] error: $overflow overflowed edges after repair"
         exit 1
@@ -172,7 +172,7 @@ if {[file exists $drc_report]} {
     }
     close $channel
 }
-puts "\[route\] $markers DRC markers after detailed routing"
+puts "\[check\] 5_route: $markers DRC markers after detailed routing"
 set antenna_nets [check_antennas -report_file $report_dir/5_route_antennas.rpt]
 puts "\[route\] $antenna_nets nets with antenna violations"
 if {$markers > 0} {

@@ -73,15 +73,16 @@ foreach bterm [$block getBTerms] {
 
 # Derive the spine width
 # Bottom-edge pins alternate between M5 and M7, so each layer holds every second pin. At twice the M7
-# pitch (0.128 um) that needs 0.064 um of edge per pin, plus 2 um at each end. The spine cells take 55%
-# of the spine after an allowance of 8% for taps, port buffers and repair. The wider of the two wins.
+# pitch (0.128 um) that needs 0.064 um of edge per pin, plus 2 um at each end. The spine cells, with 8%
+# for taps, port buffers and repair, fill 50% of the spine rows, which leave a 2 um halo at each lane.
+# The wider of the two wins. At 60% the global placer cannot reach its density target and diverges.
 set margin 1.08
 set strip 10.0
 set channel 5.0
 set pin_step 0.064
 set pin_width [expr {[llength $bottom_pins] * $pin_step + 4.0}]
 set die_height_estimate [expr {2 * $lane_height + $channel + 2 * $margin}]
-set logic_width [expr {$cell_area * 1.08 / 0.55 / $die_height_estimate}]
+set logic_width [expr {$cell_area * 1.08 / 0.50 / $die_height_estimate + 2 * 2.0}]
 set spine_width [expr {ceil(max($pin_width, $logic_width) / 0.432) * 0.432}]
 puts [format "\[top\] %d bottom-edge pins need %.1f um, %.0f um2 of spine cells need %.1f um: spine %.3f um" \
     [llength $bottom_pins] $pin_width $cell_area $logic_width $spine_width]

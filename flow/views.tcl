@@ -76,7 +76,7 @@ foreach net [$block getNets] {
     }
 }
 set slew_line [format "%s clock slew at most %.1f ps over %d pins, at %s" $corner $worst $pins $worst_pin]
-puts "\[views\] $slew_line"
+puts "\[check\] views_$corner: $slew_line"
 set channel [open $report_dir/views_$corner.rpt w]
 puts $channel $slew_line
 close $channel
