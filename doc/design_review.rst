@@ -245,5 +245,65 @@ Later reviews
 -------------
 
 A later change to the architecture is reviewed in the same way before it is
-built, and its faults are added here as new rows, numbered on from the last
-review.
+accepted, and its faults are added here as new rows. Two changes went
+through this: the receive buffer as a ring with credit by space, which
+replaced three fixed slots after the workload run showed a receive rate of
+580.9 M dwords/s (a long frame held its slot for about 263 cycles while two
+short frames filled the others), and the rule by which a late OPEN ends a
+stale connection, added because a far end whose peer was reset without CLOSE
+held its connection for ever. The reviewers had only the requirements, the
+plan and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Fault and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The first late OPEN rule counted 256 cycles from the connection
+       start. With 150 cycles of link latency each way, the far end's burst
+       still arrives at cycle 257, ends the connection, and the two ends
+       then close and reopen every 300 cycles, so no maximum frame (497
+       cycles on the link) ever completes.
+     - high
+     - The rule is armed by the first valid dword other than OPEN in the
+       connection, since the far end's OPENING fill and burst arrive before
+       anything else on an in-order link.
+     - connection, with 150 cycles of link latency each way
+   * - L2
+     - A frame refused for lack of space got NAK but left the receiver in
+       ACCEPT, so the frame sent right behind it was stored ahead of the
+       replay of the refused one.
+     - medium
+     - A frame refused for space puts the receiver in DISCARD, as an
+       errored frame does.
+     - errors, with a far end that overruns its credit
+   * - L3
+     - The fit test for a frame without credit needed its length, known
+       only at EOF, while its dwords were written from SOF. A maximum frame
+       arriving at a ring with 450 words used overwrote the oldest stored
+       frame before it was refused.
+     - medium
+     - The frame is judged at its SOF against the used words and the
+       outstanding reservations, and a refused frame writes nothing.
+     - errors, with a far end that overruns its credit
+   * - L4
+     - A full ring of 512 words has equal read and write addresses, as an
+       empty one does, so a count taken from the addresses would read 0,
+       grant three more credits and report the lane idle.
+     - medium
+     - The used-word count runs from 0 to 512, and the idle status and
+       CREDIT_BLOCKED read it.
+     - rx_stall, with the ring filled to 512 words
+   * - L5
+     - The transmit writer's limits of eight finished frames and 384 waiting
+       words could not hold under the rule that the lane takes four more
+       dwords after ``txf_ready`` falls, since each can be a one-dword frame.
+     - low
+     - ``txf_ready`` stays high only while five more frames fit in the queue
+       and five more dwords fit under the word limit.
+     - mixed, with one-dword frames back to back
