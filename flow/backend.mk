@@ -3,6 +3,7 @@
 LANE_VIEWS := $(PNR_LANE)/views
 TOP_VIEWS := $(PNR_TOP)/views
 HANDOFF := $(BUILD)/handoff
+KLAYOUT ?= klayout
 
 # The top database holds the lane master that it was placed with, and the GDS merge needs that LEF
 TOP_LANE_LEF ?= $(PNR_LANE)/abstract/sll_lane.lef
@@ -56,11 +57,10 @@ $(PNR_LANE)/6_final.gds: $(PNR_LANE)/hash/6_final_gds
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@echo "[pnr] sll_lane 6_final_gds"
 	@set -o pipefail; $(KLAYOUT) -zz -r flow/gds.py -rd design=sll_lane -rd def_file=$(@D)/6_final.def \
-	  -rd out_file=$@.part -rd tech_file=$(GDS_TECH) -rd layer_file=$(GDS_LAYERS) \
+	  -rd out_file=$@ -rd tech_file=$(GDS_TECH) -rd layer_file=$(GDS_LAYERS) \
 	  -rd run_tech_file=$(@D)/klayout.lyt -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
 	  -rd black_boxes=fakeram_256x64 -rd picture=$(@D)/reports/6_final.png 2>&1 | tee $(@D)/logs/6_final_gds.log \
 	  || { echo "[pnr] 6_final_gds failed, see $(@D)/logs/6_final_gds.log"; exit 1; }
-	@mv $@.part $@
 
 # Lane views for the top, one corner a session
 # The slow corner's session writes the LEF abstract, the target, so it runs last.
@@ -125,12 +125,11 @@ $(PNR_TOP)/6_final.gds: $(PNR_TOP)/hash/6_final_gds
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@echo "[pnr] sll_top 6_final_gds"
 	@set -o pipefail; $(KLAYOUT) -zz -r flow/gds.py -rd design=sll_top -rd def_file=$(@D)/6_final.def \
-	  -rd out_file=$@.part -rd tech_file=$(GDS_TECH) -rd layer_file=$(GDS_LAYERS) \
+	  -rd out_file=$@ -rd tech_file=$(GDS_TECH) -rd layer_file=$(GDS_LAYERS) \
 	  -rd run_tech_file=$(@D)/klayout.lyt -rd lef_files="$(GDS_LEFS) $(TOP_LANE_LEF)" -rd cell_gds="$(GDS_CELLS)" \
 	  -rd block_gds=$(PNR_LANE)/6_final.gds -rd black_boxes=fakeram_256x64 \
 	  -rd picture=$(@D)/reports/6_final.png 2>&1 | tee $(@D)/logs/6_final_gds.log \
 	  || { echo "[pnr] 6_final_gds failed, see $(@D)/logs/6_final_gds.log"; exit 1; }
-	@mv $@.part $@
 
 # Top views for chip integration
 $(PNR_TOP)/hash/views: $(PNR_TOP)/6_final.odb $(PNR_TOP)/6_final.spef $(TOP_SDC) $(TOP_LANE_LIBS) flow/views.tcl $(PNR_COMMON) FORCE

@@ -370,10 +370,19 @@ if {$design eq "sll_lane"} {
         lassign [side_means $lane_pins $lane_latency] lane_mean spine_mean
         set step [expr {max(5.0, abs($difference - ($lane_mean - $spine_mean)))}]
     }
-    detailed_placement
 }
 
-# Legalize the tree buffers
+# Buffer the static test controls
+# Case analysis holds scan_en, scan_mode and bist_sel constant in every mode, so repair_design leaves
+# their fanout on one buffer (2,500 SE pins, 85 ns of slew), yet sign-off holds every pin to the
+# Liberty slew limit. The case values are lifted for this pass.
+foreach pin $case_pins {
+    unset_case_analysis $pin
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# Legalize the tree and the new buffers
 detailed_placement
 
 # Read the constraints again with the tree in place

@@ -90,7 +90,11 @@ if errors:
     sys.exit(1)
 print(f"[gds] {final.cells()} cells, {boxes} black boxes")
 
-final.write(out_file)
+# Write under a temporary name, so that a failed run leaves no GDS behind
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+final.write(out_file + ".part", save_options)
+os.replace(out_file + ".part", out_file)
 print(f"[gds] wrote {out_file}")
 
 # Draw the layout

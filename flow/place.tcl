@@ -136,6 +136,16 @@ if {$step ne "detail"} {
     }
 }
 
+# Legalize the strays at the top
+# The global placer leaves a few hundred top cells over the lanes, mostly buffers from its own timing
+# repair, because it reverts to an earlier iterate when the narrow spine makes it diverge. They are
+# legalized into the spine and strips with a displacement limit of 160 um before any repair, so that
+# repair sees their real wires.
+if {$step eq "top"} {
+    detailed_placement -max_displacement {3000 300}
+    report_slack "legalized strays"
+}
+
 # Repair slew, capacitance, fanout and long wires
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
@@ -147,14 +157,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 report_slack "repair_timing"
 
 # Legalize
-# At the top the global placer leaves a few hundred cells over the lanes, mostly buffers from its own
-# timing repair, and it reverts to an earlier iterate when the narrow spine makes it diverge. They are
-# legalized into the spine and strips with a displacement limit of 160 um.
-if {$step eq "top"} {
-    detailed_placement -max_displacement {3000 300}
-} else {
-    detailed_placement
-}
+detailed_placement
 improve_placement
 optimize_mirroring
 set violations [check_placement -verbose -report_file_name $report_dir/3_place_violations.rpt]
@@ -175,7 +178,14 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
     -digits 1 > $timing_report
 report_tns -digits 1 >> $timing_report
 report_wns -digits 1 >> $timing_report
-report_design_area
+set core [$block getCoreArea]
+set used_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight]}]
+}
+puts [format "\[place\] utilization %.1f%% of the core, cells and macros" \
+    [expr {100.0 * $used_area / ([$core dx] * double([$core dy]))}]]
 set flavors [dict create L 0 R 0 SL 0]
 set cells 0
 foreach inst [$block getInsts] {
@@ -195,7 +205,17 @@ dict for {flavor count} $flavors {
 write_db $out_dir/3_place.odb.part
 
 # Estimate congestion by a global route that is not kept
+utl::redirectStringBegin
 global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt -verbose
+set route_messages [utl::redirectStringEnd]
+puts -nonewline $route_messages
+if {[regexp -line {^Total\s+(\d+)\s+(\d+)\s+(\S+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_messages -> \
+        resource demand usage horizontal vertical overflow]} {
+    puts "\[place\] global route estimate: $usage% of the routing resource used, overflow $overflow"
+} else {
+    puts "\[place\] error: no congestion summary in the global route output"
+    exit 1
+}
 
 # Draw the placed layout
 # The picture is painted from the database into a palette PNG, one pixel per 0.1 um in the lane.

@@ -64,6 +64,7 @@ if {$design eq "sll_top"} {
 }
 read_mode func
 
+# Report timing in every mode
 proc report_timing_modes {stage} {
     global modes report_dir
     set channel [open $report_dir/$stage.rpt w]
@@ -83,15 +84,12 @@ proc report_timing_modes {stage} {
     read_mode func
 }
 
-if {$step eq "global"} {
-
-    # Route globally
-    # Overflow is judged here, before any detailed routing. The run stops on any overflow and leaves
-    # the congestion report for the viewer.
-    set congestion_report $report_dir/5_1_grt_congestion.rpt
-    pin_access
+# Route globally and read the total overflow from the congestion table
+# Overflow is judged here, before any detailed routing. The run stops on any overflow, and when the
+# table cannot be read, and leaves the congestion report for the viewer.
+proc route_and_check {stage report args} {
     utl::redirectStringBegin
-    global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+    global_route -congestion_report_file $report -verbose {*}$args
     set grt_log [utl::redirectStringEnd]
     puts -nonewline $grt_log
     set overflow ""
@@ -101,43 +99,40 @@ if {$step eq "global"} {
         }
     }
     if {$overflow eq ""} {
-        puts "\[route\] error: no total overflow line in the global route report"
+        puts "\[route\] error: no total overflow in the global route report"
         exit 1
     }
-    puts "\[check\] 5_1_grt: global route overflow $overflow"
+    puts "\[check\] $stage: global route overflow $overflow"
     if {$overflow > 0} {
-        puts "\[route\] error: $overflow overflowed edges, see $congestion_report"
+        puts "\[route\] error: $overflow overflowed edges, see $report"
         exit 1
     }
+}
+
+if {$step eq "global"} {
+
+    # Route globally
+    pin_access
+    route_and_check 5_1_grt $report_dir/5_1_grt_congestion.rpt -allow_congestion
 
     # Repair with global route parasitics
-    # Moved and added cells are routed again incrementally, and overflow is judged once more.
+    # Slew and capacitance are repaired with the test controls free, as after the tree. Moved and added
+    # cells are routed again incrementally, and overflow is judged once more.
     set parasitics -global_routing
     read_mode func
     report_timing_modes 5_1_grt_before_repair
     global_route -start_incremental
+    foreach pin $case_pins {
+        unset_case_analysis $pin
+    }
     repair_design -slew_margin 10 -cap_margin 10
     foreach mode {bist shift func} {
         read_mode $mode
         repair_timing -setup -setup_margin 5 -repair_tns 100
-        repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
+        repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10
     }
     detailed_placement
-    utl::redirectStringBegin
-    global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt -verbose
-    set grt_log [utl::redirectStringEnd]
-    puts -nonewline $grt_log
-    set overflow ""
-    foreach line [split $grt_log "\n"] {
-        if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
-            set overflow $total
-        }
-    }
-    puts "\[check\] 5_1_grt: overflow after repair [expr {$overflow eq "" ? "not reported" : $overflow}]"
-    if {$overflow ne "" && $overflow > 0} {
-        puts "\[route\] error: $overflow overflowed edges after repair"
-        exit 1
-    }
+    route_and_check 5_1_grt_repair $report_dir/5_1_grt_congestion_repair.rpt -end_incremental
     set violations [check_placement -verbose -report_file_name $report_dir/5_1_grt_violations.rpt]
     if {$violations > 0} {
         puts "\[route\] error: $violations placement violations"

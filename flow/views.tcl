@@ -40,8 +40,12 @@ if {$sdc_mode ne ""} {
     set ::env(SIGNOFF_MODE) $sdc_mode
     read_sdc $::env(SDC_FILE)
     read_spef $out_dir/6_final.spef
-    write_sdc -digits 3 $view_dir/${design}_$sdc_mode.sdc
-    puts "\[views\] wrote $view_dir/${design}_$sdc_mode.sdc"
+    set sdc_out $view_dir/${design}_$sdc_mode.sdc
+    write_sdc -digits 3 $sdc_out
+    set channel [open $sdc_out]
+    set lines [llength [split [read $channel] "\n"]]
+    close $channel
+    puts "\[check\] views_$sdc_mode: wrote $sdc_out, $lines lines"
     exit
 }
 
