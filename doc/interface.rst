@@ -226,8 +226,9 @@ CLOSED        Not ready: disabled, link down or in BIST. Sends ALIGN, ignores
 OPENING       Ready (enabled and link up) and closed. Sends OPEN in every slot.
               On receiving OPEN it enters OPEN, and it ignores everything
               else.
-OPEN          Sends the open burst (four OPEN) first, then frames, responses,
-              credit and ALIGN fill. A received OPEN is ignored.
+OPEN          Sends the open burst (four OPEN) first, filling with OPEN
+              until the burst is out, then frames, responses, credit and
+              ALIGN fill. A received OPEN is ignored.
 DONE_SENT     Has sent DONE; still receives frames and answers them, and still
               takes responses, until the far end's DONE arrives. A received
               OPEN is ignored, because OPENs sent while the far end was
@@ -285,8 +286,8 @@ word boundary behind a length dword, so a frame of the largest size takes
 credits are outstanding and the free space, less the reservations, still
 holds a frame of the largest size. A frame takes its space from its SOF and
 releases its reservation at its EOF, so a short frame ties up only the dwords
-that it holds. Its space is freed as it is delivered to the transport, or at
-once when it is discarded. At most three frames of credit are therefore
+that it holds. Its space is freed as its dwords are delivered to the spine,
+or at once when it is discarded. At most three frames of credit are therefore
 outstanding, and a long frame that is being delivered does not stop credit
 for the short frames behind it. The transmitter adds one credit for each RRDY
 and spends one for each frame that it starts, and starts a frame only with
@@ -302,12 +303,16 @@ check reads that count.
 
 The lane keeps ``txf_ready`` high only while the finished frames that it
 holds, plus five (the dword of this cycle and the four still in flight, each
-possibly a whole frame), fit in its queue of eight, and while the words
-waiting to be sent leave room for those five dwords below its limit of 384.
+possibly a whole frame), fit in its queue of eight, and while the words of
+finished frames waiting to be sent leave room for those five dwords below its
+limit of 384. A frame that has started is always taken whole. While the lane
+is disabled its queue does not drain, so only the queue and buffer space
+limit ``txf_ready`` then, and the spine can finish the frame it has taken.
 
 CREDIT_BLOCKED is sent once in a connection, when no credit is outstanding,
-the buffer cannot take a frame of the largest size, and no dword has been
-delivered to the transport for 256 cycles.
+the words stored (a frame in progress counts with the words it holds so far)
+leave no room for a frame of the largest size, and no dword has been
+delivered to the spine for 256 cycles.
 
 Acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

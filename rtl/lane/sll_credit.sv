@@ -15,6 +15,7 @@ module sll_credit (
   input  logic        rx_done,
   input  logic        rx_rrdy,
   input  logic        rx_credit_blocked,
+  input  logic        rx_other,
 
   input  logic        window_empty,
   input  logic        window_timeout,
@@ -30,6 +31,7 @@ module sll_credit (
 
   input  logic        rx_reserved,
   input  logic [2:0]  rx_room,
+  input  logic        rx_room_now,
   input  logic        rx_frame_begin,
   input  logic        rx_delivered,
   output logic        rx_granted,
@@ -92,7 +94,7 @@ module sll_credit (
   logic [2:0]  credit_sum;
   logic [2:0]  outstanding;
   logic        room_for_grant;
-  logic [8:0]  connection_age;
+  logic        far_active;
   logic        close_received;
 
   assign ready = cfg_enable & link_up & ~bist_sel;
@@ -100,7 +102,6 @@ module sll_credit (
   assign in_open = state == OPEN;
   assign in_connection = (state == OPEN) | (state == DONE_SENT);
   assign connected = in_connection | (state == CLOSE_SENT);
-  assign fill_open = state == OPENING;
   assign accept_frames = in_connection;
 
   // Count transmit credit in the cycle of the RRDY decode
@@ -115,6 +116,10 @@ module sll_credit (
                         & ~timeout_pending & ~abort;
   assign frames_allowed = replay_allowed & ~normal_end;
   assign send_burst = in_open & (burst_left != 3'd0);
+
+  // Fill with OPEN until the burst is out, because an ALIGN ahead of the burst would let the far
+  // end take a later OPEN of the burst as a close
+  assign fill_open = (state == OPENING) | send_burst;
   assign send_close = close_pending;
   assign send_done = in_open & (burst_left == 3'd0) & ~close_pending & ~link_busy
                    & (timeout_pending | (normal_end & window_empty));
@@ -138,9 +143,9 @@ module sll_credit (
   assign timeout_detect = in_open & ~timeout_pending & ~close_pending
                         & (window_timeout | credit_timer_expired);
 
-  // Take an OPEN that arrives more than 256 cycles into the connection as the far end's CLOSE,
-  // because it has been reset or closed without one. Earlier OPENs are left over from its OPENING.
-  assign close_received = rx_close | (rx_open & connection_age[8]);
+  // Take an OPEN as the far end's CLOSE once anything else has arrived in the connection, because
+  // its OPENING fill and open burst all come first on an in-order link, however long the link is
+  assign close_received = rx_close | (rx_open & far_active);
 
   assign abort = (drop & (state != CLOSED)) | (close_received & in_connection);
 
@@ -272,21 +277,23 @@ module sll_credit (
     end
   end
 
-  // Cycles with no credit outstanding, no room for a maximum frame and nothing delivered
+  // Count cycles with no credit outstanding, no room for a maximum frame and nothing delivered.
+  // The frame in progress counts with the words that it has stored, not with its reservation,
+  // because a short frame releases the rest at its EOF and credit can follow.
   always_ff @(posedge clk) begin
-    if (!rst_n || connection_start || (outstanding != 3'd0) || rx_room[0] || rx_delivered) begin
+    if (!rst_n || connection_start || (granted != 2'd0) || rx_room_now || rx_delivered) begin
       blocked_cycles <= 8'd0;
     end else if (blocked_cycles != 8'hFF) begin
       blocked_cycles <= blocked_cycles + 1'b1;
     end
   end
 
-  // Cycles since the connection started
+  // Note the first valid dword other than OPEN in the connection
   always_ff @(posedge clk) begin
     if (!rst_n || connection_start || !in_connection) begin
-      connection_age <= 9'd0;
-    end else if (!connection_age[8]) begin
-      connection_age <= connection_age + 1'b1;
+      far_active <= 1'b0;
+    end else if (rx_other) begin
+      far_active <= 1'b1;
     end
   end
 

@@ -89,12 +89,14 @@ module sll_lane #(
   logic        rx_open;
   logic        rx_close;
   logic        rx_done;
+  logic        rx_other;
   logic        response_push;
   logic        response_nak;
   logic        frame_stored;
   logic        frame_begin;
   logic        rx_reserved;
   logic [2:0]  rx_room;
+  logic        rx_room_now;
   logic        rx_granted;
   logic        delivered;
   logic        rx_empty;
@@ -219,12 +221,14 @@ module sll_lane #(
     .rx_open           (rx_open),
     .rx_close          (rx_close),
     .rx_done           (rx_done),
+    .rx_other          (rx_other),
     .response_push     (response_push),
     .response_nak      (response_nak),
     .frame_stored      (frame_stored),
     .frame_begin       (frame_begin),
     .reserved          (rx_reserved),
     .room              (rx_room),
+    .room_now          (rx_room_now),
     .delivered         (delivered),
     .empty             (rx_empty),
     .rxf_ready         (rxf_ready_q),
@@ -256,6 +260,7 @@ module sll_lane #(
     .rx_done             (rx_done),
     .rx_rrdy             (rx_rrdy),
     .rx_credit_blocked   (rx_credit_blocked),
+    .rx_other            (rx_other),
     .window_empty        (window_empty),
     .window_timeout      (window_timeout),
     .link_busy           (link_busy),
@@ -268,6 +273,7 @@ module sll_lane #(
     .sent_close          (sent_close),
     .rx_reserved         (rx_reserved),
     .rx_room             (rx_room),
+    .rx_room_now         (rx_room_now),
     .rx_frame_begin      (frame_begin),
     .rx_delivered        (delivered),
     .rx_granted          (rx_granted),
@@ -329,6 +335,7 @@ module sll_lane #(
     .scan_mode           (scan_mode),
     .phase               (phase),
     .flush               (flush_q),
+    .enable              (enable_q),
     .txf_valid           (txf_valid_q),
     .txf_dword           (txf_dword_q),
     .txf_sof             (txf_sof_q),

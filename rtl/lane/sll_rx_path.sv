@@ -23,6 +23,7 @@ module sll_rx_path (
   output logic        rx_open,
   output logic        rx_close,
   output logic        rx_done,
+  output logic        rx_other,
 
   output logic        response_push,
   output logic        response_nak,
@@ -30,6 +31,7 @@ module sll_rx_path (
   output logic        frame_begin,
   output logic        reserved,
   output logic [2:0]  room,
+  output logic        room_now,
   output logic        delivered,
   output logic        empty,
 
@@ -96,9 +98,10 @@ module sll_rx_path (
   logic [9:0]  committed;
   logic [9:0]  published;
   logic [9:0]  publish_pointer;
-  logic [9:0]  read_pointer;
+  logic [9:0]  release_pointer;
   logic [9:0]  used_words;
   logic [9:0]  frame_words;
+  logic [9:0]  filled_words;
   logic [31:0] first_dword;
   logic [31:0] low_dword;
   logic        pending;
@@ -157,6 +160,7 @@ module sll_rx_path (
       rx_open <= 1'b0;
       rx_close <= 1'b0;
       rx_done <= 1'b0;
+      rx_other <= 1'b0;
       decoded_sof <= 1'b0;
       decoded_sof_replay <= 1'b0;
       decoded_eof <= 1'b0;
@@ -171,6 +175,7 @@ module sll_rx_path (
       rx_open <= input_prim & is_open;
       rx_close <= input_prim & is_close;
       rx_done <= input_prim & is_done;
+      rx_other <= input_data | (input_prim & ~is_open & ~is_invalid);
       decoded_sof <= input_prim & is_sof;
       decoded_sof_replay <= input_prim & is_sof_replay;
       decoded_eof <= input_prim & is_eof;
@@ -217,14 +222,12 @@ module sll_rx_path (
         discard <= ~commit;
       end
 
-      // Store a frame without credit only if two reservations fit, because an RRDY can be
-      // granted in the same cycle
       if (starts) begin
         in_frame <= 1'b1;
         errored <= 1'b0;
         replay_frame <= decoded_sof_replay;
         headless_frame <= 1'b0;
-        has_space <= credit_granted | room[1];
+        has_space <= credit_granted | room[0];
         length <= 9'd0;
         crc <= 32'hFFFF_FFFF;
       end else if (headless) begin
@@ -273,11 +276,19 @@ module sll_rx_path (
   // Each frame starts on a word boundary with its payload length in the lower dword, followed by
   // the payload and the CRC. It takes (length + 1) / 2 words of the 512-word ring, with length
   // counting the CRC, so a maximum frame takes 132 words and each reservation is 132 words.
-  assign reserved = in_frame & has_space;
+  // Count a frame without credit as reserved from its SOF, so that an RRDY granted in the same
+  // cycle cannot promise its words again. Its space check is left out of this term to keep the
+  // grant path short, which at most delays an RRDY by one cycle. A frame with credit is still
+  // counted in the granted credit.
+  assign reserved = starts ? ~credit_granted : (in_frame & has_space);
   assign frame_words = 10'((length + 1'b1) >> 1);
-  assign used_words = committed - read_pointer;
+  assign used_words = committed - release_pointer;
 
-  // Compare the used words with 512 less one, two or three reservations
+  // Count the words that the frame in progress has stored so far
+  assign filled_words = used_words + ((in_frame & has_space) ? frame_words : 10'd0);
+  assign room_now = filled_words <= 10'd380;
+
+  // Compare the used words (0 to 512) with 512 less one, two or three reservations
   assign room[0] = used_words <= 10'd380;
   assign room[1] = used_words <= 10'd248;
   assign room[2] = used_words <= 10'd116;
@@ -415,25 +426,25 @@ module sll_rx_path (
 
   // Reader towards the spine
   sll_rx_reader u_reader (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_enable  (scan_en),
-    .read_phase   (phase),
-    .flush        (flush),
-    .published    (published),
-    .read_pointer (read_pointer),
-    .read_request (read_request),
-    .read_address (read_address),
-    .read_data    (read_data),
-    .rxf_ready    (rxf_ready),
-    .rxf_valid    (rxf_valid),
-    .rxf_dword    (rxf_dword),
-    .rxf_sof      (rxf_sof),
-    .rxf_eof      (rxf_eof),
-    .delivered    (delivered),
-    .busy         (reader_busy)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (scan_en),
+    .read_phase      (phase),
+    .flush           (flush),
+    .published       (published),
+    .release_pointer (release_pointer),
+    .read_request    (read_request),
+    .read_address    (read_address),
+    .read_data       (read_data),
+    .rxf_ready       (rxf_ready),
+    .rxf_valid       (rxf_valid),
+    .rxf_dword       (rxf_dword),
+    .rxf_sof         (rxf_sof),
+    .rxf_eof         (rxf_eof),
+    .delivered       (delivered),
+    .busy            (reader_busy)
   );
 
-  assign empty = (committed == read_pointer) & ~in_frame & ~pending & ~length_pending & ~reader_busy;
+  assign empty = (used_words == 10'd0) & ~in_frame & ~pending & ~length_pending & ~reader_busy;
 
 endmodule

@@ -8,7 +8,7 @@ module sll_rx_reader (
   input  logic        flush,
 
   input  logic [9:0]  published,
-  output logic [9:0]  read_pointer,
+  output logic [9:0]  release_pointer,
 
   output logic        read_request,
   output logic [8:0]  read_address,
@@ -23,6 +23,7 @@ module sll_rx_reader (
   output logic        busy
 );
 
+  logic [9:0]  read_pointer;
   logic        landing;
   logic [2:0]  write_index;
   logic [2:0]  read_index;
@@ -52,6 +53,15 @@ module sll_rx_reader (
         read_pointer <= read_pointer + 1'b1;
       end
       landing <= read_request;
+    end
+  end
+
+  // Free each word once its last dword has gone to the spine
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      release_pointer <= 10'd0;
+    end else if (pop) begin
+      release_pointer <= release_pointer + 1'b1;
     end
   end
 

@@ -7,6 +7,7 @@ module sll_tx_path (
   input  logic        scan_mode,
   input  logic        phase,
   input  logic        flush,
+  input  logic        enable,
 
   input  logic        txf_valid,
   input  logic [31:0] txf_dword,
@@ -98,6 +99,7 @@ module sll_tx_path (
     .rst_n         (rst_n),
     .test_enable   (scan_en),
     .flush         (flush),
+    .enable        (enable),
     .write_phase   (~phase),
     .txf_valid     (txf_valid),
     .txf_dword     (txf_dword),

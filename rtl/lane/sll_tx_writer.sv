@@ -5,6 +5,7 @@ module sll_tx_writer (
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        flush,
+  input  logic        enable,
   input  logic        write_phase,
 
   input  logic        txf_valid,
@@ -60,6 +61,12 @@ module sll_tx_writer (
   logic [3:0]  frame_count;
   logic        frames_full;
   logic        backlog_full;
+  logic [3:0]  held_frames;
+  logic [9:0]  waiting_end;
+  logic [9:0]  waiting_words;
+  logic        input_room;
+  logic        frames_room;
+  logic        backlog_room;
 
   // Spine input queue
   assign input_push = txf_valid;
@@ -81,13 +88,33 @@ module sll_tx_writer (
     .full        ()
   );
 
-  // Offer room only while one entry at most is taken, because up to two dwords are already
-  // on their way through the input register and the spine may send five more
+  // Count finished frames from their last dword at the input until their start on the link
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      held_frames <= 4'd0;
+    end else begin
+      held_frames <= held_frames + {3'b0, txf_valid & txf_eof} - {3'b0, frame_pop};
+    end
+  end
+
+  // Count the words of the finished frames that wait to be sent. The frame in assembly is left
+  // out, so that a frame already started on txf always completes, even on a disabled lane.
+  assign waiting_end = (in_frame | crc_due) ? frame_base : allocate[9:0];
+  assign waiting_words = frame_valid ? (waiting_end - frame_start) : 10'd0;
+
+  // Offer room only while the input queue, the frame queue and the backlog can each take five
+  // more dwords, each possibly a whole frame, because that many can still arrive after the fall
+  assign input_room = input_count <= 4'd1;
+  assign frames_room = held_frames <= 4'd3;
+  assign backlog_room = waiting_words < 10'd379;
+
+  // Keep taking dwords on a disabled lane up to the physical queues, because its frames no longer
+  // drain and the spine must finish every frame that it took before the disable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       txf_ready <= 1'b0;
     end else begin
-      txf_ready <= input_count <= 4'd1;
+      txf_ready <= input_room & ((frames_room & backlog_room) | ~enable);
     end
   end
 
@@ -104,7 +131,7 @@ module sll_tx_writer (
   assign accept_crc = crc_due & (space | complete_word) & ~(pending & ~write_now);
   assign accept_data = ~crc_due & ~input_empty
                      & (in_frame ? ((space | complete_word) & ~(complete_word & pending & ~write_now))
-                                 : (~input_head[33] | (space & ~frames_full & ~backlog_full)));
+                                 : (~input_head[33] | (space & ~frames_full & (~backlog_full | ~enable))));
   assign input_pop = accept_data;
   assign take = accept_crc | (accept_data & (in_frame | input_head[33]));
   assign take_dword = crc_due ? ~crc : input_head[31:0];
@@ -197,9 +224,10 @@ module sll_tx_writer (
 
   assign frame_valid = frame_count != 4'd0;
 
-  // Start no new frame while 384 words or more wait to be sent. Up to eight short frames can
-  // then queue behind a maximum frame, and the frames taken ahead of the link stay within about
-  // four maximum frames. The compare is registered, so one more frame can start past the limit.
+  // Start no new frame while 384 words or more wait to be sent, except on a disabled lane. Up to
+  // eight short frames can then queue behind a maximum frame, and the frames taken ahead of the
+  // link stay within about four maximum frames. The compare is registered, so one more frame can
+  // start past the limit.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       backlog_full <= 1'b0;
