@@ -15,7 +15,6 @@ GDS_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 GDS_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 GDS_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
-
 .PHONY: cts-lane route-lane final-lane views-lane gds-lane cts-top route-top final-top views-top gds-top handoff
 
 # Lane clock tree and post-tree repair

@@ -38,7 +38,8 @@ puts [format "\[floorplan\] cells %.1f um2, macros %.1f um2" $cell_area $macro_a
 
 # Derive the outline
 # The growth factor covers taps, port buffers and repair up to detailed placement, so that the placed
-# lane meets the 53% target rather than the netlist.
+# lane rather than the netlist meets the 53% target. On the first netlists it came to 2 to 4% of the
+# cell area.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} {
@@ -49,7 +50,7 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set utilization 0.53
 set aspect 1.4
-set growth 1.08
+set growth 1.03
 set margin 1.08
 if {[info exists ::env(LANE_OUTLINE)] && [string trim $::env(LANE_OUTLINE)] ne ""} {
     lassign $::env(LANE_OUTLINE) width height
@@ -117,7 +118,7 @@ if {[dict size $banks] != 6} {
 }
 
 # Place the three columns
-# Column x positions are the plan's at the 140 um estimate, scaled to the derived width. The banks
+# Column x positions are given for a 140 um wide lane and scaled to the derived width. The banks
 # stand upright (R0 or MY), because a turned macro leaves its M4 pins no legal access. MY faces the
 # pins right, R0 faces them left.
 set column_x [dict create A 30.0 B 64.0 R 84.0]

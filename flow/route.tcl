@@ -129,7 +129,7 @@ if {$step eq "global"} {
     foreach mode {bist shift func} {
         read_mode $mode
         repair_timing -setup -setup_margin 5 -repair_tns 100
-        repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10
+        repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 10
     }
     detailed_placement
     route_and_check 5_1_grt_repair $report_dir/5_1_grt_congestion_repair.rpt -end_incremental

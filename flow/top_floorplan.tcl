@@ -75,7 +75,7 @@ foreach bterm [$block getBTerms] {
 # Bottom-edge pins alternate between M5 and M7, so each layer holds every second pin. At twice the M7
 # pitch (0.128 um) that needs 0.064 um of edge per pin, plus 2 um at each end. The spine cells, with 8%
 # for taps, port buffers and repair, fill 50% of the spine rows, which leave a 2 um halo at each lane.
-# The wider of the two wins. At 60% the global placer cannot reach its density target and diverges.
+# The wider of the two wins.
 set margin 1.08
 set strip 10.0
 set channel 5.0

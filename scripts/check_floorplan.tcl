@@ -137,7 +137,22 @@ verdict macro_legality [expr {[llength $illegal] == 0}] \
     [expr {[llength $illegal] ? [join $illegal "; "] : "[llength $macros] macros inside the core, fixed, on grid, no overlap"}]
 
 # Keep-outs
-# Each macro has a halo of at least 2 um, and no row or standard cell lies in it.
+# Each macro has a halo of at least 2 um, and no row or standard cell lies in it. Cells are held to the
+# halos only once they are legalized, since global placement leaves them off the rows.
+set row_origins [dict create]
+foreach row [$block getRows] {
+    dict set row_origins [lindex [$row getOrigin] 1] 1
+}
+set legalized 1
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![dict exists $row_origins [lindex [$inst getLocation] 1]]} {
+        set legalized 0
+        break
+    }
+}
+if {!$legalized} {
+    puts "\[check\]      cells are not legalized, so only rows are held to the halos"
+}
 set keepout_faults {}
 foreach inst $macros {
     set halo [$inst getHalo]
@@ -161,7 +176,7 @@ foreach inst $macros {
         }
     }
     foreach cell [$block getInsts] {
-        if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} {
+        if {!$legalized || [[$cell getMaster] isBlock] || ![$cell isPlaced]} {
             continue
         }
         set cbox [$cell getBBox]
@@ -178,8 +193,8 @@ if {$design eq "sll_lane"} {
     # SRAM orientation and columns
     # Upright only (R0 or MY). Replay banks 0 and 1 in column A facing right, 2 and 3 in column B facing
     # left, receive banks in the column beside the spine logic facing right, bank 0 below bank 1, and each
-    # column within 3 um of the plan's position scaled to the width.
-    set plan {replay0 A MY right 0 replay1 A MY right 1 replay2 B R0 left 0 replay3 B R0 left 1 receive0 R MY right 0 receive1 R MY right 1}
+    # column within 3 um of its position at 140 um scaled to the width.
+    set wanted_columns {replay0 A MY right 0 replay1 A MY right 1 replay2 B R0 left 0 replay3 B R0 left 1 receive0 R MY right 0 receive1 R MY right 1}
     set column_x [dict create A 30.0 B 64.0 R 84.0]
     set column_faults {}
     set found [dict create]
@@ -193,7 +208,7 @@ if {$design eq "sll_lane"} {
             lappend column_faults "[$inst getName] is no known bank"
         }
     }
-    foreach {bank column orient side row} $plan {
+    foreach {bank column orient side row} $wanted_columns {
         if {![dict exists $found $bank]} {
             lappend column_faults "$bank missing"
             continue
@@ -203,7 +218,7 @@ if {$design eq "sll_lane"} {
         if {[$inst getOrient] ni {R0 MY}} {
             lappend column_faults "$bank is [$inst getOrient], not upright"
         } elseif {[$inst getOrient] ne $orient} {
-            lappend column_faults "$bank is [$inst getOrient], planned $orient"
+            lappend column_faults "$bank is [$inst getOrient], wanted $orient"
         }
         set pin_x 0
         set pins 0
@@ -217,11 +232,11 @@ if {$design eq "sll_lane"} {
         }
         set pin_side [expr {$pin_x / max($pins, 1) > ([$box xMin] + [$box xMax]) / 2.0 ? "right" : "left"}]
         if {$pin_side ne $side} {
-            lappend column_faults "$bank pins face $pin_side, planned $side"
+            lappend column_faults "$bank pins face $pin_side, wanted $side"
         }
-        set planned_x [expr {[dict get $column_x $column] * $die_width / 140.0}]
-        if {abs([um [$box xMin]] - $planned_x) > 3.0} {
-            lappend column_faults [format "%s at x %.2f, planned %.2f" $bank [um [$box xMin]] $planned_x]
+        set wanted_x [expr {[dict get $column_x $column] * $die_width / 140.0}]
+        if {abs([um [$box xMin]] - $wanted_x) > 3.0} {
+            lappend column_faults [format "%s at x %.2f, wanted %.2f" $bank [um [$box xMin]] $wanted_x]
         }
         dict set column_box $column $row $box
         puts [format "\[check\]      %-8s column %s %-2s pins %-5s x %7.3f y %7.3f" $bank $column [$inst getOrient] \
@@ -241,7 +256,7 @@ if {$design eq "sll_lane"} {
         }
     }
     verdict sram_columns [expr {[llength $column_faults] == 0}] \
-        [expr {[llength $column_faults] ? [join $column_faults "; "] : "6 banks upright in three columns as planned"}]
+        [expr {[llength $column_faults] ? [join $column_faults "; "] : "6 banks upright in their three columns"}]
 
     # Blockage behind column B
     set gap_blocked 0
