@@ -30,3 +30,7 @@ help:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+.PHONY: signoff
+signoff:
+	bash scripts/signoff_all.sh
