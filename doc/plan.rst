@@ -182,23 +182,31 @@ the buffer in 263 cycles.
      - 1,024 / 263 = 3.9, so 3
 
 The receive buffer holds three maximum frames, so the receiver grants at
-most three frames of credit. Each macro is single-ported and 64 bits wide.
+most three frames of credit. It is kept as a ring of 512 words in which each
+frame starts on a word boundary behind a length dword, so a maximum frame
+takes 132 words and each outstanding credit reserves 132 words: an RRDY goes
+out while the used words stay at most 380, 248 or 116 with 0, 1 or 2 credits
+outstanding (512 - 132, 512 - 264, 512 - 396). Space is freed word by word as
+a frame goes to the spine, so a long frame that is being delivered does not
+hold back credit for the short frames behind it. Three fixed slots of 264
+dwords were tried first and held the workload's receive rate to 580.9 M
+dwords/s (run B1). Each macro is single-ported and 64 bits wide.
 Every bank writes on even cycles and reads on odd cycles, which moves one
 64-bit word each way every second cycle. One dword a cycle thus enters and
 one leaves with no arbitration.
 
-The window depth is the parameter ``WINDOW_DEPTH`` of ``sll_lane``, 16 by
-default, and it moves the size of the lane more than anything else. With
+The window depth is the parameter ``WINDOW_DEPTH`` of ``sll_lane``, 32 in
+this design, and it moves the size of the lane more than anything else. With
 maximum frames the replay buffer is full at seven frames, well before the
 window. With minimum frames (SOF, one payload dword, CRC and EOF, four dwords
 on the link) 16 entries keep transmit going for a response delay of up to
 16 x 4 x 15/8 = 120 cycles (107 ns). Fewer entries stall transmit sooner on
 a slow ACK. After the first synthesis the depth is set within 8 to 32 to
-come nearest the lane's size estimate. It is set in ``sll_lane`` and never
-overridden at the instance, because sign-off tests the partition with its
-RTL default. A depth other than 16 also changes Burnisher-SLL interface,
-which states a window of 16 frames, and a depth above 31 needs a sixth bit
-in ``LANE_STATUS.WINDOW`` and ``sts_window``.
+come nearest the lane's size estimate: trial synthesis gave 12,713 cells at
+8, 14,677 at 16 and 20,075 at 32 (run S1), so the depth is 32, and
+``LANE_STATUS.WINDOW`` and ``sts_window`` are six bits wide. It is set in
+``sll_lane`` and never overridden at the instance, because sign-off tests the
+partition with its RTL default.
 
 Timers count the 1 us ticks of the spine's timebase. ``TIMEBASE`` resets to
 1,124, which gives a tick every 1,125 cycles (999 ns at 888 ps), and the
@@ -439,8 +447,10 @@ the partition core. With the 1.4:1 aspect ratio:
 The first estimate is 140 x 100 um, a core of 14,000 um2. At 53% that holds
 7,420 um2, of which the six SRAMs take 4,213 um2, which leaves about
 3,200 um2 for the 22,000 cells after scan, clock tree and repair (about
-0.15 um2 a cell). The outline is derived again from the first synthesis with
-the same formula, and the sizes below then move with it.
+0.15 um2 a cell). The outline is derived again from each synthesis with the
+same formula, with 3% of the cell area added for repair. The netlist of
+21,323 cells (2,954 um2 of cells) gives 140.99 x 100.71 um, and the sizes
+below move with it.
 
 The SRAM ``fakeram_256x64`` is 16.72 x 42.0 um (702 um2). All 139 signal pins
 are on M4 along its left long edge in R0, under an M1 to M4 obstruction that
@@ -521,9 +531,10 @@ Top level
    * - PHY buffer strip
      - 10 um between each side edge and its lanes, for the top's port buffers
    * - spine
-     - 38 um
+     - 38 um planned; 34.56 um as built, set by the spine's cells at 50%
    * - die
      - 10 + 140 + 38 + 140 + 10 = 338 um wide, 100 + 5 + 100 = 205 um tall
+       planned; 336.6 x 208.7 um as built on the 141.0 x 100.7 um lane
 
 .. list-table::
    :header-rows: 1
