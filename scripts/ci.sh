@@ -33,7 +33,7 @@ signoff_step() {
 
 step reference_model python3 model/sll_ref.py --self-test
 step vectors_current bash -c 'rm -rf build/ci/vectors && mkdir -p build/ci/vectors && python3 model/sll_ref.py --vectors build/ci/vectors && for f in tests/cases/sll_ref_*.hex; do cmp "$f" "build/ci/vectors/$(basename "$f")" || exit 1; done'
-step top_function signoff_step run signoff/sll_top.toml --only lock,design,bench,mutants
+step top_function signoff_step run signoff/sll_top.toml --only lock,design,bench,coverage,mutants
 step lane_design signoff_step run signoff/sll_lane.toml --only lock,design
 step four_state make -s xcheck
 step lane_flow make -s ci-flow THREADS="${THREADS:-8}"
