@@ -40,3 +40,13 @@ standard-cell area without fill, plus the six SRAMs of a lane.
      - n/a
      - 14,983 placed, 2,154 um2 of cells
      - r_p1_lane_placement.rst
+   * - B1
+     - sll_top
+     - bench, workload
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_mdps 580.9, then 600.0
+     - r_b1_receive_credit.rst
