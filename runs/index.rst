@@ -50,3 +50,43 @@ standard-cell area without fill, plus the six SRAMs of a lane.
      - n/a
      - lane_mdps 580.9, then 600.0
      - r_b1_receive_credit.rst
+   * - S2
+     - both
+     - synthesis, RTL freeze
+     - +23.3 (lane), +228.4 (top)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 21,323 lane, 18,199 top
+     - r_s1_first_synthesis.rst
+   * - P2
+     - both
+     - detailed placement, scan stitched
+     - +13.4 (lane), +52.4 (top)
+     - 0
+     - not timed
+     - 0
+     - n/a
+     - lane 52.6% utilized
+     - r_r1_lane_route.rst
+   * - R1
+     - sll_lane
+     - routed, GDS, whole sign-off run
+     - +21.8 (extracted)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 26,054 placed, 3,402 um2
+     - r_r1_lane_route.rst
+   * - T1
+     - sll_top
+     - clock tree, global route
+     - 0.0 after repair
+     - 0
+     - +13.1 (FF)
+     - see record
+     - n/a
+     - 26,930 placed
+     - r_t1_top_clock_tree.rst
