@@ -90,3 +90,13 @@ standard-cell area without fill, plus the six SRAMs of a lane.
      - n/a
      - 26,930 placed
      - r_t1_top_clock_tree.rst
+   * - M1
+     - both
+     - mutants after the timeout tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 15/20 control, top 17/20
+     - r_r1_lane_route.rst

@@ -30,8 +30,10 @@ exceptions. Two items failed:
 * ``mutants:control``: 13 of 20 control mutants caught, against 14. The
   survivors are a window entry whose timer never starts, a bit of the
   CREDIT_BLOCKED counter, the ACK or NAK bit of a queued second response,
-  and four more in the window, the frame writer and the scheduler. They need
-  better tests, which are being written.
+  and four more in the window, the frame writer and the scheduler. The
+  timeouts run then gained checks that time the response timeout of window
+  entries 7 and 23 from the oldest frame's EOF, which caught two of them:
+  the lane's draw rose to 15 of 20 and the top's to 17 of 20 (run M1).
 * ``record:run``: runs/signoff.csv had no row for the lane.
 
 The clock tree puts the six SRAM clock pins inside the flops' spread (258.5
