@@ -314,7 +314,9 @@ if {$design eq "sll_lane"} {
     set spine_net [[$spine_root findITerm Y] getNet]
 
     # Build the spine and register port trees
-    # Every net behind a clock gate is listed, or the tree builder leaves it unbuffered.
+    # Every net behind a clock gate is listed, or the tree builder leaves it unbuffered. The tree gets
+    # no non-default rules here, because incremental global routing during hold repair underflowed an
+    # edge's usage on them (GRT-0228).
     set tree_nets [list [$spine_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -322,9 +324,85 @@ if {$design eq "sll_lane"} {
         }
     }
     clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_buffer -buf_list $clock_buffer \
-        -sink_clustering_enable -repair_clock_nets
+        -sink_clustering_enable -repair_clock_nets -apply_ndr none
     detailed_placement
     estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_mode func
+
+    # Balance the gated branches against the free ones
+    # With a list of root nets the tree builder leaves the branches behind clock gates unbalanced, and
+    # they came out 60 ps early. A gate whose registers are early by more than half a stage gets one
+    # more buffer ahead of its clock pin in each pass.
+    proc clock_gate {iterm} {
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                return ""
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                return $inst
+            }
+            if {![string match BUF* $master] && ![string match INV* $master]} {
+                return ""
+            }
+            set net [[$inst findITerm A] getNet]
+        }
+        return ""
+    }
+    proc group_times {gate_of} {
+        set times {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+            set name [get_full_name $pin]
+            if {[dict exists $gate_of $name]} {
+                dict lappend times [dict get $gate_of $name] [expr {[dict get $corners SS] * 1e12}]
+            }
+        }
+        set means {}
+        dict for {gate values} $times {
+            dict set means $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+        return $means
+    }
+    set gate_of {}
+    foreach pin [dict keys [dict get [::clock_arrival::latencies] clk]] {
+        set name [get_full_name $pin]
+        if {$name ni $lane_pins} {
+            dict set gate_of $name [clock_gate [sta::sta_to_db_pin $pin]]
+        }
+    }
+    set step 20.0
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set means [group_times $gate_of]
+        set free_mean [dict get $means ""]
+        set early {}
+        dict for {gate mean} $means {
+            if {$gate ne "" && $mean < $free_mean - $step / 2} {
+                lappend early $gate
+            }
+        }
+        puts [format "\[cts\] free registers %.1f ps at SS, %d of %d gated groups early" $free_mean \
+            [llength $early] [expr {[dict size $means] - 1}]]
+        if {[llength $early] == 0} {
+            break
+        }
+        foreach gate $early {
+            set clock_pin [$gate findITerm CLK]
+            insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins [$gate getName]/CLK] \
+                -buffer_cell $clock_buffer -location [location $clock_pin] -buffer_name clk_gate_delay \
+                -net_name clk_gate_delay
+        }
+        estimate_parasitics -placement
+        set later [group_times $gate_of]
+        set shift 0.0
+        foreach gate $early {
+            set shift [expr {$shift + [dict get $later $gate] - [dict get $means $gate]}]
+        }
+        set step [expr {max(5.0, $shift / [llength $early])}]
+    }
 
     # Balance the spine against the lanes
     # The lane flops see the tap through one buffer and the lane's own tree, the spine flops through
@@ -348,8 +426,6 @@ if {$design eq "sll_lane"} {
         }
         return [list [expr {$lane_sum / [llength $lane_pins]}] [expr {$spine_sum / $spine_count}]]
     }
-    set ::clock_tree_built 1
-    read_mode func
     set step 20.0
     for {set stage 0} {$stage < 16} {incr stage} {
         lassign [side_means $lane_pins $lane_latency] lane_mean spine_mean
