@@ -150,7 +150,7 @@ views-top: $(TOP_VIEWS)/sll_top.lef
 
 # Hand-off views of both levels
 # The SDC of each mode is written from the final database, so that it stands without the sign-off
-# helper that the source SDC reads.
+# procedures that the source SDC reads.
 handoff: $(PNR_LANE)/6_final.gds $(LANE_VIEWS)/sll_lane.lef $(PNR_TOP)/6_final.gds $(TOP_VIEWS)/sll_top.lef
 	@mkdir -p $(HANDOFF)
 	@for level in sll_lane sll_top; do \
