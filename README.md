@@ -71,6 +71,9 @@ Open, each with its figure in signoff/pending:
   CLOSE reset value, a TIMEOUTS counter bit of lane 3, a timer saturation
   compare, a receive-space condition and a response-queue bit. The bars
   pass, and these are listed as weaknesses of the bench.
+- The reference model (model/sll_ref.py) still models receive credit as
+  three fixed slots. Its CRC, scrambler, framing and primitive vectors, which
+  the bench checks, are current.
 - The top: routing, GDS, its whole sign-off run, flat timing across both
   levels and the flat insertion and skew check. After the clock tree the
   spine's own flops spread from 355 to 520 ps against 400 ps in the lanes,
