@@ -182,8 +182,8 @@ proc report_stage {stage} {
 if {$design eq "sll_lane"} {
 
     # Take the SRAM clock pins off the tree
-    # The tree builder would give the macros a tree of their own, clocked well before the flops. The pins
-    # are put back on leaf nets of the register tree once it is built.
+    # The tree builder would give the macros a tree of their own, clocked well before the flops. Each pin
+    # gets a leaf buffer of its own in the register tree once that is built.
     set sram_clocks {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $sram_name} {
@@ -314,9 +314,7 @@ if {$design eq "sll_lane"} {
     set spine_net [[$spine_root findITerm Y] getNet]
 
     # Build the spine and register port trees
-    # Every net behind a clock gate is listed, or the tree builder leaves it unbuffered. The tree gets
-    # no non-default rules here, because incremental global routing during hold repair underflowed an
-    # edge's usage on them (GRT-0228).
+    # Every net behind a clock gate is listed, or the tree builder leaves it unbuffered.
     set tree_nets [list [$spine_net getName] [[[$block findBTerm reg_clk] getNet] getName]]
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -324,7 +322,7 @@ if {$design eq "sll_lane"} {
         }
     }
     clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_buffer -buf_list $clock_buffer \
-        -sink_clustering_enable -repair_clock_nets -apply_ndr none
+        -sink_clustering_enable -repair_clock_nets
     detailed_placement
     estimate_parasitics -placement
     set ::clock_tree_built 1

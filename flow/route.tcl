@@ -117,11 +117,16 @@ if {$step eq "global"} {
 
     # Repair with global route parasitics
     # Slew and capacitance are repaired with the test controls free, as after the tree. Moved and added
-    # cells are routed again incrementally, and overflow is judged once more.
+    # cells are routed again incrementally, and overflow is judged once more. At the top, incremental
+    # routing during hold repair underflowed the usage of edges over a lane (GRT-0228), so the top is
+    # repaired on its first routes and then routed again whole.
     set parasitics -global_routing
     read_mode func
     report_timing_modes 5_1_grt_before_repair
-    global_route -start_incremental
+    set incremental [expr {$design ne "sll_top"}]
+    if {$incremental} {
+        global_route -start_incremental
+    }
     foreach pin $case_pins {
         unset_case_analysis $pin
     }
@@ -132,7 +137,11 @@ if {$step eq "global"} {
         repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 10
     }
     detailed_placement
-    route_and_check 5_1_grt_repair $report_dir/5_1_grt_congestion_repair.rpt -end_incremental
+    if {$incremental} {
+        route_and_check 5_1_grt_repair $report_dir/5_1_grt_congestion_repair.rpt -end_incremental
+    } else {
+        route_and_check 5_1_grt_repair $report_dir/5_1_grt_congestion_repair.rpt
+    }
     set violations [check_placement -verbose -report_file_name $report_dir/5_1_grt_violations.rpt]
     if {$violations > 0} {
         puts "\[route\] error: $violations placement violations"
