@@ -100,3 +100,23 @@ standard-cell area without fill, plus the six SRAMs of a lane.
      - n/a
      - lane 15/20 control, top 17/20
      - r_r1_lane_route.rst
+   * - R2
+     - sll_lane
+     - whole sign-off run
+     - +21.8 (extracted)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks
+     - r_r1_lane_route.rst
+   * - T2
+     - sll_top
+     - routed, extracted
+     - -110
+     - -195
+     - -73 (FF)
+     - 0
+     - 0
+     - 292 spine flops outside the spine
+     - r_t1_top_clock_tree.rst

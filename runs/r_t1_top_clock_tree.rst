@@ -25,3 +25,12 @@ spine cells over the lanes, which legalization moved back with a 160 um
 displacement limit; slack dipped to -66 ps and repair recovered it.
 
 Routing, GDS and the top's sign-off run were not reached by this run.
+
+A later run (T2) routed the top with 0 overflow and 0 router markers, but
+extracted timing missed: setup -110 ps (TNS -195 ps) at SS and hold -73 ps
+at FF, with insertion from 314 to 581 ps and 267 ps of skew. The cause is
+placement: 292 of the spine's 4,845 registers (lane FIFO entries and both
+port maps) lie in the PHY strips and channels, about 150 um from the clock
+tap, so their clocks arrive 100 to 180 ps late. The top's placement must keep
+spine cells out of the strips and channels; the top's sign-off run was not
+made.

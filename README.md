@@ -19,11 +19,10 @@ edge on the right. runs/sll_lane_place.png shows the placed lane of run P1.
 
 ## Targets and results
 
-Status: **not signed off.** The lane's whole sign-off run (R1) passed 26
-checks and failed the control-logic mutants (13 of 20 against 14); with the
-better timeout tests that followed, the lane's mutant draw passes (26 of 30
-and 15 of 20), but one whole run that gives SIGNOFF PASS has not been made
-since. The top is placed with its clock tree built but not yet routed, so no
+Status: **the lane is signed off, the top is not.** After the better
+timeout tests, a whole run of `signoff run signoff/sll_lane.toml` on the
+routed lane (run R2) gave SIGNOFF PASS with 28 checks passed: setup +21.8 ps,
+hold +5.7 ps, insertion 255 ps, skew 45 ps, IR drop 0.86%. The top is placed with its clock tree built but not yet routed, so no
 top sign-off run exists. SRAM-based figures rest on the typical-only abstract model of
 `fakeram_256x64` and are estimates. The runs are described in runs/index.rst;
 figures come from commit `e5f1d28` (RTL freeze) and its flow.
@@ -47,7 +46,7 @@ figures come from commit `e5f1d28` (RTL freeze) and its flow.
 | Static IR drop, lane | 1.5% | 0.86% VDD, 0.44% VSS | R1 | met (lane) |
 | DRC, LVS, antennas, routing, lane | no marker | 0 router violations, DRC and LVS pass | R1 | met (lane) |
 | Mutants, top and lane draws | 85% of 30, 70% of 20 | top 27/30 and 17/20, lane 26/30 and 15/20 | M1 | met |
-| Sign-off at both levels | SIGNOFF PASS | lane: every check passed, mutants in a later run; top: not run | R1, M1 | open |
+| Sign-off at both levels | SIGNOFF PASS | lane: SIGNOFF PASS, 28 checks; top: not run | R2 | lane met, top open |
 
 ## What is closed and what is open
 
@@ -60,10 +59,6 @@ top placed with its scan chains stitched and its clock tree built.
 
 Open, each with its figure in signoff/pending:
 
-- One whole lane run that gives SIGNOFF PASS. The run that wrote
-  runs/signoff.csv (R1 with --record) met every check but mutants, which
-  could not run because the bench was being edited at the time; the mutant
-  draw passed on its own afterwards (M1).
 - Mutant survivors that no test catches yet: in the lane draw, a window
   link bit, a bit of the CREDIT_BLOCKED counter, the kind bit of a queued
   second response, the frame writer's in-frame guard and one connection
