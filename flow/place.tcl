@@ -124,10 +124,62 @@ if {$step ne "detail"} {
     }
     puts "\[place\] port buffers in place, $extra_buffers added beside buffer_ports"
 
+    # Hold the top's cells in the spine
+    # Left free, the global placer diverged in the narrow spine and legalization then put 292 spine
+    # registers into the PHY strips and channels, where their clocks came 100 to 180 ps late (run T2).
+    # A region fence does not serve, because the placer counts the lanes into the region's fixed area
+    # and gives it a negative density. The strips are blocked for global placement instead, with each
+    # PHY port buffer fixed beside its pin, and opened again for legalization and repair.
+    set strip_blockages {}
+    set density 0.60
+    if {$step eq "top"} {
+        set density 0.70
+        set dbu [$block getDbUnitsPerMicron]
+        set core [$block getCoreArea]
+        set lane_x {}
+        foreach lane {u_lane0 u_lane2} {
+            set box [[$block findInst $lane] getBBox]
+            lappend lane_x [$box xMin] [$box xMax]
+        }
+        lassign [lsort -integer $lane_x] left_outer left_inner right_inner right_outer
+        foreach {x0 x1} [list [$core xMin] $left_outer $right_outer [$core xMax]] {
+            lappend strip_blockages [odb::dbBlockage_create $block $x0 [$core yMin] $x1 [$core yMax]]
+        }
+        set phy_buffers {}
+        foreach bterm [$block getBTerms] {
+            if {![string match phy* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            foreach iterm [[$bterm getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set width [[$inst getMaster] getWidth]
+                set x [expr {[$pin_box xMin] < ([$core xMin] + [$core xMax]) / 2 ? \
+                    ($left_outer + [$core xMin]) / 2 : ($right_outer + [$core xMax]) / 2 - $width}]
+                $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+                $inst setPlacementStatus FIRM
+                lappend phy_buffers $inst
+            }
+        }
+        puts "\[place\] PHY strips blocked, [llength $phy_buffers] PHY port buffers held beside their pins"
+    }
+
     # Place globally
     # Timing-driven placement weights the nets of the worst paths. Routability mode inflates cells
     # where the RUDY estimate is congested, which matters at the columns' pin edges.
-    global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+    global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+    foreach blockage $strip_blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    if {$step eq "top"} {
+        foreach inst $phy_buffers {
+            $inst setPlacementStatus PLACED
+        }
+    }
     report_slack "global placement"
     write_db $out_dir/3_1_gpl.odb
     puts "\[place\] wrote $out_dir/3_1_gpl.odb"
@@ -136,14 +188,12 @@ if {$step ne "detail"} {
     }
 }
 
-# Legalize the strays at the top
-# The global placer leaves a few hundred top cells over the lanes, mostly buffers from its own timing
-# repair, because it reverts to an earlier iterate when the narrow spine makes it diverge. They are
-# legalized into the spine and strips with a displacement limit of 160 um before any repair, so that
-# repair sees their real wires.
+# Legalize the top before repair
+# Timing-driven placement adds buffers of its own, which join no blockage check, so the cells are
+# legalized before repair sees their wires.
 if {$step eq "top"} {
     detailed_placement -max_displacement {3000 300}
-    report_slack "legalized strays"
+    report_slack "legalized"
 }
 
 # Repair slew, capacitance, fanout and long wires
