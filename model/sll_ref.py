@@ -6,9 +6,12 @@ import collections
 import os
 import sys
 
-WINDOW_DEPTH = 16
-CREDIT_SLOTS = 3
+WINDOW_DEPTH = 32
+MAX_CREDIT = 3
 MAX_PAYLOAD = 262
+
+RING_WORDS = 512
+RESERVATION_WORDS = 132
 
 CRC_POLY = 0x04C11DB7
 CRC_SEED = 0xFFFFFFFF
@@ -287,50 +290,141 @@ class Transmitter:
         self.naks_taken += 1
 
     def rrdy(self):
-        self.credit = min(CREDIT_SLOTS, self.credit + 1)
+        self.credit = min(MAX_CREDIT, self.credit + 1)
+
+
+def stored_words(length):
+    """Words of the ring that a stored frame of length payload dwords keeps."""
+    # Count the length dword and the payload. The CRC is not delivered, so it is kept only
+    # where it shares the last word with payload.
+    return (length + 2) // 2
+
+
+class ReceiveRing:
+    """Receive buffer of one lane as a ring of 64-bit words."""
+
+    def __init__(self, size=RING_WORDS):
+        self.size = size
+        self.committed = 0
+        self.released = 0
+        self.frames = collections.deque()
+
+    # Wrap the pointers at twice the size, so that a full ring and an empty one differ
+    def wrap(self, pointer):
+        return pointer % (2 * self.size)
+
+    def used(self):
+        return self.wrap(self.committed - self.released)
+
+    def empty(self):
+        return self.used() == 0
+
+    def commit(self, frame, words):
+        self.committed = self.wrap(self.committed + words)
+        self.frames.append([frame, words])
+
+    def release_word(self):
+        """Free the oldest word; return its frame once the frame's last word is freed."""
+        entry = self.frames[0]
+        self.released = self.wrap(self.released + 1)
+        entry[1] -= 1
+        if entry[1] > 0:
+            return None
+        self.frames.popleft()
+        return entry[0]
 
 
 class Receiver:
-    """ACCEPT and DISCARD states and receive credit of one lane."""
+    """ACCEPT and DISCARD states and ring receive credit of one lane."""
 
     def __init__(self):
         self.discard = False
-        self.held = 0
         self.granted = 0
+        self.reserving = False
+        self.ring = ReceiveRing()
         self.stored = []
+        self.delivered = []
 
     def open_connection(self):
         self.discard = False
         self.granted = 0
+        self.reserving = False
 
-    def grants_due(self, writing=False):
-        return CREDIT_SLOTS - self.held - self.granted - int(writing)
+    def outstanding(self):
+        """RRDYs not yet matched by a frame, and the frame in progress if it holds space."""
+        return self.granted + int(self.reserving)
+
+    def fits(self, reservations):
+        return self.ring.used() + reservations * RESERVATION_WORDS <= self.ring.size
+
+    def may_grant(self):
+        outstanding = self.outstanding()
+        return outstanding < MAX_CREDIT and self.fits(outstanding + 1)
 
     def grant(self):
+        """Send one RRDY if the rule allows it; return True if sent."""
+        if not self.may_grant():
+            return False
         self.granted += 1
+        return True
 
-    def frame(self, start, frame, good, eof=True):
-        """Take one received frame; return the response name, or None.
+    def begin(self):
+        """Take the SOF or SOF_R of a frame; return True if its words are written."""
+        if self.granted > 0:
+            self.granted -= 1
+            self.reserving = True
+        else:
+            self.reserving = self.fits(self.outstanding() + 1)
+        return self.reserving
+
+    def end(self, start, frame, good, eof=True, length=1):
+        """End the frame in progress; return the response name, or None.
         start is None for a frame that began without SOF, and eof is False
         for one that ended at another primitive."""
+        written = self.reserving
+        self.reserving = False
         if start is None and not eof:
             # A run of data with neither SOF nor EOF gets no response
             self.discard = True
             return None
-        self.granted = max(0, self.granted - 1)
+        if start is None:
+            # Match the credit that the far end spent on a frame whose SOF was lost
+            self.granted = max(0, self.granted - 1)
         good = good and start is not None and eof
-        accept = good and (start == "SOF_R" or not self.discard)
-        if accept:
-            self.discard = False
-            self.held += 1
-            self.stored.append(frame)
-            return "ACK"
-        if not good:
-            self.discard = True
-        return "NAK"
+        accept = good and written and (start == "SOF_R" or not self.discard)
+        self.discard = not accept
+        if not accept:
+            return "NAK"
+        self.ring.commit(frame, stored_words(length))
+        self.stored.append(frame)
+        return "ACK"
+
+    def frame(self, start, frame, good, eof=True, length=1):
+        """Take one whole received frame; return the response name, or None."""
+        if start is not None:
+            self.begin()
+        return self.end(start, frame, good, eof, length)
+
+    def deliver_words(self, count):
+        """Send up to count words to the spine in ring order; return the frames finished."""
+        finished = []
+        for _ in range(count):
+            if not self.ring.frames:
+                break
+            frame = self.ring.release_word()
+            if frame is not None:
+                finished.append(frame)
+        self.delivered += finished
+        return finished
 
     def deliver(self):
-        self.held -= 1
+        """Send the oldest stored frame, if any, to the spine."""
+        if not self.ring.frames:
+            return []
+        return self.deliver_words(self.ring.frames[0][1])
+
+    def idle(self):
+        return self.ring.empty() and not self.reserving
 
 
 def run_link(frames, corrupt=None, depth=WINDOW_DEPTH):
@@ -349,8 +443,7 @@ def run_link(frames, corrupt=None, depth=WINDOW_DEPTH):
         rounds += 1
         if rounds > 100:
             break
-        while receiver.grants_due() > 0:
-            receiver.grant()
+        while receiver.grant():
             transmitter.rrdy()
 
         # Send every frame that may start, then answer them in order
@@ -364,8 +457,10 @@ def run_link(frames, corrupt=None, depth=WINDOW_DEPTH):
             frame_count += 1
             in_flight.append((start, frame, good))
         for start, frame, good in in_flight:
-            responses.append(receiver.frame(start, frame, good))
-            receiver.deliver()
+            response = receiver.frame(start, frame, good)
+            responses.append(response)
+            if response == "ACK":
+                receiver.deliver()
 
         # Deliver the responses, dropping corrupted ones
         while responses:
@@ -460,6 +555,21 @@ class SelfTest:
             print(f"FAIL  {name}: got {value!r}, expected {expected!r}")
 
 
+def count_grants(receiver):
+    grants = 0
+    while grants < 8 and receiver.grant():
+        grants += 1
+    return grants
+
+
+def filled_receiver(lengths):
+    """Receiver with frames of the given payload lengths stored without credit."""
+    receiver = Receiver()
+    for index, length in enumerate(lengths):
+        receiver.frame("SOF", index, True, length=length)
+    return receiver
+
+
 def self_test():
     test = SelfTest()
 
@@ -539,11 +649,96 @@ def self_test():
     test.check("ACK during the skip count is a protocol error", transmitter.protocol_errors, 1)
     receiver = Receiver()
     receiver.grant()
-    test.check("receiver grants no slot that a frame is written into", receiver.grants_due(writing=True), 1)
     test.check("data with neither SOF nor EOF gets no response", receiver.frame(None, None, False, eof=False), None)
     test.check("and puts the receiver in DISCARD", receiver.frame("SOF", 7, True), "NAK")
     test.check("SOF_R leaves DISCARD", receiver.frame("SOF_R", 7, True), "ACK")
     test.check("frame without SOF ending at EOF gets NAK", receiver.frame(None, 8, True), "NAK")
+    receiver = Receiver()
+    receiver.grant()
+    receiver.frame(None, 9, True)
+    test.check("frame without SOF ending at EOF uses up one credit", receiver.outstanding(), 0)
+
+    # Check the ring receive credit
+    test.check("largest frame takes one reservation", stored_words(MAX_PAYLOAD), RESERVATION_WORDS)
+    test.check("frame of one dword takes one word", stored_words(1), 1)
+    receiver = Receiver()
+    test.check("empty ring grants three credits", count_grants(receiver), 3)
+    receiver.begin()
+    test.check("frame being written keeps its reservation",
+               (receiver.outstanding(), receiver.may_grant()), (3, False))
+    receiver.end("SOF", "short", True, length=2)
+    test.check("short frame returns its reservation at EOF",
+               (receiver.outstanding(), receiver.may_grant()), (2, True))
+
+    # Hold a long frame and send short frames behind it
+    receiver = Receiver()
+    receiver.grant()
+    receiver.frame("SOF", "long", True, length=MAX_PAYLOAD)
+    receiver.deliver_words(10)
+    test.check("long frame in delivery leaves two credits",
+               (count_grants(receiver), receiver.outstanding()), (2, 2))
+    responses = []
+    outstanding = []
+    for index in range(20):
+        responses.append(receiver.frame("SOF", index, True, length=2))
+        receiver.grant()
+        outstanding.append(receiver.outstanding())
+    test.check("short frames behind it keep getting credit",
+               (responses, outstanding), (["ACK"] * 20, [2] * 20))
+    while receiver.ring.frames and not receiver.grant():
+        receiver.deliver_words(1)
+    test.check("third credit follows at 116 used words",
+               (receiver.ring.used(), receiver.outstanding()), (116, 3))
+    receiver.deliver()
+    test.check("long frame is delivered first and whole", receiver.delivered, ["long"])
+
+    # Refuse credit and frames whose reservations do not fit
+    receiver = filled_receiver((262, 231))
+    test.check("ring at 248 used words grants two credits",
+               (receiver.ring.used(), count_grants(receiver)), (248, 2))
+    receiver = filled_receiver((262, 233))
+    test.check("ring at 249 used words grants one credit",
+               (receiver.ring.used(), count_grants(receiver)), (249, 1))
+    receiver = filled_receiver((262, 262, 231))
+    response = receiver.frame("SOF", "late", True)
+    test.check("frame without credit at 380 used words is stored",
+               (response, receiver.ring.used()), ("ACK", 381))
+    receiver = filled_receiver((262, 262, 233))
+    response = receiver.frame("SOF", "late", True)
+    test.check("frame without credit at 381 used words is refused unwritten",
+               (response, receiver.ring.used(), receiver.stored[-1]), ("NAK", 381, 2))
+    receiver.deliver()
+    responses = (receiver.frame("SOF", "next", True), receiver.frame("SOF_R", "next", True))
+    test.check("refused frame puts the receiver in DISCARD", responses, ("NAK", "ACK"))
+
+    # Fill the ring to 512 words and drain it
+    receiver = Receiver()
+    ring = receiver.ring
+    count_grants(receiver)
+    for index, length in enumerate((262, 262, 231)):
+        receiver.frame("SOF", index, True, length=length)
+    test.check("ring at 380 used words grants the last credit",
+               (ring.used(), receiver.grant()), (380, True))
+    receiver.frame("SOF", 3, True, length=MAX_PAYLOAD)
+    same_address = ring.committed % ring.size == ring.released % ring.size
+    test.check("full ring counts 512 used words", (ring.used(), same_address), (512, True))
+    test.check("full ring is not taken for empty",
+               (ring.empty(), receiver.idle(), receiver.may_grant()), (False, False, False))
+    test.check("frame without credit on a full ring gets NAK", receiver.frame("SOF_R", 4, True), "NAK")
+    for _ in range(4):
+        receiver.deliver()
+    test.check("drained ring is empty", (ring.used(), ring.empty(), receiver.idle(), receiver.delivered),
+               (0, True, True, [0, 1, 2, 3]))
+
+    # Check the transmit credit
+    transmitter = Transmitter()
+    for _ in range(5):
+        transmitter.rrdy()
+    starts = 0
+    while transmitter.can_start(True) and starts < 8:
+        transmitter.start(starts)
+        starts += 1
+    test.check("RRDYs beyond three start no fourth frame", starts, 3)
     transmitter = Transmitter(depth=2)
     for _ in range(5):
         transmitter.rrdy()
