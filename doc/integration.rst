@@ -1,7 +1,7 @@
 Burnisher-SLL integration
 =========================
 
-Burnisher-SLL is delivered as one hard block, ``sll_top``, of 338 x 205 um.
+Burnisher-SLL is delivered as one hard block, ``sll_top``, of 336.636 x 208.710 um.
 It contains four copies of the lane partition ``sll_lane`` and the spine
 between them. You connect the four PHY ports on the left and right edges to
 the SerDes, and the two transport ports, the register port, the clocks,
@@ -31,7 +31,9 @@ lists the make targets.
    * - netlist
      - Verilog netlist of the final layout
    * - SPEF
-     - extracted parasitics, one file for each corner
+     - extracted parasitics of the final layout, one file that serves every
+       corner, because the kit's extraction rules give one set of wire
+       resistances and capacitances
    * - SDC
      - constraints for each mode (func, bist and shift)
 
@@ -111,15 +113,17 @@ abstract gives every pin's position.
      - Order
    * - bottom
      - 459
-     - within the 38 um of the spine (x = 150 to 188 um), ``tp0_`` on the
-       left, then ``clk``, ``rst_n``, ``reg_`` and ``scan_``, then ``tp1_``
-       on the right
+     - within the 34.56 um of the spine (x = 151.0 to 185.6 um, pins from
+       153.6 to 183.0 um), ``tp0_`` on the left, then ``reg_``, ``clk``,
+       ``rst_n`` and ``scan_``, then ``tp1_`` on the right
    * - left
      - 138
-     - ``phy0_`` from y = 0 to 100 um, ``phy1_`` from y = 105 to 205 um
+     - ``phy0_`` beside lane 0 (y = 1.1 to 101.8 um), ``phy1_`` beside
+       lane 1 (y = 106.8 to 207.5 um), each level with the lane pin it feeds
    * - right
      - 138
-     - ``phy2_`` from y = 0 to 100 um, ``phy3_`` from y = 105 to 205 um
+     - ``phy2_`` beside lane 2 (y = 1.1 to 101.8 um), ``phy3_`` beside
+       lane 3 (y = 106.8 to 207.5 um)
    * - top
      - 0
      -
@@ -140,8 +144,7 @@ Scan
 The block has 43 scan chains, ``scan_in[42:0]`` and ``scan_out[42:0]``, of
 at most 600 flops each. Shift them at 100 MHz on both clocks with
 ``scan_en`` and ``scan_mode`` high. Each chain inverts. The chain list, with
-each chain's length and its first and last flop, is in doc/scan_chains.rst
-once the chains are stitched.
+each chain's length and its first and last flop, is in doc/scan_chains.rst.
 
 Memory BIST
 -----------

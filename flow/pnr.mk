@@ -21,7 +21,7 @@ define run_stage
 	@mkdir -p $(1)/logs $(1)/reports
 	@echo "[pnr] $(notdir $(1)) $(3)"
 	@set -o pipefail; LEVEL_DIR=$(1) $(4) $(OPENROAD) -no_init -exit $(2) 2>&1 | tee $(1)/logs/$(3).log \
-	  | grep --line-buffered -E '^\[(floorplan|scan|pdn|place|abstract|top|check)\]|^Error|ERROR' \
+	  | grep --line-buffered -E '^\[(floorplan|scan|pdn|place|abstract|top|check|cts|route|finish|views)\]|^Error|ERROR' \
 	  || { echo "[pnr] $(3) failed, see $(1)/logs/$(3).log"; exit 1; }
 endef
 
