@@ -64,21 +64,46 @@ failed ones at the end.
    * - ``CHECK_TIMEOUT``
      - 1800
      - time-out of each session, in seconds
+   * - ``CHECK_VIEWS``
+     - ``build/checks_scratch/views/STAGE``
+     - folder of the netlists and parasitics
+   * - ``CHECK_RESULTS``
+     - ``build/checks_scratch/STAGE``
+     - folder of the results and logs
+   * - ``CHECK_BAD_RESULTS``
+     - ``build/checks_scratch/bad/STAGE``
+     - folder of the results and logs of ``check-own-bad``
 
-Results and logs are written under ``build/checks_scratch/STAGE/``, and the
-netlists and parasitics under ``build/checks_scratch/views/STAGE/``. When the
-two levels are at different stages, the folder is named after both (for
-example ``5_route-4_cts``). The databases are never make prerequisites of the
-checks, so that a check never starts the flow. You build the stage first.
+By default, results and logs are written under ``build/checks_scratch/STAGE/``,
+and the netlists and parasitics under ``build/checks_scratch/views/STAGE/``.
+When the two levels are at different stages, the folder is named after both
+(for example ``5_route-4_cts``). To check databases that are not under
+``build/`` without touching its results, you set all the folders, for
+example::
+
+   make check-own CHECK_LANE_DIR=/data/sll_lane CHECK_TOP_DIR=/data/sll_top \
+       CHECK_VIEWS=/scratch/views CHECK_RESULTS=/scratch/results \
+       CHECK_BAD_RESULTS=/scratch/bad
+
+The databases are never make prerequisites of the checks, so that a check
+never starts the flow. You build the stage first.
 
 Netlists and parasitics
 -----------------------
 
 The timing checks read a Verilog netlist and a SPEF file of each level,
 which ``scripts/check_views.tcl`` writes from the stage database. The
-netlist leaves out the physical-only cells. A routed database is extracted
-with the platform's OpenRCX rules (``rcx_patterns.rules``). ASAP7 has one set
-of rules, so one SPEF serves every corner. A database without wires gets
+netlist leaves out the physical-only cells. Before it is written, every net
+that has the name of an instance is renamed in memory with a ``_net0``
+suffix. OpenSTA reads a SPEF node ``NAME:N`` as pin ``N`` of instance
+``NAME`` whenever such an instance exists, so it would drop every such net's
+parasitics. The top's clock tree names its buffers and their output nets
+alike (``clk_trunk_11847``), and its routed database holds 219 such nets,
+the trunk, the tap and all four lane feeds among them.
+
+A routed database is extracted with the platform's OpenRCX rules
+(``rcx_patterns.rules``). ASAP7 has one set of rules, so one SPEF serves
+every corner. A database without wires gets
 parasitics estimated from placement instead, and the logs say which of the
 two each level has. At ``5_route`` and ``6_final`` a database without signal
 wires is refused.
@@ -94,7 +119,18 @@ is read next, with ``SIGNOFF_MODE`` set and ``clock_tree_built`` set from
 any net with a load that has no parasitics or only part of them. Drivers
 without a load, such as the tree builder's dummy loads, are counted and let
 through. Any SDC object that matches nothing in the netlist fails the
-session. A lane session works the same way on the lane alone.
+session, and so does any netlist or SPEF line that OpenSTA reports as not
+applied. A lane session works the same way on the lane alone.
+
+In shift mode the SDC holds ``scan_en`` at 1, and with it the SE pin of
+every clock gate. The ASAP7 ``ICG`` model has a rising CLK to GCLK arc only
+as a default arc without a condition, which OpenSTA disables as soon as its
+conditional falling arc (``ENA + !ENA*SE``) is constant true. Every flop
+behind a gate would then see only the falling edge of ``clk``. The session
+therefore sets SE to 0 on every gate where it is held at 1 and says so in
+the log. The default arc then carries both edges with the same delay. As a
+side effect, ENA is timed as a clock gating check in shift mode, which is
+pessimistic because a gate held open by SE ignores it.
 
 Insertion delay and skew
 ------------------------
@@ -109,7 +145,12 @@ in the spine and inside each lane. The ``reg_clk`` flops are not sinks.
 
 For each sink the script reads the late arrival of the active edge, with
 the SDC's derates. The insertion delay is the latest arrival, and the skew
-is the latest minus the earliest.
+is the latest minus the earliest. The log also gives the mean, and the
+earliest, latest, mean and skew of the sinks of the spine and of each lane.
+
+The script then walks the tree of every other clock (``reg_clk``) and fails
+when an edge-triggered flop of the design is reached by no clock at all,
+because such a flop has no arrival and would not appear among the sinks.
 
 .. list-table:: Limits
    :header-rows: 1
@@ -145,11 +186,13 @@ Flat timing
 
 ``make flat-timing`` runs ``scripts/flat_timing.tcl`` in every mode at SS and
 FF on the flat session described above, with clocks propagated from
-``4_cts`` on. It reports the worst setup and hold slack, the total negative
-slack and the number of violating endpoints over the whole design, and fails
-on any negative slack. It then lists the three worst paths of each crossing
-of the lane boundary, and writes the worst of each in full to
-``paths_MODE_CORNER.rpt``.
+``4_cts`` on. It counts the unconstrained endpoints (OpenSTA's
+``check_setup -unconstrained_endpoints``, listed in
+``unconstrained_MODE_CORNER.txt``) and fails on any. It reports the worst
+setup and hold slack, the total negative slack and the number of violating
+endpoints over the whole design, and fails on any negative slack. It then
+lists the three worst paths of each crossing of the lane boundary, and
+writes the worst of each in full to ``paths_MODE_CORNER.rpt``.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -179,7 +222,7 @@ databases of the stage at once and needs no Liberty. Each sub-check prints
 one line with its figure, its limit and its verdict, and the last lines
 count the sub-checks::
 
-   check_targets: slvt_share sll_lane 14.1%, 2905 of 20645 cells (limit 28%) PASS
+   check_targets: slvt_share sll_lane 11.2%, 2921 of 26054 cells (limit 28%) PASS
 
 .. list-table:: Sub-checks
    :header-rows: 1
@@ -209,8 +252,9 @@ count the sub-checks::
      - lane, top
      - signal M6 and supply M6 in the lane, signal M7 and supply M9 at the top
      - highest layer of every signal wire, supply wire and pin, and the routing
-       setting held in the database. Before routing only the setting and the
-       pins are judged, and the line says so.
+       setting held in the database. At the top every supply net must also
+       have stripes on M8 and M9. Before routing only the setting, the pins
+       and the supply are judged, and the line says so.
    * - ``scan_chains``
      - lane, top
      - 600 flops
@@ -229,9 +273,11 @@ Failing inputs
 ``make check-own-bad`` runs each check on a bad input from ``tests/cases/``.
 Each run passes only when its check fails and prints every FAIL line that
 the bad input must cause, so that a failure for another reason is not taken
-for the bad input's. You can run each alone as ``check-clock-bad``,
-``flat-timing-bad`` and ``check-targets-bad``, with the same variables as the
-checks.
+for the bad input's. The timing lines must show slack far below any real
+miss (setup under -500 ps, hold under -300 ps, insertion over 700 ps), and
+the lines of the cut gate must name ``u_lane2``. You can run each alone as
+``check-clock-bad``, ``flat-timing-bad`` and ``check-targets-bad``, with the
+same variables as the checks.
 
 .. list-table:: Bad inputs
    :header-rows: 1
@@ -240,146 +286,209 @@ checks.
    * - Input
      - Change
    * - ``bad_clock.sdc``
-     - the level's SDC with every late cell delay scaled by 2.5 and a
-       clock-path slew limit of 20 ps
+     - the level's SDC with every late cell delay scaled by 2.5, a
+       clock-path slew limit of 20 ps, and the CLK to GCLK arc of the first
+       clock gate of ``u_lane2`` disabled
    * - ``bad_flat_timing.sdc``
      - the top SDC with 800 ps of setup and 500 ps of hold uncertainty on
-       ``clk``
+       ``clk``, and the same gate of ``u_lane2`` disabled
    * - ``bad_targets.tcl``
      - edits made in memory to the open databases: every fourth LVT cell of
        the lane swapped to SLVT, 2,500 unplaced SLVT buffers added to the
-       lane, one lane signal wire and one lane supply stripe on M7, and
-       ``u_lane1`` moved up by 8 um
+       lane, one lane signal wire and one lane supply stripe on M7,
+       ``u_lane1`` moved up by 8 um, and the top's M9 stripes of ``VSS``
+       removed
    * - ``bad_scan_chains.txt``
      - the lane's chain list with chain 3 at 640 flops
 
-The clock check has run on the lane's own ``4_cts`` database from the flow,
-with parasitics estimated from placement. The other results were taken on a
-clock tree and routing of the lane built for these checks alone from a copy
-of ``3_2_scan``, and on the lane at ``3_2_scan``. The top had only its
-global placement (``3_1_gpl``), and its tree was built on a copy of that
-database without legalization. Its spine tree is far from balanced, so the
-flat figures show the checks at work and say nothing of the design.
+Results on run T2
+-----------------
 
-.. list-table:: Clock check, func and bist
+The checks were run at ``6_final`` on copies of the routed lane and the
+routed top of run T2, with ``CHECK_JOBS=4``. This top is known to miss its
+timing because 292 spine registers lie in the PHY strips and channels, so
+the FAIL lines below are misses of the design, not of the checks. The
+figures are the same in func and bist, and shift gives the same clock
+figures.
+
+.. list-table:: Clock check
    :header-rows: 1
-   :widths: 36 16 16 16 16
+   :widths: 10 30 30 30
 
-   * - Input, at SS
-     - Insertion (ps)
-     - Skew (ps)
-     - Worst clock slew (ps)
-     - Verdict
-   * - lane alone at ``4_cts`` from the flow
-     - 295.1
-     - 36.1
-     - 75.7
-     - PASS
-   * - lane alone, routed and extracted
-     - 319.3
-     - 99.0
-     - 149.8
-     - PASS
-   * - the same with ``bad_clock.sdc``
-     - 633.6
-     - 195.5
-     - 149.8, 1568 of 3957 pins over 20
-     - FAIL
-   * - flat, lane extracted, top estimated
-     - 1483.8
-     - 1100.2
-     - 191.0
-     - FAIL
+   * - Corner
+     - Lane alone: insertion, mean, skew (ps)
+     - Flat: earliest to latest, mean (ps)
+     - Flat skew (ps) and verdict
+   * - SS
+     - 299.6, 273.3, 48.4
+     - 370.5 to 656.1, 402.2
+     - 285.6, FAIL (insertion and skew)
+   * - TT
+     - 226.1, 203.5, 41.6
+     - 278.7 to 537.1, 306.1
+     - 258.3, FAIL (skew)
+   * - FF
+     - 186.8, 164.5, 39.6
+     - 226.4 to 470.7, 251.3
+     - 244.3, FAIL (skew)
 
-On the flow's ``4_cts`` the lane gave 216.5 ps and 28.0 ps at TT, and
-174.7 ps and 25.7 ps at FF. Its worst clock slew at TT was 59.2 ps, at the
-input of the root buffer.
+Flat, each lane spans 371.4 to 424.5 ps at SS with the same 48.4 ps of skew
+as alone, and the spine spans 370.5 to 656.1 ps. The latest sinks are the
+entries of the lane 1 ingress FIFO (``u_spine/g_lane_fifo[1].u_ingress``).
+The lane alone gives 273.3 ps mean and 48.4 ps skew at SS with the 5% late
+derate, against 255 ps and 45 ps from the flow in run R1. The worst clock
+slew is 654.0 ps at ``wire1896/A`` on an ingress FIFO entry clock at every
+corner. It is not judged, because the SDC sets no clock-path limit. Every
+session also fails on 27 spine flops that no clock reaches: six clock gates
+that the flow cloned (``clone_1_u_spine/g_lane_fifo[0].u_ingress/...``) have
+no net on their CLK pin.
 
-.. list-table:: Flat timing, lane extracted and top estimated
+With the flow's own SPEF of T2 read unchanged, the session stops on 219
+partly annotated nets, and OpenSTA's ``report_clock_latency`` on such a
+session gives 257.4 to 620.0 ps at SS, against 320.8 to 656.1 ps on the
+views of ``check_views.tcl``. Both ranges are the early minimum and the late
+maximum.
+
+.. list-table:: Flat timing, whole design
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 16 30 30 12 12
 
    * - Session
-     - Setup WNS (ps)
-     - Hold WNS (ps)
-     - Worst crossing
+     - Setup WNS, TNS, violators
+     - Hold WNS, TNS, violators
+     - Unconstrained endpoints
      - Verdict
    * - func SS
-     - -561.0
-     - -909.9
-     - lane to spine, hold
+     - -115.0 ps, -209.2 ps, 6
+     - -64.8 ps, -185.7 ps, 5
+     - 74
      - FAIL
    * - func FF
-     - -178.3
-     - -552.3
-     - lane to spine, hold
+     - +14.1 ps, 0, 0
+     - -73.7 ps, -904.8 ps, 51
+     - 74
      - FAIL
    * - shift SS
-     - 585.7
-     - -909.9
-     - lane to spine, hold
+     - +547.4 ps, 0, 0
+     - -68.1 ps, -195.5 ps, 5
+     - 74
      - FAIL
-   * - shift SS with ``bad_flat_timing.sdc``
-     - 585.7
-     - -1399.9
-     - lane to spine, hold
+   * - shift FF
+     - +709.9 ps, 0, 0
+     - -73.7 ps, -913.1 ps, 51
+     - 74
      - FAIL
 
-.. list-table:: Targets on the lane at 3_2_scan and the top at 3_1_gpl
+The 74 unconstrained endpoints are the D and SI pins of the 27 unclocked
+flops, the ENA pins of the six cloned gates, and the SI pins of 14 clocked
+flops whose scan predecessor is unclocked.
+
+.. list-table:: Worst slack across the lane boundary, func (ps)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 12 12 12 12 36
+
+   * - Crossing
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+     - Worst path
+   * - spine to lane
+     - 70.5
+     - 333.0
+     - 157.3
+     - 62.3
+     - ``u_spine/g_lane_fifo[1].u_ingress/txf_dword[15]`` to
+       ``u_lane1/txf_dword_q[15]`` (setup SS)
+   * - lane to spine
+     - 528.8
+     - 668.8
+     - 36.7
+     - -7.9
+     - ``u_lane1/u_rx/u_reader.rxf_sof`` to
+       ``u_spine/g_lane_fifo[1].u_egress/dropping`` (hold FF)
+   * - port to lane
+     - -7.8
+     - 147.6
+     - 73.6
+     - 25.5
+     - ``scan_in[11]`` to the SI pin of ``u_lane1/rxf_ready_q`` (setup SS)
+   * - lane to port
+     - 24.4
+     - 171.3
+     - 110.1
+     - 52.7
+     - ``u_lane3/u_window/g_entry[12].timer[6]`` to ``scan_out[29]``
+       (setup SS)
+
+Note that the scan ports are timed in func mode as well, because the SI
+setup arc of the ASAP7 scan flop does not depend on SE. In shift mode the
+crossings keep at least 8,872 ps of setup slack, and their hold figures are
+those of func within 4 ps.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 30 50 20
 
    * - Sub-check
-     - As built
-     - With ``bad_targets.tcl`` and ``bad_scan_chains.txt``
+     - Figure
+     - Verdict
    * - ``utilization`` lane
-     - 51.7% PASS
-     - 59.6% FAIL
+     - 56.2%, 3,475 um2 of cells and 4,213 um2 of macros over 13,682 um2
+     - FAIL (50 to 56%)
    * - ``channel_width``
-     - 5.028 um PASS
-     - 13.028 um FAIL
+     - 5.004 um, no rows or cells in either channel
+     - PASS
    * - ``slvt_share`` lane, top, design
-     - 14.1%, 10.0%, 13.3% PASS
-     - 42.5% FAIL, 10.0% PASS, 37.2% FAIL
-   * - ``routing_layers`` lane
-     - setting and pins at M6 PASS
-     - signal and supply on M7 FAIL
+     - 11.2%, 7.1%, 10.3%
+     - PASS
+   * - ``routing_layers`` lane, top
+     - signal and supply up to M6; signal up to M7, supply up to M9 with M8
+       and M9 stripes on VDD and VSS
+     - PASS
    * - ``scan_chains`` lane
-     - 413 flops PASS
-     - 640 flops FAIL
+     - 8 chains, longest 414 flops
+     - PASS
+   * - ``scan_chains`` top
+     - the trace stops at chain 32, which holds flops of the unclocked gates
+     - FAIL
+   * - ``insertion_delay``, ``clock_skew``
+     - 656.1 ps and 285.6 ps at SS
+     - FAIL
 
-The lane at ``3_2_scan`` holds 3,303 scan flops in 8 chains. The ``4_cts``
-database that the clock check read came from an earlier netlist with 2,538
-flops, and there the lane's utilization was 54.2% and its SLVT share 13.3%.
-On the routed copy the highest signal wire was M6.
+The netlists and parasitics of both levels took 31 s, ``check-clock`` 5 min
+19 s (nine sessions of 103 to 129 s, four at a time), ``flat-timing`` 5 min
+10 s (six sessions of 124 to 150 s), ``check-targets`` 20 s, and the whole
+``check-own`` 10 min 44 s. ``check-own-bad`` took 9 min 44 s, and each of its
+three runs failed for its bad input.
 
-These failures were also seen on real inputs:
+.. list-table:: Bad inputs on run T2
+   :header-rows: 1
+   :widths: 24 76
 
-* In shift mode, 1448 of the 2544 lane sinks, and 9152 of 14931 sinks flat,
-  get no rising edge of ``clk``. With ``scan_en`` held at 1, OpenSTA
-  disables the rising arc from CLK to GCLK of ``ICGx1_ASAP7_75t_L`` and keeps
-  only a falling one, so every flop behind a clock gate sees only the falling
-  edge of ``clk`` in shift mode. In the lane with its tree these flops are also
-  unconstrained endpoints. The check fails these sessions until the shift
-  constraints clock them.
-* The top SDC names ``scan_in[40]`` to ``scan_in[42]`` and the matching
-  outputs, which the top database of ``3_1_gpl`` does not have, so every
-  flat session fails until the top is built again from its current RTL.
-* The top chain trace fails on ``3_1_gpl`` because the spine chains are not
-  stitched yet (chain 32 breaks after ``scan_in[32]``).
-* The two channels between stacked lanes are 5.028 um wide but hold three
-  standard-cell rows each, with 20 and 35 cells placed in them at
-  ``3_1_gpl``.
-* At ``3_place`` the lane has no clock tree, and ``check-clock`` stops with
-  "the database has no clock tree yet". A missing database stops it at
-  the netlist step ("cannot read build/sll_top/3_place.odb"), a missing
-  ``sta`` before any session, and ``CHECK_TIMEOUT=3`` with "timed out after
-  3 s".
+   * - Run
+     - Lines that the bad input caused
+   * - ``check-clock-bad``
+     - insertion 1185.9 ps and skew 384.3 ps at SS, 91 flops reached by no
+       clock (spine 27, ``u_lane2`` 64), clock slew 654.0 ps with 9,810 of
+       27,230 tree pins over 20 ps
+   * - ``flat-timing-bad``
+     - setup -885.0 ps and hold -554.8 ps at func SS, 138 unconstrained
+       endpoints (spine 74, ``u_lane2`` 64)
+   * - ``check-targets-bad``
+     - utilization 64.2%, channel 13.004 um, SLVT 35.1% in the lane and
+       29.5% over the design, lane wires and supply on M7, no VSS stripe on
+       M9 at the top, lane chain 3 at 640 flops
+
+The rule on netlist and SPEF lines that are not applied was seen to fail
+once, on the flow's own netlist and SPEF of T2 (9,522 SPEF lines and 7
+netlist lines).
 
 Not checked yet
 ---------------
 
-No routed database and no top clock tree exist yet from the flow, so no flat
-figure above is a result of the design. The flat checks have run with the
-top's parasitics estimated from placement only. The slew judgement has run
-only on the bad SDC, since neither SDC sets a clock-path limit.
+The slew judgement has run only on the bad SDC, since neither SDC sets a
+clock-path limit. The top's chain lengths were not measured on T2, because
+its chain trace stops at the first chain with an unclocked flop. The checks
+have not been run again at the earlier stages since these changes, and not
+on the top that replaces T2.

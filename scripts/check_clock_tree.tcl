@@ -164,6 +164,25 @@ foreach entry [lrange $arrivals 0 4] {
     lassign $entry time name cell
     puts [format "    %7.1f ps  %s (%s)" $time $name $cell]
 }
+
+# Summarize the sinks by partition
+set partitions [dict create]
+foreach entry $arrivals {
+    lassign $entry time name cell
+    set partition [lindex [split $name /] 0]
+    if {$partition ni $lanes} {
+        set partition [expr {$scope eq "flat" ? "spine" : "sll_lane"}]
+    }
+    dict lappend partitions $partition $time
+}
+puts "$check_name: $label sinks by partition"
+foreach partition [lsort [dict keys $partitions]] {
+    set times [dict get $partitions $partition]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "    %-8s %5d sinks  %6.1f to %6.1f ps, mean %6.1f ps, skew %5.1f ps" $partition [llength $times] \
+        [lindex $times 0] [lindex $times end] $mean [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
 set failures 0
 set insertion_verdict [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]
 set skew_verdict [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
@@ -173,9 +192,46 @@ if {$insertion_verdict eq "FAIL"} {
 if {$skew_verdict eq "FAIL"} {
     incr failures
 }
-puts [format "%s: %s insertion %.1f ps (limit %.0f ps) %s" $check_name $label $latest $insertion_limit $insertion_verdict]
+puts [format "%s: %s insertion %.1f ps, mean %.1f ps over %d sinks (limit %.0f ps) %s" $check_name $label $latest $mean \
+    [llength $arrivals] $insertion_limit $insertion_verdict]
 puts [format "%s: %s skew %.1f ps, %.1f to %.1f ps (limit %.0f ps) %s" $check_name $label $skew $earliest $latest \
     $skew_limit $skew_verdict]
+
+# Find flops that no clock reaches
+# A flop outside every tree (a clock gate with an open clock input, say) has no arrival at all, so it
+# would never show up among the sinks of clk.
+set clocked [dict create]
+dict for {pin edge} $sinks {
+    dict set clocked [get_full_name $pin] clk
+}
+foreach other [all_clocks] {
+    set name [get_name $other]
+    if {$name eq "clk"} {
+        continue
+    }
+    foreach source [get_property $other sources] {
+        if {[get_ports -quiet [get_full_name $source]] eq ""} {
+            cannot_run "clock $name does not start at a port"
+        }
+        dict for {pin edge} [lindex [walk_tree [get_full_name $source]] 1] {
+            dict set clocked [get_full_name $pin] $name
+        }
+    }
+}
+set registers [all_registers -edge_triggered -clock_pins]
+set orphans {}
+foreach pin $registers {
+    if {![dict exists $clocked [get_full_name $pin]]} {
+        lappend orphans [get_full_name $pin]
+    }
+}
+set orphan_verdict [expr {[llength $orphans] ? "FAIL" : "PASS"}]
+if {[llength $orphans]} {
+    incr failures
+}
+puts [format "%s: %s %d of %d flops reached by no clock%s (limit 0) %s" $check_name $label [llength $orphans] \
+    [llength $registers] [expr {[llength $orphans] ? " ([partition_counts $orphans]), among them [join [lrange $orphans 0 2] {, }]" : ""}] \
+    $orphan_verdict]
 
 # Read the slew at every clock tree pin
 # Every clock with a clock-path limit is walked. Without a limit the worst pins of clk are still listed.

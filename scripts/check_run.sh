@@ -35,6 +35,8 @@ session() {
         reason="timed out after $limit s"
     elif grep -q "\.sdc line [0-9]*, .* not found" "$log"; then
         reason="the SDC names objects that the netlist lacks: $(grep -m 3 -o "[a-z]* '[^']*' not found" "$log" | paste -sd ',' | sed 's/,/, /g')"
+    elif grep -q "^Warning [0-9]*: .*\.\(spef\|v\) line [0-9]*," "$log"; then
+        reason="$(grep -c "^Warning [0-9]*: .*\.\(spef\|v\) line [0-9]*," "$log") netlist or SPEF lines not applied, first: $(grep -m 1 "^Warning [0-9]*: .*\.\(spef\|v\) line [0-9]*," "$log")"
     elif ! grep -q "^$name: $scope $mode $corner \(PASS\|FAIL\)$" "$log"; then
         reason="no verdict (exit $status), last line: $(tail -n 1 "$log")"
     elif grep -q "^$name: $scope $mode $corner PASS$" "$log" && [ "$status" -eq 0 ]; then

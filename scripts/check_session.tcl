@@ -98,6 +98,24 @@ if {[catch {read_sdc $sdc} message]} {
 }
 puts "$check_name: $label constraints from $sdc, clocks [expr {$clock_tree ? "propagated" : "ideal, no tree yet"}]"
 
+# Release clock gates held open by scan_en
+# The kit's ICG model has a rising CLK to GCLK arc only as a default arc, which OpenSTA disables once SE is
+# held at 1, so in shift mode every flop behind a gate would see only the falling edge. Holding SE at 0
+# instead enables the default arc again. The gate's delay is the same, and ENA is then timed as a gating
+# check.
+set held_gates {}
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
+    set enable [get_pins -quiet [get_full_name $cell]/SE]
+    if {$enable ne "" && [sta::pin_sim_logic_value $enable] eq "1"} {
+        lappend held_gates $enable
+    }
+}
+if {[llength $held_gates]} {
+    set_case_analysis 0 $held_gates
+    suppress_msg 1521
+    puts "$check_name: $label SE held at 0 instead of 1 on [llength $held_gates] clock gates"
+}
+
 # Read the parasitics again
 # The SDC's set_load leaves the port nets timed with stale parasitics until the SPEF is read once more.
 read_parasitics
@@ -150,3 +168,17 @@ if {[llength $missing] || [llength $partial]} {
     cannot_run "[llength $missing] nets without parasitics and [llength $partial] nets with only part of them, among them [lrange [concat $missing $partial] 0 4]"
 }
 puts "$check_name: $label every net with a load is annotated ($dangling drivers without loads)"
+
+# Count pin names by partition, for the failure lines
+proc partition_counts {names} {
+    global lanes scope
+    set counts [dict create]
+    foreach name $names {
+        set partition [lindex [split $name /] 0]
+        if {$partition ni $lanes} {
+            set partition [expr {$scope eq "flat" ? "spine" : "sll_lane"}]
+        }
+        dict incr counts $partition
+    }
+    return [join [lmap partition [lsort [dict keys $counts]] {string cat $partition " " [dict get $counts $partition]}] {, }]
+}

@@ -263,10 +263,12 @@ foreach level $levels {
         lappend faults "[expr {$over - 3}] more nets above $signal_limit"
     }
     set highest_supply 0
+    set supply_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} {
             continue
         }
+        set stripe_layers {}
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia]} {
@@ -274,10 +276,24 @@ foreach level $levels {
                     set layer [$via getTopLayer]
                 } else {
                     set layer [$box getTechLayer]
+                    lappend stripe_layers [$layer getName]
                 }
                 set highest_supply [expr {max($highest_supply, [$layer getRoutingLevel])}]
             }
         }
+        lappend supply_nets [$net getName]
+
+        # Require the top's mesh on M8 and M9 for every supply
+        if {$level eq "sll_top"} {
+            foreach mesh_layer {M8 M9} {
+                if {$mesh_layer ni $stripe_layers} {
+                    lappend faults "no [$net getName] stripe on $mesh_layer"
+                }
+            }
+        }
+    }
+    if {![llength $supply_nets]} {
+        lappend faults "no supply net"
     }
     if {$highest_supply > $supply_level} {
         lappend faults "supply reaches [layer_name $block $highest_supply]"
@@ -299,10 +315,14 @@ foreach level $levels {
     set figure [expr {$wired ? "signal wires up to [layer_name $block $highest_signal] on $wired [expr {$wired == 1 ? "net" : "nets"}]" \
         : "no signal wires yet, setting and pins judged"}]
     append figure ", supply up to [layer_name $block $highest_supply]"
+    if {$level eq "sll_top" && ![llength [lsearch -all $faults "no * stripe on *"]]} {
+        append figure " with M8 and M9 stripes on [join [lsort $supply_nets] { and }]"
+    }
     if {[llength $faults]} {
         append figure ", [join [lrange $faults 0 5] {; }]"
     }
-    verdict $name $level $figure "signal $signal_limit, supply $supply_limit" [expr {[llength $faults] == 0}]
+    set limit "signal $signal_limit, supply $supply_limit[expr {$level eq "sll_top" ? " with M8 and M9" : ""}]"
+    verdict $name $level $figure $limit [expr {[llength $faults] == 0}]
 }
 
 # Trace the scan chains

@@ -44,6 +44,25 @@ if {$routed_required && $routed_nets == 0} {
     fail "$database is a routed stage but holds no signal wire"
 }
 
+# Rename nets that share a name with an instance
+# OpenSTA reads a SPEF node name:suffix as an instance pin when an instance of that name exists, so the
+# whole net would lose its parasitics (the top's clock tree names its buffers and their nets alike). The
+# database is never written back.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set index 0
+    while {[$block findNet ${name}_net$index] ne "NULL" || [$block findInst ${name}_net$index] ne "NULL"} {
+        incr index
+    }
+    $net rename ${name}_net$index
+    incr renamed
+}
+puts "check_views: renamed $renamed nets that share a name with an instance"
+
 # Write the netlist without physical-only cells
 set physical {}
 foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {

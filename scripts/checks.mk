@@ -99,32 +99,37 @@ check-own:
 	echo "[checks] check-own PASS"
 
 # Show each check failing on a bad input
-# The clock SDC slows every cell and sets a clock slew limit that no tree meets. The flat SDC takes most of
-# the period away for setup and adds a hold margin no path has. The target edits and the chain list break
-# each sub-check once. A run passes when its check fails with every line that the bad input must cause.
-BAD_RESULTS := $(BUILD)/checks_scratch/bad/$(CHECK_TAG)
+# The clock SDC slows every cell, cuts the clock at one gate of lane 2 and sets a clock slew limit that no
+# tree meets. The flat SDC takes most of the period away for setup, adds a hold margin no path has and cuts
+# the same gate. The target edits and the chain list break each sub-check once. A run passes when its check
+# fails with every line that the bad input must cause, and the timing lines ask for slack far below the
+# real misses of the design.
+CHECK_BAD_RESULTS ?= $(BUILD)/checks_scratch/bad/$(CHECK_TAG)
 
 define expect_failure
-	@mkdir -p $(BAD_RESULTS)
+	@mkdir -p $(CHECK_BAD_RESULTS)
 	@set -o pipefail; \
-	if $(MAKE) --no-print-directory $(1) CHECK_RESULTS=$(BAD_RESULTS) $(2) 2>&1 | tee $(BAD_RESULTS)/$(1).log; then \
+	if $(MAKE) --no-print-directory $(1) CHECK_RESULTS=$(CHECK_BAD_RESULTS) $(2) 2>&1 | tee $(CHECK_BAD_RESULTS)/$(1).log; then \
 	  echo "[checks] $(1) passed on a bad input"; exit 1; fi; \
 	for pattern in $(3); do \
-	  grep -q "$$pattern" $(BAD_RESULTS)/$(1).log || { echo "[checks] $(1) failed, but without a line like '$$pattern'"; exit 1; }; \
+	  grep -q "$$pattern" $(CHECK_BAD_RESULTS)/$(1).log || { echo "[checks] $(1) failed, but without a line like '$$pattern'"; exit 1; }; \
 	done; \
 	echo "[checks] $(1) failed on the bad input, as it must"
 endef
 
 check-clock-bad:
 	$(call expect_failure,check-clock,CHECK_LANE_SDC=tests/cases/bad_clock.sdc CHECK_TOP_SDC=tests/cases/bad_clock.sdc,\
-	  'insertion [0-9.]* ps (limit 595 ps) FAIL' 'clock slew clk .* (limit 20 ps) FAIL')
+	  'insertion \([7-9][0-9][0-9]\|[0-9][0-9][0-9][0-9]\)\.[0-9] ps.* (limit 595 ps) FAIL' 'clock slew clk .* (limit 20 ps) FAIL' \
+	  'flops reached by no clock .*u_lane2 [0-9].* FAIL')
 
 flat-timing-bad:
-	$(call expect_failure,flat-timing,CHECK_TOP_SDC=tests/cases/bad_flat_timing.sdc,'hold worst slack -.* FAIL')
+	$(call expect_failure,flat-timing,CHECK_TOP_SDC=tests/cases/bad_flat_timing.sdc,\
+	  'setup worst slack -\([5-9][0-9][0-9]\|[0-9][0-9][0-9][0-9]\)\..* FAIL' \
+	  'hold worst slack -\([3-9][0-9][0-9]\|[0-9][0-9][0-9][0-9]\)\..* FAIL' 'unconstrained endpoints .*u_lane2 [0-9].* FAIL')
 
 check-targets-bad:
 	$(call expect_failure,check-targets,TARGET_EDIT=tests/cases/bad_targets.tcl TARGET_LANE_CHAINS=tests/cases/bad_scan_chains.txt,\
 	  'utilization sll_lane .* FAIL' 'channel_width sll_top .* FAIL' 'slvt_share sll_lane .* FAIL' 'slvt_share design .* FAIL' \
-	  'routing_layers sll_lane .* FAIL' 'scan_chains sll_lane longest 640 .* FAIL')
+	  'routing_layers sll_lane .* FAIL' 'routing_layers sll_top .*no VSS stripe on M9.* FAIL' 'scan_chains sll_lane longest 640 .* FAIL')
 
 check-own-bad: check-clock-bad flat-timing-bad check-targets-bad

@@ -58,8 +58,34 @@ set crossings [list \
     "port to lane" [list -from $data_inputs -through $lane_inputs] \
     "lane to port" [list -through $lane_outputs -to [all_outputs]]]
 
-# Judge setup and hold over the whole design
+# Count endpoints without a timing check
 set failures 0
+set unconstrained_file $::env(CHECK_WORK)/unconstrained_${mode}_$corner.txt
+check_setup -verbose -unconstrained_endpoints > $unconstrained_file
+set channel [open $unconstrained_file]
+set unconstrained_lines [split [string trim [read $channel]] \n]
+close $channel
+set unconstrained 0
+set unconstrained_names {}
+foreach line $unconstrained_lines {
+    if {[regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} $line -> count]} {
+        set unconstrained $count
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+        lappend unconstrained_names $name
+    } elseif {$line ne ""} {
+        cannot_run "unreadable line in $unconstrained_file: $line"
+    }
+}
+if {$unconstrained != [llength $unconstrained_names]} {
+    cannot_run "$unconstrained_file counts $unconstrained unconstrained endpoints but lists [llength $unconstrained_names]"
+}
+set verdict [expr {$unconstrained ? "FAIL" : "PASS"}]
+if {$unconstrained} {
+    incr failures
+}
+puts "$check_name: $label $unconstrained unconstrained endpoints[expr {$unconstrained ? " ([partition_counts $unconstrained_names]), among them [join [lrange $unconstrained_names 0 2] {, }]" : ""}] $verdict"
+
+# Judge setup and hold over the whole design
 foreach {check side} {setup max hold min} {
     set worst [sta::worst_slack_cmd $side]
     set total [sta::total_negative_slack_cmd $side]

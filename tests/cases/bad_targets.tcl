@@ -41,3 +41,13 @@ set moved [$top findInst u_lane1]
 $moved setPlacementStatus PLACED
 $moved setLocation [[$moved getBBox] xMin] [expr {[[$moved getBBox] yMin] + 8000}]
 $moved setPlacementStatus LOCKED
+
+# Strip the top's M9 stripes from the ground net
+set m9 [[$top getTech] findLayer M9]
+foreach swire [[$top findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m9} {
+            odb::dbSBox_destroy $box
+        }
+    }
+}
