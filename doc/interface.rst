@@ -47,7 +47,11 @@ A reset of one domain alone has these outcomes:
   DONE or CLOSE. The far end sees OPEN from the lane once it is enabled
   again, and ends its old connection by the rule for OPEN in OPEN. A register
   request that is waiting at the crossing stays unacknowledged until the
-  core has left reset, and is then carried out. A read whose acknowledge was
+  core has left reset, and is then carried out 7 ``clk`` cycles after the
+  core reset ends, once the lanes, which leave reset a cycle after the
+  spine, have brought their status to the register file. A read of
+  ``LANE_STATUS`` over a core reset therefore returns the reset value
+  (CLOSED and IDLE, with LINK_UP following the pin). A read whose acknowledge was
   already on its way keeps the data that it returned, because the read data
   holding register is not cleared by the core reset.
 * Register reset alone. The register side drops its acknowledge and forgets

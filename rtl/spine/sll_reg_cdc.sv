@@ -32,6 +32,7 @@ module sll_reg_cdc (
     logic        request_seen;
     logic        busy;
     logic        ack;
+    logic [2:0]  settle;
 
     // Register the request pin
     always_ff @(posedge reg_clk) begin
@@ -98,8 +99,19 @@ module sll_reg_cdc (
         .data_out(request_sync)
     );
 
-    // Ignore the request while the register side is in reset
-    assign request_seen = request_sync && reg_rst_n_core;
+    // Count the cycles since the core reset ended
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            settle <= '0;
+        end else if (settle != 3'd7) begin
+            settle <= settle + 3'd1;
+        end
+    end
+
+    // Ignore the request while either side is in reset
+    // A request that waited over a core reset is held for seven more cycles, because the lanes leave reset a
+    // cycle after the spine and their status reaches the register file through two more registers.
+    assign request_seen = request_sync && reg_rst_n_core && settle == 3'd7;
 
     // Run the core side of the handshake
     always_ff @(posedge clk) begin
