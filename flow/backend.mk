@@ -48,7 +48,7 @@ $(PNR_LANE)/6_final.odb: $(PNR_LANE)/hash/6_final
 $(PNR_LANE)/6_final.def $(PNR_LANE)/6_final.v $(PNR_LANE)/6_final.spef: $(PNR_LANE)/6_final.odb
 
 # Lane GDS and layout picture
-$(PNR_LANE)/hash/6_final_gds: HASH_VARS = $(GDS_CELLS) $(GDS_LEFS)
+$(PNR_LANE)/hash/6_final_gds: private HASH_VARS = $(GDS_CELLS) $(GDS_LEFS)
 $(PNR_LANE)/hash/6_final_gds: $(PNR_LANE)/6_final.def flow/gds.py FORCE
 	$(hash_inputs)
 
@@ -116,7 +116,7 @@ $(PNR_TOP)/6_final.odb: $(PNR_TOP)/hash/6_final
 $(PNR_TOP)/6_final.def $(PNR_TOP)/6_final.v $(PNR_TOP)/6_final.spef: $(PNR_TOP)/6_final.odb
 
 # Top GDS with the lane merged
-$(PNR_TOP)/hash/6_final_gds: HASH_VARS = $(GDS_CELLS) $(GDS_LEFS) $(TOP_LANE_LEF)
+$(PNR_TOP)/hash/6_final_gds: private HASH_VARS = $(GDS_CELLS) $(GDS_LEFS) $(TOP_LANE_LEF)
 $(PNR_TOP)/hash/6_final_gds: $(PNR_TOP)/6_final.def $(PNR_LANE)/6_final.gds flow/gds.py FORCE
 	$(hash_inputs)
 

@@ -27,6 +27,8 @@ endef
 
 # Stage hash: rewritten only when the content of the inputs changes
 # Make then redoes a stage on changed content and never on a newer date alone.
+# HASH_VARS is always private, because make hands a target's variables down to its prerequisites, and a
+# stage reached through another stage would then hash differently and run again.
 define hash_inputs
 	@mkdir -p $(@D)
 	@new=$$( { echo "$(HASH_VARS)"; cat $(filter-out FORCE,$^); } | sha256sum | cut -c1-64 ); \
@@ -39,7 +41,7 @@ endef
 FORCE:
 
 # Lane floorplan, scan flop swap and power grid
-$(PNR_LANE)/hash/2_floorplan: HASH_VARS = $(LANE_OUTLINE)
+$(PNR_LANE)/hash/2_floorplan: private HASH_VARS = $(LANE_OUTLINE)
 $(PNR_LANE)/hash/2_floorplan: $(LANE_NETLIST) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 

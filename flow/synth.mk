@@ -33,7 +33,7 @@ endef
 FORCE:
 
 # Prepare the platform copies
-$(BUILD)/platform/inputs.hash: SYNTH_HASH_VARS = $(FLOW_HOME)
+$(BUILD)/platform/inputs.hash: private SYNTH_HASH_VARS = $(FLOW_HOME)
 $(BUILD)/platform/inputs.hash: flow/platform.tcl flow/prepare_platform.tcl FORCE
 	$(synth_hash)
 
@@ -45,7 +45,7 @@ $(PLATFORM_DONE): $(BUILD)/platform/inputs.hash
 platform: $(PLATFORM_DONE)
 
 # Synthesize the lane
-$(SYNTH_LANE)/1_synth.hash: SYNTH_HASH_VARS = $(LANE_KEEP) $(SYNTH_VTS) $(SYNTH_PERIOD)
+$(SYNTH_LANE)/1_synth.hash: private SYNTH_HASH_VARS = $(LANE_KEEP) $(SYNTH_VTS) $(SYNTH_PERIOD)
 $(SYNTH_LANE)/1_synth.hash: flow/files_lane.f $(LANE_RTL) flow/synth.tcl flow/platform.tcl FORCE
 	$(synth_hash)
 
@@ -82,7 +82,7 @@ $(SYNTH_SCRATCH)/sll_lane_synth.lib: $(SYNTH_SCRATCH)/sll_lane_synth.hash
 	  || { tail -n 20 $(SYNTH_SCRATCH)/sll_lane_synth_model.log; exit 1; }
 
 # Synthesize the top, with sll_lane as a black box
-$(SYNTH_TOP_DIR)/1_synth.hash: SYNTH_HASH_VARS = $(TOP_KEEP) $(SYNTH_VTS) $(SYNTH_PERIOD)
+$(SYNTH_TOP_DIR)/1_synth.hash: private SYNTH_HASH_VARS = $(TOP_KEEP) $(SYNTH_VTS) $(SYNTH_PERIOD)
 $(SYNTH_TOP_DIR)/1_synth.hash: flow/files_top.f $(TOP_RTL) flow/synth.tcl flow/platform.tcl FORCE
 	$(synth_hash)
 
