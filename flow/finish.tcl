@@ -104,6 +104,24 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+# Rename nets that carry an instance's name
+# The top's tree buffers and their nets get the same numbered names, and readers of the netlist and SPEF
+# then take such a net for the instance: Yosys refuses the netlist and OpenSTA drops its parasitics.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set suffix 0
+    while {[$block findNet ${name}_net$suffix] ne "NULL" || [$block findInst ${name}_net$suffix] ne "NULL"} {
+        incr suffix
+    }
+    $net rename ${name}_net$suffix
+    incr renamed
+}
+puts "\[finish\] renamed $renamed nets that carried an instance's name"
+
 # Write the final database, DEF and netlist
 # They are written before extraction, which drops the router's patches from the database.
 write_db $out_dir/6_final.odb.part

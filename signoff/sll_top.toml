@@ -24,9 +24,11 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # The hardened lane, from its own build
+# The top is floorplanned and routed on the abstract of the placed lane, whose obstructions cover the whole
+# outline on M1 to M6; its pins equal those of the routed lane's LEF view.
 [[macro]]
 name = "sll_lane"
-lef = "build/sll_lane/views/sll_lane.lef"
+lef = "build/sll_lane/abstract/sll_lane.lef"
 gds = "build/sll_lane/6_final.gds"
 lib = { slow = "build/sll_lane/views/sll_lane_ss.lib", typical = "build/sll_lane/views/sll_lane_tt.lib", fast = "build/sll_lane/views/sll_lane_ff.lib" }
 
