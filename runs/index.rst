@@ -120,3 +120,43 @@ standard-cell area without fill, plus the six SRAMs of a lane.
      - 0
      - 292 spine flops outside the spine
      - r_t1_top_clock_tree.rst
+   * - B2
+     - sll_top
+     - bench, new checks for the mutant survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - LANE_STATUS over a core reset read 0, fixed in the spine
+     - r_b2_status_after_reset.rst
+   * - R3
+     - sll_lane
+     - whole sign-off run with the new bench
+     - +21.8 (extracted)
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, mutants 29/30 and 19/20
+     - r_t4_top_signoff.rst
+   * - T3
+     - sll_top
+     - routed, GDS, layout and timing checks of sign-off
+     - 0.0 (extracted)
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 25,933 placed, skew 41 ps
+     - r_t3_top_spine.rst
+   * - T4
+     - sll_top
+     - routed, GDS, whole sign-off run
+     - -33.2 (extracted)
+     - -772
+     - +15.3 (FF)
+     - 0
+     - 0
+     - 26,350 placed, SIGNOFF OPEN
+     - r_t4_top_signoff.rst

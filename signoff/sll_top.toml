@@ -38,7 +38,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties the spine's scan_out low"
 
-# Register port crossing and reset pins
+# Register port crossing
+# A four-phase handshake: request and acknowledge cross through two-flop synchronizers, and the held access
+# and the read data are taken only once the synchronized request or acknowledge shows them stable.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_reg_cdc.ack", "u_spine.u_reg_cdc.request"]
+reason = "request and acknowledge of the register port handshake, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_reg_cdc.hold_write", "u_spine.u_reg_cdc.hold_addr", "u_spine.u_reg_cdc.hold_wdata"]
+to = ["u_spine.u_reg_cdc.access_write", "u_spine.u_reg_cdc.access_addr", "u_spine.u_reg_cdc.access_wdata"]
+reason = "the access is held on reg_clk while request is high and captured on clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_regfile.access_rdata"]
+to = ["u_spine.u_reg_cdc.reg_rdata"]
+reason = "read data stays unchanged until the next access and is loaded on reg_clk after the synchronized acknowledge"
+
+# Reset pins
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
