@@ -57,6 +57,16 @@ parasitics. SRAM-based figures rest on the typical-only abstract model of
 | Mutants, top and lane draws | 85% of 30, 70% of 20 | top 30/30 and 19/20, lane 29/30 and 19/20 | R3, T4 | met |
 | Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF OPEN (slack, electrical, ir) | R3, T4 | lane met, top open |
 
+## RTL freeze
+
+The RTL was frozen at commit `e5f1d28` with 21,323 synthesized cells in the
+lane and 18,199 in the top's own logic. At 53% utilization these give a lane
+outline of 141.0 x 100.7 um and a die of 336.6 x 208.7 um, with a 34.56 um
+spine and 5.0 um channels. One change followed, in the spine's register
+crossing, for the failing bench check of run B2 (runs/r_b2_status_after_reset.rst).
+It brought the top to 18,212 synthesized cells and left the lane and both
+outlines as they were.
+
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) with its review
