@@ -18,21 +18,21 @@ GDS_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 .PHONY: cts-lane route-lane final-lane views-lane gds-lane cts-top route-top final-top views-top gds-top handoff
 
 # Lane clock tree and post-tree repair
-$(PNR_LANE)/hash/4_cts: $(PNR_LANE)/3_2_scan.odb $(LANE_SDC) flow/cts.tcl $(PNR_COMMON) FORCE
+$(PNR_LANE)/hash/4_cts: $(PNR_LANE)/3_2_scan.odb $(LANE_SDC) flow/cts.tcl flow/rules.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_LANE)/4_cts.odb: $(PNR_LANE)/hash/4_cts
 	$(call run_stage,$(PNR_LANE),flow/cts.tcl,4_cts,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC))
 
 # Lane global route, with repair and antenna repair
-$(PNR_LANE)/hash/5_1_grt: $(PNR_LANE)/4_cts.odb $(LANE_SDC) flow/route.tcl $(PNR_COMMON) FORCE
+$(PNR_LANE)/hash/5_1_grt: $(PNR_LANE)/4_cts.odb $(LANE_SDC) flow/route.tcl flow/rules.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_LANE)/5_1_grt.odb: $(PNR_LANE)/hash/5_1_grt
 	$(call run_stage,$(PNR_LANE),flow/route.tcl,5_1_grt,FLOW_DESIGN=sll_lane SDC_FILE=$(LANE_SDC) ROUTE_STEP=global)
 
 # Lane detailed route
-$(PNR_LANE)/hash/5_route: $(PNR_LANE)/5_1_grt.odb flow/route.tcl $(PNR_COMMON) FORCE
+$(PNR_LANE)/hash/5_route: $(PNR_LANE)/5_1_grt.odb flow/route.tcl flow/rules.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_LANE)/5_route.odb: $(PNR_LANE)/hash/5_route
@@ -86,21 +86,21 @@ views-lane: $(LANE_VIEWS)/sll_lane.lef
 TOP_STAGE_ENV = FLOW_DESIGN=sll_top SDC_FILE=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS)
 TOP_LANE_LIBS = $(foreach corner,ss tt ff,$(LANE_VIEWS)/sll_lane_$(corner).lib)
 
-$(PNR_TOP)/hash/4_cts: $(PNR_TOP)/3_2_scan.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/cts.tcl $(PNR_COMMON) FORCE
+$(PNR_TOP)/hash/4_cts: $(PNR_TOP)/3_2_scan.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/cts.tcl flow/rules.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_TOP)/4_cts.odb: $(PNR_TOP)/hash/4_cts
 	$(call run_stage,$(PNR_TOP),flow/cts.tcl,4_cts,$(TOP_STAGE_ENV))
 
 # Top global route
-$(PNR_TOP)/hash/5_1_grt: $(PNR_TOP)/4_cts.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/route.tcl $(PNR_COMMON) FORCE
+$(PNR_TOP)/hash/5_1_grt: $(PNR_TOP)/4_cts.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/route.tcl flow/rules.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_TOP)/5_1_grt.odb: $(PNR_TOP)/hash/5_1_grt
 	$(call run_stage,$(PNR_TOP),flow/route.tcl,5_1_grt,$(TOP_STAGE_ENV) ROUTE_STEP=global)
 
 # Top detailed route
-$(PNR_TOP)/hash/5_route: $(PNR_TOP)/5_1_grt.odb flow/route.tcl $(PNR_COMMON) FORCE
+$(PNR_TOP)/hash/5_route: $(PNR_TOP)/5_1_grt.odb flow/route.tcl flow/rules.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_TOP)/5_route.odb: $(PNR_TOP)/hash/5_route

@@ -57,6 +57,7 @@ source $set_rc_tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_dont_use [concat $platform_dont_use {DFFHQx4_* DFFLQx4_* ICG* SDF*}]
+source flow/rules.tcl
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -88,6 +89,7 @@ proc read_mode {mode} {
     }
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $sdc_file
+    apply_design_rules
     if {$parasitics ne ""} {
         estimate_parasitics $parasitics
     }
@@ -470,11 +472,13 @@ report_stage 4_cts_tree
 # Only one mode can be loaded at a time, so the BIST legs of the SRAM test muxes and the shift paths
 # are repaired in their own passes and func comes last. The hold margin covers the step from
 # placement estimates to extracted parasitics, and the SRAM inputs need 50 ps of hold by their Liberty.
+# Hold buffers keep 20 ps of setup slack on every path through them, because in run T4 three of them on
+# a shared port trunk took the slack that extraction later took again.
 foreach mode {bist shift func} {
     puts "\[cts\] repairing $mode"
     read_mode $mode
-    repair_timing -setup -setup_margin 10 -repair_tns 100
-    repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 30
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
+    repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 30
 }
 
 # Legalize

@@ -197,13 +197,15 @@ if {$step eq "top"} {
 }
 
 # Repair slew, capacitance, fanout and long wires
+source flow/rules.tcl
+puts "\[place\] design rules set, [apply_design_rules] clock gates held"
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 report_slack "repair_design"
 
 # Repair setup
 # Hold waits for the clock tree.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
 report_slack "repair_timing"
 
 # Legalize

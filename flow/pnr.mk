@@ -52,7 +52,7 @@ $(PNR_LANE)/2_floorplan.odb: export NETLIST = $(LANE_NETLIST)
 $(PNR_LANE)/2_floorplan.odb: export LANE_OUTLINE := $(LANE_OUTLINE)
 
 # Lane global placement
-$(PNR_LANE)/hash/3_1_gpl: $(PNR_LANE)/2_floorplan.odb $(LANE_SDC) flow/place.tcl $(PNR_COMMON) FORCE
+$(PNR_LANE)/hash/3_1_gpl: $(PNR_LANE)/2_floorplan.odb $(LANE_SDC) flow/place.tcl flow/rules.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_LANE)/3_1_gpl.odb: $(PNR_LANE)/hash/3_1_gpl
@@ -62,7 +62,7 @@ $(PNR_LANE)/3_1_gpl.odb: export PLACE_STEP = global
 $(PNR_LANE)/3_1_gpl.odb: export SDC_FILE = $(LANE_SDC)
 
 # Lane repair and detailed placement
-$(PNR_LANE)/hash/3_place: $(PNR_LANE)/3_1_gpl.odb $(LANE_SDC) flow/place.tcl $(PNR_COMMON) FORCE
+$(PNR_LANE)/hash/3_place: $(PNR_LANE)/3_1_gpl.odb $(LANE_SDC) flow/place.tcl flow/rules.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_LANE)/3_place.odb: $(PNR_LANE)/hash/3_place
@@ -94,7 +94,7 @@ $(PNR_TOP)/2_floorplan.odb: export NETLIST = $(TOP_NETLIST)
 $(PNR_TOP)/2_floorplan.odb: export LANE_DIR = $(PNR_LANE)
 
 # Top placement of the spine cells
-$(PNR_TOP)/hash/3_place: $(PNR_TOP)/2_floorplan.odb $(PNR_LANE)/abstract/sll_lane.lef $(TOP_SDC) flow/place.tcl $(PNR_COMMON) FORCE
+$(PNR_TOP)/hash/3_place: $(PNR_TOP)/2_floorplan.odb $(PNR_LANE)/abstract/sll_lane.lef $(TOP_SDC) flow/place.tcl flow/rules.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_TOP)/3_place.odb: $(PNR_TOP)/hash/3_place

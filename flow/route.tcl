@@ -39,6 +39,7 @@ source $set_rc_tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_dont_use [concat $platform_dont_use {DFFHQx4_* DFFLQx4_* ICG* SDF*}]
+source flow/rules.tcl
 
 # Read the constraints of one mode
 # Case analysis from the previous mode is cleared first, because read_sdc adds to what is loaded. The
@@ -50,6 +51,7 @@ proc read_mode {mode} {
     }
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $sdc_file
+    apply_design_rules
     if {$parasitics ne ""} {
         estimate_parasitics $parasitics
     }
@@ -133,8 +135,8 @@ if {$step eq "global"} {
     repair_design -slew_margin 10 -cap_margin 10
     foreach mode {bist shift func} {
         read_mode $mode
-        repair_timing -setup -setup_margin 5 -repair_tns 100
-        repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 10
+        repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning
+        repair_timing -hold -hold_margin 20 -setup_margin 15 -max_buffer_percent 10
     }
     detailed_placement
     if {$incremental} {
