@@ -192,6 +192,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
+# Align the mesh with the lane centres
+# The drop into a lane builds along its M6 supply pins, from their middle to the nearest M7 strap, and
+# in run T4 that gave 2.53%. The M7 and M9 pitches are set to divide the distance between the left and
+# right lane centres, so that a VSS and VDD pair of each straddles every lane's centre line, and M8,
+# which carries no signals, runs at the lanes' 5.4 um strap pitch.
+set lane_centres {}
+foreach index {0 2} {
+    set box [[dict get $lanes $index] getBBox]
+    lappend lane_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+lassign $lane_centres left_centre right_centre
+set centre_distance [expr {$right_centre - $left_centre}]
+proc pair_offset {centre pitch width spacing} {
+    set first [expr {$centre - ($width + $spacing) / 2.0 - $::margin}]
+    return [format %.3f [expr {$first - floor($first / $pitch) * $pitch}]]
+}
+set m7_pitch [format %.3f [expr {$centre_distance / 16}]]
+set m9_pitch [format %.3f [expr {$centre_distance / 8}]]
+set m7_offset [pair_offset $left_centre $m7_pitch 0.544 0.384]
+set m9_offset [pair_offset $left_centre $m9_pitch 1.6 1.6]
+puts [format "\[top\] lane centres at %.3f and %.3f um, M7 pitch %s, M9 pitch %s" $left_centre $right_centre \
+    $m7_pitch $m9_pitch]
+
 # Rails, straps and the mesh
 # The spine and strip rows get M1 and M2 rails with M5 and M6 straps as in the lane. M7 straps cross
 # the lanes' M6 supply pins and the M8 and M9 mesh feeds both. The cut pitches keep the V6 and V8
@@ -201,9 +224,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
