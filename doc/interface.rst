@@ -398,9 +398,8 @@ data of the completed access.
 Register map
 ~~~~~~~~~~~~
 
-Lane registers sit at 0x100 + 0x40 * N for lane N. BIST results sit at
-0x400 + 4 * M for macro M = 6 * N + B, where B is 0 to 3 for replay banks 0
-to 3 and 4 to 5 for receive banks 0 and 1 of lane N.
+Lane registers sit at 0x100 + 0x40 * N for lane N. The 24 BIST results sit
+at 0x400 + 4 * M, one for each macro M as numbered under Memory BIST.
 
 ====== ================ ==== ======== =========================================
 Offset Name             Type Reset    Fields
@@ -433,7 +432,8 @@ Offset Name             Type Reset    Fields
 0x120  DROPPED_BEATS    WC   0        [15:0] transmit beats dropped.
 0x124  PROTOCOL_ERRORS  WC   0        [15:0] unexpected responses.
 0x400  BIST_RESULT      RO   0        [7:0] FIRST_FAIL_ADDRESS, [8] FAIL,
-                                      [9] VALID.
+                                      [9] VALID. One for each macro, up to
+                                      0x45C.
 ====== ================ ==== ======== =========================================
 
 WC counters count up to 0xFFFF and stay there; a write of any value clears
@@ -482,19 +482,105 @@ it.
 Memory BIST
 -----------
 
-Write CONTROL.BIST_SELECT to 1 once every lane is disabled and idle (use
-FLUSH to drop frames that you no longer need), then write BIST_CONTROL.START.
-All 24 macros run one March C- pass in parallel at the core clock:
-up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0), where 0 is
-the background (all zeros, or 0x5555... with CHECKER) and 1 its complement.
-The pass is 2,560 operations plus the pipeline and result collection, and
-DONE rises within 3,000 cycles of START. Each BIST_RESULT then has VALID set,
-FAIL set if any read of that macro mismatched, and the address of its first
-mismatching read in time order (0 when FAIL is clear). BIST_STATUS.FAIL is
-the OR of all FAIL bits, and FAIL_MAP holds each.
+One March C- sequencer in the spine tests all 24 macros in parallel at the
+core clock. Each macro sits in a collar that, while BIST is selected, feeds
+the sequencer's address, data and write enable to the macro in place of the
+functional ones, compares every word read with the expected pattern, and
+keeps a fail flag and the address of the first failing read. The pass is
+the six elements below, 2,560 operations on each macro. A value of 0 stands
+for the background (all zeros, or 0x5555555555555555 with CHECKER) and 1 for
+its complement.
 
-Write BIST_SELECT to 0 to leave BIST. The macros then hold the March data,
-and every lane starts empty.
+======= ========= ===================
+Element Addresses Operations
+======= ========= ===================
+M0      0 to 255  write 0
+M1      0 to 255  read 0, write 1
+M2      0 to 255  read 1, write 0
+M3      255 to 0  read 0, write 1
+M4      255 to 0  read 1, write 0
+M5      0 to 255  read 0
+======= ========= ===================
+
+Both operations of an element are made on one address before the next
+address. The collar's test mux sits on the macro's inputs and its comparator
+only loads the read data, so test access adds no cycle to a functional
+access: with BIST_SELECT at 0, a word addressed in a read slot reaches the
+lane's logic in the next cycle, as it would without the collar.
+
+Running a pass
+~~~~~~~~~~~~~~
+
+1. Write LANE_CONTROL.ENABLE to 0 for every lane and read LANE_STATUS until
+   IDLE is 1 for all four. Use FLUSH to drop frames that you no longer need.
+2. Write CONTROL with BIST_SELECT set and read STATUS. BIST_SELECTED must
+   read 1. If BIST_REFUSED is set instead, a lane was still enabled or not
+   idle. Clear the bit by writing 1 and begin again at step 1.
+3. Write BIST_CONTROL with START set, and CHECKER set for the checkerboard
+   background (0x1 or 0x3).
+4. Read BIST_STATUS until DONE is 1. BUSY is 1 from START until DONE rises,
+   which is within 3,000 core cycles (2.66 us) of START.
+5. Read FAIL and FAIL_MAP in BIST_STATUS, and the BIST_RESULT of each macro.
+6. Go back to step 3 for the other background, or write CONTROL with
+   BIST_SELECT clear to leave BIST.
+
+After BIST is left the macros hold the March data and every lane starts
+empty. The results of the last completed pass stay readable, with DONE and
+VALID at 1, until the next START or a core reset. START clears them, so
+during a pass every BIST_RESULT and FAIL_MAP read 0.
+
+Results
+~~~~~~~
+
+=========== ====== ================== ========================================
+Register    Bits   Field              Meaning
+=========== ====== ================== ========================================
+BIST_STATUS [0]    BUSY               A pass is running.
+BIST_STATUS [1]    DONE               The last pass has completed and its
+                                      results are valid.
+BIST_STATUS [2]    FAIL               OR of the 24 bits of FAIL_MAP.
+BIST_STATUS [31:8] FAIL_MAP           Bit 8 + M is the FAIL bit of macro M.
+BIST_RESULT [7:0]  FIRST_FAIL_ADDRESS Word address, 0 to 255 within the
+                                      macro, of the first read of the pass
+                                      that returned a wrong word, in time
+                                      order. 0 when FAIL is 0.
+BIST_RESULT [8]    FAIL               At least one read of the macro returned
+                                      a wrong word.
+BIST_RESULT [9]    VALID              Equal to DONE.
+=========== ====== ================== ========================================
+
+Macro M = 6 * N + B is bank B of lane N, and its BIST_RESULT is at
+0x400 + 4 * M.
+
+== ============================= ===== ===== ===== =====
+B  Macro (SRAM wrapper in lane)  Lane  Lane  Lane  Lane
+                                 0     1     2     3
+== ============================= ===== ===== ===== =====
+0  replay bank 0, words 0 to 255 0x400 0x418 0x430 0x448
+   (``u_tx/u_replay0``)
+1  replay bank 1, words 256 to   0x404 0x41C 0x434 0x44C
+   511 (``u_tx/u_replay1``)
+2  replay bank 2, words 512 to   0x408 0x420 0x438 0x450
+   767 (``u_tx/u_replay2``)
+3  replay bank 3, words 768 to   0x40C 0x424 0x43C 0x454
+   1,023 (``u_tx/u_replay3``)
+4  receive bank 0, words 0 to    0x410 0x428 0x440 0x458
+   255 (``u_rx/u_receive0``)
+5  receive bank 1, words 256 to  0x414 0x42C 0x444 0x45C
+   511 (``u_rx/u_receive1``)
+== ============================= ===== ===== ===== =====
+
+A fault of one cell, or a coupling fault in which one cell disturbs another,
+changes only the word that holds the faulty or disturbed cell, and every
+read compares one word. The first failing address of such a macro is
+therefore the address of that word, whichever element catches the fault
+first. The result does not say which element or bit failed.
+
+While ``scan_mode`` is high the chip enables of the macros are held low, so
+a pass run in that state reports FAIL for every macro. START while BUSY, START with
+BIST_SELECT clear, and BIST_SELECT cleared during a pass are covered under
+requests that meet on one register or resource. A CHECKER written with a
+START that is ignored takes no effect on the pass that is running.
 
 Scan
 ----
