@@ -14,9 +14,12 @@ export THREADS
 -include flow/pnr.mk
 -include flow/scan.mk
 -include flow/backend.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 -include model/model.mk
 -include tb/tb.mk
+-include tb/bist/bist.mk
+-include scripts/docs.mk
 
 .PHONY: help
 help:

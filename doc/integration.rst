@@ -1,44 +1,59 @@
 Burnisher-SLL integration
 =========================
 
-Burnisher-SLL is delivered as one hard block, ``sll_top``, of 336.636 x 208.710 um.
-It contains four copies of the lane partition ``sll_lane`` and the spine
-between them. You connect the four PHY ports on the left and right edges to
-the SerDes, and the two transport ports, the register port, the clocks,
-resets and scan on the bottom edge. The ports and registers are specified in
-Burnisher-SLL interface, and the floorplan in Burnisher-SLL design plan.
+Burnisher-SLL is delivered as one hard block, ``sll_top``. It contains four
+copies of the lane partition ``sll_lane`` and the spine between them, on one
+supply pair (``VDD``, ``VSS``). You connect the four PHY ports on the left and
+right edges to the SerDes, and the two transport ports, the register port,
+the clocks, the resets and scan on the bottom edge. The ports and registers
+are specified in Burnisher-SLL interface, and the views that you receive,
+with what each of them contains and how it is built, in Burnisher-SLL
+hand-off. Figures that change from run to run are collected in the last
+section, Figures of the current runs.
 
-Hand-off views
+Placement
+---------
+
+Place the block in R0, MX, MY or R180. A turn of 90 degrees would lay every
+wire and pin of the block across the preferred direction of its layer. Note
+that MY and R180 exchange the left and right edges, and with them the PHY
+ports of lanes 0 and 1 and of lanes 2 and 3, and that MX and R180 put the
+bottom-edge pins on the top edge.
+
+The block needs no halo for its own sake. Its rows stop 1.08 um inside the
+outline, and the abstract blocks M1 to M9 over the whole outline except the
+pin shapes. Where the abstract's obstruction stops short of the outline
+(see Figures of the current runs), the block still draws nothing, but you
+should treat the whole outline as blocked. You must, however, leave room to
+reach the pins. The 459 bottom-edge pins sit about 0.064 um apart on M5 and
+M7 in turn, within the width of the spine, and each group of 69 PHY pins
+sits on M4 at 0.48 um apart.
+
+Inside the block the lanes keep a halo of 2 um at their sides and of 2.7 um
+above and below, the 5 um channel between the stacked lanes holds routing
+only, and the 10 um strips between the lanes and the side edges hold only
+the PHY port buffers. None of this affects your floorplan.
+
+Routing layers
 --------------
-
-Every view is built by make from a clean checkout into build/. The README
-lists the make targets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 40 40
 
-   * - View
-     - Contents
-   * - GDS
-     - full layout of ``sll_top`` with the four lanes merged
-   * - LEF abstract
-     - outline, pins and obstructions of ``sll_top``, and the partition
-       abstract of ``sll_lane``
-   * - Liberty
-     - timing model of ``sll_top`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C)
-       and FF (0.77 V, 0 C)
-   * - netlist
-     - Verilog netlist of the final layout
-   * - SPEF
-     - extracted parasitics of the final layout, one file that serves every
-       corner, because the kit's extraction rules give one set of wire
-       resistances and capacitances
-   * - SDC
-     - constraints for each mode (func, bist and shift)
+   * - Level
+     - Signal wires
+     - Supply
+   * - ``sll_lane``
+     - M2 to M6
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+   * - ``sll_top``
+     - M2 to M7, and M7 alone above the lanes
+     - M1 and M2 rails, M5, M6 and M7 straps, M8 and M9 mesh, pins on M9
 
-Place the block in R0, MX, MY or R180 only. Turning it by 90 degrees would
-turn its SRAMs, whose pins then have no legal access.
+The block uses every routing layer up to M9 over its whole outline, so your
+routes cannot cross it. In ASAP7 only the Pad layer lies above M9. The
+signal pins are on M4 on the side edges and on M5 and M7 on the bottom edge.
 
 Clocks and resets
 -----------------
@@ -52,12 +67,12 @@ Clocks and resets
      - Notes
    * - ``clk``
      - 888 ps in func and bist, 10 ns in shift
-     - The insertion delay from this pin to every flop and SRAM clock pin is
-       at most 595 ps at SS, with at most 100 ps of skew. Clock your
-       transport layer and PHY digital with the same insertion.
+     - bottom edge at the centre of the spine, on M7. The insertion delay
+       from this pin to every flop and SRAM clock pin is at most 595 ps at
+       SS, with at most 100 ps of skew.
    * - ``reg_clk``
      - 5 ns, 10 ns in shift
-     - asynchronous to ``clk``
+     - asynchronous to ``clk``, bottom edge on M7
    * - ``rst_n``
      - at least 64 ``clk`` cycles
      - active low, asynchronous at the pin, synchronized inside
@@ -65,8 +80,35 @@ Clocks and resets
      - at least 8 ``reg_clk`` cycles
      - active low, asynchronous at the pin, synchronized inside
 
-Both clocks must run while either reset is asserted. The block assumes
-30 ps of setup and 10 ps of hold uncertainty on both clocks.
+Both clocks must run while either reset is asserted, because every flop of
+the block is reset synchronously behind a two-flop synchronizer. You can
+assert and release each reset at any time. The block bounds the path from
+each reset pin to its synchronizers at one core period and checks no hold
+on it. What each reset does, alone and together, and when the ports are
+ready again is described in Burnisher-SLL interface, Clocks and resets.
+The block assumes 30 ps of setup and 10 ps of hold uncertainty on both
+clocks.
+
+Insertion delay to match
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's port
+registers. Your registers on the other side of the PHY, transport and scan
+ports must therefore see the same delay from your clock source as the
+block's port registers. Give the block's ``clk`` pin the mean insertion of
+Figures of the current runs as its pin insertion delay in your clock tree
+tool, at each corner, so that your tree drives the pin that much earlier
+than your own registers. In the hand-off SDC the port delays are referenced
+to the clock pin of one register inside the block (Burnisher-SLL hand-off,
+Figures of the current views). Its arrival in a timing session with the
+hand-off netlists, SPEF and SDC gives the exact figure.
+
+Do not take the insertion from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` values of the block's Liberty models. They do not
+agree with the routed tree.
+
+The register port and chain 42 count in the same way from the mean arrival
+of ``reg_clk`` at their registers.
 
 Port budgets
 ------------
@@ -74,11 +116,12 @@ Port budgets
 Your side of each interface must meet these budgets at SS. The delays count
 from the mean clock arrival at the block's port registers, so take your own
 registers as clocked with the same insertion delay. Each input of the block
-is driven as by ``BUFx4_ASAP7_75t_L``, and each output drives 5 fF.
+is taken as driven by ``BUFx4_ASAP7_75t_L``, and each output as driving
+5 fF. The minimum delay is 0 in every case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 52
+   :widths: 30 18 52
 
    * - Ports
      - Your share (ps)
@@ -93,16 +136,37 @@ is driven as by ``BUFx4_ASAP7_75t_L``, and each output drives 5 fF.
    * - ``reg_``
      - 2,500
      - as above, against ``reg_clk``
+   * - ``scan_en``, ``scan_mode``, ``scan_in[41:0]``, ``scan_out[41:0]``
+     - 445
+     - as above
+   * - ``scan_in[42]``, ``scan_out[42]``
+     - 2,500
+     - as above, against ``reg_clk``
 
 Note that the transport ready bits allow for your registers. After you see
 ``tpN_tx_lane_ready[i]`` low, you may still offer two beats for lane i. After
 you lower ``tpN_rx_lane_ready[i]``, you must still take two beats of lane i.
 
+Port buffers
+~~~~~~~~~~~~
+
+Every signal pin of the block connects to exactly one buffer inside it,
+and ``clk`` and ``reg_clk`` to the first buffer of their trees. The flow
+puts a ``BUFx4_ASAP7_75t_L`` at every port at placement, and the scan
+stitching adds one at each port of the spine's chains. Each PHY port buffer
+stands in the strip beside its pin, and the buffers of the bottom-edge
+ports stand at the bottom of the spine. Repair and hold fixing later put
+other buffers at some of the pins (see Figures of the current runs), so the
+load that each pin presents is the one in the Liberty model. The scan ports
+of the lane chains present the most, so drive them with at least a
+``BUFx4_ASAP7_75t_L``, as the budget assumes.
+
 Pin order
 ---------
 
-The floorplan fixes each group of pins to an edge and a span, and the LEF
-abstract gives every pin's position.
+Every pin's layer and position is listed, in order along each edge, in the
+generated documents Pin order of sll_top and Pin order of sll_lane, which
+also give every shape of the supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -113,17 +177,16 @@ abstract gives every pin's position.
      - Order
    * - bottom
      - 459
-     - within the 34.56 um of the spine (x = 151.0 to 185.6 um, pins from
-       153.6 to 183.0 um), ``tp0_`` on the left, then ``reg_``, ``clk``,
-       ``rst_n`` and ``scan_``, then ``tp1_`` on the right
+     - within the width of the spine, from left to right: ``tp0_`` (144),
+       ``reg_`` (81), ``clk``, ``rst_n``, ``scan_`` (88), ``tp1_`` (144),
+       on M5 and M7 in turn
    * - left
      - 138
-     - ``phy0_`` beside lane 0 (y = 1.1 to 101.8 um), ``phy1_`` beside
-       lane 1 (y = 106.8 to 207.5 um), each level with the lane pin it feeds
+     - ``phy0_`` beside lane 0 and ``phy1_`` beside lane 1, 69 each on M4,
+       each pin level with the lane pin that it feeds
    * - right
      - 138
-     - ``phy2_`` beside lane 2 (y = 1.1 to 101.8 um), ``phy3_`` beside
-       lane 3 (y = 106.8 to 207.5 um)
+     - ``phy2_`` beside lane 2 and ``phy3_`` beside lane 3, as on the left
    * - top
      - 0
      -
@@ -131,25 +194,47 @@ abstract gives every pin's position.
 Power
 -----
 
-The block has two supply nets, ``VDD`` and ``VSS``, with pins on its M8 and
-M9 mesh. Connect your grid to the M9 pins. The block routes signals on M1 to
-M7 and power on M8 and M9, so keep your own routing off it. Its static drop
-is at most 3% of the supply from its supply pins to any cell, shared out as
-1.5% in the top and 1.5% in each lane. The drop of your own grid up to these
-pins comes on top of it.
+The block has two supply nets, ``VDD`` and ``VSS``, and one power domain.
+Their pins are on M9 only. They are the block's own M9 stripes, which run
+vertically over nearly the whole height of the block, alternating ``VSS``
+and ``VDD`` (see Figures of the current runs). The block's M9 and M8 mesh
+connects through M7 straps to the lanes' M6 pins and through M6 and M5
+straps to the rails of the spine. Your grid reaches the pins from above,
+through V9, because the block uses every layer up to M9.
+
+Connect every M9 stripe of both nets. The block's static drop is analysed
+with every pin shape held at the nominal supply, and a stripe that your grid
+leaves out moves current onto its neighbours. The requirements allow a
+static drop of 3% of the supply per rail and share it between the two
+levels of the block: 1.5% in the top, from its M9 pins to the lane pins, and
+1.5% in each lane, from its M6 pins to its cells. No part of the 3% is left
+for your grid. The drop of your grid up to the M9 pins comes on top of it
+and must be held in your own budget, so that the pins see the supply
+voltage of the corner.
 
 Scan
 ----
 
 The block has 43 scan chains, ``scan_in[42:0]`` and ``scan_out[42:0]``, of
-at most 600 flops each. Shift them at 100 MHz on both clocks with
-``scan_en`` and ``scan_mode`` high. Each chain inverts. The chain list, with
-each chain's length and its first and last flop, is in doc/scan_chains.rst.
+at most 600 flops each, with no compression. Chains ``[8N+7:8N]`` lie in
+lane N, chains 32 to 41 in the spine on ``clk``, and chain 42 in the spine
+on ``reg_clk``. Shift them at 100 MHz on both clocks with ``scan_en`` and
+``scan_mode`` high. While ``scan_en`` is high every clock gate is open, and
+while ``scan_mode`` is high the SRAM chip enables are held low. Every flop
+is an ``SDFH`` flop with an inverted output, so a chain of odd length
+returns its data inverted. In functional operation and in BIST hold
+``scan_en`` and ``scan_mode`` low, because the timing of both modes assumes
+it.
+
+The chain list, with each chain's length, inversion, clock, and first and
+last flop, is in the generated document Scan chains.
 
 Memory BIST
 -----------
 
-Follow the procedure in Burnisher-SLL interface, Memory BIST. In short:
+The BIST controller is inside the block and has no pins of its own. You run
+it through the register port while ``clk`` runs at its functional period,
+by the procedure in Burnisher-SLL interface, Memory BIST. In short:
 
 1. Disable every lane, and wait until each ``LANE_STATUS.IDLE`` is set.
 2. Write ``CONTROL.BIST_SELECT`` to 1, and check that ``STATUS.BIST_SELECTED``
@@ -159,6 +244,29 @@ Follow the procedure in Burnisher-SLL interface, Memory BIST. In short:
 4. Read ``BIST_STATUS.FAIL`` and ``FAIL_MAP``, and each ``BIST_RESULT`` for
    the first failing address of a macro.
 5. Write ``CONTROL.BIST_SELECT`` to 0. Every lane then starts empty.
+
+The register map, with the address of each macro's result, is in
+Burnisher-SLL interface, Register map.
+
+What the views leave out
+------------------------
+
+* The GDS holds the 24 SRAMs as empty ``fakeram_256x64`` cells, because the
+  PDK has no layout for them. The chip's layout must supply it before DRC
+  and LVS.
+* The SRAM's LEF and Liberty come from the PDK and are not part of the
+  hand-off. Its Liberty view is typical only.
+* The Liberty models cover func mode only. Time bist and shift mode with the
+  netlists, the SPEF and the SDC of the mode. The models hold no power data.
+* The SDC of each mode refers to registers inside the block, so it serves
+  only with the hand-off netlists.
+* The netlists have no supply connections, and they contain the filler and
+  tap cells, which a simulator needs as empty modules. ``sll_top.v``
+  instantiates ``sll_lane``, which is in ``sll_lane.v``.
+* Each SPEF holds one level. Read the top's first and then the lane's once
+  for every lane instance, with ``-path``. One SPEF serves every corner.
+* The LEF abstract carries no antenna data for the pins.
+* There is no power intent file. The block has one domain and no switches.
 
 Estimates
 ---------
@@ -173,3 +281,81 @@ typical corner only. Every figure that rests on it is an estimate:
 
 The README gives the measured results against the targets, and states
 whether the block has passed sign-off.
+
+Figures of the current runs
+---------------------------
+
+These figures change with every run of the flow. The lane's come from run
+R3 and the top's from run T4, as listed in Burnisher-SLL runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Figure
+     - Value
+     - Run and source
+   * - outline of ``sll_top``
+     - 336.636 x 208.710 um
+     - T4, LEF
+   * - obstruction of the abstract, M1 to M9
+     - y = 0 to 207.653 um over the full width, so a band of 1.057 um along
+       the top edge is not covered
+     - T4, LEF
+   * - ``clk`` and ``reg_clk`` pins
+     - M7, x = 168.016 um and 163.664 um on the bottom edge
+     - T4, pin order
+   * - bottom-edge pins
+     - x = 153.612 to 182.940 um
+     - T4, pin order
+   * - ``phy0_`` and ``phy2_`` pins
+     - y = 35.148 to 67.788 um
+     - T4, pin order
+   * - ``phy1_`` and ``phy3_`` pins
+     - y = 140.844 to 173.484 um
+     - T4, pin order
+   * - ``VDD`` and ``VSS`` pins
+     - 16 stripes of each on M9, 1.6 um wide, one of each net every
+       21.6 um, y = 1.071 to 207.639 um, the first ``VSS`` stripe at
+       x = 4.28 to 5.88 um and the first ``VDD`` stripe at x = 7.48 to
+       9.08 um
+     - T4, pin order
+   * - ``clk`` insertion, mean of early and late arrival at every spine
+       register and lane clock pin, each lane's own insertion added
+     - SS: mean 389.7 ps, 360.5 to 410.7 ps. FF: mean 229.1 ps, 210.9 to
+       255.5 ps
+     - T4, flow's final report
+   * - ``clk`` insertion, latest arrival with the 5% late derate, and skew
+     - 440.6 ps at SS (bist), 274.4 ps at FF, skew 64.6 ps at SS
+     - T4, ``make check-clock``
+   * - ``reg_clk`` insertion, mean
+     - 64.1 ps at SS, 36.4 ps at FF
+     - T4, flow's final report
+   * - buffer at the pins
+     - ``BUFx4_ASAP7_75t_L`` at every PHY port, the transport and
+       register outputs, ``rst_n``, ``reg_rst_n``, ``scan_mode``, the
+       spine's scan outputs and 16 scan inputs and 16 scan outputs of the
+       lane chains; ``BUFx2_ASAP7_75t_R`` hold buffers at every transport
+       input, at ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata``
+       and at the spine's 11 scan inputs; ``BUFx16f_ASAP7_75t_R`` at the
+       other 16 scan inputs and 16 scan outputs of the lane chains and at
+       ``scan_en``
+     - T4, final database
+   * - pin capacitance in the SS model
+     - ``clk`` 7.1 fF, ``reg_clk`` 2.5 fF, other functional pins at most
+       2.8 fF, scan ports of the lane chains up to 20.8 fF (``scan_in[28]``)
+     - T4, ``sll_top_ss.lib``
+   * - static drop from the M9 pins, whole block
+     - 2.53% on ``VDD`` and 2.48% on ``VSS`` at 0.7 V, so that the top's
+       part is about 1.7% against its 1.5%
+     - T4, sign-off ``ir``
+   * - static drop inside a lane, from its M6 pins
+     - 0.86% on ``VDD``, 0.44% on ``VSS``
+     - R3, sign-off ``ir``
+   * - power in the workload run at TT
+     - 151.7 mW (about 217 mA at 0.7 V), of which 35.7 mW for each lane
+     - T4 and R3, sign-off ``power``
+   * - chain lengths
+     - lane chains 413 or 414 flops, spine chains 32 to 41 of 475 to 477
+       flops, chain 42 of 86 flops
+     - T4, Scan chains

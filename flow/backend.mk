@@ -150,8 +150,12 @@ views-top: $(TOP_VIEWS)/sll_top.lef
 
 # Hand-off views of both levels
 # The SDC of each mode is written from the final database, so that it stands without the sign-off
-# procedures that the source SDC reads.
+# procedures that the source SDC reads. The pin tables are written again from the final databases
+# and must equal the committed ones, so that the guide never ships stale.
+HANDOFF_DOCS := doc/handoff.rst doc/integration.rst doc/interface.rst doc/scan_chains.rst
+
 handoff: $(PNR_LANE)/6_final.gds $(LANE_VIEWS)/sll_lane.lef $(PNR_TOP)/6_final.gds $(TOP_VIEWS)/sll_top.lef
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@for level in sll_lane sll_top; do \
 	  dir=$(BUILD)/$$level; \
@@ -160,6 +164,11 @@ handoff: $(PNR_LANE)/6_final.gds $(LANE_VIEWS)/sll_lane.lef $(PNR_TOP)/6_final.g
 	  cp $$dir/6_final.spef $(HANDOFF)/$$level.spef; \
 	  cp $$dir/views/$$level.lef $$dir/views/$${level}_ss.lib $$dir/views/$${level}_tt.lib $$dir/views/$${level}_ff.lib $(HANDOFF)/; \
 	  cp $$dir/views/$${level}_func.sdc $$dir/views/$${level}_bist.sdc $$dir/views/$${level}_shift.sdc $(HANDOFF)/; \
+	  set -o pipefail; PIN_LEVEL=$$level PIN_DB=$$dir/6_final.odb PIN_DOC=$(HANDOFF)/pins_$$level.rst \
+	    $(OPENROAD) -no_init -exit scripts/pin_tables.tcl 2>&1 | grep -E '^pin_tables|Error|ERROR' || exit 1; \
+	  cmp -s $(HANDOFF)/pins_$$level.rst doc/pins_$$level.rst \
+	    || { echo "[handoff] doc/pins_$$level.rst differs from the final database, run make pin-tables"; exit 1; }; \
 	done
-	@echo "[handoff] views of sll_lane and sll_top in $(HANDOFF)"
+	@cp $(HANDOFF_DOCS) $(HANDOFF)/
+	@echo "[handoff] views and guides of sll_lane and sll_top in $(HANDOFF)"
 	@ls $(HANDOFF)
