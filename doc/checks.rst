@@ -234,9 +234,11 @@ count the sub-checks::
      - Measure
    * - ``utilization``
      - lane
-     - 50 to 56%
-     - standard cells without fill or decap, plus macros, over the core (target
-       53%). Taps count as cells.
+     - 53% +/- 1 point, placed
+     - standard cells without fill or decap, plus macros, over the core of the
+       placed lane (``3_place.odb`` beside the stage's database). Taps count
+       as cells. At a later stage the figure of that stage and its growth by
+       class of cell are listed above the line and are not judged.
    * - ``channel_width``
      - top
      - 10 um
@@ -266,6 +268,33 @@ count the sub-checks::
      - worst of the results of ``make check-clock`` at the same stage, one
        for each mode and corner. A missing result, or one older than a
        database, fails.
+
+The specification's 53% is held at placement, because the outline is
+derived from the netlist for that figure and the clock tree and hold repair
+come afterwards (see Burnisher-SLL design plan, Partition utilization). The
+later figure is split into clock tree cells (``clkbuf``, ``clkload``,
+``delaybuf``, ``clk_``), hold buffers (``hold``), repair buffers
+(``place``, ``rebuffer``, ``split``, ``wire``, ``load_slew``, ``clone``,
+``gain``, ``max_``), port buffers (``input``, ``output``), tie cells, other
+added cells, resized cells (the change of area) and removed cells, by
+instance name against the placed lane::
+
+   check_targets:     6_final 56.2%, cells 3475 um2, +3.5 points over placed (not judged)
+   check_targets:         hold buffers      4533 cells   +330.5 um2 +2.42 points
+
+The sub-check fails when the placed database is missing or holds another
+block, and when a counted cell of either database is not placed, since the
+figure would then not describe a layout. You can point it at another placed
+database with the environment variable ``TARGET_LANE_PLACED_DB`` (for example
+``make check-targets TARGET_LANE_PLACED_DB=/data/3_place.odb``).
+
+On copies of runs R3 and T4 at ``6_final`` the sub-check passed with 52.6%
+placed and listed 56.2% routed. It failed, as it must, in four runs on bad
+inputs: with ``TARGET_LANE_PLACED_DB`` set to the lane's ``4_cts.odb``
+(55.5%), to the top's ``3_place.odb`` (another block), and to a missing
+file, and with the tolerance changed to 0.1 point in a scratch copy of the
+script (52.6%). ``check-targets-bad`` still fails at ``6_final`` and at
+``3_place``, now on the 2,500 unplaced buffers of ``bad_targets.tcl``.
 
 Failing inputs
 --------------

@@ -428,6 +428,149 @@ The top's share of the skew is between the lanes and the spine, the lane's
 share is inside one lane. The project's own script measures both flat, from
 the ``clk`` pin to every flop and SRAM clock pin.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Setup and hold are repaired on estimated wires: after placement and after the
+clock tree with wires estimated from placement, and after global routing with
+wires estimated from the routing guides. Sign-off times the extracted wires.
+Each repair step must therefore keep a margin of slack that covers the
+difference between its estimate and the extraction.
+
+The difference was measured on the final netlists of runs T4 (the top, with
+the lanes as Liberty views) and R3 (the lane). Every endpoint was timed in
+func mode three times: with the placement estimate, with the global-route
+estimate from the guides stored at ``5_1_grt``, and with the SPEF of
+``6_final``. Setup is taken at SS and hold at FF. The table gives the
+estimated minus the extracted slack over the endpoints within 100 ps of
+failing by either figure, so a positive figure is slack that the estimate
+promised and the layout does not have.
+
+.. list-table:: Estimated minus extracted slack, func mode (ps)
+   :header-rows: 1
+   :widths: 14 28 12 10 10 10 10
+
+   * - Check
+     - Estimate
+     - Endpoints
+     - Mean
+     - 90%
+     - 99%
+     - Worst
+   * - T4 setup
+     - placement
+     - 292
+     - 8.9
+     - 62.4
+     - 76.8
+     - 77.4
+   * -
+     - placement, without port map 0
+     - 157
+     - -0.6
+     - 11.3
+     - 19.1
+     - 22.2
+   * -
+     - global route
+     - 293
+     - -5.7
+     - 20.5
+     - 27.9
+     - 30.0
+   * - R3 setup
+     - placement
+     - 227
+     - -14.8
+     - 5.6
+     - 23.1
+     - 27.4
+   * -
+     - global route
+     - 366
+     - -31.5
+     - -22.5
+     - -11.5
+     - 5.7
+   * - T4 hold
+     - placement
+     - 10,440
+     - -0.2
+     - 2.1
+     - 7.2
+     - 26.7
+   * -
+     - global route
+     - 10,444
+     - 0.6
+     - 3.3
+     - 8.8
+     - 17.0
+   * - R3 hold
+     - placement
+     - 7,126
+     - 0.1
+     - 3.8
+     - 10.3
+     - 26.1
+   * -
+     - global route
+     - 7,097
+     - 0.6
+     - 3.1
+     - 8.2
+     - 22.3
+
+The largest hold differences are on endpoints with more than 40 ps to spare.
+Over the endpoints within 30 ps of a hold failure the 99th percentile is
+4.4 ps (T4) and 10.0 ps (R3) by placement, and 5.1 ps and 8.3 ps by global
+route.
+
+The 135 setup endpoints from ``tp0_rx_ready`` into ``u_spine/u_port_map0``
+stand apart. Their path runs through three hold buffers on the port (70 ps),
+two gates and one BUFx10 (``place1041``) that drives 102 loads over 94 fF.
+On ``u_rx_skid.skid_data[43]`` the slack is +41.7 ps by placement, -14.2 ps
+by global route and -35.2 ps extracted, and the step from the BUFx10 through
+its farthest load is 143.3 ps extracted against 109.4 ps by global route. A
+second global route of the same placement gave +25.3 ps on this endpoint, so
+the estimate of such a net moves by about 40 ps from one route to the next.
+No margin is set for this class. It is removed at its cause, with a fanout
+limit that gives such nets a buffer tree and with hold buffers kept off paths
+that have little setup slack, and the next top run must show that its
+endpoints fall inside the margins below.
+
+.. list-table:: Repair margins
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Covers
+   * - placement and clock tree
+     - 25
+     - 10
+     - the 99th percentiles by placement: setup 23.1 ps in the lane and
+       19.1 ps at the top without port map 0, hold 10.0 ps over the
+       endpoints within 30 ps of failing, which are the ones repair touches
+   * - global route, top
+     - 30
+     - 20
+     - setup: the worst endpoint, 30.0 ps (a lane scan output to
+       ``scan_out[31]``). Hold: 8.8 ps of estimate and the loss after the
+       repair described below
+   * - global route, lane
+     - 10
+     - 20
+     - setup: the worst endpoint, 5.7 ps, since the global-route estimate of
+       the lane is pessimistic by 31.5 ps on average. Hold: as at the top
+
+In R3 the hold repair after global routing reached 20.0 ps, and the stage's
+own report after legalization and the incremental route showed 6.0 ps at FF
+(5.0 ps extracted). The global-route hold margin stays at 20 ps for that
+loss. With a second hold pass after legalization and routing, 10 ps would
+cover the estimate alone.
+
 Floorplan
 ---------
 
@@ -516,6 +659,94 @@ registered at each end. The lane routes on M1 to M6.
 
 The lane clock pin is on the spine edge, 25 um from the edge that faces the
 neighbouring lane (y = 75 in lane coordinates).
+
+Partition utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification's 53% is measured on the placed lane (stage ``3_place``):
+standard cells without fill or decap, tap cells included, plus the six SRAMs,
+over the core. The outline formula above adds 3% of the cell area for what
+placement adds and nothing for the clock tree or for the hold and route
+repair that follow it. The first estimate above, about 3,200 um2 of cells
+after the tree and repair, therefore does not describe the outline. The
+project's target check holds the placed figure to 53% +/- 1 point and lists
+each later stage with its growth by class of cell, which it does not judge.
+
+.. list-table:: Lane cells by stage, run R3 (core 13,682 um2)
+   :header-rows: 1
+   :widths: 22 14 12 52
+
+   * - Stage
+     - Cells (um2)
+     - Utilization
+     - Change from the stage before
+   * - synthesized netlist
+     - 2,713.0
+     - 50.6%
+     -
+   * - ``2_floorplan``
+     - 3,026.6
+     - 52.9%
+     - 3,310 flops swapped to scan flops (+241.3 um2), 2,481 taps
+       (+72.3 um2)
+   * - ``3_place``
+     - 2,989.5
+     - 52.6%
+     - 1,538 synthesis buffers removed (-120.6 um2), 705 repair buffers
+       (+62.1 um2), 208 port buffers (+21.2 um2)
+   * - ``3_2_scan``
+     - 2,990.6
+     - 52.7%
+     - 16 scan port buffers, 9 cells removed
+   * - ``4_cts``
+     - 3,378.9
+     - 55.5%
+     - 741 clock tree cells, 3,223 hold buffers, 73 repair buffers
+   * - ``5_1_grt``
+     - 3,474.6
+     - 56.2%
+     - 1,310 hold buffers, 2 repair buffers
+   * - ``6_final``
+     - 3,474.6
+     - 56.2%
+     - fill only
+
+.. list-table:: Growth from 3_place to 6_final by class, run R3
+   :header-rows: 1
+   :widths: 34 16 16 16
+
+   * - Class
+     - Cells
+     - um2
+     - Points
+   * - hold buffers
+     - 4,533
+     - 330.5
+     - 2.42
+   * - clock tree (buffers and 264 dummy loads)
+     - 741
+     - 128.3
+     - 0.94
+   * - repair buffers
+     - 75
+     - 24.6
+     - 0.18
+   * - scan port buffers
+     - 16
+     - 1.6
+     - 0.01
+   * - resized cells (35) and removed cells (9)
+     - -9
+     - 0.0
+     - 0.00
+   * - total
+     - 5,356
+     - 485.0
+     - 3.54
+
+Traced to the pins they delay, 3,819 of the hold buffers are on scan paths
+from one chain flop to the next, 398 follow lane input ports and about 290
+are in front of SRAM inputs.
 
 Top level
 ~~~~~~~~~

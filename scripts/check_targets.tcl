@@ -54,6 +54,31 @@ foreach level $levels {
     puts "check_targets: $level from $file, [llength [$block getInsts]] instances"
 }
 
+# Open the placed lane
+# The utilization target is judged on the placed lane. At the placed stage its block is the one above.
+set placed_file [file dirname $::env(TARGET_LANE_DB)]/3_place.odb
+if {[info exists ::env(TARGET_LANE_PLACED_DB)] && $::env(TARGET_LANE_PLACED_DB) ne ""} {
+    set placed_file $::env(TARGET_LANE_PLACED_DB)
+}
+set placed_block ""
+if {"sll_lane" in $levels} {
+    if {[dict exists $blocks sll_lane] && [file normalize $placed_file] eq [file normalize $::env(TARGET_LANE_DB)]} {
+        set placed_block [dict get $blocks sll_lane]
+    } elseif {![file readable $placed_file]} {
+        puts "check_targets: sll_lane has no placed database $placed_file"
+    } else {
+        set database [odb::dbDatabase_create]
+        odb::read_db $database $placed_file
+        set block [[$database getChip] getBlock]
+        if {[$block getName] ne "sll_lane"} {
+            puts "check_targets: $placed_file holds [$block getName], not sll_lane"
+        } else {
+            set placed_block $block
+            puts "check_targets: placed sll_lane from $placed_file, [llength [$block getInsts]] instances"
+        }
+    }
+}
+
 # Apply edits in memory
 # A bad input names a Tcl file that changes the open databases, which are never written.
 if {[info exists ::env(TARGET_EDIT)] && $::env(TARGET_EDIT) ne ""} {
@@ -62,13 +87,12 @@ if {[info exists ::env(TARGET_EDIT)] && $::env(TARGET_EDIT) ne ""} {
 }
 
 # Measure the partition utilization
-set name utilization
-if {"sll_lane" in $levels && ![dict exists $blocks sll_lane]} {
-    cannot_run $name sll_lane "no database"
-} elseif {"sll_lane" in $levels} {
-    set block [dict get $blocks sll_lane]
-    set cell_area 0.0
-    set macro_area 0.0
+# Fill and decap are left out and taps count as cells. Unplaced cells are counted apart, because a
+# figure that includes them does not describe a layout.
+proc lane_area {block} {
+    set cells 0.0
+    set macros 0.0
+    set unplaced 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] eq "CORE_SPACER"} {
@@ -76,17 +100,114 @@ if {"sll_lane" in $levels && ![dict exists $blocks sll_lane]} {
         }
         set area [expr {[um $block [$master getWidth]] * [um $block [$master getHeight]]}]
         if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
+            set macros [expr {$macros + $area}]
         } else {
-            set cell_area [expr {$cell_area + $area}]
+            set cells [expr {$cells + $area}]
+        }
+        if {![$inst isPlaced]} {
+            incr unplaced
         }
     }
     set core [$block getCoreArea]
     set core_area [expr {[um $block [$core dx]] * [um $block [$core dy]]}]
-    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    verdict $name sll_lane [format "%.1f%%, cells %.0f um2 and macros %.0f um2 over the core %.0f um2" \
-        $utilization $cell_area $macro_area $core_area] "50 to 56%, target 53%" \
-        [expr {$utilization >= 50.0 && $utilization <= 56.0}]
+    return [list [expr {100.0 * ($cells + $macros) / $core_area}] $cells $macros $core_area $unplaced]
+}
+
+# Name the class of a cell that the flow added after placement
+# The tools name a new cell by a prefix, which may follow a hierarchy or a net name with a slash.
+proc growth_class {inst} {
+    set name [$inst getName]
+    if {[regexp {(^|/)(clkbuf|clkload|delaybuf|clk_)} $name]} {
+        return "clock tree"
+    }
+    if {[regexp {(^|/)hold[0-9]} $name]} {
+        return "hold buffers"
+    }
+    if {[regexp {(^|/)(place|rebuffer|split|wire|load_slew|clone|gain|max_)} $name]} {
+        return "repair buffers"
+    }
+    if {[regexp {(^|/)(input|output)} $name]} {
+        return "port buffers"
+    }
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        return "tie cells"
+    }
+    return "other cells"
+}
+
+# Sum the growth from the placed lane by class
+proc lane_growth {placed block} {
+    set growth [dict create]
+    foreach class {"clock tree" "hold buffers" "repair buffers" "port buffers" "tie cells" "other cells" "resized cells" "removed cells"} {
+        dict set growth $class {0 0.0}
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set area [expr {[um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+        set before [$placed findInst [$inst getName]]
+        if {$before eq "NULL"} {
+            set class [growth_class $inst]
+        } elseif {[[$before getMaster] getName] ne [$master getName]} {
+            set class "resized cells"
+            set area [expr {$area - [um $placed [[$before getMaster] getWidth]] * [um $placed [[$before getMaster] getHeight]]}]
+        } else {
+            continue
+        }
+        lassign [dict get $growth $class] count sum
+        dict set growth $class [list [incr count] [expr {$sum + $area}]]
+    }
+    foreach inst [$placed getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" || [$block findInst [$inst getName]] ne "NULL"} {
+            continue
+        }
+        lassign [dict get $growth "removed cells"] count sum
+        dict set growth "removed cells" [list [incr count] \
+            [expr {$sum - [um $placed [$master getWidth]] * [um $placed [$master getHeight]]}]]
+    }
+    return $growth
+}
+
+# Judge the placed lane and report the checked stage beside it
+# The outline is derived from the netlist for 53% at placement, so the placed figure is held to one
+# point around it. Clock tree, hold and route repair come later and are listed by class, not judged.
+set name utilization
+if {"sll_lane" in $levels && $placed_block eq ""} {
+    cannot_run $name sll_lane "no placed database"
+} elseif {"sll_lane" in $levels} {
+    lassign [lane_area $placed_block] placed_figure cell_area macro_area core_area unplaced
+    set faults {}
+    if {![dict exists $blocks sll_lane]} {
+        lappend faults "no database at the checked stage"
+    } elseif {[dict get $blocks sll_lane] ne $placed_block} {
+        set stage [file rootname [file tail $::env(TARGET_LANE_DB)]]
+        lassign [lane_area [dict get $blocks sll_lane]] figure stage_cells - - stage_unplaced
+        if {$stage_unplaced} {
+            lappend faults "$stage_unplaced cells of $stage are not placed, so its growth cannot be stated"
+        } else {
+            puts [format "check_targets:     %s %.1f%%, cells %.0f um2, %+.1f points over placed (not judged)" \
+                $stage $figure $stage_cells [expr {$figure - $placed_figure}]]
+            dict for {class entry} [lane_growth $placed_block [dict get $blocks sll_lane]] {
+                lassign $entry count sum
+                puts [format "check_targets:         %-15s %6d cells %+8.1f um2 %+5.2f points" $class $count $sum \
+                    [expr {100.0 * $sum / $core_area}]]
+            }
+        }
+    }
+    if {$unplaced} {
+        cannot_run $name sll_lane "$unplaced cells of [file tail $placed_file] are not placed"
+    } else {
+        set figure [format "%.1f%% placed (%s), cells %.0f um2 and macros %.0f um2 over the core %.0f um2" \
+            $placed_figure [file tail $placed_file] $cell_area $macro_area $core_area]
+        if {[llength $faults]} {
+            append figure ", [join $faults {; }]"
+        }
+        verdict $name sll_lane $figure "53% +/- 1 point placed" \
+            [expr {abs($placed_figure - 53.0) <= 1.0 && ![llength $faults]}]
+    }
 }
 
 # Measure the channels between the lanes

@@ -36,6 +36,8 @@ step vectors_current bash -c 'rm -rf build/ci/vectors && mkdir -p build/ci/vecto
 step top_function signoff_step run signoff/sll_top.toml --only lock,design,bench,coverage,mutants
 step lane_design signoff_step run signoff/sll_lane.toml --only lock,design
 step four_state make -s xcheck
+step bist_rtl make -s bist-rtl
+step bist_latency make -s bist-latency
 step lane_flow make -s ci-flow THREADS="${THREADS:-8}"
 step case_analysis make -s check-case
 step case_analysis_inverted make -s check-case-inverted
