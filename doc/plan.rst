@@ -869,6 +869,116 @@ The 1.5 mW for each SRAM is the specification's figure and stands in for
 the macro's typical-only power data, so every drop that includes it is an
 estimate.
 
+Top mesh
+^^^^^^^^
+
+Each lane draws 35.7 mW at sign-off's typical corner (run T4), 51 mA at
+0.7 V, and the spine 8.9 mW (13 mA). Sign-off feeds the top at its M9 pins
+and, for a hardened block, puts the block's current on each of its supply
+pins at the pin's middle, so that every lane's 51 mA enters at its centre
+line, spread over its 19 VDD (and 19 VSS) M6 pins. From there the current
+runs along the M6 pin to the nearest M7 strap, up that strap to an M8 strap,
+along M8 to an M9 strap, and the drop is the sum of those runs and of the
+via arrays between them.
+
+.. list-table:: Resistance of the top's supply layers (sign-off's values)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Sheet or cut
+     - Width (um)
+     - Resistance
+   * - M6 lane pin
+     - 0.38 ohm/sq
+     - 0.288
+     - 1.32 ohm/um
+   * - M7 strap
+     - 0.401 ohm/sq
+     - 0.544
+     - 0.74 ohm/um
+   * - M8 strap
+     - 0.401 ohm/sq
+     - 1.2
+     - 0.33 ohm/um
+   * - V6, V7
+     - 8.2 ohm a cut
+     -
+     - arrays of 10 to 20 cuts, 0.4 to 0.8 ohm
+   * - V8
+     - 6.3 ohm a cut
+     -
+     - about 0.03 ohm under a 1.2 x 1.6 um crossing
+
+In run T4 the M7 straps sat at a 10.8 um pitch with no regard to the lanes,
+and the nearest one to a lane's centre line was 3.7 um away: 4.9 ohm of M6,
+which carried 1.8 mA and dropped 8.9 mV of the 17.7 mV (2.53%). M8 at a
+21.6 um pitch added runs of up to 10.8 um on M7, and M9 at 21.6 um runs of
+up to 10 um on M8.
+
+The mesh is therefore aligned with the lanes. The distance between the left
+and right lane centres (175.554 um) sets the M7 pitch to a sixteenth of it
+(10.972 um) and the M9 pitch to an eighth (21.944 um), with offsets that put
+a VSS and VDD pair of each layer astride every lane's centre line. M8, which
+carries no signals, runs at the lanes' 5.4 um strap pitch, 1.2 um wide. The
+M6 run then falls to at most 0.74 um (about 1 ohm at the pair's far edge),
+the M7 run to at most 2.7 um and the M8 run to at most 2.4 um. With 2.7 mA
+on each M6 pin this gives about 1.3 mV in M6, 1 mV in V6, 1.5 mV in M7 and
+1 mV in M8 and the upper vias, so about 5 mV (0.7%).
+
+.. list-table:: Static drop of the top on its floorplan, grid study G1
+   :header-rows: 1
+   :widths: 16 16 16 16 18 18
+
+   * - M7 pitch
+     - M8 pitch
+     - M9 pitch
+     - Aligned
+     - VDD
+     - VSS
+   * - 10.8
+     - 21.6
+     - 21.6
+     - no
+     - 2.53%
+     - 2.48%
+   * - 10.8
+     - 5.4
+     - 21.6
+     - no
+     - 1.74%
+     - 1.78%
+   * - 10.972
+     - 21.6
+     - 21.944
+     - M7, M9
+     - 1.37%
+     - 1.33%
+   * - 5.486
+     - 21.6
+     - 21.944
+     - M7, M9
+     - 1.17%
+     - 1.14%
+   * - 10.972
+     - 5.4
+     - 21.944
+     - M7, M9
+     - 0.67%
+     - 0.65%
+   * - 5.486
+     - 5.4
+     - 21.944
+     - M7, M9
+     - 0.61%
+     - 0.58%
+
+The study ran scripts/grid_study.tcl on top floorplans that differed only
+in their M7, M8 and M9 stripe lines. It loads the lanes at their T4 power and
+leaves the spine's cells out, which the first row shows to be immaterial (it
+equals T4's sign-off figures). The fifth row is the mesh that the flow builds. The sixth would
+double the M7 share over the spine for 0.06 points and was not taken.
+
 Scan
 ~~~~
 
