@@ -539,37 +539,45 @@ limit that gives such nets a buffer tree and with hold buffers kept off paths
 that have little setup slack, and the next top run must show that its
 endpoints fall inside the margins below.
 
-.. list-table:: Repair margins
+.. list-table:: Repair margins of the flow (flow/rules.tcl)
    :header-rows: 1
-   :widths: 20 14 14 52
+   :widths: 20 12 12 14 42
 
    * - Step
      - Setup (ps)
      - Hold (ps)
+     - Setup kept by hold buffers (ps)
      - Covers
-   * - placement and clock tree
-     - 25
-     - 10
-     - the 99th percentiles by placement: setup 23.1 ps in the lane and
-       19.1 ps at the top without port map 0, hold 10.0 ps over the
-       endpoints within 30 ps of failing, which are the ones repair touches
+   * - clock tree, both levels
+     - 20
+     - 15
+     - 20
+     - setup: the 99th percentiles by placement, 19.1 ps at the top without
+       port map 0 and 23.1 ps in the lane, whose global-route step then adds
+       back its 31.5 ps of pessimism. Hold: 10.0 ps over the endpoints within
+       30 ps of failing, and a trial at 10 ps on the reordered lane left
+       setup misses of 6.7 ps after global routing, so 15 ps stays
    * - global route, top
      - 30
      - 20
+     - 30
      - setup: the worst endpoint, 30.0 ps (a lane scan output to
        ``scan_out[31]``). Hold: 8.8 ps of estimate and the loss after the
        repair described below
    * - global route, lane
      - 10
      - 20
+     - 10
      - setup: the worst endpoint, 5.7 ps, since the global-route estimate of
        the lane is pessimistic by 31.5 ps on average. Hold: as at the top
+
+Placement repairs setup with a 10 ps margin on ideal clocks, and the clock
+tree step judges every path again with the tree in place.
 
 In R3 the hold repair after global routing reached 20.0 ps, and the stage's
 own report after legalization and the incremental route showed 6.0 ps at FF
 (5.0 ps extracted). The global-route hold margin stays at 20 ps for that
-loss. With a second hold pass after legalization and routing, 10 ps would
-cover the estimate alone.
+loss.
 
 Floorplan
 ---------

@@ -18,7 +18,7 @@ GDS_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 .PHONY: cts-lane route-lane final-lane views-lane gds-lane cts-top route-top final-top views-top gds-top handoff
 
 # Lane clock tree and post-tree repair
-$(PNR_LANE)/hash/4_cts: $(PNR_LANE)/3_2_scan.odb $(LANE_SDC) flow/cts.tcl flow/rules.tcl $(PNR_COMMON) FORCE
+$(PNR_LANE)/hash/4_cts: $(PNR_LANE)/3_2_scan.odb $(LANE_SDC) flow/cts.tcl flow/rules.tcl flow/scan_reorder.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_LANE)/4_cts.odb: $(PNR_LANE)/hash/4_cts
@@ -86,7 +86,7 @@ views-lane: $(LANE_VIEWS)/sll_lane.lef
 TOP_STAGE_ENV = FLOW_DESIGN=sll_top SDC_FILE=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS)
 TOP_LANE_LIBS = $(foreach corner,ss tt ff,$(LANE_VIEWS)/sll_lane_$(corner).lib)
 
-$(PNR_TOP)/hash/4_cts: $(PNR_TOP)/3_2_scan.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/cts.tcl flow/rules.tcl $(PNR_COMMON) FORCE
+$(PNR_TOP)/hash/4_cts: $(PNR_TOP)/3_2_scan.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/cts.tcl flow/rules.tcl flow/scan_reorder.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_TOP)/4_cts.odb: $(PNR_TOP)/hash/4_cts

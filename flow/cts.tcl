@@ -448,6 +448,12 @@ if {$design eq "sll_lane"} {
     }
 }
 
+# Reorder the scan chains by clock leaf
+# The chains were stitched by location before the tree existed. Each chain now visits its flops leaf
+# by leaf, so that the shift paths see little skew and need fewer hold buffers.
+source flow/scan_reorder.tcl
+reorder_scan_chains
+
 # Buffer the static test controls
 # Case analysis holds scan_en, scan_mode and bist_sel constant in every mode, so repair_design leaves
 # their fanout on one buffer (2,500 SE pins, 85 ns of slew), yet sign-off holds every pin to the
@@ -472,13 +478,12 @@ report_stage 4_cts_tree
 # Only one mode can be loaded at a time, so the BIST legs of the SRAM test muxes and the shift paths
 # are repaired in their own passes and func comes last. The hold margin covers the step from
 # placement estimates to extracted parasitics, and the SRAM inputs need 50 ps of hold by their Liberty.
-# Hold buffers keep 20 ps of setup slack on every path through them, because in run T4 three of them on
-# a shared port trunk took the slack that extraction later took again.
 foreach mode {bist shift func} {
     puts "\[cts\] repairing $mode"
     read_mode $mode
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
-    repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 30
+    repair_timing -setup -setup_margin [margin $design cts_setup] -repair_tns 100 -skip_gate_cloning
+    repair_timing -hold -hold_margin [margin $design cts_hold] -setup_margin [margin $design cts_hold_setup] \
+        -max_buffer_percent 30
 }
 
 # Legalize

@@ -135,8 +135,9 @@ if {$step eq "global"} {
     repair_design -slew_margin 10 -cap_margin 10
     foreach mode {bist shift func} {
         read_mode $mode
-        repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_gate_cloning
-        repair_timing -hold -hold_margin 20 -setup_margin 15 -max_buffer_percent 10
+        repair_timing -setup -setup_margin [margin $design grt_setup] -repair_tns 100 -skip_gate_cloning
+        repair_timing -hold -hold_margin [margin $design grt_hold] -setup_margin [margin $design grt_hold_setup] \
+            -max_buffer_percent 10
     }
     detailed_placement
     if {$incremental} {

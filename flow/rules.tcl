@@ -1,4 +1,4 @@
-# Design rules for every repair step
+# Design rules and repair margins
 
 # Hold fanout and transition below the Liberty limits
 # Repair works on estimated wires, and in run T4 a reset net of 94 loads on one buffer met the 320 ps
@@ -7,20 +7,30 @@
 set rule_max_fanout 32
 set rule_max_transition 280
 
+# Set the repair margins of each step
+# The setup margins cover the estimated minus extracted slack measured on runs T4 and R3 (the plan's
+# Repair margins). Hold buffers keep a setup margin of their own, because in run T4 three of them on a
+# shared port trunk took the slack that extraction later took again.
+set rule_margins [dict create \
+    sll_lane {cts_setup 20 cts_hold 15 cts_hold_setup 20 grt_setup 10 grt_hold 20 grt_hold_setup 10} \
+    sll_top {cts_setup 20 cts_hold 15 cts_hold_setup 20 grt_setup 30 grt_hold 20 grt_hold_setup 30}]
+proc margin {design name} {
+    return [dict get $::rule_margins $design $name]
+}
+
 # Keep clock gates as the tree was built
 # Repair cloned and resized clock gates in run T2, which moved them out of the tree that was balanced
-# around them. They are held as they are, and repair_timing skips gate cloning.
+# around them. They are marked in the database, which every repair command honours, and repair_timing
+# skips gate cloning.
 proc apply_design_rules {} {
     set_max_fanout $::rule_max_fanout [current_design]
     set_max_transition $::rule_max_transition [current_design]
-    set gates {}
+    set gates 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend gates [$inst getName]
+            $inst setDoNotTouch 1
+            incr gates
         }
     }
-    if {[llength $gates]} {
-        set_dont_touch [get_cells $gates]
-    }
-    return [llength $gates]
+    return $gates
 }
