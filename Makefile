@@ -19,6 +19,7 @@ export THREADS
 -include model/model.mk
 -include tb/tb.mk
 -include tb/bist/bist.mk
+-include tb/scan_quiet/scan_quiet.mk
 -include scripts/docs.mk
 
 .PHONY: help

@@ -107,7 +107,7 @@ set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[42]}]
 set_output_delay {*}$register_outside -max 2500 [get_ports {scan_out[42]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[42]}]
 if {$mode ne "shift"} {
-    # With scan_en and scan_mode held 0 no scan flop selects its scan input, so a scan input reaches no register in operation or BIST, and the scan-quiet testbench holds every output unchanged while the scan inputs toggle. Hold stays checked.
+    # With scan_en and scan_mode held 0 no scan flop selects its scan input, so a scan input reaches no register in operation or BIST, and the scan-quiet testbench on the final netlists (make scan-quiet-gates) holds every output unchanged while the scan inputs toggle. Hold stays checked.
     set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 

@@ -521,3 +521,109 @@ clock-path limit. The top's chain lengths were not measured on T2, because
 its chain trace stops at the first chain with an unclocked flop. The checks
 have not been run again at the earlier stages since these changes, and not
 on the top that replaces T2.
+
+Scan inputs in operation
+------------------------
+
+In the func and bist modes the top's SDC holds ``scan_en`` and ``scan_mode``
+at 0 and sets a setup false path from every ``scan_in`` port, because no
+scan flop then selects its scan input. ``make scan-quiet`` backs that
+exception in simulation. Its testbench (``tb/scan_quiet/``) runs two copies
+of ``sll_top`` in lockstep on the same inputs, with ``scan_en`` and
+``scan_mode`` at 0 in both. In the toggled copy every ``scan_in`` bit takes a
+random value in every ``clk`` cycle, and in the held copy ``scan_in`` stays
+at 0. The held copy's outputs drive the stimulus. All 27 output ports (352
+bits) of the two copies are compared in the middle of every ``clk`` cycle
+with four-state equality, so an unknown value that appears in one copy only
+is a mismatch too.
+
+.. list-table:: Stimulus
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Phase
+     - What the testbench does
+   * - registers
+     - reads ``ID``, writes and reads back ``TIMEBASE`` and each
+       ``LANE_TIMEOUT``, reads each ``LANE_STATUS`` after reset
+   * - func
+     - enables every lane on a PHY loopback (8 slots in 15 cycles) and waits
+       for OPEN, then sends 12 frames a lane of 1 to 120 dwords with random
+       gaps on ``tpN_tx`` and random backpressure on ``tpN_rx``. Every
+       received dword is checked in order, and ``TX_FRAMES``, ``RX_FRAMES``
+       and ``RX_ERRORS`` are read.
+   * - bist
+     - closes the lanes, sets ``BIST_SELECT``, runs March C- with the solid
+       and the checkerboard background and reads all 24 results
+   * - func after BIST
+     - leaves BIST, sends 6 frames a lane of up to 262 dwords, closes the
+       lanes
+
+The run fails on any mismatch, on a frame that is lost or changed, on a
+register that reads other than expected, on a ``scan_in`` port that never
+toggled, and on its watchdog. It prints the number of cycles and port
+comparisons, ends with ``SCAN QUIET PASS`` or ``SCAN QUIET FAIL`` and exits
+non-zero on a failure.
+
+Note that the scan flops are inserted by the flow, so in the RTL the
+``scan_in`` ports are not connected and ``scan_out`` is tied to 0. On the
+RTL the run therefore shows only that the testbench and its stimulus work.
+The exception itself is judged on the netlists with ``make
+scan-quiet-gates``, which runs the same testbench on the final netlists of
+both levels. The netlists are copied and never rebuilt, and the cell models
+are made from the typical Liberty files, with the clock gate model of the
+scan shift simulation. The RTL run takes under a minute and the netlist run
+about 20 minutes.
+
+.. list-table:: Variables
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``SCAN_QUIET_WORK``
+     - ``build/scan_quiet``
+     - folder of the models, logs and results
+   * - ``SCAN_QUIET_TOP_NETLIST``, ``SCAN_QUIET_LANE_NETLIST``
+     - ``build/sll_top/6_final.v``, ``build/sll_lane/6_final.v``
+     - netlists of ``scan-quiet-gates``
+   * - ``SCAN_QUIET_TIMEOUT``
+     - 600 s (RTL), 7200 s (netlists)
+     - time-out of the simulation
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 30 14 18 14 24
+
+   * - Run
+     - Cycles
+     - Port comparisons
+     - Mismatches
+     - Verdict
+   * - ``scan-quiet``, RTL of commit ``c58d40f``
+     - 17,043
+     - 460,161
+     - 0
+     - PASS in 30 s
+   * - ``scan-quiet-gates``, final netlists of run T4
+     - 17,043
+     - 460,161
+     - 0
+     - PASS in 962 s
+
+Both runs saw 18 frames on each lane, two March C- passes of 2,658 cycles
+or less, and at least 8,376 changes on every ``scan_in`` bit.
+
+The testbench was seen to fail once on a bad input, made in a copy of it
+and not kept: ``scan_en`` at 1 in the toggled copy for four cycles from
+cycle 2,000, in mid-traffic. On the RTL, where ``scan_en`` reaches only the
+test enables of the clock gates, the first mismatch was in cycle 2,004 and
+there were 47,231 in all. On the T4 netlists the shift put scan data into
+the port registers, with the first mismatch in cycle 2,001 and 138,269 in
+all. Both runs ended with ``SCAN QUIET FAIL`` and a non-zero exit.
+
+The check is one simulation with one stimulus, not a proof for every state.
+Shift mode, ``scan_mode`` at 1 and a PHY link that drops are not covered,
+and the netlist run uses zero-delay cell models, so it says nothing about
+timing.

@@ -38,6 +38,7 @@ step lane_design signoff_step run signoff/sll_lane.toml --only lock,design
 step four_state make -s xcheck
 step bist_rtl make -s bist-rtl
 step bist_latency make -s bist-latency
+step scan_quiet make -s scan-quiet
 step lane_flow make -s ci-flow THREADS="${THREADS:-8}"
 step case_analysis make -s check-case
 step case_analysis_inverted make -s check-case-inverted

@@ -19,26 +19,48 @@ step() {
     fi
 }
 
-# Accept PASS, or OPEN with every miss listed in signoff/pending
+# Accept PASS only
 signoff_level() {
-    signoff run "signoff/$1.toml" -j "$threads" 2>&1 | tee "build/signoff_$1.log"
-    tail -n 1 "build/signoff_$1.log" | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+    signoff run "signoff/$1.toml" -j "$2" 2>&1 | tee "build/signoff_$1.log"
+    tail -n 1 "build/signoff_$1.log" | grep -q '^SIGNOFF PASS'
+}
+
+# Judge the lane while the top is built on its views
+# The lane's shift simulation and sign-off need only its own results, so they run beside the top's
+# flow, with half the threads.
+lane_checks() {
+    make scan-sim-lane SCAN_STAGE=6_final > build/signoff_lane_scan.log 2>&1 || return 1
+    signoff_level sll_lane "$(( (threads + 1) / 2 ))" > build/signoff_lane_run.log 2>&1
 }
 
 mkdir -p build
 
-# Build the lane to GDS and its views, then judge it
+# Build the lane to GDS and its views
 step lane_build make final-lane gds-lane views-lane THREADS="$threads"
-step lane_scan_sim make scan-sim-lane SCAN_STAGE=6_final
-step lane_signoff signoff_level sll_lane
+lane_checks &
+lane_pid=$!
 
-# Build the top on the lane's views, then judge it
-step top_build make final-top gds-top THREADS="$threads"
+# Build the top, then judge it
+step top_build make final-top gds-top views-top THREADS="$threads"
 step top_scan_sim make scan-sim-top SCAN_STAGE=6_final
-step top_signoff signoff_level sll_top
+step top_signoff signoff_level sll_top "$threads"
 
-# Run the project's own checks on the final databases
+# Collect the lane's verdict
+echo "signoff_all: ---- lane_signoff"
+if wait "$lane_pid"; then
+    echo "signoff_all: PASS lane_signoff"
+else
+    echo "signoff_all: FAIL lane_signoff, see build/signoff_lane_scan.log and build/signoff_sll_lane.log"
+    failed+=(lane_signoff)
+fi
+tail -n 1 build/signoff_sll_lane.log 2>/dev/null
+
+# Run the project's own checks, benches and the hand-off
 step own_checks make check-own STAGE=6_final
+step bist_rtl make bist-rtl
+step bist_gates make bist-gates
+step scan_quiet make scan-quiet-gates
+step handoff make handoff
 
 echo "signoff_all: failed steps: ${failed[*]:-none}"
 test ${#failed[@]} -eq 0
