@@ -102,6 +102,7 @@ if {$design eq "sll_top"} {
     set case_pins [get_ports {scan_en scan_mode bist_sel}]
 }
 read_mode func
+puts "\[cts\] [hold_clock_gates 0] clock gates free for the tree"
 
 # Report timing in every mode, the tree and the area
 # Insertion and skew are taken from the mean of early and late arrival at every register and SRAM
@@ -447,6 +448,9 @@ if {$design eq "sll_lane"} {
         set step [expr {max(5.0, abs($difference - ($lane_mean - $spine_mean)))}]
     }
 }
+
+# Hold the clock gates from here on
+puts "\[cts\] [hold_clock_gates 1] clock gates held"
 
 # Reorder the scan chains by clock leaf
 # The chains were stitched by location before the tree existed. Each chain now visits its flops leaf

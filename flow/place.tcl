@@ -198,7 +198,8 @@ if {$step eq "top"} {
 
 # Repair slew, capacitance, fanout and long wires
 source flow/rules.tcl
-puts "\[place\] design rules set, [apply_design_rules] clock gates held"
+apply_design_rules
+puts "\[place\] design rules set, [hold_clock_gates 1] clock gates held"
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 report_slack "repair_design"

@@ -21,14 +21,17 @@ proc margin {design name} {
 # Keep clock gates as the tree was built
 # Repair cloned and resized clock gates in run T2, which moved them out of the tree that was balanced
 # around them. They are marked in the database, which every repair command honours, and repair_timing
-# skips gate cloning.
+# skips gate cloning. The tree builder must rewire their clock pins, so the mark is lifted for it.
 proc apply_design_rules {} {
     set_max_fanout $::rule_max_fanout [current_design]
     set_max_transition $::rule_max_transition [current_design]
+}
+
+proc hold_clock_gates {hold} {
     set gates 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
+            $inst setDoNotTouch $hold
             incr gates
         }
     }
