@@ -58,6 +58,15 @@ from = ["u_spine.u_regfile.access_rdata"]
 to = ["u_spine.u_reg_cdc.reg_rdata"]
 reason = "read data stays unchanged until the next access and is loaded on reg_clk after the synchronized acknowledge"
 
+# Scan inputs in operation and BIST
+# The SDC cuts setup from the scan inputs in these modes, which makes them asynchronous inputs here.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "bist"]
+reason = "scan_en and scan_mode hold every scan flop on its functional input, so no scan input is sampled; the scan-quiet testbench on the final netlists (make scan-quiet-gates) shows every output unchanged while all 43 scan inputs toggle"
+
 # Reset pins
 [[crossing]]
 scheme = "reset"
