@@ -102,7 +102,6 @@ if {$design eq "sll_top"} {
     set case_pins [get_ports {scan_en scan_mode bist_sel}]
 }
 read_mode func
-puts "\[cts\] [hold_clock_gates 0] clock gates free for the tree"
 
 # Report timing in every mode, the tree and the area
 # Insertion and skew are taken from the mean of early and late arrival at every register and SRAM
@@ -449,8 +448,8 @@ if {$design eq "sll_lane"} {
     }
 }
 
-# Hold the clock gates from here on
-puts "\[cts\] [hold_clock_gates 1] clock gates held"
+# Note the clock gates of the balanced tree
+set gates_before [clock_gates]
 
 # Reorder the scan chains by clock leaf
 # The chains were stitched by location before the tree existed. Each chain now visits its flops leaf
@@ -489,6 +488,8 @@ foreach mode {bist shift func} {
     repair_timing -hold -hold_margin [margin $design cts_hold] -setup_margin [margin $design cts_hold_setup] \
         -max_buffer_percent 30
 }
+
+check_clock_gates cts $gates_before
 
 # Legalize
 detailed_placement

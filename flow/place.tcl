@@ -199,7 +199,7 @@ if {$step eq "top"} {
 # Repair slew, capacitance, fanout and long wires
 source flow/rules.tcl
 apply_design_rules
-puts "\[place\] design rules set, [hold_clock_gates 1] clock gates held"
+set gates_before [clock_gates]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 report_slack "repair_design"
@@ -208,6 +208,8 @@ report_slack "repair_design"
 # Hold waits for the clock tree.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_gate_cloning
 report_slack "repair_timing"
+
+check_clock_gates place $gates_before
 
 # Legalize
 detailed_placement

@@ -132,6 +132,7 @@ if {$step eq "global"} {
     foreach pin $case_pins {
         unset_case_analysis $pin
     }
+    set gates_before [clock_gates]
     repair_design -slew_margin 10 -cap_margin 10
     foreach mode {bist shift func} {
         read_mode $mode
@@ -139,6 +140,7 @@ if {$step eq "global"} {
         repair_timing -hold -hold_margin [margin $design grt_hold] -setup_margin [margin $design grt_hold_setup] \
             -max_buffer_percent 10
     }
+    check_clock_gates route $gates_before
     detailed_placement
     if {$incremental} {
         route_and_check 5_1_grt_repair $report_dir/5_1_grt_congestion_repair.rpt -end_incremental

@@ -20,20 +20,30 @@ proc margin {design name} {
 
 # Keep clock gates as the tree was built
 # Repair cloned and resized clock gates in run T2, which moved them out of the tree that was balanced
-# around them. They are marked in the database, which every repair command honours, and repair_timing
-# skips gate cloning. The tree builder must rewire their clock pins, so the mark is lifted for it.
+# around them. Every ICG cell is dont_use, so no repair can size one, and repair_timing skips gate
+# cloning. A dont_touch mark would also stop repair from buffering the scan enable into the gates
+# (RSZ-3006), so each stage instead compares its clock gates with those it started from and fails on
+# any difference.
 proc apply_design_rules {} {
     set_max_fanout $::rule_max_fanout [current_design]
     set_max_transition $::rule_max_transition [current_design]
 }
 
-proc hold_clock_gates {hold} {
-    set gates 0
+proc clock_gates {} {
+    set gates {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch $hold
-            incr gates
+            dict set gates [$inst getName] [[$inst getMaster] getName]
         }
     }
     return $gates
+}
+
+proc check_clock_gates {stage before} {
+    set after [clock_gates]
+    if {$after ne $before} {
+        puts "\[$stage\] error: clock gates changed in repair, [dict size $before] before and [dict size $after] after"
+        exit 1
+    }
+    puts "\[$stage\] [dict size $after] clock gates unchanged by repair"
 }
