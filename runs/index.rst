@@ -160,3 +160,53 @@ standard-cell area without fill, plus the six SRAMs of a lane.
      - 0
      - 26,350 placed, SIGNOFF OPEN
      - r_t4_top_signoff.rst
+   * - L1
+     - sll_lane
+     - routed, whole sign-off run, with the design rules and new margins
+     - +32.5 (extracted)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 26,519, 56.7% routed; only the record check failed
+     - r_l2_lane_hold.rst
+   * - G1
+     - sll_top
+     - floorplans of six meshes, static drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.53% to 0.61% VDD
+     - r_g1_top_mesh.rst
+   * - T5
+     - sll_top
+     - routed on L1, whole sign-off run, own checks
+     - +12.2 (extracted)
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 27,458, IR 0.64%, every former miss met
+     - r_t5_setup.rst
+   * - L2
+     - sll_lane
+     - routed with the chains reordered, whole sign-off run
+     - +24.8 (extracted)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 25,215, 56.0% routed, SIGNOFF PASS
+     - r_l2_lane_hold.rst
+   * - T6
+     - sll_top
+     - routed on L2 with the chains reordered, whole sign-off run, own checks
+     - +17.8 (extracted)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 25,800, IR 0.67%, SIGNOFF PASS
+     - r_t6_top_signoff.rst

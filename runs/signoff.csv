@@ -15,16 +15,16 @@ sll_lane,timed_endpoints,21660
 sll_lane,wire_length_um,145363
 sll_top,bench_bist_done_cycles,2640
 sll_top,bench_lane_mdps,600
-sll_top,cell_area_um2,3698.61
+sll_top,cell_area_um2,3693.83
 sll_top,core_area_um2,69086
 sll_top,die_area_um2,70259.3
-sll_top,excepted_endpoints,510
-sll_top,exceptions,14
-sll_top,hold_slack_ns,0.015324
+sll_top,excepted_endpoints,596
+sll_top,exceptions,15
+sll_top,hold_slack_ns,0.013244
 sll_top,max_delays_ns,0.888
 sll_top,period_ns,0.888
-sll_top,power_mw,151.675
-sll_top,setup_slack_ns,-0.033221
+sll_top,power_mw,151.909
+sll_top,setup_slack_ns,0.017776
 sll_top,synth_cells,18212
-sll_top,timed_endpoints,31806
-sll_top,wire_length_um,154189
+sll_top,timed_endpoints,31720
+sll_top,wire_length_um,164157
