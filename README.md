@@ -11,51 +11,103 @@ subsystem, `sll_top`, places the lane four times (R0, MX, MY, R180) around a
 spine that maps the lanes onto two x2 transport ports and holds the register
 file, the BIST controller and the timeout timebase.
 
-![Routed top, run T4](runs/sll_top_final.png)
+![Routed top, run T6](runs/sll_top_final.png)
 
-The picture is the routed top of run T4: the four lanes in R0 (lower
+The picture is the routed top of run T6: the four lanes in R0 (lower
 left), MX (upper left), MY (lower right) and R180 (upper right), each with
-its three SRAM columns, around the 34.56 um spine. The spine's logic stays
-between the lanes, and only the PHY port buffers stand in the strips at the
-die's side edges. runs/sll_lane_final.png shows the routed lane of run R1,
-and runs/sll_lane_place.png the placed lane of run P1.
+its three SRAM columns, around the 34.56 um spine. runs/sll_lane_final.png
+shows the routed lane of run L2.
+
+## Status
+
+**Both levels are signed off.** Whole runs of `signoff run` gave SIGNOFF
+PASS for `sll_lane` (run L2, 28 checks) and then for `sll_top` on L2's
+abstract, GDS and views (run T6, 29 checks, including the `levels` check of
+the lane), and signoff/pending is empty. The project's own checks
+(`make check-own`), the shift simulations of all 8 lane and 43 top chains,
+and the BIST and scan-quiet benches on the final netlists pass on the same
+databases. The figures below come from the scripts of commit `5c131fc`
+and the RTL of commit `c58d40f`; the results were committed in `9946496`.
+The levels were built in a working build folder, stage by stage, and one
+`make signoff` from a clean checkout has not yet been run on this commit.
+Release 1.0 waits for that run and for `signoff run --release` at both
+levels.
+
+Every figure that depends on the SRAMs is an estimate. The 24 macros are
+`fakeram_256x64`, an abstract macro of the ASAP7 PDK whose Liberty view is
+characterized at the typical corner only and which has no layout. The
+timing of every path that starts or ends at an SRAM therefore rests on the
+typical view with a 10% derate at SS and FF, in both levels' slack and in
+the flat timing, and so do the insertion and skew at the 24 SRAM clock
+pins. The partition utilization and outline rest on the abstract's 702 um2
+for each macro, the power and static drop on 1.5 mW for each SRAM in place
+of characterized data, and the March C- cycle count on the project's
+behavioural model. The SRAMs are empty cells in the GDS, so DRC and LVS do
+not cover them. Each of these figures must be measured again against the
+real memory's views before tape-out.
 
 ## Targets and results
 
-Status: **the lane is signed off, the top is not.** A whole run of
-`signoff run signoff/sll_lane.toml` (run R3, with the current bench) gave
-SIGNOFF PASS. A whole run of `signoff run signoff/sll_top.toml` on the
-routed top (run T4) passed every check but slack, electrical and ir, whose
-misses are listed in signoff/pending, so the run ends SIGNOFF OPEN. The
-top's figures come from commit `96b0517` and its flow, built from the RTL
-of commit `c58d40f`. The lane's layout is the one built from the frozen RTL
-(`e5f1d28`), rebuilt with the current scripts to the same netlist and
-parasitics. SRAM-based figures rest on the typical-only abstract model of
-`fakeram_256x64` and are estimates. The runs are described in runs/index.rst.
-
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| Core clock, lane, SS 0.63 V 100 C, 5% OCV, extracted | 888 ps | setup +21.8 ps, hold +5.7 ps (FF) in every mode | R1, R3 | met |
-| Core clock, top, lanes as Liberty views | 888 ps | setup -33.2 ps at SS in func and bist (38 endpoints), hold +15.3 ps | T4 | open |
-| Core clock, flat across both levels (make flat-timing) | 888 ps | setup -19.5 ps at SS in func and bist, hold +5.7 ps at FF | T4 | open |
-| Lane sustained rate, `bench_lane_mdps` | at least 600 M dwords/s | 600.0 | B1, T4 | met |
+| Core clock, lane, SS 0.63 V 100 C, 5% OCV, extracted | 888 ps | setup +24.8 ps, hold +10.2 ps (FF) in every mode | L2 | met |
+| Core clock, top, lanes as Liberty views | 888 ps | setup +17.8 ps, hold +13.2 ps (FF) in every mode | T6 | met |
+| Core clock, flat across both levels (`make flat-timing`) | 888 ps | setup +17.8 ps at SS (func, bist), +550.1 ps (shift); hold +11.0 ps at FF | T6 | met |
+| Lane sustained rate, `bench_lane_mdps` | at least 600 M dwords/s | 600.0 | L2, T6 | met |
 | EOF to ACK or NAK at the PHY | at most 8 cycles | 6 cycles | B1 | met |
 | Decoded ACK, NAK or RRDY to frame start | same cycle (6 cycles port to port) | 5 cycles port to port | B1 | met |
-| March C- on all 24 macros | under 3,000 cycles | 2,640 cycles, results read back per macro | B1, T4 | met |
-| Cells per lane (estimate 22,000) | at most 44,000 planned | 21,323 synthesized, 26,054 routed | R1 | met |
-| Top own cells (estimate 12,000) | at most 24,000 planned | 18,212 synthesized, 26,350 routed | T4 | met |
-| Insertion delay, flat from `clk` (make check-clock) | 595 ps | 440.6 ps worst (bist, SS), 274.4 ps at FF | T4 | met |
-| Skew, flat | 100 ps | 64.6 ps worst (SS) | T4 | met |
-| SLVT share | at most 28% | lane 11.2%, top 7.8%, design 10.5% of cells | T4 | met |
-| Partition utilization | 53% | 52.6% placed, 56.2% routed (the check allows 50 to 56%) | P2, T4 | open |
-| Channels between partitions | at most 10 um | 5.0 um, no rows or cells in them | T4 | met |
-| Scan chains | at most 600 flops, per partition | lane 8 chains of 413 or 414; spine 10 of 475 to 477, 1 of 86; all 43 shift in simulation | T4 | met |
-| Static IR drop | 3% per rail, 1.5% a level | lane 0.86%; top to lane cells 2.53% VDD, 2.48% VSS | R1, T4 | open (top) |
-| Slew, top | Liberty's 320 ps | 68 to 78 pins up to 396 ps, all on one reset net | T4 | open |
-| DRC, LVS, routing | no marker | pass at both levels, 0 router violations; the deck ran on the windows that signoff drew, 36 of 165 in the lane and 150 of 748 at the top | R3, T4 | met |
-| Coverage over all runs | 90% of lines and branches | top 98.8% and 97.9%, lane 98.1% and 96.9% | R3, T4 | met |
-| Mutants, top and lane draws | 85% of 30, 70% of 20 | top 30/30 and 19/20, lane 29/30 and 19/20 | R3, T4 | met |
-| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS; top SIGNOFF OPEN (slack, electrical, ir) | R3, T4 | lane met, top open |
+| March C- on all 24 macros, `bench_bist_done_cycles` | at most 2,999 cycles | 2,640 by register polls (2,604 exactly, `make bist-rtl`); one fault in each macro found at its address on the RTL and the T6/L2 netlists | L2, T6 | met |
+| Outline, `die_area_um2` | lane 14,200 um2, top 70,260 um2 | 14,199.5 and 70,259.3 um2 | L2, T6 | met |
+| Cells per lane (estimate 22,000) | at most 44,000 planned | 21,323 synthesized, 25,215 routed | L2 | met |
+| Top own cells (estimate 12,000) | at most 24,000 planned | 18,212 synthesized, 25,800 routed | T6 | met |
+| Insertion delay, flat from `clk` (`make check-clock`) | 595 ps | 440.6 ps worst (bist, SS) | T6 | met |
+| Skew, flat | 100 ps | 65.2 ps worst (SS) | T6 | met |
+| SLVT share | at most 28% | lane 11.7%, top 8.1%, design 11.0% of cells | L2, T6 | met |
+| Partition utilization, placed | 53% +/- 1 point | 52.8% placed (56.0% routed, not judged) | L2 | met |
+| Channels between partitions | at most 10 um | 5.0 um, no rows or cells in them | T6 | met |
+| Scan chains | at most 600 flops, per partition | lane 8 chains of 413 or 414; spine 10 of 475 to 477, 1 of 86; all 43 shift in simulation | L2, T6 | met |
+| Static IR drop | 3% per rail, 1.5% a level | lane 0.87%, top 0.67% (VDD) | L2, T6 | met |
+| Slew, capacitance, fanout | Liberty's limits | no pin over at any mode and corner | L2, T6 | met |
+| DRC, LVS, routing | no marker | pass at both levels, 0 router violations; the deck ran on the windows that sign-off drew | L2, T6 | met |
+| Coverage over all runs | 90% of lines and branches | top 98.8% and 97.9%, lane 98.1% and 96.9% | L2, T6 | met |
+| Mutants, top and control draws | 85% of 30, 70% of 20 | top 30/30 and 19/20, lane 29/30 and 19/20 | L2, T6 | met |
+| Power at TT, workload | none set | 151.9 mW (lanes 35.7 mW each) | T6 | estimate |
+| Sign-off at both levels | SIGNOFF PASS | SIGNOFF PASS, lane then top | L2, T6 | met |
+
+## Slack by mode and corner
+
+Sign-off's slack at each corner, with the lanes as their Liberty views at
+the top (runs L2 and T6, commit `5c131fc`). SS is 0.63 V and 100 C, FF 0.77 V
+and 0 C, TT 0.7 V and 25 C; setup uncertainty is 30 ps and hold 10 ps, with
+5% derates and 10% on the SRAMs.
+
+| level | mode | setup SS | setup TT | setup FF | hold SS | hold TT | hold FF |
+|---|---|---|---|---|---|---|---|
+| `sll_lane` (L2) | func | +24.8 | +173.8 | +228.0 | +30.1 | +20.5 | +10.2 |
+| `sll_lane` (L2) | bist | +24.8 | +173.8 | +228.0 | +30.1 | +20.5 | +10.2 |
+| `sll_lane` (L2) | shift | +8,601.5 | +8,854.4 | +8,985.6 | +30.1 | +20.5 | +10.2 |
+| `sll_top` (T6) | func | +17.8 | +135.7 | +188.8 | +42.8 | +26.4 | +13.2 |
+| `sll_top` (T6) | bist | +17.8 | +135.7 | +188.8 | +42.8 | +26.4 | +13.2 |
+| `sll_top` (T6) | shift | +550.1 | +650.6 | +704.4 | +42.8 | +26.4 | +13.2 |
+
+All figures are in ps. Shift runs at 100 MHz.
+
+## Worst paths
+
+The three worst setup endpoints of each level at SS in func mode, from
+sign-off's timing reports (L2, T6):
+
+| level | slack | from | to |
+|---|---|---|---|
+| `sll_lane` | +24.8 ps | `u_window/skip[4]` | `u_window/tail[3]` |
+| `sll_lane` | +28.5 ps | `u_window/skip[4]` | `u_tx/u_scheduler.u_scrambler.mask[29]` |
+| `sll_lane` | +29.4 ps | `u_window/skip[4]` | `u_tx/u_scheduler.u_scrambler.mask[21]` |
+| `sll_top` | +17.8 ps | `u_spine/g_lane_fifo[2].u_egress/read_row[0]` | `u_spine/u_port_map1/u_rx_skid.out_data[5]` |
+| `sll_top` | +18.1 ps | `u_spine/g_lane_fifo[2].u_egress/read_row[0]` | `u_spine/u_port_map1/u_rx_skid.out_data[44]` |
+| `sll_top` | +18.6 ps | `u_spine/g_lane_fifo[2].u_egress/read_row[0]` | `u_spine/u_port_map1/u_rx_skid.out_data[4]` |
+
+The paths of run T4's setup miss, from `tp0_rx_ready` into port map 0, are
+no longer among the worst (runs/r_t5_setup.rst).
 
 ## RTL freeze
 
@@ -71,42 +123,44 @@ outlines as they were.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) with its review
 table (doc/design_review.rst); both Murphi models and the Python reference
-model (model/), whose receive credit now follows the ring; the full-size
-RTL of both levels, frozen at commit `e5f1d28` and changed once since, in
-the spine, for the failing bench check of run B2; the self-checking
-testbench of twelve runs with the new checks for the mutant survivors; the
-lane routed to GDS and signed off; the top routed to GDS with its whole
-sign-off run; the scan shift simulation of all 43 chains on the final
-netlists; the flat clock check; the chain list (doc/scan_chains.rst); the
-hand-off views of both levels from T4 (`make handoff`).
+model (model/); the full-size RTL of both levels, frozen at commit
+`e5f1d28` and changed once since, in the spine, for the failing bench check
+of run B2; the self-checking testbench with the checks for the mutant
+survivors; the BIST bench with one fault in each of the 24 macros and its
+per-macro read-back on the RTL and the final netlists; the scan-quiet bench
+that backs the scan-input exception; both levels routed to GDS and signed
+off (L2, T6) with the project's own checks; the hand-off views and their
+guide (`make handoff`, doc/handoff.rst, doc/integration.rst, the pin
+tables and the chain list). The closure work is recorded by class: the top
+mesh (runs/r_g1_top_mesh.rst), setup (r_t5_setup.rst), slew and clock
+gates (r_t5_slew.rst), the scan inputs in flat timing
+(r_t5_scan_inputs.rst), lane utilization and hold buffers
+(r_l2_lane_hold.rst), and the sign-off of both levels (r_t6_top_signoff.rst).
 
-Open, with the signoff rows in signoff/pending:
+Open:
 
-- Top setup at SS: -33.2 ps with the lanes as views and -19.5 ps flat, on
-  paths from `tp0_rx_ready` through three hold buffers and a buffer that
-  drives 102 loads in port map 0. Global routing's estimate had them met.
-- Top slew: one spine reset net of 94 loads on one BUFx10 reaches 373 ps at
-  SS and 396 ps at FF against 320 ps.
-- Top IR drop: 2.53% from the top's M9 pins to cells inside the lanes, of
-  which the lane's own grid takes 0.86%, against a top share of 1.5%.
-- An ECO on the routed top, tried for the first two, broke the routing and
-  was dropped (run T4). These three need a new top run with repair on
-  extracted or more pessimistic wires and a finer M7 to M9 mesh.
-- Flat timing also shows `scan_in[12]` to a lane's scan input at -13.9 ps
-  in func mode, where scan_en is 0 and the path carries nothing. In shift
-  mode the same path has 9.1 ns to spare. No exception is written for it.
-- Lane utilization after routing is 56.2%, over the check's 50 to 56%
-  window around the 53% target. The outline was sized for 53% at
-  placement (52.6%), and the tree, scan and repair added 3.6 points.
+- One `make signoff` from a clean checkout of this commit, and release 1.0
+  with `signoff run --release` at both levels, are still to be run.
+- The ECO stage (`make eco-lane`, `make eco-top`) was used on the routed T4
+  top, where it took setup from -35.2 ps to -6.4 ps and the 71 slew misses
+  to none with 0 router markers, and found nothing to repair on the lane.
+  It was not needed on L2 or T6, and it is a stage of its own, not part of
+  `make final-lane` or `final-top`.
 - Mutant survivors: in the lane draw, the frame writer's `pending` reset
   value and its in-frame guard; in the top draw, the fourth entry of the
   response queue. The in-frame guard is not reachable through the spine,
   and the response queue never holds four responses, so no top-level test
   can reach either. The `pending` reset value writes one stale word that
   no frame reads before it is written again.
-- The flow does not forbid repair from cloning clock gates. Run T2 had six
-  clones with an open clock pin; T3 and T4 have none, and the flat clock
-  check fails on any flop that no clock reaches.
+- In shift mode OpenSTA turns off the rising arc of a clock gate whose
+  `SE` is held at 1, so the flow's shift-mode repair does not see the flops
+  behind clock gates. Sign-off times them, and their scan paths are also
+  timed in func and bist on the same tree.
+- The top's Liberty views carry a clock tree latency that cannot be used
+  (the FF view's minimum exceeds its maximum); doc/integration.rst gives
+  the insertion to balance against instead.
+- The lane's remaining 3,224 hold buffers sit mostly on chain steps within
+  one clock leaf, which the global route's 20 ps hold margin calls for.
 
 ## Using the repository
 
@@ -117,23 +171,29 @@ model` also needs the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks, and the project's test command: reference model and vectors, the bench with coverage and mutants, the four-state run, the lane flow through global placement with its floorplan check, the case-analysis check and its inverted case, early sign-off of both levels |
+| `make ci` | the CI checks, and the project's test command: reference model and vectors, the bench with coverage and mutants, the four-state run, the BIST benches on the RTL, the scan-quiet bench on the RTL, the lane flow through global placement with its floorplan check, the case-analysis check and its inverted case, early sign-off of both levels |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis, with counts and timing at SS |
 | `make place-lane`, `make place-top` | floorplan, power grid, scan flop swap and placement |
 | `make scan-lane`, `make scan-top` | chains stitched by location; `make scan-sim-lane` and `scan-sim-top` shift through every chain |
-| `make final-lane`, `make gds-lane`, `make views-lane` | clock tree, routing, fill, GDS and the lane's LEF and Liberty views |
+| `make final-lane`, `make gds-lane`, `make views-lane` | clock tree with the chains reordered by clock leaf, routing, fill, GDS and the lane's LEF and Liberty views |
 | `make final-top`, `make gds-top`, `make views-top` | the same for the top, on the lane's views |
-| `make check-own` | the project's own checks on the final databases: flat insertion and skew, flat timing, and the floorplan, Vt, layer and scan targets (doc/checks.rst) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff/ |
-| `make signoff` | every level from a clean checkout to GDS, the `signoff` command at each level, the shift simulations and the project's own checks |
+| `make eco-lane`, `make eco-top` | timing and slew ECO on the routed database: sizing, then buffers, legalization of the changed cells, incremental routing, extraction; fails on any router marker or open |
+| `make bist-rtl`, `make bist-gates`, `make bist-latency` | March C- with one fault in each of the 24 macros and clean passes, read back per macro through the register port, on the RTL and on the final netlists; the SRAM read latency with the collar |
+| `make scan-quiet`, `make scan-quiet-gates` | two tops in lockstep, scan inputs random in one, every output compared (RTL, final netlists) |
+| `make check-own` | the project's own checks on the final databases: flat insertion and skew, flat timing, and the floorplan, utilization, Vt, layer and scan targets (doc/checks.rst) |
+| `make pin-tables` | the pin order of both levels (doc/pins_sll_lane.rst, doc/pins_sll_top.rst) from the final databases |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the guides in build/handoff/ (doc/handoff.rst) |
+| `make signoff` | every level from a clean checkout to GDS, the `signoff` command at each level (PASS required), the shift simulations, the project's own checks, the BIST and scan-quiet benches on the final netlists and the hand-off |
 | `make xcheck` | four-state Icarus run of the top: no control output unknown after reset |
 
 Make `build/` a link to a folder outside the checkout before you start.
 Every result is rebuilt from the committed files, and a stage is redone when
 the content of its inputs changes.
 
-The scan chain list is doc/scan_chains.rst, the BIST register map and the
-procedure are in doc/interface.rst, the budgets and the pin order are in
-doc/plan.rst, and doc/integration.rst has the notes for chip integration.
-doc/checks.rst describes the project's own checks.
+doc/handoff.rst is the user guide to the hand-off views, with the budgets of
+both levels and the pin tables. The scan chain list is doc/scan_chains.rst,
+the BIST register map and procedure are in doc/interface.rst, and
+doc/integration.rst has the notes for chip integration. doc/plan.rst derives
+the sizes, margins and the power mesh, and doc/checks.rst describes the
+project's own checks.
