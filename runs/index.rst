@@ -210,3 +210,13 @@ standard-cell area without fill, plus the six SRAMs of a lane.
      - 0
      - 25,800, IR 0.67%, SIGNOFF PASS
      - r_t6_top_signoff.rst
+   * - E1
+     - both
+     - ECO stage on the routed T4 top and R3 lane
+     - +8.7 (extracted, T4)
+     - 0
+     - +15.5 (FF)
+     - n/a
+     - 0
+     - 6 resized, 1 added, 12 nets routed again
+     - r_e1_eco.rst

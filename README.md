@@ -142,9 +142,11 @@ Open:
 - One `make signoff` from a clean checkout of this commit, and release 1.0
   with `signoff run --release` at both levels, are still to be run.
 - The ECO stage (`make eco-lane`, `make eco-top`) was used on the routed T4
-  top, where it took setup from -35.2 ps to -6.4 ps and the 71 slew misses
-  to none with 0 router markers, and found nothing to repair on the lane.
-  It was not needed on L2 or T6, and it is a stage of its own, not part of
+  top, where it took setup from -35.2 ps to +8.7 ps and the 71 slew misses
+  to none with 0 router markers (runs/r_e1_eco.rst), and found nothing to
+  repair on the R3 lane. OpenROAD's own `check_drc` finds 12 new
+  corner-spacing markers on that result, and no ECO layout has been through
+  sign-off's `drc`. L2 and T6 did not need the stage, and it is not part of
   `make final-lane` or `final-top`.
 - Mutant survivors: in the lane draw, the frame writer's `pending` reset
   value and its in-frame guard; in the top draw, the fourth entry of the
