@@ -286,7 +286,8 @@ Figures of the current runs
 ---------------------------
 
 These figures change with every run of the flow. The lane's come from run
-R3 and the top's from run T4, as listed in Burnisher-SLL runs.
+L2 and the top's from run T6, both signed off, as listed in Burnisher-SLL
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -297,65 +298,68 @@ R3 and the top's from run T4, as listed in Burnisher-SLL runs.
      - Run and source
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - T4, LEF
+     - T6, LEF
    * - obstruction of the abstract, M1 to M9
      - y = 0 to 207.653 um over the full width, so a band of 1.057 um along
        the top edge is not covered
-     - T4, LEF
+     - T6, LEF
    * - ``clk`` and ``reg_clk`` pins
      - M7, x = 168.016 um and 163.664 um on the bottom edge
-     - T4, pin order
+     - T6, pin order
    * - bottom-edge pins
      - x = 153.612 to 182.940 um
-     - T4, pin order
+     - T6, pin order
    * - ``phy0_`` and ``phy2_`` pins
      - y = 35.148 to 67.788 um
-     - T4, pin order
+     - T6, pin order
    * - ``phy1_`` and ``phy3_`` pins
      - y = 140.844 to 173.484 um
-     - T4, pin order
+     - T6, pin order
    * - ``VDD`` and ``VSS`` pins
-     - 16 stripes of each on M9, 1.6 um wide, one of each net every
-       21.6 um, y = 1.071 to 207.639 um, the first ``VSS`` stripe at
-       x = 4.28 to 5.88 um and the first ``VDD`` stripe at x = 7.48 to
-       9.08 um
-     - T4, pin order
+     - 15 stripes of each on M9, 1.6 um wide, one of each net every
+       21.944 um, in ``VSS`` and ``VDD`` pairs that straddle each lane's
+       centre line, y = 1.071 to 207.639 um, the first ``VSS`` stripe at
+       x = 12.309 to 13.909 um and the first ``VDD`` stripe at
+       x = 15.509 to 17.109 um
+     - T6, pin order
    * - ``clk`` insertion, mean of early and late arrival at every spine
        register and lane clock pin, each lane's own insertion added
-     - SS: mean 389.7 ps, 360.5 to 410.7 ps. FF: mean 229.1 ps, 210.9 to
-       255.5 ps
-     - T4, flow's final report
+     - SS: mean 389.8 ps, 364.4 to 410.7 ps. FF: mean 229.8 ps, 214.3 to
+       252.7 ps
+     - T6, flow's final report
    * - ``clk`` insertion, latest arrival with the 5% late derate, and skew
-     - 440.6 ps at SS (bist), 274.4 ps at FF, skew 64.6 ps at SS
-     - T4, ``make check-clock``
+     - 440.6 ps at SS, 271.4 ps at FF, skew 65.2 ps at SS, in every mode
+     - T6, ``make check-clock``
    * - ``reg_clk`` insertion, mean
-     - 64.1 ps at SS, 36.4 ps at FF
-     - T4, flow's final report
+     - 65.3 ps at SS, 37.1 ps at FF
+     - T6, flow's final report
    * - buffer at the pins
      - ``BUFx4_ASAP7_75t_L`` at every PHY port, the transport and
-       register outputs, ``rst_n``, ``reg_rst_n``, ``scan_mode``, the
-       spine's scan outputs and 16 scan inputs and 16 scan outputs of the
-       lane chains; ``BUFx2_ASAP7_75t_R`` hold buffers at every transport
-       input, at ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata``
-       and at the spine's 11 scan inputs; ``BUFx16f_ASAP7_75t_R`` at the
-       other 16 scan inputs and 16 scan outputs of the lane chains and at
-       ``scan_en``
-     - T4, final database
+       register outputs, ``rst_n``, ``reg_rst_n``, ``scan_en``,
+       ``scan_mode``, the spine's scan outputs and the scan inputs and
+       outputs of the chains of lanes 0 and 2; ``BUFx2_ASAP7_75t_R`` hold
+       buffers at every transport input but ``tp0_rx_ready``, which has a
+       ``BUFx2_ASAP7_75t_SL``, at ``reg_req``, ``reg_write``, ``reg_addr``
+       and ``reg_wdata`` and at the spine's 11 scan inputs;
+       ``BUFx16f_ASAP7_75t_R`` at the scan inputs and outputs of the
+       chains of lanes 1 and 3
+     - T6, final database
    * - pin capacitance in the SS model
-     - ``clk`` 7.1 fF, ``reg_clk`` 2.5 fF, other functional pins at most
-       2.8 fF, scan ports of the lane chains up to 20.8 fF (``scan_in[28]``)
-     - T4, ``sll_top_ss.lib``
-   * - static drop from the M9 pins, whole block
-     - 2.53% on ``VDD`` and 2.48% on ``VSS`` at 0.7 V, so that the top's
-       part is about 1.7% against its 1.5%
-     - T4, sign-off ``ir``
+     - ``clk`` 7.5 fF, ``reg_clk`` 2.7 fF, other functional inputs at most
+       2.7 fF, scan ports of the lane chains up to 20.4 fF (``scan_in[15]``)
+     - T6, ``sll_top_ss.lib``
+   * - static drop in the top, from its M9 pins to the lane pins
+     - 0.67% on ``VDD`` and 0.65% on ``VSS`` at 0.7 V, against the top's
+       1.5%; sign-off reads each lane as its abstract, so the lane's own
+       drop is not part of it
+     - T6, sign-off ``ir``
    * - static drop inside a lane, from its M6 pins
-     - 0.86% on ``VDD``, 0.44% on ``VSS``
-     - R3, sign-off ``ir``
+     - 0.87% on ``VDD``, 0.45% on ``VSS``
+     - L2, sign-off ``ir``
    * - power in the workload run at TT
-     - 151.7 mW (about 217 mA at 0.7 V), of which 35.7 mW for each lane
-     - T4 and R3, sign-off ``power``
+     - 151.9 mW (about 217 mA at 0.7 V), of which 35.7 mW for each lane
+     - T6 and L2, sign-off ``power``
    * - chain lengths
-     - lane chains 413 or 414 flops, spine chains 32 to 41 of 475 to 477
+     - lane chains 413 or 414 flops, spine chains 32 to 41 of 476 or 477
        flops, chain 42 of 86 flops
-     - T4, Scan chains
+     - T6 and L2, Scan chains

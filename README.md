@@ -158,9 +158,10 @@ Open:
   `SE` is held at 1, so the flow's shift-mode repair does not see the flops
   behind clock gates. Sign-off times them, and their scan paths are also
   timed in func and bist on the same tree.
-- The top's Liberty views carry a clock tree latency that cannot be used
-  (the FF view's minimum exceeds its maximum); doc/integration.rst gives
-  the insertion to balance against instead.
+- The top's Liberty views carry a clock tree latency that does not describe
+  the tree (80.8 to 85.7 ps at FF, where the final report gives 214.3 to
+  252.7 ps); doc/integration.rst gives the insertion to balance against
+  instead.
 - The lane's remaining 3,224 hold buffers sit mostly on chain steps within
   one clock leaf, which the global route's 20 ps hold margin calls for.
 
