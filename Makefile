@@ -24,12 +24,21 @@ export THREADS
 
 .PHONY: help
 help:
-	@echo "make model        Murphi models of the link protocol and the lane pipeline"
-	@echo "make synth-lane   synthesis of sll_lane"
-	@echo "make place-lane   sll_lane through global and detailed placement"
-	@echo "make synth-top    synthesis of sll_top"
-	@echo "make place-top    sll_top through placement, on the placed lane's abstract"
-	@echo "make ci           the checks that CI runs"
+	@echo "make model            Murphi models of the link protocol and the lane pipeline"
+	@echo "make synth-lane       synthesis of sll_lane (synth-top for sll_top)"
+	@echo "make place-lane       sll_lane through detailed placement (place-top on the lane's abstract)"
+	@echo "make scan-lane        scan chains of sll_lane (scan-top for sll_top)"
+	@echo "make final-lane       clock tree, routing and fill of sll_lane (final-top for sll_top)"
+	@echo "make gds-lane         GDS of sll_lane (gds-top), views-lane for its LEF and Liberty (views-top)"
+	@echo "make scan-sim-lane    shift simulation of every chain at SCAN_STAGE (scan-sim-top)"
+	@echo "make check-own        insertion, skew, flat timing and targets at STAGE (default 6_final)"
+	@echo "make bist-rtl         March C- bench on the RTL (bist-gates on the final netlists)"
+	@echo "make scan-quiet       scan-input bench on the RTL (scan-quiet-gates on the final netlists)"
+	@echo "make xcheck           four-state reset simulation of the top"
+	@echo "make handoff          hand-off views of both levels in build/handoff"
+	@echo "make ci               the checks that CI runs"
+	@echo "make signoff          every level from a clean checkout, sign-off and own checks"
+	@echo "README.md lists every target."
 
 .PHONY: ci
 ci:

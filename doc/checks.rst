@@ -29,6 +29,12 @@ progress::
 ``check-own`` runs every check even when an earlier one fails, and lists the
 failed ones at the end.
 
+Note that ``check-targets`` ends with FAIL before ``4_cts``, because its
+``insertion_delay`` and ``clock_skew`` sub-checks need the results of
+``check-clock``, which cannot run without a clock tree. Before ``3_2_scan``
+its ``scan_chains`` sub-check cannot run either, because the chains are not
+stitched yet. The lines of the other sub-checks are still judged.
+
 .. list-table:: Variables
    :header-rows: 1
    :widths: 24 22 54
@@ -94,10 +100,10 @@ Netlists and parasitics
 The timing checks read a Verilog netlist and a SPEF file of each level,
 which ``scripts/check_views.tcl`` writes from the stage database. The
 netlist leaves out the physical-only cells. Before it is written, every net
-that has the name of an instance is renamed in memory with a ``_net0``
-suffix. OpenSTA reads a SPEF node ``NAME:N`` as pin ``N`` of instance
-``NAME`` whenever such an instance exists, so it would drop every such net's
-parasitics. The top's clock tree names its buffers and their output nets
+that has the name of an instance is renamed in memory with the suffix
+``_net`` and a number (``_net0`` unless that name is taken). OpenSTA reads a
+SPEF node ``NAME:N`` as pin ``N`` of instance ``NAME`` whenever such an
+instance exists, so it would drop every such net's parasitics. The top's clock tree names its buffers and their output nets
 alike (``clk_trunk_11847``), and its routed database holds 219 such nets,
 the trunk, the tap and all four lane feeds among them.
 
@@ -519,8 +525,10 @@ Not checked yet
 The slew judgement has run only on the bad SDC, since neither SDC sets a
 clock-path limit. The top's chain lengths were not measured on T2, because
 its chain trace stops at the first chain with an unclocked flop. The checks
-have not been run again at the earlier stages since these changes, and not
-on the top that replaces T2.
+have not been run again at the earlier stages since these changes.
+``make check-own`` passed at ``6_final`` on runs L2 and T6
+(runs/r_t6_top_signoff.rst), but ``check-own-bad`` has not been run since
+T2.
 
 Scan inputs in operation
 ------------------------

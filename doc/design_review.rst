@@ -8,7 +8,9 @@ the fix or the reason why there is none, and the test or run that covers it.
 
 Severity is high when the case loses or corrupts data, hangs a lane, or
 misses a target or a sign-off check. It is medium when the wrong result is
-confined to one access around a reset.
+confined to one access around a reset. It is low when a limit of the design
+can be broken only by a sequence that the rest of the design prevents, and
+no data is lost.
 
 First review
 ------------
@@ -248,11 +250,11 @@ A later change to the architecture is reviewed in the same way before it is
 accepted, and its faults are added here as new rows. Two changes went
 through this: the receive buffer as a ring with credit by space, which
 replaced three fixed slots after the workload run showed a receive rate of
-580.9 M dwords/s (a long frame held its slot for about 263 cycles while two
-short frames filled the others), and the rule by which a late OPEN ends a
-stale connection, added because a far end whose peer was reset without CLOSE
-held its connection for ever. The reviewers had only the requirements, the
-plan and the interface specification.
+580.9 M dwords/s in run B1 (a long frame held its slot for about 263 cycles
+while two short frames filled the others), and the rule by which a late OPEN
+ends a stale connection, added because a far end whose peer was reset
+without CLOSE held its connection for ever. The reviewers had only the
+requirements, the plan and the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +280,7 @@ plan and the interface specification.
      - A frame refused for lack of space got NAK but left the receiver in
        ACCEPT, so the frame sent right behind it was stored ahead of the
        replay of the refused one.
-     - medium
+     - high
      - A frame refused for space puts the receiver in DISCARD, as an
        errored frame does.
      - errors, with a far end that overruns its credit
@@ -287,7 +289,7 @@ plan and the interface specification.
        only at EOF, while its dwords were written from SOF. A maximum frame
        arriving at a ring with 450 words used overwrote the oldest stored
        frame before it was refused.
-     - medium
+     - high
      - The frame is judged at its SOF against the used words and the
        outstanding reservations, and a refused frame writes nothing.
      - errors, with a far end that overruns its credit
@@ -295,7 +297,7 @@ plan and the interface specification.
      - A full ring of 512 words has equal read and write addresses, as an
        empty one does, so a count taken from the addresses would read 0,
        grant three more credits and report the lane idle.
-     - medium
+     - high
      - The used-word count runs from 0 to 512, and the idle status and
        CREDIT_BLOCKED read it.
      - rx_stall, with the ring filled to 512 words

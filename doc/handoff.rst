@@ -361,4 +361,6 @@ The BIST register map and the BIST procedure are in Burnisher-SLL
 interface, sections Register map and Memory BIST, which give the address
 of each macro's result. The scan chain list, with each chain's ports, clock, length,
 inversion and first and last flop, is in the document Scan chains, which
-``make scan-chains-doc`` generates from the stitched databases.
+``make scan-chains-doc SCAN_STAGE=6_final`` generates from the final
+databases. Without ``SCAN_STAGE`` the target reads the ``3_2_scan``
+databases, whose chains the clock tree step later reorders.

@@ -21,13 +21,13 @@ ports of lanes 0 and 1 and of lanes 2 and 3, and that MX and R180 put the
 bottom-edge pins on the top edge.
 
 The block needs no halo for its own sake. Its rows stop 1.08 um inside the
-outline, and the abstract blocks M1 to M9 over the whole outline except the
-pin shapes. Where the abstract's obstruction stops short of the outline
-(see Figures of the current runs), the block still draws nothing, but you
-should treat the whole outline as blocked. You must, however, leave room to
-reach the pins. The 459 bottom-edge pins sit about 0.064 um apart on M5 and
-M7 in turn, within the width of the spine, and each group of 69 PHY pins
-sits on M4 at 0.48 um apart.
+outline, and the abstract blocks M1 to M9 over the outline except the pin
+shapes and a narrow band along the top edge (see Figures of the current
+runs). The block draws nothing in that band, but you should treat the whole
+outline as blocked. You must, however, leave room to reach the pins. The
+459 bottom-edge pins sit about 0.064 um apart on M5 and M7 in turn, within
+the width of the spine, and each group of 69 PHY pins sits on M4 at 0.48 um
+apart.
 
 Inside the block the lanes keep a halo of 2 um at their sides and of 2.7 um
 above and below, the 5 um channel between the stacked lanes holds routing

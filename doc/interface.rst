@@ -14,7 +14,7 @@ Clocks and resets
 ========== ========= ============================================================
 Port       Direction Description
 ========== ========= ============================================================
-clk        in        Core clock, 888 ps (1.126 GHz). Every lane and spine flop.
+clk        in        Core clock, 888 ps (1.126 GHz). All but the register port.
 rst_n      in        Core reset, active low, asynchronous at the pin.
 reg_clk    in        Register port clock, 5 ns (200 MHz), asynchronous to clk.
 reg_rst_n  in        Register port reset, active low, asynchronous at the pin.
@@ -137,22 +137,22 @@ Receive rules:
 PHY ports
 ---------
 
-``physN_`` stands for ``phy0_`` to ``phy3_``, lane N. Lanes 0 and 1 face the
+``phyN_`` stands for ``phy0_`` to ``phy3_``, lane N. Lanes 0 and 1 face the
 left edge and lanes 2 and 3 the right edge. All PHY signals are synchronous
 to clk.
 
-================== ===== ======================================================
-Port               Dir   Description
-================== ===== ======================================================
-phyN_rx_valid      in    A received dword is presented, for one cycle.
-phyN_rx_dword[31:0] in   The dword. Byte 0 is [7:0].
-phyN_rx_prim       in    The dword is a primitive (its byte 0 was a K28.5).
-phyN_tx_ready      in    Transmit slot: the PHY takes tx_dword in this cycle.
-phyN_tx_dword[31:0] out  The dword for the next slot, held until taken.
-phyN_tx_prim       out   The transmit dword is a primitive.
-phyN_link_up       in    Link status from the PHY. While low the lane is
-                         closed and sends ALIGN.
-================== ===== ======================================================
+=================== ===== ======================================================
+Port                Dir   Description
+=================== ===== ======================================================
+phyN_rx_valid       in    A received dword is presented, for one cycle.
+phyN_rx_dword[31:0] in    The dword. Byte 0 is [7:0].
+phyN_rx_prim        in    The dword is a primitive (its byte 0 was a K28.5).
+phyN_tx_ready       in    Transmit slot: the PHY takes tx_dword in this cycle.
+phyN_tx_dword[31:0] out   The dword for the next slot, held until taken.
+phyN_tx_prim        out   The transmit dword is a primitive.
+phyN_link_up        in    Link status from the PHY. While low the lane is
+                          closed and sends ALIGN.
+=================== ===== ======================================================
 
 The PHY offers 8 slots in every 15 cycles in each direction (600 M dwords/s
 at 1.125 GHz). The slot pattern repeats every 15 cycles and never leaves more
@@ -274,11 +274,11 @@ The connection ends in one of these ways:
 
 After closing, a lane that is still ready is OPENING again.
 
-Timeouts count ticks of the 1 us timebase against the lane's ``TIMEOUT``
-register (1,000 in use, so 999 to 1,000 us). The response timer of a frame
-starts when its EOF is sent and stops at its response. The credit timer runs
-while a complete frame waits with no credit. The DONE and CLOSE timers run in
-those states.
+Timeouts count ticks of the 1 us timebase against the lane's
+``LANE_TIMEOUT`` register (1,000 in use, so 999 to 1,000 us). The response
+timer of a frame starts when its EOF is sent and stops at its response. The
+credit timer runs while a complete frame waits with no credit. The DONE and
+CLOSE timers run in those states.
 
 Credit
 ~~~~~~
@@ -611,7 +611,7 @@ Port                 Dir   Description
 ==================== ===== ===================================================
 clk                  in    Core clock.
 rst_n                in    Core reset, synchronous to clk, registered once.
-phy_*                      As the top's phyN_ ports.
+phy_*                      As the top's ``phyN_`` ports.
 txf_valid            in    A transmit dword from the spine.
 txf_dword[31:0]      in
 txf_sof, txf_eof     in    First and last payload dword of a frame.

@@ -40,7 +40,7 @@ Levels, clocks, resets and modes
    * - ``clk``
      - 888 ps
      - 10,000 ps
-     - every flop and SRAM of the lanes and the spine
+     - every SRAM, and every flop but those of the register port
    * - ``reg_clk``
      - 5,000 ps
      - 10,000 ps
@@ -599,8 +599,8 @@ The first estimate is 140 x 100 um, a core of 14,000 um2. At 53% that holds
 7,420 um2, of which the six SRAMs take 4,213 um2, which leaves about
 3,200 um2 for the 22,000 cells after scan, clock tree and repair (about
 0.15 um2 a cell). The outline is derived again from each synthesis with the
-same formula, with 3% of the cell area added for repair. The netlist of
-21,323 cells (2,954 um2 of cells) gives 140.99 x 100.71 um, and the sizes
+same formula, with 3% of the cell area added for repair. The 21,323 cells
+(2,954 um2) of the netlist of run S2 give 140.99 x 100.71 um, and the sizes
 below move with it.
 
 The SRAM ``fakeram_256x64`` is 16.72 x 42.0 um (702 um2). All 139 signal pins
@@ -644,7 +644,7 @@ drives it. Columns B and receive stand back to back, with no pins in the
 3 um between them. Each column is 86 um tall (two banks and a 2 um gap),
 which leaves 7 um of rows above and below it in the 100 um height. Data
 between the PHY logic and the channels crosses the columns on M5 and M6,
-registered at each end. The lane routes on M1 to M6.
+registered at each end. The lane routes its signals on M2 to M6.
 
 .. list-table::
    :header-rows: 1
@@ -658,9 +658,9 @@ registered at each end. The lane routes on M1 to M6.
      - ``phy_``: ``rx_valid``, ``rx_dword[31:0]``, ``rx_prim``,
        ``tx_ready``, ``tx_dword[31:0]``, ``tx_prim``, ``link_up``
    * - spine (x = 140)
-     - 155
+     - 156
      - ``clk`` and ``rst_n`` (2), ``txf_`` (36), ``rxf_`` (36), ``cfg_``
-       (18), ``tick`` (1), ``sts_`` (18), ``bist_`` (26), ``scan_`` (18)
+       (18), ``tick`` (1), ``sts_`` (19), ``bist_`` (26), ``scan_`` (18)
    * - upper and lower
      - 0
      -
@@ -770,10 +770,12 @@ Top level
    * - PHY buffer strip
      - 10 um between each side edge and its lanes, for the top's port buffers
    * - spine
-     - 38 um planned; 34.56 um as built, set by the spine's cells at 50%
+     - 38 um planned; 34.56 um as built in run T6, set by the spine's cells
+       at 50%
    * - die
      - 10 + 140 + 38 + 140 + 10 = 338 um wide, 100 + 5 + 100 = 205 um tall
-       planned; 336.6 x 208.7 um as built on the 141.0 x 100.7 um lane
+       planned; 336.6 x 208.7 um as built (run T6) on the 141.0 x 100.7 um
+       lane (run L2)
 
 .. list-table::
    :header-rows: 1
@@ -834,7 +836,7 @@ M7 at twice their track pitch (0.096 and 0.128 um), which gives 18.2 pins for
 each um over both layers. The 459 pins need 25 um. The spine is made half as
 wide again, 38 um, to leave gaps between the three groups and room for tracks
 that the placer cannot use. Its 12,000 cells at the lane's density take about
-1,750 um2 of its 38 x 205 = 7,790 um2. The top routes signals on M1 to M7,
+1,750 um2 of its 38 x 205 = 7,790 um2. The top routes signals on M2 to M7,
 and on M7 alone above the lanes.
 
 Clock, power and test
@@ -1029,7 +1031,10 @@ pipeline (spine and lane registers, collar, macro read, compare) adds about
 10 cycles. Collecting the six results of each lane over its select-and-return
 bus, with the result two cycles after the select, adds at most 6 x 3 = 18
 cycles, since the lanes are read in parallel. The total of about 2,590 cycles
-is well under the 3,000 cycles allowed.
+is well under the 3,000 cycles allowed. The BIST bench on the RTL
+(``make bist-rtl``) measures 2,604 cycles from the start command to DONE,
+and the sign-off bench, which polls the status register through the
+register port, counts 2,640 (runs L2 and T6).
 
 Verification
 ------------

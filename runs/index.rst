@@ -5,6 +5,8 @@ Each row is one run of the flow that decided something. Slack is at SS
 (0.63 V, 100 C) with 30 ps setup uncertainty and 5% derates, from the
 flow's own timer before extraction unless the row says otherwise. Area is
 standard-cell area without fill, plus the six SRAMs of a lane.
+runs/signoff.csv holds the figures that ``signoff run --record`` wrote for
+the last recorded runs of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +191,7 @@ standard-cell area without fill, plus the six SRAMs of a lane.
      - 0
      - 0
      - 27,458, IR 0.64%, every former miss met
-     - r_t5_setup.rst
+     - r_t5_setup.rst, r_t5_slew.rst, r_t5_scan_inputs.rst
    * - L2
      - sll_lane
      - routed with the chains reordered, whole sign-off run

@@ -97,7 +97,8 @@ append text "spine holds [llength $spine_core] on ``clk`` (chains $spine_first t
 append text "(chain $register_chains). Every flop is an ASAP7 ``SDFH``\n"
 append text "scan flop on one chain, and no chain holds more than 600 flops or leaves its lane or the spine.\n"
 append text "The chains are stitched after placement in order of location, and the chains of one clock in one\n"
-append text "level are balanced.\n\n"
+append text "level are balanced. After the clock tree is built, the flops of each chain are reordered by clock\n"
+append text "leaf, so the first and last flops below are those of the database named at the top of this list.\n\n"
 
 append text "Shifting\n--------\n\n"
 append text "To shift, you hold ``scan_en`` and ``scan_mode`` at 1 and run ``clk`` and ``reg_clk`` at 100 MHz. A bit\n"
@@ -108,9 +109,10 @@ append text "While ``scan_en`` is high the clock gates are open, so the gated fl
 append text "``scan_mode`` holds the SRAM chip enables low. The clock gates themselves are not on a chain.\n\n"
 append text "Each synchronizer (``sll_synchronizer``) is chained as a pair, with its first stage directly ahead of\n"
 append text "its own second stage. The first stage then drives nothing else, and no chain ends on it.\n\n"
-append text "You can check the chains with ``make scan-sim-lane`` and ``make scan-sim-top``, which shift a\n"
-append text "pseudo-random sequence through a simulation of the stitched netlist and compare each output with\n"
-append text "its input after the listed number of clocks.\n\n"
+append text "You can check the chains of the final layout with ``make scan-sim-lane SCAN_STAGE=6_final`` and\n"
+append text "``make scan-sim-top SCAN_STAGE=6_final``, which shift a pseudo-random sequence through a simulation\n"
+append text "of the netlist and compare each output with its input after the listed number of clocks. Without\n"
+append text "``SCAN_STAGE`` they read the chains as stitched, before the reorder.\n\n"
 
 # List the lane chains
 append text "Lane chains\n-----------\n\n"
