@@ -302,6 +302,107 @@ file, and with the tolerance changed to 0.1 point in a scratch copy of the
 script (52.6%). ``check-targets-bad`` still fails at ``6_final`` and at
 ``3_place``, now on the 2,500 unplaced buffers of ``bad_targets.tcl``.
 
+Floorplan, case-analysis and constraint checks
+----------------------------------------------
+
+``make check-floorplan-lane`` and ``make check-floorplan-top`` run
+``scripts/check_floorplan.tcl`` on the level's ``3_place.odb``. You can
+point the script at another database or DEF with ``FLOORPLAN_DB``, and CI
+runs it on the lane's ``3_1_gpl.odb``. Each sub-check prints one PASS or
+FAIL line, and the last line counts the failures.
+
+.. list-table:: Floorplan sub-checks
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Sub-check
+     - Levels
+     - Limit
+   * - ``utilization``
+     - lane
+     - 53% +/- 2 points, standard cells without fill or decap plus macros
+       over the core. The wider window allows for the repair between global
+       and detailed placement, so CI can pass a lane that ``check-targets``
+       later fails at 53% +/- 1 point on ``3_place``.
+   * - ``aspect``
+     - lane
+     - 1.4 +/- 0.01
+   * - ``macro_legality``, ``keepouts``
+     - both
+     - macros inside the core, fixed, on the M4 track grid and clear of
+       each other, each with a halo of at least 2 um that holds no row or
+       cell
+   * - ``sram_columns``, ``back_gap_blockage``
+     - lane
+     - the six banks upright in their three columns, in the orientation and
+       pin side of the plan, and a placement blockage between column B and
+       the receive column
+   * - ``pin_sides``, ``routing_layers``
+     - both
+     - every pin on the edge of the plan, no signal pin above the level's
+       top routing layer, supply pins on M6 (lane) or M9 (top)
+   * - ``scan_flops``, ``scan_chains``
+     - both
+     - no flop without scan, and once the chains are stitched, every scan
+       flop on a chain of at most 600 flops
+
+``make check-case`` runs ``scripts/check_case_analysis.tcl`` on the
+synthesized lane with the lane's SDC in func and bist. For each of the six
+SRAMs it traces the input pins back to their registers, and it passes when
+only the functional registers reach the macro in func and only the BIST
+command registers reach it in bist.
+
+``make check-case-top`` runs the same script with ``CHECK_LEVEL=sll_top`` on
+the synthesized top, with the lanes read as their synthesis timing model, in
+func, bist and shift. It reads the value that the timer's case propagation
+gives at every lane's ``bist_sel``, ``scan_en`` and ``scan_mode`` pin, and
+fails on a missing pin or on any value other than those in the table. It
+also fails unless ``u_spine/u_bist_sel_buf/Y`` alone drives the four
+``bist_sel`` pins and carries the mode's case value, unless that pin is the
+output of a non-inverting kit buffer fed by the select register in
+``u_spine/u_regfile``, unless each lane's scan pins come from their own top
+ports, and unless the 16 BIST command and result select pins of every lane
+come only from registers of ``u_spine/u_bist_ctrl``, all live in bist. The
+test-mux arcs inside the lane are judged by the lane's check only, because
+the top sees each lane as a timing model.
+
+.. list-table:: Values at the lane pins
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Mode
+     - ``bist_sel``
+     - ``scan_en``
+     - ``scan_mode``
+   * - func
+     - 0
+     - 0
+     - 0
+   * - bist
+     - 1
+     - 0
+     - 0
+   * - shift
+     - unknown (no case)
+     - 1
+     - 1
+
+``make check-case-inverted`` and ``make check-case-top-inverted`` set the
+opposite select value, on the lane's ``bist_sel`` port or on
+``u_bist_sel_buf/Y``. They pass only when the check fails, and the top's
+must also name every lane's ``bist_sel`` in func and in bist. CI runs all
+four after it has synthesized the top. The top's check was also seen to fail
+on scratch copies of the netlist with one lane's select tied to 0, with
+``scan_en`` and ``scan_mode`` swapped on one lane, with the case buffer
+replaced by an inverter, with a BIST command bit fed from a top port, with
+``scan_mode`` left open and with an extra load on the select net. It has
+been run on synthesized netlists only.
+
+``make check-sdc-lane`` and ``make check-sdc-top`` read the synthesized
+netlist with the SDC of each mode, and fail on any name that matches nothing
+and on any unconstrained endpoint. Before the chains are stitched the scan
+outputs have no path, and the top's check lists them as a note.
+
 Failing inputs
 --------------
 

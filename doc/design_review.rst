@@ -75,9 +75,15 @@ First review
      - Case analysis goes on the lane's ``bist_sel`` port and, at the top,
        on the output of a kit buffer that the RTL instantiates for it, with
        the logical value.
-     - the case-analysis check, which shows the functional arcs of the test
-       muxes enabled in func and the BIST arcs in bist, and fails on an
-       inverted case value
+     - * the lane's case-analysis check (``make check-case``), which shows
+         the functional arcs of the six test muxes enabled in func and the
+         BIST arcs in bist, and fails on an inverted value on ``bist_sel``
+       * the top's case-analysis check (``make check-case-top``), which reads
+         the propagated value at every lane's ``bist_sel``, ``scan_en`` and
+         ``scan_mode`` pin in func, bist and shift, requires
+         ``u_spine/u_bist_sel_buf/Y`` to be the only driver of the four
+         selects and a non-inverting kit buffer behind the select register,
+         and fails on an inverted value there
    * - R5
      - A synchronous reset does not reach registers behind a closed clock
        gate. A core reset arrives in mid-traffic with ten window entries

@@ -1116,9 +1116,13 @@ that cross the PHY port per microsecond at 1.125 GHz, counted over whole
 periods of 15 cycles. The goal is 600.
 
 Beyond sign-off, the project's own scripts run a scan shift simulation
-through every chain, a four-state Icarus simulation in which no control
-output is unknown after reset, flat timing across both levels, the insertion
-and skew measurement, the case-analysis check and the floorplan check.
+through every chain (``make scan-sim-lane``, ``scan-sim-top``), a four-state
+Icarus simulation in which no control output is unknown after reset
+(``make xcheck``), flat timing across both levels and the insertion and skew
+measurement (``make check-own``), the case-analysis check of both levels
+(``make check-case``, ``check-case-top``), the constraint check (``make
+check-sdc-lane``, ``check-sdc-top``) and the floorplan check (``make
+check-floorplan-lane``, ``check-floorplan-top``).
 
 Estimated size
 --------------

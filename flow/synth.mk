@@ -29,7 +29,7 @@ define synth_hash
 	  echo "$$new" > $@; echo "[synth] inputs of $(notdir $@) changed"; fi
 endef
 
-.PHONY: FORCE platform synth-lane synth-top check-case check-case-inverted check-sdc-lane check-sdc-top
+.PHONY: FORCE platform synth-lane synth-top check-case check-case-inverted check-case-top check-case-top-inverted check-sdc-lane check-sdc-top
 FORCE:
 
 # Prepare the platform copies
@@ -119,6 +119,30 @@ check-case-inverted: $(SYNTH_LANE)/1_synth.v
 	@SIGNOFF_MODE=func CHECK_CASE_INVERT=1 timeout 600 $(STA) -no_init -exit scripts/check_case_analysis.tcl 2>&1 | grep '^check_case_analysis\|^  '; \
 	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "[synth] the inverted case value passed the check"; exit 1; fi; \
 	echo "[synth] the inverted case value failed the check, as it must"
+
+# Check the top's case point at the lane pins
+CASE_TOP = CHECK_LEVEL=sll_top CHECK_NETLIST=$(SYNTH_TOP_DIR)/1_synth.v CHECK_LANE_MODEL=$(SYNTH_SCRATCH)/sll_lane_synth.lib
+
+check-case-top: $(SYNTH_TOP_DIR)/1_synth.v $(SYNTH_SCRATCH)/sll_lane_synth.lib
+	@for mode in func bist shift; do \
+	  $(CASE_TOP) SIGNOFF_MODE=$$mode timeout 600 $(STA) -no_init -exit scripts/check_case_analysis.tcl 2>&1 | grep '^check_case_analysis\|^  '; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
+
+# Show that an inverted select at the top fails the check
+# The run must also name every lane's bist_sel, so that a failure for another reason is not taken for the inverted case.
+check-case-top-inverted: $(SYNTH_TOP_DIR)/1_synth.v $(SYNTH_SCRATCH)/sll_lane_synth.lib
+	@for mode in func bist; do \
+	  output=$$($(CASE_TOP) SIGNOFF_MODE=$$mode CHECK_CASE_INVERT=1 timeout 600 $(STA) -no_init -exit scripts/check_case_analysis.tcl 2>&1); \
+	  status=$$?; \
+	  grep '^check_case_analysis\|^  ' <<< "$$output"; \
+	  if [ $$status -eq 0 ]; then echo "[synth] the inverted top case value passed the check in $$mode mode"; exit 1; fi; \
+	  for lane in 0 1 2 3; do \
+	    grep -q "^  u_lane$$lane/bist_sel at " <<< "$$output" \
+	      || { echo "[synth] the inverted top case value did not fail at u_lane$$lane/bist_sel in $$mode mode"; exit 1; }; \
+	  done; \
+	  echo "[synth] the inverted top case value failed the check at every lane in $$mode mode, as it must"; \
+	done
 
 # Check the constraints in every mode
 # A name that matches nothing is only a warning in the timer, so the log is searched for it.

@@ -42,8 +42,10 @@ step scan_quiet make -s scan-quiet
 step lane_flow make -s ci-flow THREADS="${THREADS:-8}"
 step case_analysis make -s check-case
 step case_analysis_inverted make -s check-case-inverted
-step lane_early signoff_step run signoff/sll_lane.toml --early build/sll_lane/3_1_gpl.odb
 step top_synth make -s synth-top
+step case_analysis_top make -s check-case-top
+step case_analysis_top_inverted make -s check-case-top-inverted
+step lane_early signoff_step run signoff/sll_lane.toml --early build/sll_lane/3_1_gpl.odb
 step top_early signoff_step run signoff/sll_top.toml --early build/sll_top/1_synth.v
 
 echo "ci: failed steps: ${failures[*]:-none}"
