@@ -104,8 +104,19 @@ Figures of the current views). Its arrival in a timing session with the
 hand-off netlists, SPEF and SDC gives the exact figure.
 
 Do not take the insertion from the ``min_clock_tree_path`` and
-``max_clock_tree_path`` values of the block's Liberty models. They do not
-agree with the routed tree.
+``max_clock_tree_path`` values of the block's Liberty models. The timer that
+writes the models takes the earliest and latest register without the
+derates, and where that register is inside a lane it writes the arrival at
+the lane's ``clk`` pin without the lane's own tree. At FF both values are
+therefore lane pin arrivals (80.8 to 89.7 ps in the T6 views), and at SS and
+TT the minimum is one (121.4 and 95.3 ps).
+
+The FF insertion figures in Figures of the current runs come from the flow's
+final report, which loads SS and FF in one session. A timing session on the
+T6 database with FF alone, the functional SDC and its input driver gives a
+mean of 236.7 ps for ``clk`` at the same registers, 6.8 ps more, and 38.8 ps
+for ``reg_clk``, 1.7 ps more. At SS both sessions agree. Use the
+single-corner figures at FF.
 
 The register port and chain 42 count in the same way from the mean arrival
 of ``reg_clk`` at their registers.
