@@ -40,12 +40,14 @@ step lane_build make final-lane gds-lane views-lane THREADS="$threads"
 lane_checks &
 lane_pid=$!
 
-# Build the top, then judge it
+# Build the top
 step top_build make final-top gds-top views-top THREADS="$threads"
 step top_scan_sim make scan-sim-top SCAN_STAGE=6_final
-step top_signoff signoff_level sll_top "$threads"
 
-# Collect the lane's verdict
+# Collect the lane's verdict before the top is judged
+# A lane run empties build/signoff/sll_lane first, and the top's levels check and power read that
+# report, so the top's run must not start while the lane's is still going. This matters when the
+# levels are already built and the top stages take no time.
 echo "signoff_all: ---- lane_signoff"
 if wait "$lane_pid"; then
     echo "signoff_all: PASS lane_signoff"
@@ -54,6 +56,9 @@ else
     failed+=(lane_signoff)
 fi
 tail -n 1 build/signoff_sll_lane.log 2>/dev/null
+
+# Judge the top
+step top_signoff signoff_level sll_top "$threads"
 
 # Run the project's own checks, benches and the hand-off
 step own_checks make check-own STAGE=6_final
