@@ -20,11 +20,11 @@ sll_top,core_area_um2,69086
 sll_top,die_area_um2,70259.3
 sll_top,excepted_endpoints,596
 sll_top,exceptions,15
-sll_top,hold_slack_ns,0.013244
+sll_top,hold_slack_ns,0.014704
 sll_top,max_delays_ns,0.888
 sll_top,period_ns,0.888
-sll_top,power_mw,151.909
-sll_top,setup_slack_ns,0.017776
+sll_top,power_mw,151.907
+sll_top,setup_slack_ns,0.010504
 sll_top,synth_cells,18212
 sll_top,timed_endpoints,31720
-sll_top,wire_length_um,164157
+sll_top,wire_length_um,164104
