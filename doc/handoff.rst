@@ -123,8 +123,8 @@ also reports the worst clock slew of the tree.
 Do not balance the clock of the level above on the clock tree latency that
 the top's models give on ``clk`` (``min_clock_tree_path`` and
 ``max_clock_tree_path``). The figures do not agree with the routed tree: in
-the fast model of run T6 they are 80.8 and 85.7 ps, while the flow's final
-report of T6 gives an insertion of 214.3 to 252.7 ps at FF. The insertion
+the fast model of run C1 they are 80.3 and 85.2 ps, while the flow's final
+report of C1 gives an insertion of 214.2 to 252.2 ps at FF. The insertion
 delay to match is given in Burnisher-SLL integration. The ``area`` of each
 model is the area of its logic cells and macros, not of its outline, which
 the LEF gives.
@@ -171,18 +171,23 @@ Origin of the views
      - Commits
      - Notes
    * - ``sll_lane.*``
-     - L2
+     - C1
      - RTL ``e5f1d28``, flow ``5c131fc``
      - routed with the scan chains reordered by clock leaf; signed off
-       (SIGNOFF PASS, 28 checks)
+       (SIGNOFF PASS, 29 checks)
    * - ``sll_top.*``
-     - T6
+     - C1
      - RTL ``c58d40f``, flow ``5c131fc``
-     - built on the lane views of L2, with the mesh aligned with the lane
+     - built on the lane views of C1, with the mesh aligned with the lane
        centres; signed off (SIGNOFF PASS, 29 checks)
 
-The RTL of the lane has not changed since ``e5f1d28``. The results of both
-runs are recorded in commit ``9946496``.
+Run C1 is one ``make signoff`` from a clean checkout of commit ``55623e8``,
+whose RTL and flow stages are those of the commits above. Its lane is the
+lane of run L2 byte for byte, with the same SPEF and views. Its top repeats
+the placement of run T6 except for one cell that the clock tree stage
+mirrored, so its routing, extraction and timing differ slightly from T6.
+The RTL of the lane has not changed since ``e5f1d28``. The results of runs
+L2 and T6 are recorded in commit ``9946496``.
 
 The figures below are those of the current views and change with every run.
 
@@ -195,39 +200,39 @@ The figures below are those of the current views and change with every run.
      - Run
    * - outline of ``sll_lane``
      - 140.994 x 100.710 um
-     - L2
+     - C1
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - T6
+     - C1
    * - obstruction of ``sll_lane.lef``, M1 to M6
      - y = 1.057 to 99.761 um, full width
-     - L2
+     - C1
    * - obstruction of ``sll_top.lef``, M1 to M9
      - y = 0 to 207.653 um, full width
-     - T6
+     - C1
    * - ``clk`` clock tree path of ``sll_lane_*.lib``, rise, minimum and
        maximum
      - SS 201.7 and 255.1 ps, TT 153.1 and 197.9 ps, FF 125.1 and 165.4 ps
-     - L2
+     - C1
    * - ``clk`` clock tree path of ``sll_top_*.lib``, rise, minimum and
        maximum
-     - SS 121.4 and 401.1 ps, TT 95.3 and 302.4 ps, FF 80.8 and 85.7 ps
-     - T6
+     - SS 120.6 and 399.6 ps, TT 94.6 and 301.6 ps, FF 80.3 and 85.2 ps
+     - C1
    * - ``area`` of the models
      - ``sll_lane`` 7,499.959 um2, ``sll_top`` 33,703.152 um2
-     - L2, T6
+     - C1
    * - reference pin of the ``clk`` port delays, ``sll_top``
      - func and bist:
        ``u_spine/u_regfile/g_counter_kind[0].g_counter_lane[0].u_counter.count[0]$_SDFF_PN0_/CLK``;
        shift: ``u_spine/g_lane_fifo[2].u_ingress/txf_dword[21]$_DFF_P_/CLK``
-     - T6
+     - C1
    * - reference pin of the ``reg_clk`` port delays, ``sll_top``
      - ``u_spine/u_reg_cdc/reg_rdata[17]$_SDFFE_PN0P_/CLK`` in every mode
-     - T6
+     - C1
    * - reference pin of the port delays, ``sll_lane``
      - func and bist: ``u_window/g_entry[5].timer[10]$_SDFFE_PP0P_/CLK``;
        shift: ``bist_address_q[1]$_DFF_P_/CLK``
-     - L2
+     - C1
 
 Budgets
 -------

@@ -1034,7 +1034,7 @@ cycles, since the lanes are read in parallel. The total of about 2,590 cycles
 is well under the 3,000 cycles allowed. The BIST bench on the RTL
 (``make bist-rtl``) measures 2,604 cycles from the start command to DONE,
 and the sign-off bench, which polls the status register through the
-register port, counts 2,640 (runs L2 and T6).
+register port, counts 2,640 (run C1).
 
 Verification
 ------------
