@@ -26,6 +26,8 @@ CLOCK_MODES ?= func bist shift
 CLOCK_CORNERS ?= SS TT FF
 FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= SS FF
+SRAM_MODES ?= func bist
+SRAM_CORNERS ?= SS FF
 
 # Classify the stages by what they hold
 TREE_STAGES := 4_cts 5_route 6_final
@@ -36,7 +38,7 @@ lane_routed := $(if $(filter $(LANE_STAGE),$(ROUTED_STAGES)),1,0)
 top_routed := $(if $(filter $(TOP_STAGE),$(ROUTED_STAGES)),1,0)
 
 .PHONY: FORCE check-views check-clock flat-timing check-targets check-own
-.PHONY: check-clock-bad flat-timing-bad check-targets-bad check-own-bad
+.PHONY: check-clock-bad flat-timing-bad check-targets-bad check-own-bad sram-timing sram-timing-bad
 FORCE:
 
 # Write the netlist and parasitics of a level when its database is newer than them
@@ -76,6 +78,13 @@ flat-timing: $(CHECK_VIEWS)/sll_lane.source $(CHECK_VIEWS)/sll_top.source
 	  CHECK_CLOCK_TREE=$(both_trees) CHECK_MODES="$(FLAT_MODES)" CHECK_CORNERS="$(FLAT_CORNERS)" \
 	  CHECK_JOBS=$(CHECK_JOBS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) STA=$(STA) \
 	  bash scripts/check_run.sh flat_timing scripts/flat_timing.tcl $(CHECK_RESULTS)/flat_timing
+
+# Time the SRAM paths of every lane in the flat design
+sram-timing: $(CHECK_VIEWS)/sll_lane.source $(CHECK_VIEWS)/sll_top.source
+	@CHECK_SCOPE=flat CHECK_VIEWS=$(CHECK_VIEWS) CHECK_LANE_SDC=$(CHECK_LANE_SDC) CHECK_TOP_SDC=$(CHECK_TOP_SDC) \
+	  CHECK_CLOCK_TREE=$(both_trees) CHECK_MODES="$(SRAM_MODES)" CHECK_CORNERS="$(SRAM_CORNERS)" \
+	  CHECK_JOBS=$(CHECK_JOBS) CHECK_TIMEOUT=$(CHECK_TIMEOUT) STA=$(STA) \
+	  bash scripts/check_run.sh sram_timing scripts/sram_timing.tcl $(CHECK_RESULTS)/sram_timing
 
 # Check utilization, channels, SLVT share, layers and chains, with insertion and skew from check-clock
 TARGET_LEVELS ?= sll_lane sll_top
@@ -131,5 +140,10 @@ check-targets-bad:
 	$(call expect_failure,check-targets,TARGET_EDIT=tests/cases/bad_targets.tcl TARGET_LANE_CHAINS=tests/cases/bad_scan_chains.txt,\
 	  'utilization sll_lane .* FAIL' 'channel_width sll_top .* FAIL' 'slvt_share sll_lane .* FAIL' 'slvt_share design .* FAIL' \
 	  'routing_layers sll_lane .* FAIL' 'routing_layers sll_top .*no VSS stripe on M9.* FAIL' 'scan_chains sll_lane longest 640 .* FAIL')
+
+sram-timing-bad:
+	$(call expect_failure,sram-timing,CHECK_TOP_SDC=tests/cases/bad_flat_timing.sdc SRAM_MODES=func,\
+	  'setup into SRAM inputs worst -\([5-9][0-9][0-9]\|[0-9][0-9][0-9][0-9]\)\..* FAIL' \
+	  'hold SRAM read to functional registers worst -[0-9]*\..* FAIL')
 
 check-own-bad: check-clock-bad flat-timing-bad check-targets-bad
