@@ -302,6 +302,22 @@ file, and with the tolerance changed to 0.1 point in a scratch copy of the
 script (52.6%). ``check-targets-bad`` still fails at ``6_final`` and at
 ``3_place``, now on the 2,500 unplaced buffers of ``bad_targets.tcl``.
 
+SRAM path timing
+----------------
+
+``make sram-timing`` loads the flat design in the same sessions as flat
+timing, in func and bist at SS and FF, and reports the worst setup and hold
+slack of three classes of paths: into the inputs of the 24 macros, from
+their read data to functional registers, and from their read data to the
+collars' BIST registers (the registers with ``bist`` in their names). It
+fails on a negative slack, and it cannot pass when a class has no path or
+the design does not hold 24 macros. ``make sram-timing-bad`` runs it in func
+with the bad flat-timing SDC of ``tests/cases/`` and passes only when the
+setup into the macros is below -500 ps and the functional read hold is
+negative. Both were run on the databases of runs L2 and T6, where the
+check passed and the bad input failed as it must, and the check passed
+again on those of run C1 with the same figures (runs/r_c1_release.rst).
+
 Floorplan, case-analysis and constraint checks
 ----------------------------------------------
 

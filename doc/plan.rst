@@ -346,7 +346,13 @@ The test mux sits on the macro's inputs, where the path from a functional
 flop through the mux and the wire to the macro's 50 ps setup has
 858 - 50 = 808 ps, or 770 ps of nominal delay. On the read side the collar's
 comparator is only a load. Both paths close in func mode with the BIST logic
-in place, and test access adds no cycle to either.
+in place, and test access adds no cycle to either. In run C1
+(``make sram-timing``, flat, func mode) the worst path into an SRAM input
+has +189.1 ps of setup at SS and +14.2 ps of hold at FF, and the worst read
+path to a functional register +347.3 ps and +187.7 ps. These figures rest on
+the typical-only SRAM model and are estimates. The BIST bench
+(``make bist-latency``) shows that a functional read returns its data one
+cycle after the request with the collar in place.
 
 Port budgets
 ~~~~~~~~~~~~
