@@ -222,3 +222,13 @@ the last recorded runs of both levels.
      - 0
      - 6 resized, 1 added, 12 nets routed again
      - r_e1_eco.rst
+   * - C1
+     - both
+     - clean-checkout make signoff, record and release runs
+     - +10.5 (top, extracted), +24.8 (lane)
+     - 0
+     - +14.7 (top, FF), +10.2 (lane, FF)
+     - 0
+     - 0
+     - lane equal to L2; top 25,800, IR 0.67%, SIGNOFF PASS with --release
+     - r_c1_release.rst
