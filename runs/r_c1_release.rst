@@ -18,8 +18,22 @@ the clock tree stage, whose detailed placement mirrored one cell more::
 Global routing then used 28 fewer vias, detailed routing took other paths
 from its first iteration (9,894 violations against 9,846), and the extracted
 timing differs from T6. The netlist is the same. The flow therefore repeats
-exactly for the lane and only to the cell for the top. Why the mirroring
-step differs between two runs on the same input was not looked into.
+exactly for the lane and only to the cell for the top.
+
+The difference is one hold buffer, ``hold2543``, in R0 in T6 and in MY in
+C1. ``optimize_mirroring`` makes one pass and flips each cell that shortens
+its nets at that moment. ``hold2543`` gains from a flip only while its
+neighbour ``hold5591`` is still in R0 (4,250 against 4,319 nm of half
+perimeter), and loses once ``hold5591`` has been flipped (4,213 against
+4,192 nm), so the result depends on which of the two the command visits
+first. That order follows the tool's memory layout. In trials on copies of
+the stage's inputs, the unchanged stage gave T6's database once and, with two
+extra database saves added, C1's. The mirroring step alone on one database
+gave either result with a changed memory allocator setting and always the
+same result with address randomization turned off. Two runs of the stage
+without ``optimize_mirroring`` after the final legalization gave identical
+databases, at 1.8% more estimated wire. That change was not made, because
+it would replace the released top.
 
 First run of make signoff
 -------------------------

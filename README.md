@@ -162,10 +162,16 @@ Open:
   reason given above. The second invocation passed every step but rebuilt
   nothing.
 - The top does not repeat exactly. C1 mirrored one cell more than T6 in the
-  clock tree stage's detailed placement, from the same input, and its
-  routing and timing followed from that (setup +10.5 ps against +17.8 ps).
-  The lane repeats byte for byte. The cause in the placer was not looked
-  into.
+  clock tree stage, from the same input, and its routing and timing
+  followed from that (setup +10.5 ps against +17.8 ps). `optimize_mirroring`
+  flips each cell once, in an order that follows the tool's memory layout,
+  and two neighbouring hold buffers (`hold5591`, `hold2543`) end in either
+  orientation depending on which is visited first. Trials on copies of the
+  stage reproduced both results, and two runs without that call at the
+  top's tree stage gave identical databases, for 1.8% more estimated wire.
+  That change is not in the flow, since it would replace the released top.
+  The lane repeats byte for byte, although its stages call the same
+  command.
 - The ECO stage (`make eco-lane`, `make eco-top`) was used on the routed T4
   top, where it took setup from -35.2 ps to +8.7 ps and the 71 slew misses
   to none with 0 router markers (runs/r_e1_eco.rst), and found nothing to
