@@ -232,3 +232,13 @@ the last recorded runs of both levels.
      - 0
      - lane equal to L2; top 25,800, IR 0.67%, SIGNOFF PASS with --release
      - r_c1_release.rst
+   * - C2
+     - both
+     - one make signoff from an empty build folder, every step passed
+     - +24.0 (top, extracted), +24.1 (lane)
+     - 0
+     - +13.5 (top, FF), +10.7 (lane, FF)
+     - 0
+     - 0
+     - lane 25,215 and top 25,799, both differ from C1 by the mirroring order; SIGNOFF PASS at both levels
+     - r_c2_clean_build.rst

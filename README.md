@@ -33,9 +33,20 @@ gave SIGNOFF PASS at both levels and wrote runs/signoff.csv, and
 `signoff run --release` passed at both levels with an empty pending list.
 `make signoff` was then run again on the same build, at commit `f397562`
 with the corrected order of steps. It rebuilt nothing, since no stage's inputs had changed, and every
-step passed, both sign-off runs with SIGNOFF PASS. No single invocation of
-`make signoff` from an empty build folder has yet ended with every step
-passing.
+step passed, both sign-off runs with SIGNOFF PASS.
+
+**One `make signoff` from an empty build folder passed every step.** Run
+C2 is one invocation in a fresh clone of commit `94d207a`, with build/
+linked to an empty folder, at 8 threads: 2 hours 22 minutes, ending with
+`signoff_all: failed steps: none`, with SIGNOFF PASS for `sll_lane`
+(29 checks) and `sll_top` (30 checks, the record among them), the shift
+simulations, `make check-own`, the BIST and scan-quiet benches on the final
+netlists and the hand-off (runs/r_c2_clean_build.rst). C2's databases are
+not C1's: the clock tree stage's final mirroring gave other orientations at
+both levels, so C2 is a second result of the same flow (lane setup +24.1 ps
+and hold +10.7 ps; top setup +24.0 ps and hold +13.5 ps; flat insertion
+441.2 ps and skew 66.4 ps). It was not run with `--record` or `--release`;
+release 1.0 is C1's.
 
 The figures below are C1's. C1's lane is run L2 byte for byte. Its top is
 run T6's netlist and placement, with one more cell mirrored at the clock
@@ -156,22 +167,15 @@ both levels (r_t6_top_signoff.rst), and the clean build and release
 
 Open:
 
-- One `make signoff` from an empty build folder that ends with every step
-  passing in one invocation. C1's first invocation built everything and
-  passed every step but the top's sign-off run, which failed for the outside
-  reason given above. The second invocation passed every step but rebuilt
-  nothing.
-- The top does not repeat exactly. C1 mirrored one cell more than T6 in the
-  clock tree stage, from the same input, and its routing and timing
-  followed from that (setup +10.5 ps against +17.8 ps). `optimize_mirroring`
-  flips each cell once, in an order that follows the tool's memory layout,
-  and two neighbouring hold buffers (`hold5591`, `hold2543`) end in either
-  orientation depending on which is visited first. Trials on copies of the
-  stage reproduced both results, and two runs without that call at the
-  top's tree stage gave identical databases, for 1.8% more estimated wire.
-  That change is not in the flow, since it would replace the released top.
-  The lane repeats byte for byte, although its stages call the same
-  command.
+- Neither level repeats exactly. The clock tree stage ends with
+  `optimize_mirroring`, which flips each cell once, in an order that follows
+  the tool's memory layout. From the same input and thread count the
+  top's stage mirrored 9,864 (T6) or 9,865 (C1) cells, and the lane's
+  9,246 (L2, C1), 9,244 (C2) or 9,245 (a trial build), and the routing and
+  timing followed from that. Trials on copies of the top's stage reproduced
+  both of its results, and two runs without that call gave identical
+  databases, for 1.8% more estimated wire. Synthesis, floorplan, placement
+  and scan insertion gave the same databases in every build so far.
 - The ECO stage (`make eco-lane`, `make eco-top`) was used on the routed T4
   top, where it took setup from -35.2 ps to +8.7 ps and the 71 slew misses
   to none with 0 router markers (runs/r_e1_eco.rst), and found nothing to
