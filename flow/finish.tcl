@@ -137,7 +137,9 @@ write_spef $out_dir/6_final.spef
 puts "\[finish\] wrote $out_dir/6_final.spef"
 
 # Read the constraints of one mode
-# The SPEF is read again after the SDC, because the SDC's set_load leaves the parasitics stale.
+# The SPEF is read again after the SDC, because the SDC's set_load leaves the parasitics stale. It is
+# read once for each corner: read once with both corners loaded, the FF figures came out with a mean
+# insertion 6.9 ps low and hold 1.0 ps low against a session with FF alone.
 proc read_mode {mode} {
     global sdc_file case_pins out_dir
     foreach pin $case_pins {
@@ -145,7 +147,9 @@ proc read_mode {mode} {
     }
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $sdc_file
-    read_spef $out_dir/6_final.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $out_dir/6_final.spef
+    }
 }
 set ::clock_tree_built 1
 if {$design eq "sll_top"} {

@@ -88,6 +88,44 @@ close $channel
 # Write the timing view
 set lib_name ${design}_[string tolower $corner]
 write_timing_model -library_name $lib_name -cell_name $design $view_dir/$lib_name.lib.part
+
+# Replace the clock tree path arcs by the mean clock arrival
+# write_timing_model drops the SDC derates, and where it picks a lane clock pin by the lane's own tree
+# latency it writes the pin's arrival without that latency, so at FF both arcs describe the lane pins
+# alone. Each clock pin of the top gets, in both arcs, the mean arrival at the registers that the port
+# budgets count from, with the input driver that the hand-off SDC sets.
+if {$design eq "sll_top"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk reg_clk}]
+    set channel [open $view_dir/$lib_name.lib.part]
+    set model [read $channel]
+    close $channel
+    set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+    foreach clock {clk reg_clk} {
+        set pins [dict keys [dict get $registers $clock]]
+        set half [expr {[[sta::find_clock $clock] time fall] * 1e12}]
+        set rise 0.0
+        set fall 0.0
+        foreach pin $pins {
+            set rise [expr {$rise + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+            set fall [expr {$fall + ([get_property $pin arrival_min_fall] + [get_property $pin arrival_max_fall]) / 2 - $half}]
+        }
+        set rise [format %.5f [expr {$rise / [llength $pins]}]]
+        set fall [format %.5f [expr {$fall / [llength $pins]}]]
+        set start [string first "pin(\"$clock\")" $model]
+        foreach type {min_clock_tree_path max_clock_tree_path} {
+            set pattern [string map [list TYPE $type] \
+                {(timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+}]
+            if {$start < 0 || [regsub -start $start $pattern $model "\\1$rise\\2$fall" model] != 1} {
+                puts "\[views\] error: no $type arc on $clock in $lib_name"
+                exit 1
+            }
+        }
+        puts "\[check\] views_$corner: $clock clock tree path $rise ps rise, $fall ps fall over [llength $pins] registers"
+    }
+    set channel [open $view_dir/$lib_name.lib.part w]
+    puts -nonewline $channel $model
+    close $channel
+}
 file rename -force $view_dir/$lib_name.lib.part $view_dir/$lib_name.lib
 puts "\[views\] wrote $view_dir/$lib_name.lib"
 
