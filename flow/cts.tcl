@@ -492,14 +492,12 @@ foreach mode {bist shift func} {
 check_clock_gates cts $gates_before
 
 # Legalize
-# The top skips the final mirroring. optimize_mirroring makes one greedy pass in an order that follows
-# where the database objects sit in memory, and at the top two neighbouring hold buffers then end in
-# either orientation from the same input, so the stage did not repeat. Without the call two runs gave
-# identical databases, for 1.8% more estimated wire. The lane's result repeats, and it keeps the call.
+# No final mirroring. optimize_mirroring makes one greedy pass in an order that follows where the
+# database objects sit in memory, so neighbouring cells ended in either orientation from the same
+# input: the top's stage mirrored 9,864 or 9,865 cells and the lane's 9,244, 9,245 or 9,246 in runs
+# with equal inputs and thread counts. Without the call two runs of the top's stage gave identical
+# databases, for 1.8% more estimated wire.
 detailed_placement
-if {$design eq "sll_lane"} {
-    optimize_mirroring
-}
 set violations [check_placement -verbose -report_file_name $report_dir/4_cts_violations.rpt]
 if {$violations > 0} {
     puts "\[cts\] error: $violations placement violations"
