@@ -51,8 +51,7 @@ so the target stops when a table is stale.
      - timing model of the block in func mode at each corner: setup and
        hold at every input, clock to output at every output, pin
        capacitance, clock tree latency of ``clk`` and ``reg_clk``
-     - bist and shift mode, power, the outline area, a usable clock
-       tree latency (top only)
+     - bist and shift mode, power, the outline area
    * - ``sll_lane_ss.lib``, ``sll_lane_tt.lib``, ``sll_lane_ff.lib``
      - timing model of the lane, as above
      - as above
@@ -120,14 +119,20 @@ routed tree, and the extracted parasitics. The derates of the SDC (5% on
 cells and nets, 10% on the SRAM) are in the arcs. Each corner's session
 also reports the worst clock slew of the tree.
 
-Do not balance the clock of the level above on the clock tree latency that
-the top's models give on ``clk`` (``min_clock_tree_path`` and
-``max_clock_tree_path``). The figures do not agree with the routed tree: in
-the fast model of run C1 they are 80.3 and 85.2 ps, while the flow's final
-report of C1 gives an insertion of 214.2 to 252.2 ps at FF. The insertion
-delay to match is given in Burnisher-SLL integration. The ``area`` of each
-model is the area of its logic cells and macros, not of its outline, which
-the LEF gives.
+In the top's models the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of ``clk`` and ``reg_clk`` both carry the mean clock arrival at the
+spine's registers, which the port budgets count from, taken with the input
+driver of the hand-off SDC. flow/views.tcl writes them in place of the
+timer's arcs, because the timer takes the earliest and latest register
+without the derates and, for a register inside a lane, the lane pin's
+arrival without the lane's tree. The arcs agree with the mean insertion of
+the flow's final report within 0.1 ps at SS and FF, and you can balance the
+clock of the level above on them. They carry no spread, which
+Burnisher-SLL integration gives with the insertion delay to match. The
+lane's models keep the timer's arcs, from the earliest and the latest
+register behind the lane's ``clk`` pin. The ``area`` of each model is the
+area of its logic cells and macros, not of its outline, which the LEF
+gives.
 
 Netlist and SPEF
 ~~~~~~~~~~~~~~~~
@@ -171,23 +176,28 @@ Origin of the views
      - Commits
      - Notes
    * - ``sll_lane.*``
-     - C1
-     - RTL ``e5f1d28``, flow ``5c131fc``
-     - routed with the scan chains reordered by clock leaf; signed off
-       (SIGNOFF PASS, 29 checks)
+     - C5
+     - RTL ``e5f1d28``, flow ``38e0315``
+     - routed with the scan chains reordered by clock leaf; SIGNOFF PASS,
+       29 checks
    * - ``sll_top.*``
-     - C1
-     - RTL ``c58d40f``, flow ``5c131fc``
-     - built on the lane views of C1, with the mesh aligned with the lane
-       centres; signed off (SIGNOFF PASS, 29 checks)
+     - C5
+     - RTL ``c58d40f``, flow ``38e0315``
+     - built on the lane views of C5, with the mesh aligned with the lane
+       centres; SIGNOFF PASS with ``--record`` and ``--release``, 30 checks
 
-Run C1 is one ``make signoff`` from a clean checkout of commit ``55623e8``,
-whose RTL and flow stages are those of the commits above. Its lane is the
-lane of run L2 byte for byte, with the same SPEF and views. Its top repeats
-the placement of run T6 except for one cell that the clock tree stage
-mirrored, so its routing, extraction and timing differ slightly from T6.
-The RTL of the lane has not changed since ``e5f1d28``. The results of runs
-L2 and T6 are recorded in commit ``9946496``.
+These are the views of release 1.1. Run C5 is one ``make signoff`` at 8
+threads from a clean checkout of commit ``38e0315``, and both levels were
+then signed off on its databases with ``signoff run --record`` and
+``--release``. In this flow the clock tree stage of both levels ends
+without a final mirroring pass, the top's models carry the mean register
+arrival in their clock tree arcs, and the final report reads the SPEF for
+each corner. Run C4 built the same commit on another machine of the same
+kind; C5's clock tree databases equal C4's byte for byte, and so does
+every figure of C4 that was kept. The synthesized netlists and the placed and
+stitched databases equal those of run C1 byte for byte, so both levels
+differ from release 1.0 (run C1, commit ``245b22b``) only from the clock
+tree stage on. The RTL has not changed since the commits above.
 
 The figures below are those of the current views and change with every run.
 
@@ -200,39 +210,40 @@ The figures below are those of the current views and change with every run.
      - Run
    * - outline of ``sll_lane``
      - 140.994 x 100.710 um
-     - C1
+     - C5
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - C1
+     - C5
    * - obstruction of ``sll_lane.lef``, M1 to M6
      - y = 1.057 to 99.761 um, full width
-     - C1
+     - C5
    * - obstruction of ``sll_top.lef``, M1 to M9
      - y = 0 to 207.653 um, full width
-     - C1
+     - C5
    * - ``clk`` clock tree path of ``sll_lane_*.lib``, rise, minimum and
        maximum
-     - SS 201.7 and 255.1 ps, TT 153.1 and 197.9 ps, FF 125.1 and 165.4 ps
-     - C1
-   * - ``clk`` clock tree path of ``sll_top_*.lib``, rise, minimum and
-       maximum
-     - SS 120.6 and 399.6 ps, TT 94.6 and 301.6 ps, FF 80.3 and 85.2 ps
-     - C1
+     - SS 200.3 and 256.7 ps, TT 151.7 and 197.3 ps, FF 123.5 and 164.8 ps
+     - C5
+   * - ``clk`` and ``reg_clk`` clock tree path of ``sll_top_*.lib``, rise,
+       minimum and maximum alike
+     - ``clk``: SS 390.6 ps, TT 292.5 ps, FF 237.4 ps. ``reg_clk``: SS
+       64.5 ps, TT 47.7 ps, FF 38.1 ps
+     - C5
    * - ``area`` of the models
-     - ``sll_lane`` 7,499.959 um2, ``sll_top`` 33,703.152 um2
-     - C1
+     - ``sll_lane`` 7,495.682 um2, ``sll_top`` 33,685.262 um2
+     - C5
    * - reference pin of the ``clk`` port delays, ``sll_top``
      - func and bist:
        ``u_spine/u_regfile/g_counter_kind[0].g_counter_lane[0].u_counter.count[0]$_SDFF_PN0_/CLK``;
        shift: ``u_spine/g_lane_fifo[2].u_ingress/txf_dword[21]$_DFF_P_/CLK``
-     - C1
+     - C5
    * - reference pin of the ``reg_clk`` port delays, ``sll_top``
      - ``u_spine/u_reg_cdc/reg_rdata[17]$_SDFFE_PN0P_/CLK`` in every mode
-     - C1
+     - C5
    * - reference pin of the port delays, ``sll_lane``
      - func and bist: ``u_window/g_entry[5].timer[10]$_SDFFE_PP0P_/CLK``;
        shift: ``bist_address_q[1]$_DFF_P_/CLK``
-     - C1
+     - C5
 
 Budgets
 -------
@@ -331,9 +342,9 @@ period. Each input is driven by ``BUFx4_ASAP7_75t_L`` and each output loads
      - 1.5 mW for each of the 24
      -
 
-The measured figures of the current runs are in the README, and those that
-integration needs are in Burnisher-SLL integration, Figures of the current
-runs.
+The measured figures of release 1.1 (run C5) are in the README, and those
+that integration needs are in Burnisher-SLL integration, Figures of the
+current runs.
 
 Pin order
 ---------

@@ -103,20 +103,19 @@ to the clock pin of one register inside the block (Burnisher-SLL hand-off,
 Figures of the current views). Its arrival in a timing session with the
 hand-off netlists, SPEF and SDC gives the exact figure.
 
-Do not take the insertion from the ``min_clock_tree_path`` and
-``max_clock_tree_path`` values of the block's Liberty models. The timer that
-writes the models takes the earliest and latest register without the
-derates, and where that register is inside a lane it writes the arrival at
-the lane's ``clk`` pin without the lane's own tree. At FF both values are
-therefore lane pin arrivals (80.3 to 89.2 ps in the C1 views), and at SS and
-TT the minimum is one (120.6 and 94.6 ps).
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the block's
+Liberty models carry the same mean insertion for ``clk`` and ``reg_clk`` at
+each corner, within 0.1 ps of the flow's final report at SS and FF, so a
+tool that takes the pin insertion from the models gets the figure to match.
+Both arcs hold the mean, and the spread of the tree is given only in
+Figures of the current runs. The final report reads the SPEF for each
+corner, and in run C5 its FF mean for ``clk`` (237.5 ps) is within 0.1 ps of
+the arc that the fast view's session, with FF alone, wrote (237.4 ps).
 
-The FF insertion figures in Figures of the current runs come from the flow's
-final report, which loads SS and FF in one session. A timing session on the
-C1 database with FF alone, the functional SDC and its input driver gives a
-mean of 236.5 ps for ``clk`` at the same registers, 6.9 ps more, and 38.7 ps
-for ``reg_clk``, 1.7 ps more. At SS both sessions agree. Use the
-single-corner figures at FF.
+In the views of release 1.0 (run C1) the arcs are still the timer's own,
+which at FF are arrivals at the lane clock pins without the lane's tree
+(80.3 to 89.2 ps). The FF mean insertion of C1's final report was 6.9 ps
+low, because that report read the SPEF once for both corners.
 
 The register port and chain 42 count in the same way from the mean arrival
 of ``reg_clk`` at their registers.
@@ -296,9 +295,13 @@ whether the block has passed sign-off.
 Figures of the current runs
 ---------------------------
 
-These figures change with every run of the flow. They come from run C1,
-one ``make signoff`` from a clean checkout of commit ``55623e8``, in which
-both levels are signed off. Its lane is the lane of run L2 byte for byte.
+These figures change with every run of the flow. They come from run C5,
+one ``make signoff`` at 8 threads from a clean checkout of commit
+``38e0315``, on whose databases both levels were signed off with
+``signoff run --record`` and ``--release`` for release 1.1. Run C4, the
+same commit built on another machine, gave the same figures wherever both
+runs' figures were kept (insertion, clock tree arcs, drop and power among
+them).
 
 .. list-table::
    :header-rows: 1
@@ -309,41 +312,41 @@ both levels are signed off. Its lane is the lane of run L2 byte for byte.
      - Run and source
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - C1, LEF
+     - C5, LEF
    * - obstruction of the abstract, M1 to M9
      - y = 0 to 207.653 um over the full width, so a band of 1.057 um along
        the top edge is not covered
-     - C1, LEF
+     - C5, LEF
    * - ``clk`` and ``reg_clk`` pins
      - M7, x = 168.016 um and 163.664 um on the bottom edge
-     - C1, pin order
+     - C5, pin order
    * - bottom-edge pins
      - x = 153.612 to 182.940 um
-     - C1, pin order
+     - C5, pin order
    * - ``phy0_`` and ``phy2_`` pins
      - y = 35.148 to 67.788 um
-     - C1, pin order
+     - C5, pin order
    * - ``phy1_`` and ``phy3_`` pins
      - y = 140.844 to 173.484 um
-     - C1, pin order
+     - C5, pin order
    * - ``VDD`` and ``VSS`` pins
      - 15 stripes of each on M9, 1.6 um wide, one of each net every
        21.944 um, in ``VSS`` and ``VDD`` pairs that straddle each lane's
        centre line, y = 1.071 to 207.639 um, the first ``VSS`` stripe at
        x = 12.309 to 13.909 um and the first ``VDD`` stripe at
        x = 15.509 to 17.109 um
-     - C1, pin order
+     - C5, pin order
    * - ``clk`` insertion, mean of early and late arrival at every spine
        register and lane clock pin, each lane's own insertion added
-     - SS: mean 389.4 ps, 364.1 to 409.2 ps. FF: mean 229.7 ps, 214.2 to
-       252.2 ps
-     - C1, flow's final report
+     - SS: mean 390.6 ps, 364.2 to 412.9 ps. FF: mean 237.5 ps, 219.7 to
+       256.4 ps
+     - C5, flow's final report
    * - ``clk`` insertion, latest arrival with the 5% late derate, and skew
-     - 439.0 ps at SS, 270.9 ps at FF, skew 64.3 ps at SS, in every mode
-     - C1, ``make check-clock``
+     - 443.2 ps at SS, 271.3 ps at FF, skew 68.4 ps at SS, in every mode
+     - C5, ``make check-clock``
    * - ``reg_clk`` insertion, mean
-     - 65.2 ps at SS, 37.1 ps at FF
-     - C1, flow's final report
+     - 64.5 ps at SS, 38.1 ps at FF
+     - C5, flow's final report
    * - buffer at the pins
      - ``BUFx4_ASAP7_75t_L`` at every PHY port, the transport and
        register outputs, ``rst_n``, ``reg_rst_n``, ``scan_en``,
@@ -354,23 +357,23 @@ both levels are signed off. Its lane is the lane of run L2 byte for byte.
        and ``reg_wdata`` and at the spine's 11 scan inputs;
        ``BUFx16f_ASAP7_75t_R`` at the scan inputs and outputs of the
        chains of lanes 1 and 3
-     - C1, final database
+     - C5, final database
    * - pin capacitance in the SS model
-     - ``clk`` 7.5 fF, ``reg_clk`` 2.7 fF, other functional inputs at most
-       2.9 fF, scan ports of the lane chains up to 20.3 fF (``scan_in[15]``)
-     - C1, ``sll_top_ss.lib``
+     - ``clk`` 7.1 fF, ``reg_clk`` 2.6 fF, other functional inputs at most
+       2.8 fF, scan ports of the lane chains up to 18.3 fF (``scan_in[15]``)
+     - C5, ``sll_top_ss.lib``
    * - static drop in the top, from its M9 pins to the lane pins
      - 0.67% on ``VDD`` and 0.65% on ``VSS`` at 0.7 V, against the top's
        1.5%; sign-off reads each lane as its abstract, so the lane's own
        drop is not part of it
-     - C1, sign-off ``ir``
+     - C5, sign-off ``ir``
    * - static drop inside a lane, from its M6 pins
-     - 0.87% on ``VDD``, 0.45% on ``VSS``
-     - C1, sign-off ``ir``
+     - 0.86% on ``VDD``, 0.48% on ``VSS``
+     - C5, sign-off ``ir``
    * - power in the workload run at TT
      - 151.9 mW (about 217 mA at 0.7 V), of which 35.7 mW for each lane
-     - C1, sign-off ``power``
+     - C5, sign-off ``power``
    * - chain lengths
      - lane chains 413 or 414 flops, spine chains 32 to 41 of 476 or 477
        flops, chain 42 of 86 flops
-     - C1, Scan chains
+     - C5, Scan chains

@@ -242,3 +242,23 @@ the last recorded runs of both levels.
      - 0
      - lane 25,215 and top 25,799, both differ from C1 by the mirroring order; SIGNOFF PASS at both levels
      - r_c2_clean_build.rst
+   * - C4
+     - both
+     - one make signoff at 38e0315: no final mirroring at the tree stage, the top's clock tree arcs from the mean register arrival, the final report's SPEF read per corner
+     - +34.6 (top, extracted), +25.7 (lane)
+     - 0
+     - +15.3 (top, FF), +13.7 (lane, FF)
+     - 0
+     - 0
+     - lane 25,156, top 25,785; every step passed but the top's record (setup beyond the tolerance of release 1.0's figure); build folder lost with its machine
+     - r_c4_repeatable_flow.rst
+   * - C5
+     - both
+     - one make signoff at 38e0315 on a new machine, then record and release 1.1
+     - +34.6 (top, extracted), +25.7 (lane)
+     - 0
+     - +15.3 (top, FF), +13.7 (lane, FF)
+     - 0
+     - 0
+     - equal to C4: the same tree-stage databases byte for byte and the same figures where C4 kept them; SIGNOFF PASS with --record and --release at both levels
+     - r_c4_repeatable_flow.rst

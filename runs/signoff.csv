@@ -1,30 +1,30 @@
 name,figure,value
 sll_lane,bench_bist_done_cycles,2640
 sll_lane,bench_lane_mdps,600
-sll_lane,cell_area_um2,3373.26
+sll_lane,cell_area_um2,3368.97
 sll_lane,core_area_um2,13682.1
 sll_lane,die_area_um2,14199.5
 sll_lane,excepted_endpoints,0
 sll_lane,exceptions,8
-sll_lane,hold_slack_ns,0.010198
+sll_lane,hold_slack_ns,0.013703
 sll_lane,period_ns,0.888
-sll_lane,power_mw,35.7131
-sll_lane,setup_slack_ns,0.024795
+sll_lane,power_mw,35.721
+sll_lane,setup_slack_ns,0.025688
 sll_lane,synth_cells,21323
 sll_lane,timed_endpoints,21660
-sll_lane,wire_length_um,145363
+sll_lane,wire_length_um,145202
 sll_top,bench_bist_done_cycles,2640
 sll_top,bench_lane_mdps,600
-sll_top,cell_area_um2,3693.83
+sll_top,cell_area_um2,3692.9
 sll_top,core_area_um2,69086
 sll_top,die_area_um2,70259.3
 sll_top,excepted_endpoints,596
 sll_top,exceptions,15
-sll_top,hold_slack_ns,0.014704
+sll_top,hold_slack_ns,0.015273
 sll_top,max_delays_ns,0.888
 sll_top,period_ns,0.888
-sll_top,power_mw,151.907
-sll_top,setup_slack_ns,0.010504
+sll_top,power_mw,151.915
+sll_top,setup_slack_ns,0.034619
 sll_top,synth_cells,18212
 sll_top,timed_endpoints,31720
-sll_top,wire_length_um,164104
+sll_top,wire_length_um,163962

@@ -11,51 +11,56 @@ subsystem, `sll_top`, places the lane four times (R0, MX, MY, R180) around a
 spine that maps the lanes onto two x2 transport ports and holds the register
 file, the BIST controller and the timeout timebase.
 
-![Routed top, run C1](runs/sll_top_final.png)
+![Routed top, run C5](runs/sll_top_final.png)
 
-The picture is the routed top of run C1: the four lanes in R0 (lower
+The picture is the routed top of run C5: the four lanes in R0 (lower
 left), MX (upper left), MY (lower right) and R180 (upper right), each with
 its three SRAM columns, around the 34.56 um spine. runs/sll_lane_final.png
 shows the routed lane.
 
 ## Status
 
-**Release 1.0 is signed off.** Run C1 is one `make signoff` from a fresh
-clone of commit `55623e8` with build/ linked to an empty folder. It built
-both levels from the RTL to GDS and views, and gave SIGNOFF PASS for
-`sll_lane`. The shift simulations of all 8 lane and 43 top chains, the
-project's own checks (`make check-own`), the BIST and scan-quiet benches on
-the final netlists and `make handoff` passed in it. Its top sign-off run
-failed on `levels` and `record`, because a lane sign-off run started by hand
-in the same build folder emptied the lane's report while the top's run read
-it (runs/r_c1_release.rst). On C1's databases, `signoff run --record` then
-gave SIGNOFF PASS at both levels and wrote runs/signoff.csv, and
-`signoff run --release` passed at both levels with an empty pending list.
-`make signoff` was then run again on the same build, at commit `f397562`
-with the corrected order of steps. It rebuilt nothing, since no stage's inputs had changed, and every
-step passed, both sign-off runs with SIGNOFF PASS.
+**Release 1.1 is signed off, on run C5.** Run C5 is one `make signoff` at
+8 threads from a fresh clone of commit `38e0315`, with build/ linked to an
+empty folder, on a newly set up machine. It built both levels from the RTL
+to GDS and views; the lane gave SIGNOFF PASS (29 checks), and the shift
+simulations of all 8 lane and 43 top chains, `make check-own`, the BIST
+and scan-quiet benches on the final netlists and `make handoff` passed. The
+top's sign-off step failed `record`, which holds each figure to the one
+recorded for release 1.0: its setup slack at SS had risen from +10.5 ps
+(C1) to +34.6 ps, outside the record's tolerance of 17.8 ps (2% of the
+period). The same step also failed `levels` and the power figure, because
+a lane release run started by hand in the same build folder overlapped it
+and had emptied the lane's report. On C5's databases, `signoff run
+--record` then gave SIGNOFF PASS at both levels and wrote runs/signoff.csv,
+and `signoff run --release` passed at both levels, lane then top, with an
+empty pending list (runs/r_c4_repeatable_flow.rst).
 
-**One `make signoff` from an empty build folder passed every step.** Run
-C2 is one invocation in a fresh clone of commit `94d207a`, with build/
-linked to an empty folder, at 8 threads: 2 hours 22 minutes, ending with
-`signoff_all: failed steps: none`, with SIGNOFF PASS for `sll_lane`
-(29 checks) and `sll_top` (30 checks, the record among them), the shift
-simulations, `make check-own`, the BIST and scan-quiet benches on the final
-netlists and the hand-off (runs/r_c2_clean_build.rst). C2's databases are
-not C1's: the clock tree stage's final mirroring gave other orientations at
-both levels, so C2 is a second result of the same flow (lane setup +24.1 ps
-and hold +10.7 ps; top setup +24.0 ps and hold +13.5 ps; flat insertion
-441.2 ps and skew 66.4 ps). It was not run with `--record` or `--release`;
-release 1.0 is C1's.
+**The flow repeats.** Commit `38e0315` took the final
+`optimize_mirroring` out of the clock tree stage of both levels. That call
+visits cells in an order that follows the tool's memory layout, and from
+the same inputs at the same thread count it had mirrored 9,244 to 9,246
+cells in the lane and 9,864 or 9,865 in the top, so no two builds routed
+alike. Run C4 built `38e0315` in the same way on the machine before; its
+build folder was lost with that machine, and C5 built it again. C5's clock
+tree databases of both levels equal C4's byte for byte, and every C4
+figure that its record kept (slack in every mode and corner, drop, power,
+cells, wire length, the flat checks and the views' clock arcs) equals
+C5's. All figures were made at 8 threads; other thread counts were not
+tried.
 
-The figures below are C1's. C1's lane is run L2 byte for byte. Its top is
-run T6's netlist and placement, with one more cell mirrored at the clock
-tree stage and the routing that followed from it. Between `55623e8` and the
-release commit only documents, runs/, the README, `make help`, the top's
-case-analysis check in CI, the SRAM path timing check, the text that the
-chain list's generator writes and the order of the steps in
-scripts/signoff_all.sh changed. None of them is an input of a flow stage or
-of sign-off.
+**One `make signoff` from an empty build folder passed every step** at
+commit `94d207a`: run C2, 2 hours 22 minutes, ending with
+`signoff_all: failed steps: none`, SIGNOFF PASS at both levels with the
+record among the top's checks (runs/r_c2_clean_build.rst). C2 still had the
+final mirroring, and its databases are a different result of the same RTL
+(lane setup +24.1 ps, top +24.0 ps). Release 1.0 was run C1
+(runs/r_c1_release.rst).
+
+The figures below are C5's. Between `38e0315` and the release commit only
+documents, runs/ (runs/signoff.csv among them, which only sign-off's record
+check reads) and the README changed; none of them is an input of a flow
+stage.
 
 Every figure that depends on the SRAMs is an estimate. The 24 macros are
 `fakeram_256x64`, an abstract macro of the ASAP7 PDK whose Liberty view is
@@ -74,66 +79,67 @@ real memory's views before tape-out.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| Core clock, lane, SS 0.63 V 100 C, 5% OCV, extracted | 888 ps | setup +24.8 ps, hold +10.2 ps (FF) in every mode | C1 | met |
-| Core clock, top, lanes as Liberty views | 888 ps | setup +10.5 ps, hold +14.7 ps (FF) in every mode | C1 | met |
-| Core clock, flat across both levels (`make flat-timing`) | 888 ps | setup +10.5 ps at SS (func, bist), +549.9 ps (shift); hold +11.0 ps at FF | C1 | met |
-| SRAM paths, flat, func (`make sram-timing`) | 888 ps | into the macros setup +189.1 ps (SS), hold +14.2 ps (FF); read data to functional registers +347.3 ps and +187.7 ps | C1 | met, estimate |
-| Lane sustained rate, `bench_lane_mdps` | at least 600 M dwords/s | 600.0 | C1 | met |
+| Core clock, lane, SS 0.63 V 100 C, 5% OCV, extracted | 888 ps | setup +25.7 ps, hold +13.7 ps (FF) in every mode | C5 | met |
+| Core clock, top, lanes as Liberty views | 888 ps | setup +34.6 ps, hold +15.3 ps (FF) in every mode | C5 | met |
+| Core clock, flat across both levels (`make flat-timing`) | 888 ps | setup +25.7 ps at SS (func, bist), +556.8 ps (shift); hold +14.0 ps at FF | C5 | met |
+| SRAM paths, flat, func (`make sram-timing`) | 888 ps | into the macros setup +203.7 ps (SS), hold +14.8 ps (FF); read data to functional registers +350.4 ps and +192.7 ps | C5 | met, estimate |
+| Lane sustained rate, `bench_lane_mdps` | at least 600 M dwords/s | 600.0 | C5 | met |
 | EOF to ACK or NAK at the PHY | at most 8 cycles | 6 cycles | B1 | met |
 | Decoded ACK, NAK or RRDY to frame start | same cycle (6 cycles port to port) | 5 cycles port to port | B1 | met |
-| March C- on all 24 macros, `bench_bist_done_cycles` | at most 2,999 cycles | 2,640 by register polls (2,604 exactly, `make bist-rtl`); one fault in each macro found at its address on the RTL and the C1 netlists | C1 | met, estimate |
-| Outline, `die_area_um2` | lane 14,200 um2, top 70,260 um2 | 14,199.5 and 70,259.3 um2 | C1 | met |
-| Cells per lane (estimate 22,000) | at most 44,000 planned | 21,323 synthesized, 25,215 routed | C1 | met |
-| Top own cells (estimate 12,000) | at most 24,000 planned | 18,212 synthesized, 25,800 routed | C1 | met |
-| Insertion delay, flat from `clk` (`make check-clock`) | 595 ps | 439.0 ps worst (SS) | C1 | met |
-| Skew, flat | 100 ps | 64.3 ps worst (SS) | C1 | met |
-| SLVT share | at most 28% | lane 11.7%, top 8.1%, design 11.0% of cells | C1 | met |
-| Partition utilization, placed | 53% +/- 1 point | 52.8% placed (56.0% routed, not judged) | C1 | met |
-| Channels between partitions | at most 10 um | 5.0 um, no rows or cells in them | C1 | met |
-| Scan chains | at most 600 flops, per partition | lane 8 chains of 413 or 414; spine 10 of 476 or 477, 1 of 86; all 43 shift in simulation | C1 | met |
-| Static IR drop | 3% per rail, 1.5% a level | lane 0.87%, top 0.67% (VDD) | C1 | met, estimate |
-| Slew, capacitance, fanout | Liberty's limits | no pin over at any mode and corner | C1 | met |
-| DRC, LVS, routing | no marker | pass at both levels, 0 router violations; the deck ran on the windows that sign-off drew | C1 | met |
-| Coverage over all runs | 90% of lines and branches | top 98.8% and 97.9%, lane 98.1% and 96.9% | C1 | met |
-| Mutants, top and control draws | 85% of 30, 70% of 20 | top 30/30 and 19/20, lane 29/30 and 19/20 | C1 | met |
-| Power at TT, workload | none set | 151.9 mW (lanes 35.7 mW each) | C1 | estimate |
-| Sign-off at both levels | SIGNOFF PASS | SIGNOFF PASS with `--record` and with `--release`, lane then top | C1 | met |
+| March C- on all 24 macros, `bench_bist_done_cycles` | at most 2,999 cycles | 2,640 by register polls (2,604 exactly, `make bist-rtl`); one fault in each macro found at its address on the RTL and the C5 netlists | C5 | met, estimate |
+| Outline, `die_area_um2` | lane 14,200 um2, top 70,260 um2 | 14,199.5 and 70,259.3 um2 | C5 | met |
+| Cells per lane (estimate 22,000) | at most 44,000 planned | 21,323 synthesized, 25,156 routed | C5 | met |
+| Top own cells (estimate 12,000) | at most 24,000 planned | 18,212 synthesized, 25,785 routed | C5 | met |
+| Insertion delay, flat from `clk` (`make check-clock`) | 595 ps | 443.2 ps worst (SS) | C5 | met |
+| Skew, flat | 100 ps | 68.4 ps worst (SS) | C5 | met |
+| SLVT share | at most 28% | lane 11.7%, top 8.3%, design 11.0% of cells | C5 | met |
+| Partition utilization, placed | 53% +/- 1 point | 52.8% placed (55.9% routed, not judged) | C5 | met |
+| Channels between partitions | at most 10 um | 5.0 um, no rows or cells in them | C5 | met |
+| Scan chains | at most 600 flops, per partition | lane 8 chains of 413 or 414; spine 10 of 476 or 477, 1 of 86; all 43 shift in simulation | C5 | met |
+| Static IR drop | 3% per rail, 1.5% a level | lane 0.86%, top 0.67% (VDD) | C5 | met, estimate |
+| Slew, capacitance, fanout | Liberty's limits | no pin over at any mode and corner | C5 | met |
+| DRC, LVS, routing | no marker | pass at both levels, 0 router violations; the deck ran on the windows that sign-off drew | C5 | met |
+| Coverage over all runs | 90% of lines and branches | top 98.8% and 97.9%, lane 98.1% and 96.9% | C5 | met |
+| Mutants, top and control draws | 85% of 30, 70% of 20 | top 30/30 and 19/20, lane 29/30 and 19/20 | C5 | met |
+| Power at TT, workload | none set | 151.9 mW (lanes 35.7 mW each) | C5 | estimate |
+| Sign-off at both levels | SIGNOFF PASS | SIGNOFF PASS with `--record` and with `--release`, lane then top | C5 | met |
 
 ## Slack by mode and corner
 
 Sign-off's slack at each corner, with the lanes as their Liberty views at
-the top (run C1). SS is 0.63 V and 100 C, FF 0.77 V and 0 C, TT 0.7 V and
+the top (run C5). SS is 0.63 V and 100 C, FF 0.77 V and 0 C, TT 0.7 V and
 25 C; setup uncertainty is 30 ps and hold 10 ps, with 5% derates and 10% on
 the SRAMs.
 
 | level | mode | setup SS | setup TT | setup FF | hold SS | hold TT | hold FF |
 |---|---|---|---|---|---|---|---|
-| `sll_lane` | func | +24.8 | +173.8 | +228.0 | +30.1 | +20.5 | +10.2 |
-| `sll_lane` | bist | +24.8 | +173.8 | +228.0 | +30.1 | +20.5 | +10.2 |
-| `sll_lane` | shift | +8,601.5 | +8,854.4 | +8,985.6 | +30.1 | +20.5 | +10.2 |
-| `sll_top` | func | +10.5 | +133.3 | +186.6 | +44.8 | +26.6 | +14.7 |
-| `sll_top` | bist | +10.5 | +133.3 | +186.6 | +44.8 | +26.6 | +14.7 |
-| `sll_top` | shift | +549.9 | +650.5 | +704.3 | +44.8 | +26.6 | +14.7 |
+| `sll_lane` | func | +25.7 | +172.9 | +223.4 | +35.2 | +22.3 | +13.7 |
+| `sll_lane` | bist | +25.7 | +172.9 | +223.4 | +35.2 | +22.3 | +13.7 |
+| `sll_lane` | shift | +8,593.0 | +8,830.8 | +8,966.2 | +35.2 | +22.3 | +13.7 |
+| `sll_top` | func | +34.6 | +135.3 | +187.9 | +44.9 | +26.9 | +15.3 |
+| `sll_top` | bist | +34.6 | +135.3 | +187.9 | +44.9 | +26.9 | +15.3 |
+| `sll_top` | shift | +556.8 | +654.7 | +707.3 | +44.9 | +26.9 | +15.3 |
 
 All figures are in ps. Shift runs at 100 MHz.
 
 ## Worst paths
 
 The three worst setup endpoints of each level at SS in func mode, from
-sign-off's timing reports (run C1):
+sign-off's timing reports (run C5):
 
 | level | slack | from | to |
 |---|---|---|---|
-| `sll_lane` | +24.8 ps | `u_window/skip[4]` | `u_window/tail[3]` |
-| `sll_lane` | +28.5 ps | `u_window/skip[4]` | `u_tx/u_scheduler.u_scrambler.mask[29]` |
-| `sll_lane` | +29.4 ps | `u_window/skip[4]` | `u_tx/u_scheduler.u_scrambler.mask[21]` |
-| `sll_top` | +10.5 ps | `u_spine/g_lane_fifo[2].u_egress/read_row[0]` | `u_spine/u_port_map1/u_rx_skid.out_data[44]` |
-| `sll_top` | +12.1 ps | `u_spine/g_lane_fifo[2].u_egress/read_row[0]` | `u_spine/u_port_map1/u_rx_skid.out_data[4]` |
-| `sll_top` | +12.3 ps | `u_spine/g_lane_fifo[2].u_egress/read_row[0]` | `u_spine/u_port_map1/u_rx_skid.out_data[25]` |
+| `sll_lane` | +25.7 ps | `u_window/head[1]` | `u_tx/u_writer.retire_words[7]` |
+| `sll_lane` | +39.1 ps | `u_window/send[0]` | `u_tx/u_reader.fetch_left[7]` |
+| `sll_lane` | +39.3 ps | `u_tx/u_reader.read_pointer[1]` | `u_tx/u_scheduler.slot0[8]` |
+| `sll_top` | +34.6 ps | `tp0_rx_ready` | `u_spine/u_port_map0/u_rx_skid.out_data[35]` |
+| `sll_top` | +34.8 ps | `tp0_rx_ready` | `u_spine/u_port_map0/u_rx_skid.out_data[20]` |
+| `sll_top` | +34.8 ps | `tp0_rx_ready` | `u_spine/u_port_map0/u_rx_skid.out_data[39]` |
 
-The top's worst path is the one of run T6, with 7.3 ps less slack after
-C1's routing. The paths of run T4's setup miss, from `tp0_rx_ready` into
-port map 0, are no longer among the worst (runs/r_t5_setup.rst).
+The top's worst paths are again those of run T4's setup miss, from the
+transport input `tp0_rx_ready` into the receive skid of port map 0, now
+with +34.6 ps (runs/r_t5_setup.rst). The flat worst setup path is the
+lane's own, at +25.7 ps.
 
 ## RTL freeze
 
@@ -155,33 +161,37 @@ of run B2; the self-checking testbench with the checks for the mutant
 survivors; the BIST bench with one fault in each of the 24 macros and its
 per-macro read-back on the RTL and the final netlists; the scan-quiet bench
 that backs the scan-input exception; both levels built from a clean
-checkout and signed off with `--record` and `--release` (C1), with the
-project's own checks; the hand-off views and their guide (`make handoff`,
+checkout and signed off with `--record` and `--release` (C1 for release
+1.0, C5 for release 1.1), with the project's own checks; a flow that
+repeats exactly at 8 threads; the hand-off views and their guide (`make handoff`,
 doc/handoff.rst, doc/integration.rst, the pin tables and the chain list).
 The closure work is recorded by class: the top mesh
 (runs/r_g1_top_mesh.rst), setup (r_t5_setup.rst), slew and clock gates
 (r_t5_slew.rst), the scan inputs in flat timing (r_t5_scan_inputs.rst), lane
 utilization and hold buffers (r_l2_lane_hold.rst), the first sign-off of
-both levels (r_t6_top_signoff.rst), and the clean build and release
-(r_c1_release.rst).
+both levels (r_t6_top_signoff.rst), the clean build and release 1.0
+(r_c1_release.rst), the clean build that passed every step
+(r_c2_clean_build.rst), and the repeatable flow and release 1.1
+(r_c4_repeatable_flow.rst).
 
 Open:
 
-- Neither level repeats exactly. The clock tree stage ends with
-  `optimize_mirroring`, which flips each cell once, in an order that follows
-  the tool's memory layout. From the same input and thread count the
-  top's stage mirrored 9,864 (T6) or 9,865 (C1) cells, and the lane's
-  9,246 (L2, C1), 9,244 (C2) or 9,245 (a trial build), and the routing and
-  timing followed from that. Trials on copies of the top's stage reproduced
-  both of its results, and two runs without that call gave identical
-  databases, for 1.8% more estimated wire. Synthesis, floorplan, placement
-  and scan insertion gave the same databases in every build so far.
+- No single `make signoff` at the release commit has passed every step.
+  Run C5, at `38e0315`, failed the top's `record`, which the release then
+  renewed, and `levels` and the power record, because a lane release run
+  started by hand overlapped the top's sign-off step
+  (runs/r_c4_repeatable_flow.rst). The one invocation that passed every
+  step from an empty build folder is C2, at `94d207a`, with the final
+  mirroring still in the flow.
+- The flow was shown to repeat at 8 threads on two machines of the same
+  kind (C4 and C5). Other thread counts were not tried, and nothing says
+  that they give the same result.
 - The ECO stage (`make eco-lane`, `make eco-top`) was used on the routed T4
   top, where it took setup from -35.2 ps to +8.7 ps and the 71 slew misses
   to none with 0 router markers (runs/r_e1_eco.rst), and found nothing to
   repair on the R3 lane. OpenROAD's own `check_drc` finds 12 new
   corner-spacing markers on that result, and no ECO layout has been through
-  sign-off's `drc`. C1 did not need the stage, and it is not part of
+  sign-off's `drc`. C1 and C5 did not need the stage, and it is not part of
   `make final-lane` or `final-top`.
 - Mutant survivors: in the lane draw, the frame writer's `pending` reset
   value and its in-frame guard; in the top draw, the fourth entry of the
@@ -193,26 +203,18 @@ Open:
   `SE` is held at 1, so the flow's shift-mode repair does not see the flops
   behind clock gates. Sign-off times them, and their scan paths are also
   timed in func and bist on the same tree.
-- The `min_clock_tree_path` and `max_clock_tree_path` arcs of the top's
-  Liberty views do not describe the tree. The timer that writes them takes
-  the earliest and latest register without derates, and for a register
-  inside a lane it writes the lane pin's arrival without the lane's own
-  tree, so at FF both arcs are lane pin arrivals (80.3 to 85.2 ps).
-  doc/integration.rst gives the insertion to balance against instead.
-- The flow's final report of the top loads SS and FF in one session, and
-  its FF insertion (mean 229.7 ps) is 6.9 ps below that of a session with
-  FF alone (236.5 ps). doc/integration.rst gives both.
 - The top's tree is balanced against each lane's latest register (the
-  lane view's `max_clock_tree_path`, 255.1 ps at SS) where the lane's mean
-  (229.7 ps) belongs. In C1's flat clock check the lanes' registers
-  average 398.8 to 400.4 ps at SS against 417.3 ps in the spine. The flat
-  skew of 64.3 ps includes this.
+  lane view's `max_clock_tree_path`, 256.7 ps at SS in C5) where the lane's
+  mean belongs. In C1's flat clock check the lanes' registers averaged
+  398.8 to 400.4 ps at SS against 417.3 ps in the spine; C5's flat skew of
+  68.4 ps includes this.
 - The clock-to-output arcs that the timer writes into a level's Liberty
   view moved by up to 8 ps at FF with what the session had computed before
   the call, in trials on the T6 database. Which is right was not settled.
   Flat timing does not read the views and passes.
-- The lane's remaining 3,224 hold buffers sit mostly on chain steps within
-  one clock leaf, which the global route's 20 ps hold margin calls for.
+- The lane's 3,155 hold buffers of C5 (3,224 in C1) sit mostly on chain
+  steps within one clock leaf, which the global route's 20 ps hold margin
+  calls for.
 
 ## Using the repository
 
