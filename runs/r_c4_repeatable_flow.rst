@@ -131,7 +131,7 @@ The top's sign-off step inside C5
 ---------------------------------
 
 To save time, the lane's ``signoff run --record`` and then its
-``--release`` were started by hand in the same build folder as soon as the
+``--release`` were run outside ``make signoff`` in the same build folder as soon as the
 lane's own sign-off step had passed, while the top was still being routed.
 The top's build ended sooner than estimated, and the top's sign-off step of
 ``make signoff`` started while the lane's release run was going. A run

@@ -30,7 +30,7 @@ top's sign-off step failed `record`, which holds each figure to the one
 recorded for release 1.0: its setup slack at SS had risen from +10.5 ps
 (C1) to +34.6 ps, outside the record's tolerance of 17.8 ps (2% of the
 period). The same step also failed `levels` and the power figure, because
-a lane release run started by hand in the same build folder overlapped it
+a lane release run, outside `make signoff` in the same build folder, overlapped it
 and had emptied the lane's report. On C5's databases, `signoff run
 --record` then gave SIGNOFF PASS at both levels and wrote runs/signoff.csv,
 and `signoff run --release` passed at both levels, lane then top, with an
@@ -178,8 +178,8 @@ Open:
 
 - No single `make signoff` at the release commit has passed every step.
   Run C5, at `38e0315`, failed the top's `record`, which the release then
-  renewed, and `levels` and the power record, because a lane release run
-  started by hand overlapped the top's sign-off step
+  renewed, and `levels` and the power record, because a lane release run,
+  outside `make signoff`, overlapped the top's sign-off step
   (runs/r_c4_repeatable_flow.rst). The one invocation that passed every
   step from an empty build folder is C2, at `94d207a`, with the final
   mirroring still in the flow.
