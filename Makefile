@@ -21,6 +21,7 @@ export THREADS
 -include tb/bist/bist.mk
 -include tb/scan_quiet/scan_quiet.mk
 -include scripts/docs.mk
+-include scripts/power.mk
 
 .PHONY: help
 help:
