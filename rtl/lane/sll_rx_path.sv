@@ -381,6 +381,7 @@ module sll_rx_path (
   sll_sram u_receive0 (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .bist_sel          (bist_sel),
     .chip_enable       (bank_enable[0]),
@@ -400,6 +401,7 @@ module sll_rx_path (
   sll_sram u_receive1 (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .bist_sel          (bist_sel),
     .chip_enable       (bank_enable[1]),

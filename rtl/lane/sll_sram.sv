@@ -3,6 +3,7 @@
 module sll_sram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        bist_sel,
 
@@ -25,6 +26,7 @@ module sll_sram (
 
   logic [63:0] bist_pattern;
   logic        macro_ce;
+  logic        macro_clock;
   logic        macro_we;
   logic [7:0]  macro_address;
   logic [63:0] macro_write_data;
@@ -43,12 +45,23 @@ module sll_sram (
   assign macro_address = bist_sel ? bist_address : address;
   assign macro_write_data = bist_sel ? bist_pattern : write_data;
 
+  // Clock the macro only in its access cycles
+  // The gate enable is the chip enable itself, so no SRAM input path gains a stage. Read data now holds
+  // between accesses, and both buffer readers take it only in the cycle after a read of this macro.
+  sll_clock_gate u_clock_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clock)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (read_data),
     .addr_in (macro_address),
     .we_in   (macro_we),
     .wd_in   (macro_write_data),
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (macro_ce)
   );
 
@@ -77,6 +90,41 @@ module sll_sram (
     end else if (compare_valid && mismatch && !bist_fail) begin
       bist_fail <= 1'b1;
       bist_fail_address <= compare_address;
+    end
+  end
+
+  // Check the macro clock against the accesses
+  // Out of reset the macro must get a rising edge in exactly the cycles in which its chip enable or
+  // scan_en is high. Each side flips a bit at its own edges and the two bits are compared every cycle.
+  // Only the assertion reads these bits, so synthesis removes them.
+  logic expected_flip;
+  logic macro_flip;
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expected_flip <= 1'b0;
+    end else begin
+      expected_flip <= expected_flip ^ (macro_ce | scan_en);
+    end
+  end
+
+  // Start the compare one cycle after reset, when both bits have been cleared
+  always_ff @(posedge clk) begin
+    checking <= rst_n;
+  end
+
+  always_ff @(posedge macro_clock) begin
+    if (!rst_n) begin
+      macro_flip <= 1'b0;
+    end else begin
+      macro_flip <= ~macro_flip;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checking) begin
+      assert (macro_flip == expected_flip);
     end
   end
 

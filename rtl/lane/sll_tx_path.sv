@@ -197,6 +197,7 @@ module sll_tx_path (
   sll_sram u_replay0 (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .bist_sel          (bist_sel),
     .chip_enable       (bank_enable[0]),
@@ -216,6 +217,7 @@ module sll_tx_path (
   sll_sram u_replay1 (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .bist_sel          (bist_sel),
     .chip_enable       (bank_enable[1]),
@@ -235,6 +237,7 @@ module sll_tx_path (
   sll_sram u_replay2 (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .bist_sel          (bist_sel),
     .chip_enable       (bank_enable[2]),
@@ -254,6 +257,7 @@ module sll_tx_path (
   sll_sram u_replay3 (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .scan_mode         (scan_mode),
     .bist_sel          (bist_sel),
     .chip_enable       (bank_enable[3]),
