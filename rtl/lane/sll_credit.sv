@@ -3,6 +3,7 @@
 module sll_credit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        tick,
   input  logic        cfg_enable,
   input  logic [15:0] cfg_timeout,
@@ -96,6 +97,8 @@ module sll_credit (
   logic        room_for_grant;
   logic        far_active;
   logic        close_received;
+  logic        timer_enable;
+  logic        timer_clk;
 
   assign ready = cfg_enable & link_up & ~bist_sel;
   assign drop = ~link_up | bist_sel;
@@ -302,7 +305,19 @@ module sll_credit (
     timed_state <= state;
   end
 
-  always_ff @(posedge clk) begin
+  // Clock both timers only on a tick or while one holds a count
+  // A timer at zero can only leave zero on a tick, so the gate can stay closed between ticks.
+  assign timer_enable = tick | (state_timer != 16'd0) | (credit_timer != 16'd0);
+
+  sll_clock_gate u_timer_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (timer_enable),
+    .test_enable (test_enable),
+    .gated_clk   (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk) begin
     if (!rst_n || (timed_state != state) || !(state == DONE_SENT || state == CLOSE_SENT)) begin
       state_timer <= 16'd0;
     end else if (tick && state_timer != 16'hFFFF) begin
@@ -311,7 +326,7 @@ module sll_credit (
   end
 
   // Credit timer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge timer_clk) begin
     if (!rst_n || !credit_waiting) begin
       credit_timer <= 16'd0;
     end else if (tick && credit_timer != 16'hFFFF) begin
@@ -336,6 +351,22 @@ module sll_credit (
       timeout_event <= 1'b0;
     end else begin
       timeout_event <= timeout_detect;
+    end
+  end
+
+  // Check that neither timer needs to change while the gate is closed
+  always @(posedge clk) begin
+    if (rst_n && !timer_enable) begin
+      if ((timed_state != state) || !(state == DONE_SENT || state == CLOSE_SENT)) begin
+        assert (state_timer == 16'd0);
+      end else begin
+        assert (!(tick && state_timer != 16'hFFFF));
+      end
+      if (!credit_waiting) begin
+        assert (credit_timer == 16'd0);
+      end else begin
+        assert (!(tick && credit_timer != 16'hFFFF));
+      end
     end
   end
 

@@ -81,6 +81,8 @@ module sll_lane #(
   logic [1:0]  bist_data_q;
   logic        bist_clear_q;
   logic [2:0]  bist_select_q;
+  logic        config_clk;
+  logic        command_clk;
 
   logic        rx_ack;
   logic        rx_nak;
@@ -185,7 +187,31 @@ module sll_lane #(
     txf_dword_q <= txf_dword;
     txf_sof_q <= txf_sof;
     txf_eof_q <= txf_eof;
+  end
+
+  // Clock the timeout and BIST command registers only when their inputs change
+  sll_clock_gate u_config_gate (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .enable      (cfg_timeout != timeout_q),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     timeout_q <= cfg_timeout;
+  end
+
+  sll_clock_gate u_command_gate (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .enable      ({bist_cmd_write, bist_cmd_addr, bist_cmd_data, bist_res_sel}
+                  != {bist_write_q, bist_address_q, bist_data_q, bist_select_q}),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     bist_write_q <= bist_cmd_write;
     bist_address_q <= bist_cmd_addr;
     bist_data_q <= bist_cmd_data;
@@ -249,6 +275,7 @@ module sll_lane #(
   sll_credit u_credit (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .test_enable         (scan_en),
     .tick                (tick_q),
     .cfg_enable          (enable_q),
     .cfg_timeout         (timeout_q),

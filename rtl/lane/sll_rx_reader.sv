@@ -37,6 +37,7 @@ module sll_rx_reader (
   logic        pop;
   logic [63:0] head_word;
   logic [63:0] word [4];
+  logic        emit_clk;
 
   assign word_count = write_index - read_index;
 
@@ -130,7 +131,15 @@ module sll_rx_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  sll_clock_gate u_emit_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (emit),
+    .test_enable (test_enable),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
     if (emit) begin
       remaining <= count_now - 1'b1;
       rxf_dword <= half ? head_word[63:32] : head_word[31:0];

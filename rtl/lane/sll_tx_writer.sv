@@ -67,6 +67,10 @@ module sll_tx_writer (
   logic        input_room;
   logic        frames_room;
   logic        backlog_room;
+  logic        low_enable;
+  logic        low_clk;
+  logic        word_enable;
+  logic        word_clk;
 
   // Spine input queue
   assign input_push = txf_valid;
@@ -142,6 +146,28 @@ module sll_tx_writer (
     .crc_out (crc_next)
   );
 
+  // Gate the datapath registers from flops and the queue state
+  // Each enable is a superset of its group's load condition, without the space and backlog terms,
+  // to keep the gate enables shallow.
+  assign low_enable = crc_due | (~dword_count[0] & ~input_empty);
+  assign word_enable = crc_due | (dword_count[0] & ~input_empty);
+
+  sll_clock_gate u_low_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (low_enable),
+    .test_enable (test_enable),
+    .gated_clk   (low_clk)
+  );
+
+  sll_clock_gate u_word_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (word_enable),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
   // Frame assembly
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -174,7 +200,7 @@ module sll_tx_writer (
   end
 
   // Pack two dwords a word and write it in the next write slot
-  always_ff @(posedge clk) begin
+  always_ff @(posedge low_clk) begin
     if (take && new_word) begin
       low_dword <= take_dword;
     end
@@ -193,7 +219,7 @@ module sll_tx_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (take && (complete_word || accept_crc)) begin
       write_address <= frame_base + 10'(dword_count[8:1]);
       write_data <= complete_word ? {take_dword, low_dword} : {32'd0, take_dword};
@@ -260,5 +286,15 @@ module sll_tx_writer (
   end
 
   assign empty = input_empty & ~in_frame & ~pending & (frame_count == 4'd0) & (allocate == tail) & ~retire_due;
+
+  // Check that no gated register loads while its gate is closed
+  always @(posedge clk) begin
+    if (rst_n && !low_enable) begin
+      assert (!(take && new_word));
+    end
+    if (rst_n && !word_enable) begin
+      assert (!(take && (complete_word || accept_crc)));
+    end
+  end
 
 endmodule

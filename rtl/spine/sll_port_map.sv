@@ -4,6 +4,7 @@ module sll_port_map #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         bist_select,
     input  logic [1:0]   lane_enable,
     input  logic [1:0]   lane_flush,
@@ -199,6 +200,7 @@ module sll_port_map #(
     ) u_rx_skid (
         .clk(clk),
         .rst_n(rst_n),
+        .test_enable(scan_en),
         .in_valid(grant != 2'b00),
         .in_ready(merge_ready),
         .in_data(grant[1] ? {egress_last[1], egress_eof[1], egress_sof[1], 1'b1, egress_data[127:64]}

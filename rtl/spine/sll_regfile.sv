@@ -59,6 +59,7 @@ module sll_regfile (
     logic [31:0] global_data;
     logic [31:0] lane_data;
     logic [31:0] result_data;
+    logic        access_clk;
 
     // Decode the address
     assign write_strobe = access_valid && access_write;
@@ -84,7 +85,6 @@ module sll_regfile (
             bist_refused <= 1'b0;
             enable_refused <= 1'b0;
             flush_refused <= 1'b0;
-            timebase <= 16'd1124;
         end else begin
             if (write_strobe && global_page && word == 6'd1) begin
                 if (access_wdata[0] && !bist_select) begin
@@ -101,9 +101,6 @@ module sll_regfile (
                 bist_refused <= bist_refused && !access_wdata[1];
                 enable_refused <= enable_refused && !access_wdata[2];
                 flush_refused <= flush_refused && !access_wdata[3];
-            end
-            if (write_strobe && global_page && word == 6'd3) begin
-                timebase <= access_wdata[15:0];
             end
             for (int n = 0; n < 4; n++) begin
                 if (control_write[n] && access_wdata[0] && bist_select) begin
@@ -141,22 +138,43 @@ module sll_regfile (
         end
     end
 
+    // Clock the timebase, the timeouts and the read data only in access cycles
+    sll_clock_gate u_access_gate (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(access_valid),
+        .test_enable(scan_en),
+        .gated_clk(access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
+        if (!rst_n) begin
+            timebase <= 16'd1124;
+            lane_timeout_ticks <= {4{16'd1000}};
+        end else begin
+            if (write_strobe && global_page && word == 6'd3) begin
+                timebase <= access_wdata[15:0];
+            end
+            for (int n = 0; n < 4; n++) begin
+                if (timeout_write[n]) begin
+                    lane_timeout_ticks[16*n +: 16] <= access_wdata[15:0];
+                end
+            end
+        end
+    end
+
     // Lane control and flush
     // A flush is judged on the enable in force before the write, and leaving BIST flushes every lane.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lane_enable <= '0;
             lane_flush <= '0;
-            lane_timeout_ticks <= {4{16'd1000}};
         end else begin
             for (int n = 0; n < 4; n++) begin
                 lane_flush[n] <= 1'b0;
                 if (control_write[n]) begin
                     lane_enable[n] <= access_wdata[0] && !bist_select;
                     lane_flush[n] <= access_wdata[1] && !lane_enable[n] && lane_closed[n];
-                end
-                if (timeout_write[n]) begin
-                    lane_timeout_ticks[16*n +: 16] <= access_wdata[15:0];
                 end
             end
             if (write_strobe && global_page && word == 6'd1 && !access_wdata[0] && bist_select) begin
@@ -238,7 +256,7 @@ module sll_regfile (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (access_valid) begin
             if (access_write) begin
                 access_rdata <= '0;

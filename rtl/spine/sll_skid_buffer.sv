@@ -5,6 +5,7 @@ module sll_skid_buffer #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_enable,
     input  logic             in_valid,
     output logic             in_ready,
     input  logic [WIDTH-1:0] in_data,
@@ -17,6 +18,8 @@ module sll_skid_buffer #(
     logic [WIDTH-1:0] skid_data;
     logic             in_fire;
     logic             out_free;
+    logic             skid_enable;
+    logic             skid_clk;
 
     // Clear the top CONTROL_WIDTH bits of the output in reset
     localparam logic [WIDTH-1:0] CONTROL_CLEAR = {WIDTH{1'b1}} >> CONTROL_WIDTH;
@@ -57,7 +60,19 @@ module sll_skid_buffer #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Clock the skid register only while the output holds a beat and the input may bring one
+    // The enable leaves out out_ready, which comes late from the port.
+    assign skid_enable = out_valid && in_ready;
+
+    sll_clock_gate u_skid_gate (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(skid_enable),
+        .test_enable(test_enable),
+        .gated_clk(skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
         if (!out_free && in_fire) begin
             skid_data <= in_data;
         end
@@ -72,6 +87,13 @@ module sll_skid_buffer #(
             in_ready <= 1'b1;
         end else begin
             in_ready <= !(skid_valid || in_fire);
+        end
+    end
+
+    // Check that the skid register never loads with its gate closed
+    always @(posedge clk) begin
+        if (rst_n && !skid_enable) begin
+            assert (!(!out_free && in_fire));
         end
     end
 

@@ -269,21 +269,39 @@ module sll_spine (
     );
 
     // Register each lane's status at the lane edge
+    // The status changes in few cycles, so its register is clocked only when its input differs from it.
+    // That compare covers a single stage, which is what LANE_STAGES gives.
     for (genvar n = 0; n < 4; n++) begin : g_lane_pipe
+        logic [27:0] status_in;
+        logic [27:0] status_out;
+        logic        status_clk;
+
+        assign status_in = {lane_sts_state[3*n +: 3], lane_sts_idle[n], lane_sts_link_up[n], lane_sts_window[6*n +: 6],
+                            lane_sts_credit[2*n +: 2], lane_sts_tx_frame[n], lane_sts_rx_frame[n], lane_sts_rx_error[n],
+                            lane_sts_nak[n], lane_sts_timeout[n], lane_sts_protocol_error[n],
+                            lane_bist_res_fail[n], lane_bist_res_addr[8*n +: 8]};
+
+        sll_clock_gate u_status_gate (
+            .clk(clk),
+            .rst_n(core_rst_n),
+            .enable(status_in != status_out),
+            .test_enable(scan_en),
+            .gated_clk(status_clk)
+        );
+
         sll_pipe #(
             .WIDTH(28),
             .STAGES(LANE_STAGES)
         ) u_status_pipe (
-            .clk(clk),
-            .d({lane_sts_state[3*n +: 3], lane_sts_idle[n], lane_sts_link_up[n], lane_sts_window[6*n +: 6],
-                lane_sts_credit[2*n +: 2], lane_sts_tx_frame[n], lane_sts_rx_frame[n], lane_sts_rx_error[n],
-                lane_sts_nak[n], lane_sts_timeout[n], lane_sts_protocol_error[n],
-                lane_bist_res_fail[n], lane_bist_res_addr[8*n +: 8]}),
-            .q({state[3*n +: 3], sts_idle[n], link_up[n], window[6*n +: 6],
+            .clk(status_clk),
+            .d(status_in),
+            .q(status_out)
+        );
+
+        assign {state[3*n +: 3], sts_idle[n], link_up[n], window[6*n +: 6],
                 credit[2*n +: 2], tx_frame[n], rx_frame[n], rx_error[n],
                 nak[n], timeout[n], protocol_error[n],
-                res_fail[n], res_addr[8*n +: 8]})
-        );
+                res_fail[n], res_addr[8*n +: 8]} = status_out;
     end
 
     // Transport port 0, lanes 0 and 1
@@ -292,6 +310,7 @@ module sll_spine (
     ) u_port_map0 (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .bist_select(bist_select),
         .lane_enable(lane_cfg_enable[1:0]),
         .lane_flush(lane_flush[1:0]),
@@ -336,6 +355,7 @@ module sll_spine (
     ) u_port_map1 (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .bist_select(bist_select),
         .lane_enable(lane_cfg_enable[3:2]),
         .lane_flush(lane_flush[3:2]),
