@@ -183,30 +183,49 @@ proc report_stage {stage} {
 
 if {$design eq "sll_lane"} {
 
-    # Take the SRAM clock pins off the tree
-    # The tree builder would give the macros a tree of their own, clocked well before the flops. Each pin
-    # gets a leaf buffer of its own in the register tree once that is built.
-    set sram_clocks {}
+    # Take the SRAM clock gates off the tree
+    # Each SRAM is clocked through a clock gate of its own that opens only in its access cycles. The tree
+    # builder would hang those gates on a macro tree of their own, clocked well before the flops, so each
+    # gate joins the register tree once that is built.
+    set sram_gates {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $sram_name} {
-            set iterm [$inst findITerm clk]
-            lappend sram_clocks $iterm [[$iterm getNet] getName]
-            $iterm disconnect
+        if {[[$inst getMaster] getName] ne $sram_name} {
+            continue
         }
+        set sram_pin [$inst findITerm clk]
+        set driver [net_driver [$sram_pin getNet]]
+        if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            puts "\[cts\] error: the clock of [$inst getName] does not come from a clock gate"
+            exit 1
+        }
+        set gate [$driver getInst]
+        if {[llength [[$sram_pin getNet] getITerms]] != 2} {
+            puts "\[cts\] error: clock gate [$gate getName] drives more than [$inst getName]"
+            exit 1
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_gates $gate $sram_pin [[$gate_clock getNet] getName]
+        $gate_clock disconnect
     }
-    puts "\[cts\] [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+    puts "\[cts\] [expr {[llength $sram_gates] / 3}] SRAM clock gates taken off the tree"
 
     # Build the tree
     # Obstruction-aware clustering routes the branches around the SRAM columns and left the right half
     # of the lane 40 ps later than the left, so it is turned off. Buffers can still land beside a column
     # and are legalized afterwards.
+    # The leaf buffers are BUFx8 over clusters of up to 20 flops. BUFx12 leaves over the clusters that
+    # the tree builder picks for itself (10 flops, 8 fF) drew 1.35 of the lane's 2.4 mW of clock power
+    # in run C5, mostly their own internal power. BUFx4 leaves gave 73 ps of typical slew at the clock
+    # gates, over the 60 ps limit.
     set clock_buffer BUFx12_ASAP7_75t_L
-    clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-        -no_obstruction_aware -repair_clock_nets
+    set leaf_buffer BUFx8_ASAP7_75t_L
+    clock_tree_synthesis -root_buf $clock_buffer -tree_buf $clock_buffer -buf_list [list $leaf_buffer $clock_buffer] \
+        -sink_clustering_buffer $leaf_buffer -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+        -sink_clustering_enable -no_obstruction_aware -repair_clock_nets
 
     # Find the leaf nets of the register tree
     # A leaf net is driven by a tree buffer and reaches flops directly. Nets behind a clock gate are left
-    # out, because the SRAM clock is never gated.
+    # out, because an SRAM gate hangs above the leaves.
     proc leaf_nets {net} {
         set leaves {}
         set has_sink 0
@@ -232,16 +251,18 @@ if {$design eq "sll_lane"} {
         return $leaves
     }
 
-    # Give each SRAM clock pin a leaf buffer of its own
-    # The buffer is fed from the net above the nearest leaf, so the SRAM sits at the depth of the flops
-    # without loading a leaf buffer with its 25 fF pin.
+    # Hang each SRAM clock gate on the register tree
+    # The gate is placed at the SRAM clock pin with a leaf buffer of its own after it, so no leaf buffer
+    # carries the 25 fF pin. Fed from the net above the nearest leaf, the gate put the SRAMs 19 ps after
+    # the latest flop at SS, so it is fed one tree level higher, where the gate stands in for the
+    # skipped buffer.
     set leaves {}
     set sram_index 0
-    foreach {iterm root_name} $sram_clocks {
+    foreach {gate sram_pin root_name} $sram_gates {
         if {![dict exists $leaves $root_name]} {
             dict set leaves $root_name [leaf_nets [$block findNet $root_name]]
         }
-        lassign [location $iterm] pin_x pin_y
+        lassign [location $sram_pin] pin_x pin_y
         set best ""
         set best_distance 1e9
         foreach net [dict get $leaves $root_name] {
@@ -253,16 +274,23 @@ if {$design eq "sll_lane"} {
             }
         }
         if {$best eq ""} {
-            puts "\[cts\] error: no leaf net of $root_name for [[$iterm getInst] getName]"
+            puts "\[cts\] error: no leaf net of $root_name for [[$sram_pin getInst] getName]"
             exit 1
         }
         set parent [[[[net_driver $best] getInst] findITerm A] getNet]
-        $iterm connect $parent
-        set sram_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        insert_buffer -net [$parent getName] -load_pins [get_pins $sram_pin] -buffer_cell $clock_buffer \
-            -location [list $pin_x $pin_y] -buffer_name clkbuf_sram_$sram_index -net_name clknet_sram_$sram_index
-        puts [format "\[cts\] %s clock buffered from %s, beside leaf %s" [[$iterm getInst] getName] \
-            [$parent getName] [$best getName]]
+        set feeder [net_driver $parent]
+        if {$feeder ne "" && [string match BUF* [[[$feeder getInst] getMaster] getName]]} {
+            set parent [[[$feeder getInst] findITerm A] getNet]
+        }
+        [$gate findITerm CLK] connect $parent
+        $gate setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+        $gate setPlacementStatus PLACED
+        set macro_pin [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]
+        insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -load_pins [get_pins $macro_pin] \
+            -buffer_cell $clock_buffer -location [list $pin_x $pin_y] -buffer_name clkbuf_sram_$sram_index \
+            -net_name clknet_sram_$sram_index
+        puts [format "\[cts\] %s clock gate %s fed from %s, beside leaf %s" [[$sram_pin getInst] getName] \
+            [$gate getName] [$parent getName] [$best getName]]
         incr sram_index
     }
 
@@ -479,15 +507,15 @@ report_stage 4_cts_tree
 
 # Repair setup and hold in each mode at both corners
 # Only one mode can be loaded at a time, so the BIST legs of the SRAM test muxes and the shift paths
-# are repaired in their own passes and func comes last. The hold margin covers the step from
+# are repaired in their own passes and func comes last. The hold margins cover the step from
 # placement estimates to extracted parasitics, and the SRAM inputs need 50 ps of hold by their Liberty.
 foreach mode {bist shift func} {
     puts "\[cts\] repairing $mode"
     read_mode $mode
     repair_timing -setup -setup_margin [margin $design cts_setup] -repair_tns 100 -skip_gate_cloning
-    repair_timing -hold -hold_margin [margin $design cts_hold] -setup_margin [margin $design cts_hold_setup] \
-        -max_buffer_percent 30
+    repair_hold $design cts 30
 }
+report_hold_classes 4_cts_repair
 
 check_clock_gates cts $gates_before
 

@@ -137,8 +137,7 @@ if {$step eq "global"} {
     foreach mode {bist shift func} {
         read_mode $mode
         repair_timing -setup -setup_margin [margin $design grt_setup] -repair_tns 100 -skip_gate_cloning
-        repair_timing -hold -hold_margin [margin $design grt_hold] -setup_margin [margin $design grt_hold_setup] \
-            -max_buffer_percent 10
+        repair_hold $design grt 10
     }
     check_clock_gates route $gates_before
     detailed_placement
@@ -152,6 +151,7 @@ if {$step eq "global"} {
         puts "\[route\] error: $violations placement violations"
         exit 1
     }
+    report_hold_classes 5_1_grt_repair
 
     # Repair antennas
     # The kit has no antenna rules, so this finds nothing, but it stays in the flow for the check.

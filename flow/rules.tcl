@@ -11,11 +11,54 @@ set rule_max_transition 280
 # The setup margins cover the estimated minus extracted slack measured on runs T4 and R3 (the plan's
 # Repair margins). Hold buffers keep a setup margin of their own, because in run T4 three of them on a
 # shared port trunk took the slack that extraction later took again.
+# The hold checks at SI pins, the scan chain steps, take the *_hold_scan margins, measured on that
+# class alone (the plan's Repair margins).
 set rule_margins [dict create \
-    sll_lane {cts_setup 20 cts_hold 15 cts_hold_setup 20 grt_setup 10 grt_hold 20 grt_hold_setup 10} \
-    sll_top {cts_setup 20 cts_hold 15 cts_hold_setup 20 grt_setup 30 grt_hold 20 grt_hold_setup 30}]
+    sll_lane {cts_setup 20 cts_hold 15 cts_hold_scan 6 cts_hold_setup 20 grt_setup 10 grt_hold 20 grt_hold_scan 7
+        grt_hold_setup 10} \
+    sll_top {cts_setup 20 cts_hold 15 cts_hold_scan 6 cts_hold_setup 20 grt_setup 30 grt_hold 20 grt_hold_scan 7
+        grt_hold_setup 30}]
 proc margin {design name} {
     return [dict get $::rule_margins $design $name]
+}
+
+# Repair hold with one margin for scan chain steps and another for every other endpoint
+# repair_timing takes one hold margin for all endpoints. The SI checks of the scan flops are disabled
+# for a first pass at the full margin, then enabled for a second pass at the scan margin, which every
+# other endpoint already meets.
+proc repair_hold {design step buffer_percent} {
+    set margin [margin $design ${step}_hold]
+    set scan_margin [margin $design ${step}_hold_scan]
+    set setup_margin [margin $design ${step}_hold_setup]
+    if {$scan_margin > $margin} {
+        error "$design $step: scan hold margin $scan_margin ps above the margin of other endpoints, $margin ps"
+    }
+    if {$scan_margin < $margin} {
+        set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+        set_disable_timing -from CLK -to SI $scan_flops
+        repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent
+        unset_disable_timing -from CLK -to SI $scan_flops
+    }
+    repair_timing -hold -hold_margin $scan_margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent
+}
+
+# Report the worst hold slack of each class in every mode
+proc report_hold_classes {stage} {
+    set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+    set scan_pins [get_pins -of_objects $scan_flops -filter "name == SI"]
+    foreach mode {func bist shift} {
+        read_mode $mode
+        set scan_worst 1e6
+        foreach pin $scan_pins {
+            set scan_worst [expr {min($scan_worst, [get_property $pin slack_min])}]
+        }
+        set_disable_timing -from CLK -to SI $scan_flops
+        set other_worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+        unset_disable_timing -from CLK -to SI $scan_flops
+        puts [format "\[check\] %s: %-5s hold WNS %.1f ps at scan chain steps, %.1f ps elsewhere" $stage $mode \
+            $scan_worst $other_worst]
+    }
+    read_mode func
 }
 
 # Keep clock gates as the tree was built

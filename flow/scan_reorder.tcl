@@ -2,6 +2,9 @@
 
 namespace eval scan_reorder {
     variable passes 50
+    variable tolerance 2.0
+    variable arrival {}
+    variable branch {}
 }
 
 proc scan_reorder::center {object} {
@@ -16,6 +19,77 @@ proc scan_reorder::distance {from to} {
 
 proc scan_reorder::leaf {inst} {
     return [[$inst findITerm CLK] getNet]
+}
+
+# Find the clock gate above a flop, or none on a free branch
+proc scan_reorder::gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$cell getName]
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return ""
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
+# Read the clock arrival of every scan flop at the hold corner
+# Nothing is read while the clocks are ideal, and every flop then counts as on time.
+proc scan_reorder::read_arrivals {block} {
+    variable arrival
+    variable branch
+    set arrival {}
+    set branch {}
+    set propagated 0
+    foreach clock [sta::all_clocks] {
+        if {[$clock is_propagated]} {
+            set propagated 1
+        }
+    }
+    if {!$propagated} {
+        return 0
+    }
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set corner [expr {[dict exists $corners FF] ? "FF" : [lindex [dict keys $corners] end]}]
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {[$inst findITerm SI] ne "NULL"} {
+                dict set arrival [$inst getName] [expr {[dict get $corners $corner] * 1e12}]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [$inst findITerm SI] ne "NULL"} {
+            dict set branch [$inst getName] [gate $inst]
+        }
+    }
+    return 1
+}
+
+proc scan_reorder::arrival {inst} {
+    variable arrival
+    set name [$inst getName]
+    return [expr {[dict exists $arrival $name] ? [dict get $arrival $name] : 0.0}]
+}
+
+proc scan_reorder::branch {inst} {
+    variable branch
+    set name [$inst getName]
+    return [expr {[dict exists $branch $name] ? [dict get $branch $name] : ""}]
 }
 
 # Find the scan elements behind a net
@@ -179,11 +253,14 @@ proc scan_reorder::units {chain} {
 
 # Improve a path by reversing segments
 # Each node is a list of its entry point, exit point, a flag for a fixed direction, its entry and exit
-# leaf, and its flops. The first and last node stay in place, and a segment that holds a node of fixed
-# direction is never reversed. A reversal is taken only if it shortens the path and keeps as many steps
-# within one leaf.
+# leaf, its flops, its clock gate and its clock arrival. The first and last node stay in place, and a
+# segment that holds a node of fixed direction is never reversed. A reversal is taken only if it
+# shortens the path and keeps as many steps within one leaf. A segment that spans two clock gates, or
+# clock arrivals further apart than the tolerance, is never reversed, because its steps would then
+# launch on the earlier clock.
 proc scan_reorder::two_opt {nodes} {
     variable passes
+    variable tolerance
     set count [llength $nodes]
     for {set pass 0} {$pass < $passes} {incr pass} {
         set improved 0
@@ -193,9 +270,16 @@ proc scan_reorder::two_opt {nodes} {
                 continue
             }
             set before [lindex $nodes $first-1]
+            set earliest [lindex $first_node 7]
+            set latest $earliest
             for {set last [expr {$first + 1}]} {$last < $count - 1} {incr last} {
                 set last_node [lindex $nodes $last]
-                if {[lindex $last_node 2]} {
+                if {[lindex $last_node 2] || [lindex $last_node 6] ne [lindex $first_node 6]} {
+                    break
+                }
+                set earliest [expr {min($earliest, [lindex $last_node 7])}]
+                set latest [expr {max($latest, [lindex $last_node 7])}]
+                if {$latest - $earliest > $tolerance} {
                     break
                 }
                 set after [lindex $nodes $last+1]
@@ -248,46 +332,128 @@ proc scan_reorder::nearest_first {start nodes} {
     return $order
 }
 
+# Pick the next group of a path
+# Only groups whose clock arrives within the tolerance of the latest one left are candidates, and the
+# one with the flop nearest to the position wins. Each group is a list of its arrival, its entry points
+# and its payload.
+proc scan_reorder::latest_nearest {position groups} {
+    variable tolerance
+    set latest -1e18
+    foreach group $groups {
+        set latest [expr {max($latest, [lindex $group 0])}]
+    }
+    set best 0
+    set best_distance 1e18
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        if {[lindex $group 0] < $latest - $tolerance} {
+            continue
+        }
+        foreach point [lindex $group 1] {
+            set distance [distance $position $point]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+proc scan_reorder::mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# Order the flops of one leaf
+# They run from the position towards the target, or end where they end when there is no target.
+proc scan_reorder::order_leaf {position nodes target} {
+    set nodes [nearest_first $position $nodes]
+    set tail [expr {$target eq "" ? {} : [list [list $target $target 1 "" "" {} "" 0.0]]}]
+    set nodes [two_opt [list [list $position $position 1 "" "" {} "" 0.0] {*}$nodes {*}$tail]]
+    return [lrange $nodes 1 [expr {$target eq "" ? "end" : "end-1"}]]
+}
+
 # Order the units of one chain
-# The clock leaves are ordered first, by their centroids from the scan input to the scan output, and
-# the flops of each leaf then run from where the previous leaf ended towards the next leaf. A last pass
-# over the whole chain shortens the wire without breaking up a leaf.
-proc scan_reorder::order {chain start end} {
+# With ideal clocks the leaves are ordered by their centroids from the scan input to the scan output,
+# and the flops of each leaf then run from where the previous leaf ended towards the next leaf. With the
+# tree in place each clock gate's branch is visited as one group, latest clock first, and so are the
+# leaves inside a branch, so that a step between two branches or two leaves launches on the later clock.
+# A last pass over the whole chain shortens the wire without breaking up a leaf or a branch.
+proc scan_reorder::order {chain start end timed} {
     set groups [dict create]
     foreach unit [units $chain] {
         set entry [lindex $unit 0]
         set exit [lindex $unit end]
-        set node [list [center $entry] [center $exit] [expr {[llength $unit] > 1}] [leaf $entry] [leaf $exit] $unit]
+        set node [list [center $entry] [center $exit] [expr {[llength $unit] > 1}] [leaf $entry] [leaf $exit] $unit \
+            [branch $entry] [arrival $entry]]
         dict lappend groups [leaf $entry] $node
     }
-    set start_node [list $start $start 1 "" "" {}]
-    set end_node [list $end $end 1 "" "" {}]
+    set start_node [list $start $start 1 "" "" {} "" 0.0]
+    set end_node [list $end $end 1 "" "" {} "" 0.0]
 
-    # Order the leaves by centroid
-    set leaves {}
-    dict for {leaf nodes} $groups {
-        set x 0.0
-        set y 0.0
-        foreach node $nodes {
-            set x [expr {$x + [lindex $node 0 0]}]
-            set y [expr {$y + [lindex $node 0 1]}]
+    if {$timed} {
+
+        # Group the leaves by clock gate
+        set branches [dict create]
+        dict for {leaf nodes} $groups {
+            set points [lmap node $nodes {lindex $node 0}]
+            set arrival [mean [lmap node $nodes {lindex $node 7}]]
+            dict lappend branches [lindex $nodes 0 6] [list $arrival $points $leaf]
         }
-        set centroid [list [expr {$x / [llength $nodes]}] [expr {$y / [llength $nodes]}]]
-        lappend leaves [list $centroid $centroid 0 "" "" $leaf]
-    }
-    set leaves [lrange [two_opt [list $start_node {*}[nearest_first $start $leaves] $end_node]] 1 end-1]
+        set branch_list {}
+        dict for {gate leaves} $branches {
+            set points [concat {*}[lmap leaf $leaves {lindex $leaf 1}]]
+            set times {}
+            foreach leaf $leaves {
+                lappend times {*}[lmap node [dict get $groups [lindex $leaf 2]] {lindex $node 7}]
+            }
+            lappend branch_list [list [mean $times] $points $leaves]
+        }
 
-    # Order the flops of each leaf
-    set path [list $start_node]
-    set position $start
-    for {set index 0} {$index < [llength $leaves]} {incr index} {
-        set target [expr {$index == [llength $leaves] - 1 ? $end : [lindex $leaves $index+1 0]}]
-        set nodes [nearest_first $position [dict get $groups [lindex $leaves $index 5]]]
-        set nodes [two_opt [list [list $position $position 1 "" "" {}] {*}$nodes [list $target $target 1 "" "" {}]]]
-        lappend path {*}[lrange $nodes 1 end-1]
-        set position [lindex $path end 1]
+        # Visit the branches and their leaves, latest first
+        set path [list $start_node]
+        set position $start
+        while {[llength $branch_list]} {
+            set pick [latest_nearest $position $branch_list]
+            set leaves [lindex $branch_list $pick 2]
+            set branch_list [lreplace $branch_list $pick $pick]
+            while {[llength $leaves]} {
+                set choice [latest_nearest $position $leaves]
+                set leaf [lindex $leaves $choice 2]
+                set leaves [lreplace $leaves $choice $choice]
+                set target [expr {[llength $leaves] || [llength $branch_list] ? "" : $end}]
+                lappend path {*}[order_leaf $position [dict get $groups $leaf] $target]
+                set position [lindex $path end 1]
+            }
+        }
+        lappend path $end_node
+
+    } else {
+
+        # Order the leaves by centroid
+        set leaves {}
+        dict for {leaf nodes} $groups {
+            set x 0.0
+            set y 0.0
+            foreach node $nodes {
+                set x [expr {$x + [lindex $node 0 0]}]
+                set y [expr {$y + [lindex $node 0 1]}]
+            }
+            set centroid [list [expr {$x / [llength $nodes]}] [expr {$y / [llength $nodes]}]]
+            lappend leaves [list $centroid $centroid 0 "" "" $leaf "" 0.0]
+        }
+        set leaves [lrange [two_opt [list $start_node {*}[nearest_first $start $leaves] $end_node]] 1 end-1]
+
+        # Order the flops of each leaf
+        set path [list $start_node]
+        set position $start
+        for {set index 0} {$index < [llength $leaves]} {incr index} {
+            set target [expr {$index == [llength $leaves] - 1 ? $end : [lindex $leaves $index+1 0]}]
+            lappend path {*}[order_leaf $position [dict get $groups [lindex $leaves $index 5]] $target]
+            set position [lindex $path end 1]
+        }
+        lappend path $end_node
     }
-    lappend path $end_node
 
     # Shorten the whole chain
     set order {}
@@ -299,24 +465,39 @@ proc scan_reorder::order {chain start end} {
 
 # Measure a chain
 # The wire is the Manhattan length from the scan input pin through every flop to the scan output pin,
-# as the stitcher counts it.
+# as the stitcher counts it. A step is late when its capture clock arrives more than the tolerance after
+# its launch clock.
 proc scan_reorder::measure {block index flops} {
     set position [center [$block findBTerm scan_in\[$index\]]]
     set wire 0.0
     set same 0
+    set crossings 0
+    set late 0
+    set worst 0.0
     set previous ""
     foreach inst $flops {
         set here [center $inst]
         set wire [expr {$wire + [distance $position $here]}]
-        if {$previous ne "" && [leaf $previous] eq [leaf $inst]} {
-            incr same
+        if {$previous ne ""} {
+            if {[leaf $previous] eq [leaf $inst]} {
+                incr same
+            }
+            if {[branch $previous] ne [branch $inst]} {
+                incr crossings
+            }
+            set skew [expr {[arrival $previous] - [arrival $inst]}]
+            if {$skew < -$scan_reorder::tolerance} {
+                incr late
+            }
+            set worst [expr {min($worst, $skew)}]
         }
         set position $here
         set previous $inst
     }
     set wire [expr {$wire + [distance $position [center [$block findBTerm scan_out\[$index\]]]]}]
     set leaves [llength [lsort -unique [lmap inst $flops {leaf $inst}]]]
-    return [list $wire $same $leaves]
+    set branches [llength [lsort -unique [lmap inst $flops {branch $inst}]]]
+    return [list $wire $same $leaves $crossings $branches $late $worst]
 }
 
 # Connect the flops of a chain in a new order
@@ -393,6 +574,14 @@ proc reorder_scan_chains {} {
         exit 1
     }
 
+    # Read the clock arrivals
+    set timed [scan_reorder::read_arrivals $block]
+    if {$timed} {
+        puts "\[scan\] clock gate branches and leaves in order of clock arrival, tolerance $scan_reorder::tolerance ps"
+    } else {
+        puts "\[scan\] clocks are ideal, leaves in order of location"
+    }
+
     # Reorder and rewire
     set report {}
     set moved 0
@@ -405,7 +594,7 @@ proc reorder_scan_chains {} {
         set flops [dict get $chain flops]
         set start [scan_reorder::center [$block findBTerm scan_in\[$index\]]]
         set end [scan_reorder::center [$block findBTerm scan_out\[$index\]]]
-        if {[catch {scan_reorder::order $chain $start $end} order]} {
+        if {[catch {scan_reorder::order $chain $start $end $timed} order]} {
             puts "\[scan\] error: $order"
             exit 1
         }
@@ -432,7 +621,7 @@ proc reorder_scan_chains {} {
         "same leaf" "after"]
     set totals {0 0.0 0 0 0.0 0 0}
     foreach line $report {
-        lassign $line index flops wire same leaves new_wire new_same
+        lassign $line index flops wire same leaves - - - - new_wire new_same
         puts [format "\[scan\] %-5d %6d %6d %10.1f %10.1f %8d/%-4d %8d/%-4d" $index $flops $leaves $wire $new_wire \
             $same [expr {$flops - 1}] $new_same [expr {$flops - 1}]]
         set totals [lmap total $totals value [list $flops $wire $same $leaves $new_wire $new_same [expr {$flops - 1}]] {
@@ -442,5 +631,24 @@ proc reorder_scan_chains {} {
     lassign $totals flops wire same leaves new_wire new_same steps
     puts [format "\[scan\] %d flops in %d chains, %d scan inputs moved, wire %.1f um before and %.1f um after, %d and %d of %d steps on one leaf (at most %d)" \
         $flops [llength $report] $moved $wire $new_wire $same $new_same $steps [expr {$steps - $leaves + [llength $report]}]]
+
+    # Report the steps between branches and the late steps
+    if {$timed} {
+        puts [format "\[scan\] %-5s %8s %14s %14s %18s" chain branches "crossings" "late steps" "worst skew ps"]
+        set totals {0 0 0 0 0}
+        set worst {0.0 0.0}
+        foreach line $report {
+            lassign $line index - - - - crossings branches late low - - - new_crossings - new_late new_low
+            puts [format "\[scan\] %-5d %8d %6d -> %-5d %6d -> %-5d %8.1f -> %-6.1f" $index $branches $crossings \
+                $new_crossings $late $new_late $low $new_low]
+            set totals [lmap total $totals value [list $branches $crossings $new_crossings $late $new_late] {
+                expr {$total + $value}
+            }]
+            set worst [list [expr {min([lindex $worst 0], $low)}] [expr {min([lindex $worst 1], $new_low)}]]
+        }
+        lassign $totals branches crossings new_crossings late new_late
+        puts [format "\[scan\] %d steps between clock gate branches before and %d after (at least %d), %d and %d late steps, worst %.1f and %.1f ps" \
+            $crossings $new_crossings [expr {$branches - [llength $report]}] $late $new_late {*}$worst]
+    }
     return [llength $report]
 }
