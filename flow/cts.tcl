@@ -213,15 +213,9 @@ if {$design eq "sll_lane"} {
     # Obstruction-aware clustering routes the branches around the SRAM columns and left the right half
     # of the lane 40 ps later than the left, so it is turned off. Buffers can still land beside a column
     # and are legalized afterwards.
-    # The leaf buffers are BUFx8 over clusters of up to 20 flops. BUFx12 leaves over the clusters that
-    # the tree builder picks for itself (10 flops, 8 fF) drew 1.35 of the lane's 2.4 mW of clock power
-    # in run C5, mostly their own internal power. BUFx4 leaves gave 73 ps of typical slew at the clock
-    # gates, over the 60 ps limit.
     set clock_buffer BUFx12_ASAP7_75t_L
-    set leaf_buffer BUFx8_ASAP7_75t_L
-    clock_tree_synthesis -root_buf $clock_buffer -tree_buf $clock_buffer -buf_list [list $leaf_buffer $clock_buffer] \
-        -sink_clustering_buffer $leaf_buffer -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-        -sink_clustering_enable -no_obstruction_aware -repair_clock_nets
+    clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+        -no_obstruction_aware -repair_clock_nets
 
     # Find the leaf nets of the register tree
     # A leaf net is driven by a tree buffer and reaches flops directly. Nets behind a clock gate are left

@@ -7,8 +7,12 @@ TOP_NETLIST ?= $(PNR_TOP)/1_synth.v
 LANE_SDC ?= constraints/sll_lane.sdc
 TOP_SDC ?= constraints/sll_top.sdc
 
-# Fixed outline "W H" in um; empty derives it from the netlist
-LANE_OUTLINE ?=
+# Outlines fixed at RTL freeze
+# The lane's "W H" in um and the spine's width were derived from the frozen netlist at 53% and are kept
+# for every later netlist, so the outlines in the limits stay as they are. An empty LANE_OUTLINE or
+# TOP_SPINE_WIDTH derives them from the netlist again.
+LANE_OUTLINE ?= 140.994 100.710
+TOP_SPINE_WIDTH ?= 34.560
 
 OPENROAD ?= openroad
 
@@ -84,6 +88,7 @@ $(PNR_LANE)/abstract/sll_lane.lef: $(PNR_LANE)/hash/abstract
 $(PNR_LANE)/abstract/sll_lane.lef: export SDC_FILE = $(LANE_SDC)
 
 # Top floorplan on the lane abstract
+$(PNR_TOP)/hash/2_floorplan: private HASH_VARS = $(TOP_SPINE_WIDTH)
 $(PNR_TOP)/hash/2_floorplan: $(TOP_NETLIST) $(PNR_LANE)/abstract/sll_lane.lef flow/top_floorplan.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
@@ -92,6 +97,7 @@ $(PNR_TOP)/2_floorplan.odb: $(PNR_TOP)/hash/2_floorplan
 
 $(PNR_TOP)/2_floorplan.odb: export NETLIST = $(TOP_NETLIST)
 $(PNR_TOP)/2_floorplan.odb: export LANE_DIR = $(PNR_LANE)
+$(PNR_TOP)/2_floorplan.odb: export TOP_SPINE_WIDTH := $(TOP_SPINE_WIDTH)
 
 # Top placement of the spine cells
 $(PNR_TOP)/hash/3_place: $(PNR_TOP)/2_floorplan.odb $(PNR_LANE)/abstract/sll_lane.lef $(TOP_SDC) flow/place.tcl flow/rules.tcl $(PNR_COMMON) FORCE

@@ -87,6 +87,17 @@ set spine_width [expr {ceil(max($pin_width, $logic_width) / 0.432) * 0.432}]
 puts [format "\[top\] %d bottom-edge pins need %.1f um, %.0f um2 of spine cells need %.1f um: spine %.3f um" \
     [llength $bottom_pins] $pin_width $cell_area $logic_width $spine_width]
 
+# Keep the spine width of RTL freeze
+if {[info exists ::env(TOP_SPINE_WIDTH)] && [string trim $::env(TOP_SPINE_WIDTH)] ne ""} {
+    set spine_width $::env(TOP_SPINE_WIDTH)
+    if {$spine_width < $pin_width} {
+        puts "\[top\] error: a spine of $spine_width um cannot hold the bottom-edge pins"
+        exit 1
+    }
+    puts [format "\[top\] spine fixed at %.3f um, its cells fill %.0f%% of the spine rows" $spine_width \
+        [expr {100.0 * $cell_area * 1.08 / (($spine_width - 2 * 2.0) * $die_height_estimate)}]]
+}
+
 # Place the lanes
 # Lane 0 lower left in R0, lane 1 above it in MX, lane 2 lower right in MY, lane 3 upper right in R180.
 # Each origin keeps the lane's M4 pins on the top's M4 tracks (offset 0.012, pitch 0.048): an upright
