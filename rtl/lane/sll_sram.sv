@@ -26,6 +26,7 @@ module sll_sram (
 
   logic [63:0] bist_pattern;
   logic        macro_ce;
+  logic        clock_enable;
   logic        macro_clock;
   logic        macro_we;
   logic [7:0]  macro_address;
@@ -48,10 +49,14 @@ module sll_sram (
   // Clock the macro only in its access cycles
   // The gate enable is the chip enable itself, so no SRAM input path gains a stage. Read data now holds
   // between accesses, and both buffer readers take it only in the cycle after a read of this macro.
+  // The gate also opens in the cycle after a BIST read, in which the collar compares the word, so the
+  // word is still on the port at a macro clock edge. Only the last read of a March pass gains an edge.
+  assign clock_enable = macro_ce | compare_valid;
+
   sll_clock_gate u_clock_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (macro_ce),
+    .enable      (clock_enable),
     .test_enable (scan_en),
     .gated_clk   (macro_clock)
   );
@@ -95,8 +100,8 @@ module sll_sram (
 
   // Check the macro clock against the accesses
   // Out of reset the macro must get a rising edge in exactly the cycles in which its chip enable or
-  // scan_en is high. Each side flips a bit at its own edges and the two bits are compared every cycle.
-  // Only the assertion reads these bits, so synthesis removes them.
+  // scan_en is high or which follow a BIST read. Each side flips a bit at its own edges and the two
+  // bits are compared every cycle. Only the assertion reads these bits, so synthesis removes them.
   logic expected_flip;
   logic macro_flip;
   logic checking;
@@ -105,7 +110,7 @@ module sll_sram (
     if (!rst_n) begin
       expected_flip <= 1'b0;
     end else begin
-      expected_flip <= expected_flip ^ (macro_ce | scan_en);
+      expected_flip <= expected_flip ^ (macro_ce | compare_valid | scan_en);
     end
   end
 
