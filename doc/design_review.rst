@@ -253,14 +253,18 @@ Later reviews
 -------------
 
 A later change to the architecture is reviewed in the same way before it is
-accepted, and its faults are added here as new rows. Two changes went
+accepted, and its faults are added here as new rows. Three changes went
 through this: the receive buffer as a ring with credit by space, which
 replaced three fixed slots after the workload run showed a receive rate of
 580.9 M dwords/s in run B1 (a long frame held its slot for about 263 cycles
 while two short frames filled the others), and the rule by which a late OPEN
 ends a stale connection, added because a far end whose peer was reset
-without CLOSE held its connection for ever. The reviewers had only the
-requirements, the plan and the interface specification.
+without CLOSE held its connection for ever, and the clock gate in front of
+each SRAM, added after RTL freeze because sign-off's power report showed the
+macros' clock pins drawing half of each lane's power in cycles without an
+access (runs/r_w1_power_breakdown.rst). The reviewers had only the
+requirements, the plan and the interface specification, and for the clock
+gates also the change itself.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +319,32 @@ requirements, the plan and the interface specification.
      - ``txf_ready`` stays high only while five more frames fit in the queue
        and five more dwords fit under the word limit.
      - mixed, with one-dword frames back to back
+   * - L6
+     - The checker added beside each SRAM gate (three flops and an
+       assertion) would survive a plain Yosys synthesis, 72 flops over the
+       24 wrappers, and its written assertion stops OpenSTA from reading the
+       netlist.
+     - high
+     - None needed. Synthesis reads the RTL with assertions ignored, so the
+       checker has no load and is removed; the synthesized lane holds none
+       of its flops.
+     - the lane's synthesis in every flow run (``make synth-lane``)
+   * - L7
+     - A failed assertion in an Icarus run prints an error and still exits
+       with 0, so the SRAM clock assertion catches nothing in a bench that
+       runs on Icarus and reads only the exit code.
+     - low
+     - The assertion is judged by sign-off's bench runs in Verilator, where a
+       failed assertion fails the run. It was seen to fail there once with
+       the gate enable tied high.
+     - runs/r_w2_sram_clock_gating.rst
+   * - L8
+     - With the gate, the macro's read data holds between accesses, where the
+       model scrambled it in every idle cycle before. A reader that took the
+       read data one cycle late would now pass unless the same bank were
+       read or written in between.
+     - low
+     - No change in the design. Every reader takes read data in the cycle
+       after its read, and the latency bench checks each read at one cycle.
+       The weakness of the benches stands, listed in the README.
+     - ``make bist-latency``, the read latency bench
