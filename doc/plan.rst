@@ -858,12 +858,15 @@ macro tree. The farthest flops of a lane are the outer PHY flops, up to about
 215 um of Manhattan distance from the lane clock pin.
 
 Each SRAM is clocked through a clock gate of its own (``u_clock_gate`` in
-``sll_sram``), which opens in exactly the cycles that read or write the
-macro. Its enable is the macro's chip enable, the functional one while
-``bist_sel`` is low and the BIST access while it is high, and its test enable
-is ``scan_en``, as for every other gate. The enable is the same signal that
-the macro samples at ``ce_in``, so no SRAM path gains a cycle or a gate
-level. It is timed against the gate's clock pin, which is one buffer earlier
+``sll_sram``), which opens in the cycles that read or write the macro. Its
+enable is the macro's chip enable, the functional one while ``bist_sel`` is
+low and the BIST access while it is high, and its test enable is
+``scan_en``, as for every other gate. The enable is the same signal that the
+macro samples at ``ce_in``, so no SRAM path gains a cycle or a gate level.
+The gate also opens in the cycle after each BIST read, in which the collar
+compares the word, so that the word is still on the port at a macro clock
+edge. Within a March pass the next operation opens it anyway, so only the
+last read of a pass gains an edge. It is timed against the gate's clock pin, which is one buffer earlier
 than the macro's. The macro's read data holds between accesses, and every
 reader takes it only in the cycle after a read. In the layout each gate is
 placed at its SRAM's clock pin with a leaf buffer of its own after it, and
