@@ -348,3 +348,14 @@ gates also the change itself.
        after its read, and the latency bench checks each read at one cycle.
        The weakness of the benches stands, listed in the README.
      - ``make bist-latency``, the read latency bench
+   * - L9
+     - With the gate on the chip enable alone, no macro clock edge follows
+       the last BIST read of a March pass. The March C- bench takes each
+       read word at the macro's next clock edge, so the fault of macro 4 at
+       word 255 went unseen by the bench, although ``BIST_RESULT`` flagged
+       it.
+     - low
+     - The gate also opens in the cycle after each BIST read, which adds
+       one edge a pass. In scan capture with BIST selected it adds idle
+       edges that access nothing.
+     - ``make bist-rtl``, ``make sram-clock`` (the ``no_compare_edge`` case)

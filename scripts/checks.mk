@@ -147,3 +147,11 @@ sram-timing-bad:
 	  'hold SRAM read to functional registers worst -[0-9]*\..* FAIL')
 
 check-own-bad: check-clock-bad flat-timing-bad check-targets-bad
+
+# SRAM clock gate of one wrapper, and its broken copies, which must all be caught
+.PHONY: sram-clock sram-clock-bad
+sram-clock:
+	bash tests/sram_clock/sram_clock.sh $(BUILD)/sram_clock/good
+
+sram-clock-bad:
+	bash tests/sram_clock/sram_clock.sh $(BUILD)/sram_clock/bad bad

@@ -38,6 +38,8 @@ step lane_design signoff_step run signoff/sll_lane.toml --only lock,design
 step four_state make -s xcheck
 step bist_rtl make -s bist-rtl
 step bist_latency make -s bist-latency
+step sram_clock make -s sram-clock
+step sram_clock_bad make -s sram-clock-bad
 step scan_quiet make -s scan-quiet
 step lane_flow make -s ci-flow THREADS="${THREADS:-8}"
 step case_analysis make -s check-case

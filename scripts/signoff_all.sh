@@ -62,6 +62,8 @@ step top_signoff signoff_level sll_top "$threads"
 
 # Run the project's own checks, benches and the hand-off
 step own_checks make check-own STAGE=6_final
+step sram_timing make sram-timing
+step power_breakdown make power-breakdown
 step bist_rtl make bist-rtl
 step bist_gates make bist-gates
 step scan_quiet make scan-quiet-gates
