@@ -11,8 +11,8 @@ set rule_max_transition 280
 # The setup margins cover the estimated minus extracted slack measured on runs T4 and R3 (the plan's
 # Repair margins). Hold buffers keep a setup margin of their own, because in run T4 three of them on a
 # shared port trunk took the slack that extraction later took again.
-# The hold checks at SI pins, the scan chain steps, take the *_hold_scan margins, measured on that
-# class alone (the plan's Repair margins).
+# The hold checks at the SI pins of chain steps within one clock leaf take the *_hold_scan margins,
+# measured on that class alone (the plan's Repair margins).
 set rule_margins [dict create \
     sll_lane {cts_setup 20 cts_hold 15 cts_hold_scan 6 cts_hold_setup 20 grt_setup 10 grt_hold 20 grt_hold_scan 7
         grt_hold_setup 10} \
@@ -22,9 +22,46 @@ proc margin {design name} {
     return [dict get $::rule_margins $design $name]
 }
 
-# Repair hold with one margin for scan chain steps and another for every other endpoint
-# repair_timing takes one hold margin for all endpoints. The SI checks of the scan flops are disabled
-# for a first pass at the full margin, then enabled for a second pass at the scan margin, which every
+# Find the scan flops fed from a flop on their own clock leaf
+# Only these chain steps take the scan margin. A step between two leaves has a long uncommon clock
+# path, whose estimate error reached 12 ps in run W9, and a step from a scan_in port has the port's
+# error, so both keep the full margin. Hold buffers between the two flops are walked through.
+proc leaf_scan_flops {} {
+    set flops {}
+    foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+        set inst [sta::sta_to_db_inst $cell]
+        set net [[$inst findITerm SI] getNet]
+        set source ""
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            set master [[[$driver getInst] getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                set net [[[$driver getInst] findITerm A] getNet]
+                continue
+            }
+            if {[string match SDF* $master] || [string match DFF* $master]} {
+                set source [$driver getInst]
+            }
+            break
+        }
+        if {$source ne "" && [[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+            lappend flops $cell
+        }
+    }
+    return $flops
+}
+
+# Repair hold with one margin for chain steps within a leaf and another for every other endpoint
+# repair_timing takes one hold margin for all endpoints. The SI checks of those flops are disabled for
+# a first pass at the full margin, then enabled for a second pass at the scan margin, which every
 # other endpoint already meets.
 proc repair_hold {design step buffer_percent} {
     set margin [margin $design ${step}_hold]
@@ -33,8 +70,9 @@ proc repair_hold {design step buffer_percent} {
     if {$scan_margin > $margin} {
         error "$design $step: scan hold margin $scan_margin ps above the margin of other endpoints, $margin ps"
     }
-    if {$scan_margin < $margin} {
-        set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+    set scan_flops [leaf_scan_flops]
+    puts "\[check\] $design $step: [llength $scan_flops] chain steps within a leaf take the $scan_margin ps hold margin"
+    if {$scan_margin < $margin && [llength $scan_flops] > 0} {
         set_disable_timing -from CLK -to SI $scan_flops
         repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $buffer_percent
         unset_disable_timing -from CLK -to SI $scan_flops
@@ -44,7 +82,11 @@ proc repair_hold {design step buffer_percent} {
 
 # Report the worst hold slack of each class in every mode
 proc report_hold_classes {stage} {
-    set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+    set scan_flops [leaf_scan_flops]
+    if {[llength $scan_flops] == 0} {
+        puts "\[check\] $stage: no chain step within a leaf"
+        return
+    }
     set scan_pins [get_pins -of_objects $scan_flops -filter "name == SI"]
     foreach mode {func bist shift} {
         read_mode $mode
@@ -55,8 +97,8 @@ proc report_hold_classes {stage} {
         set_disable_timing -from CLK -to SI $scan_flops
         set other_worst [expr {[sta::worst_slack_cmd min] * 1e12}]
         unset_disable_timing -from CLK -to SI $scan_flops
-        puts [format "\[check\] %s: %-5s hold WNS %.1f ps at scan chain steps, %.1f ps elsewhere" $stage $mode \
-            $scan_worst $other_worst]
+        puts [format "\[check\] %s: %-5s hold WNS %.1f ps at chain steps within a leaf, %.1f ps elsewhere" \
+            $stage $mode $scan_worst $other_worst]
     }
     read_mode func
 }
