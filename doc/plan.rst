@@ -547,35 +547,42 @@ endpoints fall inside the margins below.
 
 .. list-table:: Repair margins of the flow (flow/rules.tcl)
    :header-rows: 1
-   :widths: 20 12 12 14 42
+   :widths: 18 10 10 12 12 38
 
    * - Step
      - Setup (ps)
      - Hold (ps)
+     - Hold at chain steps within a leaf (ps)
      - Setup kept by hold buffers (ps)
      - Covers
    * - clock tree, both levels
      - 20
      - 15
+     - 6
      - 20
      - setup: the 99th percentiles by placement, 19.1 ps at the top without
        port map 0 and 23.1 ps in the lane, whose global-route step then adds
        back its 31.5 ps of pessimism. Hold: 10.0 ps over the endpoints within
        30 ps of failing, and a trial at 10 ps on the reordered lane left
-       setup misses of 6.7 ps after global routing, so 15 ps stays
+       setup misses of 6.7 ps after global routing, so 15 ps stays. Scan
+       chain steps: 5.7 ps by placement in the lane, described below
    * - global route, top
      - 30
      - 20
+     - 7
      - 30
      - setup: the worst endpoint, 30.0 ps (a lane scan output to
        ``scan_out[31]``). Hold: 8.8 ps of estimate and the loss after the
-       repair described below
+       repair described below. Chain steps within a leaf: 4.0 ps by global
+       route at the top, described below
    * - global route, lane
      - 10
      - 20
+     - 7
      - 10
      - setup: the worst endpoint, 5.7 ps, since the global-route estimate of
-       the lane is pessimistic by 31.5 ps on average. Hold: as at the top
+       the lane is pessimistic by 31.5 ps on average. Hold: as at the top.
+       Scan chain steps: 6.5 ps by global route, described below
 
 Placement repairs setup with a 10 ps margin on ideal clocks, and the clock
 tree step judges every path again with the tree in place.
@@ -584,6 +591,175 @@ In R3 the hold repair after global routing reached 20.0 ps, and the stage's
 own report after legalization and the incremental route showed 6.0 ps at FF
 (5.0 ps extracted). The global-route hold margin stays at 20 ps for that
 loss.
+
+Scan chain steps
+^^^^^^^^^^^^^^^^
+
+A scan chain step is the hold check at the SI pin of a scan flop, fed from
+the QN pin of the flop before it. Once the chains are reordered by clock
+leaf, most steps join two flops of one leaf. At FF the two clock pins of
+such a step are within 0.3 ps of each other on 80% of the steps, and the
+step meets hold on the launching flop's clock to QN (about 29 ps) against
+the ``SDFHx1`` SI hold time (at most about 12 ps) and the 10 ps
+uncertainty, with a few ps to spare. Hold margins of 15 and 20 ps therefore
+put buffers on 2,201 of the 3,302 steps, and run C5 ended with 3,155 hold
+buffers in the lane, 12.5% of its cells.
+
+The estimate error was measured again on C5's lane, by class and in every
+mode, with ``scripts/hold_slack.tcl`` and ``scripts/hold_error.tcl`` (the
+run record of run W4 gives the commands). The window is the one of the table
+above. The last column is the 99th percentile over the endpoints within
+30 ps of failing. Bist mode gave the same figures as func mode for the scan
+chain steps.
+
+.. list-table:: Estimated minus extracted hold slack at FF by class, run C5's lane (ps)
+   :header-rows: 1
+   :widths: 10 18 16 11 9 9 9 9 9
+
+   * - Mode
+     - Class
+     - Estimate
+     - Endpoints
+     - Mean
+     - 90%
+     - 99%
+     - Worst
+     - 99% within 30 ps
+   * - func
+     - scan chain steps
+     - placement
+     - 3,310
+     - 0.1
+     - 0.9
+     - 5.7
+     - 21.6
+     - 5.9
+   * -
+     -
+     - global route
+     - 3,310
+     - 1.1
+     - 2.0
+     - 5.5
+     - 11.8
+     - 5.6
+   * -
+     - other endpoints
+     - placement
+     - 3,605
+     - 0.3
+     - 2.9
+     - 8.4
+     - 22.7
+     - 8.1
+   * -
+     -
+     - global route
+     - 3,595
+     - 2.3
+     - 4.7
+     - 8.8
+     - 13.9
+     - 8.3
+   * - bist
+     - other endpoints
+     - placement
+     - 3,420
+     - 0.5
+     - 3.3
+     - 10.3
+     - 21.0
+     - 8.7
+   * -
+     -
+     - global route
+     - 3,409
+     - 2.4
+     - 4.9
+     - 9.4
+     - 15.9
+     - 8.3
+   * - shift
+     - scan chain steps
+     - placement
+     - 1,194
+     - 0.3
+     - 0.9
+     - 4.7
+     - 14.3
+     - 4.7
+   * -
+     -
+     - global route
+     - 1,194
+     - 1.2
+     - 2.2
+     - 6.5
+     - 11.6
+     - 6.4
+   * -
+     - other endpoints
+     - placement
+     - 1,772
+     - 0.3
+     - 2.0
+     - 8.8
+     - 21.4
+     - 6.0
+   * -
+     -
+     - global route
+     - 1,772
+     - 2.0
+     - 4.3
+     - 9.1
+     - 13.9
+     - 7.9
+
+The lane's scan chain steps therefore get a hold margin of 6 ps at the
+tree stage, over the 5.7 ps of the placement estimate, and 7 ps after
+global routing, over the 6.5 ps of the global-route estimate. The largest
+errors sit on steps with more than 25 ps of slack. Over the steps within
+20 ps of failing the worst is 14.3 ps by placement and 10.0 ps by global
+route, both on an unbuffered step between two leaves. The other endpoints
+keep 15 and 20 ps. On the lane of run W4, built with these margins for
+every scan chain step, sign-off's worst hold slack is +2.4 ps at FF, at
+such a step.
+
+Run W9 showed that the small margins must stay with steps inside one
+leaf. Its routed lane missed hold at FF by 8.7 ps on the step from
+``scan_in[0]`` to the first flop of chain 0, and by 4.7 ps on a step from
+a window entry, behind its clock gate at 126 ps, to a status flop on the
+free tree at 176 ps. On both the estimate was more than 11 ps optimistic,
+because the uncommon part of the two clock paths, or the port's wire, is
+long. Only a step whose two flops sit on the same leaf net now takes the
+scan margin (``leaf_scan_flops`` in ``flow/rules.tcl``, 2,783 of the
+lane's 3,310 steps in W9). Steps between leaves and from the ``scan_in``
+ports keep 15 and 20 ps.
+
+The top's scan chain steps were measured on run C5's final top in func
+mode at FF. The placement estimate was within 3.7 ps of the extraction on
+99% of its 4,848 steps (worst 10.0 ps), and the global-route estimate
+within 4.0 ps (worst 11.5 ps), against 16.4 and 13.5 ps at the 99th
+percentile over the other endpoints. The top therefore takes the lane's
+margins of 6 and 7 ps for its steps within a leaf.
+
+Because ``repair_timing`` takes one hold margin for all endpoints, each
+hold repair runs in two passes (``repair_hold`` in ``flow/rules.tcl``). The
+first pass disables the CLK to SI checks of the flops fed from their own
+leaf with ``set_disable_timing`` and repairs every other endpoint to the
+full margin. The second enables them again and repairs at the scan margin,
+which every other endpoint already meets. A level with one margin for both classes gets
+a single pass. After the repair each step prints the worst hold slack of
+both classes in every mode (``4_cts_repair`` after the tree's repair loop,
+``5_1_grt_repair`` after the global route's legalization and incremental
+route).
+
+Note that in shift mode the flow times only 1,194 of the 3,310 steps.
+OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1, so the registers behind the gates are untimed while ``scan_en`` is
+asserted. Their steps are repaired in func and bist mode, where the same
+paths are timed with the same delays.
 
 Floorplan
 ---------
