@@ -222,6 +222,18 @@ for your grid. The drop of your grid up to the M9 pins comes on top of it
 and must be held in your own budget, so that the pins see the supply
 voltage of the corner.
 
+In release 1.2, which is not yet signed off, each of the 24 SRAMs is
+clocked through a clock gate of its own (``u_clock_gate`` in each
+``sll_sram`` instance, an ``ICGx1_ASAP7_75t_L`` with a ``BUFx12_ASAP7_75t_L``
+after it). The gate opens in the cycles that read or write its macro, in the cycle
+after each BIST read, and while ``scan_en`` is high. The supply current
+therefore follows the traffic: on the workload a lane's six macros are
+clocked in about 15% of cycles, and sign-off put a lane of run W9 at
+19.1 mW at TT against 35.7 mW in release 1.1. The block's own figure for
+release 1.2 is not yet measured, and until it is, budget the release 1.1
+figure under Figures of the current runs. All of these figures rest on the
+SRAM's typical-only view and its 1.5 mW stand-in, so they are estimates.
+
 Scan
 ----
 

@@ -262,3 +262,93 @@ the last recorded runs of both levels.
      - 0
      - equal to C4: the same tree-stage databases byte for byte and the same figures where C4 kept them; SIGNOFF PASS with --record and --release at both levels
      - r_c4_repeatable_flow.rst
+   * - W1
+     - both
+     - power breakdown of C5 by cell class (``make power-breakdown``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 35.72 mW, of which 18.18 mW on the six SRAM clock pins at 10.9 to 21.7% access; top 151.9 mW
+     - r_w1_power_breakdown.rst
+   * - W2
+     - sll_lane
+     - RTL with a clock gate at each SRAM, benches, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane and top benches pass, BIST 2,604 cycles, top mutants 29/30 and 18/20
+     - r_w2_sram_clock_gating.rst
+   * - W3
+     - both
+     - RTL with register clock gates, benches, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 gates on 228 flops a lane, 7 on 360 in the spine; about 0.6 and 0.9 mW by C5's activity
+     - r_w3_register_clock_gating.rst
+   * - W4
+     - sll_lane
+     - C5's netlist, hold repair at 6 and 7 ps for every chain step, routed, sign-off timing
+     - +35.8 (extracted)
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 992 hold buffers (C5 3,155), 22,988 cells, 54.8% final
+     - r_w4_lane_hold.rst
+   * - W5
+     - sll_top
+     - C5's top, chains reordered by clock-gate branch, tree stage and global route
+     - 0.0 (global route estimate)
+     - 0
+     - +16.2 (FF, estimate)
+     - 0
+     - n/a
+     - hold buffers 3,253 at the tree stage and 2,054 at global route (C5 3,865 and 2,260)
+     - r_w5_top_hold.rst
+   * - W6
+     - sll_lane
+     - C5's netlist, ``BUFx8`` leaf buffers over 20-flop clusters, routed, sign-off timing and power
+     - +35.3 (extracted)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - clock power 2.415 to 1.603 mW, lane 34.90 mW; not adopted, since it widened the gated lane's skew (W7)
+     - r_w6_clock_tree_power.rst
+   * - W7, W8
+     - both
+     - integrated builds stopped at the floorplan (outlines, BIST bench)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane outline 140.616 x 100.440 um derived from the gated netlist, top floorplan MPL-0034
+     - r_w10_integrated_build.rst
+   * - W9
+     - sll_lane
+     - integrated build at 3c69bca, routed, whole sign-off run
+     - +7.1 (extracted)
+     - 0
+     - -4.7 (FF)
+     - 0
+     - 0
+     - 472 hold buffers, 22,592 cells, 19.06 mW; sign-off failed slack (two chain steps) and record
+     - r_w10_integrated_build.rst
+   * - W10
+     - both
+     - integrated build at 9c66292; lane routed and signed off with --record, top through global route
+     - +30.0 (lane, extracted)
+     - 0
+     - +3.1 (lane, FF)
+     - 0 (both)
+     - 0 (lane)
+     - lane 808 hold buffers, 22,938 cells, 19.07 mW, SIGNOFF PASS; top 1,385 hold buffers at global route
+     - r_w10_integrated_build.rst

@@ -20,47 +20,63 @@ shows the routed lane.
 
 ## Status
 
-**Release 1.1 is signed off, on run C5.** Run C5 is one `make signoff` at
-8 threads from a fresh clone of commit `38e0315`, with build/ linked to an
-empty folder, on a newly set up machine. It built both levels from the RTL
-to GDS and views; the lane gave SIGNOFF PASS (29 checks), and the shift
-simulations of all 8 lane and 43 top chains, `make check-own`, the BIST
-and scan-quiet benches on the final netlists and `make handoff` passed. The
-top's sign-off step failed `record`, which holds each figure to the one
-recorded for release 1.0: its setup slack at SS had risen from +10.5 ps
-(C1) to +34.6 ps, outside the record's tolerance of 17.8 ps (2% of the
-period). The same step also failed `levels` and the power figure, because
-a lane release run, outside `make signoff` in the same build folder, overlapped it
-and had emptied the lane's report. On C5's databases, `signoff run
---record` then gave SIGNOFF PASS at both levels and wrote runs/signoff.csv,
-and `signoff run --release` passed at both levels, lane then top, with an
-empty pending list (runs/r_c4_repeatable_flow.rst).
+**Release 1.1 is signed off, on run C5**, at commit `7bf27f8` (the
+README's last edit of it is `95e67ba`). The tables under Targets and
+results, Slack by mode and corner and Worst paths give C5's figures and
+describe release 1.1. To build release 1.1, check out `95e67ba` in a new
+clone, link build/ to an empty folder and run `make signoff` (about 4 h 20
+min at 8 threads). Run C5 repeated run C4 exactly, and the records of both
+are in runs/r_c4_repeatable_flow.rst.
 
-**The flow repeats.** Commit `38e0315` took the final
-`optimize_mirroring` out of the clock tree stage of both levels. That call
-visits cells in an order that follows the tool's memory layout, and from
-the same inputs at the same thread count it had mirrored 9,244 to 9,246
-cells in the lane and 9,864 or 9,865 in the top, so no two builds routed
-alike. Run C4 built `38e0315` in the same way on the machine before; its
-build folder was lost with that machine, and C5 built it again. C5's clock
-tree databases of both levels equal C4's byte for byte, and every C4
-figure that its record kept (slack in every mode and corner, drop, power,
-cells, wire length, the flat checks and the views' clock arcs) equals
-C5's. All figures were made at 8 threads; other thread counts were not
-tried.
+**Release 1.2, power and area recovery, is in progress on main and is not
+signed off.** Since `95e67ba` the RTL and flow have changed as follows.
 
-**One `make signoff` from an empty build folder passed every step** at
-commit `94d207a`: run C2, 2 hours 22 minutes, ending with
-`signoff_all: failed steps: none`, SIGNOFF PASS at both levels with the
-record among the top's checks (runs/r_c2_clean_build.rst). C2 still had the
-final mirroring, and its databases are a different result of the same RTL
-(lane setup +24.1 ps, top +24.0 ps). Release 1.0 was run C1
-(runs/r_c1_release.rst).
+| change | commits | record |
+|---|---|---|
+| each SRAM clocked through a clock gate of its own, open in its access cycles and in the cycle after a BIST read | `1401105`, `3c69bca` | runs/r_w2_sram_clock_gating.rst |
+| 6 clock gates on 228 quiet flops in each lane and 7 on 360 in the spine | `e431c77` | runs/r_w3_register_clock_gating.rst |
+| hold repair in two classes: chain steps within one clock leaf at 6 and 7 ps, every other endpoint at 15 and 20 ps, from the measured estimate error | `8b85a8c`, `9c66292` | runs/r_w4_lane_hold.rst, doc/plan.rst (Repair margins) |
+| scan chains reordered by clock-gate branch, latest branch first | `8b85a8c` | runs/r_w5_top_hold.rst |
+| lane outline and spine width fixed at their RTL-freeze values | `4ae6fb3` | runs/r_w10_integrated_build.rst |
 
-The figures below are C5's. Between `38e0315` and the release commit only
-documents, runs/ (runs/signoff.csv among them, which only sign-off's record
-check reads) and the README changed; none of them is an input of a flow
-stage.
+The power breakdown that decided these fixes is runs/r_w1_power_breakdown.rst
+(`make power-breakdown`). Leaf buffers of `BUFx8` for the clock tree's own
+power were tried and not adopted, because they widened the gated lane's skew
+(runs/r_w6_clock_tree_power.rst and r_w10_integrated_build.rst).
+
+Run W9 (commit `3c69bca`) built and routed the lane, and sign-off passed
+every check on it but `slack`, where two chain steps missed hold at FF by
+up to 4.7 ps, and `record`, which holds the figures to release 1.1's. Run
+W10 (commit `9c66292`) builds the flow as it stands. Its lane gave
+SIGNOFF PASS (27 checks) with `--record`, which renewed the lane's rows of
+runs/signoff.csv, and the shift simulation of its eight chains passed. Its
+top reached global route with no overflow and 1,385 hold buffers. The top's
+detailed route, its sign-off and the flat checks had not run when these
+figures were written (runs/r_w10_integrated_build.rst).
+
+The figures of release 1.2 below are W10's, and the table says which come
+from sign-off and which from the flow's own reports. The top of release 1.2 has not been built through routing yet, so
+its power, slack, cells and hold buffers are open.
+
+### Release 1.2 against release 1.1
+
+| figure | limit or target | release 1.1 (C5) | release 1.2 work | run |
+|---|---|---|---|---|
+| lane power at TT, workload | at most 26 mW | 35.72 mW | 19.07 mW | W10, sign-off |
+| top power at TT, workload | at most 115 mW | 151.9 mW | about 85 mW (four lanes of W10 and C5's 9.0 mW spine), not measured | estimate |
+| lane hold buffers | at most 1,200 | 3,155 | 808 | W10, flow |
+| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,385 at global route, not yet routed | W10, flow |
+| lane cells, final | | 25,156 | 22,938 | W10, flow |
+| lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 | W10, flow |
+| lane placed utilization | 53% +/- 1 point | 52.8% | 52.6% | W10, flow |
+| lane setup slack, SS | 0 or more | +25.7 ps | +30.0 ps | +30.0 psRUN |
+| lane hold slack, FF | 0 or more | +13.7 ps | +3.1 ps | +30.0 psRUN |
+| lane insertion and skew at SS, lane alone, extracted | flat: 595 ps and 100 ps | 230.5 to 276.1 ps, skew 45.5 ps | 230.5 to 286.8 ps, skew 56.2 ps (SRAM clock pins 248.5 to 258.3 ps) | W10, flow |
+| top setup and hold slack | 0 or more | +34.6 ps, +15.3 ps | not built | |
+
+Hold buffers are counted as the instances named `hold` with a number, the
+buffers that hold repair inserts. The top's 6,125 excludes the 45 registers
+of the register crossing whose names start with `hold_`.
 
 Every figure that depends on the SRAMs is an estimate. The 24 macros are
 `fakeram_256x64`, an abstract macro of the ASAP7 PDK whose Liberty view is
@@ -151,6 +167,18 @@ crossing, for the failing bench check of run B2 (runs/r_b2_status_after_reset.rs
 It brought the top to 18,212 synthesized cells and left the lane and both
 outlines as they were.
 
+Release 1.2 changes the RTL again after freeze, for the power report of run
+C5: the SRAM clock gates in `sll_sram` and the register clock gates
+(runs/r_w2_sram_clock_gating.rst, r_w3_register_clock_gating.rst). The
+SRAM gates went through a design review (rows L6 to L9 of
+doc/design_review.rst). The lane and top benches, the BIST, read latency,
+scan-quiet and four-state benches pass on the new RTL, and the mutants and
+coverage meet their bars (top 29/30 and 18/20, lane 29/30 and 19/20 on
+commit `3c69bca`). By the synthesis statistics of runs W9 and C5 the gated
+netlists hold 21,163 cells in the lane and 18,434 in the top's own logic,
+against 21,329 and 18,216 in release 1.1, and the outlines stay those of
+the frozen netlist.
+
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) with its review
@@ -176,6 +204,31 @@ both levels (r_t6_top_signoff.rst), the clean build and release 1.0
 
 Open:
 
+- Release 1.2 is not signed off. The top has not been built with the
+  release 1.2 flow through routing, and the lane's last complete sign-off
+  run (W9) failed hold by 4.7 ps at two chain steps, which commit `9c66292`
+  addresses (W10). No `make signoff` has run on main since release 1.1, and
+  runs/signoff.csv still holds release 1.1's figures, so sign-off's `record`
+  check fails on main until the release runs renew it.
+- Mutant survivors of release 1.2, in the top draw: the enable compare of
+  lane 2's status pipe gate in the spine with bit 17 inverted (only a read of
+  the window count's lowest bit while no other status bit moves would show
+  it, and the testbench is locked), and `~rst_n` stuck at 0 in the SRAM gate
+  of lane 3's receive bank 0, which only removes idle clock edges during
+  reset (`make sram-clock` catches it, sign-off's benches cannot reach it).
+- The SRAM model's read data now holds between accesses, where it was
+  scrambled in idle cycles before, so a reader that took read data a cycle
+  late would pass the benches unless the bank were accessed in between
+  (review row L8).
+- Icarus benches exit 0 on a failed assertion (review row L7); the RTL
+  assertions are judged in sign-off's Verilator runs and in `make
+  sram-clock`.
+- doc/handoff.rst, the figures in doc/integration.rst and the pin tables
+  and chain list still describe release 1.1 (run C5). `make handoff` on main
+  ships the views of whatever build is in build/.
+- `flow/platform.tcl` keeps its platform copies in build/platform whatever
+  `BUILD` says, and `make xcheck` writes to build/xcheck unless
+  `XCHECK_BUILD` is set.
 - No single `make signoff` at the release commit has passed every step.
   Run C5, at `38e0315`, failed the top's `record`, which the release then
   renewed, and `levels` and the power record, because a lane release run,
@@ -214,7 +267,7 @@ Open:
   Flat timing does not read the views and passes.
 - The lane's 3,155 hold buffers of C5 (3,224 in C1) sit mostly on chain
   steps within one clock leaf, which the global route's 20 ps hold margin
-  calls for.
+  calls for. Release 1.2 repairs those steps at 6 and 7 ps (above).
 
 ## Using the repository
 
@@ -243,13 +296,15 @@ and the figures above were made at 8.
 | `make check-clock`, `make flat-timing`, `make check-targets` | the three parts of `make check-own`, each alone, at any `STAGE` |
 | `make check-own-bad`, `make sram-timing-bad` | the checks on bad inputs from tests/cases, which must fail |
 | `make sram-timing` | worst setup and hold of the SRAM paths in the flat design, func and bist, SS and FF |
+| `make sram-clock`, `make sram-clock-bad` | the SRAM clock gate of one wrapper against its accesses in every mode, and six broken gates that must all be caught |
+| `make power-breakdown` | power, area and count by cell class at both levels from sign-off's power reports (`SIGNOFF_REPORTS`) and the final netlists |
 | `make check-floorplan-lane`, `make check-floorplan-top` | utilization, aspect, macros, keep-outs, pin sides, layers and scan flops of the placed level |
 | `make check-case`, `make check-case-top` | the test-mux case analysis of the synthesized lane and the case values at the lanes' pins in the top; `check-case-inverted` and `check-case-top-inverted` must fail |
 | `make check-sdc-lane`, `make check-sdc-top` | the constraints of every mode on the synthesized netlist: no unmatched name, no unconstrained endpoint |
 | `make pin-tables` | the pin order of both levels (doc/pins_sll_lane.rst, doc/pins_sll_top.rst) from the final databases |
 | `make scan-chains-doc SCAN_STAGE=6_final` | doc/scan_chains.rst from the final databases |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the guides in build/handoff/ (doc/handoff.rst) |
-| `make signoff` | every level from a clean checkout to GDS, the `signoff` command at each level (PASS required), the shift simulations, the project's own checks, the BIST and scan-quiet benches on the final netlists and the hand-off |
+| `make signoff` | every level from a clean checkout to GDS, the `signoff` command at each level (PASS required), the shift simulations, the project's own checks, the SRAM path timing, the power breakdown, the BIST and scan-quiet benches on the final netlists and the hand-off |
 | `make xcheck` | four-state Icarus run of the top: no control output unknown after reset |
 
 Make `build/` a link to a folder outside the checkout before you start.
