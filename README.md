@@ -55,8 +55,9 @@ detailed route, its sign-off and the flat checks had not run when these
 figures were written (runs/r_w10_integrated_build.rst).
 
 The figures of release 1.2 below are W10's, and the table says which come
-from sign-off and which from the flow's own reports. The top of release 1.2 has not been built through routing yet, so
-its power, slack, cells and hold buffers are open.
+from sign-off and which from the flow's own reports. The top of release
+1.2 has not been built through routing yet, so its power, slack, cells and
+hold buffers are open.
 
 ### Release 1.2 against release 1.1
 
@@ -69,8 +70,8 @@ its power, slack, cells and hold buffers are open.
 | lane cells, final | | 25,156 | 22,938 | W10, flow |
 | lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 | W10, flow |
 | lane placed utilization | 53% +/- 1 point | 52.8% | 52.6% | W10, flow |
-| lane setup slack, SS | 0 or more | +25.7 ps | +30.0 ps | +30.0 psRUN |
-| lane hold slack, FF | 0 or more | +13.7 ps | +3.1 ps | +30.0 psRUN |
+| lane setup slack, SS | 0 or more | +25.7 ps | +30.0 ps | W10, sign-off |
+| lane hold slack, FF | 0 or more | +13.7 ps | +3.1 ps | W10, sign-off |
 | lane insertion and skew at SS, lane alone, extracted | flat: 595 ps and 100 ps | 230.5 to 276.1 ps, skew 45.5 ps | 230.5 to 286.8 ps, skew 56.2 ps (SRAM clock pins 248.5 to 258.3 ps) | W10, flow |
 | top setup and hold slack | 0 or more | +34.6 ps, +15.3 ps | not built | |
 
