@@ -304,13 +304,13 @@ the last recorded runs of both levels.
      - r_w4_lane_hold.rst
    * - W5
      - sll_top
-     - C5's top, chains reordered by clock-gate branch, tree stage and global route
-     - 0.0 (global route estimate)
+     - C5's top, chains reordered by clock-gate branch, routed, sign-off timing, shift simulation
+     - +27.1 (extracted)
      - 0
-     - +16.2 (FF, estimate)
+     - +12.1 (FF)
      - 0
-     - n/a
-     - hold buffers 3,253 at the tree stage and 2,054 at global route (C5 3,865 and 2,260)
+     - 0
+     - 5,307 hold buffers (C5 6,125), 3,253 at the tree stage and 2,054 at global route; 43 chains shift
      - r_w5_top_hold.rst
    * - W6
      - sll_lane
