@@ -428,8 +428,15 @@ if {$design eq "sll_lane"} {
 
     # Balance the spine against the lanes
     # The lane flops see the tap through one buffer and the lane's own tree, the spine flops through
-    # their tree. Buffer stages go in at the root of whichever side is early until the two means are
-    # within half a stage.
+    # their tree. Buffer stages go in at the root of whichever side is early until the spine's mean is
+    # within half a stage of its target. The lanes' arrivals come from their extracted views and held
+    # within 3 ps in flat timing, but the spine's placement estimate ran early: on C5's routed top the
+    # spine's flat mean was 23.6 ps later than this estimate at SS and 16.5 ps later at FF, and on W10's
+    # tree 30.0 ps later at SS by the flat check of the tree stage. Balanced to the lanes' mean, W10's
+    # spine came out 44 ps after the lanes at SS and its flat skew 117.6 ps. The target is the lanes'
+    # mean less 12 ps, half the SS bias, which puts the routed spine about 12 ps after the lanes at SS
+    # and 10 ps before them at FF, where spine-to-lane paths take their hold.
+    set spine_bias 12.0
     proc side_means {lane_pins lane_latency} {
         set latencies [dict get [::clock_arrival::latencies] clk]
         set spine_sum 0.0
@@ -451,8 +458,9 @@ if {$design eq "sll_lane"} {
     set step 20.0
     for {set stage 0} {$stage < 16} {incr stage} {
         lassign [side_means $lane_pins $lane_latency] lane_mean spine_mean
-        set difference [expr {$lane_mean - $spine_mean}]
-        puts [format "\[cts\] lane flops %.1f ps, spine flops %.1f ps at SS" $lane_mean $spine_mean]
+        set difference [expr {$lane_mean - $spine_bias - $spine_mean}]
+        puts [format "\[cts\] lane flops %.1f ps, spine flops %.1f ps at SS, target %.1f ps" $lane_mean $spine_mean \
+            [expr {$lane_mean - $spine_bias}]]
         if {abs($difference) <= $step / 2} {
             break
         }
@@ -466,7 +474,7 @@ if {$design eq "sll_lane"} {
         }
         estimate_parasitics -placement
         lassign [side_means $lane_pins $lane_latency] lane_mean spine_mean
-        set step [expr {max(5.0, abs($difference - ($lane_mean - $spine_mean)))}]
+        set step [expr {max(5.0, abs($difference - ($lane_mean - $spine_bias - $spine_mean)))}]
     }
 }
 
