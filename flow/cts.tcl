@@ -485,7 +485,7 @@ set gates_before [clock_gates]
 # The chains were stitched by location before the tree existed. Each chain now visits its flops leaf
 # by leaf, so that the shift paths see little skew and need fewer hold buffers.
 source flow/scan_reorder.tcl
-reorder_scan_chains
+reorder_scan_chains [expr {$design eq "sll_top"}]
 
 # Buffer the static test controls
 # Case analysis holds scan_en, scan_mode and bist_sel constant in every mode, so repair_design leaves

@@ -5,6 +5,7 @@ namespace eval scan_reorder {
     variable tolerance 2.0
     variable arrival {}
     variable branch {}
+    variable clock_of {}
 }
 
 proc scan_reorder::center {object} {
@@ -52,8 +53,10 @@ proc scan_reorder::gate {inst} {
 proc scan_reorder::read_arrivals {block} {
     variable arrival
     variable branch
+    variable clock_of
     set arrival {}
     set branch {}
+    set clock_of {}
     set propagated 0
     foreach clock [sta::all_clocks] {
         if {[$clock is_propagated]} {
@@ -69,6 +72,7 @@ proc scan_reorder::read_arrivals {block} {
             set inst [[sta::sta_to_db_pin $pin] getInst]
             if {[$inst findITerm SI] ne "NULL"} {
                 dict set arrival [$inst getName] [expr {[dict get $corners $corner] * 1e12}]
+                dict set clock_of [$inst getName] $clock
             }
         }
     }
@@ -463,6 +467,87 @@ proc scan_reorder::order {chain start end timed} {
     return $order
 }
 
+# Deal the flops of the chains of one clock out again, whole leaves at a time
+# Stitched by location, the chains cut across the clock leaves, so that each leaf was split over several
+# chains and every piece cost a step between leaves (1,500 of the top's 4,762 steps in run W11), which
+# takes the larger hold margin. The units (single flops and synchronizer pairs) of all chains whose
+# flops share one clock are grouped by leaf, the leaves are sorted by the height of their centroid,
+# and the chains, sorted by the height of their ports, take them in turn, each up to the length it was
+# stitched with; a leaf is split only where a chain is full. Chains with flops of more than one clock
+# and chains through a hardened block stay as stitched.
+proc scan_reorder::partition {block stitched} {
+    variable clock_of
+    set pools [dict create]
+    dict for {index chain} $stitched {
+        if {[dict get $chain kind] ne "own"} {
+            continue
+        }
+        set clocks [lsort -unique [lmap inst [dict get $chain flops] {
+            expr {[dict exists $clock_of [$inst getName]] ? [dict get $clock_of [$inst getName]] : ""}
+        }]]
+        if {[llength $clocks] == 1 && [lindex $clocks 0] ne ""} {
+            dict lappend pools [lindex $clocks 0] $index
+        }
+    }
+    set dealt $stitched
+    dict for {clock indices} $pools {
+        if {[llength $indices] < 2} {
+            continue
+        }
+
+        # Group the units of the pool by the leaf of their first flop
+        set leaves [dict create]
+        foreach index $indices {
+            foreach unit [units [dict get $stitched $index]] {
+                dict lappend leaves [leaf [lindex $unit 0]] $unit
+            }
+        }
+        set ranked {}
+        dict for {leaf units} $leaves {
+            set y 0.0
+            foreach unit $units {
+                set y [expr {$y + [lindex [center [lindex $unit 0]] 1]}]
+            }
+            lappend ranked [list [expr {$y / [llength $units]}] $units]
+        }
+        set ranked [lsort -real -index 0 $ranked]
+
+        # Sort the chains by the height of their ports
+        set chains {}
+        foreach index $indices {
+            set y [expr {([lindex [center [$block findBTerm scan_in\[$index\]]] 1] + \
+                [lindex [center [$block findBTerm scan_out\[$index\]]] 1]) / 2.0}]
+            lappend chains [list $y $index [llength [dict get $stitched $index flops]]]
+        }
+        set chains [lsort -real -index 0 [lsort -integer -index 1 $chains]]
+
+        # Deal the units in order of height, each chain up to its stitched length
+        set queue {}
+        foreach entry $ranked {
+            lappend queue {*}[lindex $entry 1]
+        }
+        set position 0
+        foreach entry $chains {
+            lassign $entry - index length
+            set flops {}
+            while {$position < [llength $queue] && [llength $flops] < $length} {
+                lappend flops {*}[lindex $queue $position]
+                incr position
+            }
+            dict set dealt $index flops $flops
+        }
+        if {$position < [llength $queue]} {
+            set last [lindex $chains end 1]
+            foreach unit [lrange $queue $position end] {
+                dict set dealt $last flops [concat [dict get $dealt $last flops] $unit]
+            }
+        }
+        puts [format "\[scan\] %s: %d flops of %d chains dealt out again by clock leaf, %d leaves" $clock \
+            [llength [concat {*}$queue]] [llength $indices] [dict size $leaves]]
+    }
+    return [list $dealt [concat {*}[dict values $pools]]]
+}
+
 # Measure a chain
 # The wire is the Manhattan length from the scan input pin through every flop to the scan output pin,
 # as the stitcher counts it. A step is late when its capture clock arrives more than the tolerance after
@@ -524,8 +609,10 @@ proc scan_reorder::rewire {chain flops} {
 # Compare the chains with those stitched
 # Each chain must keep its ports, its head net, its output path and exactly the same flops, and every
 # synchronizer first stage must be followed by its own second stage.
-proc scan_reorder::compare {stitched reordered} {
+proc scan_reorder::compare {stitched reordered {pooled {}}} {
     set problems {}
+    set pool_before {}
+    set pool_after {}
     if {[lsort -integer [dict keys $stitched]] ne [lsort -integer [dict keys $reordered]]} {
         lappend problems "the scan inputs differ: [dict keys $stitched] against [dict keys $reordered]"
         return $problems
@@ -549,7 +636,16 @@ proc scan_reorder::compare {stitched reordered} {
         }
         set old [lsort [lmap inst [dict get $chain flops] {$inst getName}]]
         set new [lsort [lmap inst [dict get $after flops] {$inst getName}]]
-        if {[llength $old] != [llength $new]} {
+        if {$index in $pooled} {
+            lappend pool_before {*}$old
+            lappend pool_after {*}$new
+            if {[llength $new] > 600} {
+                lappend problems "chain $index holds [llength $new] flops, over the 600 of the specification"
+            }
+            if {[llength $new] < [llength $old] - 1 || [llength $new] > [llength $old] + 1} {
+                lappend problems "chain $index holds [llength $new] flops, stitched with [llength $old]"
+            }
+        } elseif {[llength $old] != [llength $new]} {
             lappend problems "chain $index holds [llength $new] flops, stitched with [llength $old]"
         } elseif {$old ne $new} {
             lappend problems "chain $index holds other flops than stitched"
@@ -558,13 +654,16 @@ proc scan_reorder::compare {stitched reordered} {
             lappend problems $message
         }
     }
+    if {[lsort $pool_before] ne [lsort $pool_after]} {
+        lappend problems "the chains dealt out again hold other flops than stitched"
+    }
     return $problems
 }
 
 # Reorder every own chain of the block by clock leaf
 # Chains that pass straight through to a hardened block are left as stitched. Any fault in the chains
 # before or after the reorder stops the run.
-proc reorder_scan_chains {} {
+proc reorder_scan_chains {{deal 0}} {
     set block [ord::get_db_block]
     puts "\[scan\] reordering the chains of [$block getName] by clock leaf"
 
@@ -582,11 +681,22 @@ proc reorder_scan_chains {} {
         puts "\[scan\] clocks are ideal, leaves in order of location"
     }
 
+    # Deal the chains of each clock out again by leaf
+    set chains $stitched
+    set pooled {}
+    if {$deal && $timed} {
+        if {[catch {scan_reorder::partition $block $stitched} dealt]} {
+            puts "\[scan\] error: $dealt"
+            exit 1
+        }
+        lassign $dealt chains pooled
+    }
+
     # Reorder and rewire
     set report {}
     set moved 0
-    foreach index [lsort -integer [dict keys $stitched]] {
-        set chain [dict get $stitched $index]
+    foreach index [lsort -integer [dict keys $chains]] {
+        set chain [dict get $chains $index]
         if {[dict get $chain kind] eq "block"} {
             puts "\[scan\] chain $index passes through [dict get $chain block], left as stitched"
             continue
@@ -598,7 +708,7 @@ proc reorder_scan_chains {} {
             puts "\[scan\] error: $order"
             exit 1
         }
-        set before [scan_reorder::measure $block $index $flops]
+        set before [scan_reorder::measure $block $index [dict get $stitched $index flops]]
         incr moved [scan_reorder::rewire $chain $order]
         lappend report [list $index [llength $flops] {*}$before {*}[scan_reorder::measure $block $index $order]]
     }
@@ -608,7 +718,7 @@ proc reorder_scan_chains {} {
         puts "\[scan\] error after the reorder: $reordered"
         exit 1
     }
-    set problems [scan_reorder::compare $stitched $reordered]
+    set problems [scan_reorder::compare $stitched $reordered $pooled]
     foreach problem $problems {
         puts "\[scan\] error after the reorder: $problem"
     }
