@@ -744,16 +744,30 @@ within 4.0 ps (worst 11.5 ps), against 16.4 and 13.5 ps at the 99th
 percentile over the other endpoints. The top therefore takes the lane's
 margins of 6 and 7 ps for its steps within a leaf.
 
+At the top the steps between leaves are a class of their own. On the
+routed tops of C5 and W5 their estimate error was at most 12.74 ps by
+placement and 11.47 ps by global route over 1,308 steps each (run record
+W5), below the 15 and 20 ps of the other endpoints, so the top repairs
+them at 13 and 12 ps (``between_scan_flops`` and the ``*_hold_step``
+margins in ``flow/rules.tcl``). The lane keeps the full margins for them,
+since its own error on such steps passed 11 ps in run W9 and no figure of
+its class has been measured with more room. On W11's top at global route
+these steps were 1,511 of 4,848 (912 between leaves of one clock-gate
+branch, 588 between branches, 11 from the ports) and carried 1,580 of the
+2,440 hold buffers, while the 3,337 steps within a leaf carried none.
+
 Because ``repair_timing`` takes one hold margin for all endpoints, each
-hold repair runs in two passes (``repair_hold`` in ``flow/rules.tcl``). The
-first pass disables the CLK to SI checks of the flops fed from their own
-leaf with ``set_disable_timing`` and repairs every other endpoint to the
-full margin. The second enables them again and repairs at the scan margin,
-which every other endpoint already meets. A level with one margin for both classes gets
-a single pass. After the repair each step prints the worst hold slack of
-both classes in every mode (``4_cts_repair`` after the tree's repair loop,
-``5_1_grt_repair`` after the global route's legalization and incremental
-route).
+hold repair runs in passes (``repair_hold`` in ``flow/rules.tcl``). The
+first pass disables the CLK to SI checks of the chain steps with
+``set_disable_timing`` and repairs every other endpoint to the full margin.
+At the top a second pass enables the steps between leaves and repairs at
+their margin, and the last enables the steps within a leaf and repairs at
+the scan margin, which every endpoint enabled before already meets. The
+lane, whose steps between leaves keep the full margin, gets the first and
+last pass only, as before. After the repair each step prints the worst
+hold slack of each class in every mode (``4_cts_repair`` after the tree's
+repair loop, ``5_1_grt_repair`` after the global route's legalization and
+incremental route).
 
 Note that in shift mode the flow times only 1,194 of the 3,310 steps.
 OpenSTA passes no clock edge through a clock gate whose test enable is held
@@ -1051,6 +1065,25 @@ stands in for the buffer that it skips. The gates save the clock-pin energy
 that the macro's Liberty view charges on every edge, about 86% of it on the
 workload (run W1).
 
+The top's tree stage balances the spine against the lanes by whole buffer
+stages at the root of the early side, about 22 ps each at SS. The spine's
+figure there is the mean of its registers' early and late arrival, while
+the lanes' figure adds the views' ``max_clock_tree_path`` (267.2 ps at SS
+in W10) to the lane clock pin and matched the lanes' late arrival in flat
+timing within 3 ps. The flat clock check reads late arrivals, and there the
+spine came out 23.6 ps after the flow's figure at SS and 16.5 ps after at
+FF on C5's routed top, and 28.7 to 30.0 ps after at SS on the tree stages
+of W10 and W11. Balanced to the lanes' figure, W10's spine was 44 ps after
+the lanes at SS and the flat skew at its tree stage 117.6 ps. The flow
+therefore aims the spine at the lanes' figure less 12 ps, about half of
+the SS offset: at the tree stage of W11 the spine's flat mean is then
+20 ps after the lanes' at SS and within 0.6 ps of it at FF, with a flat
+skew of 94.0 ps at SS and 53.1 ps at FF. Aiming lower would narrow the SS
+skew further but put the spine before the lanes at FF, where the paths
+from spine registers into the lanes take their hold. The rest of the skew
+is the spine's own spread, 85.6 ps at SS between its earliest free
+registers and the entries of the ingress FIFOs behind their clock gates.
+
 Power
 ~~~~~
 
@@ -1219,6 +1252,18 @@ Clock gates are ``ICG`` cells behind ``sll_clock_gate``, one for each
 register group that shares an enable, with their test enable on ``scan_en``.
 While ``scan_mode`` is high the SRAM chip enables are held low. The chain
 list is kept in doc/scan_chains.rst once the chains are stitched.
+
+The chains are stitched by location after placement, and the clock tree
+step orders each chain again by clock-gate branch and clock leaf, latest
+first. Stitched by location, the spine's ten ``clk`` chains cut across the
+leaves, so each leaf was split over several chains. At the top the tree
+step therefore first deals the flops of those ten chains out again, whole
+leaves at a time: the leaves are sorted by the height of their centroid,
+and each chain in turn takes them up to its stitched length, keeping
+synchronizer pairs together (``scan_reorder::partition`` in
+``flow/scan_reorder.tcl``). A chain may then hold one flop more or fewer
+than stitched. The ``reg_clk`` chain and the lanes' chains keep their
+flops.
 
 Memory BIST
 ~~~~~~~~~~~

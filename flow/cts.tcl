@@ -429,13 +429,14 @@ if {$design eq "sll_lane"} {
     # Balance the spine against the lanes
     # The lane flops see the tap through one buffer and the lane's own tree, the spine flops through
     # their tree. Buffer stages go in at the root of whichever side is early until the spine's mean is
-    # within half a stage of its target. The lanes' arrivals come from their extracted views and held
-    # within 3 ps in flat timing, but the spine's placement estimate ran early: on C5's routed top the
-    # spine's flat mean was 23.6 ps later than this estimate at SS and 16.5 ps later at FF, and on W10's
-    # tree 30.0 ps later at SS by the flat check of the tree stage. Balanced to the lanes' mean, W10's
-    # spine came out 44 ps after the lanes at SS and its flat skew 117.6 ps. The target is the lanes'
-    # mean less 12 ps, half the SS bias, which puts the routed spine about 12 ps after the lanes at SS
-    # and 10 ps before them at FF, where spine-to-lane paths take their hold.
+    # within half a stage of its target. The spine's figure is the mean of its registers' early and late
+    # arrival, while the lanes' figure adds the views' max_clock_tree_path to the lane pin and matched
+    # the lanes' late arrival in flat timing within 3 ps. The flat check reads late arrivals, and there
+    # the spine came out 23.6 ps after this figure at SS and 16.5 ps after at FF on C5's routed top, and
+    # 28.7 to 30.0 ps after at SS on the tree stages of W10 and W11. Balanced to the lanes' figure, W10's
+    # spine was 44 ps after the lanes at SS and the flat skew at the tree stage 117.6 ps. The target is
+    # the lanes' figure less 12 ps, about half the SS offset: on W11's tree stage the spine is then 20 ps
+    # after the lanes at SS and level with them at FF, where spine-to-lane paths take their hold.
     set spine_bias 12.0
     proc side_means {lane_pins lane_latency} {
         set latencies [dict get [::clock_arrival::latencies] clk]
