@@ -99,8 +99,15 @@ margin. ``make scan-sim-lane SCAN_STAGE=6_final`` passed on all eight
 chains. runs/sll_lane_w10.png is the routed lane.
 
 The top was built on W10's lane views through global route, with no
-overflow and 1,385 hold buffers (705 at the tree stage and 680 at global
-route), against 6,125 in C5. Two figures of the top need watching. Its
+overflow. The hold buffers of the top were first given here as 1,385, the
+sum of the repair's ``Inserted N hold buffers`` lines (705 at the tree
+stage and 680 at global route), which falls short of the database. Why
+the log's lines add up to less was not traced. Counted in the database as
+``make power-breakdown`` counts them (instances whose last name is
+``hold`` with a number), W10's top held 2,797 hold buffers at global route
+(2,117 at the tree stage), against 6,125 in C5's final top; run record W11
+has the figures. The lane's 808 is a count of its final database and
+stands. Two figures of the top need watching. Its
 skew at the tree stage grew from 49.3 to 77.8 ps at SS (379.6 to
 457.4 ps), because the balancing loop took its fifth step of about 22 ps
 and left the spine's mean 10.8 ps after the lanes' latest register, and

@@ -179,7 +179,7 @@ margin. A step between two gates keeps 1.32 buffers, since the derate on
 the unshared clock path stays. The target of 1,500 therefore also needs
 the smaller margin for steps within a leaf (run record W4 and the plan's
 Repair margins). With both, the top of run W10 reached global route with
-1,385 hold buffers (runs/r_w10_integrated_build.rst).
+2,797 hold buffers by a count of its database (runs/r_w10_integrated_build.rst).
 
 Estimate against extraction
 ---------------------------

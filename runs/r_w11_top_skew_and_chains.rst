@@ -1,0 +1,227 @@
+W11 and W12: the top's skew and its chain steps between leaves
+==============================================================
+
+Runs W11 and W12 take the top of release 1.2 on from run W10. Both start
+from W10's lane and from W10's placed and stitched top, and build the top
+again from the tree stage, at 8 threads, each in a build folder of its own.
+
+What W10's top showed
+---------------------
+
+W10's top was not routed to the end; it was stopped once the two findings
+below were made.
+
+The flat clock check on W10's tree stage (``make check-clock
+LANE_STAGE=6_final TOP_STAGE=4_cts``, func mode) failed the skew limit::
+
+   spine     4762 sinks   404.8 to  490.4 ps, mean  450.7 ps, skew  85.6 ps
+   u_lane0   3316 sinks   374.4 to  435.0 ps, mean  407.6 ps, skew  60.7 ps
+   check_clock: flat func SS skew 117.6 ps, 372.9 to 490.4 ps (limit 100 ps) FAIL
+
+The same check on C5's tree stage gave 75.4 ps, and C5's routed top 68.4 ps,
+so the tree stage reads within about 7 ps of the routed figure. The
+spine's registers sat 43 ps after the lanes' at SS. The tree stage had
+balanced them by its own figures, 420.7 ps for the spine and 409.1 ps for
+the lanes. The two figures are not alike: the spine's is the mean of each
+register's early and late arrival, and the lanes' adds the views'
+``max_clock_tree_path`` (267.2 ps at SS) to the lane clock pin, which in
+flat timing matched the lanes' late arrival within 3 ps. The flat check
+reads late arrivals on both sides. In one session on W11's tree stage the
+spine's mean was 398.4 ps by the flow's figure and 427.1 ps by late
+arrival.
+
+The hold buffers of W10's top had been given in run record W10 as 1,385,
+from the repair's log. Counted in the database as ``make power-breakdown``
+counts them, the top held 2,117 at the tree stage and 2,797 at global
+route. Every chain step at global route was traced back from its ``SI``
+pin through the hold buffers to the flop or port before it
+(``scripts/hold_buffer_classes.tcl``, whose header gives the command):
+
+.. list-table:: Chain steps and their hold buffers at global route, top
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12 12
+
+   * - Step
+     - W10 steps
+     - W10 buffered
+     - W10 buffers
+     - W11 steps
+     - W11 buffered
+     - W11 buffers
+   * - within one clock leaf
+     - 3,337
+     - 0
+     - 0
+     - 3,337
+     - 0
+     - 0
+   * - between leaves of one clock-gate branch
+     - 912
+     - 774
+     - 790
+     - 912
+     - 772
+     - 786
+   * - between two branches
+     - 588
+     - 512
+     - 759
+     - 588
+     - 512
+     - 760
+   * - from a ``scan_in`` port
+     - 11
+     - 11
+     - 35
+     - 11
+     - 11
+     - 34
+
+The steps within a leaf, at the 6 and 7 ps margins of run record W4, need
+no buffer. Every step between two leaves takes the full 15 and 20 ps
+margins and nearly every one needs a buffer. The spine's ten ``clk``
+chains were stitched by location, and the tree stage reorders each chain
+by branch and leaf but keeps its flops, so each leaf was split over
+several chains and every piece cost a step between leaves. The table
+at the end of this record gives the rest.
+
+W11: the spine aimed at the lanes' figure less 12 ps
+----------------------------------------------------
+
+Commit ``678ebb1`` aims the spine's figure at the lanes' figure less
+12 ps, about half of the offset between the two readings at SS. The
+balancing loop then stops one stage earlier. The flat check of the tree
+stage:
+
+.. list-table:: Tree stage, flat clock check, func mode (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * -
+     - W10 SS
+     - W11 SS
+     - W10 FF
+     - W11 FF
+   * - spine, late arrival
+     - 404.8 to 490.4
+     - 381.3 to 466.9
+     - not run
+     - 228.5 to 279.3
+   * - spine mean
+     - 450.7
+     - 427.1
+     - not run
+     - 255.2
+   * - lanes' mean
+     - 406.1 to 407.6
+     - 406.1 to 407.6
+     - not run
+     - 253.6 to 255.2
+   * - skew, flat
+     - 117.6
+     - 94.0
+     - not run
+     - 53.1
+
+W11 reached global route with no overflow and 2,674 hold buffers (W10:
+2,797).
+
+W12: chains dealt out by leaf, and a margin for steps between leaves
+--------------------------------------------------------------------
+
+Commit ``eea65d2`` makes two changes at the top, both written in the
+plan (Repair margins, Scan):
+
+- At the tree stage the flops of the spine's ten ``clk`` chains are dealt
+  out again, whole leaves at a time: leaves sorted by the height of their
+  centroid, each chain taking them up to its stitched length, synchronizer
+  pairs kept together. Each chain is then ordered by branch and leaf as
+  before.
+- Chain steps between two flops of different leaves get hold margins of
+  13 ps at the tree stage and 12 ps at global route, above the worst
+  estimate error of that class on C5's and W5's routed tops (12.74 and
+  11.47 ps, run record W5). The lane keeps the full margins for them.
+
+The lane's flow is unchanged. W12's lane was built again because the
+hashed inputs of its stages changed; its final netlist, GDS and timing
+views are byte for byte W10's, and every figure of its stage logs is the
+same apart from the new hold class line.
+
+At the tree stage the dealing left 521 steps between leaves where W11 had
+1,511::
+
+   [scan] clk: 4762 flops of 10 chains dealt out again by clock leaf, 513 leaves
+   [scan] 4848 flops in 11 chains, 4351 scan inputs moved, wire 6398.8 um before and 15316.4 um after, 1200 and 4316 of 4837 steps on one leaf (at most 3339)
+   [scan] 3305 steps between clock gate branches before and 174 after (at least 588), 763 and 6 late steps, worst -49.5 and -3.0 ps
+   [check] sll_top cts: 4316 chain steps within a leaf take the 6 ps hold margin
+   [check] sll_top cts: 521 chain steps between leaves take the 13 ps hold margin
+
+The "at most" and "at least" figures of these lines are counted from the
+stitched chains, and once the chains are dealt out again they no longer
+bound the result. The chains' wire after reordering came to 15,316 um,
+against 24,075 um in W11.
+
+.. list-table:: Top hold buffers by a count of the database (scripts/hold_buffer_classes.tcl); buffers (steps)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Where the buffer sits
+     - C5, final
+     - W10, global route
+     - W11, global route
+     - W12, global route
+   * - chain steps within a leaf
+     - 2,952 (3,529)
+     - 0 (3,337)
+     - 0 (3,337)
+     - 0 (4,316)
+   * - chain steps between leaves of one branch
+     - 120 (128)
+     - 790 (912)
+     - 786 (912)
+     - 137 (347)
+   * - chain steps between branches
+     - 2,025 (1,180)
+     - 759 (588)
+     - 760 (588)
+     - 143 (174)
+   * - chain steps from ``scan_in``
+     - 53 (11)
+     - 35 (11)
+     - 34 (11)
+     - 41 (11)
+   * - all hold buffers
+     - 6,125
+     - 2,797
+     - 2,674
+     - 1,455
+   * - driving an ``SI`` pin
+     - 4,129
+     - 1,283
+     - 1,281
+     - 284
+   * - driving a ``D`` pin
+     - 171
+     - 309
+     - 213
+     - 214
+   * - driving other logic or a lane pin
+     - 431
+     - 368
+     - 370
+     - 376
+   * - driving another hold buffer
+     - 1,394
+     - 837
+     - 810
+     - 581
+
+W11's final database holds the same 2,674 as its global route.
+
+The counts of buffers per chain step include the buffers in series ahead
+of the ``SI`` pin. W12's global-route repair met 12.6 ps at chain steps
+within a leaf, 12.1 ps at steps between leaves and 10.7 ps at the other
+endpoints at FF in func mode, where the margin is 20 ps::
+
+   [check] 5_1_grt_repair: func  hold WNS 12.6 ps at chain steps within a leaf, 12.1 ps at chain steps between leaves, 10.7 ps elsewhere
+   [check] 5_1_grt: func  FF setup WNS 0.0 ps TNS 0.0 ps, hold WNS 10.8 ps
