@@ -359,3 +359,17 @@ gates also the change itself.
        one edge a pass. In scan capture with BIST selected it adds idle
        edges that access nothing.
      - ``make bist-rtl``, ``make sram-clock`` (the ``no_compare_edge`` case)
+   * - L10
+     - The checker beside each SRAM gate began to compare one cycle after
+       the lane's reset input was first seen high. Sign-off's gate-level
+       runs of the top start every register at a random value and take the
+       lane's reset through the spine's synchronizer, so the checker could
+       start before any reset and compare two random bits: every seeded run
+       of run W11's top stopped on it in its first cycle.
+     - low
+     - The compare now waits for a clock edge with reset asserted, and the
+       two bits that start it are set to 0 by their declarations, which only
+       simulation reads. Synthesis still removes the checker: the
+       synthesized lane is the same netlist byte for byte.
+     - sign-off's ``gatesim`` of the top, ``make sram-clock`` and
+       ``sram-clock-bad``

@@ -104,7 +104,6 @@ module sll_sram (
   // bits are compared every cycle. Only the assertion reads these bits, so synthesis removes them.
   logic expected_flip;
   logic macro_flip;
-  logic checking;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,8 +114,18 @@ module sll_sram (
   end
 
   // Start the compare one cycle after reset, when both bits have been cleared
-  always_ff @(posedge clk) begin
-    checking <= rst_n;
+  // A simulation that starts every register at a random value (sign-off's gate-level runs of the top,
+  // where this wrapper is RTL inside the lane and the lane's reset comes from the spine's synchronizer)
+  // must not compare before it has seen reset. These two bits therefore start at 0 by their
+  // declarations, which only simulation reads: only the assertion reads them, so synthesis removes them.
+  logic reset_seen = 1'b0;
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= rst_n & reset_seen;
   end
 
   always_ff @(posedge macro_clock) begin
