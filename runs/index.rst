@@ -350,5 +350,25 @@ the last recorded runs of both levels.
      - +3.1 (lane, FF)
      - 0 (both)
      - 0 (lane)
-     - lane 808 hold buffers, 22,938 cells, 19.07 mW, SIGNOFF PASS; top 1,385 hold buffers at global route
+     - lane 808 hold buffers, 22,938 cells, 19.07 mW, SIGNOFF PASS; top 2,797 hold buffers at global route (given as 1,385 at first, from the repair log)
      - r_w10_integrated_build.rst
+   * - W11
+     - sll_top
+     - top from the tree stage at 678ebb1 on W10's lane, spine balanced to the lanes' figure less 12 ps; routed
+     - +22.2 (sign-off)
+     - 0
+     - +12.5 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 2,674 hold buffers, 22,533 cells, 84.42 mW; flat skew 83.1 ps and insertion 453.3 ps at SS; sign-off failed gatesim (SRAM gate checker, fixed in 16f91cf) and record
+     - r_w11_top_skew_and_chains.rst
+   * - W12
+     - sll_top
+     - top from the tree stage at eea65d2, chains dealt out by leaf, steps between leaves at 13 and 12 ps; global route, detailed route running
+     - 0.0 (flow, global route)
+     - 0
+     - +10.8 (flow, FF, global route)
+     - 0
+     - not routed yet
+     - 1,455 hold buffers at global route (W11: 2,674), 21,052 cells at the tree stage
+     - r_w11_top_skew_and_chains.rst

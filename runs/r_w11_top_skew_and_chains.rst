@@ -124,7 +124,63 @@ stage:
      - 53.1
 
 W11 reached global route with no overflow and 2,674 hold buffers (W10:
-2,797).
+2,797), and routed with no router marker. The flat clock check of the
+routed top (``make check-clock``) passed in every mode and corner; in func
+mode:
+
+.. list-table:: Routed W11, flat clock check, func mode (ps)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * -
+     - SS
+     - TT
+     - FF
+   * - spine
+     - 375.2 to 453.3
+     - 280.6 to 340.0
+     - 226.7 to 276.6
+   * - lane 0
+     - 371.5 to 432.2
+     - 282.8 to 334.0
+     - 232.4 to 281.6
+   * - insertion, flat (limit 595)
+     - 453.3
+     - 340.0
+     - 281.7
+   * - skew, flat (limit 100)
+     - 83.1
+     - 59.4
+     - 55.0
+
+C5's routed top read 443.2 ps and 68.4 ps at SS. The spine's own spread,
+78.1 ps at SS, is now most of the skew.
+
+Sign-off of W11's top (a plain run, so that ``record`` still held the top
+to release 1.1's figures) passed 27 checks and failed two::
+
+   figures: ... cell_area_um2=3479.2 wire_length_um=1.7525e+05 power_mw=84.421 period_ns=0.888 setup_slack_ns=0.022157 hold_slack_ns=0.012509 ...
+   FAIL  gatesim      0 of 24 items passed, 1665 s
+           fail synth/test=workload: fails from seed1, seed2, seed3: %Error: sll_sram.sv:132: Assertion failed in sll_tb.dut.u_u_lane0.u_tx.u_replay0: 'assert' failed.
+   FAIL  record       14 of 17 items passed, 0 s
+   SIGNOFF FAIL sll_top (not signed off): 27 passed; failed: gatesim, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's gate-level runs simulate the lanes from their RTL inside the
+top's netlist, start every register at a random value in the seeded runs,
+and take the lanes' reset from the spine's synchronizer. The checker
+beside each SRAM gate began to compare one cycle after it first saw its
+reset input high, so it could compare two random bits before any reset
+had reached it, and every seeded run stopped in its first cycle; the runs
+that start every register at 1 passed. The lane's own gate-level runs
+simulate its netlist, from which synthesis removes the checker, and the
+RTL benches start registers at 0, so neither had met it. Commit
+``16f91cf`` makes the checker wait for a clock edge with reset asserted,
+from bits set to 0 by their declarations (review row L10). The
+synthesized lane is the same netlist byte for byte, ``make sram-clock``
+passes and ``make sram-clock-bad`` still catches all six broken gates, and
+``signoff run signoff/sll_top.toml --only gatesim`` on W11 with the change
+passed 24 of 24. ``record`` fails until the release runs renew the top's
+rows.
 
 W12: chains dealt out by leaf, and a margin for steps between leaves
 --------------------------------------------------------------------

@@ -35,49 +35,67 @@ signed off.** Since `95e67ba` the RTL and flow have changed as follows.
 |---|---|---|
 | each SRAM clocked through a clock gate of its own, open in its access cycles and in the cycle after a BIST read | `1401105`, `3c69bca` | runs/r_w2_sram_clock_gating.rst |
 | 6 clock gates on 228 quiet flops in each lane and 7 on 360 in the spine | `e431c77` | runs/r_w3_register_clock_gating.rst |
-| hold repair in two classes: chain steps within one clock leaf at 6 and 7 ps, every other endpoint at 15 and 20 ps, from the measured estimate error | `8b85a8c`, `9c66292` | runs/r_w4_lane_hold.rst, doc/plan.rst (Repair margins) |
+| hold repair in classes: chain steps within one clock leaf at 6 and 7 ps, every other endpoint at 15 and 20 ps, from the measured estimate error | `8b85a8c`, `9c66292` | runs/r_w4_lane_hold.rst, doc/plan.rst (Repair margins) |
 | scan chains reordered by clock-gate branch, latest branch first | `8b85a8c` | runs/r_w5_top_hold.rst |
 | lane outline and spine width fixed at their RTL-freeze values | `4ae6fb3` | runs/r_w10_integrated_build.rst |
+| the top's spine balanced to the lanes' clock figure less 12 ps, for the flat skew | `678ebb1`, `7e51826` | runs/r_w11_top_skew_and_chains.rst, doc/plan.rst (Clock) |
+| the spine's ten `clk` chains dealt out again by clock leaf at the tree stage, and the top's chain steps between leaves repaired at 13 and 12 ps | `eea65d2` | runs/r_w11_top_skew_and_chains.rst, doc/plan.rst (Repair margins, Scan) |
 
 The power breakdown that decided these fixes is runs/r_w1_power_breakdown.rst
 (`make power-breakdown`). Leaf buffers of `BUFx8` for the clock tree's own
 power were tried and not adopted, because they widened the gated lane's skew
 (runs/r_w6_clock_tree_power.rst and r_w10_integrated_build.rst).
 
-Run W9 (commit `3c69bca`) built and routed the lane, and sign-off passed
-every check on it but `slack`, where two chain steps missed hold at FF by
-up to 4.7 ps, and `record`, which holds the figures to release 1.1's. Run
-W10 (commit `9c66292`) builds the flow as it stands. Its lane gave
-SIGNOFF PASS (27 checks) with `--record`, which renewed the lane's rows of
-runs/signoff.csv, and the shift simulation of its eight chains passed. Its
-top reached global route with no overflow and 1,385 hold buffers. The top's
-detailed route, its sign-off and the flat checks had not run when these
-figures were written (runs/r_w10_integrated_build.rst).
+Runs W10 to W12 build the flow of release 1.2 at 8 threads, each from a
+fresh clone in a build folder of its own:
 
-The figures of release 1.2 below are W10's, and the table says which come
-from sign-off and which from the flow's own reports. The top of release
-1.2 has not been built through routing yet, so its power, slack, cells and
-hold buffers are open.
+- W10 (commit `9c66292`): the lane gave SIGNOFF PASS with `--record`, which
+  renewed the lane's rows of runs/signoff.csv, and then with `--release`,
+  and the shift simulation of its eight chains passed. Its top was stopped
+  after global route: the flat clock check of its tree stage read 117.6 ps
+  of skew at SS against the limit of 100 ps, and its top held 2,797 hold
+  buffers at global route by a count of the database (first given as 1,385,
+  from the repair's log).
+- W11 (commit `678ebb1`, W10's lane): the top with the spine balanced to
+  the lanes' figure less 12 ps, routed with no router marker. Flat skew
+  83.1 ps and insertion 453.3 ps at SS (`make check-clock`), 2,674 hold
+  buffers. Sign-off (a plain run) passed every check but two: `gatesim`,
+  where the SRAM gate checker stopped every seeded run in its first cycle
+  (fixed in `16f91cf`, after which `--only gatesim` passed 24 of 24 on
+  W11), and `record`, which holds the figures to release 1.1's. Its
+  figures: setup +22.2 ps, hold +12.5 ps, 84.42 mW at TT.
+- W12 (commit `eea65d2`, W10's lane built again byte for byte): the top with
+  its chains dealt out by leaf. It reached global route with no overflow
+  and 1,455 hold buffers, and was in detailed routing when these figures
+  were written; its sign-off with `--record` and `--release` is set to
+  follow in the same build folder.
+
+Run records: runs/r_w10_integrated_build.rst and
+runs/r_w11_top_skew_and_chains.rst. W12 is the candidate for release 1.2.
 
 ### Release 1.2 against release 1.1
 
 | figure | limit or target | release 1.1 (C5) | release 1.2 work | run |
 |---|---|---|---|---|
 | lane power at TT, workload | at most 26 mW | 35.72 mW | 19.07 mW | W10, sign-off |
-| top power at TT, workload | at most 115 mW | 151.9 mW | about 85 mW (four lanes of W10 and C5's 9.0 mW spine), not measured | estimate |
-| lane hold buffers | at most 1,200 | 3,155 | 808 | W10, flow |
-| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,385 at global route, not yet routed | W10, flow |
+| top power at TT, workload | at most 115 mW | 151.9 mW | 84.42 mW | W11, sign-off |
+| lane hold buffers | at most 1,200 | 3,155 | 808 | W10, database |
+| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,455 at global route (W12); 2,674 routed (W11) | W12 and W11, database |
 | lane cells, final | | 25,156 | 22,938 | W10, flow |
 | lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 | W10, flow |
+| top own cells | | 25,785 | 21,052 at the tree stage (W12); 22,533 routed (W11) | W12 and W11, flow |
 | lane placed utilization | 53% +/- 1 point | 52.8% | 52.6% | W10, flow |
 | lane setup slack, SS | 0 or more | +25.7 ps | +30.0 ps | W10, sign-off |
 | lane hold slack, FF | 0 or more | +13.7 ps | +3.1 ps | W10, sign-off |
-| lane insertion and skew at SS, lane alone, extracted | flat: 595 ps and 100 ps | 230.5 to 276.1 ps, skew 45.5 ps | 230.5 to 286.8 ps, skew 56.2 ps (SRAM clock pins 248.5 to 258.3 ps) | W10, flow |
-| top setup and hold slack | 0 or more | +34.6 ps, +15.3 ps | not built | |
+| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.3 ps, 83.1 ps | W11, `make check-clock` |
+| top setup and hold slack | 0 or more | +34.6 ps, +15.3 ps | +22.2 ps, +12.5 ps | W11, sign-off |
 
-Hold buffers are counted as the instances named `hold` with a number, the
-buffers that hold repair inserts. The top's 6,125 excludes the 45 registers
-of the register crossing whose names start with `hold_`.
+Hold buffers are counted in the database as the instances whose last name
+is `hold` with a number, the buffers that hold repair inserts, as `make
+power-breakdown` counts them. The top's 6,125 excludes the 45 registers
+of the register crossing whose names start with `hold_`. W12's top has the
+same clock tree as W11's, since the chains are dealt out after the tree is
+built, so W11's flat skew stands for W12's until W12 is measured.
 
 Every figure that depends on the SRAMs is an estimate. The 24 macros are
 `fakeram_256x64`, an abstract macro of the ASAP7 PDK whose Liberty view is
@@ -205,12 +223,24 @@ both levels (r_t6_top_signoff.rst), the clean build and release 1.0
 
 Open:
 
-- Release 1.2 is not signed off. The top has not been built with the
-  release 1.2 flow through routing, and the lane's last complete sign-off
-  run (W9) failed hold by 4.7 ps at two chain steps, which commit `9c66292`
-  addresses (W10). No `make signoff` has run on main since release 1.1, and
-  runs/signoff.csv still holds release 1.1's figures, so sign-off's `record`
-  check fails on main until the release runs renew it.
+- Release 1.2 is not signed off. Its candidate top (W12) was in detailed
+  routing when this was written; its sign-off with `--record` and
+  `--release`, its flat checks, the BIST, scan-quiet and shift benches on
+  its final netlist, and one clean `make signoff` of the release commit
+  are still to come. runs/signoff.csv holds W10's lane rows and release
+  1.1's top rows, so sign-off's `record` check fails on main's top until
+  the release runs renew it.
+- The top's flat skew at SS is 83.1 ps on W11 against the limit of 100 ps,
+  and the spine's own spread (78.1 ps) is most of it: the entries of the
+  ingress FIFOs behind their clock gates are the spine's latest sinks.
+- After the top's global-route repair, the worst hold at endpoints outside
+  the chain steps read 10.7 ps at FF on W12 (W11: 17.1 ps outside the
+  steps within a leaf), under the 20 ps margin, where repair could not
+  raise it further.
+- The summary line of the chain reorder gives an "at most" count of steps
+  within a leaf from the stitched chains, which no longer bounds the count
+  once the top's chains are dealt out again (W12: 4,316 against "at most
+  3,339").
 - Mutant survivors of release 1.2, in the top draw: the enable compare of
   lane 2's status pipe gate in the spine with bit 17 inverted (only a read of
   the window count's lowest bit while no other status bit moves would show
