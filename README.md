@@ -40,6 +40,7 @@ signed off.** Since `95e67ba` the RTL and flow have changed as follows.
 | lane outline and spine width fixed at their RTL-freeze values | `4ae6fb3` | runs/r_w10_integrated_build.rst |
 | the top's spine balanced to the lanes' clock figure less 12 ps, for the flat skew | `678ebb1`, `7e51826` | runs/r_w11_top_skew_and_chains.rst, doc/plan.rst (Clock) |
 | the spine's ten `clk` chains dealt out again by clock leaf at the tree stage, and the top's chain steps between leaves repaired at 13 and 12 ps | `eea65d2` | runs/r_w11_top_skew_and_chains.rst, doc/plan.rst (Repair margins, Scan) |
+| the SRAM gate checker (simulation only) waits for a clock edge with reset asserted | `16f91cf` | runs/r_w11_top_skew_and_chains.rst, review row L10 |
 
 The power breakdown that decided these fixes is runs/r_w1_power_breakdown.rst
 (`make power-breakdown`). Leaf buffers of `BUFx8` for the clock tree's own
@@ -67,8 +68,9 @@ fresh clone in a build folder of its own:
 - W12 (commit `eea65d2`, W10's lane built again byte for byte): the top with
   its chains dealt out by leaf. It reached global route with no overflow
   and 1,455 hold buffers, and was in detailed routing when these figures
-  were written; its sign-off with `--record` and `--release` is set to
-  follow in the same build folder.
+  were written. Its sign-off with `--record` and `--release`, on its
+  checkout with the checker change of `16f91cf` added (which leaves every
+  netlist as it was), is set to follow in the same build folder.
 
 Run records: runs/r_w10_integrated_build.rst and
 runs/r_w11_top_skew_and_chains.rst. W12 is the candidate for release 1.2.
