@@ -364,11 +364,11 @@ the last recorded runs of both levels.
      - r_w11_top_skew_and_chains.rst
    * - W12
      - sll_top
-     - top from the tree stage at eea65d2, chains dealt out by leaf, steps between leaves at 13 and 12 ps; global route, detailed route running
-     - 0.0 (flow, global route)
+     - top from the tree stage at eea65d2, chains dealt out by leaf, steps between leaves at 13 and 12 ps; routed, project checks
+     - -8.7 (flat, SS, one endpoint: scan_out[30])
+     - -8.7 (flat)
+     - +10.2 (flat, FF)
      - 0
-     - +10.8 (flow, FF, global route)
-     - 0
-     - not routed yet
-     - 1,455 hold buffers at global route (W11: 2,674), 21,052 cells at the tree stage
+     - 0 (router)
+     - 1,455 hold buffers (W11: 2,674), 21,238 cells; flat skew 84.4 ps; make check-own failed flat timing
      - r_w11_top_skew_and_chains.rst

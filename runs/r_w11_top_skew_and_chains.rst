@@ -281,3 +281,58 @@ endpoints at FF in func mode, where the margin is 20 ps::
 
    [check] 5_1_grt_repair: func  hold WNS 12.6 ps at chain steps within a leaf, 12.1 ps at chain steps between leaves, 10.7 ps elsewhere
    [check] 5_1_grt: func  FF setup WNS 0.0 ps TNS 0.0 ps, hold WNS 10.8 ps
+
+W12 routed
+----------
+
+W12's top routed with no router marker and kept its 1,455 hold buffers
+(``scripts/hold_buffer_classes.tcl`` on ``6_final.odb``), with 21,238
+cells and 3,381.3 um2 of cell area in the flow's final report (W11: 22,533
+and 3,479.2 um2). The flow's extracted report met setup in every mode and
+hold at FF by 10.2 ps (func), 10.6 ps (bist) and 12.6 ps (shift).
+
+``make check-own STAGE=6_final`` on W12 passed the clock and target checks
+and failed flat timing:
+
+.. list-table:: W12, the project's own checks on the final databases
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Check
+     - Result
+     - Verdict
+   * - flat insertion and skew, 9 sessions
+     - 453.8 ps and 84.4 ps at SS (func, bist, shift), 56.3 ps at FF
+     - pass
+   * - utilization, channels, SLVT share, layers, chains
+     - lane 52.6% placed; SLVT 13.0% lane, 10.0% top, 12.4% design;
+       longest chain 477 flops
+     - pass
+   * - flat timing, setup at SS, func and bist
+     - -8.7 ps on one endpoint, ``scan_out[30]``
+     - fail
+   * - flat timing, hold at FF
+     - +11.7 ps (func, bist), +10.2 ps (shift)
+     - pass
+   * - flat timing, shift setup
+     - +568.0 ps at SS
+     - pass
+
+The failing path starts at the last flop of lane 3's chain 6, a window
+entry behind its clock gate, runs through five wire buffers inside the
+lane to the lane's ``scan_out[6]`` pin (285 ps from the flop's clock pin),
+and from there over the top's wire to the top's ``scan_out[30]`` port on
+the bottom edge (167 ps, most of it the wire between the lane pin and the
+top's buffer ``wire1014``). The lane budgets its scan outputs with 470 ps
+outside and the top its scan outputs with 445 ps, so the top's part of a
+lane's scan output has 25 ps, and the path relies on slack inside the lane.
+Since commit ``8b85a8c`` the lane's chains are ordered by clock-gate
+branch, latest first, and chain 6 now ends on a window entry far from its
+port; C5's lane, ordered by leaf alone, gave a flat worst setup slack of
++25.7 ps, on a path inside the lane. Lane 3 sits in the upper half, away
+from the top's scan ports on the bottom edge. The lane's own sign-off and
+the top's, on the lane's view, both pass this path, and only flat timing
+sees the sum. W11 and W10 share the lane and the top's port placement, and
+were not timed flat. Ending each chain near its scan port, or a faster
+top route from the lane's pin to the port, are the two fixes at hand; the
+lane's and the top's budgets stay.

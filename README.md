@@ -66,14 +66,19 @@ fresh clone in a build folder of its own:
   W11), and `record`, which holds the figures to release 1.1's. Its
   figures: setup +22.2 ps, hold +12.5 ps, 84.42 mW at TT.
 - W12 (commit `eea65d2`, W10's lane built again byte for byte): the top with
-  its chains dealt out by leaf. It reached global route with no overflow
-  and 1,455 hold buffers, and was in detailed routing when these figures
-  were written. Its sign-off with `--record` and `--release`, on its
-  checkout with the checker change of `16f91cf` added (which leaves every
-  netlist as it was), is set to follow in the same build folder.
+  its chains dealt out by leaf, routed with no router marker, 1,455 hold
+  buffers, 21,238 cells, 3,381.3 um2. Flat insertion 453.8 ps and skew
+  84.4 ps at SS, and every target of `make check-targets`, pass. Flat
+  timing fails by 8.7 ps at SS in func and bist mode on one endpoint, the
+  path from lane 3's chain 6 to the top's `scan_out[30]` (below, under
+  Open). Its top sign-off with `--record`, on its checkout with the
+  checker change of `16f91cf` added (which leaves every netlist as it
+  was), had passed every check up to `gatesim` when these figures were
+  written, and was still running.
 
 Run records: runs/r_w10_integrated_build.rst and
-runs/r_w11_top_skew_and_chains.rst. W12 is the candidate for release 1.2.
+runs/r_w11_top_skew_and_chains.rst. W12 is not releasable as it stands,
+because of the flat setup miss.
 
 ### Release 1.2 against release 1.1
 
@@ -82,14 +87,16 @@ runs/r_w11_top_skew_and_chains.rst. W12 is the candidate for release 1.2.
 | lane power at TT, workload | at most 26 mW | 35.72 mW | 19.07 mW | W10, sign-off |
 | top power at TT, workload | at most 115 mW | 151.9 mW | 84.42 mW | W11, sign-off |
 | lane hold buffers | at most 1,200 | 3,155 | 808 | W10, database |
-| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,455 at global route (W12); 2,674 routed (W11) | W12 and W11, database |
+| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,455 routed (W12) | W12, database |
 | lane cells, final | | 25,156 | 22,938 | W10, flow |
 | lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 | W10, flow |
-| top own cells | | 25,785 | 21,052 at the tree stage (W12); 22,533 routed (W11) | W12 and W11, flow |
+| top own cells, final | | 25,785 | 21,238 | W12, flow |
+| top cell area, final | | 3,692.9 um2 | 3,381.3 um2 | W12, flow |
 | lane placed utilization | 53% +/- 1 point | 52.8% | 52.6% | W10, flow |
 | lane setup slack, SS | 0 or more | +25.7 ps | +30.0 ps | W10, sign-off |
 | lane hold slack, FF | 0 or more | +13.7 ps | +3.1 ps | W10, sign-off |
-| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.3 ps, 83.1 ps | W11, `make check-clock` |
+| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.8 ps, 84.4 ps | W12, `make check-own` |
+| flat setup and hold slack | 0 or more | +25.7 ps, +14.0 ps | -8.7 ps (one endpoint, `scan_out[30]`), +10.2 ps | W12, `make check-own` |
 | top setup and hold slack | 0 or more | +34.6 ps, +15.3 ps | +22.2 ps, +12.5 ps | W11, sign-off |
 
 Hold buffers are counted in the database as the instances whose last name
@@ -97,7 +104,9 @@ is `hold` with a number, the buffers that hold repair inserts, as `make
 power-breakdown` counts them. The top's 6,125 excludes the 45 registers
 of the register crossing whose names start with `hold_`. W12's top has the
 same clock tree as W11's, since the chains are dealt out after the tree is
-built, so W11's flat skew stands for W12's until W12 is measured.
+built; W12's routed flat skew came out at 84.4 ps against W11's 83.1 ps.
+The top's power and slack are W11's sign-off figures until W12's sign-off
+has finished. The top's cell area of C5 is sign-off's recorded figure.
 
 Every figure that depends on the SRAMs is an estimate. The 24 macros are
 `fakeram_256x64`, an abstract macro of the ASAP7 PDK whose Liberty view is
@@ -225,11 +234,17 @@ both levels (r_t6_top_signoff.rst), the clean build and release 1.0
 
 Open:
 
-- Release 1.2 is not signed off. Its candidate top (W12) was in detailed
-  routing when this was written; its sign-off with `--record` and
-  `--release`, its flat checks, the BIST, scan-quiet and shift benches on
-  its final netlist, and one clean `make signoff` of the release commit
-  are still to come. runs/signoff.csv holds W10's lane rows and release
+- Release 1.2 is not signed off. W12's flat timing misses setup by 8.7 ps
+  at SS in func and bist mode from the last flop of lane 3's chain 6 to
+  the top's `scan_out[30]`: 285 ps inside the lane, through five wire
+  buffers from a window entry to the lane's pin, and 167 ps of the top's
+  wire to the port, where the budgets (470 ps outside the lane, 445 ps
+  outside the top) give the top's part 25 ps. The lane's and the top's own
+  sign-off both pass the path. The fix (each chain ending near its scan
+  port, or a faster top route from the lane pin) needs a new build. Still
+  to come after it: sign-off with `--record` and `--release` at both
+  levels, the BIST, scan-quiet and shift benches on the final netlists,
+  and one clean `make signoff` of the release commit. runs/signoff.csv holds W10's lane rows and release
   1.1's top rows, so sign-off's `record` check fails on main's top until
   the release runs renew it.
 - The top's flat skew at SS is 83.1 ps on W11 against the limit of 100 ps,
