@@ -1265,6 +1265,15 @@ synchronizer pairs together (``scan_reorder::partition`` in
 than stitched. The ``reg_clk`` chain and the lanes' chains keep their
 flops.
 
+Each chain ends on the leaf that holds its flop nearest the chain's scan
+output, which the reorder takes out of its branch and visits last. Ordered
+by arrival alone, lane chain 6 of run W12 ended on a window entry 182.7 um
+from its port, and the path from there through the lane's scan output to
+the top's ``scan_out[30]`` missed setup by 8.7 ps in flat timing. On the
+same placed lane the tree stage then ends the eight chains 2.7 to 64.7 um
+from their ports (51.3 um for chain 6), for seven more steps that launch
+on the earlier clock and four more cells.
+
 Memory BIST
 ~~~~~~~~~~~
 

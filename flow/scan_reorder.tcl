@@ -397,9 +397,29 @@ proc scan_reorder::order {chain start end timed} {
 
     if {$timed} {
 
-        # Group the leaves by clock gate
+        # Keep the leaf nearest the scan output for the end
+        # Visited in order of clock arrival alone, a chain ended on the last leaf of its earliest branch,
+        # wherever that lay. In run W12 lane 3's chain 6 ended on a window entry far from its port, and the
+        # path from that flop through the lane's scan output to the top's port missed setup in flat timing.
+        # The leaf with the flop nearest the scan output is taken out of its branch and visited last.
+        set last_leaf ""
+        set last_distance 1e18
+        dict for {leaf nodes} $groups {
+            foreach node $nodes {
+                set gap [distance [lindex $node 1] $end]
+                if {$gap < $last_distance} {
+                    set last_distance $gap
+                    set last_leaf $leaf
+                }
+            }
+        }
+
+        # Group the other leaves by clock gate
         set branches [dict create]
         dict for {leaf nodes} $groups {
+            if {$leaf eq $last_leaf} {
+                continue
+            }
             set points [lmap node $nodes {lindex $node 0}]
             set arrival [mean [lmap node $nodes {lindex $node 7}]]
             dict lappend branches [lindex $nodes 0 6] [list $arrival $points $leaf]
@@ -425,11 +445,11 @@ proc scan_reorder::order {chain start end timed} {
                 set choice [latest_nearest $position $leaves]
                 set leaf [lindex $leaves $choice 2]
                 set leaves [lreplace $leaves $choice $choice]
-                set target [expr {[llength $leaves] || [llength $branch_list] ? "" : $end}]
-                lappend path {*}[order_leaf $position [dict get $groups $leaf] $target]
+                lappend path {*}[order_leaf $position [dict get $groups $leaf] ""]
                 set position [lindex $path end 1]
             }
         }
+        lappend path {*}[order_leaf $position [dict get $groups $last_leaf] $end]
         lappend path $end_node
 
     } else {
