@@ -240,11 +240,13 @@ Open:
   buffers from a window entry to the lane's pin, and 167 ps of the top's
   wire to the port, where the budgets (470 ps outside the lane, 445 ps
   outside the top) give the top's part 25 ps. The lane's and the top's own
-  sign-off both pass the path. The fix (each chain ending near its scan
-  port, or a faster top route from the lane pin) needs a new build. Still
-  to come after it: sign-off with `--record` and `--release` at both
-  levels, the BIST, scan-quiet and shift benches on the final netlists,
-  and one clean `make signoff` of the release commit. runs/signoff.csv holds W10's lane rows and release
+  sign-off both pass the path. Commit `56c4799` ends each chain on the
+  leaf nearest its scan port; on W12's placed lane the tree stage then ends
+  lane chain 6 51.3 um from its port instead of 182.7 um, but no build has
+  routed and timed it yet. Still to come: that build of both levels, flat
+  timing on it, sign-off with `--record` and `--release` at both levels,
+  the BIST, scan-quiet and shift benches on the final netlists, and one
+  clean `make signoff` of the release commit. runs/signoff.csv holds W10's lane rows and release
   1.1's top rows, so sign-off's `record` check fails on main's top until
   the release runs renew it.
 - The top's flat skew at SS is 83.1 ps on W11 against the limit of 100 ps,
