@@ -336,3 +336,24 @@ sees the sum. W11 and W10 share the lane and the top's port placement, and
 were not timed flat. Ending each chain near its scan port, or a faster
 top route from the lane's pin to the port, are the two fixes at hand; the
 lane's and the top's budgets stay.
+
+Sign-off of W12's top with ``--record`` ran on W12's checkout with commit
+``16f91cf`` added, since its gate-level runs need the checker change::
+
+   figures: ... cell_area_um2=3381.3 wire_length_um=1.6538e+05 power_mw=84.346 ... setup_slack_ns=0.006625 hold_slack_ns=0.011545 ...
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sll_lane: build/signoff/sll_lane/report.json says PASS, but changed since: rtl/lane/sll_sram.sv
+   SIGNOFF FAIL sll_top (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``gatesim`` passed 24 of 24. ``levels`` failed because the lane's sign-off
+in that folder had run before the checker change. The worst setup path is
+the ``max_delay`` of the register crossing, from ``u_regfile/access_rdata``
+to ``u_reg_cdc/reg_rdata``. The rows that this run wrote into
+runs/signoff.csv were not committed. ``make sram-timing`` and ``make
+bist-gates`` passed on W12's final databases.
+
+Commit ``56c4799`` ends each chain on the leaf with its flop nearest the
+scan output (the plan's Scan). On W12's placed lane the tree stage then
+ends the eight chains 2.7 to 64.7 um from their ports, where W12's lane
+ended them 9.7 to 182.7 um away (chain 6: 51.3 um against 182.7 um). No
+routed build has timed it yet.

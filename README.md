@@ -73,8 +73,12 @@ fresh clone in a build folder of its own:
   path from lane 3's chain 6 to the top's `scan_out[30]` (below, under
   Open). Its top sign-off with `--record`, on its checkout with the
   checker change of `16f91cf` added (which leaves every netlist as it
-  was), had passed every check up to `gatesim` when these figures were
-  written, and was still running.
+  was), passed 27 checks, `gatesim` among them, and failed `levels`,
+  because the lane's sign-off report predates that RTL change. Its
+  figures: setup +6.6 ps (on the `max_delay` of the register crossing's
+  read data), hold +11.5 ps, 84.35 mW at TT. Those rows were not
+  committed, and `--release` did not run. `make sram-timing` and `make
+  bist-gates` passed on W12.
 
 Run records: runs/r_w10_integrated_build.rst and
 runs/r_w11_top_skew_and_chains.rst. W12 is not releasable as it stands,
@@ -105,8 +109,9 @@ power-breakdown` counts them. The top's 6,125 excludes the 45 registers
 of the register crossing whose names start with `hold_`. W12's top has the
 same clock tree as W11's, since the chains are dealt out after the tree is
 built; W12's routed flat skew came out at 84.4 ps against W11's 83.1 ps.
-The top's power and slack are W11's sign-off figures until W12's sign-off
-has finished. The top's cell area of C5 is sign-off's recorded figure.
+The top's power and slack in the table are W11's sign-off figures; W12's
+(+6.6 ps, +11.5 ps, 84.35 mW) come from a run that failed `levels`. The
+top's cell area of C5 is sign-off's recorded figure.
 
 Every figure that depends on the SRAMs is an estimate. The 24 macros are
 `fakeram_256x64`, an abstract macro of the ASAP7 PDK whose Liberty view is
