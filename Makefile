@@ -20,6 +20,7 @@ export THREADS
 -include tb/tb.mk
 -include tb/bist/bist.mk
 -include tb/scan_quiet/scan_quiet.mk
+-include tb/defects/defects.mk
 -include scripts/docs.mk
 -include scripts/power.mk
 
