@@ -75,17 +75,17 @@ modes = ["func", "bist"]
 reason = "asynchronous reset pins, synchronized by two flops in each domain"
 
 
-# Scan ports in every mode: core chains at the transport figure, chain 42 against reg_clk at the register-port figure
-[[timing.port]]
-name = ["scan_*"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
-
-# Chain 42 (the reg_clk chain) is held to its own budget against reg_clk: 2,500 ps at each end
+# Scan ports in every mode: chain 42 against reg_clk at the register-port figure, the core chains at the transport
+# figure. The first entry that names a port binds it, so chain 42 comes first.
 [[timing.port]]
 name = ["scan_in[42]", "scan_out[42]"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
 
 # Shift mode keeps the functional budgets in picoseconds
 [[timing.port]]
