@@ -153,9 +153,10 @@ is taken as driven by ``BUFx4_ASAP7_75t_L``, and each output as driving
      - 2,500
      - as above, against ``reg_clk``
 
-Note that the transport ready bits allow for your registers. After you see
-``tpN_tx_lane_ready[i]`` low, you may still offer two beats for lane i. After
-you lower ``tpN_rx_lane_ready[i]``, you must still take two beats of lane i.
+Note that the transport ready bits allow for your registers. You may still
+offer one beat for lane i in each of the first two cycles in which
+``tpN_tx_lane_ready[i]`` is low at the pin. After you lower
+``tpN_rx_lane_ready[i]``, you must still take two beats of lane i.
 
 Port buffers
 ~~~~~~~~~~~~

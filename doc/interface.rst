@@ -111,9 +111,9 @@ Transmit rules:
 
 * The transport offers a beat for lane i only while ``tx_lane_ready[i]`` is
   high, with one allowance: because the transport registers the bit, it may
-  still offer up to two beats for lane i in the two cycles after the bit is
-  seen low. The spine keeps room for those two beats and for its own
-  pipeline.
+  still offer at most one beat for lane i in each of the first two cycles in
+  which ``tx_lane_ready[i]`` is low at the port. The spine keeps room for
+  those two beats and for its own pipeline.
 * A frame must start with ``sof`` and end with ``eof``; a beat with both is a
   frame of one or two dwords.
 * Beats for a disabled lane are dropped, a whole frame at a time, and each

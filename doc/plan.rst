@@ -297,13 +297,14 @@ Spine
 Port 0 serves lanes 0 and 1, port 1 lanes 2 and 3. One lane must not stop
 the other in either direction. ``tpN_tx_lane_ready[1:0]`` is registered and
 high for a lane whose ingress FIFO has room for every beat that can still
-arrive. Because the transport registers the bit, it can offer two more beats
-after it sees the bit low, so the reserve is those two beats, the beat of
-the cycle in which the bit is registered, and one beat for each spine stage
-between the port and the FIFO. In the receive direction the spine samples
-``tpN_rx_lane_ready[1:0]`` through a register and offers a lane's beats only
-while its bit is high. Beats for a disabled lane are dropped a whole frame at
-a time and counted.
+arrive. Because the transport registers the bit, it can offer one beat in
+each of the first two cycles in which the bit is low at the port. The port
+map counts a beat against the FIFO when the beat leaves the pin register, so
+the bit is high only while four entries are free: one for the beat in the
+pin register, one for the beat at the pin, and one for each of the two late
+beats. In the receive direction the spine samples ``tpN_rx_lane_ready[1:0]``
+through a register and offers a lane's beats only while its bit is high.
+Beats for a disabled lane are dropped a whole frame at a time and counted.
 
 The BIST select is accepted only while every lane is disabled and idle, and
 lane enables are refused while it is set. Leaving BIST clears every lane's
