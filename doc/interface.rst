@@ -121,7 +121,9 @@ Transmit rules:
   lane takes effect on the transmit stream only at a frame boundary: a frame
   that started while the lane was enabled is taken whole, and one that
   started while it was disabled is dropped whole. After a core reset the
-  spine drops beats until the next ``sof``, and counts them too.
+  spine drops beats until the next ``sof``, and counts them too. A FLUSH
+  while the transport is sending a frame for the lane drops the rest of
+  that frame and counts its beats, and the frame is never sent.
 
 Receive rules:
 
@@ -199,13 +201,14 @@ The link can corrupt the bits of a dword but not its primitive flag, so a
 corrupted primitive arrives as an invalid primitive.
 
 A frame is errored when it holds an invalid primitive or any primitive other
-than the four above, when it is longer than 263 dwords, or when it begins
-with a data dword outside a frame (the remains of a corrupted SOF). A frame
-without EOF ends, errored, at the next SOF, SOF_R, ALIGN, OPEN, DONE or
-CLOSE, and a SOF or SOF_R then starts the next frame. Every errored frame is
-answered with NAK, except one that has neither its SOF nor its EOF: that one
-gets no response, because it may be the remains of something other than a
-frame, but it still puts the receiver in DISCARD.
+than the four above, when it is longer than 263 dwords, when it has no
+payload dword (SOF, CRC and EOF, or SOF and EOF), or when it begins with a
+data dword outside a frame (the remains of a corrupted SOF). A frame without
+EOF ends, errored, at the next SOF, SOF_R, ALIGN, OPEN, DONE or CLOSE, and a
+SOF or SOF_R then starts the next frame. Every errored frame is answered
+with NAK, except one that has neither its SOF nor its EOF: that one gets no
+response, because it may be the remains of something other than a frame, but
+it still puts the receiver in DISCARD.
 
 The CRC is CRC-32 with the polynomial 0x04C11DB7, seeded with 0xFFFFFFFF at
 SOF, taken over the payload dwords bit 31 first, without reflection, and
@@ -255,8 +258,8 @@ The connection ends in one of these ways:
   already in the window are still replayed after a NAK.
 * Timeout. When a response timeout or a credit timeout expires, the lane
   sends DONE_ACK_NAK_TIMEOUT or DONE_CREDIT_TIMEOUT as soon as the frame in
-  progress has ended, and from then on ignores ACK, NAK and RRDY until the
-  connection has closed.
+  progress has ended, and from then on ignores ACK, NAK and RRDY, without
+  counting them in ``PROTOCOL_ERRORS``, until the connection has closed.
 * Having sent DONE and received the far end's DONE (in either order), the
   lane sends CLOSE. On receiving CLOSE after sending it, the lane is closed.
 * CLOSE received in OPEN or DONE_SENT ends the connection at once: the lane
@@ -272,13 +275,28 @@ The connection ends in one of these ways:
 * DONE_SENT and CLOSE_SENT each have a timeout: when it expires, the lane
   sends CLOSE (from DONE_SENT) or closes without it (from CLOSE_SENT).
 
+When a received CLOSE or a far reset ends the connection while the lane is
+sending a frame, the frame stops, and CLOSE follows after at most one ALIGN.
+A frame that is being received at that moment is errored and counted in
+``RX_ERRORS``. Its NAK may go out ahead of the lane's CLOSE or not at all, and the far end,
+which is closing or opening again, ignores it.
+
+When ENABLE is cleared while the lane is OPENING, the lane closes at once,
+also in the cycle in which the far end's OPEN arrives. A far end that has
+already opened on the lane's OPEN fill then stays open until it ends that
+connection itself or the lane's next OPENs reach it as a far reset.
+
 After closing, a lane that is still ready is OPENING again.
 
 Timeouts count ticks of the 1 us timebase against the lane's
-``LANE_TIMEOUT`` register (1,000 in use, so 999 to 1,000 us). The response
-timer of a frame starts when its EOF is sent and stops at its response. The
-credit timer runs while a complete frame waits with no credit. The DONE and
-CLOSE timers run in those states.
+``LANE_TIMEOUT`` register. At the reset values (1,000 ticks of 1,125 cycles)
+a timeout expires after 998 to 999 us at 888 ps. The response timer of a
+frame starts when its EOF is sent and stops at its response. A NAK that is
+taken stops the timer of every frame in the window, and each starts again
+when the EOF of that frame's replay is sent. The credit timer runs while a
+complete frame waits with no credit. It stops at every RRDY and starts from
+zero when a frame next waits with no credit. The DONE and CLOSE timers run
+in those states.
 
 Credit
 ~~~~~~
@@ -299,11 +317,12 @@ credit. RRDYs in excess of three are ignored.
 
 A frame that arrives with no RRDY left unmatched is judged at its SOF: it is
 taken as if a credit had been granted for it only if the used words plus 132
-words for it and for each outstanding credit fit in 512. Otherwise none of it
-is written, it is answered with NAK at its end, and the receiver enters
-DISCARD, as for an errored frame. The used-word count runs from 0 (empty) to
-512 (full), so a full ring is never taken for an empty one, and the idle
-check reads that count.
+words for it and for each outstanding credit fit in 512. Otherwise none of
+it is written, it is answered with NAK at its end, and the receiver enters
+DISCARD, as for an errored frame. A frame that is written without an RRDY
+uses none, so every RRDY granted later is credit for a later frame. The
+used-word count runs from 0 (empty) to 512 (full), so a full ring is never
+taken for an empty one, and the idle check reads that count.
 
 The lane keeps ``txf_ready`` high only while the finished frames that it
 holds, plus five (the dword of this cycle and the four still in flight, each
@@ -313,10 +332,11 @@ limit of 384. A frame that has started is always taken whole. While the lane
 is disabled its queue does not drain, so only the queue and buffer space
 limit ``txf_ready`` then, and the spine can finish the frame it has taken.
 
-CREDIT_BLOCKED is sent once in a connection, when no credit is outstanding,
-the words stored (a frame in progress counts with the words it holds so far)
-leave no room for a frame of the largest size, and no dword has been
-delivered to the spine for 256 cycles.
+CREDIT_BLOCKED is sent once in a connection, when no RRDY is granted and
+unused, the words stored leave no room for a frame of the largest size, and
+no dword has been delivered to the spine for 256 cycles. A frame in progress
+counts here with the words it holds so far, and it does not hold back
+CREDIT_BLOCKED even when it used the last credit.
 
 Acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
