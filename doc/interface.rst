@@ -22,7 +22,8 @@ reg_rst_n  in        Register port reset, active low, asynchronous at the pin.
 
 Both resets are synchronized inside the block by two flops in their own
 domain, and each is also synchronized into the other domain. Both clocks
-must run while either reset is asserted.
+must run while either reset is asserted. At other times ``reg_clk`` may stop
+while no register access is in progress.
 
 ============ ================================== ==================================
 Reset        Minimum length                     What it clears
@@ -47,16 +48,18 @@ A reset of one domain alone has these outcomes:
   DONE or CLOSE. The far end sees OPEN from the lane once it is enabled
   again, and ends its old connection by the rule for OPEN in OPEN. A register
   request that is waiting at the crossing stays unacknowledged until the
-  core has left reset, and is then carried out 7 ``clk`` cycles after the
-  core reset ends, once the lanes, which leave reset a cycle after the
+  core has left reset, and is then carried out at the eleventh ``clk`` edge
+  after ``rst_n`` rises (the twelfth if the rise falls in the setup window
+  of the first edge), once the lanes, which leave reset a cycle after the
   spine, have brought their status to the register file. A read of
   ``LANE_STATUS`` over a core reset therefore returns the reset value
   (CLOSED and IDLE, with LINK_UP following the pin). A read whose acknowledge was
   already on its way keeps the data that it returned, because the read data
   holding register is not cleared by the core reset.
 * Register reset alone. The register side drops its acknowledge and forgets
-  any request in progress. A write that the core side had already taken is
-  carried out; its acknowledge is not given. The core side treats the
+  any request in progress. An access that the core side had already taken
+  is carried out. Its acknowledge is given only if it reaches ``reg_ack``
+  before the reset does (see Register port). The core side treats the
   request as low until the register side has left reset, so no access is
   started during that reset. Lanes and traffic continue unaffected.
 
@@ -411,9 +414,11 @@ takes about 7 cycles of reg_clk. Unmapped addresses and unused bits read 0
 and ignore writes, and unmapped addresses are acknowledged like any other.
 
 Around a reset, ``reg_ack`` is low from the third reg_clk edge after
-``reg_rst_n`` falls. After ``rst_n`` falls, an acknowledge that was already
-on its way can still rise within four reg_clk edges, and it then carries the
-data of the completed access.
+``reg_rst_n`` falls, or from the fourth if the fall comes in the setup
+window of the first edge. Before that edge, an acknowledge that was already
+in its synchronizer can still raise ``reg_ack``. After ``rst_n`` falls, an
+acknowledge that was already on its way can still rise within four reg_clk
+edges. In both cases it carries the data of the completed access.
 
 Register map
 ~~~~~~~~~~~~
@@ -437,18 +442,21 @@ Offset Name             Type Reset    Fields
 0x014  BIST_STATUS      RO   0        [0] BUSY, [1] DONE, [2] FAIL,
                                       [31:8] FAIL_MAP, one bit a macro.
 0x100  LANE_CONTROL     RW   0        [0] ENABLE, [1] FLUSH (write 1, reads 0).
-0x104  LANE_TIMEOUT     RW   1000     [15:0] timeout in ticks.
+0x104  LANE_TIMEOUT     RW   1000     [15:0] timeout in ticks. At 0 every
+                                      timer expires as soon as it starts.
 0x108  LANE_STATUS      RO   0x10     [2:0] STATE (0 CLOSED, 1 OPENING, 2
                                       OPEN, 3 DONE_SENT, 4 CLOSE_SENT),
                                       [3] LINK_UP, [4] IDLE, [13:8] WINDOW
                                       (frames in the window), [17:16] CREDIT
-                                      (transmit credit).
+                                      (transmit credit, 0 in CLOSED and
+                                      OPENING, held in CLOSE_SENT).
 0x10C  TX_FRAMES        WC   0        [15:0] frames acknowledged.
 0x110  RX_FRAMES        WC   0        [15:0] frames stored.
-0x114  RX_ERRORS        WC   0        [15:0] NAKs sent.
+0x114  RX_ERRORS        WC   0        [15:0] received frames answered with
+                                      NAK, counted when the NAK is decided.
 0x118  NAKS_RECEIVED    WC   0        [15:0] NAKs taken (not skipped).
-0x11C  TIMEOUTS         WC   0        [15:0] connections ended by a response
-                                      or credit timeout.
+0x11C  TIMEOUTS         WC   0        [15:0] response or credit timeouts,
+                                      counted when the timeout expires.
 0x120  DROPPED_BEATS    WC   0        [15:0] transmit beats dropped.
 0x124  PROTOCOL_ERRORS  WC   0        [15:0] unexpected responses.
 0x400  BIST_RESULT      RO   0        [7:0] FIRST_FAIL_ADDRESS, [8] FAIL,
@@ -457,12 +465,15 @@ Offset Name             Type Reset    Fields
 ====== ================ ==== ======== =========================================
 
 WC counters count up to 0xFFFF and stay there; a write of any value clears
-the counter. RW1C bits are cleared by writing 1. LANE_STATUS reads 0x10 out
-of reset (CLOSED and IDLE), with LINK_UP following the lane's
+the counter. RW1C bits are cleared by writing 1. A write of TIMEBASE or
+LANE_TIMEOUT applies at once. Running timers keep their count and are
+compared with the new LANE_TIMEOUT, so a count already past it expires, and
+a TIMEBASE below the divider's count gives a tick at once. LANE_STATUS reads
+0x10 out of reset (CLOSED and IDLE), with LINK_UP following the lane's
 ``phyN_link_up`` pin. FLUSH is judged on the lane's state before the write,
-so one write that sets ENABLE and FLUSH on a disabled, closed lane flushes it
-and then enables it, and one that clears ENABLE and sets FLUSH on an enabled
-lane disables it and refuses the flush.
+so one write that sets ENABLE and FLUSH on a disabled, closed lane flushes
+it and then enables it, and one that clears ENABLE and sets FLUSH on an
+enabled lane disables it and refuses the flush.
 
 Requests that meet on one register or resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -482,8 +493,9 @@ START while BUSY, or while           Ignored.
 BIST_SELECT is 0
 BIST_SELECT written 0 while BUSY     The run is abandoned; BUSY and DONE fall
                                      and the results keep VALID at 0.
-BIST_SELECT written 0                Every lane's buffers, window and credit
-                                     are cleared, as by FLUSH.
+BIST_SELECT cleared from 1           Every lane's buffers, window and credit
+                                     are cleared, as by FLUSH. A write of 0
+                                     while it reads 0 changes nothing.
 A register read while hardware       The read returns the value before or
 updates it                           after the update, never a mixture.
 ENABLE cleared in mid-frame on the   The frame in progress is taken whole;
