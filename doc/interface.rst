@@ -22,7 +22,8 @@ reg_rst_n  in        Register port reset, active low, asynchronous at the pin.
 
 Both resets are synchronized inside the block by two flops in their own
 domain, and each is also synchronized into the other domain. Both clocks
-must run while either reset is asserted.
+must run while either reset is asserted. At other times ``reg_clk`` may stop
+while no register access is in progress.
 
 ============ ================================== ==================================
 Reset        Minimum length                     What it clears
@@ -47,16 +48,18 @@ A reset of one domain alone has these outcomes:
   DONE or CLOSE. The far end sees OPEN from the lane once it is enabled
   again, and ends its old connection by the rule for OPEN in OPEN. A register
   request that is waiting at the crossing stays unacknowledged until the
-  core has left reset, and is then carried out 7 ``clk`` cycles after the
-  core reset ends, once the lanes, which leave reset a cycle after the
+  core has left reset, and is then carried out at the eleventh ``clk`` edge
+  after ``rst_n`` rises (the twelfth if the rise falls in the setup window
+  of the first edge), once the lanes, which leave reset a cycle after the
   spine, have brought their status to the register file. A read of
   ``LANE_STATUS`` over a core reset therefore returns the reset value
   (CLOSED and IDLE, with LINK_UP following the pin). A read whose acknowledge was
   already on its way keeps the data that it returned, because the read data
   holding register is not cleared by the core reset.
 * Register reset alone. The register side drops its acknowledge and forgets
-  any request in progress. A write that the core side had already taken is
-  carried out; its acknowledge is not given. The core side treats the
+  any request in progress. An access that the core side had already taken
+  is carried out. Its acknowledge is given only if it reaches ``reg_ack``
+  before the reset does (see Register port). The core side treats the
   request as low until the register side has left reset, so no access is
   started during that reset. Lanes and traffic continue unaffected.
 
@@ -111,9 +114,9 @@ Transmit rules:
 
 * The transport offers a beat for lane i only while ``tx_lane_ready[i]`` is
   high, with one allowance: because the transport registers the bit, it may
-  still offer up to two beats for lane i in the two cycles after the bit is
-  seen low. The spine keeps room for those two beats and for its own
-  pipeline.
+  still offer at most one beat for lane i in each of the first two cycles in
+  which ``tx_lane_ready[i]`` is low at the port. The spine keeps room for
+  those two beats and for its own pipeline.
 * A frame must start with ``sof`` and end with ``eof``; a beat with both is a
   frame of one or two dwords.
 * Beats for a disabled lane are dropped, a whole frame at a time, and each
@@ -121,7 +124,9 @@ Transmit rules:
   lane takes effect on the transmit stream only at a frame boundary: a frame
   that started while the lane was enabled is taken whole, and one that
   started while it was disabled is dropped whole. After a core reset the
-  spine drops beats until the next ``sof``, and counts them too.
+  spine drops beats until the next ``sof``, and counts them too. A FLUSH
+  while the transport is sending a frame for the lane drops the rest of
+  that frame and counts its beats, and the frame is never sent.
 
 Receive rules:
 
@@ -199,13 +204,14 @@ The link can corrupt the bits of a dword but not its primitive flag, so a
 corrupted primitive arrives as an invalid primitive.
 
 A frame is errored when it holds an invalid primitive or any primitive other
-than the four above, when it is longer than 263 dwords, or when it begins
-with a data dword outside a frame (the remains of a corrupted SOF). A frame
-without EOF ends, errored, at the next SOF, SOF_R, ALIGN, OPEN, DONE or
-CLOSE, and a SOF or SOF_R then starts the next frame. Every errored frame is
-answered with NAK, except one that has neither its SOF nor its EOF: that one
-gets no response, because it may be the remains of something other than a
-frame, but it still puts the receiver in DISCARD.
+than the four above, when it is longer than 263 dwords, when it has no
+payload dword (SOF, CRC and EOF, or SOF and EOF), or when it begins with a
+data dword outside a frame (the remains of a corrupted SOF). A frame without
+EOF ends, errored, at the next SOF, SOF_R, ALIGN, OPEN, DONE or CLOSE, and a
+SOF or SOF_R then starts the next frame. Every errored frame is answered
+with NAK, except one that has neither its SOF nor its EOF: that one gets no
+response, because it may be the remains of something other than a frame, but
+it still puts the receiver in DISCARD.
 
 The CRC is CRC-32 with the polynomial 0x04C11DB7, seeded with 0xFFFFFFFF at
 SOF, taken over the payload dwords bit 31 first, without reflection, and
@@ -255,8 +261,8 @@ The connection ends in one of these ways:
   already in the window are still replayed after a NAK.
 * Timeout. When a response timeout or a credit timeout expires, the lane
   sends DONE_ACK_NAK_TIMEOUT or DONE_CREDIT_TIMEOUT as soon as the frame in
-  progress has ended, and from then on ignores ACK, NAK and RRDY until the
-  connection has closed.
+  progress has ended, and from then on ignores ACK, NAK and RRDY, without
+  counting them in ``PROTOCOL_ERRORS``, until the connection has closed.
 * Having sent DONE and received the far end's DONE (in either order), the
   lane sends CLOSE. On receiving CLOSE after sending it, the lane is closed.
 * CLOSE received in OPEN or DONE_SENT ends the connection at once: the lane
@@ -272,13 +278,28 @@ The connection ends in one of these ways:
 * DONE_SENT and CLOSE_SENT each have a timeout: when it expires, the lane
   sends CLOSE (from DONE_SENT) or closes without it (from CLOSE_SENT).
 
+When a received CLOSE or a far reset ends the connection while the lane is
+sending a frame, the frame stops, and CLOSE follows after at most one ALIGN.
+A frame that is being received at that moment is errored and counted in
+``RX_ERRORS``. Its NAK may go out ahead of the lane's CLOSE or not at all, and the far end,
+which is closing or opening again, ignores it.
+
+When ENABLE is cleared while the lane is OPENING, the lane closes at once,
+also in the cycle in which the far end's OPEN arrives. A far end that has
+already opened on the lane's OPEN fill then stays open until it ends that
+connection itself or the lane's next OPENs reach it as a far reset.
+
 After closing, a lane that is still ready is OPENING again.
 
 Timeouts count ticks of the 1 us timebase against the lane's
-``LANE_TIMEOUT`` register (1,000 in use, so 999 to 1,000 us). The response
-timer of a frame starts when its EOF is sent and stops at its response. The
-credit timer runs while a complete frame waits with no credit. The DONE and
-CLOSE timers run in those states.
+``LANE_TIMEOUT`` register. At the reset values (1,000 ticks of 1,125 cycles)
+a timeout expires after 998 to 999 us at 888 ps. The response timer of a
+frame starts when its EOF is sent and stops at its response. A NAK that is
+taken stops the timer of every frame in the window, and each starts again
+when the EOF of that frame's replay is sent. The credit timer runs while a
+complete frame waits with no credit. It stops at every RRDY and starts from
+zero when a frame next waits with no credit. The DONE and CLOSE timers run
+in those states.
 
 Credit
 ~~~~~~
@@ -299,11 +320,12 @@ credit. RRDYs in excess of three are ignored.
 
 A frame that arrives with no RRDY left unmatched is judged at its SOF: it is
 taken as if a credit had been granted for it only if the used words plus 132
-words for it and for each outstanding credit fit in 512. Otherwise none of it
-is written, it is answered with NAK at its end, and the receiver enters
-DISCARD, as for an errored frame. The used-word count runs from 0 (empty) to
-512 (full), so a full ring is never taken for an empty one, and the idle
-check reads that count.
+words for it and for each outstanding credit fit in 512. Otherwise none of
+it is written, it is answered with NAK at its end, and the receiver enters
+DISCARD, as for an errored frame. A frame that is written without an RRDY
+uses none, so every RRDY granted later is credit for a later frame. The
+used-word count runs from 0 (empty) to 512 (full), so a full ring is never
+taken for an empty one, and the idle check reads that count.
 
 The lane keeps ``txf_ready`` high only while the finished frames that it
 holds, plus five (the dword of this cycle and the four still in flight, each
@@ -313,10 +335,11 @@ limit of 384. A frame that has started is always taken whole. While the lane
 is disabled its queue does not drain, so only the queue and buffer space
 limit ``txf_ready`` then, and the spine can finish the frame it has taken.
 
-CREDIT_BLOCKED is sent once in a connection, when no credit is outstanding,
-the words stored (a frame in progress counts with the words it holds so far)
-leave no room for a frame of the largest size, and no dword has been
-delivered to the spine for 256 cycles.
+CREDIT_BLOCKED is sent once in a connection, when no RRDY is granted and
+unused, the words stored leave no room for a frame of the largest size, and
+no dword has been delivered to the spine for 256 cycles. A frame in progress
+counts here with the words it holds so far, and it does not hold back
+CREDIT_BLOCKED even when it used the last credit.
 
 Acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,9 +414,11 @@ takes about 7 cycles of reg_clk. Unmapped addresses and unused bits read 0
 and ignore writes, and unmapped addresses are acknowledged like any other.
 
 Around a reset, ``reg_ack`` is low from the third reg_clk edge after
-``reg_rst_n`` falls. After ``rst_n`` falls, an acknowledge that was already
-on its way can still rise within four reg_clk edges, and it then carries the
-data of the completed access.
+``reg_rst_n`` falls, or from the fourth if the fall comes in the setup
+window of the first edge. Before that edge, an acknowledge that was already
+in its synchronizer can still raise ``reg_ack``. After ``rst_n`` falls, an
+acknowledge that was already on its way can still rise within four reg_clk
+edges. In both cases it carries the data of the completed access.
 
 Register map
 ~~~~~~~~~~~~
@@ -417,18 +442,21 @@ Offset Name             Type Reset    Fields
 0x014  BIST_STATUS      RO   0        [0] BUSY, [1] DONE, [2] FAIL,
                                       [31:8] FAIL_MAP, one bit a macro.
 0x100  LANE_CONTROL     RW   0        [0] ENABLE, [1] FLUSH (write 1, reads 0).
-0x104  LANE_TIMEOUT     RW   1000     [15:0] timeout in ticks.
+0x104  LANE_TIMEOUT     RW   1000     [15:0] timeout in ticks. At 0 every
+                                      timer expires as soon as it starts.
 0x108  LANE_STATUS      RO   0x10     [2:0] STATE (0 CLOSED, 1 OPENING, 2
                                       OPEN, 3 DONE_SENT, 4 CLOSE_SENT),
                                       [3] LINK_UP, [4] IDLE, [13:8] WINDOW
                                       (frames in the window), [17:16] CREDIT
-                                      (transmit credit).
+                                      (transmit credit, 0 in CLOSED and
+                                      OPENING, held in CLOSE_SENT).
 0x10C  TX_FRAMES        WC   0        [15:0] frames acknowledged.
 0x110  RX_FRAMES        WC   0        [15:0] frames stored.
-0x114  RX_ERRORS        WC   0        [15:0] NAKs sent.
+0x114  RX_ERRORS        WC   0        [15:0] received frames answered with
+                                      NAK, counted when the NAK is decided.
 0x118  NAKS_RECEIVED    WC   0        [15:0] NAKs taken (not skipped).
-0x11C  TIMEOUTS         WC   0        [15:0] connections ended by a response
-                                      or credit timeout.
+0x11C  TIMEOUTS         WC   0        [15:0] response or credit timeouts,
+                                      counted when the timeout expires.
 0x120  DROPPED_BEATS    WC   0        [15:0] transmit beats dropped.
 0x124  PROTOCOL_ERRORS  WC   0        [15:0] unexpected responses.
 0x400  BIST_RESULT      RO   0        [7:0] FIRST_FAIL_ADDRESS, [8] FAIL,
@@ -437,12 +465,15 @@ Offset Name             Type Reset    Fields
 ====== ================ ==== ======== =========================================
 
 WC counters count up to 0xFFFF and stay there; a write of any value clears
-the counter. RW1C bits are cleared by writing 1. LANE_STATUS reads 0x10 out
-of reset (CLOSED and IDLE), with LINK_UP following the lane's
+the counter. RW1C bits are cleared by writing 1. A write of TIMEBASE or
+LANE_TIMEOUT applies at once. Running timers keep their count and are
+compared with the new LANE_TIMEOUT, so a count already past it expires, and
+a TIMEBASE below the divider's count gives a tick at once. LANE_STATUS reads
+0x10 out of reset (CLOSED and IDLE), with LINK_UP following the lane's
 ``phyN_link_up`` pin. FLUSH is judged on the lane's state before the write,
-so one write that sets ENABLE and FLUSH on a disabled, closed lane flushes it
-and then enables it, and one that clears ENABLE and sets FLUSH on an enabled
-lane disables it and refuses the flush.
+so one write that sets ENABLE and FLUSH on a disabled, closed lane flushes
+it and then enables it, and one that clears ENABLE and sets FLUSH on an
+enabled lane disables it and refuses the flush.
 
 Requests that meet on one register or resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,8 +493,9 @@ START while BUSY, or while           Ignored.
 BIST_SELECT is 0
 BIST_SELECT written 0 while BUSY     The run is abandoned; BUSY and DONE fall
                                      and the results keep VALID at 0.
-BIST_SELECT written 0                Every lane's buffers, window and credit
-                                     are cleared, as by FLUSH.
+BIST_SELECT cleared from 1           Every lane's buffers, window and credit
+                                     are cleared, as by FLUSH. A write of 0
+                                     while it reads 0 changes nothing.
 A register read while hardware       The read returns the value before or
 updates it                           after the update, never a mixture.
 ENABLE cleared in mid-frame on the   The frame in progress is taken whole;
