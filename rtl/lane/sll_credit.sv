@@ -127,7 +127,8 @@ module sll_credit (
   assign send_done = in_open & (burst_left == 3'd0) & ~close_pending & ~link_busy
                    & (timeout_pending | (normal_end & window_empty));
 
-  // Grant while fewer than three credits are outstanding and the ring holds one more reservation
+  // Grant while fewer than three credits are outstanding and the ring holds one more reservation,
+  // and not after this connection's CREDIT_BLOCKED
   assign outstanding = {1'b0, granted} + {2'b0, rx_reserved};
 
   assign room_for_grant = (outstanding == 3'd0) ? rx_room[0]
@@ -135,7 +136,8 @@ module sll_credit (
                         : (outstanding == 3'd2) & rx_room[2];
 
   assign rx_granted = granted != 2'd0;
-  assign send_rrdy = in_connection & (burst_left == 3'd0) & ~close_pending & room_for_grant;
+  assign send_rrdy = in_connection & (burst_left == 3'd0) & ~close_pending & ~credit_blocked_sent
+                   & room_for_grant;
   assign send_credit_blocked = in_connection & (burst_left == 3'd0) & ~close_pending
                              & ~credit_blocked_sent & (blocked_cycles == 8'hFF);
 
