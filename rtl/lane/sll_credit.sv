@@ -89,6 +89,7 @@ module sll_credit (
   logic        normal_end;
   logic        state_timer_expired;
   logic        state_timer_done;
+  logic        credit_timer_done;
   logic        credit_timer_expired;
   logic        credit_waiting;
   logic        timeout_detect;
@@ -141,7 +142,10 @@ module sll_credit (
   assign send_credit_blocked = in_connection & (burst_left == 3'd0) & ~close_pending
                              & ~credit_blocked_sent & (blocked_cycles == 8'hFF);
 
-  assign credit_waiting = frame_waiting & (credit == 2'd0);
+  // Time a wait only while this cycle has no credit, because an RRDY that is spent in its decode
+  // cycle never reaches the registered count. An RRDY in the cycle of a registered expiry still wins.
+  assign credit_waiting = frame_waiting & ~credit_available;
+  assign credit_timer_expired = credit_timer_done & credit_waiting;
 
   // Ignore a compare made in the state before
   assign state_timer_expired = state_timer_done & (timed_state == state);
@@ -340,11 +344,11 @@ module sll_credit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_timer_done <= 1'b0;
-      credit_timer_expired <= 1'b0;
+      credit_timer_done <= 1'b0;
     end else begin
       state_timer_done <= (timed_state == state) & (state_timer >= cfg_timeout)
                            & ((state == DONE_SENT) | (state == CLOSE_SENT));
-      credit_timer_expired <= credit_waiting & (credit_timer >= cfg_timeout);
+      credit_timer_done <= credit_waiting & (credit_timer >= cfg_timeout);
     end
   end
 
