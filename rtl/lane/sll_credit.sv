@@ -89,6 +89,7 @@ module sll_credit (
   logic        normal_end;
   logic        state_timer_expired;
   logic        state_timer_done;
+  logic        credit_timer_done;
   logic        credit_timer_expired;
   logic        credit_waiting;
   logic        timeout_detect;
@@ -127,7 +128,8 @@ module sll_credit (
   assign send_done = in_open & (burst_left == 3'd0) & ~close_pending & ~link_busy
                    & (timeout_pending | (normal_end & window_empty));
 
-  // Grant while fewer than three credits are outstanding and the ring holds one more reservation
+  // Grant while fewer than three credits are outstanding and the ring holds one more reservation,
+  // and not after this connection's CREDIT_BLOCKED
   assign outstanding = {1'b0, granted} + {2'b0, rx_reserved};
 
   assign room_for_grant = (outstanding == 3'd0) ? rx_room[0]
@@ -135,11 +137,15 @@ module sll_credit (
                         : (outstanding == 3'd2) & rx_room[2];
 
   assign rx_granted = granted != 2'd0;
-  assign send_rrdy = in_connection & (burst_left == 3'd0) & ~close_pending & room_for_grant;
+  assign send_rrdy = in_connection & (burst_left == 3'd0) & ~close_pending & ~credit_blocked_sent
+                   & room_for_grant;
   assign send_credit_blocked = in_connection & (burst_left == 3'd0) & ~close_pending
                              & ~credit_blocked_sent & (blocked_cycles == 8'hFF);
 
-  assign credit_waiting = frame_waiting & (credit == 2'd0);
+  // Time a wait only while this cycle has no credit, because an RRDY that is spent in its decode
+  // cycle never reaches the registered count. An RRDY in the cycle of a registered expiry still wins.
+  assign credit_waiting = frame_waiting & ~credit_available;
+  assign credit_timer_expired = credit_timer_done & credit_waiting;
 
   // Ignore a compare made in the state before
   assign state_timer_expired = state_timer_done & (timed_state == state);
@@ -338,11 +344,11 @@ module sll_credit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_timer_done <= 1'b0;
-      credit_timer_expired <= 1'b0;
+      credit_timer_done <= 1'b0;
     end else begin
       state_timer_done <= (timed_state == state) & (state_timer >= cfg_timeout)
                            & ((state == DONE_SENT) | (state == CLOSE_SENT));
-      credit_timer_expired <= credit_waiting & (credit_timer >= cfg_timeout);
+      credit_timer_done <= credit_waiting & (credit_timer >= cfg_timeout);
     end
   end
 
