@@ -1,10 +1,271 @@
 // Runs for the spine: FLUSH of a lane whose frame is being delivered, and the transmit rate at the transport port
 
+// Port 0 transport for lane 0 that reads tx_lane_ready at the port
+// It drives the port on the falling edge, over the values of the bench's own driver, and keeps the bench's books.
+bit rate_on;
+int rate_frames;
+int rate_gap;
+int rate_late;
+int rate_low;
+int rate_taken;
+int rate_first;
+int rate_last;
+int rate_falls;
+int rate_late_taken;
+bit rate_ready_last;
+
+always @(negedge clk) begin
+  bit offer;
+  if (rate_on) begin
+    rate_low = tp0_tx_lane_ready[0] ? 0 : rate_low + 1;
+    offer = (tx_in_frame[0] || rate_frames > 0) && cycle % rate_gap == 0 && rate_low <= rate_late;
+
+    // Open the next frame in the transmit book
+    if (offer && !tx_in_frame[0]) begin
+      tx_in_frame[0] = 1;
+      tx_seq[0] = tx_book[0].next_new();
+      tx_len[0] = MAX_PAYLOAD;
+      tx_pos[0] = 0;
+      rate_frames--;
+    end
+
+    if (offer) begin
+      tp_tx_valid[0] = 1'b1;
+      tp_tx_data[0] = {tx_pos[0] + 1 < tx_len[0] ? tx_book[0].dword(tx_seq[0], tx_pos[0] + 1) : 32'h0,
+                       tx_book[0].dword(tx_seq[0], tx_pos[0])};
+      tp_tx_lane[0] = 1'b0;
+      tp_tx_sof[0] = tx_pos[0] == 0;
+      tp_tx_eof[0] = tx_pos[0] + 2 >= tx_len[0];
+      tp_tx_last[0] = tx_pos[0] + 1 == tx_len[0];
+    end
+    else begin
+      tp_tx_valid[0] = 1'b0;
+      tp_tx_sof[0] = 1'b0;
+      tp_tx_eof[0] = 1'b0;
+      tp_tx_last[0] = 1'b0;
+    end
+  end
+end
+
+// Record the beats that lane 0 takes and the falls of its ready
+always @(posedge clk) begin
+  if (rate_on && tp0_tx_valid && tp0_tx_ready && !tp0_tx_lane) begin
+    if (rate_taken == 0)
+      rate_first = cycle;
+    rate_last = cycle;
+    rate_taken++;
+    if (!tp0_tx_lane_ready[0])
+      rate_late_taken++;
+  end
+  if (rate_on && rate_taken > 0 && rate_ready_last && !tp0_tx_lane_ready[0])
+    rate_falls++;
+  rate_ready_last = tp0_tx_lane_ready[0];
+end
+
+// Two maximum frames enter the replay buffer in 2 x 263 cycles, one dword a cycle and the CRC
+localparam int RATE_CYCLES = 526;
+localparam int RATE_STARTUP = 0;
+
+// Offer two maximum frames to lane 0 without credit, then release them and check them at the far end
+task automatic rate_case(input string label, input int gap, input int late);
+  int start;
+  int span;
+  int frames_before;
+  int delivered_before;
+  int dropped;
+  int connections_before;
+  bring_up(4'b0001);
+
+  // Open a new connection without credit, which starts at zero
+  far_end_set(0, FAR_END_NO_CREDIT);
+  connections_before = fe[0].connections;
+  far_end_set(0, FAR_END_CLOSE);
+  start = cycle;
+  while (!(fe[0].connections > connections_before && fe[0].state == ST_OPEN) && cycle - start < 3000)
+    @(posedge clk);
+  wait_cycles(100);
+  check(fe[0].state == ST_OPEN && fe[0].granted == 0 && fe[0].rrdy_out == 0, "far end 0 has no connection without credit");
+
+  phase(label);
+  frames_before = tx_book[0].length.size();
+  delivered_before = tx_book[0].delivered;
+  rate_frames = 2;
+  rate_gap = gap;
+  rate_late = late;
+  rate_low = 0;
+  rate_taken = 0;
+  rate_late_taken = 0;
+  rate_falls = 0;
+  rate_on = 1;
+  start = cycle;
+  while (rate_taken < MAX_PAYLOAD && cycle - start < 4000)
+    @(posedge clk);
+  @(posedge clk);
+  rate_on = 0;
+  span = rate_last - rate_first + 1;
+  $display("[%0d] lane 0 took %0d beats over %0d cycles (%0.3f dwords a cycle), ready fell %0d times, %0d beats taken while it was low",
+           cycle, rate_taken, span, real'(2 * rate_taken) / real'(span), rate_falls, rate_late_taken);
+  check(rate_taken == MAX_PAYLOAD, $sformatf("lane 0 took %0d of the %0d beats of two maximum frames", rate_taken, MAX_PAYLOAD));
+  check(span <= RATE_CYCLES + RATE_STARTUP,
+        $sformatf("lane 0 took two maximum frames in %0d cycles, expected at most %0d", span, RATE_CYCLES + RATE_STARTUP));
+  if (late == 0)
+    check(rate_late_taken == 0, "a beat was offered with the ready low");
+
+  // Release the frames and check them at the far end
+  far_end_set(0, FAR_END_NORMAL);
+  start = cycle;
+  while (tx_book[0].next_seq < frames_before + 2 && cycle - start < 4000)
+    @(posedge clk);
+  check(tx_book[0].delivered - delivered_before == 2,
+        $sformatf("far end 0 received %0d of the two frames", tx_book[0].delivered - delivered_before));
+  read_counter(0, DROPPED_BEATS, dropped);
+  check(dropped == 0, $sformatf("lane 0 DROPPED_BEATS reads %0d", dropped));
+endtask
+
+// Poll LANE_STATUS until the state is reached
+task automatic wait_status_state(input int lane, input int state, input int limit, input string when);
+  int value;
+  int start;
+  start = cycle;
+  lane_state(lane, value);
+  while (value != state && cycle - start < limit)
+    lane_state(lane, value);
+  check(value == state, $sformatf("lane %0d LANE_STATUS.STATE is %0d %s, expected %0d", lane, value, when, state));
+endtask
+
+task automatic expect_flush_taken(input string when);
+  logic [31:0] status;
+  reg_read(MAP_STATUS, status);
+  check(!status[3], $sformatf("FLUSH refused %s", when));
+  if (status[3])
+    reg_write(MAP_STATUS, STATUS_FLUSH_REFUSED);
+endtask
+
+// FLUSH of lane 1 while the transport holds a received frame open, then while it sends a frame to the lane
 task automatic run_flush_open_frame();
-  bench_error("run flush_open_frame is not written yet");
+  logic [31:0] data;
+  int start;
+  int open_seq;
+  int acks_before;
+  int taken;
+  int seq;
+  int position_before;
+  int position_after;
+  int dropped_before;
+  int dropped;
+  int rest_most;
+  int rest_least;
+  bring_up(4'b0010);
+
+  phase("far end sends two maximum frames into a stalled transport");
+  rx_lane_stall[1] = 1;
+  wait_cycles(20);
+  acks_before = fe[1].acks_received;
+  open_seq = rx_book[1].next_seq;
+  fe[1].length_plan = '{MAX_PAYLOAD, MAX_PAYLOAD};
+  fe[1].kind = KIND_MAXIMUM;
+  fe[1].traffic = 1;
+  start = cycle;
+  while (fe[1].length_plan.size() > 0 && cycle - start < 3000)
+    @(posedge clk);
+  fe[1].traffic = 0;
+  while (fe[1].acks_received < acks_before + 2 && cycle - start < 3000)
+    @(posedge clk);
+  check(fe[1].acks_received == acks_before + 2, $sformatf("lane 1 answered %0d of the two frames with ACK", fe[1].acks_received - acks_before));
+  check(rx_book[1].length.size() == open_seq + 2, "far end 1 sent other frames than the two");
+
+  phase("lane 1 disabled and closed");
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h0);
+  wait_status_state(1, ST_CLOSED, 3000, "after the disable");
+
+  phase("transport takes the start of the first frame and stalls again");
+  rx_lane_stall[1] = 0;
+  start = cycle;
+  while (!(rx_in_frame[1] && rx_words[1].size() >= 62) && cycle - start < 1000)
+    @(posedge clk);
+  rx_lane_stall[1] = 1;
+  wait_cycles(20);
+  taken = rx_words[1].size();
+  $display("[%0d] transport took %0d dwords of frame %0d", cycle, taken, open_seq);
+  check(rx_in_frame[1] && taken >= 62 && taken < MAX_PAYLOAD, $sformatf("frame %0d not open on the transport (%0d dwords taken)", open_seq, taken));
+
+  phase("FLUSH of lane 1 with its frame open on the transport");
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h2);
+  expect_flush_taken("with a received frame open");
+  wait_cycles(ENABLE_SETTLE);
+  rx_book[1].fate[open_seq] = FATE_ARRIVE;
+  rx_book[1].fate[open_seq + 1] = FATE_LOST;
+
+  phase("transport resumes and must see the rest of the open frame");
+  rx_lane_stall[1] = 0;
+  start = cycle;
+  while (rx_in_frame[1] && cycle - start < 2000)
+    @(posedge clk);
+  check(!rx_in_frame[1], $sformatf("frame %0d still open on the transport %0d cycles after it resumed, %0d dwords taken",
+                                   open_seq, cycle - start, rx_words[1].size()));
+  check(rx_book[1].next_seq == open_seq + 1, $sformatf("frame %0d not delivered whole after the FLUSH", open_seq));
+  $display("[%0d] frame %0d ended on the transport %0d cycles after it resumed", cycle, open_seq, cycle - start);
+  wait_cycles(100);
+  reg_read(lane_reg(1, LANE_STATUS), data);
+  check(data[2:0] == 3'(ST_CLOSED) && data[4], $sformatf("lane 1 LANE_STATUS %08h after the FLUSH, expected CLOSED and IDLE", data));
+
+  phase("lane 1 enabled again receives whole frames");
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h1);
+  wait_state(1, ST_OPEN, 3000, "connection after the FLUSH");
+  fe[1].length_plan = '{3, MAX_PAYLOAD, 40, 1};
+  fe[1].traffic = 1;
+  start = cycle;
+  while (fe[1].length_plan.size() > 0 && cycle - start < 3000)
+    @(posedge clk);
+  fe[1].traffic = 0;
+  traffic_drain(6000);
+  check(rx_book[1].next_seq == open_seq + 6, $sformatf("lane 1 delivered up to frame %0d, expected %0d", rx_book[1].next_seq - 1, open_seq + 5));
+
+  phase("FLUSH while the transport sends a frame to the disabled lane");
+  tx_kind[1] = KIND_MAXIMUM;
+  tx_gap[1] = 8;
+  tx_budget[1] = 1;
+  tx_traffic[1] = 1;
+  start = cycle;
+  while (!(tx_in_frame[1] && tx_pos[1] >= 40) && cycle - start < 2000)
+    @(posedge clk);
+  seq = tx_seq[1];
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h0);
+  wait_status_state(1, ST_CLOSED, 3000, "after the disable");
+  check(tx_in_frame[1], $sformatf("frame %0d for lane 1 ended before the FLUSH", seq));
+  read_counter(1, DROPPED_BEATS, dropped_before);
+  position_before = tx_pos[1];
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h2);
+  position_after = tx_pos[1];
+  expect_flush_taken("with a transmit frame in progress");
+  tx_book[1].fate[seq] = FATE_LOST;
+  start = cycle;
+  while (tx_in_frame[1] && cycle - start < 2000)
+    @(posedge clk);
+  read_counter(1, DROPPED_BEATS, dropped);
+  dropped -= dropped_before;
+  rest_most = (MAX_PAYLOAD - position_before) / 2;
+  rest_least = (MAX_PAYLOAD - position_after) / 2;
+  $display("[%0d] frame %0d: %0d beats counted in DROPPED_BEATS, %0d to %0d beats offered after the FLUSH", cycle, seq, dropped, rest_least, rest_most);
+  check(dropped >= rest_least && dropped <= rest_most,
+        $sformatf("lane 1 DROPPED_BEATS counts %0d beats of frame %0d, expected %0d to %0d", dropped, seq, rest_least, rest_most));
+
+  phase("lane 1 enabled again sends later frames, never the flushed one");
+  tx_gap[1] = 0;
+  tx_budget[1] = 3;
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h1);
+  wait_state(1, ST_OPEN, 3000, "connection after the second FLUSH");
+  start = cycle;
+  while (tx_budget[1] > 0 && cycle - start < 3000)
+    @(posedge clk);
+  traffic_drain(6000);
+  tx_budget[1] = -1;
+  check(tx_book[1].next_seq == seq + 4, $sformatf("far end 1 received up to frame %0d, expected %0d", tx_book[1].next_seq - 1, seq + 3));
+  check(tx_book[1].delivered > 0, "far end 1 received no frame");
 endtask
 
 task automatic run_tx_rate();
-  bench_error("run tx_rate is not written yet");
+  rate_case("two maximum frames for lane 0, a beat every other cycle while its ready is high", 2, 0);
+  rate_case("two maximum frames for lane 0, a beat every cycle while its ready is high", 1, 0);
+  rate_case("two maximum frames for lane 0, a beat every cycle and in the first two cycles of each fall", 1, 2);
 endtask
-
