@@ -39,6 +39,7 @@ module sll_port_map #(
     output logic [1:0]   egress_take,
     input  logic [1:0]   egress_flush_done,
     input  logic [1:0]   egress_quiet,
+    output logic [1:0]   lane_enable_out,
     output logic [1:0]   dropped,
     output logic [1:0]   spine_idle
 );
@@ -64,6 +65,11 @@ module sll_port_map #(
     logic        in_sof;
     logic        in_eof;
     logic        in_last;
+    logic [1:0]  flush_request;
+    logic [1:0]  flush_waiting;
+    logic [1:0]  flush_now;
+    logic [1:0]  flush_busy;
+    logic [1:0]  enable;
     logic [1:0]  tx_open;
     logic [1:0]  tx_taking;
     logic [1:0]  mine;
@@ -96,11 +102,43 @@ module sll_port_map #(
         in_last <= tx_last;
     end
 
+    // Hold a flush while a received frame of the lane is open on the port
+    // The transport has that frame's sof, so the flush waits for its eof. The enable waits with it, because
+    // the flush clears the lane's window and credit and must not land in a connection opened meanwhile.
+    for (genvar i = 0; i < 2; i++) begin : g_flush
+        assign flush_request[i] = lane_flush[i] || flush_waiting[i];
+        assign flush_now[i] = flush_request[i] && !rx_open[i];
+        assign enable[i] = lane_enable[i] && !(flush_request[i] && rx_open[i]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                flush_waiting[i] <= 1'b0;
+                flush_busy[i] <= 1'b0;
+            end else begin
+                flush_waiting[i] <= flush_request[i] && rx_open[i];
+                if (flush_now[i]) begin
+                    flush_busy[i] <= 1'b1;
+                end else if (egress_flush_done[i]) begin
+                    flush_busy[i] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Register the enable for the lanes, which sit up the spine from the port
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lane_enable_out <= '0;
+        end else begin
+            lane_enable_out <= enable;
+        end
+    end
+
     // Take or drop each beat a whole frame at a time
     // The enable is sampled at sof, and a flush turns the rest of an open frame into drops.
     for (genvar i = 0; i < 2; i++) begin : g_tx_lane
         assign mine[i] = in_valid && in_lane == i;
-        assign take[i] = in_sof ? lane_enable[i] : tx_open[i] && tx_taking[i] && !lane_flush[i];
+        assign take[i] = in_sof ? enable[i] : tx_open[i] && tx_taking[i] && !flush_now[i];
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -109,7 +147,7 @@ module sll_port_map #(
             end else if (mine[i]) begin
                 tx_open[i] <= !in_eof && (in_sof || tx_open[i]);
                 tx_taking[i] <= take[i];
-            end else if (lane_flush[i]) begin
+            end else if (flush_now[i]) begin
                 tx_taking[i] <= 1'b0;
             end
         end
@@ -136,7 +174,7 @@ module sll_port_map #(
             dropped <= '0;
         end else begin
             ingress_valid <= mine & take;
-            ingress_flush <= lane_flush;
+            ingress_flush <= flush_now;
             dropped <= mine & ~take;
         end
     end
@@ -158,7 +196,8 @@ module sll_port_map #(
     end
 
     // Merge the lanes beat by beat, round robin
-    assign eligible = egress_valid & rx_lane_seen & {2{merge_ready}};
+    // From a flush until the egress FIFO is empty a lane offers nothing, because its next beat starts a flushed frame.
+    assign eligible = egress_valid & rx_lane_seen & ~flush_now & ~flush_busy & {2{merge_ready}};
 
     always_comb begin
         grant = 2'b00;
@@ -184,8 +223,6 @@ module sll_port_map #(
     for (genvar i = 0; i < 2; i++) begin : g_rx_lane
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                rx_open[i] <= 1'b0;
-            end else if (egress_flush_done[i]) begin
                 rx_open[i] <= 1'b0;
             end else if (grant[i]) begin
                 rx_open[i] <= !egress_eof[i];

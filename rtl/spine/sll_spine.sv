@@ -110,6 +110,7 @@ module sll_spine (
     logic [31:0]  res_addr;
     logic [15:0]  timebase;
     logic         tick;
+    logic [3:0]   lane_enable;
     logic [3:0]   lane_flush;
     logic [3:0]   lane_idle;
     logic [3:0]   spine_idle;
@@ -213,7 +214,7 @@ module sll_spine (
         .bist_start(bist_start),
         .bist_checker(bist_checker),
         .timebase(timebase),
-        .lane_enable(lane_cfg_enable),
+        .lane_enable(lane_enable),
         .lane_timeout_ticks(lane_cfg_timeout),
         .lane_flush(lane_flush)
     );
@@ -312,7 +313,7 @@ module sll_spine (
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .bist_select(bist_select),
-        .lane_enable(lane_cfg_enable[1:0]),
+        .lane_enable(lane_enable[1:0]),
         .lane_flush(lane_flush[1:0]),
         .tx_valid(tp0_tx_valid),
         .tx_ready(tp0_tx_ready),
@@ -345,6 +346,7 @@ module sll_spine (
         .egress_take(egress_take[1:0]),
         .egress_flush_done(egress_flush_done[1:0]),
         .egress_quiet(egress_quiet[1:0]),
+        .lane_enable_out(lane_cfg_enable[1:0]),
         .dropped(dropped[1:0]),
         .spine_idle(spine_idle[1:0])
     );
@@ -357,7 +359,7 @@ module sll_spine (
         .rst_n(core_rst_n),
         .scan_en(scan_en),
         .bist_select(bist_select),
-        .lane_enable(lane_cfg_enable[3:2]),
+        .lane_enable(lane_enable[3:2]),
         .lane_flush(lane_flush[3:2]),
         .tx_valid(tp1_tx_valid),
         .tx_ready(tp1_tx_ready),
@@ -390,6 +392,7 @@ module sll_spine (
         .egress_take(egress_take[3:2]),
         .egress_flush_done(egress_flush_done[3:2]),
         .egress_quiet(egress_quiet[3:2]),
+        .lane_enable_out(lane_cfg_enable[3:2]),
         .dropped(dropped[3:2]),
         .spine_idle(spine_idle[3:2])
     );
