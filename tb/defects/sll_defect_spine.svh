@@ -141,14 +141,89 @@ task automatic expect_flush_taken(input string when);
     reg_write(MAP_STATUS, STATUS_FLUSH_REFUSED);
 endtask
 
-// FLUSH of lane 1 while the transport holds a received frame open, then while it sends a frame to the lane
+// Send frames of the given lengths to lane 1 into a stalled transport, then disable and close the lane
+task automatic store_and_close(input int lengths[$], input string what);
+  int acks_before;
+  int first;
+  int start;
+  phase($sformatf("far end sends %s into a stalled transport, then lane 1 is disabled", what));
+  rx_lane_stall[1] = 1;
+  wait_cycles(20);
+  acks_before = fe[1].acks_received;
+  first = rx_book[1].length.size();
+  fe[1].length_plan = lengths;
+  fe[1].traffic = 1;
+  start = cycle;
+  while (fe[1].length_plan.size() > 0 && cycle - start < 4000)
+    @(posedge clk);
+  fe[1].traffic = 0;
+  while (fe[1].acks_received < acks_before + lengths.size() && cycle - start < 4000)
+    @(posedge clk);
+  check(fe[1].acks_received == acks_before + lengths.size(),
+        $sformatf("lane 1 answered %0d of %0d frames with ACK", fe[1].acks_received - acks_before, lengths.size()));
+  check(rx_book[1].length.size() == first + lengths.size(), "far end 1 sent more frames than planned");
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h0);
+  wait_status_state(1, ST_CLOSED, 3000, "after the disable");
+endtask
+
+// Let the transport take the start of the oldest stored frame and stall again
+task automatic take_frame_start(output int seq);
+  int start;
+  int taken;
+  rx_lane_stall[1] = 0;
+  start = cycle;
+  while (!(rx_in_frame[1] && rx_words[1].size() >= 62) && cycle - start < 1000)
+    @(posedge clk);
+  rx_lane_stall[1] = 1;
+  wait_cycles(20);
+  taken = rx_words[1].size();
+  seq = rx_book[1].next_seq;
+  $display("[%0d] transport took %0d dwords of frame %0d", cycle, taken, seq);
+  check(rx_in_frame[1] && taken >= 62 && taken < MAX_PAYLOAD, $sformatf("frame %0d not open on the transport (%0d dwords taken)", seq, taken));
+endtask
+
+// Resume the transport and expect the open frame to end whole
+task automatic finish_open_frame(input int seq);
+  int start;
+  rx_lane_stall[1] = 0;
+  start = cycle;
+  while (rx_in_frame[1] && cycle - start < 2000)
+    @(posedge clk);
+  check(!rx_in_frame[1], $sformatf("frame %0d still open on the transport %0d cycles after it resumed, %0d dwords taken",
+                                   seq, cycle - start, rx_words[1].size()));
+  check(rx_book[1].next_seq == seq + 1, $sformatf("frame %0d not delivered whole after the FLUSH", seq));
+  $display("[%0d] frame %0d ended on the transport %0d cycles after it resumed", cycle, seq, cycle - start);
+endtask
+
+// Enable lane 1 and expect later frames to arrive whole
+task automatic receive_after_flush(input string when);
+  int start;
+  int first;
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h1);
+  wait_state(1, ST_OPEN, 3000, $sformatf("connection %s", when));
+  first = rx_book[1].length.size();
+  fe[1].length_plan = '{3, MAX_PAYLOAD, 40, 1};
+  fe[1].traffic = 1;
+  start = cycle;
+  while (fe[1].length_plan.size() > 0 && cycle - start < 3000)
+    @(posedge clk);
+  fe[1].traffic = 0;
+  start = cycle;
+  while (rx_book[1].next_seq < first + 4 && cycle - start < 4000)
+    @(posedge clk);
+  check(rx_book[1].next_seq == first + 4, $sformatf("lane 1 delivered up to frame %0d %s, expected %0d", rx_book[1].next_seq - 1, when, first + 3));
+endtask
+
+// FLUSH of lane 1 with a received frame open on the transport, alone and with ENABLE, at random points of a
+// delivery, and while the transport sends a frame to the lane
 task automatic run_flush_open_frame();
   logic [31:0] data;
   int start;
-  int open_seq;
-  int acks_before;
-  int taken;
   int seq;
+  int lengths[$];
+  int first;
+  int cut_deliveries;
+  int delivered;
   int position_before;
   int position_after;
   int dropped_before;
@@ -157,69 +232,68 @@ task automatic run_flush_open_frame();
   int rest_least;
   bring_up(4'b0010);
 
-  phase("far end sends two maximum frames into a stalled transport");
-  rx_lane_stall[1] = 1;
-  wait_cycles(20);
-  acks_before = fe[1].acks_received;
-  open_seq = rx_book[1].next_seq;
-  fe[1].length_plan = '{MAX_PAYLOAD, MAX_PAYLOAD};
-  fe[1].kind = KIND_MAXIMUM;
-  fe[1].traffic = 1;
-  start = cycle;
-  while (fe[1].length_plan.size() > 0 && cycle - start < 3000)
-    @(posedge clk);
-  fe[1].traffic = 0;
-  while (fe[1].acks_received < acks_before + 2 && cycle - start < 3000)
-    @(posedge clk);
-  check(fe[1].acks_received == acks_before + 2, $sformatf("lane 1 answered %0d of the two frames with ACK", fe[1].acks_received - acks_before));
-  check(rx_book[1].length.size() == open_seq + 2, "far end 1 sent other frames than the two");
-
-  phase("lane 1 disabled and closed");
-  reg_write(lane_reg(1, LANE_CONTROL), 32'h0);
-  wait_status_state(1, ST_CLOSED, 3000, "after the disable");
-
-  phase("transport takes the start of the first frame and stalls again");
-  rx_lane_stall[1] = 0;
-  start = cycle;
-  while (!(rx_in_frame[1] && rx_words[1].size() >= 62) && cycle - start < 1000)
-    @(posedge clk);
-  rx_lane_stall[1] = 1;
-  wait_cycles(20);
-  taken = rx_words[1].size();
-  $display("[%0d] transport took %0d dwords of frame %0d", cycle, taken, open_seq);
-  check(rx_in_frame[1] && taken >= 62 && taken < MAX_PAYLOAD, $sformatf("frame %0d not open on the transport (%0d dwords taken)", open_seq, taken));
-
+  store_and_close('{MAX_PAYLOAD, MAX_PAYLOAD}, "two maximum frames");
+  take_frame_start(seq);
   phase("FLUSH of lane 1 with its frame open on the transport");
   reg_write(lane_reg(1, LANE_CONTROL), 32'h2);
   expect_flush_taken("with a received frame open");
   wait_cycles(ENABLE_SETTLE);
-  rx_book[1].fate[open_seq] = FATE_ARRIVE;
-  rx_book[1].fate[open_seq + 1] = FATE_LOST;
-
-  phase("transport resumes and must see the rest of the open frame");
-  rx_lane_stall[1] = 0;
-  start = cycle;
-  while (rx_in_frame[1] && cycle - start < 2000)
-    @(posedge clk);
-  check(!rx_in_frame[1], $sformatf("frame %0d still open on the transport %0d cycles after it resumed, %0d dwords taken",
-                                   open_seq, cycle - start, rx_words[1].size()));
-  check(rx_book[1].next_seq == open_seq + 1, $sformatf("frame %0d not delivered whole after the FLUSH", open_seq));
-  $display("[%0d] frame %0d ended on the transport %0d cycles after it resumed", cycle, open_seq, cycle - start);
+  rx_book[1].fate[seq] = FATE_ARRIVE;
+  rx_book[1].fate[seq + 1] = FATE_LOST;
+  finish_open_frame(seq);
   wait_cycles(100);
   reg_read(lane_reg(1, LANE_STATUS), data);
   check(data[2:0] == 3'(ST_CLOSED) && data[4], $sformatf("lane 1 LANE_STATUS %08h after the FLUSH, expected CLOSED and IDLE", data));
+  receive_after_flush("after the FLUSH");
 
-  phase("lane 1 enabled again receives whole frames");
-  reg_write(lane_reg(1, LANE_CONTROL), 32'h1);
-  wait_state(1, ST_OPEN, 3000, "connection after the FLUSH");
-  fe[1].length_plan = '{3, MAX_PAYLOAD, 40, 1};
-  fe[1].traffic = 1;
-  start = cycle;
-  while (fe[1].length_plan.size() > 0 && cycle - start < 3000)
-    @(posedge clk);
-  fe[1].traffic = 0;
+  store_and_close('{MAX_PAYLOAD, MAX_PAYLOAD}, "two maximum frames");
+  take_frame_start(seq);
+  phase("FLUSH and ENABLE in one write with the frame open: the lane stays closed until the frame has ended");
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h3);
+  expect_flush_taken("with ENABLE and a received frame open");
+  wait_cycles(ENABLE_SETTLE);
+  rx_book[1].fate[seq] = FATE_ARRIVE;
+  rx_book[1].fate[seq + 1] = FATE_LOST;
+  wait_cycles(400);
+  reg_read(lane_reg(1, LANE_STATUS), data);
+  check(data[2:0] == 3'(ST_CLOSED), $sformatf("lane 1 LANE_STATUS %08h while its flush waits, expected CLOSED", data));
+  check(fe[1].state == ST_OPENING, "far end 1 opened while the flush of its lane waits");
+  finish_open_frame(seq);
+  wait_state(1, ST_OPEN, 3000, "connection once the flush has ended");
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h0);
+  wait_status_state(1, ST_CLOSED, 3000, "after the disable");
+  receive_after_flush("after FLUSH and ENABLE");
+
+  phase("FLUSH at random points while short frames are delivered");
+  for (int trial = 0; trial < 12; trial++) begin
+    lengths.delete();
+    for (int index = 0; index < 10; index++)
+      lengths.push_back(1 + int'($urandom % 12));
+    store_and_close(lengths, "ten short frames");
+    first = rx_book[1].length.size() - 10;
+    rx_ready_percent[0] = 20;
+    rx_lane_stall[1] = 0;
+    wait_cycles(int'($urandom % 20));
+    reg_write(lane_reg(1, LANE_CONTROL), 32'h2);
+    expect_flush_taken("while frames are delivered");
+    if (rx_in_frame[1]) begin
+      seq = int'(rx_words[1][0][23:0]);
+      rx_book[1].fate[seq] = FATE_ARRIVE;
+    end
+    wait_cycles(300);
+    check(!rx_in_frame[1], $sformatf("trial %0d: a frame of lane 1 is still open on the transport after the FLUSH", trial));
+    delivered = rx_book[1].next_seq > first ? rx_book[1].next_seq - first : 0;
+    if (delivered > 0 && delivered < 10)
+      cut_deliveries++;
+    $display("[%0d] trial %0d: %0d of the ten frames delivered", cycle, trial, delivered);
+    rx_ready_percent[0] = 100;
+    reg_write(lane_reg(1, LANE_CONTROL), 32'h1);
+    wait_state(1, ST_OPEN, 3000, "connection after the FLUSH");
+  end
+  $display("[%0d] %0d of 12 flushes landed while the frames were delivered", cycle, cut_deliveries);
+  check(cut_deliveries >= 6, "too few flushes landed while the frames were delivered");
+  receive_after_flush("after the random flushes");
   traffic_drain(6000);
-  check(rx_book[1].next_seq == open_seq + 6, $sformatf("lane 1 delivered up to frame %0d, expected %0d", rx_book[1].next_seq - 1, open_seq + 5));
 
   phase("FLUSH while the transport sends a frame to the disabled lane");
   tx_kind[1] = KIND_MAXIMUM;
@@ -254,14 +328,13 @@ task automatic run_flush_open_frame();
   tx_gap[1] = 0;
   tx_budget[1] = 3;
   reg_write(lane_reg(1, LANE_CONTROL), 32'h1);
-  wait_state(1, ST_OPEN, 3000, "connection after the second FLUSH");
+  wait_state(1, ST_OPEN, 3000, "connection after the FLUSH of a transmit frame");
   start = cycle;
   while (tx_budget[1] > 0 && cycle - start < 3000)
     @(posedge clk);
   traffic_drain(6000);
   tx_budget[1] = -1;
   check(tx_book[1].next_seq == seq + 4, $sformatf("far end 1 received up to frame %0d, expected %0d", tx_book[1].next_seq - 1, seq + 3));
-  check(tx_book[1].delivered > 0, "far end 1 received no frame");
 endtask
 
 task automatic run_tx_rate();
