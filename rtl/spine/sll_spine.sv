@@ -86,7 +86,9 @@ module sll_spine (
     localparam int LANE_STAGES = 1;
 
     // Transmit FIFO depth in beats, shared by the port map's credit and the FIFO
-    localparam int TX_DEPTH = 6;
+    // A beat's credit is out of the port map's count for five cycles, from its pin register until the return pipe
+    // hands it back, which at a dword a cycle is up to three beats. The other four are the port map's reserve.
+    localparam int TX_DEPTH = 7;
 
     logic         core_rst_n;
     logic         reg_rst_n_core;
