@@ -62,18 +62,22 @@ always @(posedge clk) begin
   rate_ready_last = tp0_tx_lane_ready[0];
 end
 
-// Two maximum frames enter the replay buffer in 2 x 263 cycles, one dword a cycle and the CRC
-localparam int RATE_CYCLES = 526;
-localparam int RATE_STARTUP = 0;
+// A maximum frame enters the replay buffer in 263 cycles, a dword a cycle and its CRC
+// The measure runs from the first beat taken to the last. A transport that offers every other cycle can lose a whole
+// slot of two cycles to the lane's one-cycle pause at a CRC, so one slot is allowed on top.
+localparam int FRAME_CYCLES = 263;
+localparam int GRID_SLOT = 2;
 
-// Offer two maximum frames to lane 0 without credit, then release them and check them at the far end
-task automatic rate_case(input string label, input int gap, input int late);
+// Offer maximum frames to lane 0 without credit, then release them and check them at the far end
+task automatic rate_case(input string label, input int frames, input int gap, input int late);
   int start;
   int span;
   int frames_before;
   int delivered_before;
   int dropped;
   int connections_before;
+  int beats;
+  int bound;
   bring_up(4'b0001);
 
   // Open a new connection without credit, which starts at zero
@@ -89,7 +93,9 @@ task automatic rate_case(input string label, input int gap, input int late);
   phase(label);
   frames_before = tx_book[0].length.size();
   delivered_before = tx_book[0].delivered;
-  rate_frames = 2;
+  beats = frames * MAX_PAYLOAD / 2;
+  bound = frames * FRAME_CYCLES + GRID_SLOT;
+  rate_frames = frames;
   rate_gap = gap;
   rate_late = late;
   rate_low = 0;
@@ -98,26 +104,25 @@ task automatic rate_case(input string label, input int gap, input int late);
   rate_falls = 0;
   rate_on = 1;
   start = cycle;
-  while (rate_taken < MAX_PAYLOAD && cycle - start < 4000)
+  while (rate_taken < beats && cycle - start < 4000)
     @(posedge clk);
   @(posedge clk);
   rate_on = 0;
   span = rate_last - rate_first + 1;
   $display("[%0d] lane 0 took %0d beats over %0d cycles (%0.3f dwords a cycle), ready fell %0d times, %0d beats taken while it was low",
            cycle, rate_taken, span, real'(2 * rate_taken) / real'(span), rate_falls, rate_late_taken);
-  check(rate_taken == MAX_PAYLOAD, $sformatf("lane 0 took %0d of the %0d beats of two maximum frames", rate_taken, MAX_PAYLOAD));
-  check(span <= RATE_CYCLES + RATE_STARTUP,
-        $sformatf("lane 0 took two maximum frames in %0d cycles, expected at most %0d", span, RATE_CYCLES + RATE_STARTUP));
+  check(rate_taken == beats, $sformatf("lane 0 took %0d of the %0d beats", rate_taken, beats));
+  check(span <= bound, $sformatf("lane 0 took %0d maximum frames in %0d cycles, expected at most %0d", frames, span, bound));
   if (late == 0)
     check(rate_late_taken == 0, "a beat was offered with the ready low");
 
   // Release the frames and check them at the far end
   far_end_set(0, FAR_END_NORMAL);
   start = cycle;
-  while (tx_book[0].next_seq < frames_before + 2 && cycle - start < 4000)
+  while (tx_book[0].next_seq < frames_before + frames && cycle - start < 6000)
     @(posedge clk);
-  check(tx_book[0].delivered - delivered_before == 2,
-        $sformatf("far end 0 received %0d of the two frames", tx_book[0].delivered - delivered_before));
+  check(tx_book[0].delivered - delivered_before == frames,
+        $sformatf("far end 0 received %0d of the %0d frames", tx_book[0].delivered - delivered_before, frames));
   read_counter(0, DROPPED_BEATS, dropped);
   check(dropped == 0, $sformatf("lane 0 DROPPED_BEATS reads %0d", dropped));
 endtask
@@ -338,7 +343,8 @@ task automatic run_flush_open_frame();
 endtask
 
 task automatic run_tx_rate();
-  rate_case("two maximum frames for lane 0, a beat every other cycle while its ready is high", 2, 0);
-  rate_case("two maximum frames for lane 0, a beat every cycle while its ready is high", 1, 0);
-  rate_case("two maximum frames for lane 0, a beat every cycle and in the first two cycles of each fall", 1, 2);
+  rate_case("two maximum frames for lane 0, a beat every other cycle while its ready is high", 2, 2, 0);
+  rate_case("two maximum frames for lane 0, a beat every cycle while its ready is high", 2, 1, 0);
+  rate_case("two maximum frames for lane 0, a beat every cycle and in the first two cycles of each fall", 2, 1, 2);
+  rate_case("three maximum frames for lane 0, a beat every other cycle while its ready is high", 3, 2, 0);
 endtask
