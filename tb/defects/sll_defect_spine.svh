@@ -115,6 +115,9 @@ task automatic rate_case(input string label, input int frames, input int gap, in
   check(span <= bound, $sformatf("lane 0 took %0d maximum frames in %0d cycles, expected at most %0d", frames, span, bound));
   if (late == 0)
     check(rate_late_taken == 0, "a beat was offered with the ready low");
+  else
+    check(rate_late_taken > 0 && rate_late_taken <= late * rate_falls,
+          $sformatf("%0d beats taken with the ready low in %0d falls", rate_late_taken, rate_falls));
 
   // Release the frames and check them at the far end
   far_end_set(0, FAR_END_NORMAL);
