@@ -107,8 +107,9 @@ module sll_tx_writer (
   assign waiting_words = frame_valid ? (waiting_end - frame_start) : 10'd0;
 
   // Offer room only while the input queue, the frame queue and the backlog can each take five
-  // more dwords, each possibly a whole frame, because that many can still arrive after the fall
-  assign input_room = input_count <= 4'd1;
+  // more dwords, each possibly a whole frame, because that many can still arrive after the fall.
+  // Two in the input queue keep the ready high through the cycle after a CRC, for a dword a cycle.
+  assign input_room = input_count <= 4'd2;
   assign frames_room = held_frames <= 4'd3;
   assign backlog_room = waiting_words < 10'd379;
 
@@ -287,8 +288,11 @@ module sll_tx_writer (
 
   assign empty = input_empty & ~in_frame & ~pending & (frame_count == 4'd0) & (allocate == tail) & ~retire_due;
 
-  // Check that no gated register loads while its gate is closed
+  // Check that no gated register loads while its gate is closed, and that the input queue never overflows
   always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(input_push && (input_count == 4'd8)));
+    end
     if (rst_n && !low_enable) begin
       assert (!(take && new_word));
     end

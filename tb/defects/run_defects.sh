@@ -34,7 +34,7 @@ for cell in $(grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_L\b' "${rtl[@]}" | sort -u); d
         "$stdcell"/*.v | sed "s/\b$kit\b/$cell/" >> "$models"
     [ "$(wc -l < "$models")" -gt "$before" ] || { echo "defects: no kit model for $cell"; exit 1; }
 done
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
         -Itb -Itb/defects --top-module sll_defect_tb -j 4 \
         --Mdir "$build/obj" -o sll_defect_tb \
         "$models" tb/models/fakeram_256x64.v "${rtl[@]}" tb/defects/sll_defect_tb.sv \
