@@ -48,6 +48,7 @@ module sll_window #(
   logic             push;
   logic [INDEX-1:0] link_index;
   logic             link_valid;
+  logic             taking;
   logic             stop_all;
   logic             timer_due;
   logic [INDEX-1:0] timer_index;
@@ -56,6 +57,9 @@ module sll_window #(
   logic [9:0]       entry_start  [WINDOW_DEPTH];
   logic [8:0]       entry_length [WINDOW_DEPTH];
   logic [WINDOW_DEPTH-1:0] expired;
+  logic [WINDOW_DEPTH-1:0] oldest;
+  logic             expired_oldest;
+  logic             expired_others;
 
   // Wrap the pointers at the depth so that any depth from 8 to 32 works
   function automatic logic [INDEX:0] advance(input logic [INDEX:0] pointer);
@@ -81,12 +85,15 @@ module sll_window #(
   assign skip_zero = skip == '0;
   assign awaiting_zero = send == head;
 
+  // Take no response once a timeout is registered, since the credit engine ends the connection on it
+  assign taking = response_enable & ~timeout;
+
   // Take a response for the oldest frame in the same cycle as its decode
-  assign ack_take = rx_ack & response_enable & skip_zero & ~awaiting_zero;
-  assign nak_take = rx_nak & response_enable & skip_zero & ~awaiting_zero;
+  assign ack_take = rx_ack & taking & skip_zero & ~awaiting_zero;
+  assign nak_take = rx_nak & taking & skip_zero & ~awaiting_zero;
   assign window_free = ~full | ack_take;
 
-  assign protocol_error = response_enable
+  assign protocol_error = taking
                         & ((rx_ack & (~skip_zero | awaiting_zero))
                            | (rx_nak & skip_zero & awaiting_zero));
 
@@ -134,7 +141,7 @@ module sll_window #(
         replay_first <= 1'b0;
       end
 
-      if (!restart && rx_nak && response_enable && !skip_zero) begin
+      if (!restart && rx_nak && taking && !skip_zero) begin
         skip <= skip - 1'b1;
       end
 
@@ -176,8 +183,9 @@ module sll_window #(
     logic        running;
 
     assign write = preload & (tail[INDEX-1:0] == INDEX'(i));
+    assign oldest[i] = head[INDEX-1:0] == INDEX'(i);
     assign begin_timer = timer_due & ~stop_all & (timer_index == INDEX'(i));
-    assign stop_timer = stop_all | (ack_take & (head[INDEX-1:0] == INDEX'(i)));
+    assign stop_timer = stop_all | (ack_take & oldest[i]);
     assign count_tick = tick & running & (timer != 16'hFFFF);
     assign entry_enable = write | begin_timer | stop_timer | count_tick;
 
@@ -213,12 +221,16 @@ module sll_window #(
     assign expired[i] = running & (timer >= cfg_timeout);
   end
 
-  // Register the OR of the timeout compares
+  // Register the OR of the timeout compares, leaving out the oldest frame when its ACK is taken in
+  // the same cycle. The ACK is split off last to keep it off the OR tree.
+  assign expired_oldest = |(expired & oldest);
+  assign expired_others = |(expired & ~oldest);
+
   always_ff @(posedge clk) begin
     if (!rst_n || stop_all) begin
       timeout <= 1'b0;
     end else begin
-      timeout <= |expired;
+      timeout <= expired_others | (expired_oldest & ~ack_take);
     end
   end
 
