@@ -124,6 +124,8 @@ module sll_lane #(
 
   logic        window_free;
   logic        replay_pending;
+  logic        replay_unsent;
+  logic        window_allowed;
   logic        replay_first;
   logic [9:0]  replay_start;
   logic [8:0]  replay_length;
@@ -136,6 +138,7 @@ module sll_lane #(
   logic        window_timeout;
 
   logic        start;
+  logic        sof_sent;
   logic        eof_sent;
   logic        sent_burst;
   logic        sent_rrdy;
@@ -340,9 +343,11 @@ module sll_lane #(
     .start           (start),
     .new_start       (new_start),
     .new_length      (new_length),
+    .sof_sent        (sof_sent),
     .eof_sent        (eof_sent),
     .window_free     (window_free),
     .replay_pending  (replay_pending),
+    .replay_unsent   (replay_unsent),
     .replay_first    (replay_first),
     .replay_start    (replay_start),
     .replay_length   (replay_length),
@@ -354,6 +359,9 @@ module sll_lane #(
     .frames          (window_frames),
     .timeout         (window_timeout)
   );
+
+  // Start a frame that an abort kept off the link by the rules for new frames
+  assign window_allowed = replay_unsent ? frames_allowed : replay_allowed;
 
   sll_tx_path u_tx (
     .clk                 (clk),
@@ -381,7 +389,7 @@ module sll_lane #(
     .send_done           (send_done),
     .done_code           (done_code),
     .frames_allowed      (frames_allowed),
-    .replay_allowed      (replay_allowed),
+    .replay_allowed      (window_allowed),
     .credit_available    (credit_available),
     .window_free         (window_free),
     .replay_pending      (replay_pending),
@@ -395,6 +403,7 @@ module sll_lane #(
     .response_push       (response_push),
     .response_nak        (response_nak),
     .start               (start),
+    .sof_sent            (sof_sent),
     .eof_sent            (eof_sent),
     .sent_burst          (sent_burst),
     .sent_rrdy           (sent_rrdy),

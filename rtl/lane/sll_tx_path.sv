@@ -46,6 +46,7 @@ module sll_tx_path (
   input  logic        response_nak,
 
   output logic        start,
+  output logic        sof_sent,
   output logic        eof_sent,
   output logic        sent_burst,
   output logic        sent_rrdy,
@@ -175,6 +176,7 @@ module sll_tx_path (
     .response_push       (response_push),
     .response_nak        (response_nak),
     .start               (start),
+    .sof_sent            (sof_sent),
     .consume             (consume),
     .eof_sent            (eof_sent),
     .sent_burst          (sent_burst),

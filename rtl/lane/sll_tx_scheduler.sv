@@ -34,6 +34,7 @@ module sll_tx_scheduler (
   input  logic        response_nak,
 
   output logic        start,
+  output logic        sof_sent,
   output logic        consume,
   output logic        eof_sent,
   output logic        sent_burst,
@@ -60,6 +61,8 @@ module sll_tx_scheduler (
 
   logic [32:0] slot0;
   logic [32:0] slot1;
+  logic        slot0_start;
+  logic        slot1_start;
   logic [1:0]  count;
   logic        push;
   logic        pop;
@@ -198,14 +201,20 @@ module sll_tx_scheduler (
   always_ff @(posedge clk) begin
     if ((count == 2'd0 && push) || (pop && (count == 2'd2 || push))) begin
       slot0 <= (count == 2'd2) ? slot1 : {choice_prim, choice_dword};
+      slot0_start <= (count == 2'd2) ? slot1_start : start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (count == 2'd1 && push) begin
       slot1 <= {choice_prim, choice_dword};
+      slot1_start <= start;
     end
   end
+
+  // Mark the SOF of a frame start as it enters the PHY register. An abort empties the queue, so a
+  // start whose SOF is still queued then never reaches the link.
+  assign sof_sent = pop & slot0_start;
 
   // PHY transmit register, loaded in every slot, with idle fill when nothing is queued
   always_ff @(posedge clk) begin

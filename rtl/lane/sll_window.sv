@@ -18,10 +18,12 @@ module sll_window #(
   input  logic                 start,
   input  logic [9:0]           new_start,
   input  logic [8:0]           new_length,
+  input  logic                 sof_sent,
   input  logic                 eof_sent,
 
   output logic                 window_free,
   output logic                 replay_pending,
+  output logic                 replay_unsent,
   output logic                 replay_first,
   output logic [9:0]           replay_start,
   output logic [8:0]           replay_length,
@@ -39,6 +41,7 @@ module sll_window #(
   logic [INDEX:0]   head;
   logic [INDEX:0]   send;
   logic [INDEX:0]   tail;
+  logic [INDEX:0]   unsent;
   logic [INDEX:0]   frame_count;
   logic [INDEX:0]   awaiting;
   logic [INDEX:0]   skip;
@@ -48,6 +51,7 @@ module sll_window #(
   logic             push;
   logic [INDEX-1:0] link_index;
   logic             link_valid;
+  logic             link_unsent;
   logic             taking;
   logic             stop_all;
   logic             timer_due;
@@ -78,12 +82,14 @@ module sll_window #(
     end
   endfunction
 
-  assign frame_count = distance(tail, head);
+  // Entries from unsent to tail hold frames whose SOF has not left the transmit queue. An abort
+  // can drop that SOF, and such a frame is then started again as a new frame, never replayed.
+  assign frame_count = distance(unsent, head);
   assign awaiting = distance(send, head);
   assign full = (tail[INDEX-1:0] == head[INDEX-1:0]) && (tail[INDEX] != head[INDEX]);
-  assign empty = tail == head;
+  assign empty = unsent == head;
   assign skip_zero = skip == '0;
-  assign awaiting_zero = send == head;
+  assign awaiting_zero = (send == head) | (unsent == head);
 
   // Take no response once a timeout is registered, since the credit engine ends the connection on it
   assign taking = response_enable & ~timeout;
@@ -98,6 +104,7 @@ module sll_window #(
                            | (rx_nak & skip_zero & awaiting_zero));
 
   assign replay_pending = send != tail;
+  assign replay_unsent = replay_pending & (send == unsent);
   assign replay_start = entry_start[send[INDEX-1:0]];
   assign replay_length = entry_length[send[INDEX-1:0]];
   assign retire_length = entry_length[head[INDEX-1:0]];
@@ -116,9 +123,11 @@ module sll_window #(
       head <= '0;
       send <= '0;
       tail <= '0;
+      unsent <= '0;
       skip <= '0;
       replay_first <= 1'b0;
       link_valid <= 1'b0;
+      link_unsent <= 1'b0;
       link_index <= '0;
     end else begin
       if (ack_take) begin
@@ -148,8 +157,14 @@ module sll_window #(
       if (start) begin
         link_index <= send[INDEX-1:0];
         link_valid <= 1'b1;
+        link_unsent <= send == unsent;
       end else if (stop_all || eof_sent) begin
         link_valid <= 1'b0;
+      end
+
+      // Count the frame as sent once its SOF is in the PHY register
+      if (sof_sent && link_unsent) begin
+        unsent <= advance(unsent);
       end
     end
   end
