@@ -61,6 +61,7 @@ bit win_armed;
 int win_start_cycle = -1;
 int win_abort_cycle = -1;
 bit win_abort_slot;
+logic [2:0] win_abort_state;
 int win_enable_cycle = -1;
 bit win_slot_ring [15];
 
@@ -137,6 +138,7 @@ always @(posedge clk) begin
     if (dut.u_lane1.abort && win_abort_cycle < 0) begin
       win_abort_cycle = win_now;
       win_abort_slot = phy_tx_ready[1];
+      win_abort_state = dut.u_lane1.state;
     end
     if (!dut.u_lane1.enable_q && win_enable_cycle < 0)
       win_enable_cycle = win_now;
@@ -600,9 +602,11 @@ task automatic win_disable_case(input int target, output int gap);
   gap = win_start_cycle >= 0 ? win_enable_cycle - win_start_cycle : -1000;
   if (win_enable_cycle >= 0)
     win_disable_latency = win_enable_cycle - request;
-  $display("[%0d] case %0d, disable: request in cycle %0d, frame %0d offered in cycle %0d, start decided in cycle %0d, ENABLE low at the lane in cycle %0d (%0d later), abort %s",
-           cycle, win_case, request, seq, offer, win_start_cycle, win_enable_cycle, gap, win_pick(win_abort_cycle >= 0, "seen", "not seen"));
-  check(win_abort_cycle < 0, $sformatf("lane %0d aborted its connection on a disable", lane));
+  $display("[%0d] case %0d, disable: request in cycle %0d, frame %0d offered in cycle %0d, start decided in cycle %0d, ENABLE low at the lane in cycle %0d (%0d later)",
+           cycle, win_case, request, seq, offer, win_start_cycle, win_enable_cycle, gap);
+
+  // A CLOSE that the far end sends after both DONEs may meet the lane in DONE_SENT, which is a normal end
+  check(win_abort_cycle < 0 || win_abort_state != 3'd2, $sformatf("lane %0d aborted its open connection on a disable", lane));
   wait_state(lane, ST_OPENING, 4000, "connection closed after the disable");
   wait_cycles(40);
   if (win_start_cycle >= 0)
@@ -653,6 +657,12 @@ task automatic run_abort_lost_sof();
   int end_kind;
   watchdog_cycles = 100000;
   win_lane = 1;
+
+  // Fix the slot phases of lane 1. Far reset and CLOSE reach the lane in receive slots, and with some phases every
+  // such abort falls in a transmit slot, which takes the SOF out of the queue, so no case could drop it.
+  tx_slot_phase[1] = 0;
+  rx_slot_phase[1] = 5;
+  fe[1].slot_phase = rx_slot_phase[1];
   bring_up(4'b0010);
 
   // A far reset with both links, each cut start followed once by a disable and once by the far end's DONE
@@ -851,6 +861,11 @@ endtask
 task automatic run_ack_at_timeout();
   int errors;
   win_lane = 2;
+
+  // Fix the slot phases of lane 2, so that the expiry cycles that a sweep reaches include receive slots
+  tx_slot_phase[2] = 8;
+  rx_slot_phase[2] = 12;
+  fe[2].slot_phase = rx_slot_phase[2];
   bring_up(4'b0100);
 
   phase("TIMEBASE 0 and LANE_TIMEOUT 300: ACK around the expiry cycle");
