@@ -18,10 +18,12 @@ module sll_window #(
   input  logic                 start,
   input  logic [9:0]           new_start,
   input  logic [8:0]           new_length,
+  input  logic                 sof_sent,
   input  logic                 eof_sent,
 
   output logic                 window_free,
   output logic                 replay_pending,
+  output logic                 replay_unsent,
   output logic                 replay_first,
   output logic [9:0]           replay_start,
   output logic [8:0]           replay_length,
@@ -39,6 +41,7 @@ module sll_window #(
   logic [INDEX:0]   head;
   logic [INDEX:0]   send;
   logic [INDEX:0]   tail;
+  logic [INDEX:0]   unsent;
   logic [INDEX:0]   frame_count;
   logic [INDEX:0]   awaiting;
   logic [INDEX:0]   skip;
@@ -48,6 +51,8 @@ module sll_window #(
   logic             push;
   logic [INDEX-1:0] link_index;
   logic             link_valid;
+  logic             link_unsent;
+  logic             taking;
   logic             stop_all;
   logic             timer_due;
   logic [INDEX-1:0] timer_index;
@@ -56,6 +61,9 @@ module sll_window #(
   logic [9:0]       entry_start  [WINDOW_DEPTH];
   logic [8:0]       entry_length [WINDOW_DEPTH];
   logic [WINDOW_DEPTH-1:0] expired;
+  logic [WINDOW_DEPTH-1:0] oldest;
+  logic             expired_oldest;
+  logic             expired_others;
 
   // Wrap the pointers at the depth so that any depth from 8 to 32 works
   function automatic logic [INDEX:0] advance(input logic [INDEX:0] pointer);
@@ -74,23 +82,29 @@ module sll_window #(
     end
   endfunction
 
-  assign frame_count = distance(tail, head);
+  // Entries from unsent to tail hold frames whose SOF has not left the transmit queue. An abort
+  // can drop that SOF, and such a frame is then started again as a new frame, never replayed.
+  assign frame_count = distance(unsent, head);
   assign awaiting = distance(send, head);
   assign full = (tail[INDEX-1:0] == head[INDEX-1:0]) && (tail[INDEX] != head[INDEX]);
-  assign empty = tail == head;
+  assign empty = unsent == head;
   assign skip_zero = skip == '0;
-  assign awaiting_zero = send == head;
+  assign awaiting_zero = (send == head) | (unsent == head);
+
+  // Take no response once a timeout is registered, since the credit engine ends the connection on it
+  assign taking = response_enable & ~timeout;
 
   // Take a response for the oldest frame in the same cycle as its decode
-  assign ack_take = rx_ack & response_enable & skip_zero & ~awaiting_zero;
-  assign nak_take = rx_nak & response_enable & skip_zero & ~awaiting_zero;
+  assign ack_take = rx_ack & taking & skip_zero & ~awaiting_zero;
+  assign nak_take = rx_nak & taking & skip_zero & ~awaiting_zero;
   assign window_free = ~full | ack_take;
 
-  assign protocol_error = response_enable
+  assign protocol_error = taking
                         & ((rx_ack & (~skip_zero | awaiting_zero))
                            | (rx_nak & skip_zero & awaiting_zero));
 
   assign replay_pending = send != tail;
+  assign replay_unsent = replay_pending & (send == unsent);
   assign replay_start = entry_start[send[INDEX-1:0]];
   assign replay_length = entry_length[send[INDEX-1:0]];
   assign retire_length = entry_length[head[INDEX-1:0]];
@@ -109,9 +123,11 @@ module sll_window #(
       head <= '0;
       send <= '0;
       tail <= '0;
+      unsent <= '0;
       skip <= '0;
       replay_first <= 1'b0;
       link_valid <= 1'b0;
+      link_unsent <= 1'b0;
       link_index <= '0;
     end else begin
       if (ack_take) begin
@@ -134,15 +150,21 @@ module sll_window #(
         replay_first <= 1'b0;
       end
 
-      if (!restart && rx_nak && response_enable && !skip_zero) begin
+      if (!restart && rx_nak && taking && !skip_zero) begin
         skip <= skip - 1'b1;
       end
 
       if (start) begin
         link_index <= send[INDEX-1:0];
         link_valid <= 1'b1;
+        link_unsent <= send == unsent;
       end else if (stop_all || eof_sent) begin
         link_valid <= 1'b0;
+      end
+
+      // Count the frame as sent once its SOF is in the PHY register
+      if (sof_sent && link_unsent) begin
+        unsent <= advance(unsent);
       end
     end
   end
@@ -176,8 +198,9 @@ module sll_window #(
     logic        running;
 
     assign write = preload & (tail[INDEX-1:0] == INDEX'(i));
+    assign oldest[i] = head[INDEX-1:0] == INDEX'(i);
     assign begin_timer = timer_due & ~stop_all & (timer_index == INDEX'(i));
-    assign stop_timer = stop_all | (ack_take & (head[INDEX-1:0] == INDEX'(i)));
+    assign stop_timer = stop_all | (ack_take & oldest[i]);
     assign count_tick = tick & running & (timer != 16'hFFFF);
     assign entry_enable = write | begin_timer | stop_timer | count_tick;
 
@@ -213,12 +236,16 @@ module sll_window #(
     assign expired[i] = running & (timer >= cfg_timeout);
   end
 
-  // Register the OR of the timeout compares
+  // Register the OR of the timeout compares, leaving out the oldest frame when its ACK is taken in
+  // the same cycle. The ACK is split off last to keep it off the OR tree.
+  assign expired_oldest = |(expired & oldest);
+  assign expired_others = |(expired & ~oldest);
+
   always_ff @(posedge clk) begin
     if (!rst_n || stop_all) begin
       timeout <= 1'b0;
     end else begin
-      timeout <= |expired;
+      timeout <= expired_others | (expired_oldest & ~ack_take);
     end
   end
 
