@@ -107,9 +107,8 @@ module sll_tx_writer (
   assign waiting_words = frame_valid ? (waiting_end - frame_start) : 10'd0;
 
   // Offer room only while the input queue, the frame queue and the backlog can each take five
-  // more dwords, each possibly a whole frame, because that many can still arrive after the fall.
-  // Two in the input queue keep the ready high through the cycle after a CRC, for a dword a cycle.
-  assign input_room = input_count <= 4'd2;
+  // more dwords, each possibly a whole frame, because that many can still arrive after the fall
+  assign input_room = input_count <= 4'd1;
   assign frames_room = held_frames <= 4'd3;
   assign backlog_room = waiting_words < 10'd379;
 
