@@ -251,7 +251,10 @@ CLOSE_SENT    Has sent CLOSE and waits for the far end's CLOSE. Everything
 The connection starts at a lane when it receives OPEN while OPENING. Credit,
 ACK balance, the skip count and the receiver's discard state start at zero in
 every connection. Frames that are still unacknowledged in the window from the
-previous connection are sent again from the oldest, each with SOF.
+previous connection are sent again from the oldest, each with SOF. A frame
+whose SOF had not reached the PHY transmit port when its connection ended was
+not sent. It is not sent again with them, and it starts with SOF when the lane
+may next start a new frame, ahead of the frames queued behind it.
 
 The connection ends in one of these ways:
 
@@ -266,7 +269,8 @@ The connection ends in one of these ways:
 * Having sent DONE and received the far end's DONE (in either order), the
   lane sends CLOSE. On receiving CLOSE after sending it, the lane is closed.
 * CLOSE received in OPEN or DONE_SENT ends the connection at once: the lane
-  sends CLOSE and is closed.
+  sends CLOSE and is closed as soon as its CLOSE has gone out. An OPEN that
+  arrives before then is ignored, and a later OPEN opens the next connection.
 * OPEN received in CLOSE_SENT counts as the far end's CLOSE and as the OPEN
   of the next connection.
 * OPEN received in OPEN or DONE_SENT after any valid dword other than OPEN
@@ -297,8 +301,9 @@ a timeout expires after 998 to 999 us at 888 ps. The response timer of a
 frame starts when its EOF is sent and stops at its response. A NAK that is
 taken stops the timer of every frame in the window, and each starts again
 when the EOF of that frame's replay is sent. The credit timer runs while a
-complete frame waits with no credit. It stops at every RRDY and starts from
-zero when a frame next waits with no credit. The DONE and CLOSE timers run
+complete frame waits with no credit. It stops at every RRDY that the lane
+takes, also one whose frame starts in the cycle in which it is decoded, and
+starts from zero when a frame next waits with no credit. The DONE and CLOSE timers run
 in those states.
 
 Credit
@@ -339,7 +344,8 @@ CREDIT_BLOCKED is sent once in a connection, when no RRDY is granted and
 unused, the words stored leave no room for a frame of the largest size, and
 no dword has been delivered to the spine for 256 cycles. A frame in progress
 counts here with the words it holds so far, and it does not hold back
-CREDIT_BLOCKED even when it used the last credit.
+CREDIT_BLOCKED even when it used the last credit. From then on the lane grants
+no RRDY in that connection, even when its ring drains.
 
 Acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,7 +453,8 @@ Offset Name             Type Reset    Fields
 0x108  LANE_STATUS      RO   0x10     [2:0] STATE (0 CLOSED, 1 OPENING, 2
                                       OPEN, 3 DONE_SENT, 4 CLOSE_SENT),
                                       [3] LINK_UP, [4] IDLE, [13:8] WINDOW
-                                      (frames in the window), [17:16] CREDIT
+                                      (frames sent and not yet
+                                      acknowledged), [17:16] CREDIT
                                       (transmit credit, 0 in CLOSED and
                                       OPENING, held in CLOSE_SENT).
 0x10C  TX_FRAMES        WC   0        [15:0] frames acknowledged.
@@ -489,6 +496,11 @@ ENABLE written 1 while BIST_SELECT   Refused: ENABLE stays 0 and
 is 1                                 ENABLE_REFUSED is set.
 FLUSH written while the lane is      Refused: nothing is flushed and
 enabled or its connection not CLOSED FLUSH_REFUSED is set.
+FLUSH taken while the transport has  The flush waits until the transport has
+taken the first beat of a received   taken that frame's last beat, so the
+frame of the lane but not its last   frame ends whole. Until then the lane
+                                     stays closed, also when ENABLE is
+                                     written 1.
 START while BUSY, or while           Ignored.
 BIST_SELECT is 0
 BIST_SELECT written 0 while BUSY     The run is abandoned; BUSY and DONE fall
@@ -503,6 +515,12 @@ transmit stream                      later frames are dropped.
 ENABLE set in mid-frame              That frame is dropped whole.
 RRDY or ACK in the cycle of a frame  The start uses the updated credit and
 start decision                       window (same-cycle decision).
+RRDY decoded in the cycle in which   The RRDY is taken, the frame starts and
+the credit timeout expires           no timeout follows.
+ACK or NAK decoded in the cycle in   The response is taken and that frame does
+which its frame's response timer     not time out. A response decoded in a
+expires                              later cycle is ignored, and the timeout
+                                     ends the connection.
 NAK during a replay                  The replay starts again from the oldest
                                      frame after the frame in progress.
 ==================================== ==========================================
@@ -654,7 +672,8 @@ rxf_dword[31:0]      out
 rxf_sof, rxf_eof     out
 rxf_ready            in    The spine takes dwords; after it falls the spine
                            still takes 4 dwords.
-cfg_enable           in    LANE_CONTROL.ENABLE.
+cfg_enable           in    LANE_CONTROL.ENABLE, held low while a flush of
+                           the lane waits for a received frame to end.
 cfg_timeout[15:0]    in    LANE_TIMEOUT.
 cfg_flush            in    One-cycle pulse: clear buffers, window and credit.
                            rxf_valid is low from the second cycle after it

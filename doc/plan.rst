@@ -302,7 +302,13 @@ each of the first two cycles in which the bit is low at the port. The port
 map counts a beat against the FIFO when the beat leaves the pin register, so
 the bit is high only while four entries are free: one for the beat in the
 pin register, one for the beat at the pin, and one for each of the two late
-beats. In the receive direction the spine samples ``tpN_rx_lane_ready[1:0]``
+beats. A beat's credit stays out of the count for five cycles, from the pin
+register until the two-stage return pipe of the ingress hands it back. At a
+dword a cycle that holds up to three beats, so each lane's ingress FIFO holds
+seven beats (``TX_DEPTH``), and the lane takes a dword a cycle from the
+transport. A flush of a lane whose received frame is open on the port waits in
+the port map until the transport has taken that frame's last beat, and holds
+the lane's enable low until then. In the receive direction the spine samples ``tpN_rx_lane_ready[1:0]``
 through a register and offers a lane's beats only while its bit is high.
 Beats for a disabled lane are dropped a whole frame at a time and counted.
 
