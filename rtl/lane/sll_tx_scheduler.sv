@@ -69,6 +69,7 @@ module sll_tx_scheduler (
   logic [31:0] choice_dword;
   logic        choice_prim;
   logic        choice_valid;
+  logic        queue_open;
   logic        start_ok;
   logic        link_active;
   logic        eof_due;
@@ -83,7 +84,7 @@ module sll_tx_scheduler (
 
   // Queue two dwords ahead of the PHY register. The slot pattern never has three slots in a row,
   // so filling the queue from its registered count keeps phy_tx_ready out of the choice below.
-  assign push = choice_valid & (count != 2'd2) & ~abort;
+  assign push = choice_valid & queue_open;
   assign pop = phy_tx_ready & ~response_send & (count != 2'd0);
 
   // Frames in the window are still replayed after the connection starts to end
@@ -118,6 +119,9 @@ module sll_tx_scheduler (
       end else if (send_burst) begin
         choice_dword = OPEN;
         choice_valid = 1'b1;
+      end else if (send_done) begin
+        choice_dword = done_dword;
+        choice_valid = 1'b1;
       end else if (!link_active && start_ok) begin
         choice_dword = (replay_pending && replay_first) ? SOF_R : SOF;
         choice_valid = 1'b1;
@@ -134,42 +138,26 @@ module sll_tx_scheduler (
         choice_dword = data_dword ^ mask;
         choice_prim = 1'b0;
         choice_valid = data_valid;
-      end else if (send_done) begin
-        choice_dword = done_dword;
-        choice_valid = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    sent_close = 1'b0;
-    sent_burst = 1'b0;
-    start = 1'b0;
-    sent_rrdy = 1'b0;
-    sent_credit_blocked = 1'b0;
-    eof_sent = 1'b0;
-    consume = 1'b0;
-    sent_done = 1'b0;
-    if (push) begin
-      if (send_close) begin
-        sent_close = 1'b1;
-      end else if (send_burst) begin
-        sent_burst = 1'b1;
-      end else if (!link_active && start_ok) begin
-        start = 1'b1;
-      end else if (send_rrdy) begin
-        sent_rrdy = 1'b1;
-      end else if (send_credit_blocked) begin
-        sent_credit_blocked = 1'b1;
-      end else if (link_active && eof_due) begin
-        eof_sent = 1'b1;
-      end else if (link_active) begin
-        consume = 1'b1;
-      end else if (send_done) begin
-        sent_done = 1'b1;
-      end
-    end
-  end
+  // Decode what is queued from the same priority as the choice, with the queue's room and the
+  // abort applied last. This keeps the later requests (RRDY, the frame start) out of the CLOSE and
+  // DONE decodes that the connection state machine reads.
+  assign queue_open = (count != 2'd2) & ~abort;
+  assign sent_close = queue_open & send_close;
+  assign sent_burst = queue_open & ~send_close & send_burst;
+  assign sent_done = queue_open & ~send_close & ~send_burst & send_done;
+  assign start = queue_open & ~send_close & ~send_burst & ~send_done & ~link_active & start_ok;
+  assign sent_rrdy = queue_open & ~send_close & ~send_burst & ~send_done & ~(~link_active & start_ok)
+                   & send_rrdy;
+  assign sent_credit_blocked = queue_open & ~send_close & ~send_burst & ~send_done
+                             & ~(~link_active & start_ok) & ~send_rrdy & send_credit_blocked;
+  assign eof_sent = queue_open & ~send_close & ~send_burst & ~send_done & link_active & ~send_rrdy
+                  & ~send_credit_blocked & eof_due;
+  assign consume = queue_open & ~send_close & ~send_burst & ~send_done & link_active & ~send_rrdy
+                 & ~send_credit_blocked & ~eof_due & data_valid;
 
   // Frame on the link
   always_ff @(posedge clk) begin
