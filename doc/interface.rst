@@ -351,7 +351,9 @@ Acknowledgement and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every frame gets exactly one response, ACK or NAK, in the order the frames
-were received. The receiver is in one of two states:
+were received, except a frame that the end of its connection cuts (see
+Connection) and one that has neither its SOF nor its EOF. The receiver is in
+one of two states:
 
 * ACCEPT: a good frame (SOF or SOF_R) is stored and answered with ACK. An
   errored frame or one with a bad CRC is discarded, answered with NAK, and

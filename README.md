@@ -20,16 +20,20 @@ shows the routed lane.
 
 ## Status
 
-**Release 1.1 is signed off, on run C5**, at commit `7bf27f8` (the
-README's last edit of it is `95e67ba`). The tables under Targets and
-results, Slack by mode and corner and Worst paths give C5's figures and
-describe release 1.1. To build release 1.1, check out `95e67ba` in a new
-clone, link build/ to an empty folder and run `make signoff` (about 4 h 20
-min at 8 threads). Run C5 repeated run C4 exactly, and the records of both
-are in runs/r_c4_repeatable_flow.rst.
+**Release 1.1 is the last signed-off release, on run C5**, at commit
+`7bf27f8` (the README's last edit of it is `95e67ba`). The tables under
+Targets and results, Slack by mode and corner and Worst paths give C5's
+figures and describe release 1.1. To build release 1.1, check out `95e67ba`
+in a new clone, link build/ to an empty folder and run `make signoff` (about
+4 h 20 min at 8 threads). Run C5 repeated run C4 exactly, and the records of
+both are in runs/r_c4_repeatable_flow.rst.
 
-**Release 1.2, power and area recovery, is in progress on main and is not
-signed off.** Since `95e67ba` the RTL and flow have changed as follows.
+**Main holds two sets of RTL changes since release 1.1, and neither is
+signed off.** The first is the power and area recovery, listed in the
+table below with the runs W10 to W12 that built it. The second is a set of
+link-layer repairs, listed under Link-layer repairs. The layout of both
+together is run F2 (runs/r_f1_link_repairs.rst), which was still in progress
+at commit `eaac5fb`.
 
 | change | commits | record |
 |---|---|---|
@@ -41,48 +45,60 @@ signed off.** Since `95e67ba` the RTL and flow have changed as follows.
 | the top's spine balanced to the lanes' clock figure less 12 ps, for the flat skew | `678ebb1`, `7e51826` | runs/r_w11_top_skew_and_chains.rst, doc/plan.rst (Clock) |
 | the spine's ten `clk` chains dealt out again by clock leaf at the tree stage, and the top's chain steps between leaves repaired at 13 and 12 ps | `eea65d2` | runs/r_w11_top_skew_and_chains.rst, doc/plan.rst (Repair margins, Scan) |
 | the SRAM gate checker (simulation only) waits for a clock edge with reset asserted | `16f91cf` | runs/r_w11_top_skew_and_chains.rst, review row L10 |
+| each scan chain ends on the clock leaf nearest its scan port | `56c4799` | runs/r_f1_link_repairs.rst (T14) |
 
 The power breakdown that decided these fixes is runs/r_w1_power_breakdown.rst
 (`make power-breakdown`). Leaf buffers of `BUFx8` for the clock tree's own
 power were tried and not adopted, because they widened the gated lane's skew
 (runs/r_w6_clock_tree_power.rst and r_w10_integrated_build.rst).
 
-Runs W10 to W12 build the flow of release 1.2 at 8 threads, each from a
-fresh clone in a build folder of its own:
+Runs W10 to W12 and T14 built these changes at 8 threads, each from a fresh
+clone in a build folder of its own:
 
 - W10 (commit `9c66292`): the lane gave SIGNOFF PASS with `--record`, which
-  renewed the lane's rows of runs/signoff.csv, and then with `--release`,
-  and the shift simulation of its eight chains passed. Its top was stopped
-  after global route: the flat clock check of its tree stage read 117.6 ps
-  of skew at SS against the limit of 100 ps, and its top held 2,797 hold
-  buffers at global route by a count of the database (first given as 1,385,
-  from the repair's log).
-- W11 (commit `678ebb1`, W10's lane): the top with the spine balanced to
-  the lanes' figure less 12 ps, routed with no router marker. Flat skew
-  83.1 ps and insertion 453.3 ps at SS (`make check-clock`), 2,674 hold
-  buffers. Sign-off (a plain run) passed every check but two: `gatesim`,
-  where the SRAM gate checker stopped every seeded run in its first cycle
-  (fixed in `16f91cf`, after which `--only gatesim` passed 24 of 24 on
-  W11), and `record`, which holds the figures to release 1.1's. Its
-  figures: setup +22.2 ps, hold +12.5 ps, 84.42 mW at TT.
-- W12 (commit `eea65d2`, W10's lane built again byte for byte): the top with
-  its chains dealt out by leaf, routed with no router marker, 1,455 hold
-  buffers, 21,238 cells, 3,381.3 um2. Flat insertion 453.8 ps and skew
-  84.4 ps at SS, and every target of `make check-targets`, pass. Flat
-  timing fails by 8.7 ps at SS in func and bist mode on one endpoint, the
-  path from lane 3's chain 6 to the top's `scan_out[30]` (below, under
-  Open). Its top sign-off with `--record`, on its checkout with the
-  checker change of `16f91cf` added (which leaves every netlist as it
-  was), passed 27 checks, `gatesim` among them, and failed `levels`,
-  because the lane's sign-off report predates that RTL change. Its
-  figures: setup +6.6 ps (on the `max_delay` of the register crossing's
-  read data), hold +11.5 ps, 84.35 mW at TT. Those rows were not
-  committed, and `--release` did not run. `make sram-timing` and `make
-  bist-gates` passed on W12.
+  renewed the lane's rows of runs/signoff.csv, and then with `--release`.
+  Its top was stopped after global route, where the flat clock check of its
+  tree stage read 117.6 ps of skew at SS against the limit of 100 ps.
+- W11 (commit `678ebb1`): the top with the spine balanced to the lanes'
+  figure less 12 ps, routed, flat skew 83.1 ps at SS. Its sign-off failed
+  `gatesim`, on the SRAM gate checker fixed in `16f91cf`, and `record`.
+- W12 (commit `eea65d2`): the top with its chains dealt out by leaf, 1,455
+  hold buffers. Flat timing failed by 8.7 ps at SS on the path from lane 3's
+  chain 6 to the top's `scan_out[30]`, whose chain ended 182.7 um from its
+  port.
+- T14 (commit `ac4b8d4`): both levels with the chain-end fix. `make
+  check-own` passed every check: flat setup +35.0 ps, flat hold +10.0 ps,
+  flat skew 82.2 ps, insertion 454.3 ps, with 881 hold buffers in the lane
+  and 1,456 in the top. T14 was not signed off, because the link-layer
+  repairs change both levels' RTL.
 
-Run records: runs/r_w10_integrated_build.rst and
-runs/r_w11_top_skew_and_chains.rst. W12 is not releasable as it stands,
-because of the flat setup miss.
+Run records: runs/r_w10_integrated_build.rst,
+runs/r_w11_top_skew_and_chains.rst and runs/r_f1_link_repairs.rst.
+
+### Link-layer repairs
+
+Seven defects of the link layer were found by verification against the
+interface. Six are repaired on main, each with a run of its own in the
+defect bench (tb/defects, `make defects`), which failed on the RTL of
+`ac4b8d4` and passes now, except where the table says otherwise.
+
+| defect | repair | defect run | on `ac4b8d4` | now |
+|---|---|---|---|---|
+| FLUSH cut a received frame that the transport had begun | the port map holds a FLUSH, and the lane's enable, until the open frame's last beat is taken | `flush_open_frame` | frame 0 stays open with 64 dwords taken, and the next frame cuts it | passes |
+| a lane took less than a dword a cycle from the transport | the spine's ingress FIFO holds 7 beats, from its five-cycle credit loop | `tx_rate` | two maximum frames in 697 cycles | two frames in 526 to 528 cycles; three frames in 797 cycles against 791 (fails, see below) |
+| RRDY after the lane's own CREDIT_BLOCKED | no RRDY once CREDIT_BLOCKED is sent in the connection | `rrdy_after_blocked` | RRDY 34 cycles after CREDIT_BLOCKED | passes |
+| the credit timer ran on across an RRDY spent at once | the timer stops at every RRDY taken | `credit_timer_restart` | DONE_CREDIT_TIMEOUT with an RRDY every 600 cycles | passes |
+| a frame whose SOF an abort dropped went out after a disable or DONE | a frame counts as sent once its SOF is in the PHY register | `abort_lost_sof` | frame sent after ENABLE was cleared | passes |
+| an ACK taken in its frame's expiry cycle, and still a timeout | the response is taken and no timeout follows | `ack_at_timeout` | DONE_ACK_NAK_TIMEOUT after the ACK | passes |
+| frames lost, and connections opening for ever, when one end reopens soon after opening | open: the connection rules are not yet repaired | `reopen_soon` | frame 69 lost, 24 CLOSE and open bursts after the last drop | fails |
+
+The five passing runs also run in CI and as an extra bench of the top's
+sign-off, where they count for coverage and mutants. `tx_rate` and
+`reopen_soon` run only in `make defects`, which therefore fails. The
+three-frame case of `tx_rate` fails because the lane's transmit writer
+stops taking dwords for four cycles after each CRC. Offering room with two
+dwords queued removes the pause, but the released errors run then fails its
+overrun case (runs/r_f1_link_repairs.rst), so the writer is unchanged.
 
 ### Release 1.2 against release 1.1
 
@@ -337,8 +353,9 @@ and the figures above were made at 8.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks, and the project's test command: reference model and vectors, the bench with coverage and mutants, the four-state run, the BIST benches on the RTL, the scan-quiet bench on the RTL, the lane flow through global placement with its floorplan check, the case-analysis checks of both levels and their inverted cases, the top's synthesis, early sign-off of both levels |
+| `make ci` | the CI checks, and the project's test command: reference model and vectors, the bench with coverage and mutants, the four-state run, the BIST benches on the RTL, the scan-quiet bench on the RTL, the five passing defect runs, the lane flow through global placement with its floorplan check, the case-analysis checks of both levels and their inverted cases, the top's synthesis, early sign-off of both levels |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
+| `make defects` | the defect bench (tb/defects), one run for each link-layer defect; `DEFECT_RUNS` names a subset |
 | `make synth-lane`, `make synth-top` | synthesis, with counts and timing at SS |
 | `make place-lane`, `make place-top` | floorplan, power grid, scan flop swap and placement |
 | `make scan-lane`, `make scan-top` | chains stitched by location; `make scan-sim-lane` and `scan-sim-top` shift through every chain of the stage in `SCAN_STAGE` (default `3_2_scan`; `SCAN_STAGE=6_final` for the final chains, which the clock tree step reorders) |
