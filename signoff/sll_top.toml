@@ -19,17 +19,6 @@ sdc = ["constraints/sll_top.sdc"]
 name = "shift"
 sdc = ["constraints/sll_top.sdc"]
 
-# Defect bench: one run for each link-layer defect whose repair it checks. tx_rate and reopen_soon fail on this
-# RTL (the lane's writer pauses four cycles after each CRC, and the connection rules are not yet repaired), so they
-# run only in make defects.
-[[extra_bench]]
-top = "sll_defect_tb"
-files = ["tb/defects/sll_defect_tb.sv"]
-inc = ["tb", "tb/defects"]
-timescale = "1ns/1ps"
-plusargs = ["+test=flush_open_frame", "+test=rrdy_after_blocked", "+test=credit_timer_restart",
-            "+test=abort_lost_sof", "+test=ack_at_timeout"]
-
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]

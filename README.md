@@ -92,8 +92,10 @@ defect bench (tb/defects, `make defects`), which failed on the RTL of
 | an ACK taken in its frame's expiry cycle, and still a timeout | the response is taken and no timeout follows | `ack_at_timeout` | DONE_ACK_NAK_TIMEOUT after the ACK | passes |
 | frames lost, and connections opening for ever, when one end reopens soon after opening | open: the connection rules are not yet repaired | `reopen_soon` | frame 69 lost, 24 CLOSE and open bursts after the last drop | fails |
 
-The five passing runs also run in CI and as an extra bench of the top's
-sign-off, where they count for coverage and mutants. `tx_rate` and
+The five passing runs also run in CI. They are not an extra bench of the
+top's sign-off, because `abort_lost_sof` and `ack_at_timeout` time their
+cases from signals inside the lanes, which the mutant builds do not keep,
+so they count neither for coverage nor for mutants. `tx_rate` and
 `reopen_soon` run only in `make defects`, which therefore fails. The
 three-frame case of `tx_rate` fails because the lane's transmit writer
 stops taking dwords for four cycles after each CRC. Offering room with two
