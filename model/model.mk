@@ -8,6 +8,13 @@ MODEL_CASES := tests/cases
 TWO_CORRUPTIONS := --set CORRUPTIONS=2 --set REVERSE_FRAMES=0 --set BURST=3 \
 	--set REPEAT_CHECK=2 --set STRICT_OPENING=0
 
+# One reset or link loss of either lane, no corruption, frames in one direction
+DISTURBED := --set CORRUPTIONS=0 --set DISTURBANCES=1 --set CHANNEL=5 --set REVERSE_FRAMES=0 \
+	--set STRICT_OPENING=0 --set CREDITLESS_FRAMES=1 --set RESET_IN_RUN=0
+
+# Connection rules before runs were tracked: any OPEN opens in OPENING
+ANY_OPEN := --set FRESH_RUN=0 --set ABANDONED_ATTEMPT=0 --set WHOLE_BURST=0
+
 MODEL_CEX := \
 	$(MODEL_CASES)/sll_link_cex_open_in_done_sent.txt \
 	$(MODEL_CASES)/sll_link_cex_slot_from_sof.txt \
@@ -17,6 +24,14 @@ MODEL_CEX := \
 	$(MODEL_CASES)/sll_link_cex_repeat_after_timeout.txt \
 	$(MODEL_CASES)/sll_link_cex_two_corruptions_repeat.txt \
 	$(MODEL_CASES)/sll_link_cex_ack_in_skip.txt \
+	$(MODEL_CASES)/sll_link_cex_reopen_loop.txt \
+	$(MODEL_CASES)/sll_link_cex_reopen_stale_ack.txt \
+	$(MODEL_CASES)/sll_link_cex_run_not_freed.txt \
+	$(MODEL_CASES)/sll_link_cex_burst_cut.txt \
+	$(MODEL_CASES)/sll_link_cex_late_open_takes_run.txt \
+	$(MODEL_CASES)/sll_link_cex_reset_takes_run.txt \
+	$(MODEL_CASES)/sll_link_cex_reset_in_run.txt \
+	$(MODEL_CASES)/sll_link_cex_two_link_losses.txt \
 	$(MODEL_CASES)/sll_link_cex_pipe_unbypassed.txt
 
 .PHONY: model model-vectors model-cex
@@ -24,6 +39,7 @@ MODEL_CEX := \
 model:
 	$(MODEL_RUN) model/sll_link.m
 	$(MODEL_RUN) model/sll_link.m $(TWO_CORRUPTIONS)
+	$(MODEL_RUN) model/sll_link.m $(DISTURBED)
 	$(MODEL_RUN) model/sll_lane_pipe.m
 
 model-vectors:
@@ -64,6 +80,39 @@ $(MODEL_CASES)/sll_link_cex_two_corruptions_repeat.txt: model/sll_link.m model/r
 $(MODEL_CASES)/sll_link_cex_ack_in_skip.txt: model/sll_link.m model/run_model.py
 	$(MODEL_RUN) $< --threads 1 $(TWO_CORRUPTIONS) --set ACK_IN_SKIP=0 \
 		--expect "ACK while the skip count is not zero" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_reopen_loop.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) $(ANY_OPEN) \
+		--expect "connections do not settle after the last disturbance" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_reopen_stale_ack.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) $(ANY_OPEN) --set SETTLE=5 \
+		--expect "response to a frame copy of an earlier connection" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_run_not_freed.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set ABANDONED_ATTEMPT=0 --set WHOLE_BURST=0 \
+		--expect "no wait for ever on OPEN fill" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_burst_cut.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set WHOLE_BURST=0 \
+		--expect "no wait for ever on OPEN fill" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_late_open_takes_run.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set LATE_OPEN_TAKES_RUN=1 \
+		--expect "no wait for ever on OPEN fill" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_reset_takes_run.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set RESET_TAKES_RUN=1 \
+		--expect "no wait for ever on OPEN fill" --trace $@
+
+# The two cases that the decided rules leave open
+$(MODEL_CASES)/sll_link_cex_reset_in_run.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set RESET_IN_RUN=1 \
+		--expect "response to a frame copy of an earlier connection" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_two_link_losses.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set DISTURBANCES=2 --set RESETS=0 \
+		--expect "no wait for ever on OPEN fill" --trace $@
 
 $(MODEL_CASES)/sll_link_cex_pipe_unbypassed.txt: model/sll_lane_pipe.m model/run_model.py
 	$(MODEL_RUN) $< --threads 1 --set UNBYPASSED=1 \

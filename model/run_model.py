@@ -53,6 +53,8 @@ def link_dword(state, link, slot):
     if kind == "PAYLOAD":
         good = state.get(prefix + ".good") == "true"
         return f"PAYLOAD f{state.get(prefix + '.frame')}" + ("" if good else " bad")
+    if kind == "FILL":
+        return "OPEN"
     return kind
 
 
@@ -82,7 +84,7 @@ def trace_events(steps):
             yield f"send {lane} {link_dword(after, lane, count - 1)}"
         elif rule.startswith("receive"):
             sent = link_dword(before, 1 - int(lane), 0)
-            if rule == "receive":
+            if rule in ("receive", "receive OPEN of a fill"):
                 yield f"recv {lane} {sent}"
             elif rule == "receive corrupted":
                 received = sent + " bad" if sent.startswith("PAYLOAD") else "INVALID"
@@ -93,6 +95,12 @@ def trace_events(steps):
             yield f"deliver {lane}"
         elif rule == "disable at end of traffic":
             yield f"disable {lane}"
+        elif rule == "reset":
+            yield f"reset {lane}"
+        elif rule == "link loss":
+            yield f"link down {lane}"
+        elif rule == "link up":
+            yield f"link up {lane}"
         elif rule == "open again":
             yield "open"
         elif rule.endswith("timeout"):

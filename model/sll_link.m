@@ -50,6 +50,53 @@ const
   -- connection can be corrupted.
   STRICT_OPENING: 1;
 
+  -- Resets and link losses of either lane, at any time, DISTURBANCES in the
+  -- whole run. RESETS 1 lets a disturbance be a core reset (connection,
+  -- window and receive buffer lost), LINK_LOSSES 1 a fall of link_up
+  -- (connection dropped, window and buffer kept). Either way the lane sends
+  -- ALIGN before it is OPENING again.
+  DISTURBANCES: 0;
+  RESETS: 1;
+  LINK_LOSSES: 1;
+
+  -- A reset may come at any time (1). With 0 it comes only while no OPEN of
+  -- the lane is on the link, and no OPEN of a connection that the far end
+  -- has opened is on the link or still to be sent.
+  RESET_IN_RUN: 1;
+
+  -- Connections that each lane may end on a CLOSE or a late OPEN after the
+  -- last disturbance, before the link counts as not settling.
+  SETTLE: 2;
+
+  -- A frame that arrives with no credit granted is an error (0), or is
+  -- judged at its SOF as the RTL does (1): stored if a slot is free, and
+  -- otherwise answered with NAK.
+  CREDITLESS_FRAMES: 0;
+
+  -- An OPEN opens a connection only if its run has not opened one (1). A
+  -- run is the OPENs received with no valid dword but OPEN between them.
+  -- With 0 any OPEN opens in OPENING or CLOSE_SENT.
+  FRESH_RUN: 1;
+
+  -- A link loss frees the run that the attempt opened on if no OPEN of the
+  -- attempt was sent. If OPENs were sent but the attempt had not opened, the
+  -- lane skips the far end's next run, one for each such attempt (1). With
+  -- 0 a link loss changes no run.
+  ABANDONED_ATTEMPT: 1;
+
+  -- Once open, the lane sends its whole open burst, and a CLOSE that
+  -- answers a late OPEN or a CLOSE follows it (1). With 0 the CLOSE goes
+  -- out at once.
+  WHOLE_BURST: 1;
+
+  -- The late OPEN that ends a connection takes its run (1), so that the lane
+  -- opens again only on a later run. With 0 the rest of the run opens the
+  -- next connection.
+  LATE_OPEN_TAKES_RUN: 0;
+
+  -- A reset leaves the lane with its run taken (1), or free (0).
+  RESET_TAKES_RUN: 0;
+
 type
   lane_t: 0..1;
   frame_t: 0..FRAMES - 1;
@@ -61,13 +108,26 @@ type
   kind_t: enum {
     ALIGN, OPEN, SOF, SOF_R, PAYLOAD, EOF, ACK, NAK, RRDY, CREDIT_BLOCKED,
     DONE_NORMAL, DONE_ACK_NAK_TIMEOUT, DONE_CREDIT_TIMEOUT, CLOSE,
-    INVALID, GARBAGE
+    INVALID, GARBAGE, FILL
   };
 
+  -- FILL stands for the OPENs that a lane sends while OPENING, a run of one
+  -- or more that lasts as long as the lane goes on filling. The receiver
+  -- takes one OPEN from it at a time, and the run may end after any of them.
+  -- SOF, SOF_R, PAYLOAD and EOF carry the frame and a ghost flag that the
+  -- copy belongs to the sender's connection in progress. ACK and NAK carry
+  -- the same for the copy that they answer.
   dword_t: record
     kind: kind_t;
     frame: frame_t;
     good: boolean;
+    current: boolean;
+  end;
+
+  answer_rec: record
+    ack: boolean;
+    frame: frame_t;
+    current: boolean;
   end;
 
   link_t: record
@@ -90,12 +150,19 @@ type
     state: state_t;
     enabled: boolean;
     burst: 0..BURST;
+    burst_due: 0..BURST;
     far_done: boolean;
     blocked: boolean;
     timed_out: boolean;
     done_due: done_t;
     close_due: boolean;
     align_sent: boolean;
+    far_active: boolean;
+    down: boolean;
+    run_taken: boolean;
+    open_sent: boolean;
+    opened: boolean;
+    skip_runs: 0..DISTURBANCES;
 
     -- transmitter
     base: count_t;
@@ -114,16 +181,20 @@ type
     rx_replay: boolean;
     rx_frame: frame_t;
     rx_good: boolean;
+    rx_room: boolean;
+    rx_copy_frame: frame_t;
+    rx_copy_current: boolean;
     discard: boolean;
     held: slot_t;
     granted: slot_t;
     blocked_sent: boolean;
     answer_count: answer_t;
-    answers: array [0..ANSWERS - 1] of boolean;
+    answers: array [0..ANSWERS - 1] of answer_rec;
 
     -- checks
     expected: count_t;
     repeat_below: count_t;
+    ended: 0..SETTLE;
   end;
 
 var
@@ -131,7 +202,9 @@ var
   links: array [lane_t] of link_t;
   corruptions: 0..CORRUPTIONS;
   replays: 0..REPLAYS * CORRUPTIONS;
-  timeouts: 0..REPLAYS * CORRUPTIONS;
+  timeouts: 0..REPLAYS * CORRUPTIONS + DISTURBANCES;
+  disturbances: 0..DISTURBANCES;
+  lost: array [lane_t] of array [frame_t] of boolean;
 
 
 -- Channel access
@@ -143,18 +216,54 @@ begin
     c.dwords[c.count].kind := k;
     undefine c.dwords[c.count].frame;
     undefine c.dwords[c.count].good;
+    undefine c.dwords[c.count].current;
     c.count := c.count + 1;
   end;
   lanes[l].align_sent := (k = ALIGN);
 end;
 
-procedure PushPayload(l: lane_t; f: frame_t);
+-- Push a dword of a frame copy sent in this connection
+procedure PushFrame(l: lane_t; k: kind_t; f: frame_t);
 begin
   alias c: links[l] do
     assert c.count < CHANNEL "push into a full channel";
-    c.dwords[c.count].kind := PAYLOAD;
+    c.dwords[c.count].kind := k;
     c.dwords[c.count].frame := f;
-    c.dwords[c.count].good := true;
+    if k = PAYLOAD then
+      c.dwords[c.count].good := true;
+    else
+      undefine c.dwords[c.count].good;
+      if CORRUPTIONS > 0 then
+        undefine c.dwords[c.count].frame;
+      end;
+    end;
+    c.dwords[c.count].current := true;
+    c.count := c.count + 1;
+  end;
+  lanes[l].align_sent := false;
+end;
+
+procedure PushAnswer(l: lane_t; a: answer_rec);
+begin
+  alias c: links[l] do
+    assert c.count < CHANNEL "push into a full channel";
+    if a.ack then
+      c.dwords[c.count].kind := ACK;
+    else
+      c.dwords[c.count].kind := NAK;
+    end;
+    if isundefined(a.current) then
+      undefine c.dwords[c.count].frame;
+      undefine c.dwords[c.count].current;
+    else
+      if !isundefined(a.frame) then
+        c.dwords[c.count].frame := a.frame;
+      else
+        undefine c.dwords[c.count].frame;
+      end;
+      c.dwords[c.count].current := a.current;
+    end;
+    undefine c.dwords[c.count].good;
     c.count := c.count + 1;
   end;
   lanes[l].align_sent := false;
@@ -195,7 +304,7 @@ function SlotsInUse(l: lane_t; writing: boolean): 0..SLOTS + 1;
 begin
   alias L: lanes[l] do
     if L.rx_phase != R_IDLE & writing then
-      if L.rx_has_sof then
+      if L.rx_has_sof & L.rx_room then
         return L.held + L.granted + 1;
       end;
     end;
@@ -236,6 +345,39 @@ begin
   end;
 end;
 
+-- The lane's OPENING fill is still on the link, at its end
+function FillOnLink(l: lane_t): boolean;
+begin
+  return links[l].count > 0 & links[l].dwords[links[l].count - 1].kind = FILL;
+end;
+
+-- An OPEN of any kind is on the link
+function OpenOnLink(l: lane_t): boolean;
+begin
+  return exists i: 0..CHANNEL - 1 do
+           i < links[l].count & (links[l].dwords[i].kind = OPEN | links[l].dwords[i].kind = FILL)
+         endexists;
+end;
+
+-- OPENs of a connection that the lane has opened are on the link toward the
+-- far end or still to be sent. The fill of a lane that is still OPENING is
+-- not stale.
+function StaleRun(l: lane_t): boolean;
+begin
+  return lanes[l].burst > 0 | lanes[l].burst_due > 0
+         | exists i: 0..CHANNEL - 1 do
+             i < links[l].count
+             & (links[l].dwords[i].kind = OPEN
+                | links[l].dwords[i].kind = FILL & lanes[l].state != S_OPENING)
+           endexists;
+end;
+
+-- Nothing is on the link but OPENING fill
+function LinkIdle(l: lane_t): boolean;
+begin
+  return links[l].count = 0 | (links[l].count = 1 & links[l].dwords[0].kind = FILL);
+end;
+
 function CanSend(l: lane_t; s: send_t): boolean;
 begin
   alias L: lanes[l] do
@@ -244,7 +386,8 @@ begin
     end;
     switch s
     case SEND_OPEN:
-      return L.state = S_OPENING | (L.state = S_OPEN & L.burst > 0);
+      return (L.state = S_OPENING & !FillOnLink(l)) | (L.state = S_OPEN & L.burst > 0)
+             | L.burst_due > 0;
     case SEND_ALIGN:
       return !L.align_sent & L.tx_phase = T_IDLE & !L.close_due
              & L.state != S_OPENING & !(L.state = S_OPEN & L.burst > 0);
@@ -260,24 +403,69 @@ begin
       return L.state = S_OPEN & L.burst = 0 & L.tx_phase = T_IDLE
              & (L.done_due != NO_DONE | NormalEnd(l));
     case SEND_CLOSE:
-      return L.close_due;
+      return L.close_due & L.burst_due = 0;
     end;
     return false;
   end;
 end;
 
+-- An OPEN received now would change nothing
+function FillIgnored(l: lane_t): boolean;
+begin
+  alias L: lanes[l] do
+    switch L.state
+    case S_CLOSED:
+      return true;
+    case S_OPENING, S_CLOSE_SENT:
+      return FRESH_RUN = 1 & L.run_taken;
+    else
+      return !L.far_active & L.rx_phase = R_IDLE;
+    end;
+  end;
+end;
+
+-- A timer of the lane runs
+function ResponseTimerDue(l: lane_t): boolean;
+begin
+  return lanes[l].state = S_OPEN & !lanes[l].timed_out & lanes[l].done_due = NO_DONE
+         & lanes[l].outstanding > 0;
+end;
+
+function CreditTimerDue(l: lane_t): boolean;
+begin
+  return lanes[l].state = S_OPEN & !lanes[l].timed_out & lanes[l].done_due = NO_DONE
+         & lanes[l].burst = 0 & lanes[l].credit = 0 & FrameWaiting(l);
+end;
+
+function TimerDue(l: lane_t): boolean;
+begin
+  return ResponseTimerDue(l) | CreditTimerDue(l)
+         | (lanes[l].state = S_DONE_SENT & !lanes[l].close_due)
+         | lanes[l].state = S_CLOSE_SENT;
+end;
+
+-- Nothing can happen but OPENING fill that the far end ignores
 function Quiet(): boolean;
 begin
   return forall l: lane_t do
-           links[l].count = 0 & lanes[l].held = 0
-           & forall s: send_t do !CanSend(l, s) endforall
+           LinkIdle(l) & lanes[l].held = 0 & !lanes[l].down
+           & ((lanes[l].state != S_OPENING & links[l].count = 0) | FillIgnored(1 - l))
+           & forall s: send_t do !CanSend(l, s) | s = SEND_OPEN & lanes[l].state = S_OPENING endforall
          endforall;
+end;
+
+-- Frames from the far end that are neither stored nor lost by a reset
+function Missing(l: lane_t): boolean;
+begin
+  return exists f: frame_t do
+           f >= lanes[l].expected & f < Frames(1 - l) & !lost[1 - l][f]
+         endexists;
 end;
 
 function AllDone(): boolean;
 begin
   return forall l: lane_t do
-           lanes[l].base = Frames(l) & lanes[l].expected = Frames(1 - l)
+           lanes[l].base = Frames(l) & !Missing(l)
            & lanes[l].state = S_CLOSED & !lanes[l].enabled & !lanes[l].close_due
            & links[l].count = 0 & lanes[l].held = 0
          endforall;
@@ -286,10 +474,52 @@ end;
 
 -- Connection
 
+-- A new attempt begins when the lane is OPENING again
+procedure NewAttempt(l: lane_t);
+begin
+  lanes[l].open_sent := false;
+  lanes[l].opened := false;
+end;
+
+-- Mark every copy of this lane's frames, and every answer to one, as sent
+-- in an earlier connection
+procedure StaleCopies(l: lane_t);
+begin
+  for i := 0 to CHANNEL - 1 do
+    if i < links[l].count then
+      if links[l].dwords[i].kind != ACK & links[l].dwords[i].kind != NAK
+         & !isundefined(links[l].dwords[i].current) then
+        links[l].dwords[i].current := false;
+      end;
+    end;
+    if i < links[1 - l].count then
+      if links[1 - l].dwords[i].kind = ACK | links[1 - l].dwords[i].kind = NAK then
+        if !isundefined(links[1 - l].dwords[i].current) then
+          links[1 - l].dwords[i].current := false;
+        end;
+      end;
+    end;
+  end;
+  alias F: lanes[1 - l] do
+    if !isundefined(F.rx_copy_current) then
+      F.rx_copy_current := false;
+    end;
+    for i := 0 to ANSWERS - 1 do
+      if i < F.answer_count then
+        if !isundefined(F.answers[i].current) then
+          F.answers[i].current := false;
+        end;
+      end;
+    end;
+  end;
+end;
+
 procedure EndConnection(l: lane_t);
 begin
+  StaleCopies(l);
   alias L: lanes[l] do
     L.burst := 0;
+    L.burst_due := 0;
     L.far_done := false;
     L.blocked := false;
     L.timed_out := false;
@@ -302,11 +532,15 @@ begin
     L.credit := 0;
     L.tx_phase := T_IDLE;
     undefine L.tx_frame;
+    L.far_active := false;
     L.rx_phase := R_IDLE;
     undefine L.rx_has_sof;
+    undefine L.rx_room;
     undefine L.rx_replay;
     undefine L.rx_frame;
     undefine L.rx_good;
+    undefine L.rx_copy_frame;
+    undefine L.rx_copy_current;
     L.discard := false;
     L.granted := 0;
     L.blocked_sent := false;
@@ -320,6 +554,7 @@ begin
   EndConnection(l);
   if lanes[l].enabled then
     lanes[l].state := S_OPENING;
+    NewAttempt(l);
   else
     lanes[l].state := S_CLOSED;
   end;
@@ -331,14 +566,36 @@ begin
     EndConnection(l);
     L.state := S_OPEN;
     L.burst := BURST;
+    if FRESH_RUN = 1 then
+      L.run_taken := true;
+    end;
+    L.opened := true;
+  end;
+end;
+
+
+-- Count a connection that the far end ended without the DONE exchange. Its
+-- frames can then be stored twice, as after a timeout.
+procedure EndedAbruptly(l: lane_t);
+begin
+  alias L: lanes[l] do
+    if disturbances > 0 then
+      if L.ended = SETTLE then
+        error "connections do not settle after the last disturbance";
+      end;
+      L.ended := L.ended + 1;
+    end;
+  end;
+  for m: lane_t do
+    lanes[m].repeat_below := lanes[m].expected;
   end;
 end;
 
 procedure TimeoutSeen();
 begin
   if lanes[0].enabled & lanes[1].enabled then
-    if timeouts = REPLAYS * CORRUPTIONS then
-      error "more timeouts than the corruptions explain";
+    if timeouts = REPLAYS * CORRUPTIONS + disturbances then
+      error "more timeouts than the corruptions and disturbances explain";
     end;
     timeouts := timeouts + 1;
   end;
@@ -353,10 +610,14 @@ end;
 procedure UseSlot(l: lane_t);
 begin
   alias L: lanes[l] do
-    if L.granted = 0 then
+    if L.granted > 0 then
+      L.granted := L.granted - 1;
+      L.rx_room := true;
+    elsif CREDITLESS_FRAMES = 0 then
       error "frame received without credit";
+    else
+      L.rx_room := L.held < SLOTS;
     end;
-    L.granted := L.granted - 1;
   end;
 end;
 
@@ -366,7 +627,15 @@ begin
     if L.answer_count = ANSWERS then
       error "answer queue overflow";
     end;
-    L.answers[L.answer_count] := ack;
+    L.answers[L.answer_count].ack := ack;
+    undefine L.answers[L.answer_count].frame;
+    undefine L.answers[L.answer_count].current;
+    if !isundefined(L.rx_copy_current) then
+      L.answers[L.answer_count].current := L.rx_copy_current;
+      if !isundefined(L.rx_copy_frame) then
+        L.answers[L.answer_count].frame := L.rx_copy_frame;
+      end;
+    end;
     L.answer_count := L.answer_count + 1;
   end;
 end;
@@ -381,20 +650,29 @@ begin
     if f = L.expected then
       L.expected := L.expected + 1;
     elsif f > L.expected then
-      error "frame stored ahead of an earlier one";
+      if exists g: frame_t do g >= L.expected & g < f & !lost[1 - l][g] endexists then
+        error "frame stored ahead of an earlier one";
+      end;
+      L.expected := f + 1;
     elsif REPEAT_CHECK = 0 | (REPEAT_CHECK = 1 & f >= L.repeat_below) then
       error "frame stored twice without a timeout";
     end;
   end;
 end;
 
-procedure BeginFrame(l: lane_t; replayed: boolean);
+procedure BeginFrame(l: lane_t; d: dword_t);
 begin
   alias L: lanes[l] do
     UseSlot(l);
     L.rx_phase := R_STARTED;
     L.rx_has_sof := true;
-    L.rx_replay := replayed;
+    L.rx_replay := d.kind = SOF_R;
+    if isundefined(d.frame) then
+      undefine L.rx_copy_frame;
+    else
+      L.rx_copy_frame := d.frame;
+    end;
+    L.rx_copy_current := d.current;
   end;
 end;
 
@@ -406,7 +684,7 @@ begin
   alias L: lanes[l] do
     good := false;
     if L.rx_phase = R_PAYLOAD & eof then
-      good := L.rx_has_sof & L.rx_good;
+      good := L.rx_has_sof & L.rx_good & L.rx_room;
     end;
     respond := L.rx_has_sof | eof | PHANTOM_ANSWERED = 1;
     if !L.rx_has_sof & eof then
@@ -433,9 +711,12 @@ begin
 
     L.rx_phase := R_IDLE;
     undefine L.rx_has_sof;
+    undefine L.rx_room;
     undefine L.rx_replay;
     undefine L.rx_frame;
     undefine L.rx_good;
+    undefine L.rx_copy_frame;
+    undefine L.rx_copy_current;
   end;
 end;
 
@@ -468,6 +749,9 @@ begin
     case R_IDLE:
       L.rx_phase := R_ERRORED;
       L.rx_has_sof := false;
+      L.rx_room := false;
+      undefine L.rx_copy_frame;
+      undefine L.rx_copy_current;
     case R_STARTED:
       if d.kind = PAYLOAD then
         L.rx_phase := R_PAYLOAD;
@@ -503,8 +787,26 @@ begin
   end;
 end;
 
-procedure Response(l: lane_t; k: kind_t);
+-- An ACK or NAK that the transmitter acts on must answer a copy that it sent
+-- in this connection. Until a corruption loses a response, the first one
+-- that is not skipped answers the oldest frame.
+procedure CheckAnswer(l: lane_t; d: dword_t; oldest: boolean);
 begin
+  if !isundefined(d.current) then
+    if !d.current then
+      error "response to a frame copy of an earlier connection";
+    end;
+    if oldest & CORRUPTIONS = 0 & d.frame != lanes[l].base then
+      error "response to another frame than the oldest";
+    end;
+  end;
+end;
+
+procedure Response(l: lane_t; d: dword_t);
+var
+  k: kind_t;
+begin
+  k := d.kind;
   alias L: lanes[l] do
     if k = CREDIT_BLOCKED then
       L.blocked := true;
@@ -512,6 +814,13 @@ begin
     end;
     if L.timed_out then
       return;
+    end;
+    if k = ACK | k = NAK then
+      if L.skip = 0 & L.outstanding > 0 then
+        CheckAnswer(l, d, true);
+      elsif !(k = ACK & L.skip > 0 & ACK_IN_SKIP != 1) then
+        CheckAnswer(l, d, false);
+      end;
     end;
     switch k
     case RRDY:
@@ -558,14 +867,14 @@ begin
     if L.pointer < L.top - L.base then
       L.tx_frame := L.base + L.pointer;
       if L.replay & L.pointer = 0 then
-        Push(l, SOF_R);
+        PushFrame(l, SOF_R, L.tx_frame);
       else
-        Push(l, SOF);
+        PushFrame(l, SOF, L.tx_frame);
       end;
     else
       L.tx_frame := L.top;
       L.top := L.top + 1;
-      Push(l, SOF);
+      PushFrame(l, SOF, L.tx_frame);
     end;
     if L.pointer = 0 then
       L.replay := false;
@@ -585,10 +894,16 @@ begin
   alias L: lanes[l] do
     switch s
     case SEND_OPEN:
-      Push(l, OPEN);
-      if L.state = S_OPEN then
+      if L.burst_due > 0 then
+        Push(l, OPEN);
+        L.burst_due := L.burst_due - 1;
+      elsif L.state = S_OPEN then
+        Push(l, OPEN);
         L.burst := L.burst - 1;
+      else
+        Push(l, FILL);
       end;
+      L.open_sent := true;
     case SEND_ALIGN:
       Push(l, ALIGN);
     case SEND_FRAME:
@@ -596,19 +911,15 @@ begin
       case T_IDLE:
         StartFrame(l);
       case T_SOF_SENT:
-        PushPayload(l, L.tx_frame);
+        PushFrame(l, PAYLOAD, L.tx_frame);
         L.tx_phase := T_PAYLOAD_SENT;
       case T_PAYLOAD_SENT:
-        Push(l, EOF);
+        PushFrame(l, EOF, L.tx_frame);
         L.tx_phase := T_IDLE;
         undefine L.tx_frame;
       end;
     case SEND_ANSWER:
-      if L.answers[0] then
-        Push(l, ACK);
-      else
-        Push(l, NAK);
-      end;
+      PushAnswer(l, L.answers[0]);
       for i := 0 to ANSWERS - 2 do
         if i + 1 < L.answer_count then
           L.answers[i] := L.answers[i + 1];
@@ -641,6 +952,7 @@ begin
         L.state := S_CLOSE_SENT;
       elsif L.enabled then
         L.state := S_OPENING;
+        NewAttempt(l);
       end;
     end;
   end;
@@ -649,22 +961,59 @@ end;
 
 -- Reception
 
+-- End the connection at once on the far end's CLOSE or late OPEN. Only a
+-- CLOSE after the far end's DONE is part of the normal end.
+procedure EndOnFarClose(l: lane_t; answer: boolean; normal: boolean);
+var
+  due: 0..BURST;
+begin
+  alias L: lanes[l] do
+    if !normal then
+      EndedAbruptly(l);
+    end;
+    due := L.burst;
+    EndConnection(l);
+    if WHOLE_BURST = 1 & L.state = S_OPEN then
+      L.burst_due := due;
+    end;
+    L.state := S_CLOSED;
+    L.close_due := answer;
+    if !answer & L.enabled then
+      L.state := S_OPENING;
+      NewAttempt(l);
+    end;
+  end;
+end;
+
 procedure ReceiveConnected(l: lane_t; d: dword_t);
 begin
   alias L: lanes[l] do
     switch d.kind
     case ACK, NAK, RRDY, CREDIT_BLOCKED:
-      Response(l, d.kind);
+      Response(l, d);
     case SOF, SOF_R:
       Interrupt(l, true);
       if L.rx_phase = R_IDLE then
-        BeginFrame(l, d.kind = SOF_R);
+        BeginFrame(l, d);
       end;
     case PAYLOAD, GARBAGE:
       FrameData(l, d);
     case EOF:
       if L.rx_phase = R_IDLE then
         error "EOF outside a frame";
+      end;
+      if !L.rx_has_sof then
+        if isundefined(d.current) then
+          undefine L.rx_copy_frame;
+          undefine L.rx_copy_current;
+        else
+          if isundefined(d.frame) then
+            undefine L.rx_copy_frame;
+          else
+            L.rx_copy_frame := d.frame;
+          end;
+          L.rx_copy_current := d.current;
+        end;
       end;
       EndFrame(l, true);
     case INVALID:
@@ -675,6 +1024,14 @@ begin
       Interrupt(l, false);
     case OPEN:
       Interrupt(l, false);
+      if L.far_active then
+        -- The far end has closed or been reset without a CLOSE
+        EndOnFarClose(l, true, false);
+        if LATE_OPEN_TAKES_RUN = 1 then
+          L.run_taken := true;
+        end;
+        return;
+      end;
       if L.state = S_DONE_SENT & OPEN_RESIDUE_IGNORED = 0 then
         error "OPEN received in DONE_SENT";
       end;
@@ -688,22 +1045,39 @@ begin
         L.close_due := true;
       end;
     case CLOSE:
-      EndConnection(l);
-      L.state := S_CLOSED;
-      L.close_due := true;
+      EndOnFarClose(l, true, L.far_done);
+      return;
+    end;
+    if d.kind != INVALID & d.kind != OPEN then
+      L.far_active := true;
     end;
   end;
 end;
 
 procedure Receive(l: lane_t; d: dword_t);
+var
+  fresh: boolean;
 begin
   alias L: lanes[l] do
+    -- Track the runs of OPENs in every state
+    fresh := FRESH_RUN = 0 | !L.run_taken;
+    if FRESH_RUN = 1 & d.kind != OPEN & d.kind != INVALID then
+      L.run_taken := false;
+    end;
+    if d.kind = OPEN & fresh & L.skip_runs > 0 then
+      L.skip_runs := L.skip_runs - 1;
+      L.run_taken := true;
+      fresh := false;
+    end;
+
     switch L.state
     case S_CLOSED:
     case S_OPENING:
       switch d.kind
       case OPEN:
-        EnterOpen(l);
+        if fresh then
+          EnterOpen(l);
+        end;
       case ALIGN, INVALID, GARBAGE:
       else
         if STRICT_OPENING = 1 then
@@ -717,9 +1091,11 @@ begin
       case CLOSE:
         Closed(l);
       case OPEN:
-        Closed(l);
-        if L.enabled then
-          EnterOpen(l);
+        if fresh then
+          Closed(l);
+          if L.enabled then
+            EnterOpen(l);
+          end;
         end;
       else
       end;
@@ -735,21 +1111,33 @@ begin
   for l: lane_t do
     alias L: lanes[l] do
       L.state := S_OPENING;
+      NewAttempt(l);
       L.enabled := true;
       L.align_sent := false;
-      EndConnection(l);
+      L.down := false;
+      L.run_taken := false;
+      L.skip_runs := 0;
       L.base := 0;
       L.top := 0;
       L.held := 0;
       L.expected := 0;
       L.repeat_below := 0;
+      L.ended := 0;
+      L.answer_count := 0;
     end;
     links[l].count := 0;
     undefine links[l].dwords;
+    for f: frame_t do
+      lost[l][f] := false;
+    end;
+  end;
+  for l: lane_t do
+    EndConnection(l);
   end;
   corruptions := 0;
   replays := 0;
   timeouts := 0;
+  disturbances := 0;
 end;
 
 
@@ -773,6 +1161,20 @@ ruleset l: lane_t do
   begin
     d := links[1 - l].dwords[0];
     Pop(1 - l);
+    if d.kind = FILL then
+      d.kind := OPEN;
+    end;
+    Receive(l, d);
+  end;
+
+  rule "receive OPEN of a fill"
+    links[1 - l].count > 0 & links[1 - l].dwords[0].kind = FILL
+  ==>
+  var
+    d: dword_t;
+  begin
+    d := links[1 - l].dwords[0];
+    d.kind := OPEN;
     Receive(l, d);
   end;
 
@@ -792,14 +1194,20 @@ ruleset l: lane_t do
       d.good := false;
     else
       d.kind := INVALID;
+      undefine d.frame;
+      undefine d.current;
     end;
     Receive(l, d);
   end;
 
+  -- An OPEN turned into data would end its run and make the next OPEN a
+  -- late one. The interface's link keeps the primitive flag, so an OPEN is
+  -- corrupted only into an invalid primitive.
   rule "receive primitive corrupted into data"
     links[1 - l].count > 0 & corruptions < CORRUPTIONS
     & links[1 - l].dwords[0].kind != INVALID & links[1 - l].dwords[0].kind != GARBAGE
-    & links[1 - l].dwords[0].kind != PAYLOAD
+    & links[1 - l].dwords[0].kind != PAYLOAD & links[1 - l].dwords[0].kind != OPEN
+    & links[1 - l].dwords[0].kind != FILL
   ==>
   var
     d: dword_t;
@@ -809,6 +1217,7 @@ ruleset l: lane_t do
     d.kind := GARBAGE;
     undefine d.frame;
     undefine d.good;
+    undefine d.current;
     Receive(l, d);
   end;
 
@@ -832,8 +1241,7 @@ ruleset l: lane_t do
   -- Timeouts fire only when nothing else can happen, because 1 ms is far
   -- longer than any round trip on the link.
   rule "response timeout"
-    lanes[l].state = S_OPEN & !lanes[l].timed_out & lanes[l].done_due = NO_DONE
-    & lanes[l].outstanding > 0 & Quiet()
+    ResponseTimerDue(l) & Quiet()
   ==>
   begin
     lanes[l].timed_out := true;
@@ -842,8 +1250,7 @@ ruleset l: lane_t do
   end;
 
   rule "credit timeout"
-    lanes[l].state = S_OPEN & !lanes[l].timed_out & lanes[l].done_due = NO_DONE
-    & lanes[l].burst = 0 & lanes[l].credit = 0 & FrameWaiting(l) & Quiet()
+    CreditTimerDue(l) & Quiet()
   ==>
   begin
     lanes[l].timed_out := true;
@@ -868,6 +1275,77 @@ ruleset l: lane_t do
   end;
 end;
 
+-- Disturbances
+
+procedure Disturb();
+begin
+  disturbances := disturbances + 1;
+  for m: lane_t do
+    lanes[m].ended := 0;
+    lanes[m].repeat_below := lanes[m].expected;
+  end;
+end;
+
+ruleset l: lane_t do
+  rule "link loss"
+    LINK_LOSSES = 1 & disturbances < DISTURBANCES & lanes[l].enabled & !lanes[l].down
+  ==>
+  begin
+    Disturb();
+    alias L: lanes[l] do
+      -- The far end can open on an OPEN of this attempt, and its run then
+      -- belongs to this attempt. If the lane has not opened, that run is
+      -- still to come, so skip it.
+      if FRESH_RUN = 1 & ABANDONED_ATTEMPT = 1 & L.state != S_CLOSED then
+        if L.opened & !L.open_sent then
+          L.run_taken := false;
+        elsif !L.opened & L.open_sent & L.skip_runs < DISTURBANCES then
+          L.skip_runs := L.skip_runs + 1;
+        end;
+      end;
+      EndConnection(l);
+      L.state := S_CLOSED;
+      L.down := true;
+    end;
+  end;
+
+  -- The reset loses the frames in the window and in the receive buffer
+  rule "reset"
+    RESETS = 1 & disturbances < DISTURBANCES & lanes[l].enabled
+    & (RESET_IN_RUN = 1 | !OpenOnLink(l) & !StaleRun(1 - l))
+  ==>
+  begin
+    Disturb();
+    alias L: lanes[l] do
+      for f: frame_t do
+        if f >= L.base & f < L.top then
+          lost[l][f] := true;
+        end;
+      end;
+      L.base := L.top;
+      EndConnection(l);
+      L.state := S_CLOSED;
+      L.down := true;
+      L.held := 0;
+      L.align_sent := false;
+      L.run_taken := FRESH_RUN = 1 & RESET_TAKES_RUN = 1;
+      L.skip_runs := 0;
+      NewAttempt(l);
+    end;
+  end;
+
+  rule "link up"
+    lanes[l].down & lanes[l].align_sent
+  ==>
+  begin
+    lanes[l].down := false;
+    if lanes[l].enabled then
+      lanes[l].state := S_OPENING;
+      NewAttempt(l);
+    end;
+  end;
+end;
+
 rule "finished"
   AllDone()
 ==>
@@ -878,7 +1356,11 @@ end;
 -- Properties
 
 invariant "every retired frame was stored"
-  forall l: lane_t do lanes[l].base <= lanes[1 - l].expected endforall;
+  forall l: lane_t do
+    !exists f: frame_t do
+       f < lanes[l].base & f >= lanes[1 - l].expected & !lost[l][f]
+     endexists
+  endforall;
 
 invariant "window within its depth"
   forall l: lane_t do
@@ -891,3 +1373,11 @@ invariant "receive slots not overcommitted"
 
 invariant "skip count within the responses due"
   forall l: lane_t do lanes[l].skip <= lanes[l].outstanding endforall;
+
+-- A lane that sends OPEN fill for ever keeps every state changing, so the
+-- deadlock check cannot see this wait
+invariant "no wait for ever on OPEN fill"
+  AllDone() | !Quiet()
+  | exists l: lane_t do
+      TimerDue(l) | (lanes[l].enabled & lanes[0].base = Frames(0) & lanes[1].base = Frames(1))
+    endexists;
