@@ -32,6 +32,7 @@ MODEL_CEX := \
 	$(MODEL_CASES)/sll_link_cex_reset_takes_run.txt \
 	$(MODEL_CASES)/sll_link_cex_reset_in_run.txt \
 	$(MODEL_CASES)/sll_link_cex_two_link_losses.txt \
+	$(MODEL_CASES)/sll_link_cex_far_end_late.txt \
 	$(MODEL_CASES)/sll_link_cex_pipe_unbypassed.txt
 
 .PHONY: model model-vectors model-cex
@@ -105,13 +106,17 @@ $(MODEL_CASES)/sll_link_cex_reset_takes_run.txt: model/sll_link.m model/run_mode
 	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set RESET_TAKES_RUN=1 \
 		--expect "no wait for ever on OPEN fill" --trace $@
 
-# The two cases that the decided rules leave open
+# The cases that the proposed rules leave open
 $(MODEL_CASES)/sll_link_cex_reset_in_run.txt: model/sll_link.m model/run_model.py
 	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set RESET_IN_RUN=1 \
 		--expect "response to a frame copy of an earlier connection" --trace $@
 
 $(MODEL_CASES)/sll_link_cex_two_link_losses.txt: model/sll_link.m model/run_model.py
 	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set DISTURBANCES=2 --set RESETS=0 \
+		--expect "no wait for ever on OPEN fill" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_far_end_late.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set LATE_READY=1 --set RESETS=0 \
 		--expect "no wait for ever on OPEN fill" --trace $@
 
 $(MODEL_CASES)/sll_link_cex_pipe_unbypassed.txt: model/sll_lane_pipe.m model/run_model.py

@@ -95,6 +95,8 @@ def trace_events(steps):
             yield f"deliver {lane}"
         elif rule == "disable at end of traffic":
             yield f"disable {lane}"
+        elif rule == "far end ready":
+            yield "enable 1"
         elif rule == "reset":
             yield f"reset {lane}"
         elif rule == "link loss":

@@ -97,6 +97,11 @@ const
   -- A reset leaves the lane with its run taken (1), or free (0).
   RESET_TAKES_RUN: 0;
 
+  -- Lane 1 starts disabled and is enabled once, at any time (1), so that
+  -- lane 0 can be OPENING while its far end is not ready. With 0 both
+  -- lanes start enabled.
+  LATE_READY: 0;
+
 type
   lane_t: 0..1;
   frame_t: 0..FRAMES - 1;
@@ -205,6 +210,7 @@ var
   timeouts: 0..REPLAYS * CORRUPTIONS + DISTURBANCES;
   disturbances: 0..DISTURBANCES;
   lost: array [lane_t] of array [frame_t] of boolean;
+  readied: boolean;
 
 
 -- Channel access
@@ -1110,9 +1116,13 @@ startstate
 begin
   for l: lane_t do
     alias L: lanes[l] do
-      L.state := S_OPENING;
+      L.enabled := LATE_READY = 0 | l = 0;
+      if L.enabled then
+        L.state := S_OPENING;
+      else
+        L.state := S_CLOSED;
+      end;
       NewAttempt(l);
-      L.enabled := true;
       L.align_sent := false;
       L.down := false;
       L.run_taken := false;
@@ -1138,6 +1148,7 @@ begin
   replays := 0;
   timeouts := 0;
   disturbances := 0;
+  readied := LATE_READY = 0;
 end;
 
 
@@ -1229,7 +1240,7 @@ ruleset l: lane_t do
   end;
 
   rule "disable at end of traffic"
-    lanes[l].enabled & lanes[0].base = Frames(0) & lanes[1].base = Frames(1)
+    lanes[l].enabled & readied & lanes[0].base = Frames(0) & lanes[1].base = Frames(1)
   ==>
   begin
     lanes[l].enabled := false;
@@ -1303,6 +1314,7 @@ ruleset l: lane_t do
           L.skip_runs := L.skip_runs + 1;
         end;
       end;
+
       EndConnection(l);
       L.state := S_CLOSED;
       L.down := true;
@@ -1346,6 +1358,18 @@ ruleset l: lane_t do
   end;
 end;
 
+rule "far end ready"
+  !readied
+==>
+begin
+  readied := true;
+  lanes[1].enabled := true;
+  if lanes[1].state = S_CLOSED & !lanes[1].down then
+    lanes[1].state := S_OPENING;
+    NewAttempt(1);
+  end;
+end;
+
 rule "finished"
   AllDone()
 ==>
@@ -1377,7 +1401,7 @@ invariant "skip count within the responses due"
 -- A lane that sends OPEN fill for ever keeps every state changing, so the
 -- deadlock check cannot see this wait
 invariant "no wait for ever on OPEN fill"
-  AllDone() | !Quiet()
+  AllDone() | !Quiet() | !readied
   | exists l: lane_t do
       TimerDue(l) | (lanes[l].enabled & lanes[0].base = Frames(0) & lanes[1].base = Frames(1))
     endexists;
