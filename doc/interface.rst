@@ -376,7 +376,12 @@ The window holds 32 frames (``WINDOW_DEPTH``). A new frame starts only with cred
 window entry and a whole frame in the replay buffer.
 
 The rules keep frames in order and lose none, whatever single dword of a
-connection the link corrupts. A frame can be delivered twice across a
+connection the link corrupts. They do not cover a lane that opens again
+within about one link delay after it opened, after a fall of
+``phyN_link_up`` or a reset at either end. That lane can open on OPENs
+that the far end sent for the previous connection, take the responses of
+that connection and lose a frame, and the two lanes can go on opening and
+closing (the protocol model notes, Runs of OPEN). A frame can be delivered twice across a
 connection that ended on a timeout, because a lost ACK cannot be told from a
 lost frame, and also within one connection when two dwords of it are
 corrupted. The transport layer above is expected to drop the repeat. The

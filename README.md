@@ -356,7 +356,7 @@ and the figures above were made at 8.
 | command | what it does |
 |---|---|
 | `make ci` | the CI checks, and the project's test command: reference model and vectors, the bench with coverage and mutants, the four-state run, the BIST benches on the RTL, the scan-quiet bench on the RTL, the five passing defect runs, the lane flow through global placement with its floorplan check, the case-analysis checks of both levels and their inverted cases, the top's synthesis, early sign-off of both levels |
-| `make model` | both Murphi models (outside CI, about 4 minutes) |
+| `make model` | both Murphi models, the link model also with a reset or link loss (outside CI, about 8 minutes) |
 | `make defects` | the defect bench (tb/defects), one run for each link-layer defect; `DEFECT_RUNS` names a subset |
 | `make synth-lane`, `make synth-top` | synthesis, with counts and timing at SS |
 | `make place-lane`, `make place-top` | floorplan, power grid, scan flop swap and placement |
