@@ -372,3 +372,23 @@ the last recorded runs of both levels.
      - 0 (router)
      - 1,455 hold buffers (W11: 2,674), 21,238 cells; flat skew 84.4 ps; make check-own failed flat timing
      - r_w11_top_skew_and_chains.rst
+   * - T14
+     - both
+     - build at ac4b8d4 with each chain ended on the leaf nearest its port; routed, project checks
+     - +35.0 (flat, SS)
+     - 0
+     - +10.0 (flat, FF)
+     - 0
+     - 0 (router)
+     - 881 and 1,456 hold buffers, 22,929 and 21,242 cells; flat skew 82.2 ps, insertion 454.3 ps; make check-own passed; not signed off
+     - r_f1_link_repairs.rst
+   * - F1
+     - sll_lane
+     - build at 245b948 with the link-layer repairs; stopped at global route
+     - -37.9 (placed), -63.5 (global-route repair)
+     - -392.7 (placed)
+     - not timed
+     - 0
+     - n/a
+     - lane missed setup on the ring's room compare through send_rrdy and the scheduler's DONE decode; the router ended in GRT-0228
+     - r_f1_link_repairs.rst

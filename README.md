@@ -32,8 +32,10 @@ both are in runs/r_c4_repeatable_flow.rst.
 signed off.** The first is the power and area recovery, listed in the
 table below with the runs W10 to W12 that built it. The second is a set of
 link-layer repairs, listed under Link-layer repairs. The layout of both
-together is run F2 (runs/r_f1_link_repairs.rst), which was still in progress
-at commit `eaac5fb`.
+together is run F2 (runs/r_f1_link_repairs.rst), of commit `eaac5fb`. Its
+lane gave SIGNOFF PASS with `--record` and then with `--release`: setup
++11.6 ps at SS, hold +3.4 ps at FF, 19.19 mW at TT, IR drop 0.71%, 1,140
+hold buffers and 22,738 cells. runs/signoff.csv holds those lane rows.
 
 | change | commits | record |
 |---|---|---|
@@ -257,21 +259,38 @@ both levels (r_t6_top_signoff.rst), the clean build and release 1.0
 
 Open:
 
-- Release 1.2 is not signed off. W12's flat timing misses setup by 8.7 ps
-  at SS in func and bist mode from the last flop of lane 3's chain 6 to
-  the top's `scan_out[30]`: 285 ps inside the lane, through five wire
-  buffers from a window entry to the lane's pin, and 167 ps of the top's
-  wire to the port, where the budgets (470 ps outside the lane, 445 ps
-  outside the top) give the top's part 25 ps. The lane's and the top's own
-  sign-off both pass the path. Commit `56c4799` ends each chain on the
-  leaf nearest its scan port; on W12's placed lane the tree stage then ends
-  lane chain 6 51.3 um from its port instead of 182.7 um, but no build has
-  routed and timed it yet. Still to come: that build of both levels, flat
-  timing on it, sign-off with `--record` and `--release` at both levels,
-  the BIST, scan-quiet and shift benches on the final netlists, and one
-  clean `make signoff` of the release commit. runs/signoff.csv holds W10's lane rows and release
-  1.1's top rows, so sign-off's `record` check fails on main's top until
-  the release runs renew it.
+- The connection rules of the link-layer report's first defect are not
+  repaired. A lane that opens again within about one link delay after it
+  opened, after a fall of `phyN_link_up` or a reset at either end, can
+  open on OPENs that the far end sent for the previous connection, take
+  that connection's responses and lose a frame, and the two lanes can go
+  on opening and closing. `reopen_soon` fails on it in 14 of 15 cases.
+  The link model now has resets and link losses (model/README.rst). The
+  run rules that it proposes still leave a reset near either end's opening
+  uncovered, and their skip after an ended attempt leaves both lanes
+  waiting when nothing opened on that attempt's fill (traces
+  `sll_link_cex_reset_in_run.txt` and `sll_link_cex_far_end_late.txt`).
+  A rule that covers both would need the far end to mark its connections,
+  which the dword set and the released bench's far-end model do not allow.
+- The lane's transmit writer stops taking dwords for four cycles after each
+  CRC, so three maximum frames take 797 cycles against 791, and the
+  three-frame case of `tx_rate` fails.
+- The overrun case of the released errors run passes on this RTL by the
+  timing of one CREDIT_BLOCKED. Its far ends drain all four lanes with two
+  beats every 200 cycles at the same time, each port gives each lane one
+  beat a pulse, and a lane then moves dwords into the spine only every 400
+  cycles, so it sends CREDIT_BLOCKED by the Credit rules. The case fails
+  whenever that CREDIT_BLOCKED falls in the overrun's connection, as it did
+  with the writer change above (runs/r_f1_link_repairs.rst).
+- A FLUSH of a lane whose received frame is open on the port waits until
+  the transport takes that frame's last beat, and holds the lane's enable
+  low until then, so a transport that never takes it keeps the lane closed.
+- The defect runs `abort_lost_sof` and `ack_at_timeout` time their cases
+  from signals inside the lanes and fix the PHY slot phases of lanes 1 and
+  2, so they run only on the RTL and do not count in sign-off's coverage or
+  mutants. `reopen_soon` settles when no connection opens or closes from
+  four round trips after the last drop for 1,500 cycles, and drains within
+  3,000 cycles; both bounds are the bench's choice.
 - The top's flat skew at SS is 83.1 ps on W11 against the limit of 100 ps,
   and the spine's own spread (78.1 ps) is most of it: the entries of the
   ingress FIFOs behind their clock gates are the spine's latest sinks.
