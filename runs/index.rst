@@ -392,3 +392,13 @@ the last recorded runs of both levels.
      - n/a
      - lane missed setup on the ring's room compare through send_rrdy and the scheduler's DONE decode; the router ended in GRT-0228
      - r_f1_link_repairs.rst
+   * - F2
+     - both
+     - build at eaac5fb with the link-layer repairs and the scheduler decode; routed, project checks, sign-off
+     - +11.6 (lane and flat), +25.7 (top, sign-off)
+     - 0
+     - +3.4 (lane), +10.0 (top and flat, FF)
+     - 0
+     - 0 (router)
+     - lane SIGNOFF PASS with --record and --release, 1,140 hold buffers, 19.19 mW; top 1,704 hold buffers, 85.28 mW, sign-off failed gatesim (writer assertion before reset, errors run's overrun case); make check-own passed
+     - r_f1_link_repairs.rst

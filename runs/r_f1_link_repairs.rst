@@ -122,4 +122,71 @@ three-frame case of ``tx_rate`` fails and stays in as a miss.
 F2
 --
 
-F2 builds ``eaac5fb``.
+F2 builds ``eaac5fb``. The lane closed at every stage: -0.9 ps after
+detailed placement (one endpoint, ``u_window/timeout``), met at the tree
+stage, -1.2 ps before global-route repair and met after it, and no router
+marker. Sign-off with ``--record`` and then ``--release`` gave SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Lane figure
+     - W10 (``9c66292``)
+     - F2
+   * - setup, SS, func and bist
+     - +30.0 ps
+     - +11.6 ps
+   * - hold, FF
+     - +3.1 ps
+     - +3.4 ps
+   * - power, TT, workload
+     - 19.07 mW
+     - 19.19 mW
+   * - static IR drop
+     - not in its record
+     - 0.71%
+   * - hold buffers
+     - 808
+     - 1,140
+   * - cells, final
+     - 22,938
+     - 22,738
+   * - cell area, final
+     - 3,205.3 um2
+     - 3,219.7 um2
+   * - coverage, lines and branches
+     - not in its record
+     - 98.1%, 97.0%
+   * - mutants, all and control
+     - not in its record
+     - 29/30, 19/20
+
+The lane's worst setup path is now the one that the scheduler change
+shortened, ending at the queue instead of the state machine::
+
+   setup/func/SS  +11.6 ps  u_rx/u_reader.release_pointer[0]/QN to u_tx/u_scheduler.slot0[31]/D
+   hold/func/FF    +3.4 ps  scan_in[2] to u_tx/u_scheduler.slot0[19]/SI
+
+``make scan-sim-lane SCAN_STAGE=6_final`` shifted all eight chains
+(``SCAN PASS: 8 chains``). The lane picture is runs/sll_lane_f2.png.
+
+F2's top routed with no router marker: 22,387 cells, 3,580.6 um2, 1,704
+hold buffers (W12: 1,455; the spine has 268 more ingress FIFO flops).
+``make check-own STAGE=6_final`` passed every check: flat setup +11.6 ps
+and hold +10.0 ps, insertion 450.5 ps and skew 79.9 ps at SS, SLVT 8.6%
+of the top's cells, chains of at most 505 flops. The top's sign-off with
+``--record`` passed 28 checks (setup +25.7 ps, hold +10.0 ps, 85.28 mW,
+IR drop 0.90%, coverage 98.9% and 98.0%, mutants 29/30 and 19/20,
+``levels`` on the lane's release report) and failed ``gatesim``::
+
+   fail synth/test=workload: fails from seed3: %Error: sll_tx_writer.sv:293: Assertion failed
+   fail synth/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL
+   ERROR cycle 22816: lane 0 took no SOF frame in DISCARD after the overrun, or did not NAK it
+
+The first is the overflow assertion of the writer's input queue, which
+fires before reset when every register starts at random. Main checks it
+only once reset has been seen. The second is the overrun case described
+above: on the top's netlist it fails from every start. The top's rows were
+therefore not committed to runs/signoff.csv, and ``--release`` was not
+run at the top.

@@ -35,7 +35,18 @@ link-layer repairs, listed under Link-layer repairs. The layout of both
 together is run F2 (runs/r_f1_link_repairs.rst), of commit `eaac5fb`. Its
 lane gave SIGNOFF PASS with `--record` and then with `--release`: setup
 +11.6 ps at SS, hold +3.4 ps at FF, 19.19 mW at TT, IR drop 0.71%, 1,140
-hold buffers and 22,738 cells. runs/signoff.csv holds those lane rows.
+hold buffers and 22,738 cells. runs/signoff.csv holds those lane rows. Its
+top routed with no router marker, and `make check-own` passed every check
+(flat setup +11.6 ps, flat hold +10.0 ps, skew 79.9 ps, insertion
+450.5 ps). The top's sign-off with `--record` passed 28 checks and failed
+`gatesim`, so its rows were not committed and runs/signoff.csv keeps
+release 1.1's top rows. `gatesim` fails for two reasons. The assertion on
+the transmit writer's input queue, added with the repairs, fired before
+reset in the runs that start every register at random; main now checks it
+only after reset (`sll_tx_writer`, simulation only), which F2's netlists
+predate. And the released errors run fails its overrun case on the top's
+netlist from every start, with the CREDIT_BLOCKED described under Open.
+The pictures of F2 are runs/sll_lane_f2.png and runs/sll_top_f2.png.
 
 | change | commits | record |
 |---|---|---|
@@ -104,34 +115,33 @@ stops taking dwords for four cycles after each CRC. Offering room with two
 dwords queued removes the pause, but the released errors run then fails its
 overrun case (runs/r_f1_link_repairs.rst), so the writer is unchanged.
 
-### Release 1.2 against release 1.1
+### Main against release 1.1
 
-| figure | limit or target | release 1.1 (C5) | release 1.2 work | run |
+| figure | limit or target | release 1.1 (C5) | W10 to W12 | F2 (`eaac5fb`) |
 |---|---|---|---|---|
-| lane power at TT, workload | at most 26 mW | 35.72 mW | 19.07 mW | W10, sign-off |
-| top power at TT, workload | at most 115 mW | 151.9 mW | 84.42 mW | W11, sign-off |
-| lane hold buffers | at most 1,200 | 3,155 | 808 | W10, database |
-| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,455 routed (W12) | W12, database |
-| lane cells, final | | 25,156 | 22,938 | W10, flow |
-| lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 | W10, flow |
-| top own cells, final | | 25,785 | 21,238 | W12, flow |
-| top cell area, final | | 3,692.9 um2 | 3,381.3 um2 | W12, flow |
-| lane placed utilization | 53% +/- 1 point | 52.8% | 52.6% | W10, flow |
-| lane setup slack, SS | 0 or more | +25.7 ps | +30.0 ps | W10, sign-off |
-| lane hold slack, FF | 0 or more | +13.7 ps | +3.1 ps | W10, sign-off |
-| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.8 ps, 84.4 ps | W12, `make check-own` |
-| flat setup and hold slack | 0 or more | +25.7 ps, +14.0 ps | -8.7 ps (one endpoint, `scan_out[30]`), +10.2 ps | W12, `make check-own` |
-| top setup and hold slack | 0 or more | +34.6 ps, +15.3 ps | +22.2 ps, +12.5 ps | W11, sign-off |
+| lane power at TT, workload | at most 26 mW | 35.72 mW | 19.07 mW (W10) | 19.19 mW |
+| top power at TT, workload | at most 115 mW | 151.9 mW | 84.42 mW (W11) | 85.28 mW |
+| lane hold buffers | at most 1,200 | 3,155 | 808 (W10) | 1,140 |
+| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,455 (W12) | 1,704 (over) |
+| lane cells, final | | 25,156 | 22,938 (W10) | 22,738 |
+| lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 (W10) | 3,219.7 um2 |
+| top own cells, final | | 25,785 | 21,238 (W12) | 22,387 |
+| top cell area, final | | 3,692.9 um2 | 3,381.3 um2 (W12) | 3,580.6 um2 |
+| lane placed utilization | 53% +/- 1 point | 52.8% | 52.6% (W10) | 52.6% |
+| lane setup and hold slack, sign-off | 0 or more | +25.7 ps, +13.7 ps | +30.0 ps, +3.1 ps (W10) | +11.6 ps, +3.4 ps |
+| top setup and hold slack, sign-off | 0 or more | +34.6 ps, +15.3 ps | +22.2 ps, +12.5 ps (W11) | +25.7 ps, +10.0 ps |
+| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.8 ps, 84.4 ps (W12) | 450.5 ps, 79.9 ps |
+| flat setup and hold slack | 0 or more | +25.7 ps, +14.0 ps | -8.7 ps, +10.2 ps (W12) | +11.6 ps, +10.0 ps |
+| sign-off | SIGNOFF PASS | both levels, `--record` and `--release` | lane (W10) | lane PASS with `--record` and `--release`; top FAIL on `gatesim` alone (28 checks pass) |
 
 Hold buffers are counted in the database as the instances whose last name
 is `hold` with a number, the buffers that hold repair inserts, as `make
 power-breakdown` counts them. The top's 6,125 excludes the 45 registers
-of the register crossing whose names start with `hold_`. W12's top has the
-same clock tree as W11's, since the chains are dealt out after the tree is
-built; W12's routed flat skew came out at 84.4 ps against W11's 83.1 ps.
-The top's power and slack in the table are W11's sign-off figures; W12's
-(+6.6 ps, +11.5 ps, 84.35 mW) come from a run that failed `levels`. The
-top's cell area of C5 is sign-off's recorded figure.
+of the register crossing whose names start with `hold_`. F2's top holds
+1,704, over the 1,500 of the power and area work, with 268 more ingress
+FIFO flops in the spine than W12. F2's top figures come from its sign-off
+run with `--record`, which failed `gatesim`. The top's cell area of C5 is
+sign-off's recorded figure.
 
 Every figure that depends on the SRAMs is an estimate. The 24 macros are
 `fakeram_256x64`, an abstract macro of the ASAP7 PDK whose Liberty view is
@@ -275,8 +285,9 @@ Open:
 - The lane's transmit writer stops taking dwords for four cycles after each
   CRC, so three maximum frames take 797 cycles against 791, and the
   three-frame case of `tx_rate` fails.
-- The overrun case of the released errors run passes on this RTL by the
-  timing of one CREDIT_BLOCKED. Its far ends drain all four lanes with two
+- The overrun case of the released errors run passes on the RTL by the
+  timing of one CREDIT_BLOCKED, and fails on F2's top netlist in sign-off's
+  `gatesim` from every start, so the top cannot give SIGNOFF PASS. Its far ends drain all four lanes with two
   beats every 200 cycles at the same time, each port gives each lane one
   beat a pulse, and a lane then moves dwords into the spine only every 400
   cycles, so it sends CREDIT_BLOCKED by the Credit rules. The case fails
@@ -291,7 +302,15 @@ Open:
   mutants. `reopen_soon` settles when no connection opens or closes from
   four round trips after the last drop for 1,500 cycles, and drains within
   3,000 cycles; both bounds are the bench's choice.
-- The top's flat skew at SS is 83.1 ps on W11 against the limit of 100 ps,
+- Main's lane RTL is F2's with the writer's assertion checked only after
+  reset. Only simulation reads the new bits, but the synthesized lane
+  netlist differs from F2's (the assertion's compare is no longer kept in
+  it), so main's lane must be built again before it can be signed off.
+- F2's top holds 1,704 hold buffers, over the 1,500 of the power and area
+  work, and is not released. The clean `make signoff` of a release commit,
+  the BIST and scan-quiet benches on F2's netlists, the top's shift
+  simulation and the hand-off views of F2 were not run.
+- The top's flat skew at SS is 79.9 ps on F2 (83.1 ps on W11) against the limit of 100 ps,
   and the spine's own spread (78.1 ps) is most of it: the entries of the
   ingress FIFOs behind their clock gates are the spine's latest sinks.
 - After the top's global-route repair, the worst hold at endpoints outside
