@@ -287,9 +287,22 @@ module sll_tx_writer (
 
   assign empty = input_empty & ~in_frame & ~pending & (frame_count == 4'd0) & (allocate == tail) & ~retire_due;
 
+  // Check the input queue only once reset has been seen
+  // A gate-level run of the top starts every register at a random value, so the queue's count means
+  // nothing before reset. Only the assertion reads these two bits, so synthesis removes them.
+  logic reset_seen = 1'b0;
+  logic checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= rst_n & reset_seen;
+  end
+
   // Check that no gated register loads while its gate is closed, and that the input queue never overflows
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checking) begin
       assert (!(input_push && (input_count == 4'd8)));
     end
     if (rst_n && !low_enable) begin
