@@ -677,8 +677,9 @@ txf_ready            out   The spine may send in this cycle; after it falls
 rxf_valid            out   A received payload dword to the spine.
 rxf_dword[31:0]      out
 rxf_sof, rxf_eof     out
-rxf_ready            in    The spine takes dwords; after it falls the spine
-                           still takes 4 dwords.
+rxf_ready            in    The spine takes dwords. The lane sends at most
+                           one dword for each cycle in which rxf_ready is
+                           high, in the second cycle after it.
 cfg_enable           in    LANE_CONTROL.ENABLE, held low while a flush of
                            the lane waits for a received frame to end.
 cfg_timeout[15:0]    in    LANE_TIMEOUT.

@@ -107,8 +107,9 @@ module sll_tx_writer (
   assign waiting_words = frame_valid ? (waiting_end - frame_start) : 10'd0;
 
   // Offer room only while the input queue, the frame queue and the backlog can each take five
-  // more dwords, each possibly a whole frame, because that many can still arrive after the fall
-  assign input_room = input_count <= 4'd1;
+  // more dwords, each possibly a whole frame, because that many can still arrive after the fall:
+  // the dword of this cycle and the four after it. The input queue of eight keeps one entry spare.
+  assign input_room = input_count <= 4'd2;
   assign frames_room = held_frames <= 4'd3;
   assign backlog_room = waiting_words < 10'd379;
 

@@ -35,9 +35,11 @@ module sll_lane_egress #(
     localparam int ROW_BITS = bits_for(ROWS);
     localparam int COUNT_BITS = bits_for(DEPTH + 1);
 
-    // Keep room for every dword that can still arrive after the ready is computed
-    // That is the lane's four after its ready falls, one for the ready register and one for the lane-edge register.
-    localparam int RESERVE = 6;
+    // Count the dwords that the ready of the last cycles may still bring
+    // The lane sends a dword only in the second cycle after a cycle in which its rxf_ready was high, one for each such
+    // cycle, and the lane-edge register here adds one more: a ready of cycle c brings at most one dword, written in
+    // cycle c + 3. The ready of this cycle and of the two before it are therefore still owed room.
+    localparam int GRANT_CYCLES = 3;
 
     logic [3:0]  blank_count;
     logic        dropping;
@@ -63,10 +65,9 @@ module sll_lane_egress #(
     logic [32:0] second;
     logic        single;
     logic        pop;
-    logic [COUNT_BITS-1:0] fill_if_held;
-    logic        room_if_held;
-    logic        room_if_one;
-    logic        room_if_two;
+    logic [GRANT_CYCLES-2:0] ready_before;
+    logic [1:0]  owed;
+    logic [COUNT_BITS:0] fill_owed;
 
     // Discard the lane output after a flush
     // The lane may still send the tail of a flushed frame. Its dwords are blanked for BLANK_CYCLES and then dropped until the next sof.
@@ -174,21 +175,23 @@ module sll_lane_egress #(
         end
     end
 
-    // Compare the fill for each possible pop before the merge decides
-    assign fill_if_held = count + COUNT_BITS'(write_valid);
-    assign room_if_held = fill_if_held <= COUNT_BITS'(DEPTH - RESERVE);
-    assign room_if_one = fill_if_held <= COUNT_BITS'(DEPTH - RESERVE + 1);
-    assign room_if_two = fill_if_held <= COUNT_BITS'(DEPTH - RESERVE + 2);
+    // Grant one dword for each free entry that no earlier ready has claimed
+    // The fill after this cycle, plus the dwords that the ready of this cycle and of the two before it may still bring,
+    // must leave an entry for the dword that a high ready in the next cycle may bring. A ready that brought no dword
+    // claims its entry only until its dword would have been written, so a transport that takes one beat frees the lane
+    // at once and the lane keeps delivering while the transport takes beats at any rate.
+    assign owed = 2'(rxf_ready) + 2'(ready_before[0]) + 2'(ready_before[1]);
+    assign fill_owed = (COUNT_BITS+1)'(count_next) + (COUNT_BITS+1)'(owed);
 
     // Send the ready up to the lane
-    // This single flop gets a whole cycle to reach the lane edge and has no pipeline stage, which keeps RESERVE low.
+    // This single flop gets a whole cycle to reach the lane edge and has no pipeline stage.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             rxf_ready <= 1'b0;
-        end else if (pop) begin
-            rxf_ready <= single ? room_if_one : room_if_two;
+            ready_before <= '0;
         end else begin
-            rxf_ready <= room_if_held;
+            rxf_ready <= fill_owed <= (COUNT_BITS+1)'(DEPTH - 1);
+            ready_before <= {ready_before[GRANT_CYCLES-3:0], rxf_ready};
         end
     end
 
@@ -200,6 +203,26 @@ module sll_lane_egress #(
         end else begin
             flush_done <= write_flush;
             quiet <= count == '0 && captured[35:34] == 2'b00;
+        end
+    end
+
+    // Check the fill only once reset has been seen
+    // A gate-level run of the top starts every register at a random value, so the count means nothing before reset.
+    // Only the assertion reads these two bits, so synthesis removes them.
+    logic reset_seen = 1'b0;
+    logic checking = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+        checking <= rst_n && reset_seen;
+    end
+
+    // Check that no dword arrives without an entry for it
+    always @(posedge clk) begin
+        if (checking && !write_flush) begin
+            assert (count_next <= COUNT_BITS'(DEPTH));
         end
     end
 
