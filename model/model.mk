@@ -15,6 +15,13 @@ DISTURBED := --set CORRUPTIONS=0 --set DISTURBANCES=1 --set CHANNEL=5 --set REVE
 # Connection rules before runs were tracked: any OPEN opens in OPENING
 ANY_OPEN := --set FRESH_RUN=0 --set ABANDONED_ATTEMPT=0 --set WHOLE_BURST=0
 
+# Lane 1 as the testbench's far end, OPENING since before lane 0 left reset
+BENCH_BRING_UP := --set BRING_UP=1 --set BENCH_FAR_END=1 --set CORRUPTIONS=0 --set CHANNEL=5 \
+	--set REVERSE_FRAMES=0 --set STRICT_OPENING=0 --set CREDITLESS_FRAMES=1
+
+# Restart cue after a passed run, with more ended connections allowed for the cues
+CUE := --set RESTART_CUE=1 --set SETTLE=4
+
 MODEL_CEX := \
 	$(MODEL_CASES)/sll_link_cex_open_in_done_sent.txt \
 	$(MODEL_CASES)/sll_link_cex_slot_from_sof.txt \
@@ -33,6 +40,10 @@ MODEL_CEX := \
 	$(MODEL_CASES)/sll_link_cex_reset_in_run.txt \
 	$(MODEL_CASES)/sll_link_cex_two_link_losses.txt \
 	$(MODEL_CASES)/sll_link_cex_far_end_late.txt \
+	$(MODEL_CASES)/sll_link_cex_cue_bring_up.txt \
+	$(MODEL_CASES)/sll_link_cex_early_cue.txt \
+	$(MODEL_CASES)/sll_link_cex_cue_two_link_losses.txt \
+	$(MODEL_CASES)/sll_link_cex_reset_stale_start.txt \
 	$(MODEL_CASES)/sll_link_cex_pipe_unbypassed.txt
 
 .PHONY: model model-vectors model-cex
@@ -41,6 +52,8 @@ model:
 	$(MODEL_RUN) model/sll_link.m
 	$(MODEL_RUN) model/sll_link.m $(TWO_CORRUPTIONS)
 	$(MODEL_RUN) model/sll_link.m $(DISTURBED)
+	$(MODEL_RUN) model/sll_link.m $(BENCH_BRING_UP)
+	$(MODEL_RUN) model/sll_link.m $(DISTURBED) $(ANY_OPEN) --set RESET_IN_RUN=1 --set QUIET_TIME=1
 	$(MODEL_RUN) model/sll_lane_pipe.m
 
 model-vectors:
@@ -122,3 +135,21 @@ $(MODEL_CASES)/sll_link_cex_far_end_late.txt: model/sll_link.m model/run_model.p
 $(MODEL_CASES)/sll_link_cex_pipe_unbypassed.txt: model/sll_lane_pipe.m model/run_model.py
 	$(MODEL_RUN) $< --threads 1 --set UNBYPASSED=1 \
 		--expect "NAK for another frame than the oldest" --trace $@
+
+# The restart cue
+$(MODEL_CASES)/sll_link_cex_cue_bring_up.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(BENCH_BRING_UP) --set RESTART_CUE=1 --set RESET_TAKES_RUN=1 \
+		--expect "far end ends a connection in bring-up" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_early_cue.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) $(CUE) --set RESETS=0 --set LATE_CUE=0 \
+		--expect "response to a frame copy of an earlier connection" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_cue_two_link_losses.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) $(CUE) --set RESETS=0 --set DISTURBANCES=2 \
+		--expect "response to a frame copy of an earlier connection" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_reset_stale_start.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(DISTURBED) --set RESTART_CUE=1 --set RESET_IN_RUN=1 \
+		--set RESET_TAKES_RUN=1 --set LINK_LOSSES=0 --set FRAMES=1 --set SLOTS=1 \
+		--expect "connections do not settle after the last disturbance" --trace $@

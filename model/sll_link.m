@@ -102,6 +102,34 @@ const
   -- lanes start enabled.
   LATE_READY: 0;
 
+  -- A lane that is OPENING and has passed over a run of OPEN, because it
+  -- was taken or skipped, may put one ALIGN into its fill, CUES times in an
+  -- attempt (1). A far end that opened on the fill then takes the next OPEN
+  -- as a far reset and opens again on a run whose start the lane can see.
+  -- With LATE_CUE 1 the cue waits until every answer to the lane's earlier
+  -- dwords has arrived, which stands for a wait longer than the round trip.
+  -- With 0 it may come at any time, as a wait shorter than an unknown round
+  -- trip does.
+  RESTART_CUE: 0;
+  CUES: 1;
+  LATE_CUE: 1;
+
+  -- Lane 1 follows the rules of the released testbench's far end (1). It
+  -- opens on any OPEN, never cues, and still sends its whole burst before a
+  -- CLOSE.
+  BENCH_FAR_END: 0;
+
+  -- The run starts as the testbench's bring-up does (1). Lane 1 has been
+  -- OPENING since before lane 0 left reset, so lane 0 sees a fill without
+  -- its start, and lane 1 may end no connection before a disturbance.
+  BRING_UP: 0;
+
+  -- After a disturbance the lane stays closed until every dword that the far
+  -- end sent before it received the lane's ALIGN has arrived, and the rest of
+  -- an open burst that it had begun, and then takes any run (1). This stands
+  -- for a wait longer than the longest round trip.
+  QUIET_TIME: 0;
+
 type
   lane_t: 0..1;
   frame_t: 0..FRAMES - 1;
@@ -147,7 +175,7 @@ type
 
   send_t: enum {
     SEND_OPEN, SEND_ALIGN, SEND_FRAME, SEND_ANSWER, SEND_RRDY, SEND_BLOCKED,
-    SEND_DONE, SEND_CLOSE
+    SEND_DONE, SEND_CLOSE, SEND_CUE
   };
 
   lane_rec: record
@@ -168,6 +196,10 @@ type
     open_sent: boolean;
     opened: boolean;
     skip_runs: 0..DISTURBANCES;
+    cues: 0..CUES;
+    passed: boolean;
+    quiet: 0..CHANNEL + 2 * BURST;
+    quiet_known: boolean;
 
     -- transmitter
     base: count_t;
@@ -277,6 +309,9 @@ end;
 
 procedure Pop(l: lane_t);
 begin
+  if lanes[1 - l].quiet > 0 then
+    lanes[1 - l].quiet := lanes[1 - l].quiet - 1;
+  end;
   alias c: links[l] do
     for i := 0 to CHANNEL - 2 do
       if i + 1 < c.count then
@@ -290,6 +325,12 @@ end;
 
 
 -- Lane conditions
+
+-- The lane opens on any OPEN, as the testbench's far end does
+function AnyOpen(l: lane_t): boolean;
+begin
+  return FRESH_RUN = 0 | (BENCH_FAR_END = 1 & l = 1);
+end;
 
 function Connected(l: lane_t): boolean;
 begin
@@ -384,6 +425,44 @@ begin
   return links[l].count = 0 | (links[l].count = 1 & links[l].dwords[0].kind = FILL);
 end;
 
+-- An OPEN received now would change nothing
+function FillIgnored(l: lane_t): boolean;
+begin
+  alias L: lanes[l] do
+    switch L.state
+    case S_CLOSED:
+      return true;
+    case S_OPENING, S_CLOSE_SENT:
+      return !AnyOpen(l) & L.run_taken;
+    else
+      return !L.far_active & L.rx_phase = R_IDLE;
+    end;
+  end;
+end;
+
+-- Every answer to the lane's earlier dwords has arrived, because the far end
+-- has received nothing but fill that it ignores and has no OPEN or CLOSE on
+-- its way
+function CueLate(l: lane_t): boolean;
+begin
+  alias F: lanes[1 - l] do
+    return LinkIdle(l) & FillIgnored(1 - l) & !OpenOnLink(1 - l)
+           & F.burst = 0 & F.burst_due = 0 & !F.close_due
+           & !exists i: 0..CHANNEL - 1 do
+                i < links[1 - l].count & links[1 - l].dwords[i].kind = CLOSE
+              endexists;
+  end;
+end;
+
+function CueAllowed(l: lane_t): boolean;
+begin
+  alias L: lanes[l] do
+    return RESTART_CUE = 1 & !(BENCH_FAR_END = 1 & l = 1)
+           & L.state = S_OPENING & L.passed & L.open_sent & !L.align_sent
+           & L.cues < CUES & (LATE_CUE = 0 | CueLate(l));
+  end;
+end;
+
 function CanSend(l: lane_t; s: send_t): boolean;
 begin
   alias L: lanes[l] do
@@ -410,23 +489,10 @@ begin
              & (L.done_due != NO_DONE | NormalEnd(l));
     case SEND_CLOSE:
       return L.close_due & L.burst_due = 0;
+    case SEND_CUE:
+      return CueAllowed(l);
     end;
     return false;
-  end;
-end;
-
--- An OPEN received now would change nothing
-function FillIgnored(l: lane_t): boolean;
-begin
-  alias L: lanes[l] do
-    switch L.state
-    case S_CLOSED:
-      return true;
-    case S_OPENING, S_CLOSE_SENT:
-      return FRESH_RUN = 1 & L.run_taken;
-    else
-      return !L.far_active & L.rx_phase = R_IDLE;
-    end;
   end;
 end;
 
@@ -485,6 +551,8 @@ procedure NewAttempt(l: lane_t);
 begin
   lanes[l].open_sent := false;
   lanes[l].opened := false;
+  lanes[l].cues := 0;
+  lanes[l].passed := false;
 end;
 
 -- Mark every copy of this lane's frames, and every answer to one, as sent
@@ -585,6 +653,9 @@ end;
 procedure EndedAbruptly(l: lane_t);
 begin
   alias L: lanes[l] do
+    if BRING_UP = 1 & disturbances = 0 & l = 1 then
+      error "far end ends a connection in bring-up";
+    end;
     if disturbances > 0 then
       if L.ended = SETTLE then
         error "connections do not settle after the last disturbance";
@@ -912,6 +983,14 @@ begin
       L.open_sent := true;
     case SEND_ALIGN:
       Push(l, ALIGN);
+
+      -- Mark the ALIGN that a disturbed lane waits behind
+      if QUIET_TIME = 1 & L.down then
+        links[l].dwords[links[l].count - 1].good := true;
+      end;
+    case SEND_CUE:
+      Push(l, ALIGN);
+      L.cues := L.cues + 1;
     case SEND_FRAME:
       switch L.tx_phase
       case T_IDLE:
@@ -1064,9 +1143,17 @@ procedure Receive(l: lane_t; d: dword_t);
 var
   fresh: boolean;
 begin
+  -- Count what is still on its way to a disturbed far end
+  if QUIET_TIME = 1 & d.kind = ALIGN & !isundefined(d.good) then
+    if lanes[1 - l].down & !lanes[1 - l].quiet_known then
+      lanes[1 - l].quiet := links[l].count + lanes[l].burst + lanes[l].burst_due;
+      lanes[1 - l].quiet_known := true;
+    end;
+  end;
+
   alias L: lanes[l] do
     -- Track the runs of OPENs in every state
-    fresh := FRESH_RUN = 0 | !L.run_taken;
+    fresh := AnyOpen(l) | !L.run_taken;
     if FRESH_RUN = 1 & d.kind != OPEN & d.kind != INVALID then
       L.run_taken := false;
     end;
@@ -1083,6 +1170,8 @@ begin
       case OPEN:
         if fresh then
           EnterOpen(l);
+        elsif RESTART_CUE = 1 then
+          L.passed := true;
         end;
       case ALIGN, INVALID, GARBAGE:
       else
@@ -1127,6 +1216,8 @@ begin
       L.down := false;
       L.run_taken := false;
       L.skip_runs := 0;
+      L.quiet := 0;
+      L.quiet_known := false;
       L.base := 0;
       L.top := 0;
       L.held := 0;
@@ -1143,6 +1234,14 @@ begin
   end;
   for l: lane_t do
     EndConnection(l);
+  end;
+
+  -- Start lane 1's fill before lane 0 leaves reset
+  if BRING_UP = 1 then
+    links[1].count := 1;
+    links[1].dwords[0].kind := FILL;
+    lanes[1].open_sent := true;
+    lanes[0].run_taken := FRESH_RUN = 1 & RESET_TAKES_RUN = 1;
   end;
   corruptions := 0;
   replays := 0;
@@ -1307,7 +1406,7 @@ ruleset l: lane_t do
       -- The far end can open on an OPEN of this attempt, and its run then
       -- belongs to this attempt. If the lane has not opened, that run is
       -- still to come, so skip it.
-      if FRESH_RUN = 1 & ABANDONED_ATTEMPT = 1 & L.state != S_CLOSED then
+      if !AnyOpen(l) & ABANDONED_ATTEMPT = 1 & L.state != S_CLOSED then
         if L.opened & !L.open_sent then
           L.run_taken := false;
         elsif !L.opened & L.open_sent & L.skip_runs < DISTURBANCES then
@@ -1318,6 +1417,10 @@ ruleset l: lane_t do
       EndConnection(l);
       L.state := S_CLOSED;
       L.down := true;
+      if QUIET_TIME = 1 then
+        L.align_sent := false;
+        L.quiet_known := false;
+      end;
     end;
   end;
 
@@ -1342,15 +1445,22 @@ ruleset l: lane_t do
       L.align_sent := false;
       L.run_taken := FRESH_RUN = 1 & RESET_TAKES_RUN = 1;
       L.skip_runs := 0;
+      L.quiet_known := false;
       NewAttempt(l);
     end;
   end;
 
   rule "link up"
     lanes[l].down & lanes[l].align_sent
+    & (QUIET_TIME = 0 | lanes[l].quiet_known & lanes[l].quiet = 0)
   ==>
   begin
     lanes[l].down := false;
+    if QUIET_TIME = 1 then
+      lanes[l].quiet_known := false;
+      lanes[l].run_taken := false;
+      lanes[l].skip_runs := 0;
+    end;
     if lanes[l].enabled then
       lanes[l].state := S_OPENING;
       NewAttempt(l);
