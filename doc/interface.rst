@@ -381,7 +381,11 @@ within about one link delay after it opened, after a fall of
 ``phyN_link_up`` or a reset at either end. That lane can open on OPENs
 that the far end sent for the previous connection, take the responses of
 that connection and lose a frame, and the two lanes can go on opening and
-closing (the protocol model notes, Runs of OPEN). A frame can be delivered twice across a
+closing (the protocol model notes, Runs of OPEN and Why no rule covers a
+reset). No rule that uses only these dwords covers such a reopening on a
+link of any length, because the lane cannot tell the far end's OPENs for
+the previous connection from new ones until one round trip after its own
+OPEN has passed. A frame can be delivered twice across a
 connection that ended on a timeout, because a lost ACK cannot be told from a
 lost frame, and also within one connection when two dwords of it are
 corrupted. The transport layer above is expected to drop the repeat. The
