@@ -13,18 +13,18 @@ sll_lane,setup_slack_ns,0.014484
 sll_lane,synth_cells,20681
 sll_lane,timed_endpoints,21733
 sll_lane,wire_length_um,151687
-sll_top,bench_bist_done_cycles,2640
+sll_top,bench_bist_done_cycles,2641
 sll_top,bench_lane_mdps,600
-sll_top,cell_area_um2,3692.9
+sll_top,cell_area_um2,3571.87
 sll_top,core_area_um2,69086
 sll_top,die_area_um2,70259.3
 sll_top,excepted_endpoints,596
 sll_top,exceptions,15
-sll_top,hold_slack_ns,0.015273
+sll_top,hold_slack_ns,0.009354
 sll_top,max_delays_ns,0.888
 sll_top,period_ns,0.888
-sll_top,power_mw,151.915
-sll_top,setup_slack_ns,0.034619
-sll_top,synth_cells,18212
-sll_top,timed_endpoints,31720
-sll_top,wire_length_um,163962
+sll_top,power_mw,84.6632
+sll_top,setup_slack_ns,0.015986
+sll_top,synth_cells,19096
+sll_top,timed_endpoints,33481
+sll_top,wire_length_um,181261
