@@ -402,3 +402,13 @@ the last recorded runs of both levels.
      - 0 (router)
      - lane SIGNOFF PASS with --record and --release, 1,140 hold buffers, 19.19 mW; top 1,704 hold buffers, 85.28 mW, sign-off failed gatesim (writer assertion before reset, errors run's overrun case); make check-own passed
      - r_f1_link_repairs.rst
+   * - F3
+     - both
+     - make signoff at 13fc2d0 with the spine's exact receive grant and the writer's room at two dwords; sign-off with --record and --release
+     - +14.5 (lane), +16.0 (top), +2.6 (flat)
+     - 0
+     - +5.3 (lane), +9.4 (top), +6.1 (flat, FF)
+     - 0
+     - 0 (router)
+     - lane and top SIGNOFF PASS with --record and --release; 1,096 and 1,557 hold buffers, 19.05 and 84.66 mW; make signoff failed only the top's record against release 1.1's rows; not released
+     - r_f3_receive_grant.rst

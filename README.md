@@ -28,25 +28,24 @@ in a new clone, link build/ to an empty folder and run `make signoff` (about
 4 h 20 min at 8 threads). Run C5 repeated run C4 exactly, and the records of
 both are in runs/r_c4_repeatable_flow.rst.
 
-**Main holds two sets of RTL changes since release 1.1, and neither is
-signed off.** The first is the power and area recovery, listed in the
-table below with the runs W10 to W12 that built it. The second is a set of
-link-layer repairs, listed under Link-layer repairs. The layout of both
-together is run F2 (runs/r_f1_link_repairs.rst), of commit `eaac5fb`. Its
-lane gave SIGNOFF PASS with `--record` and then with `--release`: setup
-+11.6 ps at SS, hold +3.4 ps at FF, 19.19 mW at TT, IR drop 0.71%, 1,140
-hold buffers and 22,738 cells. runs/signoff.csv holds those lane rows. Its
-top routed with no router marker, and `make check-own` passed every check
-(flat setup +11.6 ps, flat hold +10.0 ps, skew 79.9 ps, insertion
-450.5 ps). The top's sign-off with `--record` passed 28 checks and failed
-`gatesim`, so its rows were not committed and runs/signoff.csv keeps
-release 1.1's top rows. `gatesim` fails for two reasons. The assertion on
-the transmit writer's input queue, added with the repairs, fired before
-reset in the runs that start every register at random; main now checks it
-only after reset (`sll_tx_writer`, simulation only), which F2's netlists
-predate. And the released errors run fails its overrun case on the top's
-netlist from every start, with the CREDIT_BLOCKED described under Open.
-The pictures of F2 are runs/sll_lane_f2.png and runs/sll_top_f2.png.
+**Main holds two sets of RTL changes since release 1.1, both signed off
+at both levels and not yet released.** The first is the power and area
+recovery, listed in the table below with the runs W10 to W12 that built
+it. The second is a set of link-layer repairs, listed under Link-layer
+repairs, one of whose seven defects is still open. The layout of both
+together is run F3 (runs/r_f3_receive_grant.rst), one `make signoff` at 8
+threads from a clean clone of commit `13fc2d0`. Both levels then gave
+SIGNOFF PASS with `--record` and then with `--release`, lane first: the
+lane with setup +14.5 ps at SS, hold +5.3 ps at FF, 19.05 mW at TT and
+1,096 hold buffers; the top with setup +16.0 ps, hold +9.4 ps, 84.66 mW
+and 1,557 hold buffers. runs/signoff.csv holds the rows of both. In the
+`make signoff` invocation itself every step passed except the top's
+sign-off, whose one failing check was `record`, against release 1.1's rows
+that the `--record` run then renewed. `make check-own` passed every check
+(flat setup +2.6 ps, flat hold +6.1 ps, skew 88.2 ps, insertion
+447.1 ps). The pictures of F3 are runs/sll_lane_f3.png and
+runs/sll_top_f3.png, and those of F2, the previous layout, are
+runs/sll_lane_f2.png and runs/sll_top_f2.png.
 
 | change | commits | record |
 |---|---|---|
@@ -84,9 +83,16 @@ clone in a build folder of its own:
   flat skew 82.2 ps, insertion 454.3 ps, with 881 hold buffers in the lane
   and 1,456 in the top. T14 was not signed off, because the link-layer
   repairs change both levels' RTL.
+- F2 (commit `eaac5fb`): both levels with six of the link-layer repairs.
+  The lane gave SIGNOFF PASS. The top's sign-off failed `gatesim`, on an
+  assertion that fired before reset and on the released errors run's
+  overrun case, which the spine's receive grant in F3 repairs.
+- F3 (commit `13fc2d0`): one `make signoff` from a clean clone, and both
+  levels signed off with `--record` and `--release` (above).
 
 Run records: runs/r_w10_integrated_build.rst,
-runs/r_w11_top_skew_and_chains.rst and runs/r_f1_link_repairs.rst.
+runs/r_w11_top_skew_and_chains.rst, runs/r_f1_link_repairs.rst and
+runs/r_f3_receive_grant.rst.
 
 ### Link-layer repairs
 
@@ -98,50 +104,60 @@ defect bench (tb/defects, `make defects`), which failed on the RTL of
 | defect | repair | defect run | on `ac4b8d4` | now |
 |---|---|---|---|---|
 | FLUSH cut a received frame that the transport had begun | the port map holds a FLUSH, and the lane's enable, until the open frame's last beat is taken | `flush_open_frame` | frame 0 stays open with 64 dwords taken, and the next frame cuts it | passes |
-| a lane took less than a dword a cycle from the transport | the spine's ingress FIFO holds 7 beats, from its five-cycle credit loop | `tx_rate` | two maximum frames in 697 cycles | two frames in 526 to 528 cycles; three frames in 797 cycles against 791 (fails, see below) |
+| a lane took less than a dword a cycle from the transport | the spine's ingress FIFO holds 7 beats, from its five-cycle credit loop, and the lane's transmit writer offers room with two dwords queued | `tx_rate` | two maximum frames in 697 cycles | passes: two frames in 526 to 528 cycles, three in 791 |
 | RRDY after the lane's own CREDIT_BLOCKED | no RRDY once CREDIT_BLOCKED is sent in the connection | `rrdy_after_blocked` | RRDY 34 cycles after CREDIT_BLOCKED | passes |
 | the credit timer ran on across an RRDY spent at once | the timer stops at every RRDY taken | `credit_timer_restart` | DONE_CREDIT_TIMEOUT with an RRDY every 600 cycles | passes |
 | a frame whose SOF an abort dropped went out after a disable or DONE | a frame counts as sent once its SOF is in the PHY register | `abort_lost_sof` | frame sent after ENABLE was cleared | passes |
 | an ACK taken in its frame's expiry cycle, and still a timeout | the response is taken and no timeout follows | `ack_at_timeout` | DONE_ACK_NAK_TIMEOUT after the ACK | passes |
 | frames lost, and connections opening for ever, when one end reopens soon after opening | open: the connection rules are not yet repaired | `reopen_soon` | frame 69 lost, 24 CLOSE and open bursts after the last drop | fails |
 
-The five passing runs also run in CI. They are not an extra bench of the
+The six passing runs also run in CI. They are not an extra bench of the
 top's sign-off, because `abort_lost_sof` and `ack_at_timeout` time their
 cases from signals inside the lanes, which the mutant builds do not keep,
-so they count neither for coverage nor for mutants. `tx_rate` and
-`reopen_soon` run only in `make defects`, which therefore fails. The
-three-frame case of `tx_rate` fails because the lane's transmit writer
-stops taking dwords for four cycles after each CRC. Offering room with two
-dwords queued removes the pause, but the released errors run then fails its
-overrun case (runs/r_f1_link_repairs.rst), so the writer is unchanged.
+so they count neither for coverage nor for mutants. `reopen_soon` runs only
+in `make defects`, which therefore fails.
+
+The spine's receive FIFO changed with the repairs too. Its ready to the
+lane rose only with six of its eight entries free, so a transport that took
+one beat (two dwords) in a pulse left its lane stopped, and a lane whose
+transport took two beats every 200 cycles beside its partner lane moved
+nothing into the spine for about 400 cycles and sent CREDIT_BLOCKED by the
+Credit rules. The released errors run's overrun case then found no credit
+for its replay, and failed on F2's top netlist from every start. The FIFO
+now grants the lane one dword for each entry that no ready of the last
+three cycles has claimed (`sll_lane_egress`), which is exact because the
+lane sends a dword only in the second cycle after a high `rxf_ready`. An
+assertion checks that no dword arrives without an entry. With the grant
+one cycle short it fires in `flush_open_frame` and `rrdy_after_blocked`.
 
 ### Main against release 1.1
 
-| figure | limit or target | release 1.1 (C5) | W10 to W12 | F2 (`eaac5fb`) |
+| figure | limit or target | release 1.1 (C5) | W10 to W12 | F3 (`13fc2d0`) |
 |---|---|---|---|---|
-| lane power at TT, workload | at most 26 mW | 35.72 mW | 19.07 mW (W10) | 19.19 mW |
-| top power at TT, workload | at most 115 mW | 151.9 mW | 84.42 mW (W11) | 85.28 mW |
-| lane hold buffers | at most 1,200 | 3,155 | 808 (W10) | 1,140 |
-| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,455 (W12) | 1,704 (over) |
-| lane cells, final | | 25,156 | 22,938 (W10) | 22,738 |
-| lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 (W10) | 3,219.7 um2 |
-| top own cells, final | | 25,785 | 21,238 (W12) | 22,387 |
-| top cell area, final | | 3,692.9 um2 | 3,381.3 um2 (W12) | 3,580.6 um2 |
+| lane power at TT, workload | at most 26 mW | 35.72 mW | 19.07 mW (W10) | 19.05 mW |
+| top power at TT, workload | at most 115 mW | 151.9 mW | 84.42 mW (W11) | 84.66 mW |
+| lane hold buffers | at most 1,200 | 3,155 | 808 (W10) | 1,096 |
+| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,455 (W12) | 1,557 (over) |
+| lane cells, final | | 25,156 | 22,938 (W10) | 22,689 |
+| lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 (W10) | 3,213.4 um2 |
+| top own cells, final | | 25,785 | 21,238 (W12) | 22,280 |
+| top cell area, final | | 3,692.9 um2 | 3,381.3 um2 (W12) | 3,571.9 um2 |
 | lane placed utilization | 53% +/- 1 point | 52.8% | 52.6% (W10) | 52.6% |
-| lane setup and hold slack, sign-off | 0 or more | +25.7 ps, +13.7 ps | +30.0 ps, +3.1 ps (W10) | +11.6 ps, +3.4 ps |
-| top setup and hold slack, sign-off | 0 or more | +34.6 ps, +15.3 ps | +22.2 ps, +12.5 ps (W11) | +25.7 ps, +10.0 ps |
-| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.8 ps, 84.4 ps (W12) | 450.5 ps, 79.9 ps |
-| flat setup and hold slack | 0 or more | +25.7 ps, +14.0 ps | -8.7 ps, +10.2 ps (W12) | +11.6 ps, +10.0 ps |
-| sign-off | SIGNOFF PASS | both levels, `--record` and `--release` | lane (W10) | lane PASS with `--record` and `--release`; top FAIL on `gatesim` alone (28 checks pass) |
+| lane setup and hold slack, sign-off | 0 or more | +25.7 ps, +13.7 ps | +30.0 ps, +3.1 ps (W10) | +14.5 ps, +5.3 ps |
+| top setup and hold slack, sign-off | 0 or more | +34.6 ps, +15.3 ps | +22.2 ps, +12.5 ps (W11) | +16.0 ps, +9.4 ps |
+| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.8 ps, 84.4 ps (W12) | 447.1 ps, 88.2 ps |
+| flat setup and hold slack | 0 or more | +25.7 ps, +14.0 ps | -8.7 ps, +10.2 ps (W12) | +2.6 ps, +6.1 ps |
+| sign-off | SIGNOFF PASS | both levels, `--record` and `--release` | lane (W10) | both levels, `--record` and `--release`, not released |
 
 Hold buffers are counted in the database as the instances whose last name
 is `hold` with a number, the buffers that hold repair inserts, as `make
 power-breakdown` counts them. The top's 6,125 excludes the 45 registers
-of the register crossing whose names start with `hold_`. F2's top holds
-1,704, over the 1,500 of the power and area work, with 268 more ingress
-FIFO flops in the spine than W12. F2's top figures come from its sign-off
-run with `--record`, which failed `gatesim`. The top's cell area of C5 is
-sign-off's recorded figure.
+of the register crossing whose names start with `hold_`. F3's top holds
+1,557, over the 1,500 of the power and area work, with 268 more ingress
+FIFO flops in the spine than W12 (F2: 1,704). F3's hold buffer counts come
+from `make power-breakdown` in its `make signoff`, and its other figures
+from sign-off's `--record` runs. The top's cell area of C5 is sign-off's
+recorded figure.
 
 Every figure that depends on the SRAMs is an estimate. The 24 macros are
 `fakeram_256x64`, an abstract macro of the ASAP7 PDK whose Liberty view is
@@ -275,24 +291,24 @@ Open:
   open on OPENs that the far end sent for the previous connection, take
   that connection's responses and lose a frame, and the two lanes can go
   on opening and closing. `reopen_soon` fails on it in 14 of 15 cases.
-  The link model now has resets and link losses (model/README.rst). The
-  run rules that it proposes still leave a reset near either end's opening
-  uncovered, and their skip after an ended attempt leaves both lanes
-  waiting when nothing opened on that attempt's fill (traces
-  `sll_link_cex_reset_in_run.txt` and `sll_link_cex_far_end_late.txt`).
-  A rule that covers both would need the far end to mark its connections,
-  which the dword set and the released bench's far-end model do not allow.
-- The lane's transmit writer stops taking dwords for four cycles after each
-  CRC, so three maximum frames take 797 cycles against 791, and the
-  three-frame case of `tx_rate` fails.
-- The overrun case of the released errors run passes on the RTL by the
-  timing of one CREDIT_BLOCKED, and fails on F2's top netlist in sign-off's
-  `gatesim` from every start, so the top cannot give SIGNOFF PASS. Its far ends drain all four lanes with two
-  beats every 200 cycles at the same time, each port gives each lane one
-  beat a pulse, and a lane then moves dwords into the spine only every 400
-  cycles, so it sends CREDIT_BLOCKED by the Credit rules. The case fails
-  whenever that CREDIT_BLOCKED falls in the overrun's connection, as it did
-  with the writer change above (runs/r_f1_link_repairs.rst).
+  The link model shows that no rule over the present dwords and registers
+  covers this on a link of any length (model/README.rst, Why no rule
+  covers a reset). After a reset the lane receives the same dwords, for up
+  to one round trip after its own OPEN, from a far end that has waited in
+  OPENING since before the reset, on which it must open, and from a far
+  end whose connection on the lane's earlier fill is still on the link, on
+  which it must not. Waiting for a run with a visible start deadlocks in
+  the first case. An ALIGN cue in the fill ends the released bench's first
+  connection at bring-up, and between two lanes it still pairs
+  connections off by one when it goes early or crosses the far end's
+  link-up (traces `sll_link_cex_cue_bring_up.txt`,
+  `sll_link_cex_early_cue.txt`, `sll_link_cex_cue_two_link_losses.txt`).
+  A CLOSE as the cue breaks the bench far end's rule for OPENING after a
+  clean close, and a connection number needs a new dword. A quiet time
+  after a reset or link loss, longer than the link's round trip, passes
+  the model with one and two disturbances, but it needs a bound on the
+  link delay, which the interface does not give. The repair therefore
+  waits for a decision on that bound.
 - A FLUSH of a lane whose received frame is open on the port waits until
   the transport takes that frame's last beat, and holds the lane's enable
   low until then, so a transport that never takes it keeps the lane closed.
@@ -302,17 +318,16 @@ Open:
   mutants. `reopen_soon` settles when no connection opens or closes from
   four round trips after the last drop for 1,500 cycles, and drains within
   3,000 cycles; both bounds are the bench's choice.
-- Main's lane RTL is F2's with the writer's assertion checked only after
-  reset. Only simulation reads the new bits, but the synthesized lane
-  netlist differs from F2's (the assertion's compare is no longer kept in
-  it), so main's lane must be built again before it can be signed off.
-- F2's top holds 1,704 hold buffers, over the 1,500 of the power and area
-  work, and is not released. The clean `make signoff` of a release commit,
-  the BIST and scan-quiet benches on F2's netlists, the top's shift
-  simulation and the hand-off views of F2 were not run.
-- The top's flat skew at SS is 79.9 ps on F2 (83.1 ps on W11) against the limit of 100 ps,
-  and the spine's own spread (78.1 ps) is most of it: the entries of the
-  ingress FIFOs behind their clock gates are the spine's latest sinks.
+- F3's top holds 1,557 hold buffers, over the 1,500 of the power and area
+  work. F3 is not released, because defect 1 above is open. Its
+  `make signoff` failed the top's `record` against release 1.1's rows, so
+  a clean `make signoff` of a release commit that holds F3's rows has not
+  run.
+- The top's flat skew at SS is 88.2 ps on F3 (79.9 ps on F2) against the
+  limit of 100 ps, and the spine's own spread (77.3 ps) is most of it. On
+  F2 the spine's latest sinks were the entries of the ingress FIFOs behind
+  their clock gates; F3's latest sinks were not read. Flat setup at SS is +2.6 ps on F3, on lane 1's chain 7 to
+  the top's `scan_out[15]` in func mode.
 - After the top's global-route repair, the worst hold at endpoints outside
   the chain steps read 10.7 ps at FF on W12 (W11: 17.1 ps outside the
   steps within a leaf), under the 20 ps margin, where repair could not
