@@ -248,8 +248,8 @@ crossing, for the failing bench check of run B2 (runs/r_b2_status_after_reset.rs
 It brought the top to 18,212 synthesized cells and left the lane and both
 outlines as they were.
 
-Release 1.2 changes the RTL again after freeze, for the power report of run
-C5: the SRAM clock gates in `sll_sram` and the register clock gates
+Main changes the RTL again after freeze, for the next release (1.2, not
+yet made). The first change is for the power report of run C5: the SRAM clock gates in `sll_sram` and the register clock gates
 (runs/r_w2_sram_clock_gating.rst, r_w3_register_clock_gating.rst). The
 SRAM gates went through a design review (rows L6 to L9 of
 doc/design_review.rst). The lane and top benches, the BIST, read latency,
@@ -258,20 +258,23 @@ coverage meet their bars (top 29/30 and 18/20, lane 29/30 and 19/20 on
 commit `3c69bca`). By the synthesis statistics of runs W9 and C5 the gated
 netlists hold 21,163 cells in the lane and 18,434 in the top's own logic,
 against 21,329 and 18,216 in release 1.1, and the outlines stay those of
-the frozen netlist.
+the frozen netlist. The link-layer repairs (Status) change both levels
+again. Run F3 synthesizes them to 20,681 cells in the lane and 19,096 in
+the top's own logic, by sign-off's `synth_cells`, on the same outlines.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) with its review
 table (doc/design_review.rst); both Murphi models and the Python reference
 model (model/); the full-size RTL of both levels, frozen at commit
-`e5f1d28` and changed once since, in the spine, for the failing bench check
-of run B2; the self-checking testbench with the checks for the mutant
+`e5f1d28` and changed since for the failing bench check of run B2, the
+power and area work and six of the seven link-layer repairs; the self-checking testbench with the checks for the mutant
 survivors; the BIST bench with one fault in each of the 24 macros and its
 per-macro read-back on the RTL and the final netlists; the scan-quiet bench
 that backs the scan-input exception; both levels built from a clean
 checkout and signed off with `--record` and `--release` (C1 for release
-1.0, C5 for release 1.1), with the project's own checks; a flow that
+1.0, C5 for release 1.1, and F3 for main, not released), with the
+project's own checks; a flow that
 repeats exactly at 8 threads; the hand-off views and their guide (`make handoff`,
 doc/handoff.rst, doc/integration.rst, the pin tables and the chain list).
 The closure work is recorded by class: the top mesh
@@ -336,7 +339,7 @@ Open:
   within a leaf from the stitched chains, which no longer bounds the count
   once the top's chains are dealt out again (W12: 4,316 against "at most
   3,339").
-- Mutant survivors of release 1.2, in the top draw: the enable compare of
+- Mutant survivors of main (F3), in the top draw: the enable compare of
   lane 2's status pipe gate in the spine with bit 17 inverted (only a read of
   the window count's lowest bit while no other status bit moves would show
   it, and the testbench is locked), and `~rst_n` stuck at 0 in the SRAM gate
