@@ -176,28 +176,40 @@ Origin of the views
      - Commits
      - Notes
    * - ``sll_lane.*``
-     - C5
-     - RTL ``e5f1d28``, flow ``38e0315``
-     - routed with the scan chains reordered by clock leaf; SIGNOFF PASS,
-       29 checks
+     - F3
+     - RTL and flow ``13fc2d0``
+     - each SRAM behind a clock gate of its own, 6 register clock gates,
+       hold repair in classes, scan chains reordered by clock-gate branch
+       and ended on the leaf nearest their port. Link-layer repairs: no
+       RRDY after the lane's own CREDIT_BLOCKED, a credit timer that
+       restarts at every RRDY taken, a frame counted as sent once its SOF
+       is in the PHY register, an ACK taken in its expiry cycle, and a
+       transmit writer that offers room with two dwords queued. SIGNOFF
+       PASS with ``--record`` (28 checks) and ``--release`` (29 checks)
    * - ``sll_top.*``
-     - C5
-     - RTL ``c58d40f``, flow ``38e0315``
-     - built on the lane views of C5, with the mesh aligned with the lane
-       centres; SIGNOFF PASS with ``--record`` and ``--release``, 30 checks
+     - F3
+     - RTL and flow ``13fc2d0``
+     - built on the lane views of F3, with the mesh aligned with the lane
+       centres and the spine's clock balanced to the lanes' clock figure
+       less 12 ps. In the spine: 7 register clock gates, hold repair in
+       classes and chains reordered as in the lane, a FLUSH that waits for
+       the received frame open on the port, ingress FIFOs of 7 beats, and
+       a receive FIFO that grants the lane one dword for each free entry
+       that the ready of the last three cycles has not claimed. SIGNOFF
+       PASS with ``--record`` (29 checks) and ``--release``
 
-These are the views of release 1.1. Run C5 is one ``make signoff`` at 8
-threads from a clean checkout of commit ``38e0315``, and both levels were
-then signed off on its databases with ``signoff run --record`` and
-``--release``. In this flow the clock tree stage of both levels ends
-without a final mirroring pass, the top's models carry the mean register
-arrival in their clock tree arcs, and the final report reads the SPEF for
-each corner. Run C4 built the same commit on another machine of the same
-kind; C5's clock tree databases equal C4's byte for byte, and so does
-every figure of C4 that was kept. The synthesized netlists and the placed and
-stitched databases equal those of run C1 byte for byte, so both levels
-differ from release 1.0 (run C1, commit ``245b22b``) only from the clock
-tree stage on. The RTL has not changed since the commits above.
+These are the views of main at run F3, which is signed off and not
+released. Run F3 is one ``make signoff`` at 8 threads from a clean clone of
+commit ``13fc2d0`` into an empty build folder, and it took 3 h 25 min.
+Every step passed except the top's sign-off, whose only failing check was
+``record``, because the committed rows were still those of release 1.1.
+Both levels were then signed off on its databases with ``signoff run
+--record`` and then ``--release``, the lane first. F3 is not a release,
+because one defect of the link layer is still open: a lane that opens again
+within about one link delay after it opened can lose a frame (Burnisher-SLL
+interface, Acknowledgement and replay). Release 1.1 (run C5, commit
+``38e0315``) remains the last release, and the README says how to build
+it.
 
 The figures below are those of the current views and change with every run.
 
@@ -210,40 +222,40 @@ The figures below are those of the current views and change with every run.
      - Run
    * - outline of ``sll_lane``
      - 140.994 x 100.710 um
-     - C5
+     - F3
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - C5
+     - F3
    * - obstruction of ``sll_lane.lef``, M1 to M6
-     - y = 1.057 to 99.761 um, full width
-     - C5
+     - y = 1.057 to 99.725 um, full width
+     - F3
    * - obstruction of ``sll_top.lef``, M1 to M9
      - y = 0 to 207.653 um, full width
-     - C5
+     - F3
    * - ``clk`` clock tree path of ``sll_lane_*.lib``, rise, minimum and
        maximum
-     - SS 200.3 and 256.7 ps, TT 151.7 and 197.3 ps, FF 123.5 and 164.8 ps
-     - C5
+     - SS 195.9 and 263.7 ps, TT 149.1 and 202.0 ps, FF 122.2 and 167.4 ps
+     - F3
    * - ``clk`` and ``reg_clk`` clock tree path of ``sll_top_*.lib``, rise,
        minimum and maximum alike
-     - ``clk``: SS 390.6 ps, TT 292.5 ps, FF 237.4 ps. ``reg_clk``: SS
-       64.5 ps, TT 47.7 ps, FF 38.1 ps
-     - C5
+     - ``clk``: SS 386.3 ps, TT 287.9 ps, FF 232.7 ps. ``reg_clk``: SS
+       64.7 ps, TT 47.9 ps, FF 38.2 ps
+     - F3
    * - ``area`` of the models
-     - ``sll_lane`` 7,495.682 um2, ``sll_top`` 33,685.262 um2
-     - C5
+     - ``sll_lane`` 7,340.239 um2, ``sll_top`` 32,938.227 um2
+     - F3
    * - reference pin of the ``clk`` port delays, ``sll_top``
      - func and bist:
-       ``u_spine/u_regfile/g_counter_kind[0].g_counter_lane[0].u_counter.count[0]$_SDFF_PN0_/CLK``;
-       shift: ``u_spine/g_lane_fifo[2].u_ingress/txf_dword[21]$_DFF_P_/CLK``
-     - C5
+       ``u_spine/u_regfile/g_counter_kind[0].g_counter_lane[1].u_counter.count[0]$_SDFF_PN0_/CLK``;
+       shift: ``u_spine/g_lane_fifo[0].u_egress/captured[28]$_DFF_P_/CLK``
+     - F3
    * - reference pin of the ``reg_clk`` port delays, ``sll_top``
-     - ``u_spine/u_reg_cdc/reg_rdata[17]$_SDFFE_PN0P_/CLK`` in every mode
-     - C5
+     - ``u_spine/u_reg_cdc/hold_wdata[11]$_DFFE_PP_/CLK`` in every mode
+     - F3
    * - reference pin of the port delays, ``sll_lane``
-     - func and bist: ``u_window/g_entry[5].timer[10]$_SDFFE_PP0P_/CLK``;
-       shift: ``bist_address_q[1]$_DFF_P_/CLK``
-     - C5
+     - func and bist: ``u_window/g_entry[25].length[0]$_DFFE_PP_/CLK``;
+       shift: ``enable_q$_SDFF_PN0_/CLK``
+     - F3
 
 Budgets
 -------
@@ -342,9 +354,9 @@ period. Each input is driven by ``BUFx4_ASAP7_75t_L`` and each output loads
      - 1.5 mW for each of the 24
      -
 
-The measured figures of release 1.1 (run C5) are in the README, and those
-that integration needs are in Burnisher-SLL integration, Figures of the
-current runs.
+The figures of the current views that integration needs are in
+Burnisher-SLL integration, Figures of the current runs, and the README gives
+the measured results against the targets.
 
 Pin order
 ---------
