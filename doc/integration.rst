@@ -109,8 +109,8 @@ each corner, within 0.1 ps of the flow's final report at SS and FF, so a
 tool that takes the pin insertion from the models gets the figure to match.
 Both arcs hold the mean, and the spread of the tree is given only in
 Figures of the current runs. The final report reads the SPEF for each
-corner, and in run C5 its FF mean for ``clk`` (237.5 ps) is within 0.1 ps of
-the arc that the fast view's session, with FF alone, wrote (237.4 ps).
+corner, and in run F3 its FF mean for ``clk`` (232.8 ps) is within 0.1 ps of
+the arc that the fast view's session, with FF alone, wrote (232.74 ps).
 
 In the views of release 1.0 (run C1) the arcs are still the timer's own,
 which at FF are arrivals at the lane clock pins without the lane's tree
@@ -223,17 +223,20 @@ for your grid. The drop of your grid up to the M9 pins comes on top of it
 and must be held in your own budget, so that the pins see the supply
 voltage of the corner.
 
-In release 1.2, which is not yet signed off, each of the 24 SRAMs is
-clocked through a clock gate of its own (``u_clock_gate`` in each
-``sll_sram`` instance, an ``ICGx1_ASAP7_75t_L`` with a ``BUFx12_ASAP7_75t_L``
-after it). The gate opens in the cycles that read or write its macro, in the cycle
-after each BIST read, and while ``scan_en`` is high. The supply current
-therefore follows the traffic: on the workload a lane's six macros are
-clocked in about 15% of cycles, and sign-off put a lane of run W9 at
-19.1 mW at TT against 35.7 mW in release 1.1. The block's own figure for
-release 1.2 is not yet measured, and until it is, budget the release 1.1
-figure under Figures of the current runs. All of these figures rest on the
-SRAM's typical-only view and its 1.5 mW stand-in, so they are estimates.
+In the current views (run F3) each of the 24 SRAMs is clocked through a
+clock gate of its own (``u_clock_gate`` in each ``sll_sram`` instance, an
+``ICGx1_ASAP7_75t_L`` with a ``BUFx12_ASAP7_75t_L`` after it). The gate
+opens in the cycles that read or write its macro, in the cycle after each
+BIST read, and while ``scan_en`` is high. The supply current therefore
+follows the traffic. On the workload of the lane's sign-off a lane's six
+macros are clocked in about 15% of cycles, and sign-off puts the lane of
+run F3 at 19.05 mW and the block at 84.66 mW at TT, against 35.7 mW and
+151.9 mW in release 1.1, whose SRAMs are clocked in every cycle. The
+gates came after release 1.1 for a release 1.2, which was not made, and
+run F3 is signed off and not released. Budget the figure of the views that
+you integrate, which for F3 is under Figures of the current runs. All of
+these figures rest on the SRAM's typical-only view and its 1.5 mW stand-in,
+so they are estimates.
 
 Scan
 ----
