@@ -311,13 +311,11 @@ whether the block has passed sign-off.
 Figures of the current runs
 ---------------------------
 
-These figures change with every run of the flow. They come from run C5,
-one ``make signoff`` at 8 threads from a clean checkout of commit
-``38e0315``, on whose databases both levels were signed off with
-``signoff run --record`` and ``--release`` for release 1.1. Run C4, the
-same commit built on another machine, gave the same figures wherever both
-runs' figures were kept (insertion, clock tree arcs, drop and power among
-them).
+These figures change with every run of the flow. They come from run F3,
+one ``make signoff`` at 8 threads from a clean clone of commit ``13fc2d0``,
+on whose databases both levels were then signed off with ``signoff run
+--record`` and ``--release``. F3 is signed off and not released. Release 1.1
+(run C5) is the last release, and its figures differ from these.
 
 .. list-table::
    :header-rows: 1
@@ -328,68 +326,69 @@ them).
      - Run and source
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - C5, LEF
+     - F3, LEF
    * - obstruction of the abstract, M1 to M9
      - y = 0 to 207.653 um over the full width, so a band of 1.057 um along
        the top edge is not covered
-     - C5, LEF
+     - F3, LEF
    * - ``clk`` and ``reg_clk`` pins
      - M7, x = 168.016 um and 163.664 um on the bottom edge
-     - C5, pin order
+     - F3, pin order
    * - bottom-edge pins
      - x = 153.612 to 182.940 um
-     - C5, pin order
+     - F3, pin order
    * - ``phy0_`` and ``phy2_`` pins
      - y = 35.148 to 67.788 um
-     - C5, pin order
+     - F3, pin order
    * - ``phy1_`` and ``phy3_`` pins
      - y = 140.844 to 173.484 um
-     - C5, pin order
+     - F3, pin order
    * - ``VDD`` and ``VSS`` pins
      - 15 stripes of each on M9, 1.6 um wide, one of each net every
        21.944 um, in ``VSS`` and ``VDD`` pairs that straddle each lane's
        centre line, y = 1.071 to 207.639 um, the first ``VSS`` stripe at
        x = 12.309 to 13.909 um and the first ``VDD`` stripe at
        x = 15.509 to 17.109 um
-     - C5, pin order
+     - F3, pin order
    * - ``clk`` insertion, mean of early and late arrival at every spine
        register and lane clock pin, each lane's own insertion added
-     - SS: mean 390.6 ps, 364.2 to 412.9 ps. FF: mean 237.5 ps, 219.7 to
-       256.4 ps
-     - C5, flow's final report
+     - SS: mean 386.3 ps, 346.2 to 415.6 ps. FF: mean 232.8 ps, 205.9 to
+       259.3 ps
+     - F3, flow's final report
    * - ``clk`` insertion, latest arrival with the 5% late derate, and skew
-     - 443.2 ps at SS, 271.3 ps at FF, skew 68.4 ps at SS, in every mode
-     - C5, ``make check-clock``
+     - 447.1 ps at SS, 277.0 ps at FF, skew 88.2 ps at SS, in every mode
+     - F3, ``make check-clock``
    * - ``reg_clk`` insertion, mean
-     - 64.5 ps at SS, 38.1 ps at FF
-     - C5, flow's final report
+     - 64.7 ps at SS, 38.2 ps at FF
+     - F3, flow's final report
    * - buffer at the pins
      - ``BUFx4_ASAP7_75t_L`` at every PHY port, the transport and
        register outputs, ``rst_n``, ``reg_rst_n``, ``scan_en``,
        ``scan_mode``, the spine's scan outputs and the scan inputs and
        outputs of the chains of lanes 0 and 2; ``BUFx2_ASAP7_75t_R`` hold
-       buffers at every transport input but ``tp0_rx_ready``, which has a
-       ``BUFx2_ASAP7_75t_SL``, at ``reg_req``, ``reg_write``, ``reg_addr``
+       buffers at every transport input but ``tp1_rx_ready``, which has a
+       ``BUFx3_ASAP7_75t_SL``, at ``reg_req``, ``reg_write``, ``reg_addr``
        and ``reg_wdata`` and at the spine's 11 scan inputs;
-       ``BUFx16f_ASAP7_75t_R`` at the scan inputs and outputs of the
-       chains of lanes 1 and 3
-     - C5, final database
+       ``BUFx16f_ASAP7_75t_R`` at the scan outputs of the chains of lanes
+       1 and 3, and ``BUFx12f_ASAP7_75t_R`` or ``BUFx16f_ASAP7_75t_R`` at
+       their scan inputs
+     - F3, final netlist
    * - pin capacitance in the SS model
-     - ``clk`` 7.1 fF, ``reg_clk`` 2.6 fF, other functional inputs at most
-       2.8 fF, scan ports of the lane chains up to 18.3 fF (``scan_in[15]``)
-     - C5, ``sll_top_ss.lib``
+     - ``clk`` 6.2 fF, ``reg_clk`` 2.8 fF, other functional inputs at most
+       3.1 fF, scan ports of the lane chains up to 30.8 fF (``scan_in[27]``)
+     - F3, ``sll_top_ss.lib``
    * - static drop in the top, from its M9 pins to the lane pins
-     - 0.67% on ``VDD`` and 0.65% on ``VSS`` at 0.7 V, against the top's
+     - 0.77% on ``VDD`` and 0.79% on ``VSS`` at 0.7 V, against the top's
        1.5%; sign-off reads each lane as its abstract, so the lane's own
        drop is not part of it
-     - C5, sign-off ``ir``
+     - F3, sign-off ``ir``
    * - static drop inside a lane, from its M6 pins
-     - 0.86% on ``VDD``, 0.48% on ``VSS``
-     - C5, sign-off ``ir``
+     - 0.98% on ``VDD``, 0.72% on ``VSS``
+     - F3, sign-off ``ir``
    * - power in the workload run at TT
-     - 151.9 mW (about 217 mA at 0.7 V), of which 35.7 mW for each lane
-     - C5, sign-off ``power``
+     - 84.66 mW (about 121 mA at 0.7 V), of which 19.05 mW for each lane
+     - F3, sign-off ``power``
    * - chain lengths
-     - lane chains 413 or 414 flops, spine chains 32 to 41 of 476 or 477
-       flops, chain 42 of 86 flops
-     - C5, Scan chains
+     - lane chains 414 or 415 flops, spine chains 32 to 41 of 505 flops,
+       chain 42 of 86 flops
+     - F3, chains traced from the final databases
