@@ -196,7 +196,7 @@ Origin of the views
        the received frame open on the port, ingress FIFOs of 7 beats, and
        a receive FIFO that grants the lane one dword for each free entry
        that the ready of the last three cycles has not claimed. SIGNOFF
-       PASS with ``--record`` (29 checks) and ``--release``
+       PASS with ``--record`` (29 checks) and ``--release`` (30 checks)
 
 These are the views of main at run F3, which is signed off and not
 released. Run F3 is one ``make signoff`` at 8 threads from a clean clone of
