@@ -394,8 +394,5 @@ databases. Without ``SCAN_STAGE`` the target reads the ``3_2_scan``
 databases, whose chains the clock tree step later reorders.
 
 Unlike the pin tables, the chain list is copied into the hand-off without
-a check against the final databases. The committed list predates run F3
-and does not match its chains. In F3 each lane chain holds 414 or 415 flops
-and each spine chain on ``clk`` 505, where the list gives 413 or 414 and
-476 or 477, and the first and last flops differ too. Generate the list
-again from the F3 databases before you use it.
+a check against the final databases. The committed list was generated from
+run F3's final databases, so generate it again after any new layout.
