@@ -352,9 +352,11 @@ Open:
 - Icarus benches exit 0 on a failed assertion (review row L7); the RTL
   assertions are judged in sign-off's Verilator runs and in `make
   sram-clock`.
-- doc/handoff.rst, the figures in doc/integration.rst and the pin tables
-  and chain list still describe release 1.1 (run C5). `make handoff` on main
-  ships the views of whatever build is in build/.
+- doc/handoff.rst, the figures in doc/integration.rst, the pin tables and
+  the chain list describe run F3, which is signed off and not released.
+  The views of release 1.1 are those of run C5. `make handoff` ships the
+  views of whatever build is in build/, and checks the pin tables against
+  it but not the chain list.
 - `flow/platform.tcl` keeps its platform copies in build/platform whatever
   `BUILD` says, and `make xcheck` writes to build/xcheck unless
   `XCHECK_BUILD` is set.
