@@ -104,7 +104,7 @@ defect bench (tb/defects, `make defects`), which failed on the RTL of
 | defect | repair | defect run | on `ac4b8d4` | now |
 |---|---|---|---|---|
 | FLUSH cut a received frame that the transport had begun | the port map holds a FLUSH, and the lane's enable, until the open frame's last beat is taken | `flush_open_frame` | frame 0 stays open with 64 dwords taken, and the next frame cuts it | passes |
-| a lane took less than a dword a cycle from the transport | the spine's ingress FIFO holds 7 beats, from its five-cycle credit loop, and the lane's transmit writer offers room with two dwords queued | `tx_rate` | two maximum frames in 697 cycles | passes: two frames in 526 to 528 cycles, three in 791 |
+| a lane took less than a dword a cycle from the transport | the spine's ingress FIFO holds 7 beats, from its five-cycle credit loop, and the lane's transmit writer offers room with two dwords queued | `tx_rate` | two maximum frames in 697 cycles | passes: two frames in 523 to 527 cycles, three in 791 |
 | RRDY after the lane's own CREDIT_BLOCKED | no RRDY once CREDIT_BLOCKED is sent in the connection | `rrdy_after_blocked` | RRDY 34 cycles after CREDIT_BLOCKED | passes |
 | the credit timer ran on across an RRDY spent at once | the timer stops at every RRDY taken | `credit_timer_restart` | DONE_CREDIT_TIMEOUT with an RRDY every 600 cycles | passes |
 | a frame whose SOF an abort dropped went out after a disable or DONE | a frame counts as sent once its SOF is in the PHY register | `abort_lost_sof` | frame sent after ENABLE was cleared | passes |
