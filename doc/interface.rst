@@ -231,8 +231,8 @@ the same rules.
 ============= ================================================================
 State         Behaviour
 ============= ================================================================
-CLOSED        Not ready: disabled, link down or in BIST. Sends ALIGN, ignores
-              what it receives.
+CLOSED        Not ready: disabled, link down, in BIST or in the quiet time.
+              Sends ALIGN, ignores what it receives.
 OPENING       Ready (enabled and link up) and closed. Sends OPEN in every slot.
               On receiving OPEN it enters OPEN, and it ignores everything
               else.
@@ -294,6 +294,20 @@ already opened on the lane's OPEN fill then stays open until it ends that
 connection itself or the lane's next OPENs reach it as a far reset.
 
 After closing, a lane that is still ready is OPENING again.
+
+The rules hold for a link delay of at most 400 cycles (355 ns) each way,
+from one end's PHY transmit port to the other end's PHY receive port. Both
+ends keep a quiet time. After a core reset, a fall of ``link_up``, BIST, or
+ENABLE cleared while OPENING, the lane stays CLOSED and sends ALIGN for 848
+cycles, counted from when its link is up and BIST is off, and only then can
+it be OPENING. The 848 cycles are two link delays and 48 cycles for the far
+end's decode, open burst and transmit pipeline. By then every OPEN that the
+far end sent for an earlier connection or attempt has arrived and been
+ignored, so the lane opens only on OPENs that the far end sent after it
+received the lane's ALIGN. A far end that was in a connection takes the
+lane's next OPEN as a far reset, closes, and opens on the lane's fill. A
+close by the CLOSE exchange, a received CLOSE, a far reset or the CLOSE_SENT
+timeout starts no quiet time.
 
 Timeouts count ticks of the 1 us timebase against the lane's
 ``LANE_TIMEOUT`` register. At the reset values (1,000 ticks of 1,125 cycles)
@@ -376,19 +390,11 @@ The window holds 32 frames (``WINDOW_DEPTH``). A new frame starts only with cred
 window entry and a whole frame in the replay buffer.
 
 The rules keep frames in order and lose none, whatever single dword of a
-connection the link corrupts. They do not cover a lane that opens again
-within about one link delay after it opened, after a fall of
-``phyN_link_up`` or a reset at either end. That lane can open on OPENs
-that the far end sent for the previous connection, take the responses of
-that connection and lose a frame, and the two lanes can go on opening and
-closing (the protocol model notes, Runs of OPEN and Why no rule covers a
-reset). No rule that uses only these dwords covers such a reopening on a
-link of any length, because the lane cannot tell the far end's OPENs for
-the previous connection from new ones until one round trip after its own
-OPEN has passed. A frame can be delivered twice across a
-connection that ended on a timeout, because a lost ACK cannot be told from a
-lost frame, and also within one connection when two dwords of it are
-corrupted. The transport layer above is expected to drop the repeat. The
+connection the link corrupts, and across a reset or link loss of either end
+at any time on a link within the bound above. A frame can be delivered twice
+across a connection that ended on a timeout, because a lost ACK cannot be
+told from a lost frame, and also within one connection when two dwords of it
+are corrupted. The transport layer above is expected to drop the repeat. The
 link protocol model (model/sll_link.m) checks these rules, and
 model/README.rst lists what it leaves out.
 

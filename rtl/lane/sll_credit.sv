@@ -67,6 +67,9 @@ module sll_credit (
   localparam logic [1:0] DONE_ACK_NAK_TIMEOUT = 2'd1;
   localparam logic [1:0] DONE_CREDIT_TIMEOUT  = 2'd2;
 
+  // Two link delays of 400 cycles, plus the far end's decode, open burst and transmit pipeline
+  localparam logic [9:0] QUIET_CYCLES = 10'd848;
+
   logic [2:0]  state_next;
   logic [2:0]  burst_left;
   logic        far_done;
@@ -100,6 +103,9 @@ module sll_credit (
   logic        close_received;
   logic        timer_enable;
   logic        timer_clk;
+  logic [9:0]  quiet_count;
+  logic        quiet_restart;
+  logic        quiet_over;
 
   assign ready = cfg_enable & link_up & ~bist_sel;
   assign drop = ~link_up | bist_sel;
@@ -167,7 +173,7 @@ module sll_credit (
     end else begin
       case (state)
         CLOSED: begin
-          if (ready) begin
+          if (ready && quiet_over) begin
             state_next = OPENING;
           end
         end
@@ -215,6 +221,20 @@ module sll_credit (
       state <= CLOSED;
     end else begin
       state <= state_next;
+    end
+  end
+
+  // Quiet time after a close without a CLOSE exchange
+  // Hold the lane closed for two link delays, so that every OPEN which the far end sent for an
+  // earlier connection or attempt has arrived before the lane takes OPEN again.
+  assign quiet_restart = drop | ((state == OPENING) & ~cfg_enable);
+  assign quiet_over = quiet_count == QUIET_CYCLES;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || quiet_restart) begin
+      quiet_count <= 10'd0;
+    end else if (!quiet_over) begin
+      quiet_count <= quiet_count + 1'b1;
     end
   end
 

@@ -5,6 +5,7 @@ localparam int REOPEN_WINDOW = 32;
 localparam int REOPEN_LINK_SETTLE = 8;
 localparam int REOPEN_WAITING_LIMIT = 1;
 localparam int REOPEN_ROUND_TRIPS = 4;
+localparam int REOPEN_QUIET = 848;
 localparam int REOPEN_WARM_UP = 600;
 localparam int REOPEN_OBSERVE = 1500;
 localparam int REOPEN_DRAIN = 3000;
@@ -15,6 +16,11 @@ localparam int REOPEN_RANDOM_RESETS = 2;
 bit reopen_trace;
 int reopen_case_number;
 int reopen_case_errors;
+
+// Longest wait for a lane's next open burst, and for the lanes to settle, after a drop
+function automatic int reopen_bound(int delay);
+  return REOPEN_QUIET + REOPEN_ROUND_TRIPS * 2 * delay;
+endfunction
 
 // Delay line, indexed by the receiving lane
 int cross_delay = 113;
@@ -394,47 +400,44 @@ endfunction
 
 // Wait for the lane's next open burst and drop its link some cycles later
 task automatic cross_drop_after_open(input int lane, input int offset, input int length, input string when);
-  cross_wait_open(lane, cross_opened[lane], REOPEN_ROUND_TRIPS * 2 * cross_delay, when);
+  cross_wait_open(lane, cross_opened[lane], reopen_bound(cross_delay), when);
   wait_cycles(offset);
   cross_link_down(4'b0001 << lane, length);
 endtask
 
-task automatic reopen_case(input int number, input reopen_plan plan);
-  string description;
-  int last_drop;
+// Bring up lanes 0 and 2 over the delay line and drop both links together, so that both lanes
+// open on each other's OPEN fill and OPENs from before may still be on the link
+task automatic reopen_start(input int number, input string description, input int delay);
+  reopen_case_number = number;
+  reopen_case_errors = 0;
+  phase($sformatf("case %0d: %s", number, description));
+
+  cross_bring_up(delay);
+  cross_wait_open(0, 0, 4 * delay + 1000, "after the enable");
+  cross_wait_open(2, 0, 4 * delay + 1000, "after the enable");
+  wait_cycles(REOPEN_WARM_UP);
+  cross_link_down(4'b0101, 4);
+endtask
+
+// Reset the block some cycles after the lane's next open burst
+task automatic reopen_reset_after_open(input int lane, input int offset, input int first, input string when);
+  cross_wait_open(lane, cross_opened[lane], reopen_bound(cross_delay), when);
+  wait_cycles(offset);
+  cross_core_reset(first);
+endtask
+
+// Check that the lanes settle after the last disturbance, then drain and check every frame
+task automatic reopen_finish(input int number, input string description, input int last_drop);
   int bound;
   int events_before;
   int events_late;
   int settled;
   int state;
-  reopen_case_number = number;
-  reopen_case_errors = 0;
-  description = reopen_text(plan);
-  phase($sformatf("case %0d: %s", number, description));
 
-  cross_bring_up(plan.delay);
-  cross_wait_open(0, 0, 4 * plan.delay + 1000, "after the enable");
-  cross_wait_open(2, 0, 4 * plan.delay + 1000, "after the enable");
-  wait_cycles(REOPEN_WARM_UP);
-
-  // Drop both links together, so that both lanes open on each other's OPEN fill, then drop one
-  // link or reset the block while OPEN fill from before may still be on the link
-  cross_link_down(4'b0101, 4);
-  if (plan.reset) begin
-    cross_wait_open(plan.lane, cross_opened[plan.lane], REOPEN_ROUND_TRIPS * 2 * plan.delay, "after both links came back");
-    wait_cycles(plan.offset);
-    cross_core_reset(plan.first);
-  end
-  else begin
-    cross_drop_after_open(plan.lane, plan.offset, plan.length, "after both links came back");
-    if (plan.second_length > 0)
-      cross_drop_after_open(plan.second_lane, plan.second_offset, plan.second_length, "after the first drop");
-  end
-  last_drop = cross_now;
-
-  // The reopening takes two round trips at most, since the far end answers a reopened lane with its
-  // own CLOSE and open burst, so allow twice that and watch for connections after it
-  bound = REOPEN_ROUND_TRIPS * 2 * plan.delay;
+  // The reopening takes the quiet time and two round trips at most, since the far end answers a
+  // reopened lane with its own CLOSE and open burst, so allow twice the round trips and watch for
+  // connections after it
+  bound = reopen_bound(cross_delay);
   while (cross_now < last_drop + bound)
     @(posedge clk);
   events_before = cross_events();
@@ -469,6 +472,24 @@ task automatic reopen_case(input int number, input reopen_plan plan);
            cross_highest[0] + 1, cross_repeats[0], cross_runs[0], cross_highest[2] + 1, cross_repeats[2], cross_runs[2],
            cross_opened[0], cross_opened[2], cross_closes[0], cross_closes[2], settled, bound,
            cross_waiting_most[2], cross_waiting_most[0]);
+endtask
+
+task automatic reopen_case(input int number, input reopen_plan plan);
+  string description;
+  int last_drop;
+  description = reopen_text(plan);
+  reopen_start(number, description, plan.delay);
+
+  // Drop one link or reset the block soon after a lane's open burst
+  if (plan.reset)
+    reopen_reset_after_open(plan.lane, plan.offset, plan.first, "after both links came back");
+  else begin
+    cross_drop_after_open(plan.lane, plan.offset, plan.length, "after both links came back");
+    if (plan.second_length > 0)
+      cross_drop_after_open(plan.second_lane, plan.second_offset, plan.second_length, "after the first drop");
+  end
+  last_drop = cross_now;
+  reopen_finish(number, description, last_drop);
 endtask
 
 task automatic run_reopen_soon();

@@ -235,6 +235,7 @@ module sll_defect_tb;
   `include "sll_tb_runs.svh"
   `include "sll_tb_regs.svh"
   `include "sll_defect_link.svh"
+  `include "sll_defect_reopen.svh"
   `include "sll_defect_spine.svh"
   `include "sll_defect_credit.svh"
   `include "sll_defect_window.svh"
@@ -301,6 +302,7 @@ module sll_defect_tb;
       reg_phase_ns = real'($urandom % 5000) / 1000.0;
     case (test_name)
       "reopen_soon": watchdog_cycles = 200000;
+      "reopen_repeated": watchdog_cycles = 400000;
       default: watchdog_cycles = 60000;
     endcase
     bench_setup();
@@ -311,6 +313,7 @@ module sll_defect_tb;
 
     case (test_name)
       "reopen_soon": run_reopen_soon();
+      "reopen_repeated": run_reopen_repeated();
       "flush_open_frame": run_flush_open_frame();
       "tx_rate": run_tx_rate();
       "rrdy_after_blocked": run_rrdy_after_blocked();
