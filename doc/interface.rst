@@ -323,14 +323,17 @@ for the short frames behind it. The transmitter adds one credit for each RRDY
 and spends one for each frame that it starts, and starts a frame only with
 credit. RRDYs in excess of three are ignored.
 
-A frame that arrives with no RRDY left unmatched is judged at its SOF: it is
+A frame that arrives with no RRDY left unmatched is judged when its SOF is
+decoded, two cycles after the SOF arrives at the PHY receive port. It is
 taken as if a credit had been granted for it only if the used words plus 132
 words for it and for each outstanding credit fit in 512. Otherwise none of
 it is written, it is answered with NAK at its end, and the receiver enters
 DISCARD, as for an errored frame. A frame that is written without an RRDY
-uses none, so every RRDY granted later is credit for a later frame. The
-used-word count runs from 0 (empty) to 512 (full), so a full ring is never
-taken for an empty one, and the idle check reads that count.
+uses none. An RRDY that reaches the PHY transmit port up to 5 cycles after
+the SOF of a frame arrived, plus 2 cycles for each ACK or NAK sent in
+between, can still be matched to that frame. The used-word count runs from
+0 (empty) to 512 (full), so a full ring is never taken for an empty one, and
+the idle check reads that count.
 
 The lane keeps ``txf_ready`` high only while the finished frames that it
 holds, plus five (the dword of this cycle and the four still in flight, each
