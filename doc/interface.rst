@@ -345,7 +345,8 @@ it is written, it is answered with NAK at its end, and the receiver enters
 DISCARD, as for an errored frame. A frame that is written without an RRDY
 uses none. An RRDY that reaches the PHY transmit port up to 5 cycles after
 the SOF of a frame arrived, plus 2 cycles for each ACK or NAK sent in
-between, can still be matched to that frame. The used-word count runs from
+between, can still be matched to that frame. Counted at the ports, the
+next RRDY after it can then be a fourth one outstanding. The used-word count runs from
 0 (empty) to 512 (full), so a full ring is never taken for an empty one, and
 the idle check reads that count.
 
