@@ -77,6 +77,7 @@ end
 // Connection events at each transmit port
 int cross_link_low_at [4];
 bit cross_sent_open [4];
+int cross_fills [4];
 int cross_opened [4];
 int cross_closes [4];
 int cross_last_event [4];
@@ -106,6 +107,8 @@ always @(posedge clk)
           if (reopen_trace)
             $display("[%0d] lane %0d CLOSE sent", cycle, lane);
         end
+        if (open_dword && !cross_sent_open[lane])
+          cross_fills[lane]++;
         cross_sent_open[lane] = open_dword;
       end
     end

@@ -5,7 +5,15 @@ localparam int REPEATED_MIXED = 8;
 localparam int REPEATED_AT_BOUND = 3;
 localparam int REPEATED_RESETS = 2;
 localparam int REPEATED_DISABLES = 3;
+localparam int REPEATED_FILL_DROPS = 3;
 localparam int REPEATED_MOST_DROPS = 4;
+
+// Stop the lane's transport at a frame boundary, since a disabled lane drops the frames it is given
+task automatic cross_pause_traffic(input int lane);
+  tx_traffic[lane] = 0;
+  while (tx_in_frame[lane])
+    @(posedge clk);
+endtask
 
 // Wait for the lane's first OPEN after its link came back, then for the far end to open on it
 task automatic cross_wait_opening(input int lane, input int limit, input string when);
@@ -28,9 +36,50 @@ task automatic cross_disable_in_opening(input int lane, input int after, input i
   wait_cycles(cross_delay + after);
   if (reopen_trace)
     $display("[%0d] lane %0d disabled while OPENING, for %0d cycles", cycle, lane, closed);
+  cross_pause_traffic(lane);
   reg_write(lane_reg(lane, LANE_CONTROL), 32'h0);
   wait_cycles(closed);
   reg_write(lane_reg(lane, LANE_CONTROL), 32'h1);
+  tx_traffic[lane] = 1;
+endtask
+
+// Close the lane by a disable and let the far end wait in OPENING. Then enable the lane and drop
+// its link some cycles after its first OPEN, so that the far end opens on that OPEN and its burst
+// arrives two link delays after it.
+task automatic cross_drop_in_fill(input int lane, input int offset, input int length);
+  int start;
+  int state;
+  int fills;
+  cross_wait_open(0, 1, reopen_bound(cross_delay), "after both links came back");
+  cross_wait_open(2, 1, reopen_bound(cross_delay), "after both links came back");
+  wait_cycles(REOPEN_WARM_UP);
+
+  cross_pause_traffic(lane);
+  reg_write(lane_reg(lane, LANE_CONTROL), 32'h0);
+  start = cycle;
+  do begin
+    wait_cycles(50);
+    lane_state(lane, state);
+  end while (state != ST_CLOSED && cycle - start < reopen_bound(cross_delay));
+  if (state != ST_CLOSED)
+    reopen_error($sformatf("lane %0d not CLOSED within %0d cycles of its disable", lane, reopen_bound(cross_delay)));
+  wait_cycles(3 * cross_delay);
+
+  // Watch for the first OPEN while the enable is written
+  fills = cross_fills[lane];
+  fork
+    reg_write(lane_reg(lane, LANE_CONTROL), 32'h1);
+    begin
+      start = cycle;
+      while (cross_fills[lane] == fills && cycle - start < reopen_bound(cross_delay))
+        @(posedge clk);
+      if (cross_fills[lane] == fills)
+        reopen_error($sformatf("lane %0d sent no OPEN within %0d cycles of its enable", lane, reopen_bound(cross_delay)));
+      wait_cycles(offset);
+      cross_link_down(4'b0001 << lane, length);
+    end
+  join
+  tx_traffic[lane] = 1;
 endtask
 
 task automatic run_reopen_repeated();
@@ -119,6 +168,22 @@ task automatic run_reopen_repeated();
     if (only == 0 || only == number) begin
       reopen_start(number, description, delay);
       cross_disable_in_opening(lane, after, closed, "after both links came back");
+      reopen_finish(number, description, cross_now);
+      cases++;
+      failed += reopen_case_errors > 0;
+    end
+  end
+  // A link drop in the lane's OPEN fill, after the far end has opened on its first OPEN
+  for (int index = 0; index < REPEATED_FILL_DROPS; index++) begin
+    number++;
+    lane = random_range(0, 1) * 2;
+    offset = random_range(0, 8);
+    closed = random_range(1, 4);
+    description = $sformatf("link %0d cycles, lane %0d down %0d cycles from %0d cycles after its first OPEN, with the far end OPENING",
+                            REPEATED_DELAY_BOUND, lane, closed, offset);
+    if (only == 0 || only == number) begin
+      reopen_start(number, description, REPEATED_DELAY_BOUND);
+      cross_drop_in_fill(lane, offset, closed);
       reopen_finish(number, description, cross_now);
       cases++;
       failed += reopen_case_errors > 0;
