@@ -351,3 +351,165 @@ task automatic run_tx_rate();
   rate_case("two maximum frames for lane 0, a beat every cycle and in the first two cycles of each fall", 2, 1, 2);
   rate_case("three maximum frames for lane 0, a beat every other cycle while its ready is high", 3, 2, 0);
 endtask
+
+// Let the transport give lane 1 short frames and then a maximum frame, until its ready holds a frame back
+task automatic give_frames_during_flush(input int shorts, input string when);
+  int start;
+  int low;
+  tx_gap[1] = 0;
+  tx_kind[1] = KIND_SHORT;
+  tx_budget[1] = shorts;
+  tx_traffic[1] = 1;
+  low = 0;
+  start = cycle;
+  while (low < 100 && cycle - start < 1000) begin
+    @(posedge clk);
+    low = tx_in_frame[1] && !tp0_tx_lane_ready[1] ? low + 1 : 0;
+    if (tx_budget[1] == 0 && !tx_in_frame[1] && tx_kind[1] == KIND_SHORT) begin
+      tx_kind[1] = KIND_MAXIMUM;
+      tx_budget[1] = 1;
+    end
+  end
+  $display("[%0d] transport gave lane 1 %0d frames %s and holds frame %0d at dword %0d, lane ready low for %0d cycles",
+           cycle, tx_book[1].length.size(), when, tx_seq[1], tx_pos[1], low);
+endtask
+
+// Expect lane 1 closed with nothing dropped while its flush waits
+task automatic expect_flush_waiting(input int dropped_before, input string when);
+  logic [31:0] data;
+  int dropped;
+  reg_read(lane_reg(1, LANE_STATUS), data);
+  check(data[2:0] == 3'(ST_CLOSED), $sformatf("lane 1 LANE_STATUS %08h %s, expected CLOSED", data, when));
+  check(fe[1].state == ST_OPENING, $sformatf("far end 1 opened %s", when));
+  read_counter(1, DROPPED_BEATS, dropped);
+  check(dropped == dropped_before, $sformatf("lane 1 DROPPED_BEATS went from %0d to %0d %s", dropped_before, dropped, when));
+endtask
+
+// Expect every frame from the given one on to reach far end 1 once the lane has opened
+task automatic expect_frames_sent(input int first, input int dropped_before, input string when);
+  int start;
+  int dropped;
+  wait_state(1, ST_OPEN, 3000, $sformatf("connection %s", when));
+  start = cycle;
+  while ((tx_in_frame[1] || tx_book[1].next_seq < tx_book[1].length.size()) && cycle - start < 4000)
+    @(posedge clk);
+  check(tx_book[1].next_seq == tx_book[1].length.size() && tx_book[1].length.size() > first,
+        $sformatf("far end 1 received up to frame %0d %s, expected %0d", tx_book[1].next_seq - 1, when, tx_book[1].length.size() - 1));
+  read_counter(1, DROPPED_BEATS, dropped);
+  check(dropped == dropped_before, $sformatf("lane 1 DROPPED_BEATS went from %0d to %0d %s", dropped_before, dropped, when));
+  $display("[%0d] far end 1 received frames %0d to %0d %s", cycle, first, tx_book[1].next_seq - 1, when);
+endtask
+
+// One random round on lane 1: traffic both ways, a disable, a FLUSH that may wait for a received frame, and a
+// re-enable in the same write or later, with the transport still giving frames
+task automatic flush_wait_round(input int round, inout int waited);
+  int start;
+  int first;
+  int given;
+  bit open;
+  bit separate;
+  string form;
+  wait_cycles(100 + int'($urandom % 200));
+  rx_lane_stall[1] = 1;
+  wait_cycles(150 + int'($urandom % 200));
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h0);
+  wait_status_state(1, ST_CLOSED, 3000, "after the disable");
+
+  // Open a received frame on the transport
+  rx_lane_stall[1] = 0;
+  start = cycle;
+  while (!(rx_in_frame[1] && rx_words[1].size() >= 8) && cycle - start < 300)
+    @(posedge clk);
+  rx_lane_stall[1] = 1;
+  wait_cycles(4);
+  open = rx_in_frame[1];
+
+  // Pause the transport over the writes, because a frame that starts within ENABLE_SETTLE of one may go either way
+  tx_traffic[1] = 0;
+  separate = $urandom % 2;
+  form = "FLUSH and ENABLE";
+  if (separate)
+    form = "FLUSH, then ENABLE,";
+  reg_write(lane_reg(1, LANE_CONTROL), separate ? 32'h2 : 32'h3);
+  expect_flush_taken("in a random round");
+  if (separate) begin
+    wait_cycles(int'($urandom % 200));
+    reg_write(lane_reg(1, LANE_CONTROL), 32'h1);
+  end
+  wait_cycles(ENABLE_SETTLE);
+  first = tx_book[1].length.size();
+  tx_gap[1] = int'($urandom % 6);
+  tx_traffic[1] = 1;
+  wait_cycles(int'($urandom % 400));
+  given = 0;
+  for (int seq = first; seq < tx_book[1].length.size(); seq++)
+    if (tx_book[1].fate[seq] == FATE_ARRIVE)
+      given++;
+  if (open && rx_in_frame[1] && given > 0)
+    waited++;
+  $display("[%0d] round %0d: %s with a received frame open %0d, %0d frames given with ENABLE set meanwhile",
+           cycle, round, form, open, given);
+  rx_lane_stall[1] = 0;
+  wait_state(1, ST_OPEN, 3000, "connection after the FLUSH");
+  wait_cycles(200 + int'($urandom % 300));
+endtask
+
+// Frames given to a lane while its FLUSH waits for a received frame, with ENABLE set in the same write or after it
+task automatic run_flush_wait_enable();
+  int seq;
+  int first;
+  int dropped_before;
+  int waited;
+  int seeds[3] = '{11, 23, 37};
+  bring_up(4'b0010);
+
+  store_and_close('{MAX_PAYLOAD, MAX_PAYLOAD}, "two maximum frames");
+  take_frame_start(seq);
+  phase("ENABLE and FLUSH in one write with a received frame open, then frames from the transport");
+  read_counter(1, DROPPED_BEATS, dropped_before);
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h3);
+  expect_flush_taken("with ENABLE and a received frame open");
+  wait_cycles(ENABLE_SETTLE);
+  rx_book[1].fate[seq] = FATE_ARRIVE;
+  rx_book[1].fate[seq + 1] = FATE_LOST;
+  first = tx_book[1].length.size();
+  give_frames_during_flush(3, "while the flush waits");
+  expect_flush_waiting(dropped_before, "while the flush waits");
+  finish_open_frame(seq);
+  expect_frames_sent(first, dropped_before, "after FLUSH and ENABLE");
+  traffic_drain(6000);
+
+  store_and_close('{MAX_PAYLOAD, MAX_PAYLOAD}, "two maximum frames");
+  take_frame_start(seq);
+  phase("FLUSH and then ENABLE with a received frame open, then frames from the transport");
+  read_counter(1, DROPPED_BEATS, dropped_before);
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h2);
+  expect_flush_taken("with a received frame open");
+  reg_write(lane_reg(1, LANE_CONTROL), 32'h1);
+  wait_cycles(ENABLE_SETTLE);
+  rx_book[1].fate[seq] = FATE_ARRIVE;
+  rx_book[1].fate[seq + 1] = FATE_LOST;
+  first = tx_book[1].length.size();
+  give_frames_during_flush(4, "after FLUSH and then ENABLE");
+  expect_flush_waiting(dropped_before, "after FLUSH and then ENABLE");
+  finish_open_frame(seq);
+  expect_frames_sent(first, dropped_before, "after FLUSH and then ENABLE");
+  traffic_drain(6000);
+
+  phase("random rounds of traffic, flushes and re-enables");
+  waited = 0;
+  foreach (seeds[index]) begin
+    void'($urandom(seeds[index]));
+    tx_kind[1] = KIND_SHORT;
+    tx_gap[1] = int'($urandom % 6);
+    tx_budget[1] = -1;
+    tx_traffic[1] = 1;
+    fe[1].kind = KIND_RANDOM;
+    fe[1].traffic = 1;
+    for (int round = 0; round < 3; round++)
+      flush_wait_round(3 * index + round, waited);
+    traffic_drain(6000);
+  end
+  $display("[%0d] %0d of 9 flushes waited for a received frame while the transport gave frames", cycle, waited);
+  check(waited >= 5, "too few flushes waited while the transport gave frames");
+endtask

@@ -315,6 +315,7 @@ module sll_defect_tb;
       "reopen_soon": run_reopen_soon();
       "reopen_repeated": run_reopen_repeated();
       "flush_open_frame": run_flush_open_frame();
+      "flush_wait_enable": run_flush_wait_enable();
       "tx_rate": run_tx_rate();
       "rrdy_after_blocked": run_rrdy_after_blocked();
       "credit_timer_restart": run_credit_timer_restart();
