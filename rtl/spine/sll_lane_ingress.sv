@@ -6,6 +6,8 @@ module sll_lane_ingress #(
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        beat_valid,
+    input  logic        beat_clear,
+    input  logic        beat_hold,
     input  logic        beat_flush,
     input  logic [63:0] beat_data,
     input  logic        beat_sof,
@@ -87,7 +89,7 @@ module sll_lane_ingress #(
     // A beat that ends a frame with last set carries one dword, in [31:0].
     assign head = entry[read_pointer];
     assign head_single = head[65] && head[64];
-    assign send = ready_seen && count != '0 && !beat_flush;
+    assign send = ready_seen && count != '0 && !beat_clear && !beat_hold && !beat_flush;
     assign pop = send && (upper_half || head_single);
 
     always_ff @(posedge clk) begin
@@ -111,7 +113,7 @@ module sll_lane_ingress #(
     end
 
     // Track pointers, the half and the fill
-    // A flush empties the FIFO before the beat that travels with it is written.
+    // A clear empties the FIFO before the beat that travels with it is written.
     assign write_pointer_next = write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
     assign read_pointer_next = read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
 
@@ -125,7 +127,7 @@ module sll_lane_ingress #(
             if (beat_valid) begin
                 write_pointer <= write_pointer_next;
             end
-            if (beat_flush) begin
+            if (beat_clear) begin
                 read_pointer <= write_pointer;
                 count <= COUNT_BITS'(beat_valid);
                 upper_half <= 1'b0;
@@ -142,7 +144,7 @@ module sll_lane_ingress #(
     end
 
     // Return credit for every freed entry
-    assign freed = beat_flush ? 4'(count) : {3'd0, pop};
+    assign freed = beat_clear ? 4'(count) : {3'd0, pop};
 
     sll_pipe #(
         .WIDTH(4),

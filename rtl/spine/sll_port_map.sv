@@ -25,6 +25,8 @@ module sll_port_map #(
     output logic         rx_last,
     input  logic [1:0]   rx_lane_ready,
     output logic [1:0]   ingress_valid,
+    output logic [1:0]   ingress_clear,
+    output logic [1:0]   ingress_hold,
     output logic [1:0]   ingress_flush,
     output logic [63:0]  ingress_data,
     output logic         ingress_sof,
@@ -67,6 +69,7 @@ module sll_port_map #(
     logic        in_last;
     logic [1:0]  flush_request;
     logic [1:0]  flush_waiting;
+    logic [1:0]  flush_held;
     logic [1:0]  flush_now;
     logic [1:0]  flush_busy;
     logic [1:0]  enable;
@@ -103,19 +106,20 @@ module sll_port_map #(
     end
 
     // Hold a flush while a received frame of the lane is open on the port
-    // The transport has that frame's sof, so the flush waits for its eof. The enable waits with it, because
+    // The transport has that frame's sof, so the flush waits for its eof. The lane's enable waits with it, because
     // the flush clears the lane's window and credit and must not land in a connection opened meanwhile.
     for (genvar i = 0; i < 2; i++) begin : g_flush
         assign flush_request[i] = lane_flush[i] || flush_waiting[i];
+        assign flush_held[i] = flush_request[i] && rx_open[i];
         assign flush_now[i] = flush_request[i] && !rx_open[i];
-        assign enable[i] = lane_enable[i] && !(flush_request[i] && rx_open[i]);
+        assign enable[i] = lane_enable[i] && !flush_held[i];
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 flush_waiting[i] <= 1'b0;
                 flush_busy[i] <= 1'b0;
             end else begin
-                flush_waiting[i] <= flush_request[i] && rx_open[i];
+                flush_waiting[i] <= flush_held[i];
                 if (flush_now[i]) begin
                     flush_busy[i] <= 1'b1;
                 end else if (egress_flush_done[i]) begin
@@ -135,10 +139,11 @@ module sll_port_map #(
     end
 
     // Take or drop each beat a whole frame at a time
-    // The enable is sampled at sof, and a flush turns the rest of an open frame into drops.
+    // The enable is sampled at sof, and a flush turns the rest of an open frame into drops when it is taken.
+    // Frames that start while a flush waits are taken and kept in the lane FIFO until the flush has landed.
     for (genvar i = 0; i < 2; i++) begin : g_tx_lane
         assign mine[i] = in_valid && in_lane == i;
-        assign take[i] = in_sof ? enable[i] : tx_open[i] && tx_taking[i] && !flush_now[i];
+        assign take[i] = in_sof ? lane_enable[i] : tx_open[i] && tx_taking[i] && !lane_flush[i];
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -147,7 +152,7 @@ module sll_port_map #(
             end else if (mine[i]) begin
                 tx_open[i] <= !in_eof && (in_sof || tx_open[i]);
                 tx_taking[i] <= take[i];
-            end else if (flush_now[i]) begin
+            end else if (lane_flush[i]) begin
                 tx_taking[i] <= 1'b0;
             end
         end
@@ -167,13 +172,18 @@ module sll_port_map #(
 
     // Send taken beats up the spine and count the drops
     // This register is the middle stage of both lanes' transmit pipelines, between the pins and the lane FIFOs.
+    // A taken flush clears the FIFO at once, and the FIFO then holds its beats from the lane until the flush lands.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ingress_valid <= '0;
+            ingress_clear <= '0;
+            ingress_hold <= '0;
             ingress_flush <= '0;
             dropped <= '0;
         end else begin
             ingress_valid <= mine & take;
+            ingress_clear <= lane_flush;
+            ingress_hold <= flush_held;
             ingress_flush <= flush_now;
             dropped <= mine & ~take;
         end

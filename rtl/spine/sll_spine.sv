@@ -129,6 +129,8 @@ module sll_spine (
     logic [3:0]   timeout;
     logic [3:0]   protocol_error;
     logic [3:0]   ingress_valid;
+    logic [3:0]   ingress_clear;
+    logic [3:0]   ingress_hold;
     logic [3:0]   ingress_flush;
     logic [127:0] ingress_data;
     logic [1:0]   ingress_sof;
@@ -334,6 +336,8 @@ module sll_spine (
         .rx_last(tp0_rx_last),
         .rx_lane_ready(tp0_rx_lane_ready),
         .ingress_valid(ingress_valid[1:0]),
+        .ingress_clear(ingress_clear[1:0]),
+        .ingress_hold(ingress_hold[1:0]),
         .ingress_flush(ingress_flush[1:0]),
         .ingress_data(ingress_data[63:0]),
         .ingress_sof(ingress_sof[0]),
@@ -380,6 +384,8 @@ module sll_spine (
         .rx_last(tp1_rx_last),
         .rx_lane_ready(tp1_rx_lane_ready),
         .ingress_valid(ingress_valid[3:2]),
+        .ingress_clear(ingress_clear[3:2]),
+        .ingress_hold(ingress_hold[3:2]),
         .ingress_flush(ingress_flush[3:2]),
         .ingress_data(ingress_data[127:64]),
         .ingress_sof(ingress_sof[1]),
@@ -408,6 +414,8 @@ module sll_spine (
             .rst_n(core_rst_n),
             .scan_en(scan_en),
             .beat_valid(ingress_valid[n]),
+            .beat_clear(ingress_clear[n]),
+            .beat_hold(ingress_hold[n]),
             .beat_flush(ingress_flush[n]),
             .beat_data(ingress_data[64*(n/2) +: 64]),
             .beat_sof(ingress_sof[n/2]),
