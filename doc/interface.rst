@@ -126,7 +126,10 @@ Transmit rules:
   started while it was disabled is dropped whole. After a core reset the
   spine drops beats until the next ``sof``, and counts them too. A FLUSH
   while the transport is sending a frame for the lane drops the rest of
-  that frame and counts its beats, and the frame is never sent.
+  that frame from the write on, also when the flush waits for a received
+  frame, and counts its beats. That frame is never sent. While a flush of
+  the lane waits, the spine passes nothing to the lane, so
+  ``tx_lane_ready[i]`` can stay low until the flush has been carried out.
 
 Receive rules:
 
@@ -521,7 +524,11 @@ FLUSH taken while the transport has  The flush waits until the transport has
 taken the first beat of a received   taken that frame's last beat, so the
 frame of the lane but not its last   frame ends whole. Until then the lane
                                      stays closed, also when ENABLE is
-                                     written 1.
+                                     written 1. Transmit frames that start
+                                     meanwhile with ENABLE set are taken, or
+                                     held back by ``tx_lane_ready``, and
+                                     are sent once the lane has opened
+                                     after the flush.
 START while BUSY, or while           Ignored.
 BIST_SELECT is 0
 BIST_SELECT written 0 while BUSY     The run is abandoned; BUSY and DONE fall

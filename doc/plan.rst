@@ -128,7 +128,7 @@ Lane partition
    * - credit and connection
      - ``sll_credit``
      - transmit credit from RRDY, receive credit grant, CREDIT_BLOCKED, DONE
-       exchange, CLOSE
+       exchange, CLOSE, the 848-cycle quiet time before OPENING
    * - SRAM wrapper
      - ``sll_sram``
      - ``fakeram_256x64`` with its BIST collar (test mux, comparator, fail
@@ -308,7 +308,10 @@ dword a cycle that holds up to three beats, so each lane's ingress FIFO holds
 seven beats (``TX_DEPTH``), and the lane takes a dword a cycle from the
 transport. A flush of a lane whose received frame is open on the port waits in
 the port map until the transport has taken that frame's last beat, and holds
-the lane's enable low until then. In the receive direction the spine samples ``tpN_rx_lane_ready[1:0]``
+the lane's enable low until then. The taken flush clears the lane's ingress
+FIFO at once, and the FIFO passes nothing to the lane until the flush lands,
+so the transmit frames given meanwhile are kept and sent after the flush.
+In the receive direction the spine samples ``tpN_rx_lane_ready[1:0]``
 through a register and offers a lane's beats only while its bit is high.
 Beats for a disabled lane are dropped a whole frame at a time and counted.
 
