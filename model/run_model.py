@@ -93,16 +93,18 @@ def trace_events(steps):
                 yield f"recv {lane} DATA corrupted from {sent}"
         elif rule == "deliver to transport":
             yield f"deliver {lane}"
-        elif rule == "disable at end of traffic":
+        elif rule in ("disable at end of traffic", "disable in OPENING"):
             yield f"disable {lane}"
         elif rule == "far end ready":
             yield "enable 1"
+        elif rule == "enable again":
+            yield f"enable {lane}"
         elif rule == "reset":
             yield f"reset {lane}"
         elif rule == "link loss":
             yield f"link down {lane}"
-        elif rule == "link up":
-            yield f"link up {lane}"
+        elif rule == "ready again":
+            yield f"ready {lane}"
         elif rule == "open again":
             yield "open"
         elif rule.endswith("timeout"):

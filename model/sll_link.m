@@ -50,14 +50,16 @@ const
   -- connection can be corrupted.
   STRICT_OPENING: 1;
 
-  -- Resets and link losses of either lane, at any time, DISTURBANCES in the
-  -- whole run. RESETS 1 lets a disturbance be a core reset (connection,
-  -- window and receive buffer lost), LINK_LOSSES 1 a fall of link_up
-  -- (connection dropped, window and buffer kept). Either way the lane sends
-  -- ALIGN before it is OPENING again.
+  -- Resets, link losses and disables of either lane, at any time,
+  -- DISTURBANCES in the whole run. RESETS 1 lets a disturbance be a core
+  -- reset (connection, window and receive buffer lost), LINK_LOSSES 1 a fall
+  -- of link_up (connection dropped, window and buffer kept), and DISABLES 1
+  -- ENABLE cleared while OPENING and set again at any later time. Each way
+  -- the lane sends ALIGN before it is OPENING again.
   DISTURBANCES: 0;
   RESETS: 1;
   LINK_LOSSES: 1;
+  DISABLES: 1;
 
   -- A reset may come at any time (1). With 0 it comes only while no OPEN of
   -- the lane is on the link, and no OPEN of a connection that the far end
@@ -75,19 +77,19 @@ const
 
   -- An OPEN opens a connection only if its run has not opened one (1). A
   -- run is the OPENs received with no valid dword but OPEN between them.
-  -- With 0 any OPEN opens in OPENING or CLOSE_SENT.
-  FRESH_RUN: 1;
+  -- With 0 any OPEN opens in OPENING or CLOSE_SENT, as in the RTL.
+  FRESH_RUN: 0;
 
   -- A link loss frees the run that the attempt opened on if no OPEN of the
   -- attempt was sent. If OPENs were sent but the attempt had not opened, the
   -- lane skips the far end's next run, one for each such attempt (1). With
   -- 0 a link loss changes no run.
-  ABANDONED_ATTEMPT: 1;
+  ABANDONED_ATTEMPT: 0;
 
   -- Once open, the lane sends its whole open burst, and a CLOSE that
   -- answers a late OPEN or a CLOSE follows it (1). With 0 the CLOSE goes
-  -- out at once.
-  WHOLE_BURST: 1;
+  -- out at once, as in the RTL.
+  WHOLE_BURST: 0;
 
   -- The late OPEN that ends a connection takes its run (1), so that the lane
   -- opens again only on a later run. With 0 the rest of the run opens the
@@ -115,8 +117,7 @@ const
   LATE_CUE: 1;
 
   -- Lane 1 follows the rules of the released testbench's far end (1). It
-  -- opens on any OPEN, never cues, and still sends its whole burst before a
-  -- CLOSE.
+  -- opens on any OPEN, never cues, and sends its whole burst before a CLOSE.
   BENCH_FAR_END: 0;
 
   -- The run starts as the testbench's bring-up does (1). Lane 1 has been
@@ -127,8 +128,10 @@ const
   -- After a disturbance the lane stays closed until every dword that the far
   -- end sent before it received the lane's ALIGN has arrived, and the rest of
   -- an open burst that it had begun, and then takes any run (1). This stands
-  -- for a wait longer than the longest round trip.
-  QUIET_TIME: 0;
+  -- for the RTL's count of cycles, which is longer than the round trip at the
+  -- bound on the link delay. With 0 the lane is OPENING once it has sent one
+  -- ALIGN.
+  QUIET_TIME: 1;
 
 type
   lane_t: 0..1;
@@ -200,6 +203,7 @@ type
     passed: boolean;
     quiet: 0..CHANNEL + 2 * BURST;
     quiet_known: boolean;
+    enable_due: boolean;
 
     -- transmitter
     base: count_t;
@@ -1058,7 +1062,7 @@ begin
     end;
     due := L.burst;
     EndConnection(l);
-    if WHOLE_BURST = 1 & L.state = S_OPEN then
+    if (WHOLE_BURST = 1 | (BENCH_FAR_END = 1 & l = 1)) & L.state = S_OPEN then
       L.burst_due := due;
     end;
     L.state := S_CLOSED;
@@ -1218,6 +1222,7 @@ begin
       L.skip_runs := 0;
       L.quiet := 0;
       L.quiet_known := false;
+      L.enable_due := false;
       L.base := 0;
       L.top := 0;
       L.held := 0;
@@ -1242,6 +1247,12 @@ begin
     links[1].dwords[0].kind := FILL;
     lanes[1].open_sent := true;
     lanes[0].run_taken := FRESH_RUN = 1 & RESET_TAKES_RUN = 1;
+
+    -- Hold lane 0 in its quiet time after the reset
+    if QUIET_TIME = 1 then
+      lanes[0].state := S_CLOSED;
+      lanes[0].down := true;
+    end;
   end;
   corruptions := 0;
   replays := 0;
@@ -1396,31 +1407,60 @@ begin
   end;
 end;
 
+-- Drop the connection and stay closed, keeping the window and the receive
+-- buffer
+procedure Drop(l: lane_t);
+begin
+  Disturb();
+  alias L: lanes[l] do
+    -- The far end can open on an OPEN of this attempt, and its run then
+    -- belongs to this attempt. If the lane has not opened, that run is
+    -- still to come, so skip it.
+    if !AnyOpen(l) & ABANDONED_ATTEMPT = 1 & L.state != S_CLOSED then
+      if L.opened & !L.open_sent then
+        L.run_taken := false;
+      elsif !L.opened & L.open_sent & L.skip_runs < DISTURBANCES then
+        L.skip_runs := L.skip_runs + 1;
+      end;
+    end;
+
+    EndConnection(l);
+    L.state := S_CLOSED;
+    L.down := true;
+    if QUIET_TIME = 1 then
+      L.align_sent := false;
+      L.quiet_known := false;
+    end;
+  end;
+end;
+
 ruleset l: lane_t do
   rule "link loss"
     LINK_LOSSES = 1 & disturbances < DISTURBANCES & lanes[l].enabled & !lanes[l].down
   ==>
   begin
-    Disturb();
-    alias L: lanes[l] do
-      -- The far end can open on an OPEN of this attempt, and its run then
-      -- belongs to this attempt. If the lane has not opened, that run is
-      -- still to come, so skip it.
-      if !AnyOpen(l) & ABANDONED_ATTEMPT = 1 & L.state != S_CLOSED then
-        if L.opened & !L.open_sent then
-          L.run_taken := false;
-        elsif !L.opened & L.open_sent & L.skip_runs < DISTURBANCES then
-          L.skip_runs := L.skip_runs + 1;
-        end;
-      end;
+    Drop(l);
+  end;
 
-      EndConnection(l);
-      L.state := S_CLOSED;
-      L.down := true;
-      if QUIET_TIME = 1 then
-        L.align_sent := false;
-        L.quiet_known := false;
-      end;
+  rule "disable in OPENING"
+    DISABLES = 1 & disturbances < DISTURBANCES & lanes[l].enabled
+    & lanes[l].state = S_OPENING
+  ==>
+  begin
+    Drop(l);
+    lanes[l].enabled := false;
+    lanes[l].enable_due := true;
+  end;
+
+  rule "enable again"
+    lanes[l].enable_due
+  ==>
+  begin
+    lanes[l].enabled := true;
+    lanes[l].enable_due := false;
+    if lanes[l].state = S_CLOSED & !lanes[l].down then
+      lanes[l].state := S_OPENING;
+      NewAttempt(l);
     end;
   end;
 
@@ -1450,7 +1490,8 @@ ruleset l: lane_t do
     end;
   end;
 
-  rule "link up"
+  -- The link is up, the lane is out of reset, and the quiet time is over
+  rule "ready again"
     lanes[l].down & lanes[l].align_sent
     & (QUIET_TIME = 0 | lanes[l].quiet_known & lanes[l].quiet = 0)
   ==>
@@ -1513,5 +1554,6 @@ invariant "skip count within the responses due"
 invariant "no wait for ever on OPEN fill"
   AllDone() | !Quiet() | !readied
   | exists l: lane_t do
-      TimerDue(l) | (lanes[l].enabled & lanes[0].base = Frames(0) & lanes[1].base = Frames(1))
+      TimerDue(l) | lanes[l].enable_due
+      | (lanes[l].enabled & lanes[0].base = Frames(0) & lanes[1].base = Frames(1))
     endexists;
