@@ -65,7 +65,7 @@ model:
 
 # Two disturbances, which run far past the time limit of make model
 model-long:
-	$(MODEL_RUN) model/sll_link.m $(DISTURBED) --set DISTURBANCES=2 --threads 4 --limit 14400
+	$(MODEL_RUN) model/sll_link.m $(DISTURBED) --set DISTURBANCES=2 --threads 4 --limit 3600
 
 model-vectors:
 	python3 model/sll_ref.py --self-test
