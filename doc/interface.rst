@@ -296,21 +296,24 @@ also in the cycle in which the far end's OPEN arrives. A far end that has
 already opened on the lane's OPEN fill then stays open until it ends that
 connection itself or the lane's next OPENs reach it as a far reset.
 
-After closing, a lane that is still ready is OPENING again.
+After a close by CLOSE, by a far reset or by the CLOSE_SENT timeout, a lane
+that is still ready is OPENING again at once.
 
-The rules hold for a link delay of at most 400 cycles (355 ns) each way,
-from one end's PHY transmit port to the other end's PHY receive port. Both
-ends keep a quiet time. After a core reset, a fall of ``link_up``, BIST, or
-ENABLE cleared while OPENING, the lane stays CLOSED and sends ALIGN for 848
-cycles, counted from when its link is up and BIST is off, and only then can
-it be OPENING. The 848 cycles are two link delays and 48 cycles for the far
-end's decode, open burst and transmit pipeline. By then every OPEN that the
-far end sent for an earlier connection or attempt has arrived and been
-ignored, so the lane opens only on OPENs that the far end sent after it
-received the lane's ALIGN. A far end that was in a connection takes the
-lane's next OPEN as a far reset, closes, and opens on the lane's fill. A
-close by the CLOSE exchange, a received CLOSE, a far reset or the CLOSE_SENT
-timeout starts no quiet time.
+The link delay, from one end's PHY transmit port to the other end's PHY
+receive port, must be at most 400 cycles (355 ns) each way. No dword on the
+link says which connection it belongs to, so both ends use this bound to
+keep the OPENs of an earlier connection out of a new one. After a core
+reset, a fall of ``link_up``, BIST, or ENABLE cleared while OPENING, the
+lane stays CLOSED and sends ALIGN for a quiet time of 848 cycles. The count
+starts in the cycle in which its link is up and BIST is off, and a new
+reset, fall of ``link_up`` or BIST selection starts it again. ENABLE
+written 1 during the quiet time takes effect when it ends. The 848 cycles
+are the round trip at the bound and 48 cycles for the far end's decode, open
+burst and transmit pipeline, so every OPEN that the far end sent before it
+received the lane's ALIGN has arrived, and has been ignored, by the time the
+lane is OPENING. A far end that was in a connection takes the lane's next
+OPEN as a far reset, closes, and opens on the lane's fill. A far end of
+another design must keep the same rule with the same bound.
 
 Timeouts count ticks of the 1 us timebase against the lane's
 ``LANE_TIMEOUT`` register. At the reset values (1,000 ticks of 1,125 cycles)
@@ -397,13 +400,14 @@ The window holds 32 frames (``WINDOW_DEPTH``). A new frame starts only with cred
 window entry and a whole frame in the replay buffer.
 
 The rules keep frames in order and lose none, whatever single dword of a
-connection the link corrupts, and across a reset or link loss of either end
-at any time on a link within the bound above. A frame can be delivered twice
-across a connection that ended on a timeout, because a lost ACK cannot be
-told from a lost frame, and also within one connection when two dwords of it
-are corrupted. The transport layer above is expected to drop the repeat. The
-link protocol model (model/sll_link.m) checks these rules, and
-model/README.rst lists what it leaves out.
+connection the link corrupts. They also hold when either end is reset, loses
+its link or is disabled while OPENING, at any time, on a link within the
+bound given under Connection. A frame can be delivered twice across a
+connection that ended on a timeout, a reset or a link loss, because a lost
+ACK cannot be told from a lost frame, and also within one connection when
+two dwords of it are corrupted. The transport layer above is expected to
+drop the repeat. The link protocol model (model/sll_link.m) checks these
+rules, and model/README.rst lists what it leaves out.
 
 Fixed latencies
 ~~~~~~~~~~~~~~~
