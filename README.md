@@ -32,8 +32,10 @@ both are in runs/r_c4_repeatable_flow.rst.
 at both levels and not yet released.** The first is the power and area
 recovery, listed in the table below with the runs W10 to W12 that built
 it. The second is a set of link-layer repairs, listed under Link-layer
-repairs, one of whose seven defects is still open. The layout of both
-together is run F3 (runs/r_f3_receive_grant.rst), one `make signoff` at 8
+repairs. The last two of them, the quiet time and the transmit frames
+given while a FLUSH waits, came after run F3 and have no signed-off layout
+yet. The layout of everything before them is run F3
+(runs/r_f3_receive_grant.rst), one `make signoff` at 8
 threads from a clean clone of commit `13fc2d0`. Both levels then gave
 SIGNOFF PASS with `--record` and then with `--release`, lane first: the
 lane with setup +14.5 ps at SS, hold +5.3 ps at FF, 19.05 mW at TT and
@@ -96,26 +98,39 @@ runs/r_f3_receive_grant.rst.
 
 ### Link-layer repairs
 
-Seven defects of the link layer were found by verification against the
-interface. Six are repaired on main, each with a run of its own in the
-defect bench (tb/defects, `make defects`), which failed on the RTL of
-`ac4b8d4` and passes now, except where the table says otherwise.
+Verification against the interface found seven defects of the link layer
+in `ac4b8d4`, and an eighth in the FLUSH repair of `32a9fcf`. All are
+repaired on main, each with a run of its own in the defect bench
+(tb/defects, `make defects`), which fails on the RTL before its repair and
+passes now.
 
-| defect | repair | defect run | on `ac4b8d4` | now |
+| defect | repair | defect run | before the repair | now |
 |---|---|---|---|---|
-| FLUSH cut a received frame that the transport had begun | the port map holds a FLUSH, and the lane's enable, until the open frame's last beat is taken | `flush_open_frame` | frame 0 stays open with 64 dwords taken, and the next frame cuts it | passes |
-| a lane took less than a dword a cycle from the transport | the spine's ingress FIFO holds 7 beats, from its five-cycle credit loop, and the lane's transmit writer offers room with two dwords queued | `tx_rate` | two maximum frames in 697 cycles | passes: two frames in 523 to 527 cycles, three in 791 |
-| RRDY after the lane's own CREDIT_BLOCKED | no RRDY once CREDIT_BLOCKED is sent in the connection | `rrdy_after_blocked` | RRDY 34 cycles after CREDIT_BLOCKED | passes |
-| the credit timer ran on across an RRDY spent at once | the timer stops at every RRDY taken | `credit_timer_restart` | DONE_CREDIT_TIMEOUT with an RRDY every 600 cycles | passes |
-| a frame whose SOF an abort dropped went out after a disable or DONE | a frame counts as sent once its SOF is in the PHY register | `abort_lost_sof` | frame sent after ENABLE was cleared | passes |
-| an ACK taken in its frame's expiry cycle, and still a timeout | the response is taken and no timeout follows | `ack_at_timeout` | DONE_ACK_NAK_TIMEOUT after the ACK | passes |
-| frames lost, and connections opening for ever, when one end reopens soon after opening | open: the connection rules are not yet repaired | `reopen_soon` | frame 69 lost, 24 CLOSE and open bursts after the last drop | fails |
+| FLUSH cut a received frame that the transport had begun | the port map holds a FLUSH, and the lane's enable, until the open frame's last beat is taken | `flush_open_frame` | frame 0 stays open with 64 dwords taken, and the next frame cuts it (`ac4b8d4`) | passes |
+| a lane took less than a dword a cycle from the transport | the spine's ingress FIFO holds 7 beats, from its five-cycle credit loop, and the lane's transmit writer offers room with two dwords queued | `tx_rate` | two maximum frames in 697 cycles (`ac4b8d4`) | passes: two frames in 523 to 527 cycles, three in 791 |
+| RRDY after the lane's own CREDIT_BLOCKED | no RRDY once CREDIT_BLOCKED is sent in the connection | `rrdy_after_blocked` | RRDY 34 cycles after CREDIT_BLOCKED (`ac4b8d4`) | passes |
+| the credit timer ran on across an RRDY spent at once | the timer stops at every RRDY taken | `credit_timer_restart` | DONE_CREDIT_TIMEOUT with an RRDY every 600 cycles (`ac4b8d4`) | passes |
+| a frame whose SOF an abort dropped went out after a disable or DONE | a frame counts as sent once its SOF is in the PHY register | `abort_lost_sof` | frame sent after ENABLE was cleared (`ac4b8d4`) | passes |
+| an ACK taken in its frame's expiry cycle, and still a timeout | the response is taken and no timeout follows | `ack_at_timeout` | DONE_ACK_NAK_TIMEOUT after the ACK (`ac4b8d4`) | passes |
+| frames lost, and connections opening for ever, when one end reopens soon after opening | the lane stays CLOSED and sends ALIGN for a quiet time of 848 cycles after a reset, a fall of `link_up`, BIST or a disable in OPENING, and the interface bounds the link delay at 400 cycles each way | `reopen_soon`, `reopen_repeated` | 14 of 15 and 18 of 20 cases fail, frames lost and connections pairing off (`32a9fcf`) | passes, 0 of 15 and 0 of 20 |
+| transmit frames given while a FLUSH waited for a received frame were dropped | the take decision at `sof` reads ENABLE, and the frames taken meanwhile wait in the spine's ingress FIFO, which the flush clears when it is taken, until the flush lands | `flush_wait_enable` | DROPPED_BEATS 0 to 144 while the flush waits, and no frame at the far end (`32a9fcf`) | passes |
 
-The six passing runs also run in CI. They are not an extra bench of the
-top's sign-off, because `abort_lost_sof` and `ack_at_timeout` time their
-cases from signals inside the lanes, which the mutant builds do not keep,
-so they count neither for coverage nor for mutants. `reopen_soon` runs only
-in `make defects`, which therefore fails.
+CI runs every defect run. They are not an extra bench of the top's
+sign-off, because `abort_lost_sof` and `ack_at_timeout` time their cases
+from signals inside the lanes, which the mutant builds do not keep, so they
+count neither for coverage nor for mutants.
+
+`reopen_repeated` joins lanes 0 and 2 PHY to PHY through a delay line. It
+runs the reported case of four drops on a link of 113 cycles, drops of
+either link on links of 110 to 150 cycles and of 400 cycles, block resets
+at the bound, disables in OPENING, and three drops of a link a few cycles
+into its OPEN fill at the bound, where the far end's burst comes back two
+link delays later. With a quiet time of 780 cycles those three cases fail
+and the others pass; with the quiet time restarted only by a drop, the
+disable cases fail. The link model checks the same rule, with a reset, a
+link loss or a disable in OPENING of either lane at any time, on a channel
+that holds a whole OPEN fill and open burst (model/README.rst, A quiet
+time).
 
 The spine's receive FIFO changed with the repairs too. Its ready to the
 lane rose only with six of its eight entries free, so a transport that took
@@ -288,41 +303,33 @@ both levels (r_t6_top_signoff.rst), the clean build and release 1.0
 
 Open:
 
-- The connection rules of the link-layer report's first defect are not
-  repaired. A lane that opens again within about one link delay after it
-  opened, after a fall of `phyN_link_up` or a reset at either end, can
-  open on OPENs that the far end sent for the previous connection, take
-  that connection's responses and lose a frame, and the two lanes can go
-  on opening and closing. `reopen_soon` fails on it in 14 of 15 cases.
-  The link model shows that no rule over the present dwords and registers
-  covers this on a link of any length (model/README.rst, Why no rule
-  covers a reset). After a reset the lane receives the same dwords, for up
-  to one round trip after its own OPEN, from a far end that has waited in
-  OPENING since before the reset, on which it must open, and from a far
-  end whose connection on the lane's earlier fill is still on the link, on
-  which it must not. Waiting for a run with a visible start deadlocks in
-  the first case. An ALIGN cue in the fill ends the released bench's first
-  connection at bring-up, and between two lanes it still pairs
-  connections off by one when it goes early or crosses the far end's
-  link-up (traces `sll_link_cex_cue_bring_up.txt`,
-  `sll_link_cex_early_cue.txt`, `sll_link_cex_cue_two_link_losses.txt`).
-  A CLOSE as the cue breaks the bench far end's rule for OPENING after a
-  clean close, and a connection number needs a new dword. A quiet time
-  after a reset or link loss, longer than the link's round trip, passes
-  the model with one and two disturbances, but it needs a bound on the
-  link delay, which the interface does not give. The repair therefore
-  waits for a decision on that bound.
 - A FLUSH of a lane whose received frame is open on the port waits until
   the transport takes that frame's last beat, and holds the lane's enable
   low until then, so a transport that never takes it keeps the lane closed.
 - The defect runs `abort_lost_sof` and `ack_at_timeout` time their cases
   from signals inside the lanes and fix the PHY slot phases of lanes 1 and
   2, so they run only on the RTL and do not count in sign-off's coverage or
-  mutants. `reopen_soon` settles when no connection opens or closes from
-  four round trips after the last drop for 1,500 cycles, and drains within
-  3,000 cycles; both bounds are the bench's choice.
+  mutants. `reopen_soon` and `reopen_repeated` settle when no connection
+  opens or closes from the quiet time and four round trips after the last
+  disturbance for 1,500 cycles, and drain within 3,000 cycles; both bounds
+  are the bench's choice.
+- The quiet time of 848 cycles rests on the derivation in the interface
+  (two link delays of 400 cycles and 48 cycles of pipeline). The link model
+  checks its event form, not a count of cycles, and `reopen_repeated`
+  shows that 780 cycles are too few at the bound; the smallest count that
+  passes was not searched for. The model fires timeouts only when the link
+  is quiet, so a LANE_TIMEOUT shorter than the round trip, after which the
+  CLOSE_SENT timeout reopens at once, is not covered by it.
+- Only `flush_wait_enable` drives a FLUSH that waits while transmit frames
+  are given, so sign-off's coverage and mutants, which use the released
+  bench, do not reach the ingress FIFO's hold. Frames that start within 16
+  cycles of a LANE_CONTROL write are left undecided by the bench's
+  scoreboard, so that run pauses the transport over each write. A waiting
+  flush that cuts a transmit frame in progress counts the whole remainder
+  in DROPPED_BEATS.
 - F3's top holds 1,557 hold buffers, over the 1,500 of the power and area
-  work. F3 is not released, because defect 1 above is open. Its
+  work. F3 is not released, because it lacks the last two link-layer
+  repairs. Its
   `make signoff` failed the top's `record` against release 1.1's rows, so
   a clean `make signoff` of a release commit that holds F3's rows has not
   run.
@@ -413,8 +420,9 @@ and the figures above were made at 8.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks, and the project's test command: reference model and vectors, the bench with coverage and mutants, the four-state run, the BIST benches on the RTL, the scan-quiet bench on the RTL, the five passing defect runs, the lane flow through global placement with its floorplan check, the case-analysis checks of both levels and their inverted cases, the top's synthesis, early sign-off of both levels |
-| `make model` | both Murphi models, the link model also with a reset or link loss (outside CI, about 8 minutes) |
+| `make ci` | the CI checks, and the project's test command: reference model and vectors, the bench with coverage and mutants, the four-state run, the BIST benches on the RTL, the scan-quiet bench on the RTL, every defect run, the lane flow through global placement with its floorplan check, the case-analysis checks of both levels and their inverted cases, the top's synthesis, early sign-off of both levels |
+| `make model` | both Murphi models, the link model also with a reset, link loss or disable in OPENING (outside CI, about 10 minutes) |
+| `make model-long` | the link model with two disturbances (outside CI, about 15 minutes at 4 threads and 6 GB) |
 | `make defects` | the defect bench (tb/defects), one run for each link-layer defect; `DEFECT_RUNS` names a subset |
 | `make synth-lane`, `make synth-top` | synthesis, with counts and timing at SS |
 | `make place-lane`, `make place-top` | floorplan, power grid, scan flop swap and placement |
