@@ -1,18 +1,18 @@
 name,figure,value
 sll_lane,bench_bist_done_cycles,2641
 sll_lane,bench_lane_mdps,600
-sll_lane,cell_area_um2,3213.39
+sll_lane,cell_area_um2,3200.59
 sll_lane,core_area_um2,13682.1
 sll_lane,die_area_um2,14199.5
 sll_lane,excepted_endpoints,0
 sll_lane,exceptions,8
-sll_lane,hold_slack_ns,0.005329
+sll_lane,hold_slack_ns,0.010976
 sll_lane,period_ns,0.888
-sll_lane,power_mw,19.0508
-sll_lane,setup_slack_ns,0.014484
-sll_lane,synth_cells,20681
-sll_lane,timed_endpoints,21733
-sll_lane,wire_length_um,151687
+sll_lane,power_mw,18.9908
+sll_lane,setup_slack_ns,0.024086
+sll_lane,synth_cells,20573
+sll_lane,timed_endpoints,21800
+sll_lane,wire_length_um,150577
 sll_top,bench_bist_done_cycles,2641
 sll_top,bench_lane_mdps,600
 sll_top,cell_area_um2,3571.87
