@@ -107,7 +107,7 @@ passes now.
 | defect | repair | defect run | before the repair | now |
 |---|---|---|---|---|
 | FLUSH cut a received frame that the transport had begun | the port map holds a FLUSH, and the lane's enable, until the open frame's last beat is taken | `flush_open_frame` | frame 0 stays open with 64 dwords taken, and the next frame cuts it (`ac4b8d4`) | passes |
-| a lane took less than a dword a cycle from the transport | the spine's ingress FIFO holds 7 beats, from its five-cycle credit loop, and the lane's transmit writer offers room with two dwords queued | `tx_rate` | two maximum frames in 697 cycles (`ac4b8d4`) | passes: two frames in 523 to 527 cycles, three in 791 |
+| a lane took less than a dword a cycle from the transport | the spine's ingress FIFO holds 7 beats, from its five-cycle credit loop, and the lane's transmit writer offers room with two dwords queued | `tx_rate` | two maximum frames in 697 cycles (`ac4b8d4`) | the rate passes (two frames in 521 to 527 cycles, three in 791), and the run fails after it, see below |
 | RRDY after the lane's own CREDIT_BLOCKED | no RRDY once CREDIT_BLOCKED is sent in the connection | `rrdy_after_blocked` | RRDY 34 cycles after CREDIT_BLOCKED (`ac4b8d4`) | passes |
 | the credit timer ran on across an RRDY spent at once | the timer stops at every RRDY taken | `credit_timer_restart` | DONE_CREDIT_TIMEOUT with an RRDY every 600 cycles (`ac4b8d4`) | passes |
 | a frame whose SOF an abort dropped went out after a disable or DONE | a frame counts as sent once its SOF is in the PHY register | `abort_lost_sof` | frame sent after ENABLE was cleared (`ac4b8d4`) | passes |
@@ -115,7 +115,20 @@ passes now.
 | frames lost, and connections opening for ever, when one end reopens soon after opening | the lane stays CLOSED and sends ALIGN for a quiet time of 848 cycles after a reset, a fall of `link_up`, BIST or a disable in OPENING, and the interface bounds the link delay at 400 cycles each way | `reopen_soon`, `reopen_repeated` | 14 of 15 and 18 of 20 cases fail, frames lost and connections pairing off (`32a9fcf`) | passes, 0 of 15 and 0 of 20 |
 | transmit frames given while a FLUSH waited for a received frame were dropped | the take decision at `sof` reads ENABLE, and the frames taken meanwhile wait in the spine's ingress FIFO, which the flush clears when it is taken, until the flush lands | `flush_wait_enable` | DROPPED_BEATS 0 to 144 while the flush waits, and no frame at the far end (`32a9fcf`) | passes |
 
-CI runs every defect run. They are not an extra bench of the top's
+CI runs every defect run except `tx_rate`, which fails since the quiet
+time (`1db5103`) shifted the timing of its cases. Its four rate
+measurements pass. In each case its far end closes every connection as
+soon as it opens, about every 9 cycles, to start a connection without
+credit. After the fourth case, when the far end is set to grant credit
+again, it reports a frame that lane 0 started without credit, then a CLOSE
+inside that frame. A probe of lane 0's PHY ports shows the far end opening
+a connection on OPENs of the lane's open burst for the connection that it
+was closing (an OPEN received in CLOSE_SENT counts as CLOSE and the next
+OPEN), so the two ends' connections pair off by one, and RRDYs granted in
+one connection are counted in the next. The run fails the same way at
+`c416633`, before the FLUSH repair, and its cause in the rules is open.
+
+The defect runs are not an extra bench of the top's
 sign-off, because `abort_lost_sof` and `ack_at_timeout` time their cases
 from signals inside the lanes, which the mutant builds do not keep, so they
 count neither for coverage nor for mutants.
@@ -313,6 +326,10 @@ Open:
   opens or closes from the quiet time and four round trips after the last
   disturbance for 1,500 cycles, and drain within 3,000 cycles; both bounds
   are the bench's choice.
+- `tx_rate` fails after its rate measurements, on a frame started without
+  credit after a long run of connections that its far end closes as soon
+  as they open (Link-layer repairs). Whether the lane, the bench's far end
+  or the connection rules allow the mis-pairing has not been settled.
 - The quiet time of 848 cycles rests on the derivation in the interface
   (two link delays of 400 cycles and 48 cycles of pipeline). The link model
   checks its event form, not a count of cycles, and `reopen_repeated`
