@@ -437,7 +437,7 @@ and the figures above were made at 8.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks, and the project's test command: reference model and vectors, the bench with coverage and mutants, the four-state run, the BIST benches on the RTL, the scan-quiet bench on the RTL, every defect run, the lane flow through global placement with its floorplan check, the case-analysis checks of both levels and their inverted cases, the top's synthesis, early sign-off of both levels |
+| `make ci` | the CI checks, and the project's test command: reference model and vectors, the bench with coverage and mutants, the four-state run, the BIST benches on the RTL, the scan-quiet bench on the RTL, the defect runs but `tx_rate`, the lane flow through global placement with its floorplan check, the case-analysis checks of both levels and their inverted cases, the top's synthesis, early sign-off of both levels |
 | `make model` | both Murphi models, the link model also with a reset, link loss or disable in OPENING (outside CI, about 10 minutes) |
 | `make model-long` | the link model with two disturbances (outside CI, about 15 minutes at 4 threads and 6 GB) |
 | `make defects` | the defect bench (tb/defects), one run for each link-layer defect; `DEFECT_RUNS` names a subset |
