@@ -106,12 +106,12 @@ $(PNR_TOP)/hash/5_route: $(PNR_TOP)/5_1_grt.odb flow/route.tcl flow/rules.tcl $(
 $(PNR_TOP)/5_route.odb: $(PNR_TOP)/hash/5_route
 	$(call run_stage,$(PNR_TOP),flow/route.tcl,5_route,$(TOP_STAGE_ENV) ROUTE_STEP=detail)
 
-# Top fill and final database
-$(PNR_TOP)/hash/6_final: $(PNR_TOP)/5_route.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/finish.tcl $(PNR_COMMON) FORCE
+# Top fill and final database, from the timing ECO
+$(PNR_TOP)/hash/6_final: $(PNR_TOP)/5_3_eco.odb $(TOP_SDC) $(TOP_LANE_LIBS) flow/finish.tcl $(PNR_COMMON) FORCE
 	$(hash_inputs)
 
 $(PNR_TOP)/6_final.odb: $(PNR_TOP)/hash/6_final
-	$(call run_stage,$(PNR_TOP),flow/finish.tcl,6_final,$(TOP_STAGE_ENV))
+	$(call run_stage,$(PNR_TOP),flow/finish.tcl,6_final,$(TOP_STAGE_ENV) FINISH_INPUT=$(PNR_TOP)/5_3_eco.odb)
 
 $(PNR_TOP)/6_final.def $(PNR_TOP)/6_final.v $(PNR_TOP)/6_final.spef: $(PNR_TOP)/6_final.odb
 

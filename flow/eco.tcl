@@ -395,7 +395,7 @@ set before [measure $input before]
 set after $before
 set first_spef $out_dir/5_3_eco_before.spef
 set spef $first_spef
-set setup_margin 10
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin 5
 set library_cells [lsort -unique [lmap cell [get_lib_cells */*] {get_name $cell}]]
 set dont_use_patterns [concat $platform_dont_use {DFFHQx4_* DFFLQx4_* ICG* SDF*}]

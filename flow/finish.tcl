@@ -7,7 +7,8 @@ set report_dir $out_dir/reports
 set design $::env(FLOW_DESIGN)
 set sdc_file $::env(SDC_FILE)
 set start_time [clock seconds]
-puts "\[finish\] $design from $out_dir/5_route.odb, $::env(THREADS) threads"
+set input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "$out_dir/5_route.odb"}]
+puts "\[finish\] $design from $input, $::env(THREADS) threads"
 
 # Read the views at the slow and fast corners
 read_lef $tech_lef
@@ -28,7 +29,7 @@ foreach corner {SS FF} {
         read_liberty -corner $corner $::env(LANE_VIEWS)/sll_lane_[string tolower $corner].lib
     }
 }
-read_db $out_dir/5_route.odb
+read_db $input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
