@@ -126,7 +126,11 @@ a connection on OPENs of the lane's open burst for the connection that it
 was closing (an OPEN received in CLOSE_SENT counts as CLOSE and the next
 OPEN), so the two ends' connections pair off by one, and RRDYs granted in
 one connection are counted in the next. The run fails the same way at
-`c416633`, before the FLUSH repair, and its cause in the rules is open.
+`c416633`, before the FLUSH repair, and on 14 of 16 seeds. With the quiet
+time set to 0 in a scratch copy it passes on all 16, and the same sweep of
+the far end's CLOSE against a reopening still loops, so the quiet time only
+moved the bench's CLOSE into the lane's burst. The cause is in the
+connection rules (open list).
 
 The defect runs are not an extra bench of the top's
 sign-off, because `abort_lost_sof` and `ack_at_timeout` time their cases
@@ -326,10 +330,25 @@ Open:
   opens or closes from the quiet time and four round trips after the last
   disturbance for 1,500 cycles, and drain within 3,000 cycles; both bounds
   are the bench's choice.
-- `tx_rate` fails after its rate measurements, on a frame started without
-  credit after a long run of connections that its far end closes as soon
-  as they open (Link-layer repairs). Whether the lane, the bench's far end
-  or the connection rules allow the mis-pairing has not been settled.
+- The connection rules let a close that arrives inside a lane's open burst
+  shift the two ends' connections by one. An end in CLOSE_SENT takes an
+  OPEN of the other end's burst as CLOSE and the next OPEN, so each end
+  then opens on the other's burst and is closed by that connection's
+  answering CLOSE, for ever. `tx_rate` fails on it: the bench's far end
+  closes at once after opening, from OPEN into CLOSE_SENT, which no rule
+  gives a conforming end, and it grants RRDY after it has received CLOSE,
+  so lane 0 starts a frame in a connection that the far end counts as the
+  next one. Between two lanes, a probe outside the repository reached it
+  on a link of 400 cycles with LANE_TIMEOUT 0 and TIMEBASE 0, where the
+  DONE_SENT timeout sends CLOSE before the far end's burst has arrived.
+  The two lanes then went on reconnecting after the timeouts were set back
+  and a frame was lost. The link model cannot reach it, because its
+  timeouts fire only when the link is quiet. A repair that takes an OPEN
+  in CLOSE_SENT as a new connection only after a valid dword other than
+  OPEN, as the far-reset rule does, was not tried. The lane also counts
+  its CLOSE as gone out when the CLOSE is queued, up to two cycles before
+  it reaches the PHY port, which the interface words as after it has gone
+  out.
 - The quiet time of 848 cycles rests on the derivation in the interface
   (two link delays of 400 cycles and 48 cycles of pipeline). The link model
   checks its event form, not a count of cycles, and `reopen_repeated`
