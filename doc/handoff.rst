@@ -222,40 +222,40 @@ The figures below are those of the current views and change with every run.
      - Run
    * - outline of ``sll_lane``
      - 140.994 x 100.710 um
-     - F3
+     - F4
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - F3
+     - F4
    * - obstruction of ``sll_lane.lef``, M1 to M6
-     - y = 1.057 to 99.725 um, full width
-     - F3
+     - y = 1.057 to 99.761 um, full width
+     - F4
    * - obstruction of ``sll_top.lef``, M1 to M9
      - y = 0 to 207.653 um, full width
-     - F3
+     - F4
    * - ``clk`` clock tree path of ``sll_lane_*.lib``, rise, minimum and
        maximum
-     - SS 195.9 and 263.7 ps, TT 149.1 and 202.0 ps, FF 122.2 and 167.4 ps
-     - F3
+     - SS 195.3 and 269.4 ps, TT 149.8 and 204.2 ps, FF 123.5 and 168.1 ps
+     - F4
    * - ``clk`` and ``reg_clk`` clock tree path of ``sll_top_*.lib``, rise,
        minimum and maximum alike
-     - ``clk``: SS 386.3 ps, TT 287.9 ps, FF 232.7 ps. ``reg_clk``: SS
-       64.7 ps, TT 47.9 ps, FF 38.2 ps
-     - F3
+     - ``clk``: SS 388.4 ps, TT 289.2 ps, FF 233.7 ps. ``reg_clk``: SS
+       64.9 ps, TT 48.1 ps, FF 38.4 ps
+     - F4
    * - ``area`` of the models
-     - ``sll_lane`` 7,340.239 um2, ``sll_top`` 32,938.227 um2
-     - F3
+     - ``sll_lane`` 7,327.453 um2, ``sll_top`` 32,898.871 um2
+     - F4
    * - reference pin of the ``clk`` port delays, ``sll_top``
      - func and bist:
-       ``u_spine/u_regfile/g_counter_kind[0].g_counter_lane[1].u_counter.count[0]$_SDFF_PN0_/CLK``;
-       shift: ``u_spine/g_lane_fifo[0].u_egress/captured[28]$_DFF_P_/CLK``
-     - F3
+       ``u_spine/u_regfile/g_counter_kind[0].g_counter_lane[3].u_counter.count[0]$_SDFF_PN0_/CLK``;
+       shift: ``u_spine/g_lane_fifo[1].u_egress/count[0]$_SDFF_PP0_/CLK``
+     - F4
    * - reference pin of the ``reg_clk`` port delays, ``sll_top``
-     - ``u_spine/u_reg_cdc/hold_wdata[11]$_DFFE_PP_/CLK`` in every mode
-     - F3
+     - ``u_spine/u_reg_cdc/hold_addr[10]$_DFFE_PP_/CLK`` in every mode
+     - F4
    * - reference pin of the port delays, ``sll_lane``
-     - func and bist: ``u_window/g_entry[25].length[0]$_DFFE_PP_/CLK``;
-       shift: ``enable_q$_SDFF_PN0_/CLK``
-     - F3
+     - func and bist: ``u_window/g_entry[20].length[0]$_DFFE_PP_/CLK``;
+       shift: ``bist_valid_q$_SDFF_PN0_/CLK``
+     - F4
 
 Budgets
 -------
@@ -395,4 +395,4 @@ databases, whose chains the clock tree step later reorders.
 
 Unlike the pin tables, the chain list is copied into the hand-off without
 a check against the final databases. The committed list was generated from
-run F3's final databases, so generate it again after any new layout.
+run F4's final databases, so generate it again after any new layout.
