@@ -109,8 +109,8 @@ each corner, within 0.1 ps of the flow's final report at SS and FF, so a
 tool that takes the pin insertion from the models gets the figure to match.
 Both arcs hold the mean, and the spread of the tree is given only in
 Figures of the current runs. The final report reads the SPEF for each
-corner, and in run F3 its FF mean for ``clk`` (232.8 ps) is within 0.1 ps of
-the arc that the fast view's session, with FF alone, wrote (232.74 ps).
+corner, and in run F4 its FF mean for ``clk`` (233.8 ps) is within 0.1 ps of
+the arc that the fast view's session, with FF alone, wrote (233.74 ps).
 
 In the views of release 1.0 (run C1) the arcs are still the timer's own,
 which at FF are arrivals at the lane clock pins without the lane's tree
@@ -326,69 +326,73 @@ on whose databases both levels were then signed off with ``signoff run
      - Run and source
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - F3, LEF
+     - F4, LEF
    * - obstruction of the abstract, M1 to M9
      - y = 0 to 207.653 um over the full width, so a band of 1.057 um along
        the top edge is not covered
-     - F3, LEF
+     - F4, LEF
    * - ``clk`` and ``reg_clk`` pins
      - M7, x = 168.016 um and 163.664 um on the bottom edge
-     - F3, pin order
+     - F4, pin order
    * - bottom-edge pins
      - x = 153.612 to 182.940 um
-     - F3, pin order
+     - F4, pin order
    * - ``phy0_`` and ``phy2_`` pins
      - y = 35.148 to 67.788 um
-     - F3, pin order
+     - F4, pin order
    * - ``phy1_`` and ``phy3_`` pins
      - y = 140.844 to 173.484 um
-     - F3, pin order
+     - F4, pin order
    * - ``VDD`` and ``VSS`` pins
      - 15 stripes of each on M9, 1.6 um wide, one of each net every
        21.944 um, in ``VSS`` and ``VDD`` pairs that straddle each lane's
        centre line, y = 1.071 to 207.639 um, the first ``VSS`` stripe at
        x = 12.309 to 13.909 um and the first ``VDD`` stripe at
        x = 15.509 to 17.109 um
-     - F3, pin order
+     - F4, pin order
    * - ``clk`` insertion, mean of early and late arrival at every spine
        register and lane clock pin, each lane's own insertion added
-     - SS: mean 386.3 ps, 346.2 to 415.6 ps. FF: mean 232.8 ps, 205.9 to
-       259.3 ps
-     - F3, flow's final report
+     - SS: mean 388.4 ps, 346.6 to 419.6 ps. FF: mean 233.8 ps, 208.5 to
+       265.9 ps
+     - F4, flow's final report
    * - ``clk`` insertion, latest arrival with the 5% late derate, and skew
      - 447.1 ps at SS, 277.0 ps at FF, skew 88.2 ps at SS, in every mode
      - F3, ``make check-clock``
    * - ``reg_clk`` insertion, mean
-     - 64.7 ps at SS, 38.2 ps at FF
-     - F3, flow's final report
+     - 64.9 ps at SS, 38.4 ps at FF
+     - F4, flow's final report
    * - buffer at the pins
-     - ``BUFx4_ASAP7_75t_L`` at every PHY port, the transport and
-       register outputs, ``rst_n``, ``reg_rst_n``, ``scan_en``,
-       ``scan_mode``, the spine's scan outputs and the scan inputs and
-       outputs of the chains of lanes 0 and 2; ``BUFx2_ASAP7_75t_R`` hold
-       buffers at every transport input but ``tp1_rx_ready``, which has a
-       ``BUFx3_ASAP7_75t_SL``, at ``reg_req``, ``reg_write``, ``reg_addr``
-       and ``reg_wdata`` and at the spine's 11 scan inputs;
+     - ``BUFx4_ASAP7_75t_L`` at the PHY ports but the 24 below, the
+       transport and register outputs, ``rst_n``, ``reg_rst_n``,
+       ``scan_en``, ``scan_mode``, the spine's scan outputs and the scan
+       inputs and outputs of the chains of lanes 0 and 2;
+       ``BUFx2_ASAP7_75t_R`` hold buffers at 24 PHY inputs of lanes 1 and 3
+       (``phy1_link_up``, ``phy1_tx_ready`` and 15 bits of
+       ``phy1_rx_dword``, ``phy3_link_up`` and 6 bits of
+       ``phy3_rx_dword``), at every transport input but ``tp0_rx_ready``,
+       which has a ``BUFx2_ASAP7_75t_SL``, at ``reg_req``, ``reg_write``,
+       ``reg_addr`` and ``reg_wdata`` and at the spine's 11 scan inputs;
        ``BUFx16f_ASAP7_75t_R`` at the scan outputs of the chains of lanes
-       1 and 3, and ``BUFx12f_ASAP7_75t_R`` or ``BUFx16f_ASAP7_75t_R`` at
-       their scan inputs
-     - F3, final netlist
+       1 and 3 but ``scan_out[15]`` and ``scan_out[31]``, which each have a
+       ``BUFx16f_ASAP7_75t_SL``, and ``BUFx12f_ASAP7_75t_R`` or
+       ``BUFx16f_ASAP7_75t_R`` at their scan inputs
+     - F4, final netlist
    * - pin capacitance in the SS model
      - ``clk`` 6.2 fF, ``reg_clk`` 2.8 fF, other functional inputs at most
-       3.1 fF, scan ports of the lane chains up to 30.8 fF (``scan_in[27]``)
-     - F3, ``sll_top_ss.lib``
+       3.0 fF, scan ports of the lane chains up to 15.9 fF (``scan_in[26]``)
+     - F4, ``sll_top_ss.lib``
    * - static drop in the top, from its M9 pins to the lane pins
      - 0.77% on ``VDD`` and 0.79% on ``VSS`` at 0.7 V, against the top's
        1.5%; sign-off reads each lane as its abstract, so the lane's own
        drop is not part of it
      - F3, sign-off ``ir``
    * - static drop inside a lane, from its M6 pins
-     - 0.98% on ``VDD``, 0.72% on ``VSS``
-     - F3, sign-off ``ir``
+     - 1.04% on ``VDD``, 0.71% on ``VSS``
+     - F4, sign-off ``ir``
    * - power in the workload run at TT
      - 84.66 mW (about 121 mA at 0.7 V), of which 19.05 mW for each lane
      - F3, sign-off ``power``
    * - chain lengths
-     - lane chains 414 or 415 flops, spine chains 32 to 41 of 505 flops,
-       chain 42 of 86 flops
-     - F3, chains traced from the final databases
+     - lane chains 416 or 417 flops, spine chains 32 to 41 of 505 or 506
+       flops, chain 42 of 86 flops
+     - F4, chains traced from the final databases
