@@ -356,8 +356,8 @@ on whose databases both levels were then signed off with ``signoff run
        265.9 ps
      - F4, flow's final report
    * - ``clk`` insertion, latest arrival with the 5% late derate, and skew
-     - 447.1 ps at SS, 277.0 ps at FF, skew 88.2 ps at SS, in every mode
-     - F3, ``make check-clock``
+     - 449.5 ps at SS, 281.3 ps at FF, skew 85.9 ps at SS, in every mode
+     - F4, ``make check-clock``
    * - ``reg_clk`` insertion, mean
      - 64.9 ps at SS, 38.4 ps at FF
      - F4, flow's final report
