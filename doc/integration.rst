@@ -223,18 +223,18 @@ for your grid. The drop of your grid up to the M9 pins comes on top of it
 and must be held in your own budget, so that the pins see the supply
 voltage of the corner.
 
-In the current views (run F3) each of the 24 SRAMs is clocked through a
+In the current views (run F4) each of the 24 SRAMs is clocked through a
 clock gate of its own (``u_clock_gate`` in each ``sll_sram`` instance, an
 ``ICGx1_ASAP7_75t_L`` with a ``BUFx12_ASAP7_75t_L`` after it). The gate
 opens in the cycles that read or write its macro, in the cycle after each
 BIST read, and while ``scan_en`` is high. The supply current therefore
 follows the traffic. On the workload of the lane's sign-off a lane's six
 macros are clocked in about 15% of cycles, and sign-off puts the lane of
-run F3 at 19.05 mW and the block at 84.66 mW at TT, against 35.7 mW and
+run F4 at 18.99 mW and the block at 84.41 mW at TT, against 35.7 mW and
 151.9 mW in release 1.1, whose SRAMs are clocked in every cycle. The
 gates came after release 1.1 for a release 1.2, which was not made, and
-run F3 is signed off and not released. Budget the figure of the views that
-you integrate, which for F3 is under Figures of the current runs. All of
+run F4 is not a release. Budget the figure of the views that you
+integrate, which for F4 is under Figures of the current runs. All of
 these figures rest on the SRAM's typical-only view and its 1.5 mW stand-in,
 so they are estimates.
 
@@ -311,11 +311,12 @@ whether the block has passed sign-off.
 Figures of the current runs
 ---------------------------
 
-These figures change with every run of the flow. They come from run F3,
-one ``make signoff`` at 8 threads from a clean clone of commit ``13fc2d0``,
-on whose databases both levels were then signed off with ``signoff run
---record`` and ``--release``. F3 is signed off and not released. Release 1.1
-(run C5) is the last release, and its figures differ from these.
+These figures change with every run of the flow. They come from run F4,
+in which both levels were built by their make targets at 8 threads,
+starting from an empty build folder, and then signed off with ``signoff
+run``, the lane with ``--record`` and ``--release`` and the top with
+``--record``. F4 is not a release. Release 1.1 (run C5) is the last
+release, and its figures differ from these.
 
 .. list-table::
    :header-rows: 1
@@ -382,16 +383,16 @@ on whose databases both levels were then signed off with ``signoff run
        3.0 fF, scan ports of the lane chains up to 15.9 fF (``scan_in[26]``)
      - F4, ``sll_top_ss.lib``
    * - static drop in the top, from its M9 pins to the lane pins
-     - 0.77% on ``VDD`` and 0.79% on ``VSS`` at 0.7 V, against the top's
+     - 0.65% on ``VDD`` and 0.69% on ``VSS`` at 0.7 V, against the top's
        1.5%; sign-off reads each lane as its abstract, so the lane's own
        drop is not part of it
-     - F3, sign-off ``ir``
+     - F4, sign-off ``ir``
    * - static drop inside a lane, from its M6 pins
      - 1.04% on ``VDD``, 0.71% on ``VSS``
      - F4, sign-off ``ir``
    * - power in the workload run at TT
-     - 84.66 mW (about 121 mA at 0.7 V), of which 19.05 mW for each lane
-     - F3, sign-off ``power``
+     - 84.41 mW (about 121 mA at 0.7 V), of which 18.99 mW for each lane
+     - F4, sign-off ``power``
    * - chain lengths
      - lane chains 416 or 417 flops, spine chains 32 to 41 of 505 or 506
        flops, chain 42 of 86 flops
