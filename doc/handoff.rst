@@ -176,38 +176,41 @@ Origin of the views
      - Commits
      - Notes
    * - ``sll_lane.*``
-     - F3
-     - RTL and flow ``13fc2d0``
+     - F4
+     - RTL and flow ``1db5103``
      - each SRAM behind a clock gate of its own, 6 register clock gates,
        hold repair in classes, scan chains reordered by clock-gate branch
        and ended on the leaf nearest their port. Link-layer repairs: no
        RRDY after the lane's own CREDIT_BLOCKED, a credit timer that
        restarts at every RRDY taken, a frame counted as sent once its SOF
-       is in the PHY register, an ACK taken in its expiry cycle, and a
-       transmit writer that offers room with two dwords queued. SIGNOFF
-       PASS with ``--record`` (28 checks) and ``--release`` (29 checks)
+       is in the PHY register, an ACK taken in its expiry cycle, a
+       transmit writer that offers room with two dwords queued, and a
+       quiet time of 848 cycles before OPENING after a reset, a fall of
+       ``phy_link_up``, BIST or a disable in OPENING. SIGNOFF PASS with
+       ``--record`` (28 checks) and ``--release`` (29 checks)
    * - ``sll_top.*``
-     - F3
-     - RTL and flow ``13fc2d0``
-     - built on the lane views of F3, with the mesh aligned with the lane
+     - F4
+     - RTL ``924febd``, flow ``e7383dd``
+     - built on the lane views of F4, with the mesh aligned with the lane
        centres and the spine's clock balanced to the lanes' clock figure
        less 12 ps. In the spine: 7 register clock gates, hold repair in
        classes and chains reordered as in the lane, a FLUSH that waits for
-       the received frame open on the port, ingress FIFOs of 7 beats, and
-       a receive FIFO that grants the lane one dword for each free entry
-       that the ready of the last three cycles has not claimed. SIGNOFF
-       PASS with ``--record`` (29 checks) and ``--release`` (30 checks)
+       the received frame open on the port while the transmit frames given
+       meanwhile wait in the ingress FIFO, ingress FIFOs of 7 beats, and a
+       receive FIFO that grants the lane one dword for each free entry
+       that the ready of the last three cycles has not claimed. Finished
+       from the timing ECO's database, in which the buffer before
+       ``scan_out[31]`` (``wire1178``) is a ``BUFx16f_ASAP7_75t_SL`` in
+       place of a ``BUFx16f_ASAP7_75t_R``. SIGNOFF PASS with ``--record``
+       (29 checks)
 
-These are the views of main at run F3, which is signed off and not
-released. Run F3 is one ``make signoff`` at 8 threads from a clean clone of
-commit ``13fc2d0`` into an empty build folder, and it took 3 h 25 min.
-Every step passed except the top's sign-off, whose only failing check was
-``record``, because the committed rows were still those of release 1.1.
-Both levels were then signed off on its databases with ``signoff run
---record`` and then ``--release``, the lane first. F3 is not a release,
-because one defect of the link layer is still open: a lane that opens again
-within about one link delay after it opened can lose a frame (Burnisher-SLL
-interface, Acknowledgement and replay). Release 1.1 (run C5, commit
+These are the views of main at run F4, which is not a release. In run F4
+the lane was built with ``make final-lane gds-lane views-lane`` at 8
+threads, starting from an empty build folder, and the top on the lane's
+views with ``make final-top gds-top views-top``. Each level was then signed
+off on its databases with ``signoff run``, the lane with ``--record`` and
+then ``--release``, and the top with ``--record``. F4 has not been through
+one ``make signoff`` from a clean clone. Release 1.1 (run C5, commit
 ``38e0315``) remains the last release, and the README says how to build
 it.
 
