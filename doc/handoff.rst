@@ -176,38 +176,41 @@ Origin of the views
      - Commits
      - Notes
    * - ``sll_lane.*``
-     - F3
-     - RTL and flow ``13fc2d0``
+     - F4
+     - RTL and flow ``1db5103``
      - each SRAM behind a clock gate of its own, 6 register clock gates,
        hold repair in classes, scan chains reordered by clock-gate branch
        and ended on the leaf nearest their port. Link-layer repairs: no
        RRDY after the lane's own CREDIT_BLOCKED, a credit timer that
        restarts at every RRDY taken, a frame counted as sent once its SOF
-       is in the PHY register, an ACK taken in its expiry cycle, and a
-       transmit writer that offers room with two dwords queued. SIGNOFF
-       PASS with ``--record`` (28 checks) and ``--release`` (29 checks)
+       is in the PHY register, an ACK taken in its expiry cycle, a
+       transmit writer that offers room with two dwords queued, and a
+       quiet time of 848 cycles before OPENING after a reset, a fall of
+       ``phy_link_up``, BIST or a disable in OPENING. SIGNOFF PASS with
+       ``--record`` (28 checks) and ``--release`` (29 checks)
    * - ``sll_top.*``
-     - F3
-     - RTL and flow ``13fc2d0``
-     - built on the lane views of F3, with the mesh aligned with the lane
+     - F4
+     - RTL ``924febd``, flow ``e7383dd``
+     - built on the lane views of F4, with the mesh aligned with the lane
        centres and the spine's clock balanced to the lanes' clock figure
        less 12 ps. In the spine: 7 register clock gates, hold repair in
        classes and chains reordered as in the lane, a FLUSH that waits for
-       the received frame open on the port, ingress FIFOs of 7 beats, and
-       a receive FIFO that grants the lane one dword for each free entry
-       that the ready of the last three cycles has not claimed. SIGNOFF
-       PASS with ``--record`` (29 checks) and ``--release`` (30 checks)
+       the received frame open on the port while the transmit frames given
+       meanwhile wait in the ingress FIFO, ingress FIFOs of 7 beats, and a
+       receive FIFO that grants the lane one dword for each free entry
+       that the ready of the last three cycles has not claimed. Finished
+       from the timing ECO's database, in which the buffer before
+       ``scan_out[31]`` (``wire1178``) is a ``BUFx16f_ASAP7_75t_SL`` in
+       place of a ``BUFx16f_ASAP7_75t_R``. SIGNOFF PASS with ``--record``
+       (29 checks)
 
-These are the views of main at run F3, which is signed off and not
-released. Run F3 is one ``make signoff`` at 8 threads from a clean clone of
-commit ``13fc2d0`` into an empty build folder, and it took 3 h 25 min.
-Every step passed except the top's sign-off, whose only failing check was
-``record``, because the committed rows were still those of release 1.1.
-Both levels were then signed off on its databases with ``signoff run
---record`` and then ``--release``, the lane first. F3 is not a release,
-because one defect of the link layer is still open: a lane that opens again
-within about one link delay after it opened can lose a frame (Burnisher-SLL
-interface, Acknowledgement and replay). Release 1.1 (run C5, commit
+These are the views of main at run F4, which is not a release. In run F4
+the lane was built with ``make final-lane gds-lane views-lane`` at 8
+threads, starting from an empty build folder, and the top on the lane's
+views with ``make final-top gds-top views-top``. Each level was then signed
+off on its databases with ``signoff run``, the lane with ``--record`` and
+then ``--release``, and the top with ``--record``. F4 has not been through
+one ``make signoff`` from a clean clone. Release 1.1 (run C5, commit
 ``38e0315``) remains the last release, and the README says how to build
 it.
 
@@ -222,40 +225,40 @@ The figures below are those of the current views and change with every run.
      - Run
    * - outline of ``sll_lane``
      - 140.994 x 100.710 um
-     - F3
+     - F4
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - F3
+     - F4
    * - obstruction of ``sll_lane.lef``, M1 to M6
-     - y = 1.057 to 99.725 um, full width
-     - F3
+     - y = 1.057 to 99.761 um, full width
+     - F4
    * - obstruction of ``sll_top.lef``, M1 to M9
      - y = 0 to 207.653 um, full width
-     - F3
+     - F4
    * - ``clk`` clock tree path of ``sll_lane_*.lib``, rise, minimum and
        maximum
-     - SS 195.9 and 263.7 ps, TT 149.1 and 202.0 ps, FF 122.2 and 167.4 ps
-     - F3
+     - SS 195.3 and 269.4 ps, TT 149.8 and 204.2 ps, FF 123.5 and 168.1 ps
+     - F4
    * - ``clk`` and ``reg_clk`` clock tree path of ``sll_top_*.lib``, rise,
        minimum and maximum alike
-     - ``clk``: SS 386.3 ps, TT 287.9 ps, FF 232.7 ps. ``reg_clk``: SS
-       64.7 ps, TT 47.9 ps, FF 38.2 ps
-     - F3
+     - ``clk``: SS 388.4 ps, TT 289.2 ps, FF 233.7 ps. ``reg_clk``: SS
+       64.9 ps, TT 48.1 ps, FF 38.4 ps
+     - F4
    * - ``area`` of the models
-     - ``sll_lane`` 7,340.239 um2, ``sll_top`` 32,938.227 um2
-     - F3
+     - ``sll_lane`` 7,327.453 um2, ``sll_top`` 32,898.871 um2
+     - F4
    * - reference pin of the ``clk`` port delays, ``sll_top``
      - func and bist:
-       ``u_spine/u_regfile/g_counter_kind[0].g_counter_lane[1].u_counter.count[0]$_SDFF_PN0_/CLK``;
-       shift: ``u_spine/g_lane_fifo[0].u_egress/captured[28]$_DFF_P_/CLK``
-     - F3
+       ``u_spine/u_regfile/g_counter_kind[0].g_counter_lane[3].u_counter.count[0]$_SDFF_PN0_/CLK``;
+       shift: ``u_spine/g_lane_fifo[1].u_egress/count[0]$_SDFF_PP0_/CLK``
+     - F4
    * - reference pin of the ``reg_clk`` port delays, ``sll_top``
-     - ``u_spine/u_reg_cdc/hold_wdata[11]$_DFFE_PP_/CLK`` in every mode
-     - F3
+     - ``u_spine/u_reg_cdc/hold_addr[10]$_DFFE_PP_/CLK`` in every mode
+     - F4
    * - reference pin of the port delays, ``sll_lane``
-     - func and bist: ``u_window/g_entry[25].length[0]$_DFFE_PP_/CLK``;
-       shift: ``enable_q$_SDFF_PN0_/CLK``
-     - F3
+     - func and bist: ``u_window/g_entry[20].length[0]$_DFFE_PP_/CLK``;
+       shift: ``bist_valid_q$_SDFF_PN0_/CLK``
+     - F4
 
 Budgets
 -------
@@ -395,4 +398,4 @@ databases, whose chains the clock tree step later reorders.
 
 Unlike the pin tables, the chain list is copied into the hand-off without
 a check against the final databases. The committed list was generated from
-run F3's final databases, so generate it again after any new layout.
+run F4's final databases, so generate it again after any new layout.
