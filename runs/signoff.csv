@@ -15,16 +15,16 @@ sll_lane,timed_endpoints,21800
 sll_lane,wire_length_um,150577
 sll_top,bench_bist_done_cycles,2641
 sll_top,bench_lane_mdps,600
-sll_top,cell_area_um2,3571.87
+sll_top,cell_area_um2,3583.68
 sll_top,core_area_um2,69086
 sll_top,die_area_um2,70259.3
 sll_top,excepted_endpoints,596
 sll_top,exceptions,15
-sll_top,hold_slack_ns,0.009354
+sll_top,hold_slack_ns,0.010481
 sll_top,max_delays_ns,0.888
 sll_top,period_ns,0.888
-sll_top,power_mw,84.6632
-sll_top,setup_slack_ns,0.015986
-sll_top,synth_cells,19096
-sll_top,timed_endpoints,33481
-sll_top,wire_length_um,181261
+sll_top,power_mw,84.4091
+sll_top,setup_slack_ns,0.013778
+sll_top,synth_cells,19114
+sll_top,timed_endpoints,33505
+sll_top,wire_length_um,176231
