@@ -31,23 +31,26 @@ both are in runs/r_c4_repeatable_flow.rst.
 **Main holds two sets of RTL changes since release 1.1, both signed off
 at both levels and not yet released.** The first is the power and area
 recovery, listed in the table below with the runs W10 to W12 that built
-it. The second is a set of link-layer repairs, listed under Link-layer
-repairs. The last two of them, the quiet time and the transmit frames
-given while a FLUSH waits, came after run F3 and have no signed-off layout
-yet. The layout of everything before them is run F3
-(runs/r_f3_receive_grant.rst), one `make signoff` at 8
-threads from a clean clone of commit `13fc2d0`. Both levels then gave
-SIGNOFF PASS with `--record` and then with `--release`, lane first: the
-lane with setup +14.5 ps at SS, hold +5.3 ps at FF, 19.05 mW at TT and
-1,096 hold buffers; the top with setup +16.0 ps, hold +9.4 ps, 84.66 mW
-and 1,557 hold buffers. runs/signoff.csv holds the rows of both. In the
-`make signoff` invocation itself every step passed except the top's
-sign-off, whose one failing check was `record`, against release 1.1's rows
-that the `--record` run then renewed. `make check-own` passed every check
-(flat setup +2.6 ps, flat hold +6.1 ps, skew 88.2 ps, insertion
-447.1 ps). The pictures of F3 are runs/sll_lane_f3.png and
-runs/sll_top_f3.png, and those of F2, the previous layout, are
-runs/sll_lane_f2.png and runs/sll_top_f2.png.
+it. The second is the link-layer repairs, listed under Link-layer
+repairs. Their layout is run F4 (runs/r_f4_quiet_time.rst), built at 8
+threads into an empty build folder by `make final-lane gds-lane
+views-lane` on the lane RTL of `1db5103` and `make final-top gds-top
+views-top` on the spine RTL of `924febd`. The top's routed database missed
+setup by 9.9 ps on lane 3's chain end to `scan_out[31]`, and the timing
+ECO stage, now part of `make final-top` (`e7383dd`), swapped one buffer on
+that path from the R to the SL flavor before the top was finished. Both
+levels then gave SIGNOFF PASS with `--record`, lane first: the lane with
+setup +24.1 ps at SS, hold +11.0 ps at FF, 18.99 mW at TT and 1,064 hold
+buffers, and then with `--release` too; the top with setup +13.8 ps, hold
++10.5 ps, 84.41 mW and 1,543 hold buffers. runs/signoff.csv holds the rows
+of both, and the commit that added the top's is the one whose figures the
+README gives for F4. `make check-own` passed every check (flat setup
++10.2 ps, flat hold +10.5 ps, skew 85.9 ps, insertion 449.5 ps). F4 has
+not been through one `make signoff` invocation from a clean clone, and the
+top's `--release` run is not part of this record. The pictures of F4 are
+runs/sll_lane_f4.png and runs/sll_top_f4.png, and those of F3, the layout
+before the last two repairs, are runs/sll_lane_f3.png and
+runs/sll_top_f3.png.
 
 | change | commits | record |
 |---|---|---|
@@ -90,11 +93,16 @@ clone in a build folder of its own:
   assertion that fired before reset and on the released errors run's
   overrun case, which the spine's receive grant in F3 repairs.
 - F3 (commit `13fc2d0`): one `make signoff` from a clean clone, and both
-  levels signed off with `--record` and `--release` (above).
+  levels signed off with `--record` and `--release`: the lane with setup
+  +14.5 ps and 1,096 hold buffers, the top with setup +16.0 ps and 1,557
+  hold buffers, flat setup +2.6 ps. It lacked the last two link-layer
+  repairs (runs/r_f3_receive_grant.rst).
+- F4 (lane `1db5103`, top `924febd`, flow `e7383dd`): the layout of main
+  (above).
 
 Run records: runs/r_w10_integrated_build.rst,
-runs/r_w11_top_skew_and_chains.rst, runs/r_f1_link_repairs.rst and
-runs/r_f3_receive_grant.rst.
+runs/r_w11_top_skew_and_chains.rst, runs/r_f1_link_repairs.rst,
+runs/r_f3_receive_grant.rst and runs/r_f4_quiet_time.rst.
 
 ### Link-layer repairs
 
@@ -164,32 +172,33 @@ one cycle short it fires in `flush_open_frame` and `rrdy_after_blocked`.
 
 ### Main against release 1.1
 
-| figure | limit or target | release 1.1 (C5) | W10 to W12 | F3 (`13fc2d0`) |
-|---|---|---|---|---|
-| lane power at TT, workload | at most 26 mW | 35.72 mW | 19.07 mW (W10) | 19.05 mW |
-| top power at TT, workload | at most 115 mW | 151.9 mW | 84.42 mW (W11) | 84.66 mW |
-| lane hold buffers | at most 1,200 | 3,155 | 808 (W10) | 1,096 |
-| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,455 (W12) | 1,557 (over) |
-| lane cells, final | | 25,156 | 22,938 (W10) | 22,689 |
-| lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 (W10) | 3,213.4 um2 |
-| top own cells, final | | 25,785 | 21,238 (W12) | 22,280 |
-| top cell area, final | | 3,692.9 um2 | 3,381.3 um2 (W12) | 3,571.9 um2 |
-| lane placed utilization | 53% +/- 1 point | 52.8% | 52.6% (W10) | 52.6% |
-| lane setup and hold slack, sign-off | 0 or more | +25.7 ps, +13.7 ps | +30.0 ps, +3.1 ps (W10) | +14.5 ps, +5.3 ps |
-| top setup and hold slack, sign-off | 0 or more | +34.6 ps, +15.3 ps | +22.2 ps, +12.5 ps (W11) | +16.0 ps, +9.4 ps |
-| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.8 ps, 84.4 ps (W12) | 447.1 ps, 88.2 ps |
-| flat setup and hold slack | 0 or more | +25.7 ps, +14.0 ps | -8.7 ps, +10.2 ps (W12) | +2.6 ps, +6.1 ps |
-| sign-off | SIGNOFF PASS | both levels, `--record` and `--release` | lane (W10) | both levels, `--record` and `--release`, not released |
+| figure | limit or target | release 1.1 (C5) | W10 to W12 | F3 (`13fc2d0`) | F4 |
+|---|---|---|---|---|---|
+| lane power at TT, workload | at most 26 mW | 35.72 mW | 19.07 mW (W10) | 19.05 mW | 18.99 mW |
+| top power at TT, workload | at most 115 mW | 151.9 mW | 84.42 mW (W11) | 84.66 mW | 84.41 mW |
+| lane hold buffers | at most 1,200 | 3,155 | 808 (W10) | 1,096 | 1,064 |
+| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,455 (W12) | 1,557 (over) | 1,543 (over) |
+| lane cells, final | | 25,156 | 22,938 (W10) | 22,689 | 22,579 |
+| lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 (W10) | 3,213.4 um2 | 3,200.6 um2 |
+| top own cells, final | | 25,785 | 21,238 (W12) | 22,280 | 22,240 |
+| top cell area, final | | 3,692.9 um2 | 3,381.3 um2 (W12) | 3,571.9 um2 | 3,583.7 um2 |
+| lane placed utilization | 53% +/- 1 point | 52.8% | 52.6% (W10) | 52.6% | 52.5% |
+| lane setup and hold slack, sign-off | 0 or more | +25.7 ps, +13.7 ps | +30.0 ps, +3.1 ps (W10) | +14.5 ps, +5.3 ps | +24.1 ps, +11.0 ps |
+| top setup and hold slack, sign-off | 0 or more | +34.6 ps, +15.3 ps | +22.2 ps, +12.5 ps (W11) | +16.0 ps, +9.4 ps | +13.8 ps, +10.5 ps |
+| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.8 ps, 84.4 ps (W12) | 447.1 ps, 88.2 ps | 449.5 ps, 85.9 ps |
+| flat setup and hold slack | 0 or more | +25.7 ps, +14.0 ps | -8.7 ps, +10.2 ps (W12) | +2.6 ps, +6.1 ps | +10.2 ps, +10.5 ps |
+| sign-off | SIGNOFF PASS | both levels, `--record` and `--release` | lane (W10) | both levels, `--record` and `--release`, not released | lane `--record` and `--release`, top `--record`, not released |
 
 Hold buffers are counted in the database as the instances whose last name
 is `hold` with a number, the buffers that hold repair inserts, as `make
 power-breakdown` counts them. The top's 6,125 excludes the 45 registers
-of the register crossing whose names start with `hold_`. F3's top holds
-1,557, over the 1,500 of the power and area work, with 268 more ingress
-FIFO flops in the spine than W12 (F2: 1,704). F3's hold buffer counts come
-from `make power-breakdown` in its `make signoff`, and its other figures
-from sign-off's `--record` runs. The top's cell area of C5 is sign-off's
-recorded figure.
+of the register crossing whose names start with `hold_`. F4's top holds
+1,543 and F3's 1,557, over the 1,500 of the power and area work, with 268
+more ingress FIFO flops in the spine than W12 (F2: 1,704). F4's hold buffer
+and cell counts come from `make power-breakdown` on the reports of its
+`--record` runs, F3's from the same target in its `make signoff`, and the
+other figures of both from sign-off's `--record` runs. The top's cell area
+of C5 is sign-off's recorded figure.
 
 Every figure that depends on the SRAMs is an estimate. The 24 macros are
 `fakeram_256x64`, an abstract macro of the ASAP7 PDK whose Liberty view is
@@ -363,17 +372,17 @@ Open:
   scoreboard, so that run pauses the transport over each write. A waiting
   flush that cuts a transmit frame in progress counts the whole remainder
   in DROPPED_BEATS.
-- F3's top holds 1,557 hold buffers, over the 1,500 of the power and area
-  work. F3 is not released, because it lacks the last two link-layer
-  repairs. Its
-  `make signoff` failed the top's `record` against release 1.1's rows, so
-  a clean `make signoff` of a release commit that holds F3's rows has not
-  run.
-- The top's flat skew at SS is 88.2 ps on F3 (79.9 ps on F2) against the
-  limit of 100 ps, and the spine's own spread (77.3 ps) is most of it. On
-  F2 the spine's latest sinks were the entries of the ingress FIFOs behind
-  their clock gates; F3's latest sinks were not read. Flat setup at SS is +2.6 ps on F3, on lane 1's chain 7 to
-  the top's `scan_out[15]` in func mode.
+- F4's top holds 1,543 hold buffers, over the 1,500 of the power and area
+  work (F3: 1,557).
+- F4 is not released. No `make signoff` invocation has run on its RTL and
+  flow, the top's `--release` run is not in the record, and the defects
+  of the connection rules below are open.
+- The top's flat skew at SS is 85.9 ps on F4 (88.2 ps on F3) against the
+  limit of 100 ps, and the spine's own spread (79.2 ps) is most of it.
+  Flat setup at SS is +10.2 ps on F4, on lane 3's chain 7 to the top's
+  `scan_out[31]` in func mode, the path that the top's ECO repaired. The
+  ECO stage's setup margin of 20 ps rests on the 13 ps by which F3's flat
+  timing of such a path read below the top's own.
 - After the top's global-route repair, the worst hold at endpoints outside
   the chain steps read 10.7 ps at FF on W12 (W11: 17.1 ps outside the
   steps within a leaf), under the 20 ps margin, where repair could not
@@ -382,7 +391,7 @@ Open:
   within a leaf from the stitched chains, which no longer bounds the count
   once the top's chains are dealt out again (W12: 4,316 against "at most
   3,339").
-- Mutant survivors of main (F3), in the top draw: the enable compare of
+- Mutant survivors of main (F4, as on F3), in the top draw: the enable compare of
   lane 2's status pipe gate in the spine with bit 17 inverted (only a read of
   the window count's lowest bit while no other status bit moves would show
   it, and the testbench is locked), and `~rst_n` stuck at 0 in the SRAM gate
@@ -396,7 +405,7 @@ Open:
   assertions are judged in sign-off's Verilator runs and in `make
   sram-clock`.
 - doc/handoff.rst, the figures in doc/integration.rst, the pin tables and
-  the chain list describe run F3, which is signed off and not released.
+  the chain list describe run F4, which is signed off and not released.
   The views of release 1.1 are those of run C5. `make handoff` ships the
   views of whatever build is in build/, and checks the pin tables against
   it but not the chain list.
@@ -416,10 +425,12 @@ Open:
 - The ECO stage (`make eco-lane`, `make eco-top`) was used on the routed T4
   top, where it took setup from -35.2 ps to +8.7 ps and the 71 slew misses
   to none with 0 router markers (runs/r_e1_eco.rst), and found nothing to
-  repair on the R3 lane. OpenROAD's own `check_drc` finds 12 new
-  corner-spacing markers on that result, and no ECO layout has been through
-  sign-off's `drc`. C1 and C5 did not need the stage, and it is not part of
-  `make final-lane` or `final-top`.
+  repair on the R3 lane. OpenROAD's own `check_drc` found 12 new
+  corner-spacing markers on that result. Since F4 the stage is part of
+  `make final-top`, whose finishing reads its database, and not of `make
+  final-lane`. On F4 it resized one buffer and routed two nets again with
+  no new `check_drc` marker, and the top's sign-off `drc` passed on it, on
+  the 150 of 748 windows that sign-off drew.
 - Mutant survivors: in the lane draw, the frame writer's `pending` reset
   value and its in-frame guard; in the top draw, the fourth entry of the
   response queue. The in-frame guard is not reachable through the spine,
