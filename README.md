@@ -300,7 +300,7 @@ commit `3c69bca`). By the synthesis statistics of runs W9 and C5 the gated
 netlists hold 21,163 cells in the lane and 18,434 in the top's own logic,
 against 21,329 and 18,216 in release 1.1, and the outlines stay those of
 the frozen netlist. The link-layer repairs (Status) change both levels
-again. Run F3 synthesizes them to 20,681 cells in the lane and 19,096 in
+again. Run F4 synthesizes them to 20,573 cells in the lane and 19,114 in
 the top's own logic, by sign-off's `synth_cells`, on the same outlines.
 
 ## What is closed and what is open
@@ -314,7 +314,7 @@ survivors; the BIST bench with one fault in each of the 24 macros and its
 per-macro read-back on the RTL and the final netlists; the scan-quiet bench
 that backs the scan-input exception; both levels built from a clean
 checkout and signed off with `--record` and `--release` (C1 for release
-1.0, C5 for release 1.1, and F3 for main, not released), with the
+1.0, C5 for release 1.1; F4 for main, lane with `--record` and `--release`, top with `--record`, not released), with the
 project's own checks; a flow that
 repeats exactly at 8 threads; the hand-off views and their guide (`make handoff`,
 doc/handoff.rst, doc/integration.rst, the pin tables and the chain list).
