@@ -314,8 +314,10 @@ survivors; the BIST bench with one fault in each of the 24 macros and its
 per-macro read-back on the RTL and the final netlists; the scan-quiet bench
 that backs the scan-input exception; both levels built from a clean
 checkout and signed off with `--record` and `--release` (C1 for release
-1.0, C5 for release 1.1; F4 for main, lane with `--record` and `--release`, top with `--record`, not released), with the
-project's own checks; a flow that
+1.0, C5 for release 1.1), with the project's own checks; main's layout F4,
+built into an empty build folder by make targets, the lane signed off
+with `--record` and `--release` and the top with `--record`, not
+released; a flow that
 repeats exactly at 8 threads; the hand-off views and their guide (`make handoff`,
 doc/handoff.rst, doc/integration.rst, the pin tables and the chain list).
 The closure work is recorded by class: the top mesh
