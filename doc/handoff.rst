@@ -202,14 +202,14 @@ Origin of the views
        from the timing ECO's database, in which the buffer before
        ``scan_out[31]`` (``wire1178``) is a ``BUFx16f_ASAP7_75t_SL`` in
        place of a ``BUFx16f_ASAP7_75t_R``. SIGNOFF PASS with ``--record``
-       (29 checks)
+       (29 checks) and ``--release`` (30 checks)
 
 These are the views of main at run F4, which is not a release. In run F4
 the lane was built with ``make final-lane gds-lane views-lane`` at 8
 threads, starting from an empty build folder, and the top on the lane's
 views with ``make final-top gds-top views-top``. Each level was then signed
 off on its databases with ``signoff run``, the lane with ``--record`` and
-then ``--release``, and the top with ``--record``. F4 has not been through
+then ``--release``, and the top likewise. F4 has not been through
 one ``make signoff`` from a clean clone. Release 1.1 (run C5, commit
 ``38e0315``) remains the last release, and the README says how to build
 it.

@@ -314,8 +314,8 @@ Figures of the current runs
 These figures change with every run of the flow. They come from run F4,
 in which both levels were built by their make targets at 8 threads,
 starting from an empty build folder, and then signed off with ``signoff
-run``, the lane with ``--record`` and ``--release`` and the top with
-``--record``. F4 is not a release. Release 1.1 (run C5) is the last
+run``, each level with ``--record`` and then ``--release``. F4 is not a
+release. Release 1.1 (run C5) is the last
 release, and its figures differ from these.
 
 .. list-table::

@@ -414,11 +414,11 @@ the last recorded runs of both levels.
      - r_f3_receive_grant.rst
    * - F4
      - both
-     - lane and top built by make targets with the quiet time and the FLUSH hold of transmit frames; top finished from the timing ECO (one buffer R to SL); sign-off with --record
+     - lane and top built by make targets with the quiet time and the FLUSH hold of transmit frames; top finished from the timing ECO (one buffer R to SL); sign-off with --record and --release
      - +24.1 (lane), +13.8 (top), +10.2 (flat)
      - 0
      - +11.0 (lane), +10.5 (top), +10.5 (flat, FF)
      - 0
      - 0 (router)
-     - lane SIGNOFF PASS with --record and --release, top SIGNOFF PASS with --record; 1,064 and 1,543 hold buffers, 18.99 and 84.41 mW; make check-own passed; no make signoff invocation, not released
+     - lane and top SIGNOFF PASS with --record and --release; 1,064 and 1,543 hold buffers, 18.99 and 84.41 mW; make check-own passed; no make signoff invocation, not released
      - r_f4_quiet_time.rst

@@ -9,7 +9,7 @@ build folder with ``make final-lane gds-lane views-lane`` (lane RTL of
 ``924febd``). The routed top missed setup, and the ECO stage, which now
 belongs to ``make final-top`` (``e7383dd``), repaired it before the top was
 finished again. Both levels were then signed off from the project's root,
-the lane with ``--record`` and ``--release``, the top with ``--record``.
+each with ``--record`` and then ``--release``, the lane first.
 F4 is not one ``make signoff`` invocation and is not a release.
 
 Cause
@@ -113,8 +113,8 @@ Results
      - 449.5 ps, 85.9 ps
 
 The top's sign-off with ``--record`` passed 29 checks, among them
-``gatesim`` (24 of 24) and the released bench (16 of 16); the lane's passed
-28, and its ``--release`` run 29, the record among them. The hold buffer
+``gatesim`` (24 of 24) and the released bench (16 of 16), and its
+``--release`` run 30, the record among them; the lane's passed 28 and 29. The hold buffer
 and cell counts are ``make power-breakdown`` on those reports. The top
 still holds more than the 1,500 hold buffers of the power and area work.
 The worst paths at sign-off::
@@ -136,7 +136,5 @@ databases.
 Not run
 -------
 
-``make signoff`` in one invocation from a clean clone, the top's
-``--release``, ``make bist-gates``, ``make scan-quiet-gates`` and
-``make sram-timing`` on F4's netlists. The defect run ``tx_rate`` fails on
+``make signoff`` in one invocation from a clean clone. The defect run ``tx_rate`` fails on
 F4's RTL after its rate measurements (README, Link-layer repairs).

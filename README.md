@@ -41,13 +41,14 @@ ECO stage, now part of `make final-top` (`e7383dd`), swapped one buffer on
 that path from the R to the SL flavor before the top was finished. Both
 levels then gave SIGNOFF PASS with `--record`, lane first: the lane with
 setup +24.1 ps at SS, hold +11.0 ps at FF, 18.99 mW at TT and 1,064 hold
-buffers, and then with `--release` too; the top with setup +13.8 ps, hold
-+10.5 ps, 84.41 mW and 1,543 hold buffers. runs/signoff.csv holds the rows
+buffers; the top with setup +13.8 ps, hold +10.5 ps, 84.41 mW and 1,543
+hold buffers. Each level then gave SIGNOFF PASS with `--release`, the lane
+with 29 checks and the top with 30, the record among them. runs/signoff.csv holds the rows
 of both, and the commit that added the top's is the one whose figures the
 README gives for F4. `make check-own` passed every check (flat setup
 +10.2 ps, flat hold +10.5 ps, skew 85.9 ps, insertion 449.5 ps). F4 has
-not been through one `make signoff` invocation from a clean clone, and the
-top's `--release` run is not part of this record. The pictures of F4 are
+not been through one `make signoff` invocation from a clean clone. The
+pictures of F4 are
 runs/sll_lane_f4.png and runs/sll_top_f4.png, and those of F3, the layout
 before the last two repairs, are runs/sll_lane_f3.png and
 runs/sll_top_f3.png.
@@ -187,7 +188,7 @@ one cycle short it fires in `flush_open_frame` and `rrdy_after_blocked`.
 | top setup and hold slack, sign-off | 0 or more | +34.6 ps, +15.3 ps | +22.2 ps, +12.5 ps (W11) | +16.0 ps, +9.4 ps | +13.8 ps, +10.5 ps |
 | flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.8 ps, 84.4 ps (W12) | 447.1 ps, 88.2 ps | 449.5 ps, 85.9 ps |
 | flat setup and hold slack | 0 or more | +25.7 ps, +14.0 ps | -8.7 ps, +10.2 ps (W12) | +2.6 ps, +6.1 ps | +10.2 ps, +10.5 ps |
-| sign-off | SIGNOFF PASS | both levels, `--record` and `--release` | lane (W10) | both levels, `--record` and `--release`, not released | lane `--record` and `--release`, top `--record`, not released |
+| sign-off | SIGNOFF PASS | both levels, `--record` and `--release` | lane (W10) | both levels, `--record` and `--release`, not released | both levels, `--record` and `--release`, not released |
 
 Hold buffers are counted in the database as the instances whose last name
 is `hold` with a number, the buffers that hold repair inserts, as `make
@@ -315,9 +316,8 @@ per-macro read-back on the RTL and the final netlists; the scan-quiet bench
 that backs the scan-input exception; both levels built from a clean
 checkout and signed off with `--record` and `--release` (C1 for release
 1.0, C5 for release 1.1), with the project's own checks; main's layout F4,
-built into an empty build folder by make targets, the lane signed off
-with `--record` and `--release` and the top with `--record`, not
-released; a flow that
+built into an empty build folder by make targets and signed off at both
+levels with `--record` and `--release`, not released; a flow that
 repeats exactly at 8 threads; the hand-off views and their guide (`make handoff`,
 doc/handoff.rst, doc/integration.rst, the pin tables and the chain list).
 The closure work is recorded by class: the top mesh
@@ -377,8 +377,7 @@ Open:
 - F4's top holds 1,543 hold buffers, over the 1,500 of the power and area
   work (F3: 1,557).
 - F4 is not released. No `make signoff` invocation has run on its RTL and
-  flow, the top's `--release` run is not in the record, and the defects
-  of the connection rules below are open.
+  flow, and the defect of the connection rules below is open.
 - The top's flat skew at SS is 85.9 ps on F4 (88.2 ps on F3) against the
   limit of 100 ps, and the spine's own spread (79.2 ps) is most of it.
   Flat setup at SS is +10.2 ps on F4, on lane 3's chain 7 to the top's
