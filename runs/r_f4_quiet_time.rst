@@ -131,10 +131,17 @@ top. Its worst setup is the ECO'd path::
           10.2 ps  u_lane3/u_window/g_entry[8].timer[4]$_SDFFE_PP0P_/QN -> scan_out[31]
 
 The shift simulations passed on all 8 lane and 43 top chains of the final
-databases.
+databases, the top's on the ECO'd one. On F4's netlists ``make
+sram-timing`` passed (hold into the SRAM inputs +32.5 ps at FF),
+``make bist-gates`` passed with one fault in each macro found, and ``make
+scan-quiet-gates`` compared 17,809 cycles with no mismatch::
+
+   [17809] scan-quiet: 17809 cycles compared, 27 output ports (352 bits) in each, 480843 port comparisons
+   [17809] scan-quiet: no mismatch, 0 bench errors
 
 Not run
 -------
 
-``make signoff`` in one invocation from a clean clone. The defect run ``tx_rate`` fails on
+``make signoff`` in one invocation from a clean clone, and ``make
+handoff``. The defect run ``tx_rate`` fails on
 F4's RTL after its rate measurements (README, Link-layer repairs).
