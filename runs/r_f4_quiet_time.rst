@@ -1,5 +1,5 @@
 F4: the quiet time and the transmit frames of a waiting FLUSH, with a top ECO
-===========================================================================
+=============================================================================
 
 F4 is the layout of two link-layer repairs on top of F3: the lane's quiet
 time before OPENING, and the spine's hold of the transmit frames given
@@ -41,13 +41,13 @@ spine the take decision reads ENABLE, a taken flush clears the lane's
 ingress FIFO at once, and the FIFO passes nothing to the lane until the
 flush lands.
 
-==================== ============================ ============================
-Defect run           RTL before the repair        RTL of F4
-==================== ============================ ============================
-``reopen_soon``      14 of 15 cases fail          0 of 15 fail
-``reopen_repeated``  18 of 20 cases fail          0 of 20 fail
-``flush_wait_enable`` fails, 495 errors           passes
-==================== ============================ ============================
+===================== ============================ ============================
+Defect run            RTL before the repair        RTL of F4
+===================== ============================ ============================
+``reopen_soon``       14 of 15 cases fail          0 of 15 fail
+``reopen_repeated``   18 of 20 cases fail          0 of 20 fail
+``flush_wait_enable`` fails, 495 errors            passes
+===================== ============================ ============================
 
 With a quiet time of 780 cycles the three cases of ``reopen_repeated``
 that drop a link a few cycles into its OPEN fill at 400 cycles fail, and
@@ -143,5 +143,5 @@ Not run
 -------
 
 ``make signoff`` in one invocation from a clean clone, and ``make
-handoff``. The defect run ``tx_rate`` fails on
-F4's RTL after its rate measurements (README, Link-layer repairs).
+handoff``. The defect run ``tx_rate`` fails on F4's RTL after its rate
+measurements (README, Link-layer repairs).
