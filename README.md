@@ -43,12 +43,12 @@ levels then gave SIGNOFF PASS with `--record`, lane first: the lane with
 setup +24.1 ps at SS, hold +11.0 ps at FF, 18.99 mW at TT and 1,064 hold
 buffers; the top with setup +13.8 ps, hold +10.5 ps, 84.41 mW and 1,543
 hold buffers. Each level then gave SIGNOFF PASS with `--release`, the lane
-with 29 checks and the top with 30, the record among them. runs/signoff.csv holds the rows
-of both, and the commit that added the top's is the one whose figures the
-README gives for F4. `make check-own` passed every check (flat setup
-+10.2 ps, flat hold +10.5 ps, skew 85.9 ps, insertion 449.5 ps). F4 has
-not been through one `make signoff` invocation from a clean clone. The
-pictures of F4 are
+with 29 checks and the top with 30, the record among them.
+runs/signoff.csv holds the rows of both levels since commit `b92bdaa`, and
+the README's F4 figures come from those runs and from F4's `make
+check-own`, which passed every check (flat setup +10.2 ps, flat hold
++10.5 ps, skew 85.9 ps, insertion 449.5 ps). F4 has not been through one
+`make signoff` invocation from a clean clone. The pictures of F4 are
 runs/sll_lane_f4.png and runs/sll_top_f4.png, and those of F3, the layout
 before the last two repairs, are runs/sll_lane_f3.png and
 runs/sll_top_f3.png.
