@@ -9,7 +9,7 @@ cd "$(dirname "$0")/../.."
 build=${BUILD:-build}/defects
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(reopen_soon reopen_repeated flush_open_frame flush_wait_enable tx_rate rrdy_after_blocked credit_timer_restart abort_lost_sof ack_at_timeout)
+    runs=(reopen_soon reopen_repeated timeout_reopen flush_open_frame flush_wait_enable tx_rate rrdy_after_blocked credit_timer_restart abort_lost_sof ack_at_timeout)
 fi
 command -v verilator >/dev/null 2>&1 || { echo "defects: verilator is missing"; exit 1; }
 command -v python3 >/dev/null 2>&1 || { echo "defects: python3 is missing"; exit 1; }

@@ -236,6 +236,7 @@ module sll_defect_tb;
   `include "sll_tb_regs.svh"
   `include "sll_defect_link.svh"
   `include "sll_defect_reopen.svh"
+  `include "sll_defect_timeout.svh"
   `include "sll_defect_spine.svh"
   `include "sll_defect_credit.svh"
   `include "sll_defect_window.svh"
@@ -314,6 +315,7 @@ module sll_defect_tb;
     case (test_name)
       "reopen_soon": run_reopen_soon();
       "reopen_repeated": run_reopen_repeated();
+      "timeout_reopen": run_timeout_reopen();
       "flush_open_frame": run_flush_open_frame();
       "flush_wait_enable": run_flush_wait_enable();
       "tx_rate": run_tx_rate();
