@@ -4,9 +4,14 @@ localparam int TIMEOUT_TIMEBASE = 99;
 localparam int TIMEOUT_NORMAL = 200;
 localparam int TIMEOUT_GAP = 1500;
 localparam int TIMEOUT_AFTER = 2000;
+
+// Count open bursts over two restored LANE_TIMEOUT periods (20,000 cycles each) in the reported
+// case and one in the others. Allow two bursts, for a connection that still ends on one restored
+// timeout and reopens once.
 localparam int TIMEOUT_QUIET_REPORTED = 40000;
 localparam int TIMEOUT_QUIET = 20000;
 localparam int TIMEOUT_SETTLE_BURSTS = 2;
+
 localparam int TIMEOUT_SHORT_CASES = 8;
 localparam int TIMEOUT_LONG_CASES = 3;
 localparam int TIMEOUT_MOST_ROUNDS = 2;
@@ -283,6 +288,7 @@ task automatic run_timeout_reopen();
   int cases;
   int shorter;
   int lanes;
+  // Raise the watchdog here, for the quiet stretches
   watchdog_cycles = 2000000;
   reopen_trace = $test$plusargs("trace");
   if (!$value$plusargs("reopen_case=%d", only))
