@@ -133,6 +133,25 @@ const
   -- ALIGN.
   QUIET_TIME: 1;
 
+  -- Each timeout may also fire at any time while its timer runs, not only
+  -- when the link is quiet, EARLY_TIMEOUTS times in the whole run. This
+  -- stands for a LANE_TIMEOUT shorter than the round trip. An early timeout
+  -- counts as a disturbance for the settle check, and frames stored in a
+  -- connection that it ends may be stored again.
+  EARLY_TIMEOUTS: 0;
+
+  -- In CLOSE_SENT an OPEN counts as the far end's CLOSE and opens the next
+  -- connection only once a valid dword other than OPEN has arrived in the
+  -- connection (1). Until then it can only be the far end's fill or burst
+  -- for the connection being closed, and it is ignored. With 0 every OPEN
+  -- in CLOSE_SENT opens.
+  CLOSE_SENT_LATE_OPEN: 1;
+
+  -- A CLOSE_SENT timeout in a connection that has received nothing but
+  -- OPEN starts the quiet time, as a link loss does (1). With 0 the lane is
+  -- OPENING again at once after every CLOSE_SENT timeout.
+  CLOSE_TIMEOUT_QUIET: 1;
+
 type
   lane_t: 0..1;
   frame_t: 0..FRAMES - 1;
@@ -236,6 +255,7 @@ type
     expected: count_t;
     repeat_below: count_t;
     ended: 0..SETTLE;
+    repeat_due: boolean;
   end;
 
 var
@@ -243,8 +263,9 @@ var
   links: array [lane_t] of link_t;
   corruptions: 0..CORRUPTIONS;
   replays: 0..REPLAYS * CORRUPTIONS;
-  timeouts: 0..REPLAYS * CORRUPTIONS + DISTURBANCES;
+  timeouts: 0..REPLAYS * CORRUPTIONS + DISTURBANCES + EARLY_TIMEOUTS;
   disturbances: 0..DISTURBANCES;
+  early_timeouts: 0..EARLY_TIMEOUTS;
   lost: array [lane_t] of array [frame_t] of boolean;
   readied: boolean;
 
@@ -596,6 +617,13 @@ procedure EndConnection(l: lane_t);
 begin
   StaleCopies(l);
   alias L: lanes[l] do
+    -- Allow a repeat of the frames stored in a connection that an early
+    -- timeout ended, because their ACKs can be ignored or never sent
+    if L.repeat_due & (L.state = S_OPEN | L.state = S_DONE_SENT | L.state = S_CLOSE_SENT) then
+      L.repeat_below := L.expected;
+      L.repeat_due := false;
+    end;
+
     L.burst := 0;
     L.burst_due := 0;
     L.far_done := false;
@@ -651,16 +679,38 @@ begin
   end;
 end;
 
+-- Close the lane for its quiet time. An ALIGN that is still marked from an
+-- earlier quiet time no longer counts, because the count starts again.
+procedure StartQuiet(l: lane_t);
+begin
+  alias L: lanes[l] do
+    EndConnection(l);
+    L.state := S_CLOSED;
+    L.down := true;
+    if QUIET_TIME = 1 then
+      L.align_sent := false;
+      L.quiet_known := false;
+      for i := 0 to CHANNEL - 1 do
+        if i < links[l].count then
+          if links[l].dwords[i].kind = ALIGN then
+            undefine links[l].dwords[i].good;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
 
 -- Count a connection that the far end ended without the DONE exchange. Its
 -- frames can then be stored twice, as after a timeout.
 procedure EndedAbruptly(l: lane_t);
 begin
   alias L: lanes[l] do
-    if BRING_UP = 1 & disturbances = 0 & l = 1 then
+    if BRING_UP = 1 & disturbances + early_timeouts = 0 & l = 1 then
       error "far end ends a connection in bring-up";
     end;
-    if disturbances > 0 then
+    if disturbances + early_timeouts > 0 then
       if L.ended = SETTLE then
         error "connections do not settle after the last disturbance";
       end;
@@ -672,10 +722,17 @@ begin
   end;
 end;
 
-procedure TimeoutSeen();
+-- Count a timeout, which is early if the link was not quiet when it fired
+procedure TimeoutSeen(early: boolean);
 begin
-  if lanes[0].enabled & lanes[1].enabled then
-    if timeouts = REPLAYS * CORRUPTIONS + disturbances then
+  if early then
+    early_timeouts := early_timeouts + 1;
+    for l: lane_t do
+      lanes[l].ended := 0;
+      lanes[l].repeat_due := true;
+    end;
+  elsif lanes[0].enabled & lanes[1].enabled then
+    if timeouts = REPLAYS * CORRUPTIONS + disturbances + early_timeouts then
       error "more timeouts than the corruptions and disturbances explain";
     end;
     timeouts := timeouts + 1;
@@ -1190,13 +1247,17 @@ begin
       case CLOSE:
         Closed(l);
       case OPEN:
-        if fresh then
+        if fresh & (CLOSE_SENT_LATE_OPEN = 0 | L.far_active) then
           Closed(l);
           if L.enabled then
             EnterOpen(l);
           end;
         end;
+      case INVALID:
       else
+        if CLOSE_SENT_LATE_OPEN = 1 | CLOSE_TIMEOUT_QUIET = 1 then
+          L.far_active := true;
+        end;
       end;
     end;
   end;
@@ -1229,6 +1290,7 @@ begin
       L.expected := 0;
       L.repeat_below := 0;
       L.ended := 0;
+      L.repeat_due := false;
       L.answer_count := 0;
     end;
     links[l].count := 0;
@@ -1258,6 +1320,7 @@ begin
   replays := 0;
   timeouts := 0;
   disturbances := 0;
+  early_timeouts := 0;
   readied := LATE_READY = 0;
 end;
 
@@ -1359,40 +1422,59 @@ ruleset l: lane_t do
     end;
   end;
 
-  -- Timeouts fire only when nothing else can happen, because 1 ms is far
-  -- longer than any round trip on the link.
+  -- Timeouts fire when nothing else can happen, because 1 ms is far longer
+  -- than any round trip on the link, and early ones at any time.
   rule "response timeout"
-    ResponseTimerDue(l) & Quiet()
+    ResponseTimerDue(l) & (Quiet() | early_timeouts < EARLY_TIMEOUTS)
   ==>
+  var
+    early: boolean;
   begin
+    early := !Quiet();
     lanes[l].timed_out := true;
     lanes[l].done_due := DUE_ACK_NAK_TIMEOUT;
-    TimeoutSeen();
+    TimeoutSeen(early);
   end;
 
   rule "credit timeout"
-    CreditTimerDue(l) & Quiet()
+    CreditTimerDue(l) & (Quiet() | early_timeouts < EARLY_TIMEOUTS)
   ==>
+  var
+    early: boolean;
   begin
+    early := !Quiet();
     lanes[l].timed_out := true;
     lanes[l].done_due := DUE_CREDIT_TIMEOUT;
-    TimeoutSeen();
+    TimeoutSeen(early);
   end;
 
   rule "DONE timeout"
-    lanes[l].state = S_DONE_SENT & !lanes[l].close_due & Quiet()
+    lanes[l].state = S_DONE_SENT & !lanes[l].close_due
+    & (Quiet() | early_timeouts < EARLY_TIMEOUTS)
   ==>
+  var
+    early: boolean;
   begin
+    early := !Quiet();
     lanes[l].close_due := true;
-    TimeoutSeen();
+    TimeoutSeen(early);
   end;
 
+  -- A lane that has received nothing but OPEN in the connection can still
+  -- have the far end's fill and open burst for it on the link
   rule "CLOSE timeout"
-    lanes[l].state = S_CLOSE_SENT & Quiet()
+    lanes[l].state = S_CLOSE_SENT & (Quiet() | early_timeouts < EARLY_TIMEOUTS)
   ==>
+  var
+    early: boolean;
   begin
-    Closed(l);
-    TimeoutSeen();
+    early := !Quiet();
+    TimeoutSeen(early);
+    if CLOSE_TIMEOUT_QUIET = 1 & !lanes[l].far_active then
+      StartQuiet(l);
+    else
+      Closed(l);
+    end;
   end;
 end;
 
@@ -1424,13 +1506,7 @@ begin
       end;
     end;
 
-    EndConnection(l);
-    L.state := S_CLOSED;
-    L.down := true;
-    if QUIET_TIME = 1 then
-      L.align_sent := false;
-      L.quiet_known := false;
-    end;
+    StartQuiet(l);
   end;
 end;
 
@@ -1478,9 +1554,7 @@ ruleset l: lane_t do
         end;
       end;
       L.base := L.top;
-      EndConnection(l);
-      L.state := S_CLOSED;
-      L.down := true;
+      StartQuiet(l);
       L.held := 0;
       L.align_sent := false;
       L.run_taken := FRESH_RUN = 1 & RESET_TAKES_RUN = 1;
