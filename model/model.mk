@@ -16,6 +16,13 @@ DISTURBED := --set CORRUPTIONS=0 --set DISTURBANCES=1 --set CHANNEL=6 --set BURS
 # Connection rules without the quiet time
 NO_QUIET := --set QUIET_TIME=0
 
+# Timeouts that fire at any time, three in the run, on the channel of the disturbance run with no
+# disturbance
+EARLY := $(DISTURBED) --set DISTURBANCES=0 --set EARLY_TIMEOUTS=3
+
+# CLOSE_SENT rules from before the early timeouts were checked
+OLD_CLOSE_SENT := --set CLOSE_SENT_LATE_OPEN=0 --set CLOSE_TIMEOUT_QUIET=0
+
 # Run rules of the study without a bound, on its channel of 5 and burst of 2, with a reset only
 # away from either end's opening
 RUN_RULES := --set CORRUPTIONS=0 --set DISTURBANCES=1 --set CHANNEL=5 --set REVERSE_FRAMES=0 \
@@ -52,6 +59,9 @@ MODEL_CEX := \
 	$(MODEL_CASES)/sll_link_cex_early_cue.txt \
 	$(MODEL_CASES)/sll_link_cex_cue_two_link_losses.txt \
 	$(MODEL_CASES)/sll_link_cex_reset_stale_start.txt \
+	$(MODEL_CASES)/sll_link_cex_early_timeout_stale_ack.txt \
+	$(MODEL_CASES)/sll_link_cex_close_sent_open.txt \
+	$(MODEL_CASES)/sll_link_cex_close_timeout_reopen.txt \
 	$(MODEL_CASES)/sll_link_cex_pipe_unbypassed.txt
 
 .PHONY: model model-long model-vectors model-cex
@@ -63,9 +73,10 @@ model:
 	$(MODEL_RUN) model/sll_link.m $(BENCH_BRING_UP)
 	$(MODEL_RUN) model/sll_lane_pipe.m
 
-# Two disturbances, which run far past the time limit of make model
+# Two disturbances, and three early timeouts, which run far past the time limit of make model
 model-long:
 	$(MODEL_RUN) model/sll_link.m $(DISTURBED) --set DISTURBANCES=2 --threads 4 --limit 3600
+	$(MODEL_RUN) model/sll_link.m $(EARLY) --threads 4 --limit 3600
 
 model-vectors:
 	python3 model/sll_ref.py --self-test
@@ -169,4 +180,17 @@ $(MODEL_CASES)/sll_link_cex_cue_two_link_losses.txt: model/sll_link.m model/run_
 $(MODEL_CASES)/sll_link_cex_reset_stale_start.txt: model/sll_link.m model/run_model.py
 	$(MODEL_RUN) $< --threads 1 $(RUN_RULES) --set RESTART_CUE=1 --set RESET_IN_RUN=1 \
 		--set RESET_TAKES_RUN=1 --set LINK_LOSSES=0 --set FRAMES=1 --set SLOTS=1 \
+		--expect "connections do not settle after the last disturbance" --trace $@
+
+# Early timeouts with the earlier CLOSE_SENT rules, and with each new rule alone
+$(MODEL_CASES)/sll_link_cex_early_timeout_stale_ack.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(EARLY) $(OLD_CLOSE_SENT) --set EARLY_TIMEOUTS=2 --set SETTLE=5 \
+		--expect "response to a frame copy of an earlier connection" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_close_sent_open.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(EARLY) --set CLOSE_SENT_LATE_OPEN=0 --set EARLY_TIMEOUTS=2 \
+		--expect "connections do not settle after the last disturbance" --trace $@
+
+$(MODEL_CASES)/sll_link_cex_close_timeout_reopen.txt: model/sll_link.m model/run_model.py
+	$(MODEL_RUN) $< --threads 1 $(EARLY) --set CLOSE_TIMEOUT_QUIET=0 \
 		--expect "connections do not settle after the last disturbance" --trace $@
