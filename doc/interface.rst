@@ -248,7 +248,8 @@ DONE_SENT     Has sent DONE; still receives frames and answers them, and still
               OPENING can still be on the link.
 CLOSE_SENT    Has sent CLOSE and waits for the far end's CLOSE. Everything
               but CLOSE and OPEN is ignored, so a DONE that crossed the CLOSE
-              is dropped.
+              is dropped, and an OPEN counts only after a valid dword other
+              than OPEN has arrived in the connection.
 ============= ================================================================
 
 The connection starts at a lane when it receives OPEN while OPENING. Credit,
@@ -271,22 +272,33 @@ The connection ends in one of these ways:
   counting them in ``PROTOCOL_ERRORS``, until the connection has closed.
 * Having sent DONE and received the far end's DONE (in either order), the
   lane sends CLOSE. On receiving CLOSE after sending it, the lane is closed.
-* CLOSE received in OPEN or DONE_SENT ends the connection at once: the lane
-  sends CLOSE and is closed as soon as its CLOSE has gone out. An OPEN that
-  arrives before then is ignored, and a later OPEN opens the next connection.
-* OPEN received in CLOSE_SENT counts as the far end's CLOSE and as the OPEN
-  of the next connection.
+* CLOSE received in OPEN or DONE_SENT ends the connection at once. The lane
+  queues its own CLOSE 3 cycles after the far end's CLOSE was presented at
+  the PHY receive port, one cycle later for each OPEN or CLOSE presented in
+  the cycles directly after it, and is closed from then on. Its CLOSE is at
+  the PHY transmit port 2 cycles after it was queued, or 3 when
+  ``phyN_tx_ready`` is low in the cycle after. An OPEN presented at the PHY
+  receive port from the cycle in which the lane's CLOSE is queued, 2 or 3
+  cycles before that CLOSE is at the PHY transmit port, opens the next
+  connection. An earlier OPEN is ignored.
+* OPEN received in CLOSE_SENT after any valid dword other than OPEN has
+  arrived in the connection counts as the far end's CLOSE and as the OPEN
+  of the next connection. An OPEN that comes before any such dword belongs
+  to the far end's OPENING fill or open burst for the connection that is
+  closing, and is ignored.
 * OPEN received in OPEN or DONE_SENT after any valid dword other than OPEN
   has arrived in the connection means that the far end has closed or been
   reset without a CLOSE. The lane ends the connection at once, as if CLOSE
   had arrived. The far end's OPENING fill and open burst all arrive before
   anything else on an in-order link, so they are ignored however long the
   link is. An invalid primitive does not count as a valid dword here.
-* DONE_SENT and CLOSE_SENT each have a timeout: when it expires, the lane
+* DONE_SENT and CLOSE_SENT each have a timeout. When it expires, the lane
   sends CLOSE (from DONE_SENT) or closes without it (from CLOSE_SENT).
 
 When a received CLOSE or a far reset ends the connection while the lane is
-sending a frame, the frame stops, and CLOSE follows after at most one ALIGN.
+sending a frame, the frame stops, and CLOSE follows after at most one ALIGN,
+or two when an OPEN or CLOSE is presented in the cycle after the dword that
+ends the connection.
 A frame that is being received at that moment is errored and counted in
 ``RX_ERRORS``. Its NAK may go out ahead of the lane's CLOSE or not at all, and the far end,
 which is closing or opening again, ignores it.
@@ -296,22 +308,28 @@ also in the cycle in which the far end's OPEN arrives. A far end that has
 already opened on the lane's OPEN fill then stays open until it ends that
 connection itself or the lane's next OPENs reach it as a far reset.
 
-After a close by CLOSE, by a far reset or by the CLOSE_SENT timeout, a lane
-that is still ready is OPENING again at once.
+After a close by CLOSE or by a far reset, a lane that is still ready is
+OPENING again at once, and so it is after a CLOSE_SENT timeout once a valid
+dword other than OPEN has arrived in the connection. A CLOSE_SENT timeout in
+a connection that has received nothing but OPEN starts the quiet time below,
+because the far end's OPENING fill and open burst for that connection can
+still be on the link.
 
 The link delay, from one end's PHY transmit port to the other end's PHY
 receive port, must be at most 400 cycles (355 ns) each way. No dword on the
 link says which connection it belongs to, so both ends use this bound to
 keep the OPENs of an earlier connection out of a new one. After a core
-reset, a fall of ``link_up``, BIST, or ENABLE cleared while OPENING, the
+reset, a fall of ``link_up``, BIST, ENABLE cleared while OPENING, or a
+CLOSE_SENT timeout in a connection that has received nothing but OPEN, the
 lane stays CLOSED and sends ALIGN for a quiet time of 848 cycles. The count
-starts in the cycle in which its link is up and BIST is off, and a new
-reset, fall of ``link_up`` or BIST selection starts it again. ENABLE
+starts in the cycle in which its link is up and BIST is off, or in the
+cycle after the timeout, and a new reset, fall of ``link_up`` or BIST
+selection starts it again. ENABLE
 written 1 during the quiet time takes effect when it ends. The 848 cycles
 are the round trip at the bound and 48 cycles for the far end's decode, open
 burst and transmit pipeline, so every OPEN that the far end sent before it
-received the lane's ALIGN has arrived, and has been ignored, by the time the
-lane is OPENING. A far end that was in a connection takes the lane's next
+received the lane's ALIGN or CLOSE has arrived, and has been ignored, by the
+time the lane is OPENING. A far end that was in a connection takes the lane's next
 OPEN as a far reset, closes, and opens on the lane's fill. A far end of
 another design must keep the same rule with the same bound.
 
@@ -402,7 +420,7 @@ window entry and a whole frame in the replay buffer.
 The rules keep frames in order and lose none, whatever single dword of a
 connection the link corrupts. They also hold when either end is reset, loses
 its link or is disabled while OPENING, at any time, on a link within the
-bound given under Connection. A frame can be delivered twice across a
+bound given under Connection, and for every setting of the timeouts. A frame can be delivered twice across a
 connection that ended on a timeout, a reset or a link loss, because a lost
 ACK cannot be told from a lost frame, and also within one connection when
 two dwords of it are corrupted. The transport layer above is expected to

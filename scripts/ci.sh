@@ -41,7 +41,7 @@ step bist_latency make -s bist-latency
 step sram_clock make -s sram-clock
 step sram_clock_bad make -s sram-clock-bad
 step scan_quiet make -s scan-quiet
-step defect_bench make -s defects DEFECT_RUNS="reopen_soon reopen_repeated flush_open_frame flush_wait_enable rrdy_after_blocked credit_timer_restart abort_lost_sof ack_at_timeout"
+step defect_bench make -s defects DEFECT_RUNS="reopen_soon reopen_repeated timeout_reopen flush_open_frame flush_wait_enable rrdy_after_blocked credit_timer_restart abort_lost_sof ack_at_timeout"
 step lane_flow make -s ci-flow THREADS="${THREADS:-8}"
 step case_analysis make -s check-case
 step case_analysis_inverted make -s check-case-inverted

@@ -106,6 +106,7 @@ module sll_credit (
   logic [9:0]  quiet_count;
   logic        quiet_restart;
   logic        quiet_over;
+  logic        unsettled_close;
 
   assign ready = cfg_enable & link_up & ~bist_sel;
   assign drop = ~link_up | bist_sel;
@@ -200,7 +201,7 @@ module sll_credit (
         CLOSE_SENT: begin
           if (rx_close || state_timer_expired) begin
             state_next = CLOSED;
-          end else if (rx_open) begin
+          end else if (rx_open && far_active) begin
             if (cfg_enable) begin
               state_next = OPEN;
               connection_start = 1'b1;
@@ -226,8 +227,12 @@ module sll_credit (
 
   // Quiet time after a close without a CLOSE exchange
   // Hold the lane closed for two link delays, so that every OPEN which the far end sent for an
-  // earlier connection or attempt has arrived before the lane takes OPEN again.
-  assign quiet_restart = drop | ((state == OPENING) & ~cfg_enable);
+  // earlier connection or attempt has arrived before the lane takes OPEN again. A CLOSE_SENT
+  // timeout in a connection that has received nothing but OPEN is such a close too, because the
+  // far end's OPENING fill and open burst for it can still be on the link.
+  assign unsettled_close = (state == CLOSE_SENT) & state_timer_expired & ~rx_close & ~far_active
+                         & ~rx_other;
+  assign quiet_restart = drop | ((state == OPENING) & ~cfg_enable) | unsettled_close;
   assign quiet_over = quiet_count == QUIET_CYCLES;
 
   always_ff @(posedge clk) begin
@@ -317,9 +322,11 @@ module sll_credit (
     end
   end
 
-  // Note the first valid dword other than OPEN in the connection
+  // Note the first valid dword other than OPEN in the connection, kept through CLOSE_SENT, where
+  // an OPEN starts the next connection only once the far end's fill and open burst have all
+  // arrived
   always_ff @(posedge clk) begin
-    if (!rst_n || connection_start || !in_connection) begin
+    if (!rst_n || connection_start || !connected) begin
       far_active <= 1'b0;
     end else if (rx_other) begin
       far_active <= 1'b1;
