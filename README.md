@@ -28,11 +28,13 @@ in a new clone, link build/ to an empty folder and run `make signoff` (about
 4 h 20 min at 8 threads). Run C5 repeated run C4 exactly, and the records of
 both are in runs/r_c4_repeatable_flow.rst.
 
-**Main holds two sets of RTL changes since release 1.1, both signed off
-at both levels and not yet released.** The first is the power and area
+**Main holds two sets of RTL changes since release 1.1, not yet
+released.** The first is the power and area
 recovery, listed in the table below with the runs W10 to W12 that built
 it. The second is the link-layer repairs, listed under Link-layer
-repairs. Their layout is run F4 (runs/r_f4_quiet_time.rst), built at 8
+repairs. The last of them, the CLOSE_SENT rules of `c00446f`, changes
+the lane's RTL after run F4, so no layout of main's RTL has been signed off
+yet. F4's layout holds every other repair (runs/r_f4_quiet_time.rst). It was built at 8
 threads into an empty build folder by `make final-lane gds-lane
 views-lane` on the lane RTL of `1db5103` and `make final-top gds-top
 views-top` on the spine RTL of `924febd`. The top's routed database missed
@@ -108,8 +110,9 @@ runs/r_f3_receive_grant.rst and runs/r_f4_quiet_time.rst.
 ### Link-layer repairs
 
 Verification against the interface found seven defects of the link layer
-in `ac4b8d4`, and an eighth in the FLUSH repair of `32a9fcf`. All are
-repaired on main, each with a run of its own in the defect bench
+in `ac4b8d4`, an eighth in the FLUSH repair of `32a9fcf`, and a last case
+of the first, closes on timeouts shorter than the link delay, in
+`1db5103`. All are repaired on main, each with a run of its own in the defect bench
 (tb/defects, `make defects`), which fails on the RTL before its repair and
 passes now.
 
@@ -122,24 +125,22 @@ passes now.
 | a frame whose SOF an abort dropped went out after a disable or DONE | a frame counts as sent once its SOF is in the PHY register | `abort_lost_sof` | frame sent after ENABLE was cleared (`ac4b8d4`) | passes |
 | an ACK taken in its frame's expiry cycle, and still a timeout | the response is taken and no timeout follows | `ack_at_timeout` | DONE_ACK_NAK_TIMEOUT after the ACK (`ac4b8d4`) | passes |
 | frames lost, and connections opening for ever, when one end reopens soon after opening | the lane stays CLOSED and sends ALIGN for a quiet time of 848 cycles after a reset, a fall of `link_up`, BIST or a disable in OPENING, and the interface bounds the link delay at 400 cycles each way | `reopen_soon`, `reopen_repeated` | 14 of 15 and 18 of 20 cases fail, frames lost and connections pairing off (`32a9fcf`) | passes, 0 of 15 and 0 of 20 |
+| frames lost, and connections reopening for ever, after a lane closed on timeouts shorter than the link delay | an OPEN received in CLOSE_SENT opens the next connection only after a valid dword other than OPEN has arrived in the connection, and a CLOSE_SENT timeout in a connection that has received nothing but OPEN starts the quiet time | `timeout_reopen` | 7 of 12 cases fail, with frames lost, responses taken in the next connection and 55 to 655 open bursts in a stretch with no traffic (`b493c1e`) | passes, 0 of 12 |
 | transmit frames given while a FLUSH waited for a received frame were dropped | the take decision at `sof` reads ENABLE, and the frames taken meanwhile wait in the spine's ingress FIFO, which the flush clears when it is taken, until the flush lands | `flush_wait_enable` | DROPPED_BEATS 0 to 144 while the flush waits, and no frame at the far end (`32a9fcf`) | passes |
 
-CI runs every defect run except `tx_rate`, which fails since the quiet
-time (`1db5103`) shifted the timing of its cases. Its four rate
-measurements pass. In each case its far end closes every connection as
-soon as it opens, about every 9 cycles, to start a connection without
-credit. After the fourth case, when the far end is set to grant credit
-again, it reports a frame that lane 0 started without credit, then a CLOSE
-inside that frame. A probe of lane 0's PHY ports shows the far end opening
-a connection on OPENs of the lane's open burst for the connection that it
-was closing (an OPEN received in CLOSE_SENT counts as CLOSE and the next
-OPEN), so the two ends' connections pair off by one, and RRDYs granted in
-one connection are counted in the next. The run fails the same way at
-`c416633`, before the FLUSH repair, and on 14 of 16 seeds. With the quiet
-time set to 0 in a scratch copy it passes on all 16, and the same sweep of
-the far end's CLOSE against a reopening still loops, so the quiet time only
-moved the bench's CLOSE into the lane's burst. The cause is in the
-connection rules (open list).
+CI runs every defect run except `tx_rate`, which fails on its far end,
+the released bench's link model. Its four rate measurements pass. In each
+case the far end closes every connection as soon as it opens, about every
+9 cycles, to start a connection without credit, and in CLOSE_SENT it takes
+any OPEN as the CLOSE and the next OPEN, where the interface's connection
+rules take an OPEN there only after a valid dword other than OPEN. After
+the fourth case, when the far end is set to grant credit again, it opens a
+connection on an OPEN of lane 0's burst for the connection that it was
+closing, the two ends' connections pair off by one, and the far end reports
+a frame that lane 0 started without credit, then a CLOSE inside that frame.
+With that one rule of the far end changed in a scratch copy of the bench,
+the run passes on main's RTL (`c00446f`). The released bench is locked, so
+the run stays in as a listed miss (open list).
 
 The defect runs are not an extra bench of the top's
 sign-off, because `abort_lost_sof` and `ack_at_timeout` time their cases
@@ -340,33 +341,27 @@ Open:
   mutants. `reopen_soon` and `reopen_repeated` settle when no connection
   opens or closes from the quiet time and four round trips after the last
   disturbance for 1,500 cycles, and drain within 3,000 cycles; both bounds
-  are the bench's choice.
-- The connection rules let a close that arrives inside a lane's open burst
-  shift the two ends' connections by one. An end in CLOSE_SENT takes an
-  OPEN of the other end's burst as CLOSE and the next OPEN, so each end
-  then opens on the other's burst and is closed by that connection's
-  answering CLOSE, for ever. `tx_rate` fails on it: the bench's far end
-  closes at once after opening, from OPEN into CLOSE_SENT, which no rule
-  gives a conforming end, and it grants RRDY after it has received CLOSE,
-  so lane 0 starts a frame in a connection that the far end counts as the
-  next one. Between two lanes, a probe outside the repository reached it
-  on a link of 400 cycles with LANE_TIMEOUT 0 and TIMEBASE 0, where the
-  DONE_SENT timeout sends CLOSE before the far end's burst has arrived.
-  The two lanes then went on reconnecting after the timeouts were set back
-  and a frame was lost. The link model cannot reach it, because its
-  timeouts fire only when the link is quiet. A repair that takes an OPEN
-  in CLOSE_SENT as a new connection only after a valid dword other than
-  OPEN, as the far-reset rule does, was not tried. The lane also counts
-  its CLOSE as gone out when the CLOSE is queued, up to two cycles before
-  it reaches the PHY port, which the interface words as after it has gone
-  out.
+  are the bench's choice. `timeout_reopen` counts open bursts over 40,000
+  cycles with no traffic in its first case and 20,000 in the others, and
+  allows two. It tags each response with the connection of its frame
+  through signals inside the lanes, so it too runs only on the RTL, and it
+  checks that a response belongs to the lane's connection, not which frame
+  it retires. Its first case follows the reported one with its own cycle
+  numbers.
+- `tx_rate` fails on the released bench's far end, which takes any OPEN
+  in CLOSE_SENT as a CLOSE and the next OPEN (Link-layer repairs). It is
+  left out of CI. With that rule of the far end changed in a scratch copy
+  of the bench it passes, but the copy is not kept, since the bench is
+  locked.
 - The quiet time of 848 cycles rests on the derivation in the interface
   (two link delays of 400 cycles and 48 cycles of pipeline). The link model
   checks its event form, not a count of cycles, and `reopen_repeated`
   shows that 780 cycles are too few at the bound; the smallest count that
-  passes was not searched for. The model fires timeouts only when the link
-  is quiet, so a LANE_TIMEOUT shorter than the round trip, after which the
-  CLOSE_SENT timeout reopens at once, is not covered by it.
+  passes was not searched for. The model lets up to three timeouts fire
+  at any time, for a LANE_TIMEOUT shorter than the round trip, with no
+  disturbance (`make model-long`), and one together with one disturbance
+  and a single frame. Early timeouts with corruptions, with two
+  disturbances or more than three of them were not checked.
 - Only `flush_wait_enable` drives a FLUSH that waits while transmit frames
   are given, so sign-off's coverage and mutants, which use the released
   bench, do not reach the ingress FIFO's hold. Frames that start within 16
