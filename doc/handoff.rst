@@ -176,8 +176,8 @@ Origin of the views
      - Commits
      - Notes
    * - ``sll_lane.*``
-     - F4
-     - RTL and flow ``1db5103``
+     - F6
+     - RTL ``c00446f``, flow ``e7383dd``
      - each SRAM behind a clock gate of its own, 6 register clock gates,
        hold repair in classes, scan chains reordered by clock-gate branch
        and ended on the leaf nearest their port. Link-layer repairs: no
@@ -186,12 +186,15 @@ Origin of the views
        is in the PHY register, an ACK taken in its expiry cycle, a
        transmit writer that offers room with two dwords queued, and a
        quiet time of 848 cycles before OPENING after a reset, a fall of
-       ``phy_link_up``, BIST or a disable in OPENING. SIGNOFF PASS with
-       ``--record`` (28 checks) and ``--release`` (29 checks)
+       ``phy_link_up``, BIST or a disable in OPENING. Since F6 an OPEN in
+       CLOSE_SENT counts only after a valid dword other than OPEN, and a
+       CLOSE_SENT timeout in a connection that has received nothing but
+       OPEN starts the quiet time. SIGNOFF PASS with ``--record`` (28
+       checks), ``--release`` pending
    * - ``sll_top.*``
-     - F4
+     - F6
      - RTL ``924febd``, flow ``e7383dd``
-     - built on the lane views of F4, with the mesh aligned with the lane
+     - built on the lane views of F6, with the mesh aligned with the lane
        centres and the spine's clock balanced to the lanes' clock figure
        less 12 ps. In the spine: 7 register clock gates, hold repair in
        classes and chains reordered as in the lane, a FLUSH that waits for
@@ -199,20 +202,19 @@ Origin of the views
        meanwhile wait in the ingress FIFO, ingress FIFOs of 7 beats, and a
        receive FIFO that grants the lane one dword for each free entry
        that the ready of the last three cycles has not claimed. Finished
-       from the timing ECO's database, in which the buffer before
-       ``scan_out[31]`` (``wire1178``) is a ``BUFx16f_ASAP7_75t_SL`` in
-       place of a ``BUFx16f_ASAP7_75t_R``. SIGNOFF PASS with ``--record``
-       (29 checks) and ``--release`` (30 checks)
+       from the timing ECO's database, which equals the routed one,
+       because the ECO found nothing to repair. Sign-off pending
 
-These are the views of main at run F4, which is not a release. In run F4
-the lane was built with ``make final-lane gds-lane views-lane`` at 8
+These are the views of main at run F6, which is not a release. Run F6
+differs from run F4 only in the lane's RTL (rtl/lane/sll_credit.sv). In
+run F6 the lane was built with ``make final-lane gds-lane views-lane`` at 8
 threads, starting from an empty build folder, and the top on the lane's
-views with ``make final-top gds-top views-top``. Each level was then signed
-off on its databases with ``signoff run``, the lane with ``--record`` and
-then ``--release``, and the top likewise. F4 has not been through
-one ``make signoff`` from a clean clone. Release 1.1 (run C5, commit
-``38e0315``) remains the last release, and the README says how to build
-it.
+views with ``make final-top gds-top views-top``. Each level is then signed
+off on its databases with ``signoff run``. The lane has passed with
+``--record``, and its ``--release`` run and the top's sign-off are pending.
+F6 has not been through one ``make signoff`` from a clean clone. Release
+1.1 (run C5, commit ``38e0315``) remains the last release, and the README
+says how to build it.
 
 The figures below are those of the current views and change with every run.
 
@@ -225,40 +227,40 @@ The figures below are those of the current views and change with every run.
      - Run
    * - outline of ``sll_lane``
      - 140.994 x 100.710 um
-     - F4
+     - F6
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - F4
+     - F6
    * - obstruction of ``sll_lane.lef``, M1 to M6
-     - y = 1.057 to 99.761 um, full width
-     - F4
+     - y = 1.057 to 99.689 um, full width
+     - F6
    * - obstruction of ``sll_top.lef``, M1 to M9
      - y = 0 to 207.653 um, full width
-     - F4
+     - F6
    * - ``clk`` clock tree path of ``sll_lane_*.lib``, rise, minimum and
        maximum
-     - SS 195.3 and 269.4 ps, TT 149.8 and 204.2 ps, FF 123.5 and 168.1 ps
-     - F4
+     - SS 197.2 and 282.2 ps, TT 150.8 and 216.4 ps, FF 123.6 and 181.0 ps
+     - F6
    * - ``clk`` and ``reg_clk`` clock tree path of ``sll_top_*.lib``, rise,
        minimum and maximum alike
-     - ``clk``: SS 388.4 ps, TT 289.2 ps, FF 233.7 ps. ``reg_clk``: SS
-       64.9 ps, TT 48.1 ps, FF 38.4 ps
-     - F4
+     - ``clk``: SS 409.5 ps, TT 304.6 ps, FF 246.1 ps. ``reg_clk``: SS
+       65.6 ps, TT 48.6 ps, FF 38.8 ps
+     - F6
    * - ``area`` of the models
-     - ``sll_lane`` 7,327.453 um2, ``sll_top`` 32,898.871 um2
-     - F4
+     - ``sll_lane`` 7,342.005 um2, ``sll_top`` 32,957.820 um2
+     - F6
    * - reference pin of the ``clk`` port delays, ``sll_top``
      - func and bist:
-       ``u_spine/u_regfile/g_counter_kind[0].g_counter_lane[3].u_counter.count[0]$_SDFF_PN0_/CLK``;
-       shift: ``u_spine/g_lane_fifo[1].u_egress/count[0]$_SDFF_PP0_/CLK``
-     - F4
+       ``u_spine/u_regfile/g_counter_kind[1].g_counter_lane[1].u_counter.count[0]$_SDFF_PN0_/CLK``;
+       shift: ``u_spine/g_lane_fifo[0].u_egress/captured[14]$_DFF_P_/CLK``
+     - F6
    * - reference pin of the ``reg_clk`` port delays, ``sll_top``
      - ``u_spine/u_reg_cdc/hold_addr[10]$_DFFE_PP_/CLK`` in every mode
-     - F4
+     - F6
    * - reference pin of the port delays, ``sll_lane``
-     - func and bist: ``u_window/g_entry[20].length[0]$_DFFE_PP_/CLK``;
-       shift: ``bist_valid_q$_SDFF_PN0_/CLK``
-     - F4
+     - func and bist: ``u_tx/u_writer.u_frames.g_entry[4].value[10]$_DFF_P_/CLK``;
+       shift: ``u_tx/u_scheduler.u_scrambler.mask[10]$_SDFFE_PP1P_/CLK``
+     - F6
 
 Budgets
 -------
@@ -398,4 +400,4 @@ databases, whose chains the clock tree step later reorders.
 
 Unlike the pin tables, the chain list is copied into the hand-off without
 a check against the final databases. The committed list was generated from
-run F4's final databases, so generate it again after any new layout.
+run F6's final databases, so generate it again after any new layout.
