@@ -109,8 +109,8 @@ each corner, within 0.1 ps of the flow's final report at SS and FF, so a
 tool that takes the pin insertion from the models gets the figure to match.
 Both arcs hold the mean, and the spread of the tree is given only in
 Figures of the current runs. The final report reads the SPEF for each
-corner, and in run F4 its FF mean for ``clk`` (233.8 ps) is within 0.1 ps of
-the arc that the fast view's session, with FF alone, wrote (233.74 ps).
+corner, and in run F6 its FF mean for ``clk`` (246.1 ps) is within 0.1 ps of
+the arc that the fast view's session, with FF alone, wrote (246.05 ps).
 
 In the views of release 1.0 (run C1) the arcs are still the timer's own,
 which at FF are arrivals at the lane clock pins without the lane's tree
@@ -223,18 +223,18 @@ for your grid. The drop of your grid up to the M9 pins comes on top of it
 and must be held in your own budget, so that the pins see the supply
 voltage of the corner.
 
-In the current views (run F4) each of the 24 SRAMs is clocked through a
+In the current views (run F6) each of the 24 SRAMs is clocked through a
 clock gate of its own (``u_clock_gate`` in each ``sll_sram`` instance, an
 ``ICGx1_ASAP7_75t_L`` with a ``BUFx12_ASAP7_75t_L`` after it). The gate
 opens in the cycles that read or write its macro, in the cycle after each
 BIST read, and while ``scan_en`` is high. The supply current therefore
 follows the traffic. On the workload of the lane's sign-off a lane's six
 macros are clocked in about 15% of cycles, and sign-off puts the lane of
-run F4 at 18.99 mW and the block at 84.41 mW at TT, against 35.7 mW and
-151.9 mW in release 1.1, whose SRAMs are clocked in every cycle. The
-gates came after release 1.1 for a release 1.2, which was not made, and
-run F4 is not a release. Budget the figure of the views that you
-integrate, which for F4 is under Figures of the current runs. All of
+run F6 at 19.07 mW at TT and the block of run F4 at 84.41 mW, against
+35.7 mW and 151.9 mW in release 1.1, whose SRAMs are clocked in every
+cycle. The gates came after release 1.1 for a release 1.2, which was not
+made, and run F6 is not a release. Budget the figure of the views that you
+integrate, which is under Figures of the current runs. All of
 these figures rest on the SRAM's typical-only view and its 1.5 mW stand-in,
 so they are estimates.
 
@@ -311,12 +311,14 @@ whether the block has passed sign-off.
 Figures of the current runs
 ---------------------------
 
-These figures change with every run of the flow. They come from run F4,
+These figures change with every run of the flow. They come from run F6,
 in which both levels were built by their make targets at 8 threads,
-starting from an empty build folder, and then signed off with ``signoff
-run``, each level with ``--record`` and then ``--release``. F4 is not a
-release. Release 1.1 (run C5) is the last
-release, and its figures differ from these.
+starting from an empty build folder. The lane has been signed off with
+``signoff run --record``, and its ``--release`` run and the top's sign-off
+are pending. Run F6 differs from run F4 only in the lane's RTL, and the
+figures that F6 has not measured yet are F4's, as the last column says.
+F6 is not a release. Release 1.1 (run C5) is the last release, and its
+figures differ from these.
 
 .. list-table::
    :header-rows: 1
@@ -327,73 +329,71 @@ release, and its figures differ from these.
      - Run and source
    * - outline of ``sll_top``
      - 336.636 x 208.710 um
-     - F4, LEF
+     - F6, LEF
    * - obstruction of the abstract, M1 to M9
      - y = 0 to 207.653 um over the full width, so a band of 1.057 um along
        the top edge is not covered
-     - F4, LEF
+     - F6, LEF
    * - ``clk`` and ``reg_clk`` pins
      - M7, x = 168.016 um and 163.664 um on the bottom edge
-     - F4, pin order
+     - F6, pin order
    * - bottom-edge pins
      - x = 153.612 to 182.940 um
-     - F4, pin order
+     - F6, pin order
    * - ``phy0_`` and ``phy2_`` pins
      - y = 35.148 to 67.788 um
-     - F4, pin order
+     - F6, pin order
    * - ``phy1_`` and ``phy3_`` pins
      - y = 140.844 to 173.484 um
-     - F4, pin order
+     - F6, pin order
    * - ``VDD`` and ``VSS`` pins
      - 15 stripes of each on M9, 1.6 um wide, one of each net every
        21.944 um, in ``VSS`` and ``VDD`` pairs that straddle each lane's
        centre line, y = 1.071 to 207.639 um, the first ``VSS`` stripe at
        x = 12.309 to 13.909 um and the first ``VDD`` stripe at
        x = 15.509 to 17.109 um
-     - F4, pin order
+     - F6, pin order
    * - ``clk`` insertion, mean of early and late arrival at every spine
        register and lane clock pin, each lane's own insertion added
-     - SS: mean 388.4 ps, 346.6 to 419.6 ps. FF: mean 233.8 ps, 208.5 to
-       265.9 ps
-     - F4, flow's final report
+     - SS: mean 409.5 ps, 371.5 to 445.8 ps. FF: mean 246.1 ps, 220.7 to
+       282.6 ps
+     - F6, flow's final report
    * - ``clk`` insertion, latest arrival with the 5% late derate, and skew
      - 449.5 ps at SS, 281.3 ps at FF, skew 85.9 ps at SS, in every mode
      - F4, ``make check-clock``
    * - ``reg_clk`` insertion, mean
-     - 64.9 ps at SS, 38.4 ps at FF
-     - F4, flow's final report
+     - 65.6 ps at SS, 38.8 ps at FF
+     - F6, flow's final report
    * - buffer at the pins
-     - ``BUFx4_ASAP7_75t_L`` at the PHY ports but the 24 below, the
-       transport and register outputs, ``rst_n``, ``reg_rst_n``,
-       ``scan_en``, ``scan_mode``, the spine's scan outputs and the scan
-       inputs and outputs of the chains of lanes 0 and 2;
-       ``BUFx2_ASAP7_75t_R`` hold buffers at 24 PHY inputs of lanes 1 and 3
-       (``phy1_link_up``, ``phy1_tx_ready`` and 15 bits of
-       ``phy1_rx_dword``, ``phy3_link_up`` and 6 bits of
-       ``phy3_rx_dword``), at every transport input but ``tp0_rx_ready``,
-       which has a ``BUFx2_ASAP7_75t_SL``, at ``reg_req``, ``reg_write``,
-       ``reg_addr`` and ``reg_wdata`` and at the spine's 11 scan inputs;
+     - ``BUFx4_ASAP7_75t_L`` at every PHY port, the transport and
+       register outputs, ``rst_n``, ``reg_rst_n``, ``scan_en``,
+       ``scan_mode``, the spine's scan outputs and the scan inputs and
+       outputs of the chains of lanes 0 and 2; ``BUFx2_ASAP7_75t_R`` hold
+       buffers at every transport input but ``tp0_rx_ready``, which has a
+       ``BUFx2_ASAP7_75t_SL``, at ``reg_req``, ``reg_write``, ``reg_addr``
+       and ``reg_wdata`` and at the spine's 11 scan inputs;
        ``BUFx16f_ASAP7_75t_R`` at the scan outputs of the chains of lanes
-       1 and 3 but ``scan_out[15]`` and ``scan_out[31]``, which each have a
-       ``BUFx16f_ASAP7_75t_SL``, and ``BUFx12f_ASAP7_75t_R`` or
-       ``BUFx16f_ASAP7_75t_R`` at their scan inputs
-     - F4, final netlist
+       1 and 3 but ``scan_out[14]``, which has a ``BUFx16f_ASAP7_75t_SL``,
+       and ``BUFx12f_ASAP7_75t_R`` or ``BUFx16f_ASAP7_75t_R`` at their scan
+       inputs
+     - F6, final netlist
    * - pin capacitance in the SS model
-     - ``clk`` 6.2 fF, ``reg_clk`` 2.8 fF, other functional inputs at most
-       3.0 fF, scan ports of the lane chains up to 15.9 fF (``scan_in[26]``)
-     - F4, ``sll_top_ss.lib``
+     - ``clk`` 7.5 fF, ``reg_clk`` 2.7 fF, other functional inputs at most
+       3.4 fF, scan ports of the lane chains up to 16.6 fF (``scan_in[29]``)
+     - F6, ``sll_top_ss.lib``
    * - static drop in the top, from its M9 pins to the lane pins
      - 0.65% on ``VDD`` and 0.69% on ``VSS`` at 0.7 V, against the top's
        1.5%; sign-off reads each lane as its abstract, so the lane's own
        drop is not part of it
      - F4, sign-off ``ir``
    * - static drop inside a lane, from its M6 pins
-     - 1.04% on ``VDD``, 0.71% on ``VSS``
-     - F4, sign-off ``ir``
+     - 0.63% on ``VDD``, 0.50% on ``VSS``
+     - F6, sign-off ``ir``
    * - power in the workload run at TT
-     - 84.41 mW (about 121 mA at 0.7 V), of which 18.99 mW for each lane
-     - F4, sign-off ``power``
+     - 84.41 mW (about 121 mA at 0.7 V) in F4, of which 18.99 mW for each
+       lane. The lane of F6 takes 19.07 mW
+     - F4 and F6, sign-off ``power``
    * - chain lengths
      - lane chains 416 or 417 flops, spine chains 32 to 41 of 505 or 506
        flops, chain 42 of 86 flops
-     - F4, chains traced from the final databases
+     - F6, chains traced from the final databases
