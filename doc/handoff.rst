@@ -203,18 +203,19 @@ Origin of the views
        receive FIFO that grants the lane one dword for each free entry
        that the ready of the last three cycles has not claimed. Finished
        from the timing ECO's database, which equals the routed one,
-       because the ECO found nothing to repair. Sign-off pending
+       because the ECO found nothing to repair. SIGNOFF PASS with
+       ``--record`` (29 checks), ``--release`` not run yet
 
 These are the views of main at run F6, which is not a release. Run F6
 differs from run F4 only in the lane's RTL (rtl/lane/sll_credit.sv). In
 run F6 the lane was built with ``make final-lane gds-lane views-lane`` at 8
 threads, starting from an empty build folder, and the top on the lane's
 views with ``make final-top gds-top views-top``. Each level is then signed
-off on its databases with ``signoff run``. The lane has passed with
-``--record``, and its ``--release`` run and the top's sign-off are pending.
-F6 has not been through one ``make signoff`` from a clean clone. Release
-1.1 (run C5, commit ``38e0315``) remains the last release, and the README
-says how to build it.
+off on its databases with ``signoff run``. Both levels have passed with
+``--record``. The lane's ``--release`` run is pending, and the top has not
+been run with ``--release``. F6 has not been through one ``make signoff``
+from a clean clone. Release 1.1 (run C5, commit ``38e0315``) remains the
+last release, and the README says how to build it.
 
 The figures below are those of the current views and change with every run.
 

@@ -230,13 +230,13 @@ opens in the cycles that read or write its macro, in the cycle after each
 BIST read, and while ``scan_en`` is high. The supply current therefore
 follows the traffic. On the workload of the lane's sign-off a lane's six
 macros are clocked in about 15% of cycles, and sign-off puts the lane of
-run F6 at 19.07 mW at TT and the block of run F4 at 84.41 mW, against
-35.7 mW and 151.9 mW in release 1.1, whose SRAMs are clocked in every
-cycle. The gates came after release 1.1 for a release 1.2, which was not
-made, and run F6 is not a release. Budget the figure of the views that you
-integrate, which is under Figures of the current runs. All of
-these figures rest on the SRAM's typical-only view and its 1.5 mW stand-in,
-so they are estimates.
+run F6 at 19.07 mW and the block at 84.69 mW at TT, against 35.7 mW and
+151.9 mW in release 1.1, whose SRAMs are clocked in every cycle. The
+gates came after release 1.1 for a release 1.2, which was not made, and
+run F6 is not a release. Budget the figure of the views that you
+integrate, which is under Figures of the current runs. All of these
+figures rest on the SRAM's typical-only view and its 1.5 mW stand-in, so
+they are estimates.
 
 Scan
 ----
@@ -313,10 +313,11 @@ Figures of the current runs
 
 These figures change with every run of the flow. They come from run F6,
 in which both levels were built by their make targets at 8 threads,
-starting from an empty build folder. The lane has been signed off with
-``signoff run --record``, and its ``--release`` run and the top's sign-off
-are pending. Run F6 differs from run F4 only in the lane's RTL, and the
-figures that F6 has not measured yet are F4's, as the last column says.
+starting from an empty build folder, and then signed off with ``signoff
+run --record`` at each level. The lane's ``--release`` run is pending, and
+the top has not been run with ``--release``. Run F6 differs from run F4
+only in the lane's RTL, and the figures that F6 has not measured yet are
+F4's, as the last column says.
 F6 is not a release. Release 1.1 (run C5) is the last release, and its
 figures differ from these.
 
@@ -382,17 +383,16 @@ figures differ from these.
        3.4 fF, scan ports of the lane chains up to 16.6 fF (``scan_in[29]``)
      - F6, ``sll_top_ss.lib``
    * - static drop in the top, from its M9 pins to the lane pins
-     - 0.65% on ``VDD`` and 0.69% on ``VSS`` at 0.7 V, against the top's
+     - 0.61% on ``VDD`` and 0.70% on ``VSS`` at 0.7 V, against the top's
        1.5%; sign-off reads each lane as its abstract, so the lane's own
        drop is not part of it
-     - F4, sign-off ``ir``
+     - F6, sign-off ``ir``
    * - static drop inside a lane, from its M6 pins
      - 0.63% on ``VDD``, 0.50% on ``VSS``
      - F6, sign-off ``ir``
    * - power in the workload run at TT
-     - 84.41 mW (about 121 mA at 0.7 V) in F4, of which 18.99 mW for each
-       lane. The lane of F6 takes 19.07 mW
-     - F4 and F6, sign-off ``power``
+     - 84.69 mW (about 121 mA at 0.7 V), of which 19.07 mW for each lane
+     - F6, sign-off ``power``
    * - chain lengths
      - lane chains 416 or 417 flops, spine chains 32 to 41 of 505 or 506
        flops, chain 42 of 86 flops
