@@ -190,7 +190,7 @@ Origin of the views
        CLOSE_SENT counts only after a valid dword other than OPEN, and a
        CLOSE_SENT timeout in a connection that has received nothing but
        OPEN starts the quiet time. SIGNOFF PASS with ``--record`` (28
-       checks), ``--release`` pending
+       checks) and ``--release`` (29 checks)
    * - ``sll_top.*``
      - F6
      - RTL ``924febd``, flow ``e7383dd``
@@ -210,12 +210,12 @@ These are the views of main at run F6, which is not a release. Run F6
 differs from run F4 only in the lane's RTL (rtl/lane/sll_credit.sv). In
 run F6 the lane was built with ``make final-lane gds-lane views-lane`` at 8
 threads, starting from an empty build folder, and the top on the lane's
-views with ``make final-top gds-top views-top``. Each level is then signed
-off on its databases with ``signoff run``. Both levels have passed with
-``--record``. The lane's ``--release`` run is pending, and the top has not
-been run with ``--release``. F6 has not been through one ``make signoff``
-from a clean clone. Release 1.1 (run C5, commit ``38e0315``) remains the
-last release, and the README says how to build it.
+views with ``make final-top gds-top views-top``. Each level was then signed
+off on its databases with ``signoff run``, the lane with ``--record`` and
+then ``--release``, and the top with ``--record``. The top has not been run
+with ``--release`` yet. F6 has not been through one ``make signoff`` from a
+clean clone. Release 1.1 (run C5, commit ``38e0315``) remains the last
+release, and the README says how to build it.
 
 The figures below are those of the current views and change with every run.
 

@@ -314,12 +314,12 @@ Figures of the current runs
 These figures change with every run of the flow. They come from run F6,
 in which both levels were built by their make targets at 8 threads,
 starting from an empty build folder, and then signed off with ``signoff
-run --record`` at each level. The lane's ``--release`` run is pending, and
-the top has not been run with ``--release``. Run F6 differs from run F4
-only in the lane's RTL, and the figures that F6 has not measured yet are
-F4's, as the last column says.
-F6 is not a release. Release 1.1 (run C5) is the last release, and its
-figures differ from these.
+run``, the lane with ``--record`` and then ``--release`` and the top with
+``--record``. The top has not been run with ``--release`` yet. Run F6
+differs from run F4 only in the lane's RTL, and the figures that F6 has
+not measured yet are F4's, as the last column says. F6 is not a release.
+Release 1.1 (run C5) is the last release, and its figures differ from
+these.
 
 .. list-table::
    :header-rows: 1
