@@ -256,12 +256,12 @@ proc drc_markers {file} {
     return $markers
 }
 
-# Find what a measurement still misses
-proc misses {figures} {
+# Find what a measurement misses, or meets with less setup slack than a floor in ps
+proc misses {figures {setup_floor 0}} {
     set missed {}
     dict for {key values} $figures {
         lassign $values setup tns hold slews caps
-        if {$setup < 0 || $hold < 0 || $slews > 0 || $caps > 0} {
+        if {$setup < $setup_floor || $hold < 0 || $slews > 0 || $caps > 0} {
             lappend missed $key
         }
     }
@@ -404,7 +404,10 @@ set changed_nets {}
 set markers 0
 set new_markers {}
 
-if {[llength [misses $before]] > 0} {
+# Repair below the setup margin too
+# The top's flat timing of a lane's chain end at a scan output reads about 13 ps below its timing on
+# the lanes' Liberty views, so a top that only meets setup here can miss it flat.
+if {[llength [misses $before $setup_margin]] > 0} {
     read_mode func
 
     # Hold the clock network
@@ -766,7 +769,7 @@ dict for {name cell} $first_cells {
         lappend cell_lines "removed $name [lindex $cell 0]"
     }
 }
-if {[llength [misses $before]] == 0} {
+if {[llength [misses $before $setup_margin]] == 0} {
     lappend report_lines "nothing to repair, so the database is the routed one and its timing is as before"
 } elseif {[llength $changed_nets] == 0} {
     lappend report_lines "repair changed nothing, so the database is the routed one and its timing is as before"
