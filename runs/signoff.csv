@@ -24,7 +24,7 @@ sll_top,hold_slack_ns,0.010155
 sll_top,max_delays_ns,0.888
 sll_top,period_ns,0.888
 sll_top,power_mw,84.6878
-sll_top,setup_slack_ns,0.006838
+sll_top,setup_slack_ns,0.023865
 sll_top,synth_cells,19114
 sll_top,timed_endpoints,33505
-sll_top,wire_length_um,176795
+sll_top,wire_length_um,176796
