@@ -324,13 +324,13 @@ CLOSE_SENT timeout in a connection that has received nothing but OPEN, the
 lane stays CLOSED and sends ALIGN for a quiet time of 848 cycles. The count
 starts in the cycle in which its link is up and BIST is off, or in the
 cycle after the timeout, and a new reset, fall of ``link_up`` or BIST
-selection starts it again. ENABLE
-written 1 during the quiet time takes effect when it ends. The 848 cycles
+selection starts it again. ENABLE written 1 during the quiet time takes
+effect when it ends. The 848 cycles
 are the round trip at the bound and 48 cycles for the far end's decode, open
 burst and transmit pipeline, so every OPEN that the far end sent before it
-received the lane's ALIGN or CLOSE has arrived, and has been ignored, by the
-time the lane is OPENING. A far end that was in a connection takes the lane's next
-OPEN as a far reset, closes, and opens on the lane's fill. A far end of
+received the lane's ALIGN or CLOSE has arrived, and has been ignored, by
+the time the lane is OPENING. A far end that was in a connection takes the
+lane's next OPEN as a far reset, closes, and opens on the lane's fill. A far end of
 another design must keep the same rule with the same bound.
 
 Timeouts count ticks of the 1 us timebase against the lane's
@@ -420,10 +420,10 @@ window entry and a whole frame in the replay buffer.
 The rules keep frames in order and lose none, whatever single dword of a
 connection the link corrupts. They also hold when either end is reset, loses
 its link or is disabled while OPENING, at any time, on a link within the
-bound given under Connection, and for every setting of the timeouts. A frame can be delivered twice across a
-connection that ended on a timeout, a reset or a link loss, because a lost
-ACK cannot be told from a lost frame, and also within one connection when
-two dwords of it are corrupted. The transport layer above is expected to
+bound given under Connection, and for every setting of the timeouts. A
+frame can be delivered twice across a connection that ended on a timeout,
+a reset or a link loss, because a lost ACK cannot be told from a lost
+frame, and also within one connection when two dwords of it are corrupted. The transport layer above is expected to
 drop the repeat. The link protocol model (model/sll_link.m) checks these
 rules, and model/README.rst lists what it leaves out.
 
