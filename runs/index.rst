@@ -422,3 +422,13 @@ the last recorded runs of both levels.
      - 0 (router)
      - lane and top SIGNOFF PASS with --record and --release; 1,064 and 1,543 hold buffers, 18.99 and 84.41 mW; make check-own passed; no make signoff invocation, not released
      - r_f4_quiet_time.rst
+   * - F6
+     - both
+     - lane and top built by make targets with the CLOSE_SENT rules; top finished again from the timing ECO that now repairs below its margin (two buffers R to L); sign-off with --record and --release
+     - +24.6 (lane), +23.9 (top), +20.7 (flat)
+     - 0
+     - +8.9 (lane), +10.2 (top), +8.9 (flat, FF)
+     - 0
+     - 0 (router)
+     - lane and top SIGNOFF PASS with --record and --release; 1,162 and 1,523 hold buffers, 19.07 and 84.69 mW; make check-own passed with flat skew 99.2 ps; the first finished top missed flat setup by 6.8 ps; no make signoff invocation, not released
+     - r_f6_close_sent.rst

@@ -28,32 +28,34 @@ in a new clone, link build/ to an empty folder and run `make signoff` (about
 4 h 20 min at 8 threads). Run C5 repeated run C4 exactly, and the records of
 both are in runs/r_c4_repeatable_flow.rst.
 
-**Main holds two sets of RTL changes since release 1.1, not yet
-released.** The first is the power and area
+**Main holds two sets of RTL changes since release 1.1, signed off at
+both levels and not yet released.** The first is the power and area
 recovery, listed in the table below with the runs W10 to W12 that built
 it. The second is the link-layer repairs, listed under Link-layer
-repairs. The last of them, the CLOSE_SENT rules of `c00446f`, changes
-the lane's RTL after run F4, so no layout of main's RTL has been signed off
-yet. F4's layout holds every other repair (runs/r_f4_quiet_time.rst). It was built at 8
+repairs. Their layout is run F6 (runs/r_f6_close_sent.rst), built at 8
 threads into an empty build folder by `make final-lane gds-lane
-views-lane` on the lane RTL of `1db5103` and `make final-top gds-top
-views-top` on the spine RTL of `924febd`. The top's routed database missed
-setup by 9.9 ps on lane 3's chain end to `scan_out[31]`, and the timing
-ECO stage, now part of `make final-top` (`e7383dd`), swapped one buffer on
-that path from the R to the SL flavor before the top was finished. Both
-levels then gave SIGNOFF PASS with `--record`, lane first: the lane with
-setup +24.1 ps at SS, hold +11.0 ps at FF, 18.99 mW at TT and 1,064 hold
-buffers; the top with setup +13.8 ps, hold +10.5 ps, 84.41 mW and 1,543
-hold buffers. Each level then gave SIGNOFF PASS with `--release`, the lane
-with 29 checks and the top with 30, the record among them.
-runs/signoff.csv holds the rows of both levels since commit `b92bdaa`, and
-the README's F4 figures come from those runs and from F4's `make
-check-own`, which passed every check (flat setup +10.2 ps, flat hold
-+10.5 ps, skew 85.9 ps, insertion 449.5 ps). F4 has not been through one
-`make signoff` invocation from a clean clone. The pictures of F4 are
-runs/sll_lane_f4.png and runs/sll_top_f4.png, and those of F3, the layout
-before the last two repairs, are runs/sll_lane_f3.png and
-runs/sll_top_f3.png.
+views-lane` and `make final-top gds-top views-top` on the RTL of
+`c00446f`. The first finished top met setup at sign-off by only +6.8 ps on
+lane 3's chain end to `scan_out[30]`, which missed by 6.8 ps in flat
+timing. The timing ECO stage of `make final-top` now also repairs a mode
+whose setup lies below its 20 ps margin (`10fc987`). It resized two
+buffers on the scan-output paths from the R to the L flavor, and the top
+was finished again from its database. Both levels gave SIGNOFF PASS with
+`--record`, lane first: the lane with setup +24.6 ps at SS, hold +8.9 ps
+at FF, 19.07 mW at TT and 1,162 hold buffers; the top with setup
++23.9 ps, hold +10.2 ps, 84.69 mW and 1,523 hold buffers. Each
+level then gave SIGNOFF PASS with `--release`, the lane with 29 checks and
+the top with 30, the record among them. runs/signoff.csv
+holds the rows of both levels since commit `b1056fc`, and the README's F6
+figures come from those runs and from F6's `make check-own`, which passed
+every check (flat setup +20.7 ps, flat hold +8.9 ps, skew 99.2 ps,
+insertion 478.4 ps). F6 has not been through one `make signoff`
+invocation from a clean clone. A clean `make signoff` of `c00446f` was
+started beside F6 and stopped during its top, once the top's flat miss
+showed that the flow had to change. Its lane had come out identical to
+F6's (same final netlist and DEF). The pictures of F6 are runs/sll_lane_f6.png and
+runs/sll_top_f6.png, and those of F4, the layout before the CLOSE_SENT
+rules, are runs/sll_lane_f4.png and runs/sll_top_f4.png.
 
 | change | commits | record |
 |---|---|---|
@@ -100,12 +102,17 @@ clone in a build folder of its own:
   +14.5 ps and 1,096 hold buffers, the top with setup +16.0 ps and 1,557
   hold buffers, flat setup +2.6 ps. It lacked the last two link-layer
   repairs (runs/r_f3_receive_grant.rst).
-- F4 (lane `1db5103`, top `924febd`, flow `e7383dd`): the layout of main
-  (above).
+- F4 (lane `1db5103`, top `924febd`, flow `e7383dd`): both levels with
+  the quiet time and the FLUSH hold of transmit frames, signed off with
+  `--record` and `--release`: the lane with setup +24.1 ps and 1,064 hold
+  buffers, the top with setup +13.8 ps and 1,543 hold buffers, flat setup
+  +10.2 ps. It lacked the CLOSE_SENT rules (runs/r_f4_quiet_time.rst).
+- F6 (RTL `c00446f`, flow `10fc987`): the layout of main (above).
 
 Run records: runs/r_w10_integrated_build.rst,
 runs/r_w11_top_skew_and_chains.rst, runs/r_f1_link_repairs.rst,
-runs/r_f3_receive_grant.rst and runs/r_f4_quiet_time.rst.
+runs/r_f3_receive_grant.rst, runs/r_f4_quiet_time.rst and
+runs/r_f6_close_sent.rst.
 
 ### Link-layer repairs
 
@@ -174,32 +181,35 @@ one cycle short it fires in `flush_open_frame` and `rrdy_after_blocked`.
 
 ### Main against release 1.1
 
-| figure | limit or target | release 1.1 (C5) | W10 to W12 | F3 (`13fc2d0`) | F4 |
-|---|---|---|---|---|---|
-| lane power at TT, workload | at most 26 mW | 35.72 mW | 19.07 mW (W10) | 19.05 mW | 18.99 mW |
-| top power at TT, workload | at most 115 mW | 151.9 mW | 84.42 mW (W11) | 84.66 mW | 84.41 mW |
-| lane hold buffers | at most 1,200 | 3,155 | 808 (W10) | 1,096 | 1,064 |
-| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,455 (W12) | 1,557 (over) | 1,543 (over) |
-| lane cells, final | | 25,156 | 22,938 (W10) | 22,689 | 22,579 |
-| lane cell area, final | | 3,369.0 um2 | 3,205.3 um2 (W10) | 3,213.4 um2 | 3,200.6 um2 |
-| top own cells, final | | 25,785 | 21,238 (W12) | 22,280 | 22,240 |
-| top cell area, final | | 3,692.9 um2 | 3,381.3 um2 (W12) | 3,571.9 um2 | 3,583.7 um2 |
-| lane placed utilization | 53% +/- 1 point | 52.8% | 52.6% (W10) | 52.6% | 52.5% |
-| lane setup and hold slack, sign-off | 0 or more | +25.7 ps, +13.7 ps | +30.0 ps, +3.1 ps (W10) | +14.5 ps, +5.3 ps | +24.1 ps, +11.0 ps |
-| top setup and hold slack, sign-off | 0 or more | +34.6 ps, +15.3 ps | +22.2 ps, +12.5 ps (W11) | +16.0 ps, +9.4 ps | +13.8 ps, +10.5 ps |
-| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 453.8 ps, 84.4 ps (W12) | 447.1 ps, 88.2 ps | 449.5 ps, 85.9 ps |
-| flat setup and hold slack | 0 or more | +25.7 ps, +14.0 ps | -8.7 ps, +10.2 ps (W12) | +2.6 ps, +6.1 ps | +10.2 ps, +10.5 ps |
-| sign-off | SIGNOFF PASS | both levels, `--record` and `--release` | lane (W10) | both levels, `--record` and `--release`, not released | both levels, `--record` and `--release`, not released |
+| figure | limit or target | release 1.1 (C5) | F4 | F6 |
+|---|---|---|---|---|
+| lane power at TT, workload | at most 26 mW | 35.72 mW | 18.99 mW | 19.07 mW |
+| top power at TT, workload | at most 115 mW | 151.9 mW | 84.41 mW | 84.69 mW |
+| lane hold buffers | at most 1,200 | 3,155 | 1,064 | 1,162 |
+| top hold buffers (own logic) | at most 1,500 | 6,125 | 1,543 (over) | 1,523 (over) |
+| lane cells, final | | 25,156 | 22,579 | 22,727 |
+| lane cell area, final | | 3,369.0 um2 | 3,200.6 um2 | 3,215.2 um2 |
+| top own cells, final | | 25,785 | 22,240 | 22,247 |
+| top cell area, final | | 3,692.9 um2 | 3,583.7 um2 | 3,584.5 um2 |
+| lane placed utilization | 53% +/- 1 point | 52.8% | 52.5% | 52.6% |
+| lane setup and hold slack, sign-off | 0 or more | +25.7 ps, +13.7 ps | +24.1 ps, +11.0 ps | +24.6 ps, +8.9 ps |
+| top setup and hold slack, sign-off | 0 or more | +34.6 ps, +15.3 ps | +13.8 ps, +10.5 ps | +23.9 ps, +10.2 ps |
+| flat insertion and skew at SS, extracted | 595 ps and 100 ps | 443.2 ps, 68.4 ps | 449.5 ps, 85.9 ps | 478.4 ps, 99.2 ps |
+| flat setup and hold slack | 0 or more | +25.7 ps, +14.0 ps | +10.2 ps, +10.5 ps | +20.7 ps, +8.9 ps |
+| sign-off | SIGNOFF PASS | both levels, `--record` and `--release` | both levels, `--record` and `--release`, not released | both levels, `--record` and `--release`, not released |
+
+The figures of W10 to W12 and F3 are in their run records and in
+runs/index.rst.
 
 Hold buffers are counted in the database as the instances whose last name
 is `hold` with a number, the buffers that hold repair inserts, as `make
 power-breakdown` counts them. The top's 6,125 excludes the 45 registers
-of the register crossing whose names start with `hold_`. F4's top holds
-1,543 and F3's 1,557, over the 1,500 of the power and area work, with 268
-more ingress FIFO flops in the spine than W12 (F2: 1,704). F4's hold buffer
-and cell counts come from `make power-breakdown` on the reports of its
-`--record` runs, F3's from the same target in its `make signoff`, and the
-other figures of both from sign-off's `--record` runs. The top's cell area
+of the register crossing whose names start with `hold_`. F6's top holds
+1,523 and F4's 1,543, over the 1,500 of the power and area work, with 268
+more ingress FIFO flops in the spine than W12 (1,455). The hold buffer and
+cell counts of F4 and F6 come from `make power-breakdown` on the reports of
+their `--record` runs, and the other figures from sign-off's `--record`
+runs and `make check-own`. The top's cell area
 of C5 is sign-off's recorded figure.
 
 Every figure that depends on the SRAMs is an estimate. The 24 macros are
@@ -302,7 +312,7 @@ commit `3c69bca`). By the synthesis statistics of runs W9 and C5 the gated
 netlists hold 21,163 cells in the lane and 18,434 in the top's own logic,
 against 21,329 and 18,216 in release 1.1, and the outlines stay those of
 the frozen netlist. The link-layer repairs (Status) change both levels
-again. Run F4 synthesizes them to 20,573 cells in the lane and 19,114 in
+again. Run F6 synthesizes them to 20,599 cells in the lane and 19,114 in
 the top's own logic, by sign-off's `synth_cells`, on the same outlines.
 
 ## What is closed and what is open
@@ -311,14 +321,15 @@ Closed: the specification (doc/plan.rst, doc/interface.rst) with its review
 table (doc/design_review.rst); both Murphi models and the Python reference
 model (model/); the full-size RTL of both levels, frozen at commit
 `e5f1d28` and changed since for the failing bench check of run B2, the
-power and area work and six of the seven link-layer repairs; the self-checking testbench with the checks for the mutant
+power and area work and the link-layer repairs; the self-checking testbench with the checks for the mutant
 survivors; the BIST bench with one fault in each of the 24 macros and its
 per-macro read-back on the RTL and the final netlists; the scan-quiet bench
 that backs the scan-input exception; both levels built from a clean
 checkout and signed off with `--record` and `--release` (C1 for release
-1.0, C5 for release 1.1), with the project's own checks; main's layout F4,
+1.0, C5 for release 1.1), with the project's own checks; main's layout F6,
 built into an empty build folder by make targets and signed off at both
-levels with `--record` and `--release`, not released; a flow that
+levels with `--record` and `--release`, with the project's own checks,
+not released; a flow that
 repeats exactly at 8 threads; the hand-off views and their guide (`make handoff`,
 doc/handoff.rst, doc/integration.rst, the pin tables and the chain list).
 The closure work is recorded by class: the top mesh
@@ -369,16 +380,20 @@ Open:
   scoreboard, so that run pauses the transport over each write. A waiting
   flush that cuts a transmit frame in progress counts the whole remainder
   in DROPPED_BEATS.
-- F4's top holds 1,543 hold buffers, over the 1,500 of the power and area
-  work (F3: 1,557).
-- F4 is not released. No `make signoff` invocation has run on its RTL and
-  flow, and the defect of the connection rules below is open.
-- The top's flat skew at SS is 85.9 ps on F4 (88.2 ps on F3) against the
-  limit of 100 ps, and the spine's own spread (79.2 ps) is most of it.
-  Flat setup at SS is +10.2 ps on F4, on lane 3's chain 7 to the top's
-  `scan_out[31]` in func mode, the path that the top's ECO repaired. The
-  ECO stage's setup margin of 20 ps rests on the 13 ps by which F3's flat
-  timing of such a path read below the top's own.
+- F6's top holds 1,523 hold buffers, over the 1,500 of the power and area
+  work (F4: 1,543).
+- F6 is not released. No `make signoff` invocation has run on its RTL and
+  flow (`10fc987`).
+- The top's flat skew at SS is 99.2 ps on F6 (85.9 ps on F4) against the
+  limit of 100 ps, from 379.2 to 478.4 ps of insertion, so 0.8 ps are
+  left. The lane's own clock arcs grew by about 13 ps at SS with the new
+  lane layout (latest 282.2 ps, against 269.4 ps on F4). The cause of the
+  wider flat skew was not traced.
+- Flat setup at SS is +20.7 ps on F6, on lane 3's chain end to the top's
+  `scan_out[30]`, the path that the top's ECO repaired. The ECO stage's
+  setup margin of 20 ps rests on the gap by which the flat timing of such
+  a path reads below the top's own, 13 ps on F3 and 13.6 ps on F6's first
+  top.
 - After the top's global-route repair, the worst hold at endpoints outside
   the chain steps read 10.7 ps at FF on W12 (W11: 17.1 ps outside the
   steps within a leaf), under the 20 ps margin, where repair could not
@@ -387,7 +402,7 @@ Open:
   within a leaf from the stitched chains, which no longer bounds the count
   once the top's chains are dealt out again (W12: 4,316 against "at most
   3,339").
-- Mutant survivors of main (F4, as on F3), in the top draw: the enable compare of
+- Mutant survivors of main (F6, as on F4 and F3), in the top draw: the enable compare of
   lane 2's status pipe gate in the spine with bit 17 inverted (only a read of
   the window count's lowest bit while no other status bit moves would show
   it, and the testbench is locked), and `~rst_n` stuck at 0 in the SRAM gate
@@ -401,7 +416,7 @@ Open:
   assertions are judged in sign-off's Verilator runs and in `make
   sram-clock`.
 - doc/handoff.rst, the figures in doc/integration.rst, the pin tables and
-  the chain list describe run F4, which is signed off and not released.
+  the chain list describe run F6, which is signed off and not released.
   The views of release 1.1 are those of run C5. `make handoff` ships the
   views of whatever build is in build/, and checks the pin tables against
   it but not the chain list.
@@ -424,9 +439,11 @@ Open:
   repair on the R3 lane. OpenROAD's own `check_drc` found 12 new
   corner-spacing markers on that result. Since F4 the stage is part of
   `make final-top`, whose finishing reads its database, and not of `make
-  final-lane`. On F4 it resized one buffer and routed two nets again with
-  no new `check_drc` marker, and the top's sign-off `drc` passed on it, on
-  the 150 of 748 windows that sign-off drew.
+  final-lane`, and since `10fc987` it repairs a mode below its setup
+  margin as well as one that misses. On F6 it resized two buffers and
+  routed four nets again with no new `check_drc` marker, and the top's
+  sign-off `drc` passed on it, on the 150 of 748 windows that sign-off
+  drew.
 - Mutant survivors: in the lane draw, the frame writer's `pending` reset
   value and its in-frame guard; in the top draw, the fourth entry of the
   response queue. The in-frame guard is not reachable through the spine,
