@@ -193,7 +193,7 @@ Origin of the views
        checks) and ``--release`` (29 checks)
    * - ``sll_top.*``
      - F6
-     - RTL ``924febd``, flow ``e7383dd``
+     - RTL ``924febd``, flow ``e7383dd``, timing ECO ``10fc987``
      - built on the lane views of F6, with the mesh aligned with the lane
        centres and the spine's clock balanced to the lanes' clock figure
        less 12 ps. In the spine: 7 register clock gates, hold repair in
@@ -202,20 +202,26 @@ Origin of the views
        meanwhile wait in the ingress FIFO, ingress FIFOs of 7 beats, and a
        receive FIFO that grants the lane one dword for each free entry
        that the ready of the last three cycles has not claimed. Finished
-       from the timing ECO's database, which equals the routed one,
-       because the ECO found nothing to repair. SIGNOFF PASS with
-       ``--record`` (29 checks), ``--release`` not run yet
+       from the timing ECO's database. The ECO also repairs a mode whose
+       setup slack at SS is below its 20 ps margin, and here it made the
+       buffers before ``scan_out[15]`` and ``scan_out[30]`` (``wire1171``,
+       ``wire1177``) ``BUFx16f_ASAP7_75t_L`` in place of
+       ``BUFx16f_ASAP7_75t_R``. It routed their 4 nets again with no router
+       marker, and the wiring check found no marker beyond the 205 that
+       the routed database had. SIGNOFF PASS with ``--record`` (29
+       checks), ``--release`` pending
 
 These are the views of main at run F6, which is not a release. Run F6
-differs from run F4 only in the lane's RTL (rtl/lane/sll_credit.sv). In
-run F6 the lane was built with ``make final-lane gds-lane views-lane`` at 8
-threads, starting from an empty build folder, and the top on the lane's
-views with ``make final-top gds-top views-top``. Each level was then signed
-off on its databases with ``signoff run``, the lane with ``--record`` and
-then ``--release``, and the top with ``--record``. The top has not been run
-with ``--release`` yet. F6 has not been through one ``make signoff`` from a
-clean clone. Release 1.1 (run C5, commit ``38e0315``) remains the last
-release, and the README says how to build it.
+differs from run F4 in the lane's RTL (rtl/lane/sll_credit.sv) and in the
+top's timing ECO (flow/eco.tcl). In run F6 the lane was built with ``make
+final-lane gds-lane views-lane`` at 8 threads, starting from an empty build
+folder, and the top on the lane's views with ``make final-top gds-top
+views-top``, which was run again from the ECO after its change. Each level
+was then signed off on its databases with ``signoff run``, the lane with
+``--record`` and then ``--release``, and the top with ``--record``. The
+top's ``--release`` run is pending. F6 has not been through one ``make
+signoff`` from a clean clone. Release 1.1 (run C5, commit ``38e0315``)
+remains the last release, and the README says how to build it.
 
 The figures below are those of the current views and change with every run.
 
