@@ -315,11 +315,10 @@ These figures change with every run of the flow. They come from run F6,
 in which both levels were built by their make targets at 8 threads,
 starting from an empty build folder, and then signed off with ``signoff
 run``, the lane with ``--record`` and then ``--release`` and the top with
-``--record``. The top has not been run with ``--release`` yet. Run F6
-differs from run F4 only in the lane's RTL, and the figures that F6 has
-not measured yet are F4's, as the last column says. F6 is not a release.
-Release 1.1 (run C5) is the last release, and its figures differ from
-these.
+``--record``. The top's ``--release`` run is pending. The top was finished
+again after a change to its timing ECO, and every figure below is of that
+top. F6 is not a release. Release 1.1 (run C5) is the last release, and its
+figures differ from these.
 
 .. list-table::
    :header-rows: 1
@@ -360,8 +359,8 @@ these.
        282.6 ps
      - F6, flow's final report
    * - ``clk`` insertion, latest arrival with the 5% late derate, and skew
-     - 449.5 ps at SS, 281.3 ps at FF, skew 85.9 ps at SS, in every mode
-     - F4, ``make check-clock``
+     - 478.4 ps at SS, 298.9 ps at FF, skew 99.2 ps at SS, in every mode
+     - F6, ``make check-clock``
    * - ``reg_clk`` insertion, mean
      - 65.6 ps at SS, 38.8 ps at FF
      - F6, flow's final report
@@ -374,8 +373,9 @@ these.
        ``BUFx2_ASAP7_75t_SL``, at ``reg_req``, ``reg_write``, ``reg_addr``
        and ``reg_wdata`` and at the spine's 11 scan inputs;
        ``BUFx16f_ASAP7_75t_R`` at the scan outputs of the chains of lanes
-       1 and 3 but ``scan_out[14]``, which has a ``BUFx16f_ASAP7_75t_SL``,
-       and ``BUFx12f_ASAP7_75t_R`` or ``BUFx16f_ASAP7_75t_R`` at their scan
+       1 and 3 but ``scan_out[14]`` (``BUFx16f_ASAP7_75t_SL``) and
+       ``scan_out[15]`` and ``scan_out[30]`` (``BUFx16f_ASAP7_75t_L``), and
+       ``BUFx12f_ASAP7_75t_R`` or ``BUFx16f_ASAP7_75t_R`` at their scan
        inputs
      - F6, final netlist
    * - pin capacitance in the SS model
