@@ -209,7 +209,7 @@ Origin of the views
        ``BUFx16f_ASAP7_75t_R``. It routed their 4 nets again with no router
        marker, and the wiring check found no marker beyond the 205 that
        the routed database had. SIGNOFF PASS with ``--record`` (29
-       checks), ``--release`` pending
+       checks) and ``--release`` (30 checks)
 
 These are the views of main at run F6, which is not a release. Run F6
 differs from run F4 in the lane's RTL (rtl/lane/sll_credit.sv) and in the
@@ -218,10 +218,10 @@ final-lane gds-lane views-lane`` at 8 threads, starting from an empty build
 folder, and the top on the lane's views with ``make final-top gds-top
 views-top``, which was run again from the ECO after its change. Each level
 was then signed off on its databases with ``signoff run``, the lane with
-``--record`` and then ``--release``, and the top with ``--record``. The
-top's ``--release`` run is pending. F6 has not been through one ``make
-signoff`` from a clean clone. Release 1.1 (run C5, commit ``38e0315``)
-remains the last release, and the README says how to build it.
+``--record`` and then ``--release``, and the top likewise. F6 has not been
+through one ``make signoff`` from a clean clone. Release 1.1 (run C5,
+commit ``38e0315``) remains the last release, and the README says how to
+build it.
 
 The figures below are those of the current views and change with every run.
 

@@ -314,8 +314,7 @@ Figures of the current runs
 These figures change with every run of the flow. They come from run F6,
 in which both levels were built by their make targets at 8 threads,
 starting from an empty build folder, and then signed off with ``signoff
-run``, the lane with ``--record`` and then ``--release`` and the top with
-``--record``. The top's ``--release`` run is pending. The top was finished
+run``, each with ``--record`` and then ``--release``. The top was finished
 again after a change to its timing ECO, and every figure below is of that
 top. F6 is not a release. Release 1.1 (run C5) is the last release, and its
 figures differ from these.
