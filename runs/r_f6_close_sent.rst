@@ -152,7 +152,12 @@ lane's latest clock arc at SS grew from 269.4 to 282.2 ps with the new
 lane layout; the cause of the wider flat spread was not traced.
 ``make sram-timing`` passed (into the SRAM inputs setup +174.5 ps at SS,
 hold +88.2 ps at SS), and the shift simulations passed on all 8 lane and
-43 top chains of the final databases.
+43 top chains of the final databases. On F6's netlists ``make bist-gates``
+passed with one fault in each of the 24 macros found at its address, and
+``make scan-quiet-gates`` compared 17,809 cycles with no mismatch::
+
+   [17809] scan-quiet: 17809 cycles compared, 27 output ports (352 bits) in each, 480843 port comparisons
+   [17809] scan-quiet: no mismatch, 0 bench errors
 
 Not run
 -------
